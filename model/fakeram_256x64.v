@@ -1,0 +1,28 @@
+// ============================================================================
+// fakeram_256x64.v: overwrite model of the 256 x 64 table macro
+// ============================================================================
+
+// The kit's own model ORs write data into the stored word and drives X while
+// ce_in is low. This model overwrites the addressed word and holds rd_out.
+module fakeram_256x64 (
+  output reg  [63:0] rd_out,
+  input  wire [7:0]  addr_in,
+  input  wire        we_in,
+  input  wire [63:0] wd_in,
+  input  wire        clk,
+  input  wire        ce_in
+);
+
+  reg [63:0] mem [0:255];
+
+  always @(posedge clk) begin
+    if (ce_in) begin
+      if (we_in) begin
+        mem[addr_in] <= wd_in;
+      end else begin
+        rd_out <= mem[addr_in];
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,32 @@
+# Kohuhu-RSE partition: the specification's limits
+
+kind = "block"
+kit  = "asap7"
+
+# Planned 26,000 cells at three transforms; ceiling at twice that
+cells = 52000
+
+[limits]
+# 2% per rail in total, shared with the top's 1.5%
+ir_drop_pct = 0.5
+
+[routing]
+top_layer        = "M6"
+top_supply_layer = "M6"
+
+[power]
+macro_mw.fakeram_256x64 = 4.0
+
+# Core clock
+[[timing.clock]]
+name           = ["clk"]
+modes          = ["func"]
+period_ns      = 0.952
+uncertainty_ns = [0.008, 0.030]
+
+# Scan shift
+[[timing.clock]]
+name           = ["clk"]
+modes          = ["shift"]
+period_ns      = 10.0
+uncertainty_ns = [0.008, 0.030]
