@@ -1,0 +1,117 @@
+.. ===========================================================================
+.. design_review.rst: findings of the architecture review and their fixes
+.. ===========================================================================
+
+=============================
+Kohuhu-RSE Design Review
+=============================
+
+The architecture was reviewed against the requirements before any design work.
+The review worked concrete cases through the plan (area and pin counts against
+the floorplan, timing budgets across boundaries and corners, the clock and power
+plans and the design's own hazards), recomputed its budgets and kept only faults
+that it could show with a failing case. Every fault was fixed in the plan, or
+stated as a rule where no fix is needed, before the specification was written.
+
+
+1 Findings
+==========
+
+The findings are listed below with the fix and the testbench run or flow stage
+that covers each. Testbench runs are selected with ``+test=NAME``, and the
+register transfer run also takes ``+reset=KIND``.
+
++-----+----------------------------------------------+----------+----------------------------------------------+------------------------------------+
+| No. | Failing case                                 | Severity | Fix, or reason for none                      | Test or run                        |
++=====+==============================================+==========+==============================================+====================================+
+| 1   | The kit's behavioural model of               | serious  | The project's own model of the macro         | ``+test=overflow`` (sweeps after   |
+|     | ``fakeram_256x64`` ORs the write data into   |          | overwrites the addressed word and holds its  | reset and by command, eviction of  |
+|     | the stored word, starts at X and drives X    |          | output, and it is named as the macro's model | full sets, checked against the     |
+|     | while ``ce_in`` is low. The sweep writes 0   |          | at both levels. The read words of all four   | reference model). Four-state       |
+|     | into X and the word stays X, so the first    |          | ways are registered at edge 12, and the      | Icarus run (no unknown control     |
+|     | lookup returns X. An eviction stores the OR  |          | write of edge 13 takes its data from them.   | output after reset).               |
+|     | of the old and new tags, and ages only grow. |          |                                              |                                    |
++-----+----------------------------------------------+----------+----------------------------------------------+------------------------------------+
+| 2   | A sweep that writes invalid entries with age | serious  | Invalid entries carry age 3. The victim is   | ``+test=overflow`` (more than four |
+|     | 0 leaves a set with ages 0, 0, 0, 0 after    |          | the lowest invalid way, or else the way of   | inserts into one set, victim order |
+|     | four inserts. Every later insert evicts way  |          | age 3, so the ages of a full set stay a      | and ages checked against the       |
+|     | 0 and ways 1 to 3 go stale, so a base 256    |          | permutation of 0 to 3 (*Kohuhu-RSE           | reference model).                  |
+|     | chunks old is found 37% of the time instead  |          | Interface*, section 4.6).                    |                                    |
+|     | of about 98%.                                |          |                                              |                                    |
++-----+----------------------------------------------+----------+----------------------------------------------+------------------------------------+
+| 3   | A table clear that only lowers ``in_ready``  | serious  | A clear stops the issue stage and drains     | ``+test=clear`` (clears with chunk |
+|     | lets a chunk end already issued, or parked   |          | until the last issued chunk end has written  | ends in flight and with a last     |
+|     | on a credit, read at edge 11 and write at    |          | at edge 13, and only then sweeps. Chunks     | beat parked on credits while       |
+|     | edge 13 while the sweep writes sets. A sweep |          | issued before the command are inserted, and  | ``out_ready`` is low).             |
+|     | write or the insert is lost.                 |          | later ones see an empty table (*Kohuhu-RSE   |                                    |
+|     |                                              |          | Interface*, section 9).                      |                                    |
++-----+----------------------------------------------+----------+----------------------------------------------+------------------------------------+
+| 4   | The partition reset is synchronous, but the  | serious  | Every enable of a gate whose registers take  | Four-state Icarus run.             |
+|     | coefficient registers sit behind             |          | a reset value includes the reset term.       | ``+test=workload``,                |
+|     | enable-gated clocks that stay closed during  |          |                                              | ``+test=registers`` and            |
+|     | reset. The coefficients keep their power-up  |          |                                              | ``+test=resets`` (the first chunks |
+|     | values and the first chunk's set index is    |          |                                              | after each reset use the strapped  |
+|     | unknown.                                     |          |                                              | coefficients).                     |
++-----+----------------------------------------------+----------+----------------------------------------------+------------------------------------+
+| 5   | ``reg_rst_n`` asserts just after ``reg_req`` | serious  | Address, data and write are held in          | ``+test=transfer`` with            |
+|     | is captured. The ``clk`` side still sees the |          | ``reg_clk`` registers without reset, loaded  | ``+reset=core``,                   |
+|     | synchronized request and samples             |          | at the edge that captures the request, and   | ``+reset=register`` and            |
+|     | ``reg_addr``, ``reg_wdata`` and              |          | the ``clk`` side reads only them. Read data  | ``+reset=both`` (each reset in     |
+|     | ``reg_write`` while the master changes them, |          | sits in a register that ``rst_n`` does not   | every cycle of a register write,   |
+|     | so a random coefficient or a spurious clear  |          | clear. An interrupted transfer completes     | coefficients read back).           |
+|     | is written.                                  |          | with its own data or has no effect           |                                    |
+|     |                                              |          | (*Kohuhu-RSE Interface*, section 8.1).       |                                    |
++-----+----------------------------------------------+----------+----------------------------------------------+------------------------------------+
+| 6   | The 12 um spine carries every horizontal top | serious  | Match returns take two cycles on 51 wires,   | Cut count of the specification.    |
+|     | wire on M2, M4 and M6. With 101-wire match   |          | read-back is 8 bits wide, and the window and | Global route of the top with no    |
+|     | returns, a fingerprint sent east and back    |          | fingerprint sit at the spine centre, so only | overflow in the spine.             |
+|     | west and 32-bit read-back from every         |          | the beat runs west to east. Every cut        | ``+test=workload`` (worst          |
+|     | partition, the cut between columns 0 and 1   |          | carries at most 60% of its usable tracks,    | latency).                          |
+|     | needs about 500 of about 520 usable tracks.  |          | and the latency becomes 19 cycles. The count |                                    |
+|     |                                              |          | is in *Kohuhu-RSE Specification*, section    |                                    |
+|     |                                              |          | 4.3, and the cut inside the voter is counted |                                    |
+|     |                                              |          | again from the first top placement.          |                                    |
++-----+----------------------------------------------+----------+----------------------------------------------+------------------------------------+
+| 7   | With the IR split of 0.5% and 1.5% and one   | serious  | Each bump feeds the M9 straps under its 16   | Static IR run of the top with the  |
+|     | feed point per bump 50 um apart, the 24      |          | um pad at several points, M8 and M9 are      | stated feed points, recorded in    |
+|     | SRAMs alone (96 mW) give about 2% at the     |          | denser over the SRAM bands, and the split is | the runs.                          |
+|     | top.                                         |          | revised once after the first top-level       |                                    |
+|     |                                              |          | analysis.                                    |                                    |
++-----+----------------------------------------------+----------+----------------------------------------------+------------------------------------+
+| 8   | A 300 ps top tree and a 250 ps partition     | serious  | Partition ``clk`` pins at 300 ps within 10   | Flat timing script at both corners |
+|     | tree clock the top's registers about 250 ps  |          | ps, partition insertion at most 260 ps with  | (insertion, skew within each       |
+|     | before the partition registers, against 100  |          | 60 ps of skew, and top registers clocked at  | partition and across the           |
+|     | ps of skew across the hierarchy.             |          | 500 to 590 ps (*Kohuhu-RSE Specification*,   | hierarchy).                        |
+|     |                                              |          | section 3.2).                                |                                    |
++-----+----------------------------------------------+----------+----------------------------------------------+------------------------------------+
+| 9   | Chunk IDs wrap at 2^24, so an entry left in  | minor    | None in hardware, because the controller     | ``+test=overflow`` (recency tie    |
+|     | its set for 2^24 chunks or more ranks as the |          | validates every base by content. The rule is | across the chunk-ID wrap, checked  |
+|     | newest on a tie.                             |          | stated in *Kohuhu-RSE Interface*, section    | against the reference model).      |
+|     |                                              |          | 4.8.                                         |                                    |
++-----+----------------------------------------------+----------+----------------------------------------------+------------------------------------+
+| 10  | Reset synchronizer stages on the scan chains | minor    | ``test_mode`` bypasses both reset            | Scan shift simulation through      |
+|     | would toggle the resets during shift.        |          | synchronizers, so shifting never changes a   | every chain with the resets held.  |
+|     |                                              |          | reset.                                       |                                    |
++-----+----------------------------------------------+----------+----------------------------------------------+------------------------------------+
+| 11  | The credit return (about 520 um),            | minor    | Each of the three paths is registered once   | Timing of the placed top at the    |
+|     | ``cfg_busy`` to ``in_ready`` (about 440 um)  |          | in the spine (*Kohuhu-RSE Specification*,    | slow corner. Flat timing script.   |
+|     | and the ``cfg_`` bus (about 400 um) are      |          | section 2.3).                                |                                    |
+|     | longer than the 320 um that the plan allowed |          |                                              |                                    |
+|     | for its longest path.                        |          |                                              |                                    |
++-----+----------------------------------------------+----------+----------------------------------------------+------------------------------------+
+
+The review found the following sound in the same cases: the two-byte Rabin
+update in one cycle, the read at edge 11 and write at edge 13 without a bypass,
+the SRAM read through the tag compare in one cycle, the fold for 2 to 4
+transforms, the 240 compares and the 3-bit count, the credits against the
+eight-entry queue, two bytes per cycle for chunks of six bytes or more, the
+partition outline, the pin counts on every edge, the top die and the port
+budgets with uncertainty and OCV.
+
+
+2 Status
+========
+
+The status of each covering test or run is recorded in the runs. A change of the
+architecture after this point is reviewed in the same way, and its findings are
+added to the table above.

@@ -1,0 +1,20 @@
+.. ===========================================================================
+.. index.rst: documents of the sketch engine
+.. ===========================================================================
+
+======================
+Kohuhu-RSE Documents
+======================
+
+Kohuhu-RSE is the similar-chunk sketch engine of a dedup and delta-compression
+controller, implemented on ASAP7 at 1.05 GHz. Its documents are listed below.
+
+=================================================  =====================================================================
+Document                                           Content
+=================================================  =====================================================================
+`Kohuhu-RSE Specification <specification.rst>`_    Design, pipeline, clocks, floorplan, power and budgets
+`Kohuhu-RSE Interface <interface.rst>`_            Ports, protocols, function, registers, resets and concurrent requests
+`Partition Port Budgets <budgets.rst>`_            Derivation of the partition's port budgets and their revision record
+`Kohuhu-RSE Integration Notes <integration.rst>`_  Hand-off views, placement, hook-up and scan chains
+`Kohuhu-RSE Design Review <design_review.rst>`_    Findings of the architecture review, fixes and covering runs
+=================================================  =====================================================================

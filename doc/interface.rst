@@ -1,0 +1,585 @@
+.. ===========================================================================
+.. interface.rst: ports, registers and function of the sketch engine
+.. ===========================================================================
+
+======================
+Kohuhu-RSE Interface
+======================
+
+Kohuhu-RSE takes chunks as a stream of two-byte beats on its chunk port and
+returns, for each chunk, the stored chunk that most of its six super-features
+match. This document gives everything seen at the ports and registers of the
+top level ``kohuhu_rse``, and the partition's ports for integration. The design
+itself is described in *Kohuhu-RSE Specification*.
+
+
+1 Ports
+=======
+
+The top-level ports are listed below in the order of the module header. Port
+names and prefixes are fixed, because the sign-off limits match on them.
+
+================  ===  =====  ===========  =======================================================
+Port              Dir  Width  Clock        Function
+================  ===  =====  ===========  =======================================================
+``clk``           in   1                   Core clock, 0.952 ns (``func``), 10 ns (``shift``)
+``rst_n``         in   1      async        Core reset, active low
+``reg_clk``       in   1                   Register port clock, 5 ns (``func``), 10 ns (``shift``)
+``reg_rst_n``     in   1      async        Register port reset, active low
+``in_valid``      in   1      ``clk``      Chunk beat offered
+``in_ready``      out  1      ``clk``      Chunk beat can be accepted
+``in_data``       in   16     ``clk``      Two bytes, bits 7:0 the earlier byte
+``in_mask``       in   2      ``clk``      Byte mask of a last beat
+``in_last``       in   1      ``clk``      Last beat of a chunk
+``in_id``         in   24     ``clk``      Chunk ID, sampled with ``in_last``
+``out_valid``     out  1      ``clk``      Result offered
+``out_ready``     in   1      ``clk``      Result can be taken
+``out_chunk_id``  out  24     ``clk``      Chunk ID of the result
+``out_base_id``   out  24     ``clk``      Chosen base, 0 when ``out_votes`` is 0
+``out_votes``     out  3      ``clk``      Partitions that matched the base, 0 to 6
+``reg_req``       in   1      ``reg_clk``  Register request
+``reg_ack``       out  1      ``reg_clk``  Register acknowledge
+``reg_write``     in   1      ``reg_clk``  1 for a write, 0 for a read
+``reg_addr``      in   8      ``reg_clk``  Word address
+``reg_wdata``     in   32     ``reg_clk``  Write data
+``reg_rdata``     out  32     ``reg_clk``  Read data
+``scan_en``       in   1                   Scan shift enable
+``test_mode``     in   1                   Test mode, bypasses the reset synchronizers
+``scan_in``       in   9                   Chains 0 to 7 on ``clk``, chain 8 on ``reg_clk``
+``scan_out``      out  9                   Chains 0 to 7 on ``clk``, chain 8 on ``reg_clk``
+================  ===  =====  ===========  =======================================================
+
+In the ``func`` mode ``scan_en`` and ``test_mode`` are 0. All other inputs are
+sampled on the rising edge of their clock, and all outputs change after it.
+
+
+2 Chunk port
+============
+
+A beat is transferred on a rising ``clk`` edge at which ``in_valid`` and
+``in_ready`` are both 1. ``in_ready`` never depends on ``in_valid`` in the same
+cycle, and the engine places no rule on ``in_valid``. The fields of a beat are
+listed below.
+
+=============  ===========================================================================
+Field          Rule
+=============  ===========================================================================
+``in_data``    Bits 7:0 carry the earlier byte, bits 15:8 the later byte
+``in_last``    1 on the last beat of a chunk. The next beat accepted starts a new chunk.
+``in_mask``    Read only on a last beat. 01 means that the beat carries only bits 7:0 (a
+               chunk of odd length). Any other value means two bytes. Ignored on other
+               beats, which always carry two bytes.
+``in_id``      Read only on a last beat. The chunk's ID, returned as ``out_chunk_id``.
+=============  ===========================================================================
+
+A chunk holds at least one byte. The first beat accepted after a reset, and the
+first beat accepted after a last beat, start a chunk. The chunker issues chunk
+IDs in increasing order modulo 2^24, and the engine relies on this only for the
+tie rule of section 4.7.
+
+``in_ready`` is 0 in the following cases:
+
+* while ``rst_n`` is asserted, from the moment of assertion,
+* after a core reset and during each table sweep, until all partitions have
+  finished its sweep,
+* while the two-entry skid buffer is full.
+
+Whether ``in_ready`` also falls while a table clear drains, before its sweep
+starts, is left to the implementation. Beats accepted then are held and see the
+empty table (section 9).
+
+
+3 Result port
+=============
+
+A result is transferred on a rising ``clk`` edge at which ``out_valid`` and
+``out_ready`` are both 1. ``out_valid`` is a registered output and does not
+depend on ``out_ready``. Once ``out_valid`` is 1 it stays 1, with the result
+unchanged, until the result is taken. Results leave in the order in which their
+chunks ended. The fields are listed below.
+
+================  =============================================================
+Field             Content
+================  =============================================================
+``out_chunk_id``  ``in_id`` of the chunk's last beat
+``out_base_id``   The chosen base (section 4.7), or 0 when no way matched
+``out_votes``     The count of the chosen base, 1 to 6, or 0 when no way matched
+================  =============================================================
+
+The result queue holds eight results, and the engine never produces a ninth
+while eight wait (section 5). ``out_valid`` is 0 while ``rst_n`` is asserted, and
+queued results are lost at a core reset.
+
+
+4 Function
+==========
+
+4.1 Bytes and beats
+-------------------
+
+The bytes of a chunk of length L are d_0 to d_(L-1). Beat k carries
+d_(2k) in ``in_data[7:0]`` and d_(2k+1) in ``in_data[15:8]``. The last beat of a
+chunk of odd length carries d_(L-1) alone and has ``in_mask`` = 01.
+
+4.2 Fingerprint
+---------------
+
+The fingerprint is a Rabin fingerprint over GF(2) with the irreducible polynomial
+P(x) = x^32 + 0x04C11DB7, where bit i of the constant is the coefficient of x^i.
+A byte d stands for the polynomial with coefficient d[k] at x^k. For each
+position i of a chunk,
+
+    fp_i = ( sum over j = 0 to 47 of d_(i-j)(x) * x^(8j) ) mod P(x),
+
+with d_m = 0 for m < 0. The window therefore covers the last 48 bytes, and it is
+cleared at the first beat of each chunk, so the first 47 positions see a window
+padded with zero bytes. The same value is reached by the rolling form
+
+    fp_i = ( fp_(i-1) * x^8 + d_i + d_(i-48) * x^384 ) mod P(x),  fp_(-1) = 0.
+
+As a 32-bit integer, bit k of fp_i is the coefficient of x^k. Beat k yields
+fp_(2k) and, when it carries two bytes, fp_(2k+1).
+
+4.3 Transforms
+--------------
+
+Partition p (0 to 5) applies ``TRANSFORMS`` transforms, t = 0 to
+``TRANSFORMS`` - 1, to each position of the chunk:
+
+    T_t(i) = ( a_t * fp_i + b_t ) mod 2^32, as unsigned integers,
+
+and keeps M_t, the largest T_t(i) over all positions i of the chunk. Every a_t
+is odd, so each transform is a bijection of 32-bit values. ``TRANSFORMS`` is
+read from the CONFIG register (section 6.2).
+
+4.4 Fold, index and tag
+-----------------------
+
+The super-feature of partition p is
+
+    SF = XOR over t of rotl32( M_t, (11 * t) mod 32 ),
+
+where rotl32 rotates a 32-bit value left. The rotations are 0, 11, 22 and 1 bits
+for t = 0 to 3. The set index is SF[7:0] and the tag is SF[31:8].
+
+4.5 Coefficient sets
+--------------------
+
+Each partition holds a staging copy and an active copy of its coefficients.
+Register writes go to the staging copy, and reads return it. The active copy is
+loaded from the staging copy when the first beat of a chunk enters the
+partitions, so every chunk is hashed with exactly one coefficient set, the
+staged set at that moment. The outcome at the ports is given in section 9.
+
+4.6 Table entry and replacement
+-------------------------------
+
+Each partition holds a 4-way table of 256 sets, one way per SRAM. The fields of
+an entry are listed below.
+
+=======  ==========  ========================================================
+Bits     Field       Content
+=======  ==========  ========================================================
+23:0     base ID     Chunk ID of the inserted chunk
+47:24    tag         SF[31:8] of the inserted chunk
+49:48    age         0 for the newest entry of a full set, 3 for the oldest
+50       valid       1 for a stored chunk
+63:51    zero        Written as 0
+=======  ==========  ========================================================
+
+An invalid entry has valid = 0, age = 3 and every other bit 0
+(0x0003_0000_0000_0000). At a chunk end the partition reads set SF[7:0]. Way w
+hits when it is valid and its tag equals SF[31:8]. The partition then writes the
+set as follows:
+
+* The victim is the lowest-numbered invalid way, or else the way of age 3.
+* The victim receives valid = 1, age = 0, the tag and the chunk ID.
+* Every other valid way whose age is less than the victim's old age gains one.
+* Invalid ways and the remaining valid ways are unchanged.
+
+The ages of a full set therefore stay a permutation of 0 to 3. A hit does not
+change the victim, and two entries with the same tag can coexist. A chunk is
+always inserted after its lookup, so it cannot match itself.
+
+4.7 Voter
+---------
+
+The voter receives, for each partition p and way w, the hit flag hit[p][w] and
+the base ID id[p][w]. For each hit (p, w) the count is the number of partitions
+q (p included) with at least one hit way whose ID equals id[p][w]. A partition
+counts once even if two of its ways hold that ID. The winner is the hit with the
+highest count. A tie between different IDs goes to the newest base, the one with
+the smallest (chunk ID - base ID) mod 2^24, where the chunk ID is the current
+chunk's ``in_id``. The result carries the winner's ID as ``out_base_id`` and its
+count as ``out_votes``. With no hit at all, both are 0.
+
+4.8 Chunk-ID wrap
+-----------------
+
+Chunk IDs wrap at 2^24. An entry that has stayed in its set for 2^24 chunks or
+more gives a key (chunk ID - base ID) mod 2^24 that aliases a newer chunk's, and
+it ranks wrongly on a tie. The engine does not detect this case, because the
+controller validates every base by content before it encodes a delta. The count
+and the ID returned are still those of a stored entry.
+
+
+5 Latency and throughput
+========================
+
+The latency of a chunk is the number of ``clk`` cycles from the edge that accepts
+its last beat (edge 0) to the edge on which ``out_valid`` rises with its result.
+It is 19 cycles, against the specification's limit of 22, when the chunk meets
+no contention. A chunk meets no contention when the skid buffer is empty as its
+last beat arrives, the previous chunk end was accepted at least three cycles
+earlier, a result credit is free and the result queue is empty. Otherwise the
+latency grows by the cycles the last beat waits at the issue stage and the
+cycles the result waits in the queue.
+
+The engine accepts one beat per cycle while each chunk has three beats or more
+and ``out_ready`` is high, which is two bytes per cycle for chunks of even length
+of six bytes or more. A chunk end is issued no sooner than three cycles after the
+previous one, so chunks of one or two beats are held at the issue stage and the
+rate falls to one chunk per three cycles. The issue stage holds eight result
+credits. A credit is taken when a last beat issues and returned one cycle after
+its result leaves. With ``out_ready`` low, at most eight results wait, and the
+ninth chunk's last beat waits for a credit.
+
+
+6 Register port
+===============
+
+6.1 Protocol
+------------
+
+The register port uses a four-phase handshake on ``reg_clk``:
+
+1. The master raises ``reg_req`` with ``reg_write``, ``reg_addr`` and
+   ``reg_wdata`` stable. It holds them stable while ``reg_req`` is high.
+2. The engine performs the access and raises ``reg_ack``. After a read,
+   ``reg_rdata`` is valid while ``reg_ack`` is high.
+3. The master lowers ``reg_req``.
+4. The engine lowers ``reg_ack``. The master may raise ``reg_req`` again in the
+   cycle after it sees ``reg_ack`` low.
+
+Every request is acknowledged, including writes to read-only or reserved
+addresses, which are ignored. The number of cycles to the acknowledge is not
+fixed, because the request crosses into the ``clk`` domain and back, and a
+partition read collects four bytes. ``reg_rdata`` is not reset and holds the last
+read value until the next read.
+
+6.2 Register map
+----------------
+
+The register map uses word addresses and 32-bit data, as listed below. p is the
+partition (0 to 5) and t the transform (0 to ``TRANSFORMS`` - 1).
+
+==================  ==============  ======  ==============  ==============================================
+Address             Name            Access  Reset           Content
+==================  ==============  ======  ==============  ==============================================
+0x00                IDENT           RO      0x4B52_5345     Identification (ASCII "KRSE")
+0x01                CONFIG          RO      0x0000_0063     Bits 3:0 ``TRANSFORMS``, bits 7:4 the
+                                                            partition count (6), others 0. The reset
+                                                            value is for ``TRANSFORMS`` = 3.
+0x02                CONTROL         WO      0               Writing bit 0 = 1 issues a table clear.
+                                                            Reads 0.
+0x03                STATUS          RO      1, then 0       Bit 0 is 1 while a table clear or the
+                                                            post-reset sweep is in progress
+0x04 to 0x0F        reserved                0               Read 0, writes ignored
+0x10*(p+1) + 2t     COEF_A[p][t]    RW      a_t(p)          Staged a_t of partition p. Bit 0 is forced to
+                                                            1 and always reads 1.
+0x10*(p+1) + 2t+1   COEF_B[p][t]    RW      b_t(p)          Staged b_t of partition p
+other               reserved                0               Read 0, writes ignored
+==================  ==============  ======  ==============  ==============================================
+
+Partition p owns the addresses 0x10*(p+1) to 0x10*(p+1) + 0xF. The offsets at and
+above 2 * ``TRANSFORMS`` are reserved, as are the addresses from 0x70 up.
+STATUS bit 0 reads 1 in each read performed after the acknowledge of a table
+clear until its sweep has finished, and 1 after a core reset until the sweep
+that follows it has finished.
+
+6.3 Coefficient reset values
+----------------------------
+
+The reset value of each coefficient comes from a table indexed by the strapped
+``instance_index`` p, so that the engine runs without programming. With
+n = 4p + t + 1,
+
+    a_t(p) = ( (0x9E3779B9 * n) mod 2^32 ) OR 1,
+
+    b_t(p) = (0x7F4A7C15 * n) mod 2^32.
+
+The values for the six partitions are listed below. At ``TRANSFORMS`` = 3, the
+rows t = 0 to 2 are used and the addresses of t = 3 are reserved. At 2, only
+t = 0 and 1 are used, and at 4 all rows are used.
+
+=========  ===  ====  =========  ===============  =========  ===============
+Partition  t    n     Address    a_t (reset)      Address    b_t (reset)
+=========  ===  ====  =========  ===============  =========  ===============
+0          0    1     0x10       0x9E37_79B9      0x11       0x7F4A_7C15
+0          1    2     0x12       0x3C6E_F373      0x13       0xFE94_F82A
+0          2    3     0x14       0xDAA6_6D2B      0x15       0x7DDF_743F
+0          3    4     0x16       0x78DD_E6E5      0x17       0xFD29_F054
+1          0    5     0x20       0x1715_609D      0x21       0x7C74_6C69
+1          1    6     0x22       0xB54C_DA57      0x23       0xFBBE_E87E
+1          2    7     0x24       0x5384_540F      0x25       0x7B09_6493
+1          3    8     0x26       0xF1BB_CDC9      0x27       0xFA53_E0A8
+2          0    9     0x30       0x8FF3_4781      0x31       0x799E_5CBD
+2          1    10    0x32       0x2E2A_C13B      0x33       0xF8E8_D8D2
+2          2    11    0x34       0xCC62_3AF3      0x35       0x7833_54E7
+2          3    12    0x36       0x6A99_B4AD      0x37       0xF77D_D0FC
+3          0    13    0x40       0x08D1_2E65      0x41       0x76C8_4D11
+3          1    14    0x42       0xA708_A81F      0x43       0xF612_C926
+3          2    15    0x44       0x4540_21D7      0x45       0x755D_453B
+3          3    16    0x46       0xE377_9B91      0x47       0xF4A7_C150
+4          0    17    0x50       0x81AF_1549      0x51       0x73F2_3D65
+4          1    18    0x52       0x1FE6_8F03      0x53       0xF33C_B97A
+4          2    19    0x54       0xBE1E_08BB      0x55       0x7287_358F
+4          3    20    0x56       0x5C55_8275      0x57       0xF1D1_B1A4
+5          0    21    0x60       0xFA8C_FC2D      0x61       0x711C_2DB9
+5          1    22    0x62       0x98C4_75E7      0x63       0xF066_A9CE
+5          2    23    0x64       0x36FB_EF9F      0x65       0x6FB1_25E3
+5          3    24    0x66       0xD533_6959      0x67       0xEEFB_A1F8
+=========  ===  ====  =========  ===============  =========  ===============
+
+The table holds entries for p = 6 and 7 as well, but those values are never
+strapped, and a partition with such an index owns no register address.
+
+
+7 Partition ports
+=================
+
+The partition ``rse_partition`` is seen only inside the top. Its ports are
+listed below for integration, in the order of the module header. All of them
+sit on the partition's north edge.
+
+==================  ====  =====  ============================================================
+Port                Dir   Width  Function
+==================  ====  =====  ============================================================
+``clk``             in    1      Core clock
+``rst_n``           in    1      Synchronous reset, active low, from the top's reset pipeline
+``instance_index``  in    3      Strapped partition index, 0 to 5
+``fp_valid``        in    1      Broadcast beat valid
+``fp_first``        in    1      First beat of a chunk
+``fp_last``         in    1      Last beat of a chunk
+``fp_mask``         in    2      11 for two positions, 01 for position 0 only (last beat only)
+``fp_value0``       in    32     Fingerprint at the beat's first position
+``fp_value1``       in    32     Fingerprint at the beat's second position
+``fp_chunk_id``     in    24     Chunk ID when ``fp_last`` is 1, otherwise 0
+``cfg_valid``       in    1      Register command pulse
+``cfg_write``       in    1      1 for a write, 0 for a read
+``cfg_clear``       in    1      Table clear pulse
+``cfg_addr``        in    8      Word address
+``cfg_wdata``       in    32     Write data
+``cfg_rdata``       out   8      Read data, one byte per cycle
+``cfg_busy``        out   1      Sweep in progress
+``match_valid``     out   1      Lookup result valid
+``match_hit``       out   2      Hits of two ways
+``match_id``        out   48     Base IDs of two ways, the higher way in bits 47:24
+``scan_en``         in    1      Scan shift enable
+``test_mode``       in    1      Test mode
+``scan_in``         in    4      Partition scan chains
+``scan_out``        out   4      Partition scan chains
+==================  ====  =====  ============================================================
+
+Every output is driven directly by a flop, and every input other than ``rst_n``
+and ``instance_index`` is captured by a flop before any logic. The partition
+sees one broadcast beat per cycle while ``fp_valid`` is 1, with chunk ends at
+least three cycles apart and no back-pressure. The top does not send
+``cfg_clear`` while a chunk end lies between the partition's input register and
+its table write, and issues no beat while any ``cfg_busy`` is 1.
+
+A ``cfg_`` write is a one-cycle pulse of ``cfg_valid`` and ``cfg_write``. The
+partition that owns the address writes its staging copy. A read is a one-cycle
+pulse of ``cfg_valid`` with ``cfg_write`` = 0. If the pulse is sampled at edge n,
+the owner drives byte k of the 32-bit staging value (least significant byte
+first) on ``cfg_rdata`` after edge n+1+k, for k = 0 to 3. At all other times, and
+on each partition that does not own the address, ``cfg_rdata`` is 0, and the top
+ORs the six buses. A ``cfg_clear`` pulse starts a 256-cycle sweep. ``cfg_busy`` is
+1 from the cycle after the pulse is sampled through the last sweep write, and
+also while ``rst_n`` is low and through the sweep that starts at each reset
+release.
+
+For a chunk end sampled at the partition input at edge 4, ``match_valid`` is 1
+after edges 12 and 13. After edge 12, ``match_hit`` = {hit1, hit0} and
+``match_id`` = {id1, id0}. After edge 13 they carry ways 3 and 2 in the same way.
+The ID of a way without a hit is 0, and outside these two cycles all ``match_``
+outputs are 0.
+
+
+8 Resets
+========
+
+8.1 Behaviour
+-------------
+
+Each reset is asserted asynchronously and released through a two-flop
+synchronizer in its domain. The effect of each reset on the ports and the
+state is listed below.
+
+=========================  ==================================================================
+Reset                      Effect
+=========================  ==================================================================
+``rst_n`` alone            All core state is cleared, including the skid buffer, the
+                           pipelines, the result queue, the credits, the command state and
+                           every partition. Chunks in flight and queued results are lost, and
+                           the next beat accepted starts a chunk. Staging and active
+                           coefficients return to their reset values. ``in_ready`` and
+                           ``out_valid`` fall at once. After release each partition sweeps
+                           its table, and ``in_ready`` rises when all sweeps have finished.
+                           The register port's ``reg_clk`` side keeps its state.
+``reg_rst_n`` alone        The ``reg_clk`` side of the register port is cleared, and
+                           ``reg_ack`` falls at once. ``reg_rdata`` keeps its value. The
+                           chunk and result ports, the coefficients and the table are not
+                           affected.
+Both                       Both effects above.
+=========================  ==================================================================
+
+A register transfer interrupted by either reset takes effect with its own address
+and data, or not at all, as follows:
+
+* ``reg_rst_n`` alone. If the request had reached the ``clk`` side, the access
+  completes there with the held address and data. Otherwise it has no effect.
+  The ``clk`` side then sees the request fall and clears its acknowledge.
+* ``rst_n`` alone. The ``clk`` side forgets the request and clears its
+  acknowledge, and ``reg_ack`` falls within one ``clk`` cycle and two
+  ``reg_clk`` cycles. If
+  ``reg_req`` is still high when the core leaves reset, the access is performed
+  once after the release with the held address and data.
+* Both. The request is forgotten on both sides. A write that reached the
+  coefficient registers before ``rst_n`` was asserted is overwritten with the
+  reset value.
+
+In each case a request that is still high once its domain has left reset is
+taken as a new request and performed once, with the address and data then on
+the port.
+
+The held address and data are taken at the ``reg_clk`` edge that captures the
+request, into registers without reset that do not load while the ``reg_clk``
+side is in reset.
+
+No port accepts a transfer while the logic behind it is in reset. ``in_ready``
+and ``out_valid`` are 0 from the assertion of ``rst_n`` until after its release.
+No ``reg_ack`` rises while either reset is asserted or either synchronizer has
+not yet released. A request raised in the first cycle after a reset ends is
+captured once its domain has left reset and is then completed normally. A beat offered in the first cycle after ``rst_n`` ends waits
+until ``in_ready`` rises after the sweep, about 260 cycles later, and verification
+waits for ``in_ready`` rather than counting cycles.
+
+8.2 Minimum lengths
+-------------------
+
+Each reset must last long enough to clear the clocks, pipelines and handshakes
+behind it, with the clocks running. The paths that ``rst_n`` must clear are
+listed below, in ``clk`` cycles of 0.952 ns from its assertion.
+
++----------------------------------------------------------------+----------------+
+| Path                                                           | Needs          |
++================================================================+================+
+| Reset synchronizer, cleared asynchronously                     | 0              |
++----------------------------------------------------------------+----------------+
+| Request synchronizer, cleared asynchronously                   | 0              |
++----------------------------------------------------------------+----------------+
+| Top flops, synchronous reset from the synchronizer output      | 1 edge         |
++----------------------------------------------------------------+----------------+
+| Clock gates, opened by the reset term of their enable          | 1 edge         |
++----------------------------------------------------------------+----------------+
+| Two reset pipeline stages in the spine, then the partition     | 3 edges        |
+| flops                                                          |                |
++----------------------------------------------------------------+----------------+
+| Acknowledge flop cleared (1 ``clk``), then seen low through    | 11.5 cycles    |
+| the two-flop acknowledge synchronizer in ``reg_clk`` (2        |                |
+| ``reg_clk``), 10.95 ns in all                                  |                |
++----------------------------------------------------------------+----------------+
+
+The handshake is the longest path. ``rst_n`` must therefore stay asserted for at
+least **16** ``clk`` cycles, which leaves four cycles of margin over 12. When a
+register transfer may be in progress, ``reg_clk`` must also run, and two of its
+cycles fit within 16 ``clk`` cycles in both modes.
+
+The paths that ``reg_rst_n`` must clear are listed below. The ``clk`` side must
+see the request fall and clear its acknowledge before the ``reg_clk`` side
+leaves reset, so that a new request does not meet the old acknowledge.
+
++----------------------------------------------------------------+--------------------+
+| Path                                                           | Needs              |
++================================================================+====================+
+| Reset synchronizer and acknowledge synchronizer, cleared       | 0                  |
+| asynchronously (``reg_ack`` falls at once)                     |                    |
++----------------------------------------------------------------+--------------------+
+| Request flop, synchronous reset                                | 1 ``reg_clk`` edge |
++----------------------------------------------------------------+--------------------+
+| Request seen low through the two-flop synchronizer in ``clk``  | 3 ``clk`` edges    |
+| (two stages and one cycle of phase)                            |                    |
++----------------------------------------------------------------+--------------------+
+| Acknowledge flop cleared in ``clk``                            | 1 ``clk`` edge     |
++----------------------------------------------------------------+--------------------+
+| Total at the ``func`` clocks (5 ns plus 4 x 0.952 ns)          | 8.8 ns             |
++----------------------------------------------------------------+--------------------+
+
+``reg_rst_n`` must therefore stay asserted for at least **4** ``reg_clk`` cycles
+and at least **16** ``clk`` cycles, with both clocks running. Together the two
+figures cover one ``reg_clk`` edge followed by four ``clk`` edges at any ratio of
+the two clocks, with margin (20 ns against 8.8 ns at the ``func`` clocks).
+
+After release, each domain leaves reset two edges of its clock later, when
+its synchronizer releases. ``test_mode`` bypasses both synchronizers, so in the
+``shift`` mode a reset follows its pin directly.
+
+
+9 Requests that meet
+====================
+
+Requests that can meet on one address or resource, and their outcomes, are
+listed below. Where the table says that the order is free, either outcome is
+correct and a testbench must accept both.
+
++------------------------------------+--------------------------------------------------------------------+
+| Case                               | Outcome                                                            |
++====================================+====================================================================+
+| Coefficient write while a chunk is | The chunk uses the set staged when its first beat enters the       |
+| in flight                          | partitions. A chunk whose first beat is accepted after ``reg_ack`` |
+|                                    | rises uses the new value. A chunk whose first beat was accepted at |
+|                                    | least 16 ``clk`` cycles before ``reg_req`` rose, with              |
+|                                    | ``out_ready`` high and no clear or sweep in progress since, uses   |
+|                                    | the old value. Otherwise the order is free.                        |
++------------------------------------+--------------------------------------------------------------------+
+| Table clear while chunks are in    | Chunks whose last beat was issued before the command are looked up |
+| flight or parked on credits        | in the old table and inserted, and their entries are then erased   |
+|                                    | by the sweep. Later chunks see an empty table. A chunk whose last  |
+|                                    | beat is accepted after ``reg_ack`` rises sees the empty table. For |
+|                                    | a chunk whose last beat was accepted before that, the order is     |
+|                                    | free.                                                              |
++------------------------------------+--------------------------------------------------------------------+
+| Table clear with ``out_ready`` low | Eight results stay queued and the ninth chunk's last beat waits    |
+| and eight results queued           | for a credit, so the ninth chunk sees the empty table.             |
++------------------------------------+--------------------------------------------------------------------+
+| Table clear during a clear         | The table is empty afterwards either way. Whether a second sweep   |
+|                                    | runs is free, and STATUS shows when the clear has finished.        |
++------------------------------------+--------------------------------------------------------------------+
+| Chunk ends fewer than three cycles | The issue stage holds the later last beat until three cycles have  |
+| apart                              | passed. Results leave in chunk order, and ``in_ready`` falls if    |
+|                                    | the skid buffer fills.                                             |
++------------------------------------+--------------------------------------------------------------------+
+| ``out_ready`` held low             | Eight results queue. The ninth chunk's last beat then waits at the |
+|                                    | issue stage, and ``in_ready`` falls once the skid buffer fills     |
+|                                    | behind it. No result is lost.                                      |
++------------------------------------+--------------------------------------------------------------------+
+| Register read or write racing a    | An interrupted write takes effect with its own address and data,   |
+| reset                              | or not at all (section 8.1). No ``reg_ack`` rises while either     |
+|                                    | domain is in reset.                                                |
++------------------------------------+--------------------------------------------------------------------+
+| Register request during a core     | No ``reg_ack`` rises until the core has left reset. The request is |
+| reset                              | then performed once.                                               |
++------------------------------------+--------------------------------------------------------------------+
+| Read and write of one address      | Requests are served one at a time in the order of the handshake,   |
+|                                    | so a read returns the last value written.                          |
++------------------------------------+--------------------------------------------------------------------+
+| Coefficient read after a write     | Returns the staged value, even before any chunk has used it.       |
++------------------------------------+--------------------------------------------------------------------+
+| Coefficient write during a sweep   | Takes effect in the staging copy. The sweep is not affected.       |
++------------------------------------+--------------------------------------------------------------------+
+| Core reset during a sweep          | The sweep is abandoned and starts again at the release.            |
++------------------------------------+--------------------------------------------------------------------+
+| Two ways of one partition hold the | The partition counts once toward that ID (section 4.7).            |
+| same ID                            |                                                                    |
++------------------------------------+--------------------------------------------------------------------+

@@ -1,0 +1,555 @@
+.. ===========================================================================
+.. specification.rst: block specification of the sketch engine
+.. ===========================================================================
+
+==========================
+Kohuhu-RSE Specification
+==========================
+
+Kohuhu-RSE is the similar-chunk sketch engine of a dedup and delta-compression
+controller. For each chunk of an incoming byte stream it finds a stored chunk
+that is similar enough to serve as the chunk's delta base. One engine takes two
+bytes per core cycle at 1.05 GHz on ASAP7, and the controller carries twelve of
+them to cover its 200 Gb/s ingest. Everything seen at the ports and registers,
+including the bit-exact function, is specified in *Kohuhu-RSE Interface*.
+
+
+1 Design
+========
+
+1.1 Function
+------------
+
+The top level takes a valid/ready stream of two-byte beats from the chunker. It
+rolls a 32-bit Rabin fingerprint over a 48-byte window at both byte positions of
+each beat and broadcasts both fingerprints to six identical partitions, one per
+super-feature. Each partition applies ``TRANSFORMS`` transforms of the form
+a*fp + b mod 2^32 at both positions and keeps the unsigned maximum of each
+transform over the chunk. At the chunk end it folds the maxima into a 32-bit
+super-feature and looks it up in a 4-way table of 256 sets held in four
+single-port SRAMs. The partition reports every valid way whose tag matches and
+then inserts the new chunk into the same set.
+
+The voter at the top counts, for each returned base ID, how many partitions
+returned it. It picks the base with the highest count and the newest base on a
+tie. The result (chunk ID, base ID and vote count) leaves on a valid/ready port.
+The transform coefficients sit behind a four-phase register port in its own
+clock domain, and their reset values come from a table indexed by the strapped
+instance index, so the engine runs without programming.
+
+1.2 Levels and instances
+------------------------
+
+The design has two levels, listed below with their planned cell counts.
+
+=========  =================  ========================================  ============  ==========================
+Level      Module             Instances                                 Cells         Macros
+=========  =================  ========================================  ============  ==========================
+Top        ``kohuhu_rse``     one                                       15,000        none
+Partition  ``rse_partition``  ``u_partition_0`` to ``u_partition_5``    26,000 each   four ``fakeram_256x64`` each
+Total                                                                   171,000       24
+=========  =================  ========================================  ============  ==========================
+
+The partition is hardened once, and all six instances share its netlist and
+layout. Its strapped input ``instance_index`` (0 to 5) selects its register
+addresses and reset coefficients. The top instantiates it with no parameter
+override. The top holds the input stage, the fingerprint, the broadcast and
+return pipelines, the voter, the result queue and the register port.
+
+1.3 Transforms
+--------------
+
+``TRANSFORMS`` is a parameter of ``rse_partition``, defined in ``rse_pkg``. It is
+planned at 3, and any value from 2 to 4 is accepted after trial synthesis. The
+value changes the partition's size, because each transform needs two 32-bit
+multiply-adds (one per byte position), but it does not change the throughput,
+the latency or the ports. The planned figure of 26,000 cells per partition is for
+three transforms. The trial synthesis result and the value chosen are recorded
+in the runs.
+
+
+2 Pipeline
+==========
+
+2.1 Stages
+----------
+
+The stream never stalls below the issue stage. The stages are listed below, with
+cycle 0 as the clock edge that accepts the last beat of a chunk at the chunk
+port.
+
+=========  ==========================  ==========================================================
+Edge       Level and place             Work
+=========  ==========================  ==========================================================
+1          top, southwest corner       Skid buffer and issue register
+2          top, spine centre           Beat register after the run along the spine
+3          top, spine centre           Window shift and fingerprint of both positions, registered
+                                       as the broadcast (the ``fp_*`` outputs are flops)
+4          partition, port edge        Input register, active coefficients loaded on a first beat
+5 to 7     partition                   Multiply-add (radix-4 Booth partial products of a with fp,
+                                       b as one more row, 4:2 compressor tree, final adder)
+8          partition                   Larger of the two positions per transform
+9          partition                   Compare-and-hold against the running maximum
+10         partition                   Fold into the super-feature, SRAM address and enable
+11         partition, SRAM             Read of all four ways
+12         partition                   Read words registered, tag compare, victim and ages,
+                                       ways 0 and 1 on ``match_``
+13         partition, SRAM             Write of the set, ways 2 and 3 on ``match_``
+13, 14     top, spine centre           Match capture (ways 0 and 1, then ways 2 and 3)
+15 to 18   top, over centre column     240 pairwise ID compares, counts and recency, selection
+                                       from 24 candidates to 4 and then to 1
+19         top, east end               Result queue write, ``out_valid`` rises
+=========  ==========================  ==========================================================
+
+The running maximum at edge 9 is the only loop in the datapath. It holds one
+32-bit compare and a multiplexer, because the two positions are already reduced
+at edge 8. The multiplier uses the modified Booth recoding of *Selected Topics of
+VLSI Design*, section 1.2, and the (4:2)-compressor tree of its section 2.4.2.
+
+2.2 Latency and throughput
+--------------------------
+
+The latency from the edge that accepts the last beat to the edge on which
+``out_valid`` rises is 19 cycles, against the specification's limit of 22. The
+three spare cycles are held for repeater stages that placement may call for, and
+any such stage is added to the stage table above. The exact definition used by
+verification is given in *Kohuhu-RSE Interface*, section 5.
+
+The engine accepts one beat per cycle as long as each chunk has three beats or
+more, which is two bytes per cycle for chunks of six bytes or more. Chunk ends
+are issued at least three cycles apart, so a shorter chunk is held at the issue
+stage. Result credits do not limit the rate while ``out_ready`` is high. A
+credit is held from the issue of a last beat at edge 1 until one cycle after its
+result leaves, about 20 cycles in all. At the minimum spacing of three cycles at
+most seven chunks hold credits, and eight are provided.
+
+2.3 Flow control
+----------------
+
+The only back-pressure point is a two-entry skid buffer at the chunk port, whose
+registered state drives ``in_ready``. The issue stage issues one beat per cycle
+from the skid buffer. It holds a beat with ``in_last`` until three cycles have
+passed since the previous issued chunk end and until a result credit is free.
+The partitions therefore see chunk ends at least three cycles apart, and no ready
+signal crosses a partition boundary. The result queue has eight entries and the
+issue stage holds eight credits, so the queue cannot overflow while ``out_ready``
+is low. A credit returns through a register in the spine when a result leaves
+the queue.
+
+Three control paths cross most of the die and are registered once in the spine
+to avoid a path of 400 to 520 um in one cycle. They are the credit return from
+the result queue to the issue stage (about 520 um), ``cfg_busy`` to ``in_ready``
+(about 440 um) and the ``cfg_`` bus from the register port to the partitions
+(about 400 um).
+
+2.4 Table entry and replacement
+-------------------------------
+
+Each table entry is one 64-bit word in one way's SRAM. It holds a valid bit, a
+2-bit age, the 24-bit tag and the 24-bit base ID, and 13 bits are written as
+zero. An invalid entry carries age 3. The victim is the lowest-numbered invalid
+way, or else the way of age 3. The new entry gets age 0 and every valid way
+younger than the victim ages by one, so the ages of a full set always form a
+permutation of 0 to 3. The bit layout and the update rule are given in
+*Kohuhu-RSE Interface*, section 4.6.
+
+The ``fakeram_256x64`` macro has one port and no write mask. The write at edge 13
+therefore rewrites all four ways from the read words registered at edge 12. Reads
+happen at edge 11 and writes at edge 13 of each chunk end, and chunk ends are at
+least three cycles apart, so the next read sees the previous write and no bypass
+is needed. The kit's behavioural model of this macro ORs the write data into the
+stored word and drives X on its output while ``ce_in`` is low. The project uses
+its own model of the macro, which overwrites the addressed word and holds its
+output, and names it as the macro's model at both levels.
+
+2.5 Table clear and sweep
+-------------------------
+
+After a core reset, and on a table-clear command, each partition writes all
+256 sets invalid in 256 cycles with ``cfg_busy`` high. A clear command first
+stops the issue stage and waits until the last issued chunk end has passed its
+table write at edge 13, and only then starts the sweep. Chunks whose last beat
+was issued before the command are looked up and inserted, and any later chunk
+sees an empty table. No beat is issued while a clear is pending or any partition
+is busy, and ``in_ready`` stays low until every partition has finished.
+
+
+3 Clocks, modes and resets
+==========================
+
+3.1 Modes
+---------
+
+The design has two modes, listed below. Clock uncertainty is 30 ps for setup and
+8 ps for hold in both. Timing is closed at SS, 0.63 V, 100 C, with hold also
+checked at FF.
+
+=======  ===========  ===============  =========  ===========  ==========================
+Mode     clk period   reg_clk period   scan_en    test_mode    Use
+=======  ===========  ===============  =========  ===========  ==========================
+func     0.952 ns     5.0 ns           0          0            Operation, 1.05 GHz and 200 MHz
+shift    10 ns        10 ns            1          1            Scan shift at 100 MHz
+=======  ===========  ===============  =========  ===========  ==========================
+
+``reg_clk`` is asynchronous to ``clk``. Each crossing between them goes through
+the register port's four-phase handshake and the synchronizer wrapper.
+
+3.2 Clock structure
+-------------------
+
+``clk`` enters at the southwest corner. Its tree has two branches. One branch
+feeds the six partition ``clk`` pins, which sit at the centre of each
+partition's port edge, and it is balanced to the same arrival at all six pins. The
+other branch feeds the top's registers along the spine. It is made late on
+purpose, so that the top's registers stay within the hierarchy's skew of the
+partition registers. ``reg_clk`` enters on the east edge and stays at the east
+end with the register port.
+
+The clock budgets at the slow corner are listed below, measured from the top
+``clk`` pin.
+
+=======================================  ====================  ======================
+Item                                     Budget                Derived arrival
+=======================================  ====================  ======================
+Partition ``clk`` pins                   300 ps, within 10 ps  295 to 305 ps
+Partition clock insertion                at most 260 ps        200 to 260 ps
+Skew within a partition                  at most 80 ps         60 ps (tree)
+Partition registers                                            495 to 565 ps
+Top registers                            500 to 590 ps         500 to 590 ps
+Clock insertion from the top pin         at most 595 ps        590 ps (latest)
+Skew across the hierarchy                at most 100 ps        95 ps
+=======================================  ====================  ======================
+
+The partition tree is held to 60 ps of skew within the 80 ps limit, because the
+10 ps spread of its pins adds to it across instances. The earliest register of
+the hierarchy must arrive no earlier than 490 ps (590 ps less 100 ps). With pins
+as early as 295 ps, the partition's shortest insertion must therefore be at least
+195 ps. The partition tree is built for 200 to 260 ps, and a faster tree is
+delayed at its root. The top's registers
+are clocked late for the same reason. The project's flat timing script checks
+insertion and skew within each partition and across the hierarchy at both
+corners. The measured figures are recorded in the runs.
+
+The port budgets of section 6.2 count from the mean clock arrival at the top's
+registers, not from the ``clk`` pin. The port registers are therefore clocked
+close to that mean, like the other top registers.
+
+3.3 Resets
+----------
+
+``rst_n`` resets the core and ``reg_rst_n`` the register port's ``reg_clk``
+side. Each reset is asserted asynchronously and released through a two-flop
+synchronizer in its domain. ``test_mode`` bypasses both synchronizers, so
+scan shift never toggles a reset. The top pipelines the synchronized core reset
+through two registers in the spine into the partitions, where it is a
+synchronous reset. Flops with a reset use a synchronous reset from the
+synchronized reset, except the synchronizer stages, which clear asynchronously.
+
+A reset of one domain alone leaves the other domain's half of the handshake in a
+defined state, and no port accepts a transfer while the logic behind it is in
+reset. The behaviour of each reset and its minimum length are given in
+*Kohuhu-RSE Interface*, section 8.
+
+3.4 Scan and clock gating
+-------------------------
+
+Full scan covers all flops except the synchronizer first stages. The core has
+eight chains on ``clk``, each passing through top flops and three partition
+chain slots, and the register port has one chain on ``reg_clk``. The chain order
+is given in *Kohuhu-RSE Integration Notes*, section 4.
+
+Clock gates are ICG cells behind the wrapper ``rse_clock_gate``, and each takes
+``scan_en`` as its test enable. Registers are gated per pipeline stage by valid,
+and the coefficient, window and voter registers by their enables. Every enable
+of a gate whose registers take a reset value includes the reset, because the
+resets are synchronous and a closed gate would block them.
+
+
+4 Floorplan
+===========
+
+All coordinates are in micrometres, with the origin at the southwest corner of
+the die. The sizes below are a first plan, and the first synthesis sets them
+again.
+
+4.1 Partition
+-------------
+
+The partition outline is derived from its cell and macro area as follows.
+
+===========================================  ===============================
+Quantity                                     Value
+===========================================  ===============================
+Standard cells                               26,000 at about 0.11 um2
+Cell area                                    2,860 um2
+SRAMs (``fakeram_256x64``, 16.72 x 42.0 um)  4 at 702 um2, 2,808 um2
+Cells and macros                             5,668 um2
+Starting utilization                         53%
+Core area                                    10,694 um2
+Core at 2:1                                  about 146 x 73 um
+Partition outline                            148 x 74 um
+===========================================  ===============================
+
+The outline is rounded up to 148 x 74 um, which is also the pitch of the top's
+grid. All partition ports sit on the north edge, with the broadcast inputs and
+the match outputs centred and ``clk`` at the centre. The port count is 211.
+
+The four SRAMs stand upright (42.0 um tall) against the south edge as two
+back-to-back pairs, with a channel of at least 20 um between the pairs. The
+macro's pins are on one long edge, so the orientation of each SRAM is chosen to
+turn its pin edge toward logic. The order from west to east is listed below.
+
+===  ================  ===========  ====================================
+Way  Place             Orientation  Pin edge faces
+===  ================  ===========  ====================================
+0    west pair, outer  R0           west, toward the western multipliers
+1    west pair, inner  MY           east, into the centre channel
+2    east pair, inner  R0           west, into the centre channel
+3    east pair, outer  MY           east, toward the eastern multipliers
+===  ================  ===========  ====================================
+
+The lookup logic sits in the centre channel and above the SRAMs, and the
+multipliers fill the two sides. Signals and supply use M1 to M6.
+
+4.2 Top
+-------
+
+The top die is 492 x 160 um. Its width is three partition columns of 148 um with
+12 um channels between them and 12 um margins on the west and east edges
+(3 x 148 + 4 x 12). Its height is two rows of 74 um around a 12 um spine
+(2 x 74 + 12). The six instances are placed as listed below.
+
+=================  ======================  ===========  ========  ========
+Instance           Lower-left corner       Orientation  Row       Column
+=================  ======================  ===========  ========  ========
+``u_partition_0``  (12, 0)                 R0           south     0
+``u_partition_1``  (172, 0)                R0           south     1
+``u_partition_2``  (332, 0)                R0           south     2
+``u_partition_3``  (12, 86)                MX           north     0
+``u_partition_4``  (172, 86)               MX           north     1
+``u_partition_5``  (332, 86)               MX           north     2
+=================  ======================  ===========  ========  ========
+
+The north row is mirrored about the x axis, so every port edge faces the spine
+(y = 74 to 86) and the SRAM bands lie along the north and south die edges. The
+spine and the channels hold the top logic and route signals on M1 to M7.
+
+``clk``, ``rst_n``, ``in_*`` and the scan ports (67 pins) enter on the west edge
+near the southwest corner, on the chunker's side. ``out_*``, ``reg_*`` and
+``reg_clk`` (130 pins) leave on the east edge, toward the delta encoder. The
+skid buffer and issue stage sit at the southwest corner. The window, the
+fingerprint and the broadcast register sit at the spine centre (x = 246), so
+only the beat crosses the west half of the spine and the fingerprint fans out
+from the centre. The voter sits over the centre column and spreads along the
+spine. The result queue and the register port sit at the east end.
+
+4.3 Spine cut count
+-------------------
+
+Every horizontal top-level wire runs in the spine on M2, M4 and M6, because the
+partitions block M1 to M6 and M7 is vertical. Each vertical cut of the spine must
+therefore carry at most 60% of its usable tracks. The usable tracks of the 12 um
+spine are derived below from the ASAP7 technology LEF and the platform's track
+file.
+
+=====  ===============================  ===========  =====================================  ========
+Layer  Track pitch                      Raw tracks   Subtracted                             Usable
+=====  ===============================  ===========  =====================================  ========
+M2     7 tracks per 0.270 um row        308          44, on the follow-pin rails            264
+M4     0.048 um                         250          8 at tap stacks, 2 at partition edges  240
+M6     0.064 um                         187          8 at tap stacks, 2 at partition edges  177
+Total                                   745                                                 681
+=====  ===============================  ===========  =====================================  ========
+
+The spine holds 44 cell rows. The track file places seven M2 tracks in each row,
+and one of them lies on the row boundary under the M2 follow-pin rail. The top
+has no supply straps below M8, so the spine's rails are tied to the M8 straps in
+tap columns (section 5.1). Each tap column holds four single-cut stacks, and a
+stack pad blocks up to two tracks on each of M4 and M6. One track on M4 and one
+on M6 is lost next to each partition edge to the spacing from the partition's
+obstruction. The 60% limit is 408 tracks, and the remaining 40% is left for the
+spine's cells, their pin access and detours.
+
+Tapping each rail with its own stack would cost two M4 and two M6 tracks per
+rail and leave 517 usable tracks. Cuts B and C below would then stand at 62.5%
+and 63.8%, so the tap columns of section 5.1 are part of the floorplan and not a
+choice of the power grid script.
+
+The wire groups that run along the spine are listed below, with the cuts they
+cross. Cut A is at x = 12 (west margin to column 0), cut B at x = 166 (channel
+between columns 0 and 1), cut C at x = 326 (channel between columns 1 and 2) and
+cut D at x = 480 (column 2 to the east margin).
+
+=================================  =====  ====  ====  ====  ====
+Group                              Wires  A     B     C     D
+=================================  =====  ====  ====  ====  ====
+Beat to the spine centre           45     45    45
+Broadcast to column 0              93           93
+Broadcast to column 2              93                 93
+Match returns of column 0          102          102
+Match returns of column 2          102                102
+Voter result to the result queue   52                 52    52
+``cfg_`` bus                       43           43    43    43
+``cfg_rdata`` and ``cfg_busy``     9            9     9     9
+Issue control                      3      3     3     3     3
+Core reset                         2      2     2     2     2
+Scan                               20     20    20    20    20
+``clk`` trunks                     6      6     6     6     3
+Total                                     76    323   330   132
+=================================  =====  ====  ====  ====  ====
+
+The beat is 16 data bits, 2 mask bits, last, the 24-bit ID, valid and first.
+Each broadcast branch carries the 93 ``fp_*`` bits (valid, first, last, 2 mask
+bits, two 32-bit values and the 24-bit chunk ID), and each partition returns 51
+``match_`` bits (valid, 2 hits, 48 ID bits). The voter result is valid, the
+chunk and base IDs and the 3-bit count. The ``cfg_`` bus is valid, write, clear,
+8 address and 32 data bits. Issue control is the credit return, the issue stop
+and the issue report to the register port. The core reset is the top's
+synchronized reset and the partition reset pipeline. Scan is the nine chains out
+and back, ``scan_en`` and ``test_mode``, and the two ``clk`` trunks are counted
+at three tracks each.
+
+The counts against the usable tracks and the 60% limit are listed below.
+
+=====  ===========================  =====  ======  ==========  ===============
+Cut    Position                     Wires  Usable  Share       Margin to 60%
+=====  ===========================  =====  ======  ==========  ===============
+A      x = 12                       76     681     11.2%       332
+B      x = 166                      323    681     47.4%       85
+C      x = 326                      330    681     48.5%       78
+D      x = 480                      132    681     19.4%       276
+=====  ===========================  =====  ======  ==========  ===============
+
+The counts are upper bounds for scan and clock. Every scan chain is counted out
+and back across each cut, although chains 0 and 4 stay in column 0, and the
+``clk`` trunks are counted for a double-width, double-spacing rule. The six
+``cfg_rdata`` buses and ``cfg_busy`` signals must be ORed column by column as
+they pass along the spine, so that nine wires cross each cut instead of nine per
+partition.
+
+Cut C is the busiest of the four because the column 2 broadcast and returns meet
+the voter result there. The closer case lies inside the centre column, where the
+voter's own wiring joins about 176 wires of through traffic (the broadcast branch
+to one side, the ``cfg_`` bus and its return, control, reset, scan and clock).
+That leaves room for 232 of the voter's wires at any cut through it. The voter
+must not split its 24 captured candidates evenly across a cut, since that needs
+300 wires (12 candidates of 25 bits) and gives 69.9%. Taking the returns of the
+three partitions on one side across the cut in their two-cycle form (153 wires)
+with their partial counts (36 wires) gives about 365 wires (53.6%). The voter's
+arrangement is fixed with the top floorplan, and its cut is counted again from
+the first top placement. The global route of the top must show no overflow in
+the spine.
+
+
+5 Power
+=======
+
+5.1 Grid
+--------
+
+The partition's grid uses M1 to M6, with follow-pin rails on M1 and M2 and straps
+on M5 and M6. Its M6 straps are the supply pins of the abstract. The top's grid
+uses M8 and M9 over the whole die and reaches the partitions' M6 straps through
+stacked vias. The SRAM bands along the north and south die edges draw the
+highest current density, so M8 and M9 are denser over them. Each SRAM is assumed
+to draw 4 mW.
+
+The spine's rails reach the M8 straps in tap columns. Each tap column holds one
+short M3 strap per supply net, which ties together the rails of that net across
+the spine, and each M3 strap rises to the M8 strap of its net through two
+single-cut stacks. This keeps the stacks,
+which block horizontal tracks, to four per column (section 4.3).
+
+The chip's bumps are assumed 50 um apart per rail, which gives about 30 bumps of
+each rail over the die. Each bump feeds the M9 straps under its 16 um pad at
+several points, to avoid a single feed point per bump.
+
+5.2 IR budget
+-------------
+
+The static IR limit is 2% per rail in total. The drops of the two levels add, so
+the limit is shared between them as listed below, at the 0.63 V of the slow
+corner.
+
+=========  ========  =========
+Level      Share     Drop
+=========  ========  =========
+Partition  0.5%      3.15 mV
+Top        1.5%      9.45 mV
+Total      2.0%      12.6 mV
+=========  ========  =========
+
+The 24 SRAMs alone draw 96 mW (152 mA) under the 4 mW assumption. The split is
+revised once after the first top-level static IR analysis, and the revision is
+recorded in the runs.
+
+
+6 Budgets
+=========
+
+6.1 Implementation targets
+--------------------------
+
+The implementation targets are listed below. They hold at each level unless the
+table says otherwise.
+
+================================  =======================================================
+Item                              Target
+================================  =======================================================
+Cells                             26,000 per partition, 15,000 at the top, 171,000 in total
+SLVT share                        at most 25% of the cells of each level
+Partition utilization             53% at the start of placement, cells and macros over the core
+Partition routing                 M1 to M6
+Top routing                       M1 to M7 for signals, M8 and M9 for supply
+Top channels                      at most 12 um wide
+================================  =======================================================
+
+The multipliers and the compare-and-hold loop are the paths most likely to call
+for SLVT cells, and the cap applies to each level separately. Measured cell
+counts, SLVT shares and utilization are recorded in the runs.
+
+6.2 Port budgets at the top
+---------------------------
+
+The top's port budgets are listed below. Each applies to inputs and outputs of
+its group, as input and output delay, in the ``func`` mode.
+
+=============  ===========  =================  ===============
+Ports          Clock        Delay (both ways)  Remaining path
+=============  ===========  =================  ===============
+``in_*``       ``clk``      430 ps             522 ps
+``out_*``      ``clk``      380 ps             572 ps
+``reg_*``      ``reg_clk``  2.5 ns             2.5 ns
+=============  ===========  =================  ===============
+
+The remaining path is the period less the delay, before uncertainty and OCV.
+Each delay counts from the mean clock arrival at the top's registers.
+
+6.3 Partition port budgets
+--------------------------
+
+Each partition instance sees a different clock arrival and wire length at its
+ports, because the clock and the chunk input enter at one corner. A budget taken
+from one placement would break another. The partition's port budgets are
+therefore written once from the worst of the six placements, and the partition
+is closed once against them. They are revised once after the first flat run. The
+revision record keeps the old and new budgets and each instance's worst boundary
+slack before and after. The derivation and the record are kept in
+*Partition Port Budgets*.
+
+The design is complete when flat timing with extracted parasitics, across the
+top and all six instances, meets at the slow and fast corners on the revised
+budgets.
+
+
+7 Verification
+==============
+
+A reference model in Python implements the function bit for bit and generates
+the expected results, which the self-checking testbench of the top level
+compares against each result. The testbench also checks the handshakes, the
+latency and the resets, and it tests the partitions where they stand. Its
+workload run streams chunks of even length between 64 and 4096 bytes with
+``out_ready`` held high and reports ``FIGURE bytes_per_cycle`` and
+``FIGURE latency_cycles`` (the worst latency of the run). The figures are
+recorded in the runs.
