@@ -5,7 +5,7 @@
 package rse_pkg;
 
   // Engine size
-  localparam int TRANSFORMS_DEFAULT = 3;
+  localparam int TRANSFORMS_DEFAULT = 4;
   localparam int PARTITIONS         = 6;
   localparam int WAYS               = 4;
 
