@@ -27,9 +27,9 @@ register transfer run also takes ``+reset=KIND``.
 | 1   | The kit's behavioural model of               | serious  | The project's own model of the macro         | ``+test=overflow`` (sweeps after   |
 |     | ``fakeram_256x64`` ORs the write data into   |          | overwrites the addressed word and holds its  | reset and by command, eviction of  |
 |     | the stored word, starts at X and drives X    |          | output, and it is named as the macro's model | full sets, checked against the     |
-|     | while ``ce_in`` is low. The sweep writes 0   |          | at both levels. The read words of all four   | reference model). Four-state       |
-|     | into X and the word stays X, so the first    |          | ways are registered at edge 12, and the      | Icarus run (no unknown control     |
-|     | lookup returns X. An eviction stores the OR  |          | write of edge 13 takes its data from them.   | output after reset).               |
+|     | while ``ce_in`` is low. The sweep writes 0   |          | at both levels. The write of edge 13 takes   | reference model). Four-state       |
+|     | into X and the word stays X, so the first    |          | all four ways from the read words, through   | Icarus run (no unknown control     |
+|     | lookup returns X. An eviction stores the OR  |          | the new set registered at edge 12.           | output after reset).               |
 |     | of the old and new tags, and ages only grow. |          |                                              |                                    |
 +-----+----------------------------------------------+----------+----------------------------------------------+------------------------------------+
 | 2   | A sweep that writes invalid entries with age | serious  | Invalid entries carry age 3. The victim is   | ``+test=overflow`` (more than four |
@@ -57,8 +57,8 @@ register transfer run also takes ``+reset=KIND``.
 |     | is captured. The ``clk`` side still sees the |          | ``reg_clk`` registers without reset, loaded  | ``+reset=core``,                   |
 |     | synchronized request and samples             |          | at the edge that captures the request, and   | ``+reset=register`` and            |
 |     | ``reg_addr``, ``reg_wdata`` and              |          | the ``clk`` side reads only them. Read data  | ``+reset=both`` (each reset in     |
-|     | ``reg_write`` while the master changes them, |          | sits in a register that ``rst_n`` does not   | every cycle of a register write,   |
-|     | so a random coefficient or a spurious clear  |          | clear. An interrupted transfer completes     | coefficients read back).           |
+|     | ``reg_write`` while the master changes them, |          | sits in a register that ``rst_n`` does not   | every cycle of a register write    |
+|     | so a random coefficient or a spurious clear  |          | clear. An interrupted transfer completes     | and read, coefficients read back). |
 |     | is written.                                  |          | with its own data or has no effect           |                                    |
 |     |                                              |          | (*Kohuhu-RSE Interface*, section 8.1).       |                                    |
 +-----+----------------------------------------------+----------+----------------------------------------------+------------------------------------+

@@ -77,16 +77,19 @@ first beat accepted after a last beat, start a chunk. The chunker issues chunk
 IDs in increasing order modulo 2^24, and the engine relies on this only for the
 tie rule of section 4.7.
 
-``in_ready`` is 0 in the following cases:
+``in_ready`` is registered and gated only by the core reset. It is 1 when the
+two-entry skid buffer is not full and the issue stage is not stopped. The stop
+covers a table clear from its drain to the end of its sweep, and every cycle in
+which a partition is busy. ``in_ready`` is therefore 0 in the following cases:
 
 * while ``rst_n`` is asserted, from the moment of assertion,
-* after a core reset and during each table sweep, until all partitions have
-  finished its sweep,
-* while the two-entry skid buffer is full.
+* after a core reset, until every partition has finished its sweep (section 8.1),
+* during a table clear, from before the acknowledge of the write to CONTROL
+  until every partition has finished its sweep,
+* while the skid buffer is full.
 
-Whether ``in_ready`` also falls while a table clear drains, before its sweep
-starts, is left to the implementation. Beats accepted then are held and see the
-empty table (section 9).
+Beats that wait in the skid buffer during a clear are issued after the sweep
+and see the empty table (section 9).
 
 
 3 Result port
@@ -263,9 +266,14 @@ The register port uses a four-phase handshake on ``reg_clk``:
 
 Every request is acknowledged, including writes to read-only or reserved
 addresses, which are ignored. The number of cycles to the acknowledge is not
-fixed, because the request crosses into the ``clk`` domain and back, and a
-partition read collects four bytes. ``reg_rdata`` is not reset and holds the last
-read value until the next read.
+fixed, because the request crosses into the ``clk`` domain and back. Once the
+``clk`` side has taken a request, a write or a read of 0x00 to 0x0F completes one
+``clk`` cycle later, and a read of 0x10 or above takes 8 cycles, because it
+collects four bytes from the partitions. Every access sends exactly one command
+on the partitions' ``cfg_`` bus, and only the owner of the address acts on it.
+An access starts only after the partitions have left reset. ``reg_rdata`` is not
+reset. It loads only when the acknowledge of a read rises and holds its value
+until the next read.
 
 6.2 Register map
 ----------------
@@ -277,11 +285,11 @@ partition (0 to 5) and t the transform (0 to ``TRANSFORMS`` - 1).
 Address             Name            Access  Reset           Content
 ==================  ==============  ======  ==============  ==============================================
 0x00                IDENT           RO      0x4B52_5345     Identification (ASCII "KRSE")
-0x01                CONFIG          RO      0x0000_0063     Bits 3:0 ``TRANSFORMS``, bits 7:4 the
-                                                            partition count (6), others 0. The reset
-                                                            value is for ``TRANSFORMS`` = 3.
+0x01                CONFIG          RO      0x0000_0064     Bits 3:0 ``TRANSFORMS`` (4), bits 7:4 the
+                                                            partition count (6), others 0
 0x02                CONTROL         WO      0               Writing bit 0 = 1 issues a table clear.
-                                                            Reads 0.
+                                                            The write is ignored while STATUS bit 0
+                                                            is 1. Reads 0.
 0x03                STATUS          RO      1, then 0       Bit 0 is 1 while a table clear or the
                                                             post-reset sweep is in progress
 0x04 to 0x0F        reserved                0               Read 0, writes ignored
@@ -308,9 +316,8 @@ n = 4p + t + 1,
 
     b_t(p) = (0x7F4A7C15 * n) mod 2^32.
 
-The values for the six partitions are listed below. At ``TRANSFORMS`` = 3, the
-rows t = 0 to 2 are used and the addresses of t = 3 are reserved. At 2, only
-t = 0 and 1 are used, and at 4 all rows are used.
+The values for the six partitions are listed below. With ``TRANSFORMS`` = 4,
+every row is in use.
 
 =========  ===  ====  =========  ===============  =========  ===============
 Partition  t    n     Address    a_t (reset)      Address    b_t (reset)
@@ -361,7 +368,8 @@ Port                Dir   Width  Function
 ``fp_valid``        in    1      Broadcast beat valid
 ``fp_first``        in    1      First beat of a chunk
 ``fp_last``         in    1      Last beat of a chunk
-``fp_mask``         in    2      11 for two positions, 01 for position 0 only (last beat only)
+``fp_mask``         in    2      11 for two positions and in idle cycles, 01 for position 0
+                                 only (last beat only)
 ``fp_value0``       in    32     Fingerprint at the beat's first position
 ``fp_value1``       in    32     Fingerprint at the beat's second position
 ``fp_chunk_id``     in    24     Chunk ID when ``fp_last`` is 1, otherwise 0
@@ -382,7 +390,10 @@ Port                Dir   Width  Function
 ==================  ====  =====  ============================================================
 
 Every output is driven directly by a flop, and every input other than ``rst_n``
-and ``instance_index`` is captured by a flop before any logic. The partition
+and ``instance_index`` is captured by a flop before any logic. The only
+exception is the enable of three clock gates. ``fp_valid`` gates the input
+register, ``cfg_valid`` the request register, and ``fp_valid`` with ``fp_first``
+the load of the active coefficients. The partition
 sees one broadcast beat per cycle while ``fp_valid`` is 1, with chunk ends at
 least three cycles apart and no back-pressure. The top does not send
 ``cfg_clear`` while a chunk end lies between the partition's input register and
@@ -397,7 +408,10 @@ on each partition that does not own the address, ``cfg_rdata`` is 0, and the top
 ORs the six buses. A ``cfg_clear`` pulse starts a 256-cycle sweep. ``cfg_busy`` is
 1 from the cycle after the pulse is sampled through the last sweep write, and
 also while ``rst_n`` is low and through the sweep that starts at each reset
-release.
+release. If the pulse is sampled at edge n, ``cfg_busy`` rises after edge n+1,
+and the sweep's writes are issued at edges n+2 to n+257, so ``cfg_busy`` falls
+after edge n+258. If ``rst_n`` is first sampled high at edge R, ``cfg_busy``
+falls after edge R+256.
 
 For a chunk end sampled at the partition input at edge 4, ``match_valid`` is 1
 after edges 12 and 13. After edge 12, ``match_hit`` = {hit1, hit0} and
@@ -424,46 +438,61 @@ Reset                      Effect
                            every partition. Chunks in flight and queued results are lost, and
                            the next beat accepted starts a chunk. Staging and active
                            coefficients return to their reset values. ``in_ready`` and
-                           ``out_valid`` fall at once. After release each partition sweeps
-                           its table, and ``in_ready`` rises when all sweeps have finished.
-                           The register port's ``reg_clk`` side keeps its state.
-``reg_rst_n`` alone        The ``reg_clk`` side of the register port is cleared, and
-                           ``reg_ack`` falls at once. ``reg_rdata`` keeps its value. The
-                           chunk and result ports, the coefficients and the table are not
-                           affected.
+                           ``out_valid`` fall at once, and the partitions enter reset two
+                           ``clk`` cycles later. The read data registers of the register
+                           port are not reset, and its ``reg_clk`` side keeps its state.
+                           Counting the first ``clk`` edge after the release as edge 1,
+                           the partitions leave reset at edge 5, their sweeps end at edge
+                           261 and ``in_ready`` rises after edge 264.
+``reg_rst_n`` alone        ``reg_ack`` falls at once, and the request and acknowledge flops
+                           of the ``reg_clk`` side clear at its next edge. The holding
+                           registers do not load during the reset. ``reg_rdata`` keeps its
+                           value. The chunk and result ports, the coefficients and the table
+                           are not affected.
 Both                       Both effects above.
 =========================  ==================================================================
 
 A register transfer interrupted by either reset takes effect with its own address
 and data, or not at all, as follows:
 
-* ``reg_rst_n`` alone. If the request had reached the ``clk`` side, the access
-  completes there with the held address and data. Otherwise it has no effect.
-  The ``clk`` side then sees the request fall and clears its acknowledge.
-* ``rst_n`` alone. The ``clk`` side forgets the request and clears its
-  acknowledge, and ``reg_ack`` falls within one ``clk`` cycle and two
-  ``reg_clk`` cycles. If
+* ``reg_rst_n`` alone. The request flop holds a captured request for at least
+  one ``reg_clk`` cycle, which spans several ``clk`` edges, so the ``clk`` side
+  always sees it. A captured write completes with its held address and data. A
+  captured read is performed but not acknowledged, and neither is any access
+  whose request fell before it finished. A request not yet captured has no
+  effect. The ``clk`` side then sees the request fall and clears its
+  acknowledge.
+* ``rst_n`` alone. The request synchronizer of the ``clk`` side clears at once,
+  and the access state and the acknowledge clear at the next ``clk`` edge.
+  ``reg_ack`` falls within one ``clk`` cycle and two ``reg_clk`` cycles. If
   ``reg_req`` is still high when the core leaves reset, the access is performed
-  once after the release with the held address and data.
+  once, after the partitions have left reset, with the held address and data.
 * Both. The request is forgotten on both sides. A write that reached the
   coefficient registers before ``rst_n`` was asserted is overwritten with the
   reset value.
 
 In each case a request that is still high once its domain has left reset is
 taken as a new request and performed once, with the address and data then on
-the port.
+the port. After ``reg_rst_n`` it is captured at the first ``reg_clk`` edge after
+the synchronizer releases.
 
 The held address and data are taken at the ``reg_clk`` edge that captures the
 request, into registers without reset that do not load while the ``reg_clk``
-side is in reset.
+side is in reset. The request flop and the load of the holding registers both
+depend on the synchronized ``reg_rst_n`` at that edge. If ``reg_rst_n`` is
+asserted within the setup or hold window of the edge that captures
+``reg_req``, the two can disagree, and the request may then be performed with
+the previous request's address and data. This is the metastability window of an
+asynchronous reset assertion, and the design does not guard against it beyond
+its synchronizers.
 
 No port accepts a transfer while the logic behind it is in reset. ``in_ready``
 and ``out_valid`` are 0 from the assertion of ``rst_n`` until after its release.
 No ``reg_ack`` rises while either reset is asserted or either synchronizer has
 not yet released. A request raised in the first cycle after a reset ends is
-captured once its domain has left reset and is then completed normally. A beat offered in the first cycle after ``rst_n`` ends waits
-until ``in_ready`` rises after the sweep, about 260 cycles later, and verification
-waits for ``in_ready`` rather than counting cycles.
+captured once its domain has left reset and is then completed normally. A beat
+offered in the first cycle after ``rst_n`` ends waits until ``in_ready`` rises
+after the sweep.
 
 8.2 Minimum lengths
 -------------------
@@ -553,8 +582,9 @@ correct and a testbench must accept both.
 | Table clear with ``out_ready`` low | Eight results stay queued and the ninth chunk's last beat waits    |
 | and eight results queued           | for a credit, so the ninth chunk sees the empty table.             |
 +------------------------------------+--------------------------------------------------------------------+
-| Table clear during a clear         | The table is empty afterwards either way. Whether a second sweep   |
-|                                    | runs is free, and STATUS shows when the clear has finished.        |
+| Table clear during a clear         | A clear written while STATUS bit 0 is 1, which includes the sweep  |
+|                                    | after a core reset, is ignored. No chunk is issued before the      |
+|                                    | running sweep ends, so the table is empty afterwards.              |
 +------------------------------------+--------------------------------------------------------------------+
 | Chunk ends fewer than three cycles | The issue stage holds the later last beat until three cycles have  |
 | apart                              | passed. Results leave in chunk order, and ``in_ready`` falls if    |
@@ -569,7 +599,7 @@ correct and a testbench must accept both.
 |                                    | domain is in reset.                                                |
 +------------------------------------+--------------------------------------------------------------------+
 | Register request during a core     | No ``reg_ack`` rises until the core has left reset. The request is |
-| reset                              | then performed once.                                               |
+| reset                              | then performed once, after the partitions have left reset.         |
 +------------------------------------+--------------------------------------------------------------------+
 | Read and write of one address      | Requests are served one at a time in the order of the handshake,   |
 |                                    | so a read returns the last value written.                          |

@@ -56,16 +56,33 @@ addresses and reset coefficients. The top instantiates it with no parameter
 override. The top holds the input stage, the fingerprint, the broadcast and
 return pipelines, the voter, the result queue and the register port.
 
+Trial synthesis of the top, with the partitions as black boxes, gives about
+21,100 cells, of which about 18,400 are in the voter. This is a trial result
+against the planned 15,000 cells and does not change the plan. The
+specification's ceiling for the top is 30,000 cells.
+
 1.3 Transforms
 --------------
 
-``TRANSFORMS`` is a parameter of ``rse_partition``, defined in ``rse_pkg``. It is
-planned at 3, and any value from 2 to 4 is accepted after trial synthesis. The
-value changes the partition's size, because each transform needs two 32-bit
-multiply-adds (one per byte position), but it does not change the throughput,
-the latency or the ports. The planned figure of 26,000 cells per partition is for
-three transforms. The trial synthesis result and the value chosen are recorded
-in the runs.
+``TRANSFORMS`` is a parameter of ``rse_partition``, and its default
+``TRANSFORMS_DEFAULT`` is defined in ``rse_pkg``. The plan set it at 3 and
+accepted any value from 2 to 4 after trial synthesis. The value changes the
+partition's size, because each transform needs two 32-bit multiply-adds (one per
+byte position), but it does not change the throughput, the latency or the ports.
+
+Trial synthesis of the partition with the project's synthesis script gave the
+cell counts below, before scan insertion and placement.
+
+==============  ==============  ==============================
+``TRANSFORMS``  Multiply-adds   Cells (trial synthesis)
+==============  ==============  ==============================
+2               4               10,801
+3               6               15,250
+4               8               19,647
+==============  ==============  ==============================
+
+Four transforms come nearest the planned 26,000 cells per partition, so
+``TRANSFORMS`` is 4. Every coefficient address of t = 0 to 3 is then in use.
 
 
 2 Pipeline
@@ -92,8 +109,8 @@ Edge       Level and place             Work
 9          partition                   Compare-and-hold against the running maximum
 10         partition                   Fold into the super-feature, SRAM address and enable
 11         partition, SRAM             Read of all four ways
-12         partition                   Read words registered, tag compare, victim and ages,
-                                       ways 0 and 1 on ``match_``
+12         partition                   Tag compare, victim and ages from the read words, new
+                                       set registered, ways 0 and 1 on ``match_``
 13         partition, SRAM             Write of the set, ways 2 and 3 on ``match_``
 13, 14     top, spine centre           Match capture (ways 0 and 1, then ways 2 and 3)
 15 to 18   top, over centre column     240 pairwise ID compares, counts and recency, selection
@@ -126,9 +143,9 @@ most seven chunks hold credits, and eight are provided.
 2.3 Flow control
 ----------------
 
-The only back-pressure point is a two-entry skid buffer at the chunk port, whose
-registered state drives ``in_ready``. The issue stage issues one beat per cycle
-from the skid buffer. It holds a beat with ``in_last`` until three cycles have
+The only back-pressure point is a two-entry skid buffer at the chunk port. Its
+registered state, together with the stop of the issue stage, drives
+``in_ready``. The issue stage issues one beat per cycle from the skid buffer. It holds a beat with ``in_last`` until three cycles have
 passed since the previous issued chunk end and until a result credit is free.
 The partitions therefore see chunk ends at least three cycles apart, and no ready
 signal crosses a partition boundary. The result queue has eight entries and the
@@ -154,7 +171,9 @@ permutation of 0 to 3. The bit layout and the update rule are given in
 *Kohuhu-RSE Interface*, section 4.6.
 
 The ``fakeram_256x64`` macro has one port and no write mask. The write at edge 13
-therefore rewrites all four ways from the read words registered at edge 12. Reads
+therefore rewrites all four ways. The tag compare, the victim and the new ages
+are taken from the macro's read words in the cycle after edge 11, and the new set
+is registered at edge 12. Reads
 happen at edge 11 and writes at edge 13 of each chunk end, and chunk ends are at
 least three cycles apart, so the next read sees the previous write and no bypass
 is needed. The kit's behavioural model of this macro ORs the write data into the
@@ -172,6 +191,13 @@ table write at edge 13, and only then starts the sweep. Chunks whose last beat
 was issued before the command are looked up and inserted, and any later chunk
 sees an empty table. No beat is issued while a clear is pending or any partition
 is busy, and ``in_ready`` stays low until every partition has finished.
+
+The drain is a fixed 15 cycles. It covers a chunk end issued up to one cycle
+after the command, whose table write follows twelve cycles later. ``cfg_clear``
+is then sent through the spine, and the clear holds the issue stage for seven
+more cycles, until the partitions' ``cfg_busy`` has come back through the spine.
+From then on ``cfg_busy`` holds it until every sweep has ended. The stop is
+registered in the spine and also holds ``in_ready`` low.
 
 
 3 Clocks, modes and resets
