@@ -5,6 +5,7 @@
 
 import argparse
 import collections
+import copy
 import os
 import random
 import re
@@ -28,6 +29,8 @@ START_CLEAR       = 1
 START_CLEAR_PARKED = 2
 
 CHUNK_HOLD_OUTPUT = 0x01
+CHUNK_ALTERNATE   = 0x02
+CHUNK_DECIDES     = 0x04
 REGISTER_OVERLAP  = 0x01
 
 START_NAMES = {START_RESET: "reset", START_CLEAR: "clear in flight", START_CLEAR_PARKED: "clear with parked beat"}
@@ -46,10 +49,17 @@ class CaseWriter:
         self.results = []
         self.votes = collections.Counter()
         self.next_id = 0
+        self.alternate = None
+        self.race_pending = False
 
     # Segments
     def segment(self, start):
         self.close_segment()
+        if self.alternate is not None:
+            if self.race_pending and start == START_CLEAR:
+                self.race_pending = False
+            else:
+                self.alternate = None
         if start == START_RESET:
             self.engine.reset()
         else:
@@ -71,9 +81,18 @@ class CaseWriter:
         chunk_id &= model.ID_MASK
         self.next_id = (chunk_id + 1) & model.ID_MASK
         _, base_id, votes = self.engine.chunk(data, chunk_id)
+        alternate = None
+        if self.alternate is not None:
+            _, other_base, other_votes = self.alternate.chunk(data, chunk_id)
+            if (other_base, other_votes) != (base_id, votes) or flags & CHUNK_DECIDES:
+                alternate = (other_base, other_votes)
+                flags |= CHUNK_ALTERNATE
         self.words.append([(OP_CHUNK << 56) | (flags << 48) | (len(data) << 32) | chunk_id,
                            f"chunk {chunk_id:06x} length {len(data)}"])
         self.words.append([(votes << 24) | base_id, f"expect base {base_id:06x} votes {votes}"])
+        if alternate is not None:
+            self.words.append([(alternate[1] << 24) | alternate[0],
+                               f"or base {alternate[0]:06x} votes {alternate[1]} if issued after the clear"])
         for offset in range(0, len(data), 8):
             piece = data[offset:offset + 8]
             self.words.append([int.from_bytes(piece, "little"), None])
@@ -84,9 +103,18 @@ class CaseWriter:
         self.segment_chunks += 1
         return base_id, votes
 
+    def race_chunk(self, data):
+        """Last chunk end before a clear in flight, which may issue before or after the command."""
+        self.alternate = copy.deepcopy(self.engine)
+        self.alternate.clear()
+        self.race_pending = True
+        return self.chunk(data, flags=CHUNK_DECIDES)
+
     # Register port
     def write(self, address, data, overlap=False):
         self.engine.write(address, data)
+        if self.alternate is not None:
+            self.alternate.write(address, data)
         flags = REGISTER_OVERLAP if overlap else 0
         self.words.append([(OP_WRITE << 56) | (flags << 48) | (address << 40) | data,
                            f"write {address:02x} {data:08x}"])
@@ -287,13 +315,20 @@ def mixed_chunks(writer, count, earlier=()):
         writer.chunk(data)
 
 
-def clear_tail(writer):
-    """Three short repeats and one longer repeat, so chunk ends are in flight at the clear."""
+def low_set_chunk(writer):
+    """Chunk whose set index is 0 or 1 in some partition, so the sweep reaches it first."""
+    while True:
+        data = writer.random_bytes(writer.random.randrange(8, 41))
+        if min(feature & 0xFF for feature in writer.engine.features(data)) <= 1:
+            return data
+
+
+def clear_tail(writer, last):
+    """Three short repeats, then a repeat that races the clear command."""
     short = [data for data in writer.segment_history if len(data) <= 6]
-    longer = [data for data in writer.segment_history if len(data) >= 8]
     for _ in range(3):
         writer.chunk(writer.random.choice(short))
-    writer.chunk(writer.random.choice(longer))
+    writer.race_chunk(last)
 
 
 def short_starts(writer):
@@ -306,8 +341,10 @@ def case_clear(transforms, scale):
     writer.next_id = 0x400000
     writer.segment(START_RESET)
     short_starts(writer)
+    last = low_set_chunk(writer)
+    writer.chunk(last)
     mixed_chunks(writer, 10 * scale)
-    clear_tail(writer)
+    clear_tail(writer, last)
     before = list(writer.segment_history)
 
     # Clear with chunk ends in the partitions
@@ -325,8 +362,10 @@ def case_clear(transforms, scale):
     writer.chunk(before[-1])
     writer.chunk(before[-1])
     short_starts(writer)
+    last = low_set_chunk(writer)
+    writer.chunk(last)
     mixed_chunks(writer, 8 * scale, earlier=before)
-    clear_tail(writer)
+    clear_tail(writer, last)
     before = list(writer.segment_history)
 
     writer.segment(START_CLEAR)

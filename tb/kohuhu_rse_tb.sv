@@ -197,6 +197,10 @@ module kohuhu_rse_tb;
     logic [23:0] chunk_id;
     logic [23:0] base_id;
     logic [2:0]  votes;
+    logic        alternate;
+    logic        decides;
+    logic [23:0] other_base_id;
+    logic [2:0]  other_votes;
     logic [31:0] ordinal;
   } beat_t;
 
@@ -204,6 +208,10 @@ module kohuhu_rse_tb;
     logic [23:0] chunk_id;
     logic [23:0] base_id;
     logic [2:0]  votes;
+    logic        alternate;
+    logic        decides;
+    logic [23:0] other_base_id;
+    logic [2:0]  other_votes;
     logic [31:0] ordinal;
     logic [63:0] accept_edge;
   } result_t;
@@ -277,7 +285,8 @@ module kohuhu_rse_tb;
         end
         if (current_beat.last) begin
           expected.push_back({current_beat.chunk_id, current_beat.base_id, current_beat.votes,
-                              current_beat.ordinal, 64'(cycle)});
+                              current_beat.alternate, current_beat.decides, current_beat.other_base_id,
+                              current_beat.other_votes, current_beat.ordinal, 64'(cycle)});
         end
       end
     end
@@ -287,19 +296,24 @@ module kohuhu_rse_tb;
   function automatic int push_chunk(input int index, input logic hold_last);
     logic [63:0] header;
     logic [63:0] result;
+    logic [63:0] other;
+    int          first_data;
     int          length;
     int          beats;
     beat_t       beat;
     header = case_words[index];
     result = case_words[index + 1];
+    other = header[49] ? case_words[index + 2] : result;
+    first_data = header[49] ? index + 3 : index + 2;
     length = int'(header[47:32]);
+    last_chunk_decides = header[50];
     beats  = (length + 1) / 2;
     if (hold_last) begin
       hold_release = 1'b0;
     end
     for (int k = 0; k < beats; k++) begin
       logic [63:0] word;
-      word = case_words[index + 2 + (2 * k) / 8];
+      word = case_words[first_data + (2 * k) / 8];
       beat.hold     = hold_last && (k == beats - 1);
       beat.first    = (k == 0);
       beat.last     = (k == beats - 1);
@@ -311,19 +325,23 @@ module kohuhu_rse_tb;
       beat.chunk_id = header[23:0];
       beat.base_id  = result[23:0];
       beat.votes    = result[26:24];
+      beat.alternate     = header[49];
+      beat.decides       = header[50];
+      beat.other_base_id = other[23:0];
+      beat.other_votes   = other[26:24];
       beat.ordinal  = 32'(chunks_pushed);
       beat_queue.push_back(beat);
       beats_pushed++;
     end
     chunks_pushed++;
-    return index + 2 + (length + 7) / 8;
+    return first_data + (length + 7) / 8;
   endfunction
 
   function automatic int record_length(input int index);
     logic [63:0] header;
     header = case_words[index];
     if (header[63:56] == OP_CHUNK) begin
-      return 2 + (int'(header[47:32]) + 7) / 8;
+      return (header[49] ? 3 : 2) + (int'(header[47:32]) + 7) / 8;
     end
     return 1;
   endfunction
@@ -340,6 +358,10 @@ module kohuhu_rse_tb;
   logic        previous_stall;
   logic [50:0] previous_result;
   int          vote_histogram [0:7];
+  logic        issued_after_clear;
+  logic        last_chunk_decides;
+  int          races_before;
+  int          races_after;
 
   // Random mode holds out_ready low now and then for long enough to use up every credit
   int          stall_cycles;
@@ -406,6 +428,20 @@ module kohuhu_rse_tb;
     end
     want = expected.pop_front();
     results_checked++;
+
+    // A chunk end that races a clear may have issued on either side of it; later results follow that side
+    if (want.decides && out_chunk_id == want.chunk_id && out_base_id == want.other_base_id
+        && out_votes == want.other_votes) begin
+      issued_after_clear = 1'b1;
+      races_after++;
+    end else if (want.decides) begin
+      issued_after_clear = 1'b0;
+      races_before++;
+    end
+    if (want.alternate && issued_after_clear) begin
+      want.base_id = want.other_base_id;
+      want.votes = want.other_votes;
+    end
     if (out_chunk_id != want.chunk_id || out_base_id != want.base_id || out_votes != want.votes) begin
       fail($sformatf("chunk %0d of the run: expected chunk %06h base %06h votes %0d, seen chunk %06h base %06h votes %0d",
                      want.ordinal, want.chunk_id, want.base_id, want.votes, out_chunk_id, out_base_id, out_votes));
@@ -881,9 +917,12 @@ module kohuhu_rse_tb;
         end
       end
       START_CLEAR: begin
-        // Eight cycles after the last chunk end is accepted it has issued, and chunk ends are still in the partitions
-        wait (beats_accepted == beats_pushed && !presenting);
-        wait_cycles(8);
+        // Eight cycles after the last chunk end is accepted it has issued. A chunk marked as
+        // racing the clear gets the command while it streams, and either order is accepted.
+        if (!last_chunk_decides) begin
+          wait (beats_accepted == beats_pushed && !presenting);
+          wait_cycles(8);
+        end
         clear_transitions++;
       end
       default: begin
@@ -935,6 +974,10 @@ module kohuhu_rse_tb;
             out_ready_mode = OUT_READY_LOW;
           end
           next = push_chunk(index, clear_pending && !parked_pending);
+          if (header[50]) begin
+            wait (chunks_started == chunks_pushed);
+            wait_cycles(random_below(14));
+          end
           if (clear_pending) begin
             if (parked_pending) begin
               // Eight results queued, this chunk's last beat waits for a credit
@@ -1237,7 +1280,12 @@ module kohuhu_rse_tb;
         end else begin
           none++;
         end
-        read_all_coefficients(target, register_image[target], register_image[target], 1'b1);
+        // The next reads must return their own addresses' values, never the abandoned read's
+        for (int extra = 0; extra < 4; extra++) begin
+          logic [7:0] address;
+          address = 8'(coefficients[(pick + 5 * extra + 1) % coefficients.size()]);
+          register_access(1'b0, address, 32'h0, register_image[address], 1'b1);
+        end
       end else begin
         read_all_coefficients(target, target_new, target_old, held_at_release);
         if (verbose) begin
@@ -1300,6 +1348,10 @@ module kohuhu_rse_tb;
     default_out_ready_mode = OUT_READY_HIGH;
     out_ready_percent = 100;
     stall_cycles = 0;
+    issued_after_clear = 1'b0;
+    last_chunk_decides = 1'b0;
+    races_before = 0;
+    races_after = 0;
     results_checked = 0;
     worst_latency = 0;
     head_edge = -1;
@@ -1446,6 +1498,7 @@ module kohuhu_rse_tb;
     if (clear_transitions < 3 || parked_clears < 1) begin
       fail("the clear case holds too few clears");
     end
+    $display("note: %0d chunk ends racing a clear issued before it, %0d after it", races_before, races_after);
     $display("covers review finding 3: table clear with chunk ends in flight and a last beat parked on credits");
   endtask
 
