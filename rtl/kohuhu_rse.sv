@@ -157,6 +157,7 @@ module kohuhu_rse
   rse_register_port u_register_port (
     .reg_clk         (reg_clk),
     .reg_rst_n       (reg_rst_n),
+    .rst_n           (rst_n),
     .test_mode       (test_mode),
     .scan_en         (scan_en),
     .reg_req         (reg_req),

@@ -5,6 +5,7 @@
 module rse_register_port (
   input  logic        reg_clk,
   input  logic        reg_rst_n,
+  input  logic        rst_n,
   input  logic        test_mode,
   input  logic        scan_en,
   input  logic        reg_req,
@@ -29,6 +30,7 @@ module rse_register_port (
   // --------------------------------------------------------------------------
 
   logic        reg_reset_n;
+  logic        core_active;
   logic        request_q;
   logic        hold_load;
   logic        hold_clk;
@@ -49,13 +51,23 @@ module rse_register_port (
     .reset_n_out (reg_reset_n)
   );
 
+  // Core reset seen in reg_clk
+  // An acknowledge already inside the reg_clk stages when rst_n falls must not
+  // reach reg_ack, so the core reset also clears and gates the last stage.
+  rse_reset_synchronizer u_core_reset_synchronizer (
+    .clk         (reg_clk),
+    .reset_n_in  (rst_n),
+    .test_mode   (test_mode),
+    .reset_n_out (core_active)
+  );
+
   always_ff @(posedge reg_clk) begin
     if (!reg_reset_n) begin
       request_q <= 1'b0;
       ack_q     <= 1'b0;
     end else begin
       request_q <= reg_req;
-      ack_q     <= ack_sync;
+      ack_q     <= ack_sync & core_active;
     end
   end
 
@@ -100,7 +112,7 @@ module rse_register_port (
     reg_rdata <= read_data;
   end
 
-  assign reg_ack = ack_q & reg_reset_n;
+  assign reg_ack = ack_q & reg_reset_n & core_active;
 
   // --------------------------------------------------------------------------
   // clk side

@@ -463,8 +463,8 @@ module kohuhu_rse_tb;
 
   always @(negedge rst_n) begin
     #0.01;
-    if (checks_armed && (in_ready || out_valid)) begin
-      fail("in_ready or out_valid not low at once when rst_n falls");
+    if (checks_armed && (in_ready || out_valid || reg_ack)) begin
+      fail("in_ready, out_valid or reg_ack not low at once when rst_n falls");
     end
   end
 
@@ -634,6 +634,9 @@ module kohuhu_rse_tb;
       if (!reg_rst_n && reg_ack) begin
         fail("reg_ack high while reg_rst_n is asserted");
       end
+      if (!rst_n && reg_ack) begin
+        fail("reg_ack high while rst_n is asserted");
+      end
       if (reg_req && !previous_req) begin
         acks_this_request = 0;
       end
@@ -643,10 +646,6 @@ module kohuhu_rse_tb;
       if (reg_ack && !previous_ack) begin
         if (!reg_req) begin
           fail("reg_ack rose without a pending request");
-        end
-        // An acknowledge already inside the reg_clk stages may still arrive in the first three edges
-        if (!rst_n && core_assert_reg_edges > 3) begin
-          fail($sformatf("reg_ack rose while rst_n is asserted (%0d reg_clk edges after it fell)", core_assert_reg_edges));
         end
         acks_this_request++;
         if (acks_this_request > 1) begin
