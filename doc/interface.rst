@@ -437,8 +437,8 @@ Reset                      Effect
                            pipelines, the result queue, the credits, the command state and
                            every partition. Chunks in flight and queued results are lost, and
                            the next beat accepted starts a chunk. Staging and active
-                           coefficients return to their reset values. ``in_ready`` and
-                           ``out_valid`` fall at once, and the partitions enter reset two
+                           coefficients return to their reset values. ``in_ready``,
+                           ``out_valid`` and ``reg_ack`` fall at once, and the partitions enter reset two
                            ``clk`` cycles later. The read data registers of the register
                            port are not reset, and its ``reg_clk`` side keeps its state.
                            Counting the first ``clk`` edge after the release as edge 1,
@@ -464,7 +464,8 @@ and data, or not at all, as follows:
   acknowledge.
 * ``rst_n`` alone. The request synchronizer of the ``clk`` side clears at once,
   and the access state and the acknowledge clear at the next ``clk`` edge.
-  ``reg_ack`` falls within one ``clk`` cycle and two ``reg_clk`` cycles. If
+  ``reg_ack`` falls at once, gated by the core reset synchronized into
+  ``reg_clk``, and stays low until that synchronizer releases. If
   ``reg_req`` is still high when the core leaves reset, the access is performed
   once, after the partitions have left reset, with the held address and data.
 * Both. The request is forgotten on both sides. A write that reached the
@@ -515,15 +516,20 @@ listed below, in ``clk`` cycles of 0.952 ns from its assertion.
 | Two reset pipeline stages in the spine, then the partition     | 3 edges        |
 | flops                                                          |                |
 +----------------------------------------------------------------+----------------+
+| Core reset synchronizer in ``reg_clk``, cleared asynchronously | 0              |
+| (``reg_ack`` falls at once)                                    |                |
++----------------------------------------------------------------+----------------+
 | Acknowledge flop cleared (1 ``clk``), then seen low through    | 11.5 cycles    |
 | the two-flop acknowledge synchronizer in ``reg_clk`` (2        |                |
 | ``reg_clk``), 10.95 ns in all                                  |                |
 +----------------------------------------------------------------+----------------+
 
-The handshake is the longest path. ``rst_n`` must therefore stay asserted for at
-least **16** ``clk`` cycles, which leaves four cycles of margin over 12. When a
-register transfer may be in progress, ``reg_clk`` must also run, and two of its
-cycles fit within 16 ``clk`` cycles in both modes.
+The handshake is the longest path, because the acknowledge synchronizer must
+hold no old acknowledge when the core reset synchronizer in ``reg_clk``
+releases. ``rst_n`` must therefore stay asserted for at least **16** ``clk``
+cycles, which leaves four cycles of margin over 12. When a register transfer
+may be in progress, ``reg_clk`` must also run, and two of its cycles fit within
+16 ``clk`` cycles in both modes.
 
 The paths that ``reg_rst_n`` must clear are listed below. The ``clk`` side must
 see the request fall and clear its acknowledge before the ``reg_clk`` side
@@ -575,9 +581,10 @@ correct and a testbench must accept both.
 | Table clear while chunks are in    | Chunks whose last beat was issued before the command are looked up |
 | flight or parked on credits        | in the old table and inserted, and their entries are then erased   |
 |                                    | by the sweep. Later chunks see an empty table. A chunk whose last  |
-|                                    | beat is accepted after ``reg_ack`` rises sees the empty table. For |
-|                                    | a chunk whose last beat was accepted before that, the order is     |
-|                                    | free.                                                              |
+|                                    | beat is accepted after ``reg_ack`` rises sees the empty table. A   |
+|                                    | chunk whose last beat was accepted at least 8 ``clk`` cycles       |
+|                                    | before ``reg_req`` rose, with a result credit free, is looked up   |
+|                                    | in the old table. Otherwise the order is free.                     |
 +------------------------------------+--------------------------------------------------------------------+
 | Table clear with ``out_ready`` low | Eight results stay queued and the ninth chunk's last beat waits    |
 | and eight results queued           | for a credit, so the ninth chunk sees the empty table.             |
