@@ -204,6 +204,109 @@ def short_chunks(writer, count):
 
 
 # ----------------------------------------------------------------------------
+# Datapath pairs
+# ----------------------------------------------------------------------------
+
+# Repeats of one chunk cannot show a wrong product, because both copies are
+# hashed wrongly in the same way. A leading zero byte keeps every fingerprint
+# but moves it to the other byte position, and adds a position of fingerprint
+# 0. The chunks 00+A and 00+00+A therefore hold the same fingerprints and hit
+# in every partition, while each winning product comes from the position 0
+# multiplier in one chunk and from the position 1 multiplier in the other.
+
+def shifted_pair(writer, data):
+    writer.chunk(b"\0" + data)
+    writer.chunk(b"\0\0" + data)
+
+
+def shifted_pairs(writer, count):
+    for _ in range(count):
+        length = int(round(2 * 32 ** writer.random.random()))
+        shifted_pair(writer, writer.random_bytes(length))
+
+
+def transform_products(writer, partition, transform, values):
+    a_value = writer.engine.staging_a[partition][transform]
+    b_value = writer.engine.staging_b[partition][transform]
+    return [(a_value * value + b_value) & model.WORD_MASK for value in values]
+
+
+def close_products(writer, partition, transform, bit, high_larger):
+    """Four bytes whose positions 2 and 3 give the two largest products of one
+    transform, equal above the given bit.
+
+    Positions 2 and 3 of a four-byte chunk have the fingerprints X and
+    256 X + d3 (no reduction below degree 32), so their product difference
+    a (255 X + d3) can be chosen and solved for X and d3.
+    """
+    a_value = writer.engine.staging_a[partition][transform]
+    b_value = writer.engine.staging_b[partition][transform]
+    inverse = pow(a_value, -1, 1 << 32)
+    low = 1 << bit
+    if bit < 12:
+        candidates = list(range(low, 2 * low))
+        writer.random.shuffle(candidates)
+    else:
+        candidates = (writer.random.randrange(low, 2 * low) for _ in range(4000))
+    for difference in candidates:
+        step = difference if high_larger else -difference
+        prefix, last = divmod((inverse * step) & model.WORD_MASK, 255)
+        if prefix >> 24:
+            continue
+        data = prefix.to_bytes(3, "big") + bytes([last])
+        products = transform_products(writer, partition, transform, model.fingerprints(data))
+        if (products[2] ^ products[3]) >> (bit + 1):
+            continue
+        if min(products[2:]) > max(products[:2] + [b_value]):
+            return data
+    return None
+
+
+BOOTH_DIGIT = (0, 1, 1, 2, -2, -1, -1, 0)
+
+
+def booth_digit(value, row):
+    return BOOTH_DIGIT[((value << 1) >> (2 * row)) & 7]
+
+
+def booth_digits(value):
+    """Nonzero (row, digit) pairs of the radix-4 recoding of a multiplier."""
+    return {(row, booth_digit(value, row)) for row in range(16) if booth_digit(value, row)}
+
+
+def digit_rich_value(generator, covered):
+    """Odd multiplier built row by row from Booth digits not yet covered."""
+    best = None
+    for _ in range(16):
+        value = 1
+        for row in range(16):
+            options = [value | (pair << (2 * row)) for pair in range(4)]
+            if row == 0:
+                options = [option for option in options if option & 1]
+            fresh = [option for option in options
+                     if booth_digit(option, row) and (row, booth_digit(option, row)) not in covered]
+            value = generator.choice(fresh or options)
+        gain = len(booth_digits(value) - covered)
+        if best is None or gain > best[0]:
+            best = (gain, value)
+    covered |= booth_digits(best[1])
+    return best[1]
+
+
+def close_pairs(writer, transforms):
+    """Maxima decided in the lowest bits, by the position compare of one beat
+    in the chunk with two leading zero bytes and by the running compare in
+    the chunk with one."""
+    for partition in range(model.PARTITIONS):
+        for transform in range(transforms):
+            for bit in range(32):
+                for high_larger in (False, True):
+                    data = close_products(writer, partition, transform, bit, high_larger)
+                    if data is not None:
+                        shifted_pair(writer, data)
+
+
+# ----------------------------------------------------------------------------
 # Cases
 # ----------------------------------------------------------------------------
 
@@ -230,6 +333,8 @@ def case_stream(transforms, scale):
         else:
             writer.chunk(writer.random_bytes(writer.random.randrange(60, 600)))
     short_chunks(writer, 100 * scale)
+    shifted_pairs(writer, 300 * scale)
+    close_pairs(writer, transforms)
     return writer
 
 
@@ -293,6 +398,19 @@ def case_registers(transforms, scale):
             writer.chunk(writer.random_bytes(generator.randrange(64, 800, 2)))
     for address in coefficient_addresses(transforms):
         writer.read(address)
+
+    # Datapath pairs under written coefficients, which give every Booth row
+    # digits and b values that the strapped table leaves out
+    covered = collections.defaultdict(set)
+    for repeat in range(4):
+        for address in coefficient_addresses(transforms):
+            if address & 1:
+                writer.write(address, generator.getrandbits(32))
+            else:
+                writer.write(address, digit_rich_value(generator, covered[address]))
+        shifted_pairs(writer, 50 * scale)
+        if repeat == 0:
+            close_pairs(writer, transforms)
     return writer
 
 
@@ -375,7 +493,7 @@ def case_clear(transforms, scale):
     return writer
 
 
-def same_set_chunks(writer, partition, count, length):
+def same_set_chunks(writer, partition, count, length, set_index=None):
     """Distinct-tag chunks whose super-feature of one partition falls in one set."""
     engine = writer.engine
     generator = writer.random
@@ -384,6 +502,8 @@ def same_set_chunks(writer, partition, count, length):
         data = writer.random_bytes(length)
         values = model.fingerprints(data)
         feature = model.super_feature(values, engine.staging_a[partition], engine.staging_b[partition])
+        if set_index is not None and feature & 0xFF != set_index:
+            continue
         group = by_set[feature & 0xFF]
         group.setdefault(feature >> 8, data)
         if len(group) >= count:
@@ -446,6 +566,13 @@ def case_overflow(transforms, scale):
         writer.chunk(newer, ids[1])
         base_id, votes = writer.chunk(base, ids[2])
         assert (base_id, votes) == (ids[1], count_newer), (base_id, votes, ids, count_newer)
+
+    # Set 0 filled, then again after a reset, whose sweep must clear it
+    writer.segment(START_CLEAR)
+    group = same_set_chunks(writer, 2, 9, 24, set_index=0)
+    overflow_sequence(writer, group, 6 * scale)
+    writer.segment(START_RESET)
+    overflow_sequence(writer, group, 12 * scale)
     return writer
 
 
