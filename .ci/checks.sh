@@ -1,0 +1,70 @@
+#!/usr/bin/env bash
+# =============================================================================
+# checks.sh: landing checks behind make ci
+# =============================================================================
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+out=build/ci
+mkdir -p "$out"
+passed=0
+failed=0
+failures=()
+
+# Result of one check
+record() {
+    local name=$1 status=$2
+    if [ "$status" -eq 0 ]; then
+        passed=$((passed + 1))
+        echo "ci: PASS $name"
+    else
+        failed=$((failed + 1))
+        failures+=("$name")
+        echo "ci: FAIL $name (log: $out/$name.log)"
+    fi
+}
+
+# A signoff run passes only on its own verdict line
+signoff_check() {
+    local name=$1
+    shift
+    signoff run "$@" --out "$out/$name" > "$out/$name.log" 2>&1
+    local status=$?
+    tail -n 20 "$out/$name.log"
+    if [ $status -eq 0 ] && tail -n 1 "$out/$name.log" | grep -Eq '^SIGNOFF (PASS|PARTIAL)'; then
+        return 0
+    fi
+    return 1
+}
+
+# Function checks and the partition flow side by side
+signoff_check top-function signoff/kohuhu_rse.toml --only lock,design,bench,mutants -j 4 &
+top_function=$!
+signoff_check partition-function signoff/rse_partition.toml --only lock,design,bench,mutants -j 4 &
+partition_function=$!
+
+make ci-flow > "$out/partition-flow.log" 2>&1
+record partition-flow $?
+make abstract-partition ABSTRACT_SOURCE=5_1_global_place > "$out/partition-abstract.log" 2>&1
+record partition-abstract $?
+make synth-top > "$out/top-synth.log" 2>&1
+record top-synth $?
+
+signoff_check partition-early signoff/rse_partition.toml --early build/rse_partition/5_1_global_place.odb -j 4
+record partition-early $?
+signoff_check top-early signoff/kohuhu_rse.toml --early build/kohuhu_rse/1_synth.v -j 4
+record top-early $?
+
+tests/fourstate/run.sh > "$out/fourstate.log" 2>&1
+record fourstate $?
+
+wait $top_function
+record top-function $?
+wait $partition_function
+record partition-function $?
+
+echo "ci: ${passed} passed, ${failed} failed"
+if [ "$failed" -ne 0 ]; then
+    echo "ci: failed: ${failures[*]}"
+    exit 1
+fi

@@ -1,0 +1,133 @@
+# ==============================================================================
+# Makefile: implementation flow by level and stage
+# ==============================================================================
+
+export FLOW_HOME ?= /opt/orfs/flow
+
+PARTITION := rse_partition
+TOP       := kohuhu_rse
+P         := build/$(PARTITION)
+T         := build/$(TOP)
+
+OPENROAD  := openroad -no_init -exit
+RTL       := $(wildcard rtl/*.sv) flow/rse_clock_gate.v flow/synth.tcl
+SETUP     := flow/setup.tcl flow/report_vt.tcl
+
+# Placed checkpoint that the partition's views are written from
+ABSTRACT_SOURCE ?= 5_2_place
+
+# $(call openroad,design,log name,script[,more variables])
+define openroad
+	@mkdir -p build/$(1)/logs
+	DESIGN=$(1) $(4) $(OPENROAD) -log build/$(1)/logs/$(2).log flow/$(3).tcl
+endef
+
+.PHONY: synth-partition scan-partition floorplan-partition pdn-partition \
+        global-place-partition place-partition check-partition abstract-partition \
+        synth-top scan-top floorplan-top pdn-top global-place-top place-top check-top \
+        images ci-flow
+
+# ------------------------------------------------------------------------------
+# Partition
+# ------------------------------------------------------------------------------
+synth-partition:        $(P)/1_synth.v
+scan-partition:         $(P)/2_scan.odb
+floorplan-partition:    $(P)/3_floorplan.odb
+pdn-partition:          $(P)/4_pdn.odb
+global-place-partition: $(P)/5_1_global_place.odb
+place-partition:        $(P)/5_2_place.odb
+abstract-partition:     $(P)/abstract/$(PARTITION).lef $(P)/abstract/$(PARTITION)_ff.lib $(P)/abstract/$(PARTITION)_tt.lib
+
+$(P)/1_synth.v: $(RTL)
+	@mkdir -p $(P)/logs
+	DESIGN=$(PARTITION) OUTPUT_DIR=$(P) yosys -c flow/synth.tcl -q -l $(P)/logs/1_synth.log
+
+$(P)/2_scan.odb: $(P)/1_synth.v flow/scan.tcl $(SETUP)
+	$(call openroad,$(PARTITION),2_scan,scan)
+
+$(P)/3_floorplan.odb: $(P)/2_scan.odb flow/floorplan_partition.tcl constraints/$(PARTITION).*.sdc
+	$(call openroad,$(PARTITION),3_floorplan,floorplan_partition)
+
+$(P)/4_pdn.odb: $(P)/3_floorplan.odb flow/pdn_partition.tcl
+	$(call openroad,$(PARTITION),4_pdn,pdn_partition)
+
+$(P)/5_1_global_place.odb: $(P)/4_pdn.odb flow/place_global.tcl
+	$(call openroad,$(PARTITION),5_1_global_place,place_global)
+
+$(P)/5_2_place.odb: $(P)/5_1_global_place.odb flow/place_repair.tcl
+	$(call openroad,$(PARTITION),5_2_place,place_repair)
+
+check-partition: $(P)/5_2_place.odb
+	STAGE=5_2_place DESIGN=$(PARTITION) $(OPENROAD) -log $(P)/logs/check_5_2_place.log flow/check_design.tcl
+
+# Each view is written in a session of its own, one corner loaded
+$(P)/abstract/$(PARTITION).lef $(P)/abstract/$(PARTITION)_ss.lib &: $(P)/$(ABSTRACT_SOURCE).odb flow/abstract.tcl
+	$(call openroad,$(PARTITION),abstract_ss,abstract,CORNER=ss ABSTRACT_SOURCE=$(ABSTRACT_SOURCE))
+
+$(P)/abstract/$(PARTITION)_ff.lib: $(P)/$(ABSTRACT_SOURCE).odb flow/abstract.tcl
+	$(call openroad,$(PARTITION),abstract_ff,abstract,CORNER=ff ABSTRACT_SOURCE=$(ABSTRACT_SOURCE))
+
+$(P)/abstract/$(PARTITION)_tt.lib: $(P)/$(ABSTRACT_SOURCE).odb flow/abstract.tcl
+	$(call openroad,$(PARTITION),abstract_tt,abstract,CORNER=tt ABSTRACT_SOURCE=$(ABSTRACT_SOURCE))
+
+# ------------------------------------------------------------------------------
+# Top
+# ------------------------------------------------------------------------------
+ABSTRACT := $(P)/abstract/$(PARTITION).lef $(P)/abstract/$(PARTITION)_ss.lib $(P)/abstract/$(PARTITION)_ff.lib
+
+synth-top:        $(T)/1_synth.v
+scan-top:         $(T)/2_scan.odb
+floorplan-top:    $(T)/3_floorplan.odb
+pdn-top:          $(T)/4_pdn.odb
+global-place-top: $(T)/5_1_global_place.odb
+place-top:        $(T)/5_2_place.odb
+
+$(T)/1_synth.v: $(RTL)
+	@mkdir -p $(T)/logs
+	DESIGN=$(TOP) OUTPUT_DIR=$(T) yosys -c flow/synth.tcl -q -l $(T)/logs/1_synth.log
+
+$(T)/2_scan.odb: $(T)/1_synth.v $(ABSTRACT) flow/scan.tcl $(SETUP)
+	$(call openroad,$(TOP),2_scan,scan)
+
+$(T)/3_floorplan.odb: $(T)/2_scan.odb flow/floorplan_top.tcl constraints/$(TOP).*.sdc
+	$(call openroad,$(TOP),3_floorplan,floorplan_top)
+
+$(T)/4_pdn.odb: $(T)/3_floorplan.odb flow/pdn_top.tcl
+	$(call openroad,$(TOP),4_pdn,pdn_top)
+
+$(T)/5_1_global_place.odb: $(T)/4_pdn.odb flow/place_global.tcl
+	$(call openroad,$(TOP),5_1_global_place,place_global)
+
+$(T)/5_2_place.odb: $(T)/5_1_global_place.odb flow/place_repair.tcl
+	$(call openroad,$(TOP),5_2_place,place_repair)
+
+check-top: $(T)/5_2_place.odb
+	STAGE=5_2_place DESIGN=$(TOP) $(OPENROAD) -log $(T)/logs/check_5_2_place.log flow/check_design.tcl
+
+# ------------------------------------------------------------------------------
+# Pictures and continuous integration
+# ------------------------------------------------------------------------------
+PYTHON_EXE ?= python3
+
+# A DEF of each placed level, drawn by KLayout
+images: $(P)/5_2_place.odb $(T)/5_2_place.odb
+	DESIGN=$(PARTITION) STAGE=5_2_place $(OPENROAD) flow/image.tcl
+	$(PYTHON_EXE) flow/image.py $(PARTITION) 5_2_place runs/img/partition_place.png
+	DESIGN=$(TOP) STAGE=5_2_place $(OPENROAD) flow/image.tcl
+	$(PYTHON_EXE) flow/image.py $(TOP) 5_2_place runs/img/top_place.png
+
+# The partition through global placement, then its floorplan, scan and
+# constraint checks
+ci-flow: $(P)/5_1_global_place.odb
+	STAGE=5_1_global_place DESIGN=$(PARTITION) $(OPENROAD) -log $(P)/logs/check_5_1_global_place.log flow/check_design.tcl
+
+# ------------------------------------------------------------------------------
+# Landing checks and own simulations
+# ------------------------------------------------------------------------------
+.PHONY: ci fourstate
+
+fourstate:
+	tests/fourstate/run.sh
+
+ci:
+	.ci/checks.sh

@@ -1,0 +1,20 @@
+// ============================================================================
+// rse_clock_gate.v: gate-level clock gate for synthesis
+// ============================================================================
+
+// Read in place of rtl/rse_clock_gate.sv, so that every gate is one kit ICG
+module rse_clock_gate (
+  input  clk,
+  input  enable,
+  input  test_enable,
+  output gated_clk
+);
+
+  ICGx1_ASAP7_75t_R u_icg (
+    .CLK  (clk),
+    .ENA  (enable),
+    .SE   (test_enable),
+    .GCLK (gated_clk)
+  );
+
+endmodule

@@ -1,0 +1,126 @@
+# ==============================================================================
+# setup.tcl: libraries, corners and checkpoint loading
+# ==============================================================================
+
+set design       $::env(DESIGN)
+set build_dir    build/$design
+set report_dir   $build_dir/reports
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set lib_dir      $platform_dir/lib/NLDM
+
+file mkdir $report_dir
+set_thread_count 8
+source flow/report_vt.tcl
+
+# Known Liberty warnings of the kit
+suppress_message STA 1212
+suppress_message STA 1111
+
+# ------------------------------------------------------------------------------
+# Corners
+# ------------------------------------------------------------------------------
+# Setup is repaired at SS and hold is checked at FF. A session that writes
+# timing views loads exactly one corner (CORNER), or the fast view gets the
+# slow clock-to-output.
+array set corner_tag {ss SS ff FF tt TT}
+if {[info exists ::env(CORNER)] && $::env(CORNER) ne ""} {
+    set corners [list $::env(CORNER)]
+} else {
+    set corners {ss ff}
+}
+define_corners {*}$corners
+
+set vt_flavours {LVT RVT SLVT}
+foreach corner $corners {
+    set tag $corner_tag($corner)
+    foreach vt $vt_flavours {
+        foreach group {AO INVBUF OA SIMPLE} {
+            foreach lib [glob $lib_dir/asap7sc7p5t_${group}_${vt}_${tag}_nldm_2*.lib.gz] {
+                if {[string match *250407* $lib]} continue
+                read_liberty -corner $corner $lib
+            }
+        }
+        read_liberty -corner $corner $lib_dir/asap7sc7p5t_SEQ_${vt}_${tag}_nldm_220123.lib
+    }
+    # The table macro has one typical view, derated in the SDC
+    read_liberty -corner $corner $lib_dir/fakeram_256x64.lib
+    if {$design eq "kohuhu_rse"} {
+        read_liberty -corner $corner build/rse_partition/abstract/rse_partition_$corner.lib
+    }
+}
+
+# ------------------------------------------------------------------------------
+# Physical views
+# ------------------------------------------------------------------------------
+read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+foreach flavour {L R SL} {
+    read_lef $platform_dir/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
+}
+read_lef $platform_dir/lef/fakeram_256x64.lef
+if {$design eq "kohuhu_rse"} {
+    read_lef build/rse_partition/abstract/rse_partition.lef
+}
+
+# ------------------------------------------------------------------------------
+# Cell use
+# ------------------------------------------------------------------------------
+# SLVT is held back until timing needs it, and then stays under a quarter of
+# the cells (flow/report_vt.tcl).
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* SDFL* DHL* DLL* ICGx*DC_*}
+if {![info exists ::env(ALLOW_SLVT)] || !$::env(ALLOW_SLVT)} {
+    lappend dont_use *_ASAP7_75t_SL
+}
+
+# ------------------------------------------------------------------------------
+# Checkpoint, constraints and parasitics
+# ------------------------------------------------------------------------------
+# The partition ends on M6, so that the top can pass over it on M7 to M9.
+set max_routing_layer [expr {$design eq "rse_partition" ? "M6" : "M7"}]
+
+proc load_checkpoint {stage} {
+    global build_dir max_routing_layer
+    read_db $build_dir/$stage.odb
+    if {[llength [[ord::get_db_block] getTrackGrids]]} {
+        set_routing_layers -signal M2-$max_routing_layer -clock M4-$max_routing_layer
+    }
+    read_constraints
+}
+
+proc read_constraints {} {
+    global design platform_dir dont_use
+    set_dont_use $dont_use
+    set ::rse_flow 1
+    read_sdc constraints/$design.func.sdc
+    source $platform_dir/setRC.tcl
+    # Clock nets are routed on M5 and above, not at the platform's average
+    set_wire_rc -clock -layer M5
+    # The platform leaves M8 and M9 without resistance, which stops IR analysis
+    set_layer_rc -layer M8 -resistance 8.4E-03 -capacitance 1.0E-10
+    set_layer_rc -layer M9 -resistance 8.9E-03 -capacitance 1.0E-10
+}
+
+# ------------------------------------------------------------------------------
+# Stage report
+# ------------------------------------------------------------------------------
+proc report_stage {stage} {
+    global report_dir
+    set file $report_dir/$stage.txt
+    file delete $file
+    puts "== $stage"
+    report_design_area
+    foreach command {
+        {report_worst_slack -max -digits 1}
+        {report_tns -max -digits 1}
+        {report_worst_slack -min -digits 1}
+        {report_tns -min -digits 1}
+    } {
+        eval $command
+        eval $command >> $file
+    }
+    report_check_types -max_slew -max_capacitance -max_fanout -violators >> $file
+    report_checks -path_delay max -scenes ss -fields {fanout capacitance slew} -digits 1 >> $file
+    report_checks -path_delay min -scenes ff -fields {fanout capacitance slew} -digits 1 >> $file
+    report_checks -path_delay max -scenes ss -group_path_count 20 -format end >> $file
+    report_checks -path_delay min -scenes ff -group_path_count 20 -format end >> $file
+    report_vt_share $report_dir/${stage}_vt.txt
+}
