@@ -79,7 +79,8 @@
   "spec": "doc/specification.rst",
   "model": "model/rse_model.py",
   "macros": [
-    "fakeram_256x64"
+    "fakeram_256x64",
+    "rse_partition"
   ],
   "platform": "asap7",
   "flow": null,
