@@ -7,17 +7,28 @@ load_checkpoint 5_1_global_place
 estimate_parasitics -placement
 
 # ------------------------------------------------------------------------------
-# Repair
+# Electrical repair
 # ------------------------------------------------------------------------------
+# Synthesis leaves one tie cell per constant for the whole level, whose net
+# reached 2.7 ns of slew across the top. Each load gets its own tie cell.
+repair_tie_fanout TIELOx1_ASAP7_75t_L/L
+repair_tie_fanout TIEHIx1_ASAP7_75t_L/H
 buffer_ports -inputs -outputs
 repair_design
-repair_timing -setup -setup_margin 0 -repair_tns 100
 
 # ------------------------------------------------------------------------------
-# Legalization
+# Setup repair and legalization
 # ------------------------------------------------------------------------------
-# Repair buffers crowd the top's spine, so cells may move up to 22 um
-# along the rows and 54 um across them (DPL-0036 with the default).
+# Repair buffers crowd the top's spine, where the default reach of 27 um
+# left cells unplaced (DPL-0036). The reach is 400 um along rows, 200 across.
+# Legalizing moved the top's worst path from -86 to -228 ps, so setup is
+# repaired on a legal placement, once more after it is legalized again.
+detailed_placement -max_displacement {400 200}
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 0 -repair_tns 100
+detailed_placement -max_displacement {400 200}
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 0 -repair_tns 100
 detailed_placement -max_displacement {400 200}
 optimize_mirroring
 check_placement -verbose
