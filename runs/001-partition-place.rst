@@ -5,7 +5,7 @@
 1 Run
 =====
 
-The partition (``rse_partition``, TRANSFORMS = 3) was taken from RTL through
+The partition (``rse_partition``, TRANSFORMS = 4) was taken from RTL through
 ``make place-partition``: synthesis, scan replacement, floorplan, power grid,
 timing-driven global placement, then ``repair_design``, ``repair_timing`` at
 SS and detailed placement. Setup is reported at SS and hold at FF, with the
@@ -60,9 +60,10 @@ of repair buffers off the grid, which ``flow/check_design.tcl`` caught. Both
 placement stages now run ``global_connect``.
 
 An input budget of 330 ps left the strap ``instance_index`` into the
-coefficient address decode with 9.7 ps. The strap is a constant at the top,
-so its paths are no longer timed, and the input and output budgets were set
-to 340 and 260 ps from the floorplan (``doc/budgets.rst``).
+coefficient address decode with 9.7 ps. The input and output budgets were
+set to 340 and 260 ps from the floorplan (``doc/budgets.rst``). The strap is
+a constant at the top, but it keeps the input budget of the other ports,
+because the sign-off checks need every input bounded.
 
 4 Not checked
 =============
