@@ -112,6 +112,11 @@ budgets with uncertainty and OCV.
 2 Status
 ========
 
-The status of each covering test or run is recorded in the runs. A change of the
-architecture after this point is reviewed in the same way, and its findings are
-added to the table above.
+The testbench runs named in the table exist and pass, and the four-state
+Icarus run is ``tests/fourstate/run.sh`` (``make fourstate``), which passes.
+The placed top (run 002) has been timed at the slow corner with ideal clocks
+and misses, with the voter's compares as the worst paths. The flat timing
+script, the static IR run of the top, the top's global route and the scan
+shift simulation do not exist yet, so findings 6, 7, 8 and 10 are not covered
+by a run so far. A change of the architecture after this point is reviewed in
+the same way, and its findings are added to the table above.
