@@ -4,7 +4,6 @@
 
 source flow/setup.tcl
 load_checkpoint 5_1_global_place
-estimate_parasitics -placement
 
 # ------------------------------------------------------------------------------
 # Electrical repair
@@ -13,6 +12,7 @@ estimate_parasitics -placement
 # reached 2.7 ns of slew across the top. Each load gets its own tie cell.
 repair_tie_fanout TIELOx1_ASAP7_75t_L/L
 repair_tie_fanout TIEHIx1_ASAP7_75t_L/H
+estimate_parasitics -placement
 buffer_ports -inputs -outputs
 repair_design
 

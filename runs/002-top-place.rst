@@ -1,73 +1,90 @@
-========================================
-002: top placed with six partition copies
-========================================
+===============================================
+002: top placed with repair, six partitions
+===============================================
 
 1 Run
 =====
 
-The top (``kohuhu_rse``) was synthesized with the partition as a black box
-and placed against the partition's abstract (LEF, and Liberty at SS and FF
-written from run 001's placed database, one corner per session). The die is
-508.09 x 171.99 um with the six copies at x = 12, 177.36 and 342.72 um, the
-south row in R0 and the north row at y = 91.92 um in MX, around a 12 um spine.
-The top's own cells fill 42.3% of the row area in the spine and channels.
+The top (``kohuhu_rse``) was taken through ``make place-top`` on the views of
+the placed partition from run 001: LEF from ``write_abstract_lef``, and
+Liberty from ``write_timing_model`` at SS and at FF, each written in a
+session that loaded only its own corner, from the SDC without a driving cell.
+The floorplan follows the partition's outline (153.36 by 79.92 um) with the
+plan's 12 um channels, which gives a die of 508.09 by 171.99 um.
 
-.. table:: Top figures by stage
+Synthesis gives the top 22,636 cells of its own with the default ABC script
+and 25,571 with the delay script that the top now uses. Every one of the
+3,835 plain flops became a scan flop, and the 8 synchronizer flops with an
+asynchronous clear stay as they are.
 
-   ===============================  ===========  ===========  ===========
-   Stage                            Setup WNS    Setup TNS    Hold WNS
-                                    SS (ps)      SS (ps)      FF (ps)
-   ===============================  ===========  ===========  ===========
-   Global placement, no repair      -2,094.9     -424,654.9   -27.2
-   Placed, ``repair_timing``        -228.0       -2,740       -9.7
-   ===============================  ===========  ===========  ===========
+2 Global placement
+==================
 
-2 Diagnosis
-===========
+The placer diverged (GPL-0305) in four settings: timing- and
+routability-driven at a density of 0.60, timing-driven at 0.65, plain at 0.85
+with a coarser bin grid, and plain without the initial placement. Its
+congestion estimate had inflated the channel cells by 47%, and every run
+reached an overflow near 0.3 before the wirelength jumped twentyfold::
 
-The placer diverged (GPL-0305) in every timing- or routability-driven setting
-once the overflow fell below about 0.3, because the top's cells live in
-narrow channels between blocks that obstruct M1 to M6. The run therefore
-skips the initial placement, stops the global placement at an overflow of
-0.35 and leaves the rest to the legalizer, which needed a reach of 400 um
-along the rows and 200 um across them (DPL-0036 with the default). Cells that
-the legalizer moves that far lose the placement's timing. A scratch session
-with the same steps read -960 ps after legalization and ``repair_design``,
-before ``repair_timing``.
+   [INFO GPL-1014] Final placement area: 5823.99 (+46.90%)
+   [ERROR GPL-0305] RePlAce diverged during gradient descent calculation
 
-The worst remaining path is a voter pair compare, from ``u_voter.id_high`` to
-``u_voter.pair_match``, where one 24-bit equality ends in a chain of OR4, OR5
-and AND5 cells of the smallest drive::
+The top now skips the initial placement and stops at an overflow of 0.35,
+and the legalizer places the rest with an average move of 1.9 um (56 um at
+most).
 
-   u_voter.id_high[251]/QN (SDFHx3)          153.7
-   _34040_/Y (OR4x1_ASAP7_75t_L)             528.1
-   _34045_/Y (OR5x1_ASAP7_75t_L)             721.0
-   _34052_/Y (OR5x1_ASAP7_75t_L)             876.4
-   _34067_/Y (AND5x1_ASAP7_75t_L)           1095.1
-   slack (VIOLATED)                         -228.0
+3 Repair
+========
 
-The voter holds about 18,400 of the top's cells and sits over the centre
-column, whose stretch of spine is too small for it, so its cells spread along
-the spine and into the vertical channels. The compare of a 24-bit ID in one
-cycle after a long wire does not fit there. The report also lists slew
-violations up to 2.75 ns on the nets of the reset synchronizers, left after
-the far legalization moved their loads.
+The table below gives the worst and total setup slack at SS for each step
+that changed the result. Hold is at FF, with the clock ideal.
 
-3 Fixes for the next run
-========================
+.. table:: Top setup slack by change
 
-* Split each voter compare over two cycles (equal halves registered, then
-  combined), which the three spare cycles of the latency budget allow, and
-  replicate the captured IDs so that each copy drives one region.
-* Distribute the core reset through a pipelined tree with one register stage
-  per region, so that no synchronous reset net spans the die in one cycle.
-* Give the global placer region constraints for the voter, the input stage
-  and the register port, so that the legalizer no longer moves cells by
-  hundreds of micrometres.
+   ==========================================  =========  ==========  =========
+   Change                                      WNS (ps)   TNS (ps)    Hold (ps)
+   ==========================================  =========  ==========  =========
+   Default ABC script, before legalizing       -434       -11,351     n/a
+   Delay ABC script, before legalizing         -86        -3,016      n/a
+   Same, after legalizing                      -228       -2,740      -9.7
+   Ties per load, repair twice on legal cells  -78        -603        -9.7
+   ==========================================  =========  ==========  =========
 
-4 Not checked
+The first netlist's voter folded the 24-bit recency subtraction into a
+carry chain, 165 ps short at synthesis alone. The delay-oriented ABC script
+(SOP balancing, delay mapping, buffering and resizing) made it 110 ps early
+for 13% more area. With the default reach of 27 um the legalizer failed
+(DPL-0036) after repair had filled the spine with buffers, so it now reaches
+400 um along the rows. One tie cell per constant drove the synchronizers'
+SETN pins across the die with 2.7 ns of slew, so each load now gets its own.
+
+The remaining paths start at the core reset synchronizer, whose output is
+ANDed into ``in_ready`` (430 ps output budget) at the southwest corner and
+resets the result queue and control at the east end in the same cycle.
+SLVT, which the top does not use yet, is the next step for these paths.
+
+4 Result
+========
+
+The placed top, from the committed scripts, holds 28,025 cells (LVT 90.2%,
+RVT 9.8%, no SLVT) and reads a worst setup slack of -77.9 ps and a total of
+-603.2 ps at SS, and -9.7 ps of hold at FF, with ideal clocks. The aim for
+this stage was about -48 ps, so the top misses it by 30 ps. The worst path
+runs from the core reset synchronizer to ``in_ready``::
+
+   Startpoint: u_reset_pipeline.u_reset_synchronizer.second_stage
+   Endpoint: in_ready (output port clocked by clk)
+   slack (VIOLATED)                          -77.9
+
+The report still lists slew violations of up to 2.75 ns on the inputs of the
+cells next to the reset synchronizers (``_23169_/A`` and three more), and
+193 violated lines in all, so the tie repair did not reach them. They are
+open.
+
+5 Not checked
 =============
 
-No clock tree, routing or extracted parasitics exist at the top. The
-partition's abstract comes from a placed database with ideal clocks, so
-boundary timing rests on an estimate.
+The partition is timed by its Liberty model, written before any clock tree,
+so boundary paths rest on ideal clocks on both sides. No global routing was
+run, so the spine's track use is not known yet. The top's M7 to M9 mesh was
+checked for connectivity only.

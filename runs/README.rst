@@ -15,7 +15,7 @@ and DRC counts need global and detailed routing, which no run has reached.
    Run   Level       Stage reached       WNS (ps)  TNS (ps)    Hold (ps)  Overflow  DRC    Cells       Standard-cell area
    ====  ==========  ==================  ========  ==========  =========  ========  =====  ==========  ======================
    001   partition   placed, repaired    +15.4     0           -14.2      n/a       n/a    20,566      3,140 um2 (52.8%)
-   002   top         placed, repaired    -228.0    -2,740      -9.7       n/a       n/a    27,985      4,169 um2 (42.3%)
+   002   top         placed, repaired    -77.9     -603.2      -9.7       n/a       n/a    28,025      n/a
    ====  ==========  ==================  ========  ==========  =========  ========  =====  ==========  ======================
 
 2 Pictures
