@@ -18,16 +18,16 @@ integration notes. Runs are recorded in [runs/](runs/README.rst).
 ## Targets and measured results
 
 The table below gives each target of the specification and the measured figure,
-with the run that produced it. The placement figures come from the RTL and scripts of commit `d71bfdb`, and the bench, mutant and coverage figures from commit `3004b3d`.
+with the run that produced it. The placement figures come from the RTL and scripts of commit `493baa8`, and the bench, mutant and coverage figures from commit `3004b3d`.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
 | Core clock | 0.952 ns at SS | partition placed: WNS +15.4 ps, ideal clock | run 001 |
-| Top placed timing | 0.952 ns at SS | WNS -228 ps, TNS -2,740 ps, ideal clock (missed) | run 002 |
+| Top placed timing | 0.952 ns at SS, about -48 ps at placement | WNS -77.9 ps, TNS -603 ps, ideal clock (missed by 30 ps) | run 002 |
 | Throughput | 2 bytes per cycle | 2.0 | bench, `+test=workload` |
 | Latency, last byte in to result out | 22 cycles at most | 19 | bench, `+test=workload` |
 | Partition cells | about 26,000 | 19,643 synthesized, 20,566 placed | run 001 |
-| Top cells | about 15,000 (ceiling 30,000) | 21,096 trial synthesis, 27,985 placed | run 002 |
+| Top cells | about 15,000 (ceiling 30,000) | 25,571 synthesized, 28,025 placed | run 002 |
 | Transforms per partition | 3 planned, 2 to 4 | 4 (10,801 / 15,250 / 19,647 cells at 2 / 3 / 4) | trial synthesis, doc/specification.rst |
 | SLVT share per level | 25% at most | partition 0%, top 0% | runs 001, 002 |
 | Partition utilization | 53% at the start of placement | 52.8% | run 001 |
@@ -49,11 +49,11 @@ ideal clocks, and the top placed with its six copies.
 
 Open:
 
-* Top placed timing misses the aim of -48 ps by 180 ps (run 002). The worst
-  paths are the voter's 24-bit pair compares, and the spine over the centre
-  column is too small for the voter, so the legalizer moves cells up to
-  400 um. Run 002 lists the fixes: the compare split over two cycles, a
-  pipelined core reset tree and placement regions.
+* Top placed timing misses the aim of about -48 ps by 30 ps (run 002,
+  -77.9 ps). The worst paths start at the core reset synchronizer, which is
+  ANDed into in_ready at the southwest corner and resets logic at the east
+  end in the same cycle; a pipelined reset tree or SLVT on these paths is
+  the next step.
 * Slew violations of up to 2.75 ns remain on the reset synchronizer nets of
   the placed top.
 * The top has about 28,000 placed cells against the plan's 15,000 (the
