@@ -64,10 +64,15 @@ if {$design eq "kohuhu_rse"} {
 # ------------------------------------------------------------------------------
 # Cell use
 # ------------------------------------------------------------------------------
-# SLVT is held back until timing needs it, and then stays under a quarter of
-# the cells (flow/report_vt.tcl).
+# SLVT is held back in the partition, which closes without it. The top's
+# reset and port paths cross the die and get it, under a quarter of the
+# cells (flow/report_vt.tcl). ALLOW_SLVT overrides the choice.
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* SDFL* DHL* DLL* ICGx*DC_*}
-if {![info exists ::env(ALLOW_SLVT)] || !$::env(ALLOW_SLVT)} {
+set allow_slvt [expr {$design eq "kohuhu_rse"}]
+if {[info exists ::env(ALLOW_SLVT)] && $::env(ALLOW_SLVT) ne ""} {
+    set allow_slvt $::env(ALLOW_SLVT)
+}
+if {!$allow_slvt} {
     lappend dont_use *_ASAP7_75t_SL
 }
 

@@ -11,9 +11,11 @@ timing-driven global placement, then ``repair_design``, ``repair_timing`` at
 SS and detailed placement. Setup is reported at SS and hold at FF, with the
 clock still ideal. The whole run took under four minutes on 8 threads.
 
-The netlist holds 19,643 cells after synthesis, of which 2,842 are flops, 43
-are clock gates and 4 are table macros. Every flop became a scan flop. The
-floorplan sized the core from that netlist, with the scan flops, at 53%.
+The netlist holds 19,647 cells after synthesis, of which 2,842 are flops and
+4 are table macros. Every flop became a scan flop. The floorplan sized the
+core from that netlist, with the scan flops, at 53%, which gives a die of
+153.36 by 79.92 um. The same synthesis gives 10,801 cells with two
+transforms and 15,250 with three.
 
 The table below gives the figures at the end of each stage that was timed.
 
@@ -28,7 +30,14 @@ The table below gives the figures at the end of each stage that was timed.
    Placed, repaired    +15.4        0           -14.2        54%
    ==================  ===========  ==========  ===========  ===========
 
-The synthesis figure is from an earlier netlist of 15,250 cells, timed
+The floorplan check (``make check-partition``) passes on the placed
+partition: 54.0% utilization, four macros in two back-to-back pairs with a
+23.76 um channel, every port on the north edge, nothing above M6 and all
+2,842 flops on scan_en. On a copy with one macro turned, one port moved
+south and one SE pin cut (``tests/cases/broken_partition.tcl``) it failed
+with five findings and exit code 1.
+
+The synthesis figure is from an earlier netlist with three transforms, timed
 without wires, whose worst path ran from the SRAM read data through a
 98-fanout net into the victim logic. Repair inside the timing-driven global
 placement buffered it.
