@@ -96,13 +96,14 @@ set_output_delay {*}$register_outside -max 2500 [get_ports scan_out[8]]
 set_output_delay {*}$register_outside -min 0    [get_ports scan_out[8]]
 
 # ------------------------------------------------------------------------------
-# Core reset (clk)
+# Core reset
 # ------------------------------------------------------------------------------
-# rst_n is asynchronous and has no budget of its own. It is timed as a clocked
-# input with no outside delay, so that its release still meets recovery and
-# removal at the core reset synchronizers.
-set_input_delay {*}$core_outside -max 0 [get_ports rst_n]
-set_input_delay {*}$core_outside -min 0 [get_ports rst_n]
+# rst_n is asserted asynchronously and released through the core reset
+# synchronizer, so it is bounded to one core period without a hold check.
+set core_period [expr {$shift ? 10000 : 952}]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_n]
+# Asynchronous assertion has no hold relation to clk
+set_false_path -hold -from [get_ports rst_n]
 
 # ------------------------------------------------------------------------------
 # Crossings between clk and reg_clk

@@ -48,6 +48,7 @@ that changed the result. Hold is at FF, with the clock ideal.
    Delay ABC script, before legalizing         -86        -3,016      n/a
    Same, after legalizing                      -228       -2,740      -9.7
    Ties per load, repair twice on legal cells  -78        -603        -9.7
+   SLVT allowed at the top                     -14.7      -23.9       -11.4
    ==========================================  =========  ==========  =========
 
 The first netlist's voter folded the 24-bit recency subtraction into a
@@ -61,24 +62,25 @@ SETN pins across the die with 2.7 ns of slew, so each load now gets its own.
 The remaining paths start at the core reset synchronizer, whose output is
 ANDed into ``in_ready`` (430 ps output budget) at the southwest corner and
 resets the result queue and control at the east end in the same cycle.
-SLVT, which the top does not use yet, is the next step for these paths.
+Allowing SLVT on the top took most of the rest, with 211 SLVT cells (0.8% of
+the top's cells).
 
 4 Result
 ========
 
-The placed top, from the committed scripts, holds 28,025 cells (LVT 90.2%,
-RVT 9.8%, no SLVT) and reads a worst setup slack of -77.9 ps and a total of
--603.2 ps at SS, and -9.7 ps of hold at FF, with ideal clocks. The aim for
-this stage was about -48 ps, so the top misses it by 30 ps. The worst path
-runs from the core reset synchronizer to ``in_ready``::
-
-   Startpoint: u_reset_pipeline.u_reset_synchronizer.second_stage
-   Endpoint: in_ready (output port clocked by clk)
-   slack (VIOLATED)                          -77.9
+The placed top, from the committed scripts, holds 28,004 cells (LVT 90.9%,
+RVT 8.3%, SLVT 0.8%) and reads a worst setup slack of -14.7 ps and a total of
+-23.9 ps on two endpoints at SS, and -11.4 ps of hold at FF (removal from
+reg_rst_n), with ideal clocks. This is within the aim of about -48 ps for
+this stage. The remaining setup paths start at the core reset synchronizer,
+which is ANDed into ``in_ready`` at the southwest corner and resets the
+east-end logic in the same cycle, so a registered local copy of the reset is
+the RTL fix. The design check lets through only the top's ``scan_out``
+endpoints, which have no clocked source until the chains are stitched.
 
 The report still lists slew violations of up to 2.75 ns on the inputs of the
-cells next to the reset synchronizers (``_23169_/A`` and three more), and
-193 violated lines in all, so the tie repair did not reach them. They are
+cells next to the reset synchronizers (``_23169_/A`` and three more), among
+191 violated lines in all, so the tie repair did not reach them. They are
 open.
 
 5 Not checked

@@ -12,10 +12,14 @@ and DRC counts need global and detailed routing, which no run has reached.
 .. table:: Runs
 
    ====  ==========  ==================  ========  ==========  =========  ========  =====  ==========  ======================
-   Run   Level       Stage reached       WNS (ps)  TNS (ps)    Hold (ps)  Overflow  DRC    Cells       Standard-cell area
+   Run   Level       Stage reached       WNS (ps)  TNS (ps)    Hold (ps)  Overflow  DRC    Cells       Area or note      
    ====  ==========  ==================  ========  ==========  =========  ========  =====  ==========  ======================
-   001   partition   placed, repaired    +15.4     0           -14.2      n/a       n/a    20,566      3,140 um2 (52.8%)
-   002   top         placed, repaired    -77.9     -603.2      -9.7       n/a       n/a    28,025      n/a
+   001   partition   placed, repaired    +15.4     0           -14.2      n/a       n/a    20,621      3,140 um2 (53.8%)
+   002a  top         global placement    n/a       n/a         n/a        n/a       n/a    n/a         diverged (GPL-0305)
+   002b  top         placed, repaired    -434      -11,351     n/a        n/a       n/a    n/a         default ABC script
+   002c  top         placed, repaired    -228.0    -2,740      -9.7       n/a       n/a    27,985      delay ABC script
+   002d  top         placed, repaired    -77.9     -603.2      -9.7       n/a       n/a    28,025      ties per load
+   002e  top         placed, repaired    -14.7     -23.9       -11.4      n/a       n/a    28,004      SLVT at the top (0.8%)
    ====  ==========  ==================  ========  ==========  =========  ========  =====  ==========  ======================
 
 2 Pictures

@@ -23,13 +23,13 @@ with the run that produced it. The placement figures come from the RTL and scrip
 | Target | Specification | Measured | Source |
 |---|---|---|---|
 | Core clock | 0.952 ns at SS | partition placed: WNS +15.4 ps, ideal clock | run 001 |
-| Top placed timing | 0.952 ns at SS, about -48 ps at placement | WNS -77.9 ps, TNS -603 ps, ideal clock (missed by 30 ps) | run 002 |
+| Top placed timing | 0.952 ns at SS, about -48 ps at placement | WNS -14.7 ps, TNS -23.9 ps, hold -11.4 ps at FF, ideal clock | run 002e |
 | Throughput | 2 bytes per cycle | 2.0 | bench, `+test=workload` |
 | Latency, last byte in to result out | 22 cycles at most | 19 | bench, `+test=workload` |
 | Partition cells | about 26,000 | 19,643 synthesized, 20,566 placed | run 001 |
-| Top cells | about 15,000 (ceiling 30,000) | 25,571 synthesized, 28,025 placed | run 002 |
+| Top cells | about 15,000 (ceiling 30,000) | 25,571 synthesized, 28,004 placed | run 002 |
 | Transforms per partition | 3 planned, 2 to 4 | 4 (10,801 / 15,250 / 19,647 cells at 2 / 3 / 4) | trial synthesis, doc/specification.rst |
-| SLVT share per level | 25% at most | partition 0%, top 0% | runs 001, 002 |
+| SLVT share per level | 25% at most | partition 0%, top 0.8% | runs 001, 002e |
 | Partition utilization | 53% at the start of placement | 52.8% | run 001 |
 | Mutants caught | 85% of 30, 70% of 20 in control | top 30/30 and 19/20; partition 28/30 and 18/20 | `signoff --only mutants` |
 | Coverage | 90% lines and branches | 100% lines, 99% branches | `signoff --only coverage` |
@@ -49,14 +49,13 @@ ideal clocks, and the top placed with its six copies.
 
 Open:
 
-* Top placed timing misses the aim of about -48 ps by 30 ps (run 002,
-  -77.9 ps). The worst paths start at the core reset synchronizer, which is
+* Top placed setup is -14.7 ps (run 002e), within the aim for placement but
+  not met. The worst paths start at the core reset synchronizer, which is
   ANDed into in_ready at the southwest corner and resets logic at the east
-  end in the same cycle; a pipelined reset tree or SLVT on these paths is
-  the next step.
+  end in the same cycle; a registered local copy of the reset is the fix.
 * Slew violations of up to 2.75 ns remain on the reset synchronizer nets of
   the placed top.
-* The top has about 28,000 placed cells against the plan's 15,000 (the
+* The top has 28,004 placed cells against the plan's 15,000 (the
   specification's ceiling is 30,000), 18,400 of them in the voter.
 * The spine cut through the voter in the centre column is not counted under
   the 60% track limit in the specification's cut table (about 70% if the 24
