@@ -18,7 +18,7 @@ integration notes. Runs are recorded in [runs/](runs/README.rst).
 ## Targets and measured results
 
 The table below gives each target of the specification and the measured figure,
-with the run that produced it. The placement figures come from the RTL and scripts of commit `493baa8`, and the bench, mutant and coverage figures from commit `3004b3d`.
+with the run that produced it. The placement figures come from the RTL and scripts of commit `9d89262` (the top placed again on it, with the same result), and the bench, mutant and coverage figures from commit `3004b3d`.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
