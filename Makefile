@@ -10,7 +10,10 @@ P         := build/$(PARTITION)
 T         := build/$(TOP)
 
 OPENROAD  := openroad -no_init -exit
+PYTHON_EXE ?= python3
 RTL       := $(wildcard rtl/*.sv) flow/rse_clock_gate.v flow/synth.tcl
+PARTITION_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/rse_partition.json"))["files"]))') \
+                 flow/rse_clock_gate.v flow/synth.tcl
 SETUP     := flow/setup.tcl flow/report_vt.tcl
 
 # Placed checkpoint that the partition's views are written from
@@ -23,8 +26,10 @@ define openroad
 endef
 
 .PHONY: synth-partition scan-partition floorplan-partition pdn-partition \
-        global-place-partition place-partition check-partition abstract-partition \
-        synth-top scan-top floorplan-top pdn-top global-place-top place-top check-top \
+        global-place-partition place-partition cts-partition global-route-partition \
+        route-partition final-partition check-partition abstract-partition \
+        synth-top scan-top floorplan-top pdn-top global-place-top place-top cts-top \
+        global-route-top route-top final-top check-top \
         images ci-flow
 
 # ------------------------------------------------------------------------------
@@ -38,7 +43,7 @@ global-place-partition: $(P)/5_1_global_place.odb
 place-partition:        $(P)/5_2_place.odb
 abstract-partition:     $(P)/abstract/$(PARTITION).lef $(P)/abstract/$(PARTITION)_ff.lib $(P)/abstract/$(PARTITION)_tt.lib
 
-$(P)/1_synth.v: $(RTL)
+$(P)/1_synth.v: $(PARTITION_RTL)
 	@mkdir -p $(P)/logs
 	DESIGN=$(PARTITION) OUTPUT_DIR=$(P) yosys -c flow/synth.tcl -q -l $(P)/logs/1_synth.log
 
@@ -54,8 +59,28 @@ $(P)/4_pdn.odb: $(P)/3_floorplan.odb flow/pdn_partition.tcl
 $(P)/5_1_global_place.odb: $(P)/4_pdn.odb flow/place_global.tcl
 	$(call openroad,$(PARTITION),5_1_global_place,place_global)
 
-$(P)/5_2_place.odb: $(P)/5_1_global_place.odb flow/place_repair.tcl
+$(P)/5_2_place.odb: $(P)/5_1_global_place.odb flow/place_repair.tcl flow/scan_stitch.tcl
 	$(call openroad,$(PARTITION),5_2_place,place_repair)
+
+cts-partition:          $(P)/6_cts.odb
+global-route-partition: $(P)/7_1_global_route.odb
+route-partition:        $(P)/7_2_route.odb
+final-partition:        $(P)/8_final.odb
+
+$(P)/6_cts.odb: $(P)/5_2_place.odb flow/cts.tcl
+	$(call openroad,$(PARTITION),6_cts,cts)
+
+$(P)/7_1_global_route.odb: $(P)/6_cts.odb flow/route_global.tcl
+	$(call openroad,$(PARTITION),7_1_global_route,route_global)
+
+$(P)/7_2_route.odb: $(P)/7_1_global_route.odb flow/route_detail.tcl
+	$(call openroad,$(PARTITION),7_2_route,route_detail)
+
+$(P)/8_final.odb: $(P)/7_2_route.odb flow/final.tcl flow/gds.py
+	$(call openroad,$(PARTITION),8_final,final)
+	$(PYTHON_EXE) flow/gds.py $(PARTITION)
+
+$(P)/8_final.gds: $(P)/8_final.odb
 
 check-partition: $(P)/5_2_place.odb
 	STAGE=5_2_place DESIGN=$(PARTITION) $(OPENROAD) -log $(P)/logs/check_5_2_place.log flow/check_design.tcl
@@ -98,8 +123,28 @@ $(T)/4_pdn.odb: $(T)/3_floorplan.odb flow/pdn_top.tcl
 $(T)/5_1_global_place.odb: $(T)/4_pdn.odb flow/place_global.tcl
 	$(call openroad,$(TOP),5_1_global_place,place_global)
 
-$(T)/5_2_place.odb: $(T)/5_1_global_place.odb flow/place_repair.tcl
+$(T)/5_2_place.odb: $(T)/5_1_global_place.odb flow/place_repair.tcl flow/scan_stitch.tcl $(P)/reports/scan_chains.txt
 	$(call openroad,$(TOP),5_2_place,place_repair)
+
+cts-top:          $(T)/6_cts.odb
+global-route-top: $(T)/7_1_global_route.odb
+route-top:        $(T)/7_2_route.odb
+final-top:        $(T)/8_final.odb
+
+$(T)/6_cts.odb: $(T)/5_2_place.odb flow/cts.tcl
+	$(call openroad,$(TOP),6_cts,cts)
+
+$(T)/7_1_global_route.odb: $(T)/6_cts.odb flow/route_global.tcl
+	$(call openroad,$(TOP),7_1_global_route,route_global)
+
+$(T)/7_2_route.odb: $(T)/7_1_global_route.odb flow/route_detail.tcl
+	$(call openroad,$(TOP),7_2_route,route_detail)
+
+$(T)/8_final.odb: $(T)/7_2_route.odb flow/final.tcl flow/gds.py $(P)/8_final.gds
+	$(call openroad,$(TOP),8_final,final)
+	$(PYTHON_EXE) flow/gds.py $(TOP)
+
+$(P)/reports/scan_chains.txt: $(P)/5_2_place.odb
 
 check-top: $(T)/5_2_place.odb
 	STAGE=5_2_place DESIGN=$(TOP) $(OPENROAD) -log $(T)/logs/check_5_2_place.log flow/check_design.tcl
@@ -107,8 +152,6 @@ check-top: $(T)/5_2_place.odb
 # ------------------------------------------------------------------------------
 # Pictures and continuous integration
 # ------------------------------------------------------------------------------
-PYTHON_EXE ?= python3
-
 # A DEF of each placed level, drawn by KLayout
 images: $(P)/5_2_place.odb $(T)/5_2_place.odb
 	DESIGN=$(PARTITION) STAGE=5_2_place $(OPENROAD) flow/image.tcl

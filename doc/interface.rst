@@ -509,7 +509,8 @@ listed below, in ``clk`` cycles of 0.952 ns from its assertion.
 +----------------------------------------------------------------+----------------+
 | Request synchronizer, cleared asynchronously                   | 0              |
 +----------------------------------------------------------------+----------------+
-| Top flops, synchronous reset from the synchronizer output      | 1 edge         |
+| Top flops, synchronous reset from a local copy of the          | 2 edges        |
+| synchronizer output (one register for each spine region)       |                |
 +----------------------------------------------------------------+----------------+
 | Clock gates, opened by the reset term of their enable          | 1 edge         |
 +----------------------------------------------------------------+----------------+

@@ -268,8 +268,13 @@ side. Each reset is asserted asynchronously and released through a two-flop
 synchronizer in its domain. ``test_mode`` bypasses both synchronizers, so
 scan shift never toggles a reset. The top pipelines the synchronized core reset
 through two registers in the spine into the partitions, where it is a
-synchronous reset. Flops with a reset use a synchronous reset from the
-synchronized reset, except the synchronizer stages, which clear asynchronously.
+synchronous reset. The synchronizer output itself drives only the skid
+buffer, the register port, the gates of ``in_ready`` and ``out_valid``, and
+three local copies, one register each for the west end (issue), the centre
+(fingerprint and voter) and the east end (result queue and control). The rest
+of the top's flops take a synchronous reset from their region's copy, a cycle
+after the synchronizer, so that the reset net never spans the die within one
+cycle. The synchronizer stages clear asynchronously.
 
 A reset of one domain alone leaves the other domain's half of the handshake in a
 defined state, and no port accepts a transfer while the logic behind it is in

@@ -6,6 +6,11 @@ source flow/setup.tcl
 load_checkpoint 5_1_global_place
 
 # ------------------------------------------------------------------------------
+# Scan chains
+# ------------------------------------------------------------------------------
+source flow/scan_stitch.tcl
+
+# ------------------------------------------------------------------------------
 # Electrical repair
 # ------------------------------------------------------------------------------
 # Synthesis leaves one tie cell per constant for the whole level, whose net
@@ -39,3 +44,4 @@ global_connect
 estimate_parasitics -placement
 report_stage 5_2_place
 write_db $build_dir/5_2_place.odb
+write_verilog $build_dir/5_2_place.v

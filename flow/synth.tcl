@@ -46,6 +46,9 @@ read_slang {*}$slang_options {*}$sources
 setattr -unset init
 hierarchy -check -top $design
 
+# A register whose signal the RTL marks keep is not merged with an equal one
+setattr -set keep 1 w:* a:keep %i {%ci1:+$dff[Q]} c:* %i
+
 # ------------------------------------------------------------------------------
 # Generic synthesis
 # ------------------------------------------------------------------------------

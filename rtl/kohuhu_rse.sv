@@ -37,6 +37,9 @@ module kohuhu_rse
   // --------------------------------------------------------------------------
 
   logic core_reset_n;
+  logic west_reset_n;
+  logic centre_reset_n;
+  logic east_reset_n;
   logic partition_reset_n;
 
   rse_reset_pipeline u_reset_pipeline (
@@ -44,6 +47,9 @@ module kohuhu_rse
     .rst_n             (rst_n),
     .test_mode         (test_mode),
     .core_reset_n      (core_reset_n),
+    .west_reset_n      (west_reset_n),
+    .centre_reset_n    (centre_reset_n),
+    .east_reset_n      (east_reset_n),
     .partition_reset_n (partition_reset_n)
   );
 
@@ -87,7 +93,7 @@ module kohuhu_rse
 
   rse_issue u_issue (
     .clk           (clk),
-    .reset_n       (core_reset_n),
+    .reset_n       (west_reset_n),
     .scan_en       (scan_en),
     .stop          (issue_stop),
     .credit_return (credit_return),
@@ -119,7 +125,7 @@ module kohuhu_rse
 
   rse_fingerprint u_fingerprint (
     .clk          (clk),
-    .reset_n      (core_reset_n),
+    .reset_n      (centre_reset_n),
     .scan_en      (scan_en),
     .issue_valid  (issue_valid),
     .issue_first  (issue_first),
@@ -179,7 +185,7 @@ module kohuhu_rse
 
   rse_control u_control (
     .clk          (clk),
-    .reset_n      (core_reset_n),
+    .reset_n      (east_reset_n),
     .scan_en      (scan_en),
     .access_start (access_start),
     .access_write (access_write),
@@ -380,7 +386,7 @@ module kohuhu_rse
 
   rse_voter u_voter (
     .clk             (clk),
-    .reset_n         (core_reset_n),
+    .reset_n         (centre_reset_n),
     .scan_en         (scan_en),
     .fp_last         (fp_last),
     .fp_chunk_id     (fp_chunk_id),
@@ -395,7 +401,8 @@ module kohuhu_rse
 
   rse_result_queue u_result_queue (
     .clk             (clk),
-    .reset_n         (core_reset_n),
+    .reset_n         (east_reset_n),
+    .port_reset_n    (core_reset_n),
     .scan_en         (scan_en),
     .result_valid    (result_valid),
     .result_votes    (result_votes),

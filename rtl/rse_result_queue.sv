@@ -7,6 +7,7 @@ module rse_result_queue
 (
   input  logic                      clk,
   input  logic                      reset_n,
+  input  logic                      port_reset_n,
   input  logic                      scan_en,
   input  logic                      result_valid,
   input  logic [2:0]                result_votes,
@@ -35,8 +36,9 @@ module rse_result_queue
 
   // Handshake
   // The issue stage holds one credit per entry, so a write never finds the
-  // queue full.
-  assign out_valid  = valid_q & reset_n;
+  // queue full. out_valid falls with the synchronizer output, a cycle ahead
+  // of the local reset copy that clears the queue.
+  assign out_valid  = valid_q & port_reset_n;
   assign pop        = out_valid & out_ready;
   assign count_next = count + {3'd0, result_valid} - {3'd0, pop};
 

@@ -1,0 +1,63 @@
+# ==============================================================================
+# gds.py: stream a level's routed DEF to GDS with KLayout
+# ==============================================================================
+"""Usage: python3 flow/gds.py DESIGN"""
+
+import os
+import pathlib
+import re
+import subprocess
+import sys
+
+flow_home = pathlib.Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow"))
+platform = flow_home / "platforms" / "asap7"
+
+design = sys.argv[1]
+build = pathlib.Path("build") / design
+definition = build / "8_final.def"
+output = build / "8_final.gds"
+
+lefs = [platform / "lef" / "asap7_tech_1x_201209.lef"]
+lefs += [platform / "lef" / f"asap7sc7p5t_28_{flavour}_1x_220121a.lef" for flavour in ("L", "R", "SL")]
+lefs += [platform / "lef" / "fakeram_256x64.lef"]
+streams = [platform / "gds" / f"asap7sc7p5t_28_{flavour}_220121a.gds" for flavour in ("L", "R", "SL")]
+if design == "kohuhu_rse":
+    lefs.append(pathlib.Path("build/rse_partition/abstract/rse_partition.lef"))
+    streams.append(pathlib.Path("build/rse_partition/8_final.gds"))
+
+for path in [definition, *lefs, *streams]:
+    if not path.is_file():
+        sys.exit(f"gds: {path} not found")
+
+# KLayout reads the LEF paths of a technology file relative to the DEF's folder
+template = (platform / "KLayout" / "asap7.lyt").read_text()
+paths = "".join(
+    f"<lef-files>{os.path.relpath(path.resolve(), definition.parent.resolve())}</lef-files>" for path in lefs
+)
+technology = build / "klayout.lyt"
+technology.write_text(re.sub(r"<lef-files>.*?</lef-files>", paths, template, count=1, flags=re.S))
+
+# The table SRAM has an abstract only, so its cell stays empty in the GDS
+environment = dict(os.environ, GDS_ALLOW_EMPTY="fakeram_256x64")
+command = [
+    "klayout", "-zz",
+    "-rd", f"design_name={design}",
+    "-rd", f"in_def={definition}",
+    "-rd", "in_files=" + " ".join(str(path) for path in streams),
+    "-rd", "seal_file=",
+    "-rd", f"out_file={output}",
+    "-rd", f"tech_file={technology}",
+    "-rd", "layer_map=",
+    "-r", str(flow_home / "util" / "def2stream.py"),
+]
+log = build / "logs" / "8_final_gds.log"
+with open(log, "w") as stream:
+    status = subprocess.run(command, env=environment, stdout=stream, stderr=subprocess.STDOUT).returncode
+text = log.read_text()
+if status != 0 or not output.is_file():
+    sys.exit(f"gds: klayout failed with status {status}, see {log}")
+for pattern in (r"\[ERROR\]", r"LEF Cell '(?!fakeram_256x64)[^']*' has no matching GDS"):
+    found = re.search(pattern, text)
+    if found:
+        sys.exit(f"gds: {found.group(0)} in {log}")
+print(f"gds: wrote {output}")
