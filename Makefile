@@ -27,9 +27,9 @@ endef
 
 .PHONY: synth-partition scan-partition floorplan-partition pdn-partition \
         global-place-partition place-partition cts-partition global-route-partition \
-        route-partition final-partition check-partition abstract-partition \
+        route-partition final-partition check-partition check-broken abstract-partition views-partition \
         synth-top scan-top floorplan-top pdn-top global-place-top place-top cts-top \
-        global-route-top route-top final-top check-top \
+        global-route-top route-top final-top check-top bumps \
         images ci-flow
 
 # ------------------------------------------------------------------------------
@@ -85,6 +85,15 @@ $(P)/8_final.gds: $(P)/8_final.odb
 check-partition: $(P)/5_2_place.odb
 	STAGE=5_2_place DESIGN=$(PARTITION) $(OPENROAD) -log $(P)/logs/check_5_2_place.log flow/check_design.tcl
 
+# The check must fail on a partition with known faults
+check-broken: $(P)/5_2_place.odb
+	DESIGN=$(PARTITION) $(OPENROAD) tests/cases/broken_partition.tcl > $(P)/logs/broken.log 2>&1
+	if STAGE=broken DESIGN=$(PARTITION) $(OPENROAD) flow/check_design.tcl > $(P)/logs/check_broken.log 2>&1; then \
+	    echo "check-broken: check_design passed a broken partition"; exit 1; fi
+	for fault in "u_table.u_way_1.u_macro" "fp_valid" "SE off scan_en" "scan chain"; do \
+	    grep -q "FAIL .*$$fault" $(P)/logs/check_broken.log || { echo "check-broken: no failure for $$fault"; exit 1; }; done
+	@echo "check-broken: all four faults reported"
+
 # Each view is written in a session of its own, one corner loaded
 $(P)/abstract/$(PARTITION).lef $(P)/abstract/$(PARTITION)_ss.lib &: $(P)/$(ABSTRACT_SOURCE).odb flow/abstract.tcl
 	$(call openroad,$(PARTITION),abstract_ss,abstract,CORNER=ss ABSTRACT_SOURCE=$(ABSTRACT_SOURCE))
@@ -94,6 +103,18 @@ $(P)/abstract/$(PARTITION)_ff.lib: $(P)/$(ABSTRACT_SOURCE).odb flow/abstract.tcl
 
 $(P)/abstract/$(PARTITION)_tt.lib: $(P)/$(ABSTRACT_SOURCE).odb flow/abstract.tcl
 	$(call openroad,$(PARTITION),abstract_tt,abstract,CORNER=tt ABSTRACT_SOURCE=$(ABSTRACT_SOURCE))
+
+# Hand-off views of the routed partition
+VIEWS := $(P)/views
+views-partition: $(P)/8_final.odb
+	$(MAKE) abstract-partition ABSTRACT_SOURCE=8_final
+	mkdir -p $(VIEWS)
+	cp $(P)/abstract/$(PARTITION).lef $(P)/abstract/$(PARTITION)_ss.lib \
+	   $(P)/abstract/$(PARTITION)_ff.lib $(P)/abstract/$(PARTITION)_tt.lib $(VIEWS)/
+	cp $(P)/8_final.v $(VIEWS)/$(PARTITION).v
+	cp $(P)/8_final.spef $(VIEWS)/$(PARTITION).spef
+	cp $(P)/8_final.gds $(VIEWS)/$(PARTITION).gds
+	cp constraints/$(PARTITION).shared.sdc constraints/$(PARTITION).func.sdc constraints/$(PARTITION).shift.sdc $(VIEWS)/
 
 # ------------------------------------------------------------------------------
 # Top
@@ -119,6 +140,10 @@ $(T)/3_floorplan.odb: $(T)/2_scan.odb flow/floorplan_top.tcl constraints/$(TOP).
 
 $(T)/4_pdn.odb: $(T)/3_floorplan.odb flow/pdn_top.tcl
 	$(call openroad,$(TOP),4_pdn,pdn_top)
+
+# Supply feed points for the top's IR analysis, a committed generated file
+bumps: $(T)/4_pdn.odb flow/bumps.tcl
+	$(call openroad,$(TOP),bumps,bumps)
 
 $(T)/5_1_global_place.odb: $(T)/4_pdn.odb flow/place_global.tcl
 	$(call openroad,$(TOP),5_1_global_place,place_global)
@@ -170,7 +195,7 @@ ci-flow: $(P)/5_1_global_place.odb
 .PHONY: ci fourstate
 
 fourstate:
-	tests/fourstate/run.sh
+	tests/fourstate/run.sh --all
 
 ci:
 	.ci/checks.sh

@@ -55,7 +55,7 @@ record partition-early $?
 signoff_check top-early signoff/kohuhu_rse.toml --early build/kohuhu_rse/1_synth.v -j 4
 record top-early $?
 
-tests/fourstate/run.sh > "$out/fourstate.log" 2>&1
+tests/fourstate/run.sh --all > "$out/fourstate.log" 2>&1
 record fourstate $?
 
 wait $top_function

@@ -9,8 +9,19 @@ source flow/setup.tcl
 set corner $::env(CORNER)
 set source $::env(ABSTRACT_SOURCE)
 set ::rse_timing_model 1
+set routed [file exists $build_dir/$source.spef]
+if {$routed} {
+    set ::clock_tree_built 1
+}
 load_checkpoint $source
-estimate_parasitics -placement
+
+# A routed source brings its extracted parasitics and its clock tree
+if {$routed} {
+    read_spef $build_dir/$source.spef
+    set_propagated_clock [all_clocks]
+} else {
+    estimate_parasitics -placement
+}
 
 # The model must not carry the clock source latency
 set_clock_latency -source 0 [all_clocks]

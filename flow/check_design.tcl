@@ -43,7 +43,7 @@ foreach line [split $sdc_messages "\n"] {
 }
 # Until the chains are stitched, the top's scan_out ports are driven by the
 # partitions' tied scan outputs and have no clocked source. Those endpoints
-# alone are let through.
+# alone are let through before the placement stage.
 check_setup -verbose > $report_dir/check_setup.txt
 set channel [open $report_dir/check_setup.txt]
 set setup_lines [split [string trim [read $channel]] "\n"]
@@ -56,7 +56,9 @@ foreach line $setup_lines {
         set heading $line
         continue
     }
-    if {[string match "*unconstrained endpoint*" $heading] && [string match {scan_out\[*\]} $line]} continue
+    if {[string match {[1-4]_*} $stage] || $stage eq "5_1_global_place"} {
+        if {[string match "*unconstrained endpoint*" $heading] && [string match {scan_out\[*\]} $line]} continue
+    }
     fail "check_setup: $heading $line"
 }
 
@@ -326,6 +328,137 @@ foreach inst [$block getInsts] {
     }
 }
 puts "scan flops $scan_flops"
+
+# ------------------------------------------------------------------------------
+# Scan chains
+# ------------------------------------------------------------------------------
+# From the global placement on, each chain is traced from its scan_in port
+# through SI pins, buffers and inverters to its scan_out port. Every scan
+# flop lies on exactly one chain, no plain flop lies on any, the lengths match
+# reports/scan_chains.txt, and the partition's four chains differ by at most
+# one flop. At the top a chain passes a partition's scan_in pin and resumes
+# at the same partition's scan_out pin of that slot.
+proc chain_targets {net} {
+    set found {}
+    set queue [list [list $net 0]]
+    while {[llength $queue]} {
+        set queue [lassign $queue item]
+        lassign $item net inversions
+        foreach bterm [$net getBTerms] {
+            if {[string match scan_out* [$bterm getName]]} {
+                lappend found [list port [$bterm getName] $inversions]
+            }
+        }
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            set pin [[$iterm getMTerm] getName]
+            if {[$inst isBlock] && [string match scan_in* $pin]} {
+                lappend found [list block $iterm $inversions]
+            } elseif {$pin eq "SI"} {
+                lappend found [list flop $inst $inversions]
+            } elseif {$pin eq "A" && [regexp {^(BUF|INV|HB)} $master]} {
+                set output [[$inst findITerm Y] getNet]
+                if {$output ne "NULL"} {
+                    lappend queue [list $output [expr {$inversions + [string match INV* $master]}]]
+                }
+            }
+        }
+    }
+    return $found
+}
+
+if {![string match {[1-4]_*} $stage] && $stage ne "5_1_global_place"} {
+    set chain_file $report_dir/scan_chains.txt
+    if {![file exists $chain_file]} {
+        fail "scan chains: $chain_file not found"
+    } else {
+        set listed {}
+        set channel [open $chain_file]
+        while {[gets $channel line] >= 0} {
+            if {[string match "#*" $line] || [string trim $line] eq ""} continue
+            if {![regexp {^chain (\d+) clock (\S+) in (\S+) out (\S+) length (\d+) inversions (\d+)$} $line -> index clock in out length inversions]} {
+                fail "scan chains: unparsed line '$line'"
+                continue
+            }
+            dict set listed $index [list $in $out $length]
+        }
+        close $channel
+        set expected [expr {$design eq "rse_partition" ? 4 : 9}]
+        if {[dict size $listed] != $expected} {
+            fail "scan chains: [dict size $listed] listed, $expected expected"
+        }
+
+        set on_chain {}
+        set lengths {}
+        dict for {index entry} $listed {
+            lassign $entry in out length
+            set bterm [$block findBTerm $in]
+            set net [expr {$bterm eq "NULL" ? "NULL" : [$bterm getNet]}]
+            if {$net eq "NULL"} {
+                fail "scan chain $index: $in has no net"
+                continue
+            }
+            set flops 0
+            set end ""
+            for {set step 0} {$step < 100000} {incr step} {
+                set targets [chain_targets $net]
+                if {[llength $targets] != 1} {
+                    fail "scan chain $index: [llength $targets] scan loads after $flops flops"
+                    break
+                }
+                lassign [lindex $targets 0] kind object
+                if {$kind eq "port"} {
+                    set end $object
+                    break
+                }
+                if {$kind eq "block"} {
+                    # The partition's chain of the same slot continues at its scan_out pin
+                    set inst [$object getInst]
+                    regexp {scan_in\[(\d+)\]} [[$object getMTerm] getName] -> slot
+                    set net [[$inst findITerm "scan_out\[$slot\]"] getNet]
+                    if {$net eq "NULL"} {
+                        fail "scan chain $index: [$inst getName] scan_out\[$slot\] unconnected"
+                        break
+                    }
+                    continue
+                }
+                if {![string match SDFH* [[$object getMaster] getName]]} {
+                    fail "scan chain $index: [$object getName] is not a scan flop"
+                    break
+                }
+                if {[dict exists $on_chain [$object getName]]} {
+                    fail "scan chain $index: [$object getName] already on chain [dict get $on_chain [$object getName]]"
+                    break
+                }
+                dict set on_chain [$object getName] $index
+                incr flops
+                set net [[$object findITerm QN] getNet]
+                if {$net eq "NULL"} {
+                    fail "scan chain $index: [$object getName] QN unconnected"
+                    break
+                }
+            }
+            if {$end ne $out} {
+                fail "scan chain $index: ends at '$end', not $out"
+            }
+            if {$design eq "rse_partition"} {
+                if {$flops != $length} {
+                    fail "scan chain $index: $flops flops, $length listed"
+                }
+                lappend lengths $flops
+            }
+            puts "scan chain $index: $flops flops of this level, $in to $end"
+        }
+        if {[dict size $on_chain] != $scan_flops} {
+            fail "scan chains: [dict size $on_chain] of $scan_flops scan flops on a chain"
+        }
+        if {[llength $lengths] && [tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] > 1} {
+            fail "scan chains: lengths $lengths differ by more than one"
+        }
+    }
+}
 
 # ------------------------------------------------------------------------------
 # Verdict

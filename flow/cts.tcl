@@ -43,7 +43,29 @@ clock_tree_synthesis \
 # Macro clock pins on the register tree
 # ------------------------------------------------------------------------------
 # Each pin joins the leaf net of the nearest tree buffer that drives
-# registers of its own clock, so that it is clocked with them.
+# registers of the ungated clock, so that it is clocked with them.
+proc ungated {net} {
+    for {set depth 0} {$depth < 64} {incr depth} {
+        if {[llength [$net getBTerms]]} {
+            return 1
+        }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            }
+        }
+        if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+            return 0
+        }
+        set net [[[$driver getInst] findITerm A] getNet]
+        if {$net eq "NULL"} {
+            return 0
+        }
+    }
+    return 0
+}
+
 proc leaf_nets {} {
     set block [ord::get_db_block]
     set found {}
@@ -51,7 +73,7 @@ proc leaf_nets {} {
         if {![string match BUF* [[$inst getMaster] getName]]} continue
         set output [$inst findITerm Y]
         set net [$output getNet]
-        if {$net eq "NULL"} continue
+        if {$net eq "NULL" || ![ungated $net]} continue
         set registers 0
         foreach iterm [$net getITerms] {
             set master_name [[[$iterm getInst] getMaster] getName]

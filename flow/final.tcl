@@ -1,5 +1,5 @@
 # ==============================================================================
-# final.tcl: fill, extraction and the routed level's views
+# final.tcl: extraction and the routed level's views
 # ==============================================================================
 
 source flow/setup.tcl
@@ -8,17 +8,13 @@ load_checkpoint 7_2_route
 set_propagated_clock [all_clocks]
 
 # ------------------------------------------------------------------------------
-# Fill
+# Views
 # ------------------------------------------------------------------------------
-set fill_cells {}
-foreach flavour {R L} {
-    foreach name {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLERxp5} {
-        lappend fill_cells ${name}_ASAP7_75t_$flavour
-    }
-}
-filler_placement $fill_cells
-global_connect
-check_placement -verbose
+# Extraction drops the router's patches, so the database and DEF come first.
+write_db $build_dir/8_final.odb
+write_def $build_dir/8_final.def
+write_verilog -remove_cells {FILLER* DECAP* TAPCELL*} $build_dir/8_final.v
+write_sdc $build_dir/8_final.sdc
 
 # ------------------------------------------------------------------------------
 # Extraction
@@ -35,10 +31,6 @@ report_stage 8_final
 report_clock_skew -digits 1 > $report_dir/8_final_skew.txt
 report_clock_latency -digits 1 > $report_dir/8_final_latency.txt
 
-# ------------------------------------------------------------------------------
-# Views
-# ------------------------------------------------------------------------------
-write_db $build_dir/8_final.odb
-write_def $build_dir/8_final.def
-write_verilog -remove_cells {FILLER* DECAP* TAPCELL*} $build_dir/8_final.v
-write_sdc $build_dir/8_final.sdc
+set stream [open $report_dir/clock_latency.txt w]
+puts $stream [format "mean_register_latency_ps %.1f" [mean_clock_arrival clk ss]]
+close $stream

@@ -1,11 +1,30 @@
 # ==============================================================================
-# route_detail.tcl: detailed route from the global route's guides
+# route_detail.tcl: fill and detailed route
 # ==============================================================================
 
 source flow/setup.tcl
 set ::clock_tree_built 1
 load_checkpoint 7_1_global_route
 set_propagated_clock [all_clocks]
+
+# ------------------------------------------------------------------------------
+# Fill
+# ------------------------------------------------------------------------------
+# Fill and decap go in ahead of the router, which then keeps its wires clear
+# of them.
+set fill_cells {}
+foreach flavour {R L} {
+    foreach name {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLERxp5} {
+        lappend fill_cells ${name}_ASAP7_75t_$flavour
+    }
+}
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+
+# ------------------------------------------------------------------------------
+# Detailed route
+# ------------------------------------------------------------------------------
 
 detailed_route \
     -bottom_routing_layer M2 \

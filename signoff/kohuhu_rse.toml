@@ -1,4 +1,4 @@
-include = "signoff/kohuhu_rse.limits.toml"
+include = ["signoff/kohuhu_rse.limits.toml", "signoff/kohuhu_rse.bumps.toml"]
 design  = "design.json"
 
 # Table memory: overwrite model for simulation
@@ -10,6 +10,7 @@ model = ["model/fakeram_256x64.v"]
 [[macro]]
 name = "rse_partition"
 lef  = "build/rse_partition/abstract/rse_partition.lef"
+gds  = "build/rse_partition/8_final.gds"
 lib  = { slow = "build/rse_partition/abstract/rse_partition_ss.lib", typical = "build/rse_partition/abstract/rse_partition_tt.lib", fast = "build/rse_partition/abstract/rse_partition_ff.lib" }
 
 # Scan ports keep the chunk port's budget in both modes
@@ -46,5 +47,18 @@ sdc  = ["constraints/kohuhu_rse.func.sdc"]
 name = "shift"
 sdc  = ["constraints/kohuhu_rse.shift.sdc"]
 
+# Layout stage under judgement; earlier stages serve the logic checks
+[vars]
+stage = "8_final"
+
+# Scan chains, stitched by the flow on the placed database
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "flow/scan_stitch.tcl connects SI pins and drives scan_out from the chains"
+
 [files]
 synth = "build/kohuhu_rse/1_synth.v"
+odb   = "build/kohuhu_rse/$stage.odb"
+gds   = "build/kohuhu_rse/8_final.gds"

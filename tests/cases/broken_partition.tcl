@@ -3,8 +3,8 @@
 # ==============================================================================
 
 # Input for flow/check_design.tcl, which must fail on the result: one macro
-# turned so that its pins face its partner, one port moved to the south edge
-# and one scan flop taken off scan_en.
+# turned so that its pins face its partner, one port moved to the south edge,
+# one scan flop taken off scan_en and one chain cut at a flop's SI pin.
 read_db build/rse_partition/5_2_place.odb
 set block [ord::get_db_block]
 
@@ -26,6 +26,15 @@ odb::dbBox_create $pin $layer [expr {[$box xMin]}] 0 [expr {[$box xMin] + $width
 foreach inst [$block getInsts] {
     if {[string match SDFH* [[$inst getMaster] getName]]} {
         [$inst findITerm SE] disconnect
+        break
+    }
+}
+
+foreach inst [$block getInsts] {
+    if {[string match SDFH* [[$inst getMaster] getName]] && [[$inst findITerm SI] getNet] ne "NULL"} {
+        set scan_input [$inst findITerm SI]
+        $scan_input disconnect
+        $scan_input connect [[$inst findITerm QN] getNet]
         break
     }
 }

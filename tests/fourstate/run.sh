@@ -5,13 +5,103 @@
 set -euo pipefail
 
 root=$(cd "$(dirname "${BASH_SOURCE[0]}")/../.." && pwd)
-list=${1:+$(realpath -- "$1")}
-cd "$root"
+script="$root/tests/fourstate/run.sh"
 
 fail() {
   echo "FOURSTATE FAIL $*"
   exit 1
 }
+
+# Options
+# run.sh [--level kohuhu_rse|rse_partition] [file list]
+# run.sh --self-test [file list]
+# run.sh --all
+level=kohuhu_rse
+mode=level
+list_argument=
+while [ $# -gt 0 ]; do
+  case "$1" in
+    --level)
+      [ $# -ge 2 ] || fail "--level needs a level name"
+      level=$2
+      shift 2
+      ;;
+    --all | --self-test)
+      mode=${1#--}
+      shift
+      ;;
+    -*)
+      fail "unknown option $1"
+      ;;
+    *)
+      [ -z "$list_argument" ] || fail "more than one file list"
+      list_argument=$1
+      shift
+      ;;
+  esac
+done
+list=${list_argument:+$(realpath -- "$list_argument")}
+cd "$root"
+
+# ==============================================================================
+# Every level and the self-test
+# ==============================================================================
+
+# Each run is a separate invocation, so that one failure does not stop the
+# others. Its lines are prefixed with the level.
+if [ "$mode" = all ]; then
+  [ -z "$list" ] || fail "--all takes no file list"
+  command -v awk > /dev/null || fail "awk not found"
+  status=0
+  summary=()
+  for run in "--level kohuhu_rse" "--level rse_partition" "--self-test"; do
+    name=${run#--level }
+    [ "$run" != --self-test ] || name="rse_partition self-test"
+    start=$EPOCHREALTIME
+    result=PASS
+    # shellcheck disable=SC2086
+    "$script" $run 2>&1 | sed "s/^/$name: /" || result=FAIL
+    seconds=$(awk -v start="$start" -v end="$EPOCHREALTIME" 'BEGIN { printf "%.1f", end - start }')
+    [ "$result" = PASS ] || status=1
+    summary+=("FOURSTATE $name $result $seconds s")
+  done
+  printf '%s\n' "${summary[@]}"
+  exit "$status"
+fi
+
+# ==============================================================================
+# One level
+# ==============================================================================
+
+if [ "$mode" = self-test ]; then
+  level=rse_partition
+fi
+
+case "$level" in
+  kohuhu_rse)
+    design=design.json
+    bench=kohuhu_rse_fourstate_tb
+    work=build/fourstate
+    ;;
+  rse_partition)
+    design=designs/rse_partition.json
+    bench=rse_partition_fourstate_tb
+    work=build/fourstate_partition
+    ;;
+  *)
+    fail "unknown level $level"
+    ;;
+esac
+
+# The self-test adds a module that forces cfg_busy unknown, and the check
+# must report exactly that
+roots=(-s "$bench")
+extra=()
+if [ "$mode" = self-test ]; then
+  work=$work/self_test
+  roots+=(-s fourstate_partition_x)
+  extra=(tests/cases/fourstate_partition_x.sv)
+fi
 
 for tool in iverilog vvp timeout python3; do
   command -v "$tool" > /dev/null || fail "$tool not found"
@@ -21,26 +111,26 @@ done
 version=$(iverilog -V 2>&1 | sed -n 's/^Icarus Verilog version \([0-9]*\)\..*/\1/p' || true)
 [ "${version:-0}" -ge 13 ] || fail "iverilog 13 or later required, found '${version:-none}'"
 
-work=build/fourstate
 mkdir -p "$work"
 
 # Sources
-# An optional file list replaces the RTL of design.json, for example a
-# netlist with its cell models. It holds one path a line, relative to the
-# repository.
+# An optional file list replaces the RTL of the level's design file, for
+# example a netlist with its cell models. It holds one path a line, relative
+# to the repository.
 defines=()
 if [ -n "$list" ]; then
-  [ -f "$list" ] || fail "file list $1 not found"
+  [ -f "$list" ] || fail "file list $list_argument not found"
   mapfile -t sources < <(grep -v -e '^[[:space:]]*#' -e '^[[:space:]]*$' "$list")
   defines=(-DNETLIST)
 else
-  mapfile -t sources < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))')
+  [ -f "$design" ] || fail "$design not found"
+  mapfile -t sources < <(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' "$design")
 fi
 [ ${#sources[@]} -gt 0 ] || fail "no source files"
 
 # Compile
-iverilog -g2012 "${defines[@]}" -s kohuhu_rse_fourstate_tb -o "$work/fourstate.vvp" \
-  "${sources[@]}" model/fakeram_256x64.v tests/fourstate/kohuhu_rse_fourstate_tb.sv \
+iverilog -g2012 "${defines[@]}" "${roots[@]}" -o "$work/fourstate.vvp" \
+  "${sources[@]}" model/fakeram_256x64.v "tests/fourstate/$bench.sv" "${extra[@]}" \
   > "$work/compile.log" 2>&1 || { grep -v "constant selects in always_" "$work/compile.log"; fail "compile error"; }
 
 # Icarus only widens the sensitivity of an always_comb with a constant part
@@ -52,6 +142,24 @@ fi
 # Simulate
 status=0
 timeout 120 vvp -n "$work/fourstate.vvp" > "$work/simulation.log" 2>&1 || status=$?
+
+# Self-test result
+if [ "$mode" = self-test ]; then
+  sed -n 's/^FOURSTATE/expected: &/p' "$work/simulation.log"
+  [ "$status" -ne 124 ] || { echo "FOURSTATE SELF-TEST FAIL simulation time-out"; exit 1; }
+  [ "$status" -eq 0 ] || { echo "FOURSTATE SELF-TEST FAIL vvp exit status $status"; exit 1; }
+  if ! grep -q '^FOURSTATE X forced on cfg_busy after edge 3$' "$work/simulation.log"; then
+    echo "FOURSTATE SELF-TEST FAIL X not forced, see $work/simulation.log"
+    exit 1
+  fi
+  if ! grep -q '^FOURSTATE FAIL cfg_busy unknown after edge 3 ' "$work/simulation.log"; then
+    echo "FOURSTATE SELF-TEST FAIL forced X on cfg_busy not reported, see $work/simulation.log"
+    exit 1
+  fi
+  echo "FOURSTATE SELF-TEST PASS"
+  exit 0
+fi
+
 grep '^FOURSTATE' "$work/simulation.log" || true
 [ "$status" -ne 124 ] || fail "simulation time-out"
 [ "$status" -eq 0 ] || fail "vvp exit status $status"
