@@ -17,7 +17,7 @@ PARTITION_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open(
 SETUP     := flow/setup.tcl flow/report_vt.tcl
 
 # Placed checkpoint that the partition's views are written from
-ABSTRACT_SOURCE ?= 5_2_place
+ABSTRACT_SOURCE ?= 8_final
 
 # $(call openroad,design,log name,script[,more variables])
 define openroad
@@ -156,7 +156,7 @@ global-route-top: $(T)/7_1_global_route.odb
 route-top:        $(T)/7_2_route.odb
 final-top:        $(T)/8_final.odb
 
-$(T)/6_cts.odb: $(T)/5_2_place.odb flow/cts.tcl
+$(T)/6_cts.odb: $(T)/5_2_place.odb flow/cts.tcl flow/cts_top_tree.tcl flow/cts_top_latency.tcl
 	$(call openroad,$(TOP),6_cts,cts)
 
 $(T)/7_1_global_route.odb: $(T)/6_cts.odb flow/route_global.tcl
@@ -175,6 +175,24 @@ check-top: $(T)/5_2_place.odb
 	STAGE=5_2_place DESIGN=$(TOP) $(OPENROAD) -log $(T)/logs/check_5_2_place.log flow/check_design.tcl
 
 # ------------------------------------------------------------------------------
+# Own checks on the routed levels
+# ------------------------------------------------------------------------------
+.PHONY: scan-shift flat-timing targets own-checks
+
+scan-shift: $(P)/8_final.odb $(T)/8_final.odb
+	tests/scan/run.sh rse_partition
+	tests/scan/run.sh kohuhu_rse
+
+flat-timing: $(P)/8_final.odb $(T)/8_final.odb
+	tests/flat/run.sh ss ff
+
+targets: $(P)/8_final.odb $(T)/8_final.odb
+	STAGE=8_final DESIGN=$(PARTITION) $(OPENROAD) -log $(P)/logs/targets.log flow/report_targets.tcl
+	STAGE=8_final DESIGN=$(TOP) $(OPENROAD) -log $(T)/logs/targets.log flow/report_targets.tcl
+
+own-checks: scan-shift flat-timing targets fourstate
+
+# ------------------------------------------------------------------------------
 # Pictures and continuous integration
 # ------------------------------------------------------------------------------
 # A DEF of each placed level, drawn by KLayout
@@ -184,10 +202,11 @@ images: $(P)/5_2_place.odb $(T)/5_2_place.odb
 	DESIGN=$(TOP) STAGE=5_2_place $(OPENROAD) flow/image.tcl
 	$(PYTHON_EXE) flow/image.py $(TOP) 5_2_place runs/img/top_place.png
 
-# The partition through global placement, then its floorplan, scan and
-# constraint checks
-ci-flow: $(P)/5_1_global_place.odb
-	STAGE=5_1_global_place DESIGN=$(PARTITION) $(OPENROAD) -log $(P)/logs/check_5_1_global_place.log flow/check_design.tcl
+# The partition through placement, then its floorplan, scan and constraint
+# checks, which must also fail on a partition with known faults
+ci-flow: $(P)/5_2_place.odb
+	STAGE=5_2_place DESIGN=$(PARTITION) $(OPENROAD) -log $(P)/logs/check_5_2_place.log flow/check_design.tcl
+	$(MAKE) check-broken
 
 # ------------------------------------------------------------------------------
 # Landing checks and own simulations

@@ -45,18 +45,24 @@ partition_function=$!
 
 make ci-flow > "$out/partition-flow.log" 2>&1
 record partition-flow $?
-make abstract-partition ABSTRACT_SOURCE=5_1_global_place > "$out/partition-abstract.log" 2>&1
+make abstract-partition ABSTRACT_SOURCE=5_2_place > "$out/partition-abstract.log" 2>&1
 record partition-abstract $?
 make synth-top > "$out/top-synth.log" 2>&1
 record top-synth $?
 
-signoff_check partition-early signoff/rse_partition.toml --early build/rse_partition/5_1_global_place.odb -j 4
+signoff_check partition-early signoff/rse_partition.toml --early build/rse_partition/5_2_place.odb -j 4
 record partition-early $?
 signoff_check top-early signoff/kohuhu_rse.toml --early build/kohuhu_rse/1_synth.v -j 4
 record top-early $?
 
 tests/fourstate/run.sh --all > "$out/fourstate.log" 2>&1
 record fourstate $?
+
+# The own checks must fail on their bad inputs
+tests/scan/run.sh --self-test > "$out/scan-self-test.log" 2>&1
+record scan-self-test $?
+tests/flat/selftest.sh > "$out/flat-self-test.log" 2>&1
+record flat-self-test $?
 
 wait $top_function
 record top-function $?

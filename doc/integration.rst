@@ -23,8 +23,9 @@ reported.
 ============  =========  ================================================================================
 View          Level      Content
 ============  =========  ================================================================================
-Abstract LEF  partition  Outline 148 x 74 um, pins on the north edge, M1 to M6 blocked, supply pins on M6
+Abstract LEF  partition  Outline 153.36 x 79.92 um, pins on the north edge, M1 to M6 blocked, supply pins on M6
 Liberty, SS   partition  Timing model at 0.63 V, 100 C, for setup and hold
+Liberty, TT   partition  Timing model at the typical corner, for power
 Liberty, FF   partition  Timing model at the fast corner, for hold
 Netlist       both       Gate-level Verilog of the final layout
 SPEF          both       Extracted parasitics at each corner
@@ -34,7 +35,9 @@ Budget set    partition  Port budgets with their revision record
 ============  =========  ================================================================================
 
 The partition's Liberty views are written in one session per corner, so that
-each view carries the delays of its corner. The budget set records the budgets
+each view carries the delays of its corner, from the routed database with its
+extracted parasitics and an SDC without a driving cell. ``make views-partition``
+collects the partition's views in ``build/rse_partition/views``. The budget set records the budgets
 written from the worst of the six placements, the revision after the first flat
 run, and each instance's worst boundary slack before and after the revision.
 Its derivation is kept in *Partition Port Budgets*.

@@ -29,15 +29,81 @@ foreach inst [$block getInsts] {
 puts "cts: [llength $held] macro clock pins held off the tree"
 
 # ------------------------------------------------------------------------------
+# Clock gates by region
+# ------------------------------------------------------------------------------
+# At the top the voter's gates each clock up to 860 registers spread over
+# 400 um of spine and channels, and their subtrees came out 190 ps apart.
+# Each gate is cloned into every 50 um square that holds some of its
+# registers, the clone placed among them, so that every gated net is local.
+# The clones share the gate's clock, enable and test enable.
+set region [expr {50 * $dbu}]
+set clones 0
+foreach gate [$block getInsts] {
+    if {![string match ICG* [[$gate getMaster] getName]]} continue
+    set output [[$gate findITerm GCLK] getNet]
+    if {$output eq "NULL"} continue
+    set bins {}
+    foreach iterm [$output getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        lassign [[$iterm getInst] getLocation] x y
+        dict lappend bins [list [expr {$x / $region}] [expr {$y / $region}]] $iterm
+    }
+    if {[dict size $bins] < 2} continue
+
+    # The gate keeps its largest region
+    set ordered {}
+    dict for {bin sinks} $bins {
+        lappend ordered [list [llength $sinks] $bin $sinks]
+    }
+    set ordered [lsort -integer -decreasing -index 0 $ordered]
+    set index 0
+    foreach entry [lrange $ordered 1 end] {
+        lassign $entry count bin sinks
+        set name [$gate getName]_region_$index
+        set clone [odb::dbInst_create $block [$gate getMaster] $name]
+        foreach pin {CLK ENA SE} {
+            [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet]
+        }
+        set net [odb::dbNet_create $block ${name}_clk]
+        [$clone findITerm GCLK] connect $net
+        set sum_x 0
+        set sum_y 0
+        foreach iterm $sinks {
+            lassign [[$iterm getInst] getLocation] x y
+            incr sum_x $x
+            incr sum_y $y
+            $iterm disconnect
+            $iterm connect $net
+        }
+        $clone setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+        $clone setPlacementStatus PLACED
+        incr index
+        incr clones
+    }
+}
+puts "cts: $clones clock gate clones"
+detailed_placement -max_displacement {400 200}
+
+# ------------------------------------------------------------------------------
 # Register trees
 # ------------------------------------------------------------------------------
 set buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
-clock_tree_synthesis \
+set cts_options [list \
     -root_buf BUFx12_ASAP7_75t_L \
     -buf_list $buffers \
     -sink_clustering_enable \
     -balance_levels \
-    -apply_ndr none
+    -apply_ndr none]
+
+# The partition's tree comes from the tree builder alone.
+if {$design eq "rse_partition"} {
+    clock_tree_synthesis {*}$cts_options
+}
+
+# The top's tree is designed along its spine
+if {$design eq "kohuhu_rse"} {
+    source flow/cts_top_tree.tcl
+}
 
 # ------------------------------------------------------------------------------
 # Macro clock pins on the register tree
@@ -116,13 +182,24 @@ if {[llength $held]} {
             lassign [$inst getLocation] x y
             set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
             if {$best eq "" || $distance < $best_distance} {
-                set best $net
+                set best $inst
                 set best_distance $distance
             }
         }
-        $iterm connect $best
-        puts [format "cts: %s/%s on %s, %.1f um from its buffer" \
-            [[$iterm getInst] getName] [[$iterm getMTerm] getName] [$best getName] [expr {double($best_distance) / $dbu}]]
+        # A leaf buffer of its own beside the pin, fed from the chosen leaf's
+        # parent net: the SRAM's pin load and wire then stay off the leaf
+        # net, whose slew they had raised to 100 ps at TT.
+        set macro [$iterm getInst]
+        set parent [[$best findITerm A] getNet]
+        set buffer [odb::dbInst_create $block [$best getMaster] clkbuf_macro_[regsub -all {[.\[\]]} [$macro getName] _]]
+        $buffer setLocation $pin_x $pin_y
+        $buffer setPlacementStatus PLACED
+        [$buffer findITerm A] connect $parent
+        set leaf_net [odb::dbNet_create $block [$buffer getName]_clk]
+        [$buffer findITerm Y] connect $leaf_net
+        $iterm connect $leaf_net
+        puts [format "cts: %s/%s on its own buffer from %s, %.1f um from the tree's leaf buffer" \
+            [$macro getName] [[$iterm getMTerm] getName] [$parent getName] [expr {double($best_distance) / $dbu}]]
     }
 }
 
@@ -138,23 +215,30 @@ repair_clock_nets
 estimate_parasitics -placement
 
 # ------------------------------------------------------------------------------
-# Top: partition trunk and insertion delay
+# Gated branches
 # ------------------------------------------------------------------------------
-# The partitions' clk pins are reached at 300 ps by a trunk along the spine:
-# a root buffer at the clk port, one at the spine's centre, and one for each
-# column that feeds its south and north partition. The top's registers are
-# then delayed to the partitions' register arrival, 300 ps plus the
-# partition's own mean insertion, held between 500 and 590 ps.
-proc place_buffer {name master_name x y} {
-    set block [ord::get_db_block]
-    set dbu [$block getDbUnitsPerMicron]
-    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] $name]
-    $inst setLocation [expr {int($x * $dbu)}] [expr {int($y * $dbu)}]
-    $inst setPlacementStatus PLACED
-    return $inst
+# The tree builder balances the gates' clock pins, not their registers, so
+# the gated groups came out up to 60 ps apart in the partition. Each group
+# whose mean arrival lies more than 12 ps ahead of the 75th percentile of
+# the groups gets delay buffers ahead of its gate.
+proc group_sinks {net} {
+    set found {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        if {[string match BUF* [[$inst getMaster] getName]]} {
+            set next [[$inst findITerm Y] getNet]
+            if {$next ne "NULL"} {
+                lappend found {*}[group_sinks $next]
+            }
+        } else {
+            lappend found "[$inst getName]/[[$iterm getMTerm] getName]"
+        }
+    }
+    return $found
 }
 
-proc mean_arrival {pins} {
+proc mean_pin_arrival {pins} {
     set total 0.0
     foreach pin $pins {
         set total [expr {$total + [get_property [get_pins $pin] arrival_max_rise]}]
@@ -162,97 +246,40 @@ proc mean_arrival {pins} {
     return [expr {$total / [llength $pins]}]
 }
 
-proc register_clock_pins {} {
-    set pins {}
-    foreach pin [all_registers -clock clk -clock_pins] {
-        set name [get_full_name $pin]
-        if {![string match u_partition_* $name]} {
-            lappend pins $name
-        }
-    }
-    return $pins
+set groups {}
+foreach gate [$block getInsts] {
+    if {![string match ICG* [[$gate getMaster] getName]]} continue
+    set output [[$gate findITerm GCLK] getNet]
+    if {$output eq "NULL"} continue
+    set sinks [group_sinks $output]
+    if {![llength $sinks]} continue
+    lappend groups [list $gate $sinks [mean_pin_arrival $sinks]]
 }
+set means [lsort -real [lmap group $groups {lindex $group 2}]]
+set group_target [lindex $means [expr {int(0.75 * ([llength $means] - 1))}]]
+set padded 0
+foreach group $groups {
+    lassign $group gate sinks arrival
+    set count 0
+    while {$arrival < $group_target - 12.0 && $count < 6} {
+        set clock_pin [$gate findITerm CLK]
+        insert_buffer -net [[$clock_pin getNet] getName] -load_pins [list [$gate getName]/CLK] \
+            -buffer_cell BUFx2_ASAP7_75t_L -buffer_name [$gate getName]_delay_$count
+        estimate_parasitics -placement
+        set arrival [mean_pin_arrival $sinks]
+        incr count
+        incr padded
+    }
+}
+puts [format "cts: %d delay buffers ahead of gates, target %.1f ps" $padded $group_target]
+detailed_placement -max_displacement {400 200}
+estimate_parasitics -placement
 
+# ------------------------------------------------------------------------------
+# Top: partition trunk and insertion delay
+# ------------------------------------------------------------------------------
 if {$design eq "kohuhu_rse"} {
-    set trunk_cell BUFx12_ASAP7_75t_L
-    set delay_cell BUFx2_ASAP7_75t_L
-    set clock_port [$block findBTerm clk]
-    set clock_net [$clock_port getNet]
-    set port_box [$clock_port getBBox]
-    set port_x [expr {double([$port_box xMax]) / $dbu + 2.0}]
-    set port_y [expr {double([$port_box yMin]) / $dbu}]
-
-    # Spine centre line and the partitions' pins
-    set columns {}
-    set pin_names {}
-    foreach item $partition_pins {
-        set iterm [lindex $item 0]
-        set box [$iterm getBBox]
-        set x [expr {double([$box xMin] + [$box xMax]) / 2 / $dbu}]
-        set y [expr {double([$box yMin] + [$box yMax]) / 2 / $dbu}]
-        dict lappend columns [expr {round($x)}] $iterm
-        lappend pin_ys $y
-        lappend pin_names "[[$iterm getInst] getName]/clk"
-    }
-    set spine_y [expr {([tcl::mathfunc::min {*}$pin_ys] + [tcl::mathfunc::max {*}$pin_ys]) / 2}]
-    set column_xs [lsort -integer [dict keys $columns]]
-    set centre_x [lindex $column_xs [expr {[llength $column_xs] / 2}]]
-
-    set root [place_buffer clk_trunk_root $trunk_cell $port_x $port_y]
-    [$root findITerm A] connect $clock_net
-    set root_net [odb::dbNet_create $block clk_trunk_root]
-    [$root findITerm Y] connect $root_net
-
-    set centre [place_buffer clk_trunk_centre $trunk_cell $centre_x $spine_y]
-    [$centre findITerm A] connect $root_net
-    set centre_net [odb::dbNet_create $block clk_trunk_centre]
-    [$centre findITerm Y] connect $centre_net
-
-    foreach x $column_xs {
-        set column [place_buffer clk_trunk_column_$x $trunk_cell $x $spine_y]
-        [$column findITerm A] connect $centre_net
-        set column_net [odb::dbNet_create $block clk_trunk_column_$x]
-        [$column findITerm Y] connect $column_net
-        foreach iterm [dict get $columns $x] {
-            $iterm connect $column_net
-        }
-    }
-    detailed_placement -max_displacement {400 200}
-    estimate_parasitics -placement
-
-    # Partition pins to 300 ps, by delay buffers behind the trunk root
-    set partition_target 300.0
-    set count 0
-    while {[mean_arrival $pin_names] < $partition_target - 8.0 && $count < 40} {
-        insert_buffer -net clk_trunk_root -buffer_cell $delay_cell \
-            -location [list $port_x $port_y] -buffer_name clk_partition_delay_$count
-        incr count
-        estimate_parasitics -placement
-    }
-    puts [format "cts: %d delay buffers, partition clk pins at %.1f ps mean" $count [mean_arrival $pin_names]]
-
-    # Registers to the partitions' register arrival
-    set stream [open build/rse_partition/reports/clock_latency.txt]
-    regexp {mean_register_latency_ps\s+([-0-9.]+)} [read $stream] -> partition_latency
-    close $stream
-    set register_target [expr {min(590.0, max(500.0, $partition_target + $partition_latency))}]
-    set register_pins [register_clock_pins]
-    set tree_root ""
-    foreach iterm [$clock_net getITerms] {
-        if {[$iterm getInst] ne $root} {
-            set tree_root $iterm
-        }
-    }
-    set count 0
-    while {[mean_arrival $register_pins] < $register_target - 8.0 && $count < 60} {
-        insert_buffer -net [[$clock_port getNet] getName] -load_pins [list [[$tree_root getInst] getName]/[[$tree_root getMTerm] getName]] \
-            -buffer_cell $delay_cell -location [list $port_x [expr {$port_y + 1.0}]] -buffer_name clk_register_delay_$count
-        set tree_root [[$block findInst clk_register_delay_$count] findITerm A]
-        incr count
-        estimate_parasitics -placement
-    }
-    puts [format "cts: %d delay buffers, top registers at %.1f ps mean against %.1f" \
-        $count [mean_arrival $register_pins] $register_target]
+    source flow/cts_top_latency.tcl
 }
 detailed_placement -max_displacement {400 200}
 estimate_parasitics -placement

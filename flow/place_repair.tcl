@@ -11,15 +11,84 @@ load_checkpoint 5_1_global_place
 source flow/scan_stitch.tcl
 
 # ------------------------------------------------------------------------------
+# Core reset synchronizer
+# ------------------------------------------------------------------------------
+# Its output gates in_ready at the west edge and out_valid at the east edge
+# within one cycle, under output budgets of 430 and 380 ps. The placer drew it
+# towards the register port's loads, 400 um from in_ready (-38 ps). The
+# synchronizer and its bypass gates are put 40% along the spine, where both
+# ports meet their budgets, and then legalized with the rest.
+if {$design eq "kohuhu_rse"} {
+    set block [ord::get_db_block]
+    set dbu   [$block getDbUnitsPerMicron]
+    set cluster {}
+    foreach inst [$block getInsts] {
+        if {[string match u_reset_pipeline.u_reset_synchronizer.* [$inst getName]]} {
+            lappend cluster $inst
+        }
+    }
+    # Bypass gates: the cone from the second stage to the core_reset_n net
+    set net [$block findNet core_reset_n]
+    for {set depth 0} {$depth < 4 && $net ne "NULL"} {incr depth} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "" || [string match u_reset_pipeline.* [$driver getName]]} break
+        lappend cluster $driver
+        set next "NULL"
+        foreach iterm [$driver getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && ![llength [[$iterm getNet] getBTerms]]} {
+                set next [$iterm getNet]
+            }
+        }
+        set net $next
+    }
+    if {[llength $cluster] < 3} {
+        error "place_repair: reset synchronizer cluster has [llength $cluster] cells"
+    }
+    set die [$block getDieArea]
+    set anchor_x [expr {int(0.4 * [$die xMax])}]
+    set anchor_y [expr {int(0.5 * [$die yMax])}]
+    foreach inst $cluster {
+        $inst setLocation $anchor_x $anchor_y
+        $inst setPlacementStatus PLACED
+        puts "place_repair: [$inst getName] to the reset anchor"
+    }
+}
+
+# ------------------------------------------------------------------------------
 # Electrical repair
 # ------------------------------------------------------------------------------
 # Synthesis leaves one tie cell per constant for the whole level, whose net
 # reached 2.7 ns of slew across the top. Each load gets its own tie cell.
+# The clock nets are left to the tree builder. Repair had strung wire
+# buffers on the top's clk net, 150 ps ahead of the tree's root.
+set clock_nets {}
+foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+        lappend clock_nets {*}[get_nets -of_objects $source]
+    }
+}
+set_dont_touch $clock_nets
+
 repair_tie_fanout TIELOx1_ASAP7_75t_L/L
 repair_tie_fanout TIEHIx1_ASAP7_75t_L/H
 estimate_parasitics -placement
 buffer_ports -inputs -outputs
+
+# The constant test_mode crosses the top to its bypass gates, and repair
+# leaves a net under case analysis alone (2.7 ns of slew in run 003). It is
+# released for the electrical repair only.
+if {$design eq "kohuhu_rse"} {
+    unset_case_analysis [get_ports test_mode]
+}
 repair_design
+if {$design eq "kohuhu_rse"} {
+    set_case_analysis 0 [get_ports test_mode]
+}
 
 # ------------------------------------------------------------------------------
 # Setup repair and legalization
@@ -37,6 +106,8 @@ repair_timing -setup -setup_margin 0 -repair_tns 100
 detailed_placement -max_displacement {400 200}
 optimize_mirroring
 check_placement -verbose
+
+unset_dont_touch $clock_nets
 
 # Cells added by repair join the supply nets
 global_connect

@@ -27,8 +27,6 @@ check_placement -verbose
 # ------------------------------------------------------------------------------
 
 detailed_route \
-    -bottom_routing_layer M2 \
-    -top_routing_layer $max_routing_layer \
     -output_drc $report_dir/7_2_route_drc.rpt \
     -output_maze $report_dir/7_2_route_maze.log \
     -droute_end_iter 64 \

@@ -197,10 +197,12 @@ if {$design eq "rse_partition"} {
 # ------------------------------------------------------------------------------
 # Top: eight core chains through the partitions, one register-port chain
 # ------------------------------------------------------------------------------
-# Core chain k runs from scan_in[k] through one eighth of the top's clk flops,
-# by x from the west edge, into partition slot 3k, which the RTL chains
-# through slots 3k+1 and 3k+2 to scan_out[k]. Slot s is chain s mod 4 of
-# u_partition_(s / 4).
+# Core chain k runs from scan_in[k] through one eighth of the top's clk flops
+# into partition slot 3k, which the RTL chains through slots 3k+1 and 3k+2,
+# and from there through one more top flop to scan_out[k]. Slot s is chain s mod 4 of u_partition_(s / 4). The eighths
+# are cut by x and handed out by column, so that each chain's flops lie over
+# the column of the partition that it enters: chains 0, 1, 4 and 5 enter
+# column 0, chains 2 and 6 column 1, chains 3 and 7 column 2.
 if {$design eq "kohuhu_rse"} {
     foreach clock {clk reg_clk} {
         if {![info exists flops_of($clock)]} {
@@ -234,11 +236,20 @@ if {$design eq "kohuhu_rse"} {
     foreach item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
         lappend by_x [lindex $item 2]
     }
+    # The scan ports lie on the west edge under the chunk port's 430 ps
+    # budget, and a chain that left the east column's partitions for its
+    # scan_out pin missed it by up to 167 ps. Each chain therefore starts at
+    # one of the eight westmost flops and ends at one of the next eight.
+    set heads [lrange $by_x 0 7]
+    set tails [lrange $by_x 8 15]
+    set by_x  [lrange $by_x 16 end]
     set count [llength $by_x]
+    array set segment_of {0 0 1 1 4 2 5 3 2 4 6 5 3 6 7 7}
     for {set chain 0} {$chain < 8} {incr chain} {
-        set first [expr {$chain * $count / 8}]
-        set last  [expr {($chain + 1) * $count / 8 - 1}]
-        set order [lrange $by_x $first $last]
+        set segment $segment_of($chain)
+        set first [expr {$segment * $count / 8}]
+        set last  [expr {($segment + 1) * $count / 8 - 1}]
+        set order [concat [list [lindex $heads $chain]] [lrange $by_x $first $last]]
 
         set slot [expr {3 * $chain}]
         set partition [$block findInst u_partition_[expr {$slot / 4}]]
@@ -251,11 +262,21 @@ if {$design eq "kohuhu_rse"} {
         set out_net [stitch $order $in_net]
         $pin connect $out_net
 
-        set length [llength $order]
+        # The last slot's scan_out reaches the port through the tail flop
+        set tail [lindex $tails $chain]
+        set last_net [[port_net "scan_out\[$chain\]"] getNet]
+        set last_pin [[$block findInst u_partition_[expr {($slot + 2) / 4}]] findITerm "scan_out\[[expr {($slot + 2) % 4}]\]"]
+        if {$last_net eq "NULL" || [$last_pin getNet] ne $last_net} {
+            error "scan_stitch: scan_out\[$chain\] is not driven by slot [expr {$slot + 2}]"
+        }
+        connect_input [$tail findITerm SI] $last_net
+        drive_port "scan_out\[$chain\]" [output_net $tail]
+
+        set length [expr {[llength $order] + 1}]
         for {set step 0} {$step < 3} {incr step} {
             incr length $slot_length([expr {($slot + $step) % 4}])
         }
-        record_chain $chain clk $length $order
+        record_chain $chain clk $length [concat $order [list $tail]]
     }
 
     # Register-port chain
