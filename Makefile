@@ -29,7 +29,7 @@ endef
         global-place-partition place-partition cts-partition global-route-partition \
         route-partition final-partition check-partition check-broken abstract-partition views-partition \
         synth-top scan-top floorplan-top pdn-top global-place-top place-top cts-top \
-        global-route-top route-top final-top check-top bumps \
+        global-route-top route-top final-top check-top bumps eco-partition eco-top \
         images ci-flow
 
 # ------------------------------------------------------------------------------
@@ -75,6 +75,14 @@ $(P)/7_1_global_route.odb: $(P)/6_cts.odb flow/route_global.tcl
 
 $(P)/7_2_route.odb: $(P)/7_1_global_route.odb flow/route_detail.tcl
 	$(call openroad,$(PARTITION),7_2_route,route_detail)
+
+# Timing repair on the routed database. Not in the default chain: its
+# detailed route crashed in run 003d (checkConnectivity, segmentation fault).
+eco-partition: $(P)/7_3_eco.odb
+eco-top:       $(T)/7_3_eco.odb
+
+$(P)/7_3_eco.odb: $(P)/7_2_route.odb flow/eco.tcl
+	$(call openroad,$(PARTITION),7_3_eco,eco)
 
 $(P)/8_final.odb: $(P)/7_2_route.odb flow/final.tcl flow/gds.py
 	$(call openroad,$(PARTITION),8_final,final)
@@ -156,7 +164,7 @@ global-route-top: $(T)/7_1_global_route.odb
 route-top:        $(T)/7_2_route.odb
 final-top:        $(T)/8_final.odb
 
-$(T)/6_cts.odb: $(T)/5_2_place.odb flow/cts.tcl flow/cts_top_tree.tcl flow/cts_top_latency.tcl
+$(T)/6_cts.odb: $(T)/5_2_place.odb flow/cts.tcl flow/cts_top_tree.tcl flow/cts_top_balance.tcl flow/cts_top_latency.tcl
 	$(call openroad,$(TOP),6_cts,cts)
 
 $(T)/7_1_global_route.odb: $(T)/6_cts.odb flow/route_global.tcl
@@ -164,6 +172,9 @@ $(T)/7_1_global_route.odb: $(T)/6_cts.odb flow/route_global.tcl
 
 $(T)/7_2_route.odb: $(T)/7_1_global_route.odb flow/route_detail.tcl
 	$(call openroad,$(TOP),7_2_route,route_detail)
+
+$(T)/7_3_eco.odb: $(T)/7_2_route.odb flow/eco.tcl
+	$(call openroad,$(TOP),7_3_eco,eco)
 
 $(T)/8_final.odb: $(T)/7_2_route.odb flow/final.tcl flow/gds.py $(P)/8_final.gds
 	$(call openroad,$(TOP),8_final,final)

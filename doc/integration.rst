@@ -93,9 +93,10 @@ scan.
 =============
 
 The top has nine chains. Chains 0 to 7 run on ``clk`` and pass through the top's
-flops and then three of the 24 partition chains, in the order listed below.
-Chain 8 runs on ``reg_clk`` through the register port's flops. All chains enter
-and leave on the west edge.
+flops and then three of the 24 partition chains, in the order listed below, and
+end at one more top flop. Chain 8 runs on ``reg_clk`` through the register
+port's flops. All chains enter and leave on the west edge, so each core chain
+starts and ends at a flop near that edge.
 
 =====  ===========  ===================================================================
 Chain  Clock        Path from ``scan_in[k]`` to ``scan_out[k]``
@@ -112,7 +113,14 @@ Chain  Clock        Path from ``scan_in[k]`` to ``scan_out[k]``
 =====  ===========  ===================================================================
 
 Partition chain slot s (0 to 23) is chain s mod 4 of ``u_partition_(s/4)``, and
-top chain k takes slots 3k to 3k+2. In the ``shift`` mode ``scan_en`` and
+top chain k takes slots 3k to 3k+2. The chains are stitched by
+``flow/scan_stitch.tcl`` on the placed database, by location: the partition's
+four chains each serve a quarter of its core by x, and each core chain's top
+flops lie over the column of the partition that the chain enters. The
+stitcher writes the order of every chain to ``reports/scan_order.txt`` and the
+lengths to ``reports/scan_chains.txt`` of each level, and
+``tests/scan/run.sh`` shifts a pattern through every chain of a level's
+netlist. In the ``shift`` mode ``scan_en`` and
 ``test_mode`` are 1 and both clocks run at 10 ns. All flops are on a chain except
 the first stages of the synchronizers. Clock gates take ``scan_en`` as their
 test enable, so gated registers shift.

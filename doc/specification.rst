@@ -256,6 +256,28 @@ are clocked late for the same reason. The project's flat timing script checks
 insertion and skew within each partition and across the hierarchy at both
 corners. The measured figures are recorded in the runs.
 
+The partition's tree is built by the tree builder from its ``clk`` pin.
+Ahead of it, each clock gate is cloned into every 50 um square that holds some
+of its registers, so that every gated net is local. After it, each SRAM clock
+pin gets a leaf buffer of its own, fed from the net above the nearest leaf of
+the ungated tree, and every gated group more than 12 ps ahead of the 75th
+percentile of the groups gets delay buffers ahead of its gate.
+
+The top's register tree is designed along the spine. A binary tree of buffers
+on the spine's centre line, rooted at the spine's centre, ends in eight taps,
+one for each eighth of the die's width and each at the same wire length from
+the root. Every ``clk`` sink joins the tap of its eighth, the clock gates are
+cloned by region as in the partition, and the tree builder builds only the
+local trees below the taps and the gates. Every leaf net more than 12 ps ahead
+of the 75th percentile of the leaf nets then gets delay buffers ahead of its
+driver. The partition trunk is separate: a root buffer at the ``clk`` port,
+one at the spine's centre and one for each column, which feeds the column's
+south and north partition. Delay buffers behind the port then set the
+partition pins and the top's registers to the budgets above. Where the top's
+tree is already later than 590 ps, the partition pins are instead delayed to
+the top's register arrival less the partition's insertion, so that the two
+sets of registers still arrive together, and the budget is reported as missed.
+
 The port budgets of section 6.2 count from the mean clock arrival at the top's
 registers, not from the ``clk`` pin. The port registers are therefore clocked
 close to that mean, like the other top registers.
@@ -284,9 +306,10 @@ reset. The behaviour of each reset and its minimum length are given in
 3.4 Scan and clock gating
 -------------------------
 
-Full scan covers all flops except the synchronizer first stages. The core has
-eight chains on ``clk``, each passing through top flops and three partition
-chain slots, and the register port has one chain on ``reg_clk``. The chain order
+Full scan covers all flops except the synchronizer stages with an
+asynchronous clear. The core has eight chains on ``clk``, each passing through
+top flops and three partition chain slots, and the register port has one chain
+on ``reg_clk``. The chains are stitched on the placed database by location. The chain order
 is given in *Kohuhu-RSE Integration Notes*, section 4.
 
 Clock gates are ICG cells behind the wrapper ``rse_clock_gate``, and each takes

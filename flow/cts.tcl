@@ -215,6 +215,45 @@ repair_clock_nets
 estimate_parasitics -placement
 
 # ------------------------------------------------------------------------------
+# SRAM clock arrival
+# ------------------------------------------------------------------------------
+# An SRAM clock pin loads 25 fF, and its own buffer put it 60 ps after the
+# registers, which cost the read paths 12 ps at sign-off. Each SRAM buffer
+# is fed one level further up the tree while its pin arrives more than 10 ps
+# after the registers' mean.
+if {[llength $held]} {
+    set register_mean [mean_clock_arrival clk ss]
+    foreach item $held {
+        set iterm [lindex $item 0]
+        set pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        set buffer [lindex [[$iterm getNet] getITerms] 0]
+        foreach candidate [[$iterm getNet] getITerms] {
+            if {[$candidate isOutputSignal]} {
+                set buffer [$candidate getInst]
+            }
+        }
+        for {set level 0} {$level < 4} {incr level} {
+            set arrival [get_property [get_pins $pin] arrival_max_rise]
+            if {$arrival <= $register_mean + 10.0} break
+            set input [$buffer findITerm A]
+            set driver ""
+            foreach candidate [[$input getNet] getITerms] {
+                if {[$candidate isOutputSignal] && [string match BUF* [[[$candidate getInst] getMaster] getName]]} {
+                    set driver [$candidate getInst]
+                }
+            }
+            if {$driver eq ""} break
+            set upper [[$driver findITerm A] getNet]
+            $input disconnect
+            $input connect $upper
+            estimate_parasitics -placement
+        }
+        puts [format "cts: %s at %.1f ps, registers at %.1f ps" $pin \
+            [get_property [get_pins $pin] arrival_max_rise] $register_mean]
+    }
+}
+
+# ------------------------------------------------------------------------------
 # Gated branches
 # ------------------------------------------------------------------------------
 # The tree builder balances the gates' clock pins, not their registers, so
@@ -246,32 +285,36 @@ proc mean_pin_arrival {pins} {
     return [expr {$total / [llength $pins]}]
 }
 
-set groups {}
-foreach gate [$block getInsts] {
-    if {![string match ICG* [[$gate getMaster] getName]]} continue
-    set output [[$gate findITerm GCLK] getNet]
-    if {$output eq "NULL"} continue
-    set sinks [group_sinks $output]
-    if {![llength $sinks]} continue
-    lappend groups [list $gate $sinks [mean_pin_arrival $sinks]]
-}
-set means [lsort -real [lmap group $groups {lindex $group 2}]]
-set group_target [lindex $means [expr {int(0.75 * ([llength $means] - 1))}]]
-set padded 0
-foreach group $groups {
-    lassign $group gate sinks arrival
-    set count 0
-    while {$arrival < $group_target - 12.0 && $count < 6} {
-        set clock_pin [$gate findITerm CLK]
-        insert_buffer -net [[$clock_pin getNet] getName] -load_pins [list [$gate getName]/CLK] \
-            -buffer_cell BUFx2_ASAP7_75t_L -buffer_name [$gate getName]_delay_$count
-        estimate_parasitics -placement
-        set arrival [mean_pin_arrival $sinks]
-        incr count
-        incr padded
+if {$design eq "rse_partition"} {
+    set groups {}
+    foreach gate [$block getInsts] {
+        if {![string match ICG* [[$gate getMaster] getName]]} continue
+        set output [[$gate findITerm GCLK] getNet]
+        if {$output eq "NULL"} continue
+        set sinks [group_sinks $output]
+        if {![llength $sinks]} continue
+        lappend groups [list $gate $sinks [mean_pin_arrival $sinks]]
     }
+    set means [lsort -real [lmap group $groups {lindex $group 2}]]
+    set group_target [lindex $means [expr {int(0.75 * ([llength $means] - 1))}]]
+    set padded 0
+    foreach group $groups {
+        lassign $group gate sinks arrival
+        set count 0
+        while {$arrival < $group_target - 12.0 && $count < 6} {
+            set clock_pin [$gate findITerm CLK]
+            insert_buffer -net [[$clock_pin getNet] getName] -load_pins [list [$gate getName]/CLK] \
+                -buffer_cell BUFx2_ASAP7_75t_L -buffer_name [$gate getName]_delay_$count
+            estimate_parasitics -placement
+            set arrival [mean_pin_arrival $sinks]
+            incr count
+            incr padded
+        }
+    }
+    puts [format "cts: %d delay buffers ahead of gates, target %.1f ps" $padded $group_target]
+} else {
+    source flow/cts_top_balance.tcl
 }
-puts [format "cts: %d delay buffers ahead of gates, target %.1f ps" $padded $group_target]
 detailed_placement -max_displacement {400 200}
 estimate_parasitics -placement
 
@@ -286,8 +329,12 @@ estimate_parasitics -placement
 
 report_clock_skew -digits 1 > $report_dir/6_cts_skew_before_repair.txt
 
+# The gates' clones share their enable nets, whose slew then exceeded the
+# kit's 320 ps, by 7 ps after routing with no margin; hold has 20 ps of
+# margin, since the SRAM inputs missed hold by 6 ps at sign-off with 10.
+repair_design -slew_margin 10
 repair_timing -setup -setup_margin 0 -repair_tns 100
-repair_timing -hold -hold_margin 10 -setup_margin 0
+repair_timing -hold -hold_margin 20 -setup_margin 0
 detailed_placement -max_displacement {400 200}
 optimize_mirroring
 check_placement -verbose

@@ -40,7 +40,6 @@ proc register_clock_pins {} {
 }
 
 set trunk_cell BUFx12_ASAP7_75t_L
-set delay_cell BUFx2_ASAP7_75t_L
 set clock_port [$block findBTerm clk]
 set clock_net [$clock_port getNet]
 set port_box [$clock_port getBBox]
@@ -120,32 +119,39 @@ puts [format "cts: targets %.1f ps at the top's registers, %.1f ps at the partit
 # ------------------------------------------------------------------------------
 # Delay buffers
 # ------------------------------------------------------------------------------
-# Partition pins, behind the trunk root
-set count 0
-while {[mean_arrival $pin_names] < $pin_target - 8.0 && $count < 40} {
-    insert_buffer -net clk_trunk_root_net -buffer_cell $delay_cell \
-        -location [list $port_x $port_y] -buffer_name clk_partition_delay_$count
-    incr count
-    estimate_parasitics -placement
+# Each delay buffer goes ahead of the previous one at the root's input, so
+# that it drives one buffer input and not the trunk's wire.
+proc delay_ahead {root_pin target pins prefix} {
+    upvar 1 block block
+    set count 0
+    while {[mean_arrival $pins] < $target - 8.0 && $count < 60} {
+        set net [[$root_pin getNet] getName]
+        set name [[$root_pin getInst] getName]/[[$root_pin getMTerm] getName]
+        insert_buffer -net $net -load_pins [list $name] -buffer_cell BUFx2_ASAP7_75t_L \
+            -buffer_name ${prefix}_$count
+        set root_pin [[$block findInst ${prefix}_$count] findITerm A]
+        incr count
+        estimate_parasitics -placement
+    }
+    return $count
 }
-puts [format "cts: %d delay buffers, partition clk pins at %.1f ps mean" $count [mean_arrival $pin_names]]
 
-# Top registers, ahead of the register tree's root
+# The register tree's root is found before the trunk gets its delays
 set tree_root ""
 foreach iterm [$clock_net getITerms] {
     if {![$iterm isOutputSignal] && [$iterm getInst] ne $trunk_root} {
         set tree_root $iterm
     }
 }
-set count 0
-while {[mean_arrival $register_pins] < $register_target - 8.0 && $count < 60} {
-    insert_buffer -net [$clock_net getName] \
-        -load_pins [list [[$tree_root getInst] getName]/[[$tree_root getMTerm] getName]] \
-        -buffer_cell $delay_cell -location [list $port_x [expr {$port_y + 1.0}]] \
-        -buffer_name clk_register_delay_$count
-    set tree_root [[$block findInst clk_register_delay_$count] findITerm A]
-    incr count
-    estimate_parasitics -placement
+if {$tree_root eq ""} {
+    error "cts: the register tree's root is not on the clk net"
 }
+
+# Partition pins, ahead of the trunk root
+set count [delay_ahead [$trunk_root findITerm A] $pin_target $pin_names clk_partition_delay]
+puts [format "cts: %d delay buffers, partition clk pins at %.1f ps mean" $count [mean_arrival $pin_names]]
+
+# Top registers, ahead of the register tree's root
+set count [delay_ahead $tree_root $register_target $register_pins clk_register_delay]
 puts [format "cts: %d delay buffers, top registers at %.1f ps mean against %.1f" \
     $count [mean_arrival $register_pins] $register_target]

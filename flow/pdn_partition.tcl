@@ -17,11 +17,13 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Standard cell grid
 # ------------------------------------------------------------------------------
 # Rails on M1 and M2, straps on M5 and M6. The M6 straps are the block's
-# supply pins, which the top reaches from M7.
+# supply pins, which the top reaches from M7. The M5 straps stand 2.7 um
+# apart, so that the thin rails carry current over short runs only: at
+# 5.4 um the static drop was 0.55% against the partition's 0.5%.
 define_pdn_grid -name core -voltage_domains CORE -pins M6
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4 -offset 0.300
+add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 2.7 -offset 0.300
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}

@@ -57,6 +57,17 @@ if {$design eq "kohuhu_rse"} {
         $inst setPlacementStatus PLACED
         puts "place_repair: [$inst getName] to the reset anchor"
     }
+
+    # The credit return is registered at the result queue, where out_ready
+    # enters under its 380 ps budget. The placer drew the register to its
+    # load at the issue stage, 480 um west, which left out_ready 300 ps
+    # short. It is put at the east end of the spine.
+    set credit [$block findInst {u_result_queue.credit_return$_SDFF_PN0_}]
+    if {$credit eq "NULL"} {
+        error "place_repair: credit return register not found"
+    }
+    $credit setLocation [expr {int(0.97 * [$die xMax])}] $anchor_y
+    $credit setPlacementStatus PLACED
 }
 
 # ------------------------------------------------------------------------------

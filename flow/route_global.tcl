@@ -27,7 +27,7 @@ report_stage 7_1_global_route_before_repair
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 0 -repair_tns 100
-repair_timing -hold -hold_margin 10 -setup_margin 0
+repair_timing -hold -hold_margin 20 -setup_margin 0
 detailed_placement -max_displacement {400 200}
 global_route -end_incremental -congestion_report_file $report_dir/7_1_congestion_repair.rpt
 
