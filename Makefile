@@ -206,12 +206,10 @@ own-checks: scan-shift flat-timing targets fourstate
 # ------------------------------------------------------------------------------
 # Pictures and continuous integration
 # ------------------------------------------------------------------------------
-# A DEF of each placed level, drawn by KLayout
-images: $(P)/5_2_place.odb $(T)/5_2_place.odb
-	DESIGN=$(PARTITION) STAGE=5_2_place $(OPENROAD) flow/image.tcl
-	$(PYTHON_EXE) flow/image.py $(PARTITION) 5_2_place runs/img/partition_place.png
-	DESIGN=$(TOP) STAGE=5_2_place $(OPENROAD) flow/image.tcl
-	$(PYTHON_EXE) flow/image.py $(TOP) 5_2_place runs/img/top_place.png
+# A DEF of each routed level, drawn by KLayout
+images: $(P)/8_final.odb $(T)/8_final.odb
+	$(PYTHON_EXE) flow/image.py $(PARTITION) 8_final runs/img/partition_route.png
+	$(PYTHON_EXE) flow/image.py $(TOP) 8_final runs/img/top_route.png
 
 # The partition through placement, then its floorplan, scan and constraint
 # checks, which must also fail on a partition with known faults

@@ -129,7 +129,12 @@ proc delay_ahead {root_pin target pins prefix} {
         set name [[$root_pin getInst] getName]/[[$root_pin getMTerm] getName]
         insert_buffer -net $net -load_pins [list $name] -buffer_cell BUFx2_ASAP7_75t_L \
             -buffer_name ${prefix}_$count
-        set root_pin [[$block findInst ${prefix}_$count] findITerm A]
+        # The new buffer now drives the pin; its own input is the next root
+        foreach iterm [[$root_pin getNet] getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set root_pin [[$iterm getInst] findITerm A]
+            }
+        }
         incr count
         estimate_parasitics -placement
     }

@@ -73,6 +73,11 @@ proc drive_port {name net} {
     set old [$bterm getNet]
     if {$old ne "NULL"} {
         $bterm disconnect
+        # A net that keeps loads must not keep the port's name, which the
+        # netlist writer would give to the port itself
+        if {[$old getName] eq $name} {
+            $old rename "[regsub -all {[][]} $name _]chain"
+        }
         set loads 0
         set drivers {}
         foreach iterm [$old getITerms] {

@@ -7,7 +7,6 @@
 
 The partition (``rse_partition``) was taken from the stitched placement
 through the clock tree (``flow/cts.tcl``), global and detailed routing,
-an ECO pass on the routed database (``flow/eco.tcl``, from run 003d), and
 extraction, GDS and views (``make views-partition``). Each pass was then
 judged by ``signoff run signoff/rse_partition.toml``. Setup is at SS and hold
 at FF, as sign-off reports them; clock figures are at SS from
@@ -33,7 +32,16 @@ equivalence, crossings, gate-level simulation and mutants passed in each.
    003a  -11.7        -0.3       116 ps      pass       clock slew 100 ps       FAIL
    003b  0            -5.8       53 ps       0.55%      enable slew 338 ps      FAIL
    003c  -11.7        0          53 ps       0.40%      enable slew 327 ps      FAIL
+   003d  +2.7         +10.2      84.5 ps     pass       pass                    PASS [1]_
    ====  ===========  =========  ==========  =========  ======================  ========
+
+.. [1] Every check passed but ``record``, which needs the figures in
+   ``runs/signoff.csv``; the run with ``--record`` wrote them.
+
+The clock skew of passes 003a to 003c is from ``report_targets.tcl`` at
+``6_cts`` with placement parasitics, and that of 003d at ``8_final`` with the
+extracted ones: the same tree reads 53 ps at ``6_cts`` and 84.5 ps after
+routing.
 
 2.1 Pass 003a
 -------------
@@ -88,9 +96,27 @@ limit at placement and gained 7 ps in routing. An ECO pass on the routed
 database (``flow/eco.tcl``) resized two cells and did not recover the SRAM
 path, because the miss lies in the clock.
 
-3 Fixes for the next pass
-=========================
+2.4 Pass 003d
+-------------
 
-Each SRAM buffer is fed one level further up the tree while its pin arrives
-more than 10 ps after the registers' mean, and ``repair_design`` keeps 10%
-of slew margin. The ECO stage stays in the flow for the last violations.
+Each SRAM buffer is now fed one level further up the tree while its pin
+arrives more than 10 ps after the registers' mean (the four pins came to 233
+to 256 ps against 249 ps), and ``repair_design`` keeps 10% of slew margin.
+Sign-off passed every check but ``record``::
+
+   figures: ... cell_area_um2=3656.3 wire_length_um=1.2846e+05 power_mw=43.727 period_ns=0.952 setup_slack_ns=0.002698 hold_slack_ns=0.010202
+
+An ECO stage (``flow/eco.tcl``) was tried on this pass's routed database. Its
+detailed route stopped with ``Error: checkConnectivity break, net
+cfg_wdata[20]`` and a segmentation fault, after 235,403 markers in its first
+iteration, so the stage stays outside the default chain (``make
+eco-partition``) and the final views come from ``7_2_route``.
+
+3 Open
+======
+
+The plan's clock targets are missed at the routed partition: insertion at
+most 260 ps (311 ps at the latest register, 267 ps mean) and skew at most
+60 ps (84.5 ps), both at SS from ``flow/report_targets.tcl``. Sign-off's own
+clock checks (port skew within 47.6 ps of the mean, clock slew) pass. The
+ECO stage's crash is not diagnosed.

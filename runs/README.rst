@@ -6,8 +6,10 @@ Runs
 ===============
 
 Every run that decided something is listed below, with its record. Setup is
-at SS and hold at FF, with ideal clocks until a clock tree exists. Overflow
-and DRC counts need global and detailed routing, which no run has reached.
+at SS and hold at FF, with ideal clocks until a clock tree exists. From run
+003 on, routed figures are sign-off's, on extracted parasitics with
+propagated clocks, and DRC is the router's count of markers after detailed
+routing.
 
 .. table:: Runs
 
@@ -20,10 +22,16 @@ and DRC counts need global and detailed routing, which no run has reached.
    002c  top         placed, repaired    -228.0    -2,740      -9.7       n/a       n/a    27,985      delay ABC script
    002d  top         placed, repaired    -77.9     -603.2      -9.7       n/a       n/a    28,025      ties per load
    002e  top         placed, repaired    -14.7     -23.9       -11.4      n/a       n/a    28,004      SLVT at the top (0.8%)
+   003a  partition   routed, GDS         -11.7     n/a         -0.3       0         0      23,640      clock slew, port skew
+   003b  partition   routed, GDS         0         0           -5.8       0         0      n/a         IR drop 0.55%
+   003c  partition   routed, GDS         -11.7     n/a         0          0         0      n/a         SRAM clock late
+   003d  partition   routed, GDS         +2.7      0           +10.2      0         0      25,134      all checks pass
    ====  ==========  ==================  ========  ==========  =========  ========  =====  ==========  ======================
 
 2 Pictures
 ==========
 
 ``img/partition_place.png`` and ``img/top_place.png`` show the placed levels
-of runs 001 and 002, drawn from a DEF of each checkpoint by ``make images``.
+of runs 001 and 002. ``img/partition_route.png`` and ``img/top_route.png``
+show the routed levels of runs 003d and 004, drawn from each level's final
+DEF by ``make images`` (cells and fill in blue, SRAMs and partitions in red).

@@ -1,6 +1,9 @@
 include = ["signoff/kohuhu_rse.limits.toml", "signoff/kohuhu_rse.bumps.toml"]
 design  = "design.json"
 
+# The top is about 170,000 cells flat, so every tool gets three times its time-out
+patience = 3
+
 # Table memory: overwrite model for simulation
 [[macro]]
 name  = "fakeram_256x64"
@@ -46,6 +49,29 @@ sdc  = ["constraints/kohuhu_rse.func.sdc"]
 [[mode]]
 name = "shift"
 sdc  = ["constraints/kohuhu_rse.shift.sdc"]
+
+# Register port crossings
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_register_port.ack_level", "u_register_port.request_q"]
+reason = "four-phase handshake: the request and acknowledge levels each cross through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+modes  = ["func"]
+reason = "the core reset is released through a two-flop synchronizer in clk, and gates reg_ack through one in reg_clk"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_register_port.read_data"]
+to     = ["u_register_port.reg_rdata"]
+reason = "read data stays put while the acknowledge is high, and reg_rdata loads under the synchronized acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_register_port.write_hold", "u_register_port.wdata_hold", "u_register_port.addr_hold"]
+reason = "the holding registers load only when a request is captured and hold while it is high; the clk side takes them under the synchronized request"
 
 # Layout stage under judgement; earlier stages serve the logic checks
 [vars]
