@@ -92,10 +92,15 @@ foreach pass {estimate correction correction} {
         if {$early <= 12.0} continue
         set count [expr {min(24, max(1, int(round($early / 22.0))))}]
         set input [expr {[string match ICG* [[$driver getMaster] getName]] ? "CLK" : "A"}]
+        # The buffers sit at their driver, or legalizing scattered them along
+        # the crowded spine and each one drove 30 fF of wire (95 ps a stage)
+        lassign [$driver getLocation] x y
+        set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+        set location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
         for {set step 0} {$step < $count} {incr step} {
             set pin [$driver findITerm $input]
             insert_buffer -net [[$pin getNet] getName] \
-                -load_pins [list [$driver getName]/$input] \
+                -load_pins [list [$driver getName]/$input] -location $location \
                 -buffer_cell $delay_cell -buffer_name clk_balance_$inserted
             incr inserted
         }
