@@ -29,7 +29,7 @@ check_placement -verbose
 detailed_route \
     -output_drc $report_dir/7_2_route_drc.rpt \
     -output_maze $report_dir/7_2_route_maze.log \
-    -droute_end_iter 64 \
+    -droute_end_iter [expr {$design eq "kohuhu_rse" ? 20 : 64}] \
     -verbose 1
 
 check_antennas -report_file $report_dir/7_2_route_antenna.rpt

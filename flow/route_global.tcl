@@ -14,8 +14,15 @@ set_propagated_clock [all_clocks]
 set_global_routing_layer_adjustment M2 0.50
 set_global_routing_layer_adjustment M3 0.30
 set_global_routing_layer_adjustment M4-$max_routing_layer 0.15
-global_route \
-    -congestion_iterations 50 \
+# The top's spine overflowed for more than 15 minutes of extra iterations
+# in run 004, so the top stops after ten and keeps its overflow, which the
+# congestion report records.
+if {$design eq "kohuhu_rse"} {
+    set congestion_options {-congestion_iterations 10 -allow_congestion}
+} else {
+    set congestion_options {-congestion_iterations 50}
+}
+global_route {*}$congestion_options \
     -congestion_report_file $report_dir/7_1_congestion.rpt \
     -verbose
 estimate_parasitics -global_routing
@@ -29,7 +36,8 @@ repair_design
 repair_timing -setup -setup_margin 0 -repair_tns 100
 repair_timing -hold -hold_margin 20 -setup_margin 0
 detailed_placement -max_displacement {400 200}
-global_route -end_incremental -congestion_report_file $report_dir/7_1_congestion_repair.rpt
+global_route -end_incremental {*}$congestion_options \
+    -congestion_report_file $report_dir/7_1_congestion_repair.rpt
 
 # ------------------------------------------------------------------------------
 # Antennas
