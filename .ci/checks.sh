@@ -38,9 +38,9 @@ signoff_check() {
 }
 
 # Function checks and the partition flow side by side
-signoff_check top-function signoff/kohuhu_rse.toml --only lock,design,bench,mutants -j 4 &
+signoff_check top-function signoff/kohuhu_rse.toml --only lock,design,bench,coverage,mutants -j 4 &
 top_function=$!
-signoff_check partition-function signoff/rse_partition.toml --only lock,design,bench,mutants -j 4 &
+signoff_check partition-function signoff/rse_partition.toml --only lock,design,bench,coverage,mutants -j 4 &
 partition_function=$!
 
 make ci-flow > "$out/partition-flow.log" 2>&1

@@ -84,6 +84,20 @@ cell counts below, before scan insertion and placement.
 Four transforms come nearest the planned 26,000 cells per partition, so
 ``TRANSFORMS`` is 4. Every coefficient address of t = 0 to 3 is then in use.
 
+1.4 RTL freeze
+--------------
+
+The RTL is frozen as of commit ``8a76bbe``, the last commit that changed
+``rtl/``. Its last change came from the placed top's timing report: the core
+reset synchronizer, which drove every top flop and the gates of ``in_ready``
+and ``out_valid``, now drives three registered local copies, one for each
+region of the spine, and the top's flops take their synchronous reset from
+their region's copy (section 3.3). The first full pass through scan, clock
+trees, routing and sign-off called for no further RTL change: its misses lie
+in the top's clock tree and routing. A later RTL change needs a reason from
+a report, a review finding or a failing test, and coverage is part of CI
+from the freeze on.
+
 
 2 Pipeline
 ==========

@@ -33,7 +33,11 @@ report_stage 7_1_global_route_before_repair
 # ------------------------------------------------------------------------------
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin 0 -repair_tns 100
+# The top's setup misses after the tree lie in its clock skew, which setup
+# repair cannot mend, so at the top only hold is repaired here.
+if {$design ne "kohuhu_rse"} {
+    repair_timing -setup -setup_margin 0 -repair_tns 100
+}
 repair_timing -hold -hold_margin 20 -setup_margin 0
 detailed_placement -max_displacement {400 200}
 global_route -end_incremental {*}$congestion_options \
