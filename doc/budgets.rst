@@ -104,3 +104,13 @@ only a typical view, so paths through it carry a 10% derate. The budgets are
 to be checked against the first flat run at both corners and then revised
 once, with the old and new values and each copy's worst boundary slack kept
 in ``runs/``.
+
+6 Revision record
+=================
+
+The budgets above are the first set and have not been revised. The first
+flat run (run 004, section 5) timed the top at its clock-tree checkpoint with
+placement-estimated parasitics, while the top's clock missed its arrivals by
+up to 250 ps. Its worst boundary slacks (setup -153 to -257 ps at SS, hold
++10 to -94 ps at FF) reflect that skew, not the budgets, so it is not taken
+as the reference. The revision waits for a flat run on a routed top.

@@ -113,10 +113,18 @@ budgets with uncertainty and OCV.
 ========
 
 The testbench runs named in the table exist and pass, and the four-state
-Icarus run is ``tests/fourstate/run.sh`` (``make fourstate``), which passes.
-The placed top (run 002) has been timed at the slow corner with ideal clocks
-and misses, with the voter's compares as the worst paths. The flat timing
-script, the static IR run of the top, the top's global route and the scan
-shift simulation do not exist yet, so findings 6, 7, 8 and 10 are not covered
-by a run so far. A change of the architecture after this point is reviewed in
-the same way, and its findings are added to the table above.
+Icarus runs of both levels (``tests/fourstate/run.sh --all``) pass. Finding
+10 is covered by the scan shift simulation (``tests/scan/run.sh``), which
+shifts through every chain of both levels with ``test_mode`` at 1 and both
+resets held released, and passes at the partition's routed netlist and the
+top's placed netlist. Finding 6 is confirmed by the top's global route (run
+004): after the clock tree the channels hold 36,145 cells and the route ends
+with an overflow of 789,208, worst on M2 (148% of its tracks), so the fix
+that the table gives (narrow buses, registered spine paths) is not enough
+at this cell count. Finding 8 is measured but not met: the flat timing
+script on the top's clock-tree checkpoint reads 507 ps of skew across the
+hierarchy at SS, where the top's balance buffers were scattered by
+legalizing (run 004, section 5). Finding 7 is not covered by a run: the
+top's IR analysis needs a routed top, which does not exist yet. A change of
+the architecture after this point is reviewed in the same way, and its
+findings are added to the table above.

@@ -87,16 +87,17 @@ Four transforms come nearest the planned 26,000 cells per partition, so
 1.4 RTL freeze
 --------------
 
-The RTL is frozen as of commit ``8a76bbe``, the last commit that changed
-``rtl/``. Its last change came from the placed top's timing report: the core
-reset synchronizer, which drove every top flop and the gates of ``in_ready``
-and ``out_valid``, now drives three registered local copies, one for each
-region of the spine, and the top's flops take their synchronous reset from
-their region's copy (section 3.3). The first full pass through scan, clock
-trees, routing and sign-off called for no further RTL change: its misses lie
-in the top's clock tree and routing. A later RTL change needs a reason from
-a report, a review finding or a failing test, and coverage is part of CI
-from the freeze on.
+The RTL is not frozen yet. Its last change (commit ``8a76bbe``) came from the
+placed top's timing report: the core reset synchronizer, which drove every
+top flop and the gates of ``in_ready`` and ``out_valid``, now drives three
+registered local copies, one for each region of the spine, and the top's
+flops take their synchronous reset from their region's copy (section 3.3).
+The first pass through clock trees and routing (run 004) then found the
+top's channels overfull: after the tree the top holds 36,145 cells in
+channels 12 um wide, and global routing ends with an overflow of 789,208 on
+M2 to M7. That calls for either a smaller top, mainly the voter, which is an
+RTL change, or wider channels, which is a floorplan change. The freeze is
+declared once that choice is made and run. Coverage is already part of CI.
 
 
 2 Pipeline

@@ -94,7 +94,78 @@ chains of buffers, kept in place while the rest is legalized, a faster
 spine trunk (wider wires on M6 and M7 and repeaters) and a top clock pin on
 the spine, so that the top's tree starts below 500 ps.
 
-4 Route and sign-off
-====================
+4 Global route
+==============
 
-Section to follow.
+Global routing (``flow/route_global.tcl``) on the tree of the last row above
+ran 50 extra iterations for overflow for over 15 minutes and was stopped.
+With ten iterations and ``-allow_congestion`` it ended with::
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2              310568        458371          147.59%            19 /  2 / 288627
+   M3              524325        412145           78.60%             2 / 16 / 126429
+   M4              490000        429761           87.71%            17 /  2 / 187550
+   M5              467753        292771           62.59%             2 / 13 / 98432
+   M6              320711        186917           58.28%            10 /  1 / 58717
+   M7              304077         89955           29.58%             1 / 11 / 29453
+   Total          2417434       1869920           77.35%            51 / 45 / 789208
+   Design area 79208 um^2 91% utilization.
+
+After the tree the top holds 36,145 cells (28,004 at run 002e), of which
+1,546 are balance buffers and the rest clock, hold and repair buffers, in
+channels 12 um wide. The picture (``img/top_cts.png``) shows the spine and
+the two inner channels full from end to end. This is review finding 6 in
+full: the spine cannot carry the top's wires at this cell count. Detailed
+routing was not started, since no router finishes on an overflow of this
+size, so the top has no routed database and no GDS from this run. The
+choice is between a smaller top (mainly the voter, an RTL change) and wider
+channels (a floorplan change), and the RTL is not frozen until it is made.
+
+5 Sign-off and flat timing on the clock tree
+============================================
+
+``signoff run signoff/kohuhu_rse.toml -D stage=6_cts`` judged the top's
+clock-tree database. Every check that needs routing or a GDS stopped with
+an error (``extraction found no routed net``, ``there is no file
+build/kohuhu_rse/8_final.gds``). Lock, design, placement, grid, size,
+macros, bench, structure, crossings, coverage, gate-level simulation and
+mutants passed (13 checks). Equivalence with the synthesized netlist and
+with the RTL failed on eight partition ``scan_in`` pins, which the stitcher
+feeds from top flops::
+
+   fail macros: 8 of 894 macro inputs differ from the synthesised netlist: u_partition_5/scan_in[1], ...
+
+Those pins are read only in shift mode, so ``[[inserted]]`` now holds them
+at 0 with ``scan_en`` for the functional comparison, and both checks pass
+(``--only equiv,rtl``); six fingerprint registers of ``rtl`` rest on 20,000
+random cycles rather than a proof, as sign-off notes. The check ``levels``
+failed in this run's checkout, which lacked the partition's own sign-off
+folder.
+
+The flat timing script (``tests/flat/run.sh``) timed the top's
+``6_cts`` netlist with placement-estimated parasitics (written by the
+script's own estimate step) against the routed partition's netlist and
+SPEF, at SS and FF. The report's header reads ``stage 8_final ...
+extracted`` because the paths were given by hand; only the partitions'
+parasitics are extracted. The figures below are therefore a first look,
+not the rebudget's reference, which needs the routed top.
+
+.. table:: Flat timing, top at 6_cts
+
+   ===========================================  ==============  ==============
+   Figure                                       SS              FF
+   ===========================================  ==============  ==============
+   Worst setup / hold, whole design             -373.3 ps       -186.9 ps
+   Boundary setup, worst instance               -257.0 ps (3)   n/a
+   Boundary hold, worst instance                n/a             -93.9 ps (4)
+   Inside each instance, setup / hold           +3.2 ps         +10.6 ps
+   Partition clk pins                           470 to 562 ps   n/a
+   Partition registers                          706 to 854 ps   n/a
+   Skew within each partition                   57.5 ps         38.8 ps
+   Skew of the top's registers                  461.1 ps        236.4 ps
+   Skew across the hierarchy                    507.2 ps        274.8 ps
+   ===========================================  ==============  ==============
+
+The partition pins spread by 91 ps because the trunk's column buffers sit
+at different distances from its centre buffer, and the top's register skew
+is the scattered balance chains of section 3.

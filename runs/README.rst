@@ -26,6 +26,9 @@ routing.
    003b  partition   routed, GDS         0         0           -5.8       0         0      n/a         IR drop 0.55%
    003c  partition   routed, GDS         -11.7     n/a         0          0         0      n/a         SRAM clock late
    003d  partition   routed, GDS         +2.7      0           +10.2      0         0      25,134      all checks pass
+   004a  top         placed, repaired    -7.0      -7.0        -11.1      n/a       n/a    31,134      anchors, chain ends
+   004b  top         clock tree          -373.3    -30,493     -316.0     n/a       n/a    36,145      balance chains scattered
+   004c  top         global route        n/a       n/a         n/a        789,208   n/a    36,145      stopped, spine full
    ====  ==========  ==================  ========  ==========  =========  ========  =====  ==========  ======================
 
 2 Pictures
@@ -33,5 +36,7 @@ routing.
 
 ``img/partition_place.png`` and ``img/top_place.png`` show the placed levels
 of runs 001 and 002. ``img/partition_route.png`` and ``img/top_route.png``
-show the routed levels of runs 003d and 004, drawn from each level's final
-DEF by ``make images`` (cells and fill in blue, SRAMs and partitions in red).
+shows the routed partition of run 003d, drawn from its final DEF by ``make
+images`` (cells and fill in blue, SRAMs in red). ``img/top_cts.png`` shows
+the top after its clock tree (run 004b), from that checkpoint's DEF; the top
+has no routed database yet.

@@ -79,10 +79,10 @@ stage = "8_final"
 
 # Scan chains, stitched by the flow on the placed database
 [[inserted]]
-hold   = { scan_en = 0, test_mode = 0 }
+hold   = { scan_en = 0, test_mode = 0, "rse_partition/scan_in*" = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "flow/scan_stitch.tcl connects SI pins and drives scan_out from the chains"
+reason = "flow/scan_stitch.tcl connects SI pins, puts the top's flops ahead of the partitions' scan_in pins, which only shift mode reads, and drives scan_out from the chains"
 
 [files]
 synth = "build/kohuhu_rse/1_synth.v"
