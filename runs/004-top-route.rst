@@ -166,6 +166,9 @@ not the rebudget's reference, which needs the routed top.
    Skew across the hierarchy                    507.2 ps        274.8 ps
    ===========================================  ==============  ==============
 
+``flow/report_targets.tcl`` on the same checkpoint gives the top's
+registers from 751.6 to 1,212.7 ps (461.1 ps of skew), the partition pins
+from 468.3 to 559.5 ps, the channels at 12.00 um and an SLVT share of 2.7%.
 The partition pins spread by 91 ps because the trunk's column buffers sit
 at different distances from its centre buffer, and the top's register skew
 is the scattered balance chains of section 3.

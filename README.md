@@ -38,7 +38,8 @@ top's from commit `953cf65` (run 004), whose partition is the same.
 | Top timing | 0.952 ns at SS | placed -7.0 ps (ideal clocks); after the tree -373 ps setup, -316 ps hold (estimated) | runs 004a, 004b |
 | Top routing | no overflow | global-route overflow 789,208, detailed route not run | run 004c |
 | Partition clk pins | 300 ps within 10 ps | 470 to 562 ps (missed) | run 004, flat timing |
-| Top register arrival | 500 to 590 ps, 595 ps at most | 775 ps mean (missed) | run 004b |
+| Top register arrival | 500 to 590 ps, 595 ps at most | 752 to 1,213 ps, 775 ps mean (missed) | run 004b, `report_targets.tcl` |
+| Top channels | 12 um columns and spine | 12.00 um each | run 004b, `report_targets.tcl` |
 | Skew across the hierarchy | 100 ps | 507 ps at SS (missed) | run 004, flat timing |
 | Throughput | 2 bytes per cycle | 2.0 | bench, `+test=workload` |
 | Latency, last byte in to result out | 22 cycles at most | 19 | bench, `+test=workload` |
