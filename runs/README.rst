@@ -29,6 +29,7 @@ routing.
    004a  top         placed, repaired    -7.0      -7.0        -11.1      n/a       n/a    31,134      anchors, chain ends
    004b  top         clock tree          -373.3    -30,493     -316.0     n/a       n/a    36,145      balance chains scattered
    004c  top         global route        n/a       n/a         n/a        789,208   n/a    36,145      stopped, spine full
+   005   top         global route        -84.4     -907.9      +3.9       62,401    n/a    n/a         trial, 24 um channels
    ====  ==========  ==================  ========  ==========  =========  ========  =====  ==========  ======================
 
 2 Pictures

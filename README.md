@@ -75,7 +75,10 @@ Open:
   12 um channels, and global routing ends with an overflow of 789,208 (M2 at
   148%); detailed routing, the top's GDS, and every sign-off check that
   needs them (routing, DRC, LVS, parasitics, timing, power, IR) are open
-  (`signoff/pending`). A smaller voter or wider channels must be chosen.
+  (`signoff/pending`). A smaller voter or wider channels must be chosen; a
+  trial with 24 um channels (run 005, not committed) cut the overflow to
+  62,401 and the post-tree misses to -84 ps setup and no hold miss, for a
+  15% larger die.
 * The top's clock tree misses its arrivals and skew: top registers at 775 ps
   mean against 500 to 590, partition pins at 470 to 562 ps against 300, and
   507 ps of skew across the hierarchy (flat timing, top with estimated
