@@ -63,12 +63,12 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=stream +seed=1",
-      "+test=stream +seed=2 +reg_phase_ns=0.6180339 +verilator+rand+reset+2 +verilator+seed+2",
-      "+test=registers +reg_phase_ns=3.1415926",
-      "+test=clear +seed=3 +reg_phase_ns=2.2360679",
-      "+test=clear +seed=10 +reg_phase_ns=0.8660254 +verilator+rand+reset+2 +verilator+seed+10",
-      "+test=overflow +seed=4",
+      "+test=stream +seed=1 +then=held",
+      "+test=stream +seed=2 +reg_phase_ns=0.6180339 +then=race +phase=0 +verilator+rand+reset+2 +verilator+seed+2",
+      "+test=registers +reg_phase_ns=3.1415926 +then=race +phase=1",
+      "+test=clear +seed=3 +reg_phase_ns=2.2360679 +then=held",
+      "+test=clear +seed=10 +reg_phase_ns=0.8660254 +then=race +phase=2 +verilator+rand+reset+2 +verilator+seed+10",
+      "+test=overflow +seed=4 +then=race +phase=3",
       "+test=resets +seed=5 +verilator+rand+reset+2 +verilator+seed+5",
       "+test=resets +seed=6 +reg_phase_ns=4.1231056 +verilator+rand+reset+2 +verilator+seed+6",
       "+test=transfer +reset=core +seed=7 +verilator+rand+reset+2 +verilator+seed+7",

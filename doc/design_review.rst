@@ -99,6 +99,38 @@ register transfer run also takes ``+reset=KIND``.
 |     | longer than the 320 um that the plan allowed |          |                                              |                                    |
 |     | for its longest path.                        |          |                                              |                                    |
 +-----+----------------------------------------------+----------+----------------------------------------------+------------------------------------+
+| 12  | Port delays taken from the ``clk`` pin       | serious  | The port delays count from the mean clock    | Port paths of the top after the    |
+|     | cannot be met: ``in_ready`` leaves a         |          | arrival at the top's registers (*Kohuhu-RSE  | tree and at sign-off, with         |
+|     | register clocked 500 to 590 ps after the pin |          | Specification*, sections 3.2 and 6.2), taken | propagated clocks (run 006).       |
+|     | and must reach its port by 492 ps (952 less  |          | by ``at_mean_arrival`` in the constraints,   |                                    |
+|     | 30 and 430), and ``out_*`` by 542 ps.        |          | so the late tree drops out of the port       |                                    |
+|     |                                              |          | paths. The chip clocks the chunker and the   |                                    |
+|     |                                              |          | result consumer at that arrival              |                                    |
+|     |                                              |          | (*Kohuhu-RSE Integration Notes*, section 3). |                                    |
++-----+----------------------------------------------+----------+----------------------------------------------+------------------------------------+
+| 13  | A write finishes and ``reg_ack`` is high     | serious  | The ``reg_clk`` side lowers its request to   | ``+test=held`` (``reg_req`` held 0 |
+|     | while the master still holds ``reg_req``.    |          | the ``clk`` side when it takes the           | to 10 cycles after the             |
+|     | ``rst_n`` alone is pulsed. ``reg_ack`` falls |          | acknowledge, holds ``reg_ack`` until         | acknowledge, ``rst_n`` pulsed at   |
+|     | with the request high, and after the release |          | ``reg_req`` falls, and takes a new request   | 16 to 80 cycles).                  |
+|     | the ``clk`` side sees the request as new,    |          | only when the synchronized acknowledge is    | ``+test=transfer +reset=core``     |
+|     | writes the coefficient again over its reset  |          | low. An acknowledged access is never         | with a held request. The old port  |
+|     | value and acknowledges a second time.        |          | repeated (*Kohuhu-RSE Interface*, sections   | fails both                         |
+|     |                                              |          | 6.1 and 8.1).                                | (``tests/bench/selftest.sh``).     |
++-----+----------------------------------------------+----------+----------------------------------------------+------------------------------------+
+| 14  | A read's word is complete and its            | serious  | The ``clk``-side read word has no reset and  | ``+test=race`` (a read raced by    |
+|     | acknowledge sits in the ``reg_clk``          |          | loads only when the access completes, before | ``rst_n`` in steps of one ``clk``  |
+|     | synchronizer when ``rst_n`` asserts. A reset |          | its acknowledge rises, so it holds through a | cycle, shifted by a quarter cycle  |
+|     | that clears the word lets the acknowledge    |          | core reset. The ``reg_clk`` side takes no    | in four runs, against a value that |
+|     | through with zero or changing data.          |          | acknowledge while the synchronized core      | differs from the reset value in    |
+|     |                                              |          | reset is asserted, and a read not yet        | every byte).                       |
+|     |                                              |          | acknowledged is performed again after the    |                                    |
+|     |                                              |          | reset (*Kohuhu-RSE Interface*, section 8.1). |                                    |
++-----+----------------------------------------------+----------+----------------------------------------------+------------------------------------+
+
+Findings 12 to 14 come from a second reading of the plan, after the first
+pass through the flow. Findings 12 and 14 were already handled by the
+constraints and the design. Finding 13 was not, and the register port was
+changed for it.
 
 The review found the following sound in the same cases: the two-byte Rabin
 update in one cycle, the read at edge 11 and write at edge 13 without a bypass,

@@ -8,7 +8,7 @@ Kohuhu-RSE Integration Notes
 
 Kohuhu-RSE is delivered as a hardened top level ``kohuhu_rse`` that contains six
 placements of the hardened partition ``rse_partition``. The chip places the top
-as one block of 492 x 160 um, with the chunk input and clock on its west edge and
+as one block of 508.09 x 171.99 um, with the chunk input and clock on its west edge and
 the result and register ports on its east edge. Its function and ports are given
 in *Kohuhu-RSE Specification* and *Kohuhu-RSE Interface*.
 
@@ -79,6 +79,15 @@ at 500 to 590 ps, at the slow corner. The partition's tree adds at most
 260 ps. The chip drives the top's ``clk`` pin only, and the clock budgets of
 *Kohuhu-RSE Specification*, section 3.2, hold from that pin. ``reg_clk`` enters
 on the east edge and is asynchronous to ``clk``.
+
+The input and output delays of the chunk and result ports (*Kohuhu-RSE
+Specification*, section 6.2) count from the mean clock arrival at the top's
+registers, not from the ``clk`` pin. Each run reports that arrival as
+``mean_register_latency_ps`` in ``reports/clock_latency.txt``. The chip's clock
+to the chunker and to the result consumer must arrive that much after the
+top's ``clk`` pin, or their budgets move by the difference. The register port
+is timed in the same way from the mean arrival of ``reg_clk`` at its
+registers.
 
 ``rst_n`` and ``reg_rst_n`` are asynchronous, active-low inputs. Each is
 released through a two-flop synchronizer in its domain, and the core reset

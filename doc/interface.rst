@@ -264,6 +264,12 @@ The register port uses a four-phase handshake on ``reg_clk``:
 4. The engine lowers ``reg_ack``. The master may raise ``reg_req`` again in the
    cycle after it sees ``reg_ack`` low.
 
+The ``reg_clk`` side passes a request to the ``clk`` side as a level, which it
+lowers on the edge that raises ``reg_ack``. It takes the next request only
+once the ``clk`` side's acknowledge, seen through its synchronizer, is low, so
+a request raised at once after ``reg_ack`` falls can wait a few ``reg_clk``
+cycles longer.
+
 Every request is acknowledged, including writes to read-only or reserved
 addresses, which are ignored. The number of cycles to the acknowledge is not
 fixed, because the request crosses into the ``clk`` domain and back. Once the
@@ -437,10 +443,11 @@ Reset                      Effect
                            pipelines, the result queue, the credits, the command state and
                            every partition. Chunks in flight and queued results are lost, and
                            the next beat accepted starts a chunk. Staging and active
-                           coefficients return to their reset values. ``in_ready``,
-                           ``out_valid`` and ``reg_ack`` fall at once, and the partitions enter reset two
+                           coefficients return to their reset values. ``in_ready``
+                           and ``out_valid`` fall at once, and the partitions enter reset two
                            ``clk`` cycles later. The read data registers of the register
-                           port are not reset, and its ``reg_clk`` side keeps its state.
+                           port are not reset, and its ``reg_clk`` side keeps its state,
+                           ``reg_ack`` included.
                            Counting the first ``clk`` edge after the release as edge 1,
                            the partitions leave reset at edge 5, their sweeps end at edge
                            261 and ``in_ready`` rises after edge 264.
@@ -464,18 +471,21 @@ and data, or not at all, as follows:
   acknowledge.
 * ``rst_n`` alone. The request synchronizer of the ``clk`` side clears at once,
   and the access state and the acknowledge clear at the next ``clk`` edge.
-  ``reg_ack`` falls at once, gated by the core reset synchronized into
-  ``reg_clk``, and stays low until that synchronizer releases. If
-  ``reg_req`` is still high when the core leaves reset, the access is performed
-  once, after the partitions have left reset, with the held address and data.
+  The ``reg_clk`` side takes no acknowledge while the core reset, synchronized
+  into ``reg_clk``, is asserted. A request that was acknowledged before the
+  reset is finished. Its ``reg_ack`` stays high until ``reg_req`` falls, and
+  the access is not performed again. A request that was not yet acknowledged
+  stays pending, and is performed once after the partitions have left reset,
+  with the held address and data. Its read data is then read after the reset.
 * Both. The request is forgotten on both sides. A write that reached the
   coefficient registers before ``rst_n`` was asserted is overwritten with the
   reset value.
 
-In each case a request that is still high once its domain has left reset is
+After ``reg_rst_n``, alone or with ``rst_n``, a request that is still high is
 taken as a new request and performed once, with the address and data then on
-the port. After ``reg_rst_n`` it is captured at the first ``reg_clk`` edge after
-the synchronizer releases.
+the port. It is captured at the first ``reg_clk`` edge after the synchronizer
+releases at which the ``clk`` side's acknowledge, seen through its
+synchronizer, is low.
 
 The held address and data are taken at the ``reg_clk`` edge that captures the
 request, into registers without reset that do not load while the ``reg_clk``
@@ -490,7 +500,10 @@ its synchronizers.
 No port accepts a transfer while the logic behind it is in reset. ``in_ready``
 and ``out_valid`` are 0 from the assertion of ``rst_n`` until after its release.
 No ``reg_ack`` rises while either reset is asserted or either synchronizer has
-not yet released. A request raised in the first cycle after a reset ends is
+not yet released, so the earliest edge that can raise it is the third
+``reg_clk`` edge after the release. A ``reg_ack`` that is high when ``rst_n``
+asserts falls at the first ``reg_clk`` edge after ``reg_req`` falls, during the
+reset too. A request raised in the first cycle after a reset ends is
 captured once its domain has left reset and is then completed normally. A beat
 offered in the first cycle after ``rst_n`` ends waits until ``in_ready`` rises
 after the sweep.
@@ -518,7 +531,7 @@ listed below, in ``clk`` cycles of 0.952 ns from its assertion.
 | flops                                                          |                |
 +----------------------------------------------------------------+----------------+
 | Core reset synchronizer in ``reg_clk``, cleared asynchronously | 0              |
-| (``reg_ack`` falls at once)                                    |                |
+| (no acknowledge is taken from then on)                         |                |
 +----------------------------------------------------------------+----------------+
 | Acknowledge flop cleared (1 ``clk``), then seen low through    | 11.5 cycles    |
 | the two-flop acknowledge synchronizer in ``reg_clk`` (2        |                |
@@ -602,9 +615,12 @@ correct and a testbench must accept both.
 |                                    | issue stage, and ``in_ready`` falls once the skid buffer fills     |
 |                                    | behind it. No result is lost.                                      |
 +------------------------------------+--------------------------------------------------------------------+
-| Register read or write racing a    | An interrupted write takes effect with its own address and data,   |
-| reset                              | or not at all (section 8.1). No ``reg_ack`` rises while either     |
-|                                    | domain is in reset.                                                |
+| Register read or write racing a    | Under ``rst_n`` alone, an access acknowledged before the reset is  |
+| reset                              | finished and is not performed again, and any other is performed    |
+|                                    | once after the reset. Under ``reg_rst_n`` an interrupted write     |
+|                                    | takes effect with its own address and data, or not at all          |
+|                                    | (section 8.1). No ``reg_ack`` rises while either domain is in      |
+|                                    | reset.                                                             |
 +------------------------------------+--------------------------------------------------------------------+
 | Register request during a core     | No ``reg_ack`` rises until the core has left reset. The request is |
 | reset                              | then performed once, after the partitions have left reset.         |

@@ -53,7 +53,7 @@ module rse_register_port (
 
   // Core reset seen in reg_clk
   // An acknowledge already inside the reg_clk stages when rst_n falls must not
-  // reach reg_ack, so the core reset also clears and gates the last stage.
+  // be taken, so the core reset also blocks the acknowledge flop.
   rse_reset_synchronizer u_core_reset_synchronizer (
     .clk         (reg_clk),
     .reset_n_in  (rst_n),
@@ -61,20 +61,39 @@ module rse_register_port (
     .reset_n_out (core_active)
   );
 
+  // Request and acknowledge
+  // request_q is the request seen by the clk side. It falls once the
+  // acknowledge is taken, so a core reset after the acknowledge never repeats
+  // the access. ack_q holds reg_ack until the master lowers reg_req, and a new
+  // request waits until the clk side has cleared its acknowledge.
+  logic request_start;
+  logic ack_take;
+
+  assign request_start = reg_req & !request_q & !ack_q & !ack_sync;
+  assign ack_take      = request_q & ack_sync & core_active;
+
   always_ff @(posedge reg_clk) begin
     if (!reg_reset_n) begin
       request_q <= 1'b0;
       ack_q     <= 1'b0;
     end else begin
-      request_q <= reg_req;
-      ack_q     <= ack_sync & core_active;
+      if (ack_take) begin
+        request_q <= 1'b0;
+      end else if (request_start) begin
+        request_q <= 1'b1;
+      end
+      if (ack_take) begin
+        ack_q <= 1'b1;
+      end else if (!reg_req) begin
+        ack_q <= 1'b0;
+      end
     end
   end
 
   // Holding registers
-  // They have no reset and load only on the edge that captures the request,
+  // They have no reset and load only on the edge that raises the request,
   // so the clk side never sees the master's bus change under a request.
-  assign hold_load = reg_req & !request_q & reg_reset_n;
+  assign hold_load = request_start & reg_reset_n;
 
   rse_clock_gate u_hold_gate (
     .clk         (reg_clk),
@@ -99,7 +118,7 @@ module rse_register_port (
   // Read data
   // read_data has been stable for two reg_clk edges when the synchronized
   // acknowledge rises, which qualifies this crossing.
-  assign rdata_load = ack_sync & !ack_q & !write_hold;
+  assign rdata_load = ack_take & !write_hold;
 
   rse_clock_gate u_rdata_gate (
     .clk         (reg_clk),
@@ -112,7 +131,7 @@ module rse_register_port (
     reg_rdata <= read_data;
   end
 
-  assign reg_ack = ack_q & reg_reset_n & core_active;
+  assign reg_ack = ack_q & reg_reset_n;
 
   // --------------------------------------------------------------------------
   // clk side

@@ -60,7 +60,7 @@ reason = "four-phase handshake: the request and acknowledge levels each cross th
 scheme = "reset"
 from   = ["rst_n"]
 modes  = ["func"]
-reason = "the core reset is released through a two-flop synchronizer in clk, and gates reg_ack through one in reg_clk"
+reason = "the core reset is released through a two-flop synchronizer in clk, and blocks the taking of an acknowledge through one in reg_clk"
 
 [[crossing]]
 scheme = "qualified"

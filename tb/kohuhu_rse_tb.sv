@@ -97,6 +97,7 @@ module kohuhu_rse_tb;
   // --------------------------------------------------------------------------
 
   string       test_name;
+  string       next_test;
   string       reset_kind;
   real         period_ns;
   real         reg_period_ns;
@@ -128,6 +129,11 @@ module kohuhu_rse_tb;
 
   function automatic logic random_percent(input int percent);
     return random_below(100) < percent;
+  endfunction
+
+  // A conditional of two literals is a padded vector, not a string
+  function automatic string choose(input logic condition, input string chosen, input string other);
+    return condition ? chosen : other;
   endfunction
 
   task automatic fail(input string text);
@@ -458,14 +464,24 @@ module kohuhu_rse_tb;
   // --------------------------------------------------------------------------
 
   longint core_release_edge;
-  longint core_assert_reg_edges;
   longint sweep_cycles_seen;
+  real    core_release_time;
+  real    register_release_time;
 
+  // The register port keeps reg_ack through a core reset
   always @(negedge rst_n) begin
     #0.01;
-    if (checks_armed && (in_ready || out_valid || reg_ack)) begin
-      fail("in_ready, out_valid or reg_ack not low at once when rst_n falls");
+    if (checks_armed && (in_ready || out_valid)) begin
+      fail("in_ready or out_valid not low at once when rst_n falls");
     end
+  end
+
+  always @(posedge rst_n) begin
+    core_release_time = $realtime;
+  end
+
+  always @(posedge reg_rst_n) begin
+    register_release_time = $realtime;
   end
 
   always @(negedge reg_rst_n) begin
@@ -501,6 +517,7 @@ module kohuhu_rse_tb;
     logic        from_image;
     logic        overlap;
     logic        background;
+    int          hold;
     longint      after_chunk;
   } register_op_t;
 
@@ -510,8 +527,9 @@ module kohuhu_rse_tb;
   longint       register_done;
   logic         register_abort;
   logic         register_busy;
-  logic         previous_ack;
   logic [31:0]  last_read_value;
+  longint       reads_captured;
+  int           hold_limit;
 
   function automatic logic [31:0] written_value(input logic [7:0] address, input logic [31:0] data);
     logic [95:0] entry;
@@ -521,7 +539,7 @@ module kohuhu_rse_tb;
 
   task automatic enqueue_register(input logic write, input logic [7:0] address, input logic [31:0] data,
                                   input logic [31:0] expect_value, input logic check, input logic from_image,
-                                  input logic overlap, input logic background = 1'b0);
+                                  input logic overlap, input logic background = 1'b0, input int hold = -1);
     register_op_t operation;
     operation.write        = write;
     operation.address      = address;
@@ -531,6 +549,7 @@ module kohuhu_rse_tb;
     operation.from_image   = from_image;
     operation.overlap      = overlap;
     operation.background   = background;
+    operation.hold         = hold;
     operation.after_chunk  = chunks_pushed - 1;
     register_queue.push_back(operation);
     if (!background) begin
@@ -544,8 +563,11 @@ module kohuhu_rse_tb;
     reg_wdata = random_word();
   endtask
 
+  // The request is held for operation.hold reg_clk cycles after the acknowledge is seen,
+  // or for 0 to hold_limit cycles at random when operation.hold is negative
   task automatic perform_register(input register_op_t operation);
     int          waited;
+    int          hold;
     logic [31:0] expect_value;
     register_busy = 1'b1;
     reg_write = operation.write;
@@ -566,7 +588,8 @@ module kohuhu_rse_tb;
       end
       waited++;
       if (waited > 400) begin
-        fail($sformatf("no reg_ack for the %s of address %02h", operation.write ? "write" : "read", operation.address));
+        fail($sformatf("no reg_ack for the %s of address %02h", choose(operation.write, "write", "read"),
+                       operation.address));
         register_busy = 1'b0;
         return;
       end
@@ -578,13 +601,25 @@ module kohuhu_rse_tb;
       register_image[operation.address] = written_value(operation.address, operation.data);
     end else begin
       last_read_value = reg_rdata;
+      reads_captured++;
       expect_value = operation.from_image ? register_image[operation.address] : operation.expect_value;
       if (operation.check && reg_rdata != expect_value) begin
         fail($sformatf("read of address %02h: expected %08h, seen %08h", operation.address, expect_value, reg_rdata));
       end
     end
 
-    // Release phase
+    // Hold and release phases
+    hold = operation.hold;
+    if (hold < 0) begin
+      hold = hold_limit > 0 ? random_below(hold_limit + 1) : 0;
+    end
+    repeat (hold) begin
+      @(posedge reg_clk);
+      if (register_abort) begin
+        register_busy = 1'b0;
+        return;
+      end
+    end
     @(negedge reg_clk);
     if (register_abort) begin
       register_busy = 1'b0;
@@ -624,45 +659,114 @@ module kohuhu_rse_tb;
     end
   end
 
-  logic        previous_req;
+  // --------------------------------------------------------------------------
+  // Register port monitors
+  // --------------------------------------------------------------------------
+
+  longint      ack_rises;
   int          acks_this_request;
-  logic        monitor_read;
-  logic [31:0] monitor_rdata;
+  real         read_ack_time;
+  real         ack_fall_time;
+
+  // reg_clk rising edges in (start, finish]; resets are kept 20 ps away from every edge
+  function automatic int reg_edges_between(input real start, input real finish);
+    real first_edge;
+    first_edge = reg_phase_ns + reg_period_ns / 2.0;
+    return int'($floor((finish - first_edge + 0.002) / reg_period_ns))
+           - int'($floor((start - first_edge + 0.002) / reg_period_ns));
+  endfunction
+
+  function automatic logic at_reg_edge(input real moment);
+    return edge_distance(moment, reg_phase_ns + reg_period_ns / 2.0, reg_period_ns) < 0.002;
+  endfunction
 
   always @(posedge reg_clk) begin
-    if (checks_armed) begin
-      if (!reg_rst_n && reg_ack) begin
-        fail("reg_ack high while reg_rst_n is asserted");
+    if (checks_armed && !reg_rst_n && reg_ack) begin
+      fail("reg_ack high while reg_rst_n is asserted");
+    end
+  end
+
+  always @(posedge reg_req or negedge reg_rst_n) begin
+    acks_this_request = 0;
+  end
+
+  // The reg_ack checks look at the port as it was at the edge, and skip a pulse of zero
+  // width, which a netlist without delays can show. Each synchronizer releases at the
+  // second reg_clk edge after its reset ends, so the third edge is the first that may
+  // raise reg_ack.
+  always @(posedge reg_ack) begin
+    real  rose;
+    logic request;
+    logic write;
+    logic core;
+    logic port;
+    rose = $realtime;
+    request = reg_req;
+    write = reg_write;
+    core = rst_n;
+    port = reg_rst_n;
+    #0.001;
+    if (reg_ack && ack_fall_time != rose) begin
+      ack_rises++;
+      acks_this_request++;
+      if (!write) begin
+        read_ack_time = rose;
       end
-      if (!rst_n && reg_ack) begin
-        fail("reg_ack high while rst_n is asserted");
-      end
-      if (reg_req && !previous_req) begin
-        acks_this_request = 0;
-      end
-      if (!rst_n) begin
-        acks_this_request = 0;
-      end
-      if (reg_ack && !previous_ack) begin
-        if (!reg_req) begin
+      if (checks_armed) begin
+        if (!request) begin
           fail("reg_ack rose without a pending request");
-        end
-        acks_this_request++;
-        if (acks_this_request > 1) begin
+        end else if (acks_this_request > 1) begin
           fail("reg_ack rose twice for one request");
         end
-        monitor_read = !reg_write;
-        monitor_rdata = reg_rdata;
-      end else if (reg_ack && monitor_read && reg_rdata != monitor_rdata) begin
-        fail("reg_rdata changed while reg_ack was high");
-      end
-      if (!reg_ack && previous_ack && reg_req && rst_n && core_assert_reg_edges == 0) begin
-        fail("reg_ack fell while the request was still high");
+        if (!core || !port) begin
+          fail(choose(core, "reg_ack rose while reg_rst_n is asserted", "reg_ack rose while rst_n is asserted"));
+        end else if (reg_edges_between(core_release_time, rose) < 3) begin
+          fail($sformatf("reg_ack rose at reg_clk edge %0d after rst_n ended, before its synchronizer released",
+                         reg_edges_between(core_release_time, rose)));
+        end else if (reg_edges_between(register_release_time, rose) < 3) begin
+          fail($sformatf("reg_ack rose at reg_clk edge %0d after reg_rst_n ended, before its synchronizer released",
+                         reg_edges_between(register_release_time, rose)));
+        end
+        if (!at_reg_edge(rose)) begin
+          fail("reg_ack rose away from a reg_clk rising edge");
+        end
       end
     end
-    previous_ack = reg_ack;
-    previous_req = reg_req;
-    core_assert_reg_edges = rst_n ? 0 : core_assert_reg_edges + 1;
+  end
+
+  // Only reg_rst_n may lower reg_ack while the request is high
+  always @(negedge reg_ack) begin
+    real  fell;
+    logic request;
+    logic core;
+    logic port;
+    fell = $realtime;
+    ack_fall_time = fell;
+    request = reg_req;
+    core = rst_n;
+    port = reg_rst_n;
+    #0.001;
+    if (!reg_ack && checks_armed && port) begin
+      if (request) begin
+        fail(choose(core, "reg_ack fell while reg_req was high",
+                    "reg_ack fell while reg_req was high and rst_n asserted"));
+      end else if (!at_reg_edge(fell)) begin
+        fail("reg_ack fell away from a reg_clk rising edge");
+      end
+    end
+  end
+
+  // reg_rdata loads only with the acknowledge of a read, so it is also stable while reg_ack is high
+  always @(reg_rdata) begin
+    real  changed;
+    logic acknowledged;
+    changed = $realtime;
+    acknowledged = reg_ack;
+    #0.002;
+    if (checks_armed && read_ack_time != changed) begin
+      fail(choose(acknowledged, "reg_rdata changed while reg_ack was high",
+                  "reg_rdata changed other than at the acknowledge of a read"));
+    end
   end
 
   task automatic register_access(input logic write, input logic [7:0] address, input logic [31:0] data,
@@ -1155,15 +1259,16 @@ module kohuhu_rse_tb;
     return register_map[address][63:32] != 32'h0;
   endfunction
 
-  task automatic read_all_coefficients(input logic [7:0] target, input logic [31:0] target_new,
-                                       input logic [31:0] target_old, input logic must_be_new);
+  // The interrupted write's target must read expect_one or expect_other, every other coefficient its image
+  task automatic read_all_coefficients(input logic [7:0] target, input logic [31:0] expect_one,
+                                       input logic [31:0] expect_other);
     for (int address = 0; address < 256; address++) begin
       if (is_coefficient(address)) begin
         register_access(1'b0, 8'(address), 32'h0, 32'h0, 1'b0);
         if (address == target) begin
-          if (last_read_value != target_new && (must_be_new || last_read_value != target_old)) begin
-            fail($sformatf("interrupted write to %02h: expected %08h%s, read %08h", target, target_new,
-                           must_be_new ? "" : $sformatf(" or %08h", target_old), last_read_value));
+          if (last_read_value != expect_one && last_read_value != expect_other) begin
+            fail($sformatf("interrupted write to %02h: expected %08h%s, read %08h", target, expect_one,
+                           expect_one == expect_other ? "" : $sformatf(" or %08h", expect_other), last_read_value));
           end
           register_image[address] = last_read_value;
         end else if (last_read_value != register_image[address]) begin
@@ -1174,22 +1279,29 @@ module kohuhu_rse_tb;
     end
   endtask
 
-  // Offset 0 is the first clk edge after reg_req rises; negative offsets raise the request inside rst_n
+  // Offset 0 is the first clk edge after reg_req rises; negative offsets raise the request inside rst_n.
+  // Under rst_n alone a request acknowledged before the reset is finished and any other is performed
+  // after it, so reg_ack before the assertion decides the outcome. Under both resets the request is
+  // forgotten and the reset value stays.
   task automatic interrupted_transfers(input string kind, input logic reads);
     logic        core;
     logic        port;
     logic [7:0]  target;
     logic [31:0] data;
     logic [31:0] target_new;
-    logic [31:0] target_old;
+    logic [31:0] target_reset;
     logic [31:0] image_before;
-    logic        held_at_release;
-    longint      acked_before;
+    logic [31:0] expect_one;
+    logic [31:0] expect_other;
+    logic        acked_at_reset;
+    longint      rises_before;
+    longint      reads_before;
     int          coefficients [$];
     int          pick;
     int          last_offset;
     int          effect;
     int          none;
+    int          finished;
 
     core = (kind == "core" || kind == "both");
     port = (kind == "register" || kind == "both");
@@ -1202,19 +1314,22 @@ module kohuhu_rse_tb;
     pick = reads ? 3 : 0;
     effect = 0;
     none = 0;
-    last_offset = reads ? 30 : 48;
+    finished = 0;
+    last_offset = (reads ? 30 : 48) + 6 * (hold_limit > 0 ? hold_limit : 0);
     for (int offset = (port ? 0 : -3); offset <= last_offset; offset++) begin
       target = 8'(coefficients[pick % coefficients.size()]);
       pick += 7;
       data = random_word();
       target_new = written_value(target, data);
-      if (target_new == register_image[target] || target_new == register_map[target][95:64]) begin
+      target_reset = register_map[target][95:64];
+      if (target_new == register_image[target] || target_new == target_reset) begin
         data = ~data;
         target_new = written_value(target, data);
       end
-      target_old = core ? register_map[target][95:64] : register_image[target];
       image_before = register_image[target];
-      acked_before = register_acked;
+      rises_before = ack_rises;
+      reads_before = reads_captured;
+      acked_at_reset = 1'b0;
 
       // Reset at this offset from the request, each at its minimum length
       @(negedge clk);
@@ -1233,6 +1348,7 @@ module kohuhu_rse_tb;
         @(negedge clk);
         #(period_ns * real'(random_below(40)) / 100.0);
         avoid_clock_edges();
+        acked_at_reset = ack_rises != rises_before;
         if (core) begin
           rst_n = 1'b0;
         end
@@ -1250,17 +1366,15 @@ module kohuhu_rse_tb;
       end
       #(period_ns * real'(random_below(80) + 10) / 100.0);
       avoid_clock_edges();
-      held_at_release = 1'b0;
       if (port) begin
         reg_rst_n = 1'b1;
         register_abort = 1'b0;
       end
       if (core) begin
-        held_at_release = reg_req;
         release_core_reset();
       end
 
-      // Let a held request finish, then read every coefficient back
+      // Let a held or pending request finish, then read every coefficient back
       wait (register_queue.size() == 0 && !register_busy);
       resync_register_counts();
       if (core) begin
@@ -1268,12 +1382,20 @@ module kohuhu_rse_tb;
           register_image[address] = register_map[address][95:64];
         end
       end
+      if (acked_at_reset) begin
+        finished++;
+      end
+      if (kind == "core" && ack_rises != rises_before + 1) begin
+        fail($sformatf("request interrupted by rst_n alone at offset %0d acknowledged %0d times", offset,
+                       ack_rises - rises_before));
+      end
       if (reads) begin
-        // An interrupted read that still completes returns the value before or after the reset
-        if (register_acked != acked_before) begin
-          if (last_read_value != image_before && last_read_value != register_image[target]) begin
-            fail($sformatf("interrupted read of %02h returned %08h, expected %08h or %08h", target, last_read_value,
-                           image_before, register_image[target]));
+        if (reads_captured != reads_before) begin
+          expect_one = acked_at_reset ? image_before : register_image[target];
+          if (last_read_value != expect_one) begin
+            fail($sformatf("interrupted read of %02h %s the reset returned %08h, expected %08h", target,
+                           choose(acked_at_reset, "acknowledged before", "performed after"), last_read_value,
+                           expect_one));
           end
           effect++;
         end else begin
@@ -1286,10 +1408,20 @@ module kohuhu_rse_tb;
           register_access(1'b0, address, 32'h0, register_image[address], 1'b1);
         end
       end else begin
-        read_all_coefficients(target, target_new, target_old, held_at_release);
+        if (kind == "core") begin
+          expect_one = acked_at_reset ? target_reset : target_new;
+          expect_other = expect_one;
+        end else if (kind == "both") begin
+          expect_one = target_reset;
+          expect_other = target_reset;
+        end else begin
+          expect_one = target_new;
+          expect_other = image_before;
+        end
+        read_all_coefficients(target, expect_one, expect_other);
         if (verbose) begin
-          $display("offset %0d target %02h held %0d result %s", offset, target, held_at_release,
-                   register_image[target] == target_new ? "new" : "old");
+          $display("offset %0d target %02h acknowledged before the reset %0d result %s", offset, target,
+                   acked_at_reset, register_image[target] == target_new ? "new" : "old");
         end
         if (register_image[target] == target_new) begin
           effect++;
@@ -1302,9 +1434,231 @@ module kohuhu_rse_tb;
       end
     end
     if (reads) begin
-      $display("note: interrupted reads at %0d offsets, %0d completed, %0d abandoned", effect + none, effect, none);
+      $display("note: %0d interrupted reads, %0d acknowledged before the reset, %0d completed, %0d abandoned",
+               effect + none, finished, effect, none);
     end else begin
-      $display("note: interrupted writes at %0d offsets, %0d took effect, %0d had none", effect + none, effect, none);
+      $display("note: %0d interrupted writes, %0d acknowledged before the reset, %0d took effect, %0d had none",
+               effect + none, finished, effect, none);
+    end
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Register requests racing rst_n alone
+  // --------------------------------------------------------------------------
+
+  // Differs from the reset value in every byte and holds no zero byte, so that a lost,
+  // repeated, zero or mixed access shows in a read
+  function automatic logic [31:0] distinct_value(input logic [7:0] address);
+    logic [31:0] reset_value;
+    logic [31:0] value;
+    logic        clash;
+    reset_value = register_map[address][95:64];
+    do begin
+      value = written_value(address, random_word());
+      clash = 1'b0;
+      for (int k = 0; k < 4; k++) begin
+        clash |= value[8 * k +: 8] == 8'h00 || value[8 * k +: 8] == reset_value[8 * k +: 8];
+      end
+    end while (clash);
+    return value;
+  endfunction
+
+  // Golden-ratio steps spread the reset points evenly over a window
+  function automatic real spread(input int point);
+    real position;
+    position = 0.6180339887 * real'(point + 1);
+    return position - $floor(position);
+  endfunction
+
+  // A write or read of a_0 of partition 0 is acknowledged, and rst_n alone is pulsed while the
+  // master still holds reg_req. The request is finished: reg_ack stays high until reg_req
+  // falls, no second acknowledge follows and the write is not repeated after the reset.
+  task automatic held_requests(input int count);
+    int          holds [7]   = '{0, 1, 3, 4, 6, 8, 10};
+    int          lengths [5] = '{RESET_CYCLES_CORE, RESET_CYCLES_CORE, 20, 32, 80};
+    logic [7:0]  address;
+    logic [31:0] reset_value;
+    logic [31:0] value;
+    logic        reads;
+    int          hold;
+    int          length;
+    real         window;
+    real         delay;
+    longint      rises_before;
+    logic        request_at_reset;
+    logic        request_at_release;
+    int          held_through;
+    int          dropped_inside;
+    int          after_request;
+
+    address = 8'h10;
+    reset_value = register_map[address][95:64];
+    held_through = 0;
+    dropped_inside = 0;
+    after_request = 0;
+    for (int point = 0; point < count; point++) begin
+      reads = point % 2 == 1;
+      hold = holds[(point / 2) % 7];
+      length = lengths[point % 5];
+      value = distinct_value(address);
+      if (reads) begin
+        register_access(1'b1, address, value, 32'h0, 1'b0);
+      end
+
+      // The master lowers reg_req 1.5 + hold reg_clk cycles after reg_ack rises, and the
+      // reset lands within the first two of them
+      rises_before = ack_rises;
+      enqueue_register(!reads, address, value, value, 1'b1, 1'b0, 1'b0, 1'b0, hold);
+      @(posedge reg_ack);
+      window = reg_period_ns * (hold > 0 ? 2.0 : 1.5);
+      delay = 0.05 + (window - 0.1) * spread(point);
+      #(delay);
+      avoid_clock_edges();
+      request_at_reset = reg_req;
+      rst_n = 1'b0;
+      repeat (length) @(posedge clk);
+      #(period_ns * real'(random_below(80) + 10) / 100.0);
+      avoid_clock_edges();
+      request_at_release = reg_req;
+      if (request_at_release && !reg_ack) begin
+        fail($sformatf("reg_ack low at the end of rst_n while the acknowledged %s is still requested",
+                       choose(reads, "read", "write")));
+      end
+      if (reads && reg_rdata != value) begin
+        fail($sformatf("reg_rdata %08h at the end of rst_n, expected the acknowledged %08h", reg_rdata, value));
+      end
+      release_core_reset();
+      if (!request_at_reset) begin
+        after_request++;
+      end else if (request_at_release) begin
+        held_through++;
+      end else begin
+        dropped_inside++;
+      end
+      if (verbose) begin
+        $display("point %0d %s hold %0d, reset %0.3f ns after reg_ack for %0d cycles, reg_req %b/%b at its start/end",
+                 point, choose(reads, "read", "write"), hold, delay, length, request_at_reset, request_at_release);
+      end
+
+      // Finished once, then the reset value after the sweep
+      wait (register_done == register_enqueued);
+      if (ack_rises != rises_before + 1) begin
+        fail($sformatf("%s held through rst_n acknowledged %0d times", choose(reads, "read", "write"),
+                       ack_rises - rises_before));
+      end
+      for (int other = 0; other < 256; other++) begin
+        register_image[other] = register_map[other][95:64];
+      end
+      wait_sweep_done();
+      register_access(1'b0, address, 32'h0, 32'h0, 1'b0);
+      if (last_read_value != reset_value) begin
+        fail($sformatf("address %02h reads %08h after a %s held through rst_n, expected the reset value %08h",
+                       address, last_read_value, choose(reads, "read", "write"), reset_value));
+      end
+    end
+    $display("note: %0d held requests, %0d held past the end of rst_n, %0d dropped inside it, %0d before it",
+             count, held_through, dropped_inside, after_request);
+    if (held_through == 0 || dropped_inside == 0) begin
+      fail("the held requests never spanned the whole reset or never ended inside it");
+    end
+  endtask
+
+  // A coefficient read is raced by rst_n alone at points a clk period apart, offset by phase
+  // quarter periods, from the request to past its acknowledge. A read acknowledged before the
+  // reset returns the programmed value, and any other is performed after the reset and returns
+  // the reset value.
+  task automatic read_races(input int phase, input int limit);
+    int          coefficients [$];
+    logic [7:0]  address;
+    logic [31:0] value;
+    logic [31:0] expect_value;
+    real         requested;
+    real         latency;
+    real         span;
+    real         offset;
+    longint      rises_before;
+    logic        acked_at_reset;
+    int          points;
+    int          finished;
+    int          deferred;
+
+    for (int other = 0; other < 256; other++) begin
+      if (is_coefficient(other)) begin
+        coefficients.push_back(other);
+      end
+    end
+
+    // Request to acknowledge without a reset, each read right after a write as below
+    latency = 0.0;
+    for (int trial = 0; trial < 6; trial++) begin
+      address = 8'(coefficients[(11 * trial) % coefficients.size()]);
+      register_access(1'b1, address, distinct_value(address), 32'h0, 1'b0);
+      enqueue_register(1'b0, address, 32'h0, 32'h0, 1'b1, 1'b1, 1'b0, 1'b0, 0);
+      wait (reg_req);
+      requested = $realtime;
+      @(posedge reg_ack);
+      if ($realtime - requested > latency) begin
+        latency = $realtime - requested;
+      end
+      wait (register_done == register_enqueued);
+    end
+    span = latency + 2.0 * reg_period_ns;
+    $display("note: coefficient read acknowledged at most %0.3f ns after the request", latency);
+
+    points = 0;
+    finished = 0;
+    deferred = 0;
+    offset = period_ns * real'(phase) / 4.0;
+    while (offset < span && points < limit) begin
+      address = 8'(coefficients[(5 * points + phase) % coefficients.size()]);
+      value = distinct_value(address);
+      register_access(1'b1, address, value, 32'h0, 1'b0);
+
+      rises_before = ack_rises;
+      enqueue_register(1'b0, address, 32'h0, 32'h0, 1'b0, 1'b0, 1'b0, 1'b0, random_below(3));
+      wait (reg_req);
+      #(offset);
+      avoid_clock_edges();
+      acked_at_reset = ack_rises != rises_before;
+      rst_n = 1'b0;
+      if (points % 4 == 3) begin
+        wait_cycles(RESET_CYCLES_CORE + 1 + random_below(40));
+      end else begin
+        hold_core_reset();
+      end
+      #(period_ns * real'(random_below(80) + 10) / 100.0);
+      release_core_reset();
+
+      wait (register_done == register_enqueued);
+      for (int other = 0; other < 256; other++) begin
+        register_image[other] = register_map[other][95:64];
+      end
+      expect_value = acked_at_reset ? value : register_image[address];
+      if (ack_rises != rises_before + 1) begin
+        fail($sformatf("read of %02h raced by rst_n %0.3f ns after the request acknowledged %0d times", address,
+                       offset, ack_rises - rises_before));
+      end else if (last_read_value != expect_value) begin
+        fail($sformatf("read of %02h raced by rst_n %0.3f ns after the request, %s: returned %08h, expected %08h",
+                       address, offset, choose(acked_at_reset, "acknowledged before the reset", "performed after it"),
+                       last_read_value, expect_value));
+      end
+      if (verbose) begin
+        $display("point %0d address %02h reset %0.3f ns after the request, %s, read %08h", points, address, offset,
+                 choose(acked_at_reset, "acknowledged before", "performed after"), last_read_value);
+      end
+      if (acked_at_reset) begin
+        finished++;
+      end else begin
+        deferred++;
+      end
+      points++;
+      offset += period_ns;
+    end
+    wait_sweep_done();
+    $display("note: reads raced by rst_n at %0d points, %0d acknowledged before the reset, %0d performed after it",
+             points, finished, deferred);
+    if (finished == 0 || deferred == 0) begin
+      fail("the raced reads never ended on both sides of the reset");
     end
   endtask
 
@@ -1356,9 +1710,9 @@ module kohuhu_rse_tb;
     head_edge = -1;
     previous_stall = 1'b0;
     previous_result = '0;
-    previous_ack = 1'b0;
     core_release_edge = -1;
-    core_assert_reg_edges = 0;
+    core_release_time = 0.0;
+    register_release_time = 0.0;
     sweep_cycles_seen = 0;
     register_enqueued = 0;
     register_acked = 0;
@@ -1366,10 +1720,14 @@ module kohuhu_rse_tb;
     register_abort = 1'b0;
     register_busy = 1'b0;
     last_read_value = 32'h0;
-    previous_req = 1'b0;
+    reads_captured = 0;
+    if (!$value$plusargs("hold_cycles=%d", hold_limit)) begin
+      hold_limit = -1;
+    end
+    ack_rises = 0;
     acks_this_request = 0;
-    monitor_read = 1'b0;
-    monitor_rdata = 32'h0;
+    read_ack_time = -1.0;
+    ack_fall_time = -1.0;
     segment_count = 0;
     reset_transitions = 0;
     clear_transitions = 0;
@@ -1416,7 +1774,20 @@ module kohuhu_rse_tb;
     reg_rst_n = 1'b1;
     release_core_reset();
 
-    case (test_name)
+    run_test(test_name);
+
+    // A second test may follow in the same run
+    if ($value$plusargs("then=%s", next_test)) begin
+      $display("run %s follows", next_test);
+      test_name = {test_name, "+", next_test};
+      run_test(next_test);
+    end
+
+    finish_run();
+  end
+
+  task automatic run_test(input string name);
+    case (name)
       "workload":  run_workload();
       "stream":    run_stream();
       "registers": run_registers();
@@ -1424,14 +1795,14 @@ module kohuhu_rse_tb;
       "overflow":  run_overflow();
       "resets":    run_resets();
       "transfer":  run_transfer();
+      "held":      run_held();
+      "race":      run_race();
       default: begin
-        $display("BENCH FAIL unknown test %s", test_name);
+        $display("BENCH FAIL unknown test %s", name);
         $finish(0);
       end
     endcase
-
-    finish_run();
-  end
+  endtask
 
   task automatic finish_run();
     wait_cycles(20);
@@ -1529,10 +1900,35 @@ module kohuhu_rse_tb;
   endtask
 
   task automatic run_transfer();
+    if (hold_limit < 0) begin
+      hold_limit = 3;
+    end
     wait_sweep_done();
     interrupted_transfers(reset_kind, 1'b0);
     interrupted_transfers(reset_kind, 1'b1);
     $display("covers review finding 5: %s reset in every cycle of a register write and read", reset_kind);
+  endtask
+
+  task automatic run_held();
+    int count;
+    if (!$value$plusargs("points=%d", count)) begin
+      count = 24;
+    end
+    wait_sweep_done();
+    held_requests(count);
+  endtask
+
+  task automatic run_race();
+    int phase;
+    int limit;
+    if (!$value$plusargs("phase=%d", phase)) begin
+      phase = 0;
+    end
+    if (!$value$plusargs("points=%d", limit)) begin
+      limit = 1000;
+    end
+    wait_sweep_done();
+    read_races(phase, limit);
   endtask
 
 endmodule
