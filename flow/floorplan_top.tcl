@@ -14,8 +14,12 @@ set dbu   [$block getDbUnitsPerMicron]
 # Two rows of three partitions around a spine, with 12 um channels between
 # the columns, along the west and east edges and in the spine. The die
 # follows from the partition's own outline, rounded up to whole sites and
-# rows at the east and north edges.
+# rows at the east and north edges. TOP_CHANNEL sets another width for a
+# trial, outside the specification's 12 um.
 set channel 12.0
+if {[info exists ::env(TOP_CHANNEL)] && $::env(TOP_CHANNEL) ne ""} {
+    set channel $::env(TOP_CHANNEL)
+}
 set partition_master [[ord::get_db] findMaster rse_partition]
 set partition_width  [expr {[$partition_master getWidth] / double($dbu)}]
 set partition_height [expr {[$partition_master getHeight] / double($dbu)}]

@@ -31,22 +31,28 @@ report_stage 7_1_global_route_before_repair
 # ------------------------------------------------------------------------------
 # Repair on global-route parasitics
 # ------------------------------------------------------------------------------
-global_route -start_incremental
-repair_design
-# The top's setup misses after the tree lie in its clock skew, which setup
-# repair cannot mend, so at the top only hold is repaired here.
+# Under incremental routing each buffer that repair adds is routed again at
+# once. In the top's crowded spine one repair_design ran for more than 30
+# minutes that way (run 006), so the top keeps the repair of its tree stage.
 if {$design ne "kohuhu_rse"} {
+    global_route -start_incremental
+    repair_design
     repair_timing -setup -setup_margin 0 -repair_tns 100
+    repair_timing -hold -hold_margin 20 -setup_margin 0
+    detailed_placement -max_displacement {400 200}
+    global_route -end_incremental {*}$congestion_options \
+        -congestion_report_file $report_dir/7_1_congestion_repair.rpt
 }
-repair_timing -hold -hold_margin 20 -setup_margin 0
-detailed_placement -max_displacement {400 200}
-global_route -end_incremental {*}$congestion_options \
-    -congestion_report_file $report_dir/7_1_congestion_repair.rpt
 
 # ------------------------------------------------------------------------------
 # Antennas
 # ------------------------------------------------------------------------------
-repair_antennas -iterations 3 -ratio_margin 20
+# The kit has no diode cell, so repair_antennas only warns (GRT-0246). At the
+# top, without the incremental pass above, it also dropped the global routes
+# (EST-0005 at the estimate below), so the top skips it.
+if {$design ne "kohuhu_rse"} {
+    repair_antennas -iterations 3 -ratio_margin 20
+}
 check_placement -verbose
 global_connect
 
