@@ -82,8 +82,9 @@ dict for {name net} $touched {
 puts "eco: [dict size $touched] nets rerouted"
 
 # Fill goes back ahead of the router, as in route_detail.tcl
+set flavours [expr {$design eq "kohuhu_rse" ? {R L SL} : {R L}}]
 set fill_cells {}
-foreach flavour {R L} {
+foreach flavour $flavours {
     foreach name {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLERxp5} {
         lappend fill_cells ${name}_ASAP7_75t_$flavour
     }
