@@ -13,7 +13,7 @@ load_checkpoint 4_pdn
 if {$design eq "rse_partition"} {
     global_placement -timing_driven -routability_driven -density 0.60
 } else {
-    global_placement -density 0.65 -skip_initial_place -overflow 0.35
+    global_placement -density 0.45 -skip_initial_place -overflow 0.35
     detailed_placement -max_displacement {400 200}
 }
 global_connect

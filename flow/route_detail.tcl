@@ -29,10 +29,15 @@ check_placement -verbose
 # Detailed route
 # ------------------------------------------------------------------------------
 
+# DROUTE_END_ITER stops a trial early, with the violations left listed
+set end_iteration [expr {$design eq "kohuhu_rse" ? 20 : 64}]
+if {[info exists ::env(DROUTE_END_ITER)] && $::env(DROUTE_END_ITER) ne ""} {
+    set end_iteration $::env(DROUTE_END_ITER)
+}
 detailed_route \
     -output_drc $report_dir/7_2_route_drc.rpt \
     -output_maze $report_dir/7_2_route_maze.log \
-    -droute_end_iter [expr {$design eq "kohuhu_rse" ? 20 : 64}] \
+    -droute_end_iter $end_iteration \
     -verbose 1
 
 check_antennas -report_file $report_dir/7_2_route_antenna.rpt
