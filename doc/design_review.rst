@@ -149,14 +149,19 @@ Icarus runs of both levels (``tests/fourstate/run.sh --all``) pass. Finding
 10 is covered by the scan shift simulation (``tests/scan/run.sh``), which
 shifts through every chain of both levels with ``test_mode`` at 1 and both
 resets held released, and passes at the partition's routed netlist and the
-top's placed netlist. Finding 6 is confirmed by the top's global route (run
-004): after the clock tree the channels hold 36,145 cells and the route ends
-with an overflow of 789,208, worst on M2 (148% of its tracks), so the fix
-that the table gives (narrow buses, registered spine paths) is not enough
-at this cell count. Finding 8 is measured but not met: the flat timing
-script on the top's clock-tree checkpoint reads 507 ps of skew across the
-hierarchy at SS, where the top's balance buffers were scattered by
-legalizing (run 004, section 5). Finding 7 is not covered by a run: the
-top's IR analysis needs a routed top, which does not exist yet. A change of
+top's placed netlist. Finding 6 is confirmed, and more widely than the
+review found: in 12 um channels the top's placed nets hold 603,000 um of
+horizontal wire against 346,000 um of spine tracks, and global routing ends
+with an overflow of 789,208 (runs 004 and 006). A trial with 24 um channels
+routes, with 20,154 router markers left around the voter (run 006). The fix
+that the table gives is not enough, and the voter itself must carry fewer
+ID bits along the spine. Finding 7 has its first figure, on that trial:
+11.9% of static drop on VDD and 13.3% on VSS, against the top's 1.5%, worst
+at the partitions' supply. Its cause is not analysed yet, and the split is
+not revised. Finding 8 is measured but not met: the flat timing script on
+the routed trial reads 338 ps of skew across the hierarchy at SS. Finding
+12 is checked by sign-off's port timing on the trial, where only
+``out_valid`` misses its output budget, by 7.3 ps, from the reset
+synchronizer's gate. A change of
 the architecture after this point is reviewed in the same way, and its
 findings are added to the table above.

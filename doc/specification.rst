@@ -87,17 +87,28 @@ Four transforms come nearest the planned 26,000 cells per partition, so
 1.4 RTL freeze
 --------------
 
-The RTL is not frozen yet. Its last change (commit ``8a76bbe``) came from the
-placed top's timing report: the core reset synchronizer, which drove every
-top flop and the gates of ``in_ready`` and ``out_valid``, now drives three
-registered local copies, one for each region of the spine, and the top's
-flops take their synchronous reset from their region's copy (section 3.3).
-The first pass through clock trees and routing (run 004) then found the
-top's channels overfull: after the tree the top holds 36,145 cells in
-channels 12 um wide, and global routing ends with an overflow of 789,208 on
-M2 to M7. That calls for either a smaller top, mainly the voter, which is an
-RTL change, or wider channels, which is a floorplan change. The freeze is
-declared once that choice is made and run. Coverage is already part of CI.
+The RTL is not frozen yet. Its last change is in the register port: the
+``reg_clk`` side now lowers its request once it takes the acknowledge and holds
+``reg_ack`` until ``reg_req`` falls, so that a core reset never repeats an
+acknowledged access (*Kohuhu-RSE Interface*, sections 6.1 and 8.1, and finding
+13 of the design review). The change before it gave the core reset three
+registered local copies, one for each region of the spine (section 3.3), from
+the placed top's timing report.
+
+The first pass through the flow found that the top's logic does not fit the
+12 um channels that the requirements allow. Its placed netlist (run 004) holds
+603,000 um of horizontal wire by half-perimeter, against 346,000 um of
+horizontal tracks in the spine (681 usable tracks over 508 um, section 4.3), so
+global routing ends with an overflow of 789,208. Nets of 30 to 100 um carry
+317,000 um of that wire, and the voter, with its compares of 24 captured base
+IDs against each other, holds 19,242 of the top's 25,815 synthesized cells. With 24 um
+channels, which the requirements do not allow, the same logic routes globally
+with an overflow of 27,791, and detailed routing still leaves 20,154 markers
+around the voter after three passes (run 006). A voter that fits the spine must carry
+far fewer ID bits along it, for example by comparing the IDs in slices over
+the cycles between chunk ends, and its cell count also decides the top's
+ceiling of 30,000 cells. The freeze is declared once that change is made and
+run. Coverage is already part of CI.
 
 
 2 Pipeline
@@ -622,3 +633,14 @@ workload run streams chunks of even length between 64 and 4096 bytes with
 ``out_ready`` held high and reports ``FIGURE bytes_per_cycle`` and
 ``FIGURE latency_cycles`` (the worst latency of the run). The figures are
 recorded in the runs.
+
+Sign-off draws mutants of the RTL and runs the testbench on each. At the top,
+one mutant survives (number 99 of the draw): bit 0 of the settle count in the
+table-clear sequencer of ``rse_control`` is inverted, so the count loads 6
+instead of 7 and ``clear_active`` falls one cycle earlier. The partitions'
+returned ``cfg_busy`` already holds STATUS bit 0, ``issue_stop`` and
+``in_ready`` from four edges after the clear request until the sweep ends, so
+any settle count of 2 or more gives the same port behaviour, cycle for cycle,
+in all twelve testbench runs and eight more clear runs that were compared. No
+test at the ports can tell the two apart, and the mutant is recorded as
+equivalent at the ports.

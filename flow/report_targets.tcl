@@ -147,10 +147,10 @@ if {$design eq "kohuhu_rse"} {
     foreach width $widths {
         lappend column_channels [format %.2f [expr {double($width) / $dbu}]]
     }
-    figure column_channels_um [join $column_channels /] "12 each" \
-        [expr {[tcl::mathfunc::min {*}$column_channels] >= 11.9 ? "met" : "missed"}]
+    figure column_channels_um [join $column_channels /] "12 at most" \
+        [expr {[tcl::mathfunc::max {*}$column_channels] <= 12.005 ? "met" : "missed"}]
     set spine [expr {double([lindex $ys 1 0] - [lindex $ys 0 1]) / $dbu}]
-    figure spine_um [format %.2f $spine] "12" [expr {$spine >= 11.9 ? "met" : "missed"}]
+    figure spine_um [format %.2f $spine] "12 at most" [expr {$spine <= 12.005 ? "met" : "missed"}]
 }
 
 # ------------------------------------------------------------------------------

@@ -13,31 +13,34 @@ routing.
 
 .. table:: Runs
 
-   ====  ==========  ==================  ========  ==========  =========  ========  =====  ==========  ======================
-   Run   Level       Stage reached       WNS (ps)  TNS (ps)    Hold (ps)  Overflow  DRC    Cells       Area or note      
-   ====  ==========  ==================  ========  ==========  =========  ========  =====  ==========  ======================
-   001   partition   placed, repaired    +15.4     0           -14.2      n/a       n/a    20,621      3,140 um2 (53.8%)
-   002a  top         global placement    n/a       n/a         n/a        n/a       n/a    n/a         diverged (GPL-0305)
-   002b  top         placed, repaired    -434      -11,351     n/a        n/a       n/a    n/a         default ABC script
-   002c  top         placed, repaired    -228.0    -2,740      -9.7       n/a       n/a    27,985      delay ABC script
-   002d  top         placed, repaired    -77.9     -603.2      -9.7       n/a       n/a    28,025      ties per load
-   002e  top         placed, repaired    -14.7     -23.9       -11.4      n/a       n/a    28,004      SLVT at the top (0.8%)
-   003a  partition   routed, GDS         -11.7     n/a         -0.3       0         0      23,640      clock slew, port skew
-   003b  partition   routed, GDS         0         0           -5.8       0         0      n/a         IR drop 0.55%
-   003c  partition   routed, GDS         -11.7     n/a         0          0         0      n/a         SRAM clock late
-   003d  partition   routed, GDS         +2.7      0           +10.2      0         0      25,134      all checks pass
-   004a  top         placed, repaired    -7.0      -7.0        -11.1      n/a       n/a    31,134      anchors, chain ends
-   004b  top         clock tree          -373.3    -30,493     -316.0     n/a       n/a    36,145      balance chains scattered
-   004c  top         global route        n/a       n/a         n/a        789,208   n/a    36,145      stopped, spine full
-   005   top         global route        -84.4     -907.9      +3.9       62,401    n/a    n/a         trial, 24 um channels
-   ====  ==========  ==================  ========  ==========  =========  ========  =====  ==========  ======================
+   ====  ==========  ==================  ========  ==========  =========  ========  ======  ==========  ======================
+   Run   Level       Stage reached       WNS (ps)  TNS (ps)    Hold (ps)  Overflow  DRC     Cells       Area or note      
+   ====  ==========  ==================  ========  ==========  =========  ========  ======  ==========  ======================
+   001   partition   placed, repaired    +15.4     0           -14.2      n/a       n/a     20,621      3,140 um2 (53.8%)
+   002a  top         global placement    n/a       n/a         n/a        n/a       n/a     n/a         diverged (GPL-0305)
+   002b  top         placed, repaired    -434      -11,351     n/a        n/a       n/a     n/a         default ABC script
+   002c  top         placed, repaired    -228.0    -2,740      -9.7       n/a       n/a     27,985      delay ABC script
+   002d  top         placed, repaired    -77.9     -603.2      -9.7       n/a       n/a     28,025      ties per load
+   002e  top         placed, repaired    -14.7     -23.9       -11.4      n/a       n/a     28,004      SLVT at the top (0.8%)
+   003a  partition   routed, GDS         -11.7     n/a         -0.3       0         0       23,640      clock slew, port skew
+   003b  partition   routed, GDS         0         0           -5.8       0         0       n/a         IR drop 0.55%
+   003c  partition   routed, GDS         -11.7     n/a         0          0         0       n/a         SRAM clock late
+   003d  partition   routed, GDS         +2.7      0           +10.2      0         0       25,134      all checks pass
+   004a  top         placed, repaired    -7.0      -7.0        -11.1      n/a       n/a     31,134      anchors, chain ends
+   004b  top         clock tree          -373.3    -30,493     -316.0     n/a       n/a     36,145      balance chains scattered
+   004c  top         global route        n/a       n/a         n/a        789,208   n/a     36,145      stopped, spine full
+   005   top         global route        -84.4     -907.9      +3.9       62,401    n/a     n/a         trial, 24 um channels
+   006a  top         global route        -41.8     -228.9      -7.8       51,429    n/a     34,482      0.65, figures after tree
+   006b  top         global route        -224.2    -2,584.7    +12.3      27,791    n/a     36,723      0.45, figures after tree
+   006c  top         routed, GDS         -863.2    -121,696.3  -172.8     n/a       20,154  36,723      trial, three router passes
+   ====  ==========  ==================  ========  ==========  =========  ========  ======  ==========  ======================
 
 2 Pictures
 ==========
 
 ``img/partition_place.png`` and ``img/top_place.png`` show the placed levels
-of runs 001 and 002. ``img/partition_route.png`` and ``img/top_route.png``
-shows the routed partition of run 003d, drawn from its final DEF by ``make
-images`` (cells and fill in blue, SRAMs in red). ``img/top_cts.png`` shows
-the top after its clock tree (run 004b), from that checkpoint's DEF; the top
-has no routed database yet.
+of runs 001 and 002. ``img/partition_route.png`` shows the routed partition
+of run 003d, drawn from its final DEF by ``make images`` (cells and fill in
+blue, SRAMs in red). ``img/top_cts.png`` shows the top after its clock tree
+(run 004b), and ``img/top_route.png`` the routed trial of run 006c with
+24 um channels (partitions in red).

@@ -11,7 +11,7 @@ own Yosys and OpenROAD scripts.
 
 ![Routed partition](runs/img/partition_route.png)
 
-![Top after its clock tree](runs/img/top_cts.png)
+![Top, routed trial with 24 um channels](runs/img/top_route.png)
 
 The specification is in [doc/](doc/index.rst): the plan with its floorplan and
 clocking, the interface, the partition port budgets, the review table and the
@@ -21,8 +21,10 @@ integration notes. Runs are recorded in [runs/](runs/README.rst).
 
 The table below gives each target of the specification and the measured figure,
 with the run that produced it. The partition's figures come from the RTL and
-scripts of commit `f12bfc0` (run 003d, signed off with `--record`), and the
-top's from commit `953cf65` (run 004), whose partition is the same.
+scripts of commit `f12bfc0` (run 003d, signed off with `--record`). The
+top's come from commit `9ae81b7`, built as a trial with
+`TOP_CHANNEL=24 DROUTE_END_ITER=3` (run 006), since the top does not route in
+the specification's 12 um channels (run 004). Its partition is the same.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -33,28 +35,31 @@ top's from commit `953cf65` (run 004), whose partition is the same.
 | Partition skew | 60 ps at most | 84.5 ps (missed); sign-off's port skew passes | run 003d, `make targets` |
 | Partition cells | about 26,000 | 19,643 synthesized, 25,134 routed | run 003d |
 | Partition utilization | 53% at the start of placement | 52.8% | floorplan report |
-| SLVT share per level | 25% at most | partition 0%, top 2.7% after the tree | runs 003d, 004b |
-| Top cells | about 15,000 (ceiling 30,000) | 25,571 synthesized, 31,134 placed, 36,145 after the tree | run 004 |
-| Top timing | 0.952 ns at SS | placed -7.0 ps (ideal clocks); after the tree -373 ps setup, -316 ps hold (estimated) | runs 004a, 004b |
-| Top routing | no overflow | global-route overflow 789,208, detailed route not run | run 004c |
-| Partition clk pins | 300 ps within 10 ps | 470 to 562 ps (missed) | run 004, flat timing |
-| Top register arrival | 500 to 590 ps, 595 ps at most | 752 to 1,213 ps, 775 ps mean (missed) | run 004b, `report_targets.tcl` |
-| Top channels | 12 um columns and spine | 12.00 um each | run 004b, `report_targets.tcl` |
-| Skew across the hierarchy | 100 ps | 507 ps at SS (missed) | run 004, flat timing |
+| SLVT share per level | 25% at most | partition 0%, top 0.7% | runs 003d, 006c |
+| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL: 15 checks pass, routing, DRC, LVS, slack, clocks, electrical, IR and levels open (trial) | run 006c |
+| Top channels | 12 um at most | 12 um does not route (overflow 789,208); the trial has 24 um (missed) | runs 004c, 006 |
+| Top cells | about 15,000 (sign-off ceiling 30,000 on synthesized cells) | 25,809 synthesized, 36,723 routed | run 006c |
+| Top timing | 0.952 ns at SS | setup -863 ps at SS, hold -173 ps at FF (sign-off, extracted, trial) | run 006c |
+| Top routing | no violations | 20,154 router markers after three passes (trial) | run 006c |
+| Top IR drop | 1.5% per rail | 11.9% on VDD, 13.3% on VSS (trial, missed) | run 006c |
+| Top power | none | 269 mW at TT | run 006c |
+| Partition clk pins | 300 ps within 10 ps | 474 to 549 ps (missed) | run 006c, `report_targets.tcl` |
+| Top register arrival | 500 to 590 ps, 595 ps at most | 865 to 1,050 ps, 878 ps mean (missed) | run 006c, `report_targets.tcl` |
+| Skew across the hierarchy | 100 ps | 338 ps at SS, 264 ps at FF (missed) | run 006c, flat timing |
 | Throughput | 2 bytes per cycle | 2.0 | bench, `+test=workload` |
 | Latency, last byte in to result out | 22 cycles at most | 19 | bench, `+test=workload` |
-| Mutants caught | 85% of 30, 70% of 20 in control | pass at both levels | sign-off `mutants` |
+| Mutants caught | 85% of 30, 70% of 20 in control | pass at both levels; one survivor at the top, equivalent at the ports (specification, section 7) | sign-off `mutants` |
 | Coverage | 90% lines and branches | pass at both levels | sign-off `coverage` |
-| Scan chains | 4 per partition, 9 at the top | 4 of 710/711 flops; 8 of 2,601 to 2,603 and 1 of 75; shift simulation passes | runs 003d, 004a |
+| Scan chains | 4 per partition, 9 at the top | 4 of 710/711 flops; 8 core chains and 1 of 75 at the top; shift simulation passes | runs 003d, 006 |
 
 Figures that touch the SRAMs rest on the kit's typical-only SRAM view with a
 10% derate, and are estimates.
 
 ## Status
 
-RTL freeze: not declared. The top's global route (run 004) calls for a
-choice between a smaller top and wider channels first (specification,
-section 1.4).
+RTL freeze: not declared. The top's logic does not fit the specification's
+12 um channels, and the voter must change first (specification, section
+1.4). The register port's last change (review finding 13) is in.
 
 Closed:
 
@@ -64,38 +69,44 @@ Closed:
 * The partition has a routed database, a GDS and its hand-off views (LEF,
   Liberty at SS, TT and FF, netlist, SPEF, GDS, SDC), built by
   `make views-partition` from the committed files.
+* Review findings 12 to 14 (port delays against the tree, a core reset in
+  the register port's acknowledge phase, and read data across a core reset)
+  have their tests, and the register port was changed for finding 13.
 * Scan chains are stitched by location at both levels, and the shift
-  simulation passes through every chain of both levels (the top's on its
-  placed netlist).
+  simulation passes through every chain of both levels (the top's on the
+  trial's placed netlist).
 * The four-state simulation after reset passes at both levels.
 
 Open:
 
-* The top is not routed. After its clock tree it holds 36,145 cells in
-  12 um channels, and global routing ends with an overflow of 789,208 (M2 at
-  148%); detailed routing, the top's GDS, and every sign-off check that
-  needs them (routing, DRC, LVS, parasitics, timing, power, IR) are open
-  (`signoff/pending`). A smaller voter or wider channels must be chosen; a
-  trial with 24 um channels (run 005, not committed) cut the overflow to
-  62,401 and the post-tree misses to -84 ps setup and no hold miss, for a
-  15% larger die.
-* The top's clock tree misses its arrivals and skew: top registers at 775 ps
-  mean against 500 to 590, partition pins at 470 to 562 ps against 300, and
-  507 ps of skew across the hierarchy (flat timing, top with estimated
-  parasitics). The 1,546 balance buffers were scattered by legalizing.
+* The top does not route in the 12 um channels that the requirements set:
+  its placed nets hold 603,000 um of horizontal wire against 346,000 um of
+  spine tracks, and the voter holds 19,242 of its 25,809 cells (run 006,
+  section 2). The voter must carry far fewer ID bits along the spine.
+* The routed top is a trial with 24 um channels (run 006), built with
+  `TOP_CHANNEL=24 DROUTE_END_ITER=3`. Its detailed route stopped after three
+  passes with 20,154 markers around the voter, and its sign-off ends SIGNOFF
+  FAIL with routing, DRC, LVS, slack, clocks, electrical, IR and levels
+  open (`signoff/pending`).
+* The top's static IR drop in the trial is 11.9% on VDD and 13.3% on VSS
+  against 1.5%; the cause is not yet analysed and the split of review
+  finding 7 is not revised.
+* The top's clock tree misses its arrivals and skew: top registers at 865 to
+  1,050 ps against 500 to 590, partition pins at 474 to 549 ps against 300,
+  and 338 ps of skew across the hierarchy (flat timing, run 006).
 * The partition's own clock targets are missed (311 ps insertion, 84.5 ps
   skew against 260 and 60), though sign-off's clock checks pass.
-* The top's `rtl` check rests six fingerprint registers on random cycles,
-  not a proof (run 004, section 5).
+* The top's `rtl` check rests five fingerprint registers on random cycles,
+  not a proof.
+* One mutant of the top survives, in the table-clear sequencer's settle
+  count; no test at the ports can see it (specification, section 7).
 * Scan covers every flop but the synchronizer stages, all of which have an
   asynchronous clear (the plan exempts the first stages only).
 * The ECO stage on a routed database (`make eco-partition`) crashed in
   detailed routing and is outside the default chain.
-* Review finding 7 (IR split with the bump model) has no run yet: the top's
-  IR needs the routed top. The bump feed points are ready
-  (`signoff/kohuhu_rse.bumps.toml`, generated by `make bumps`).
-* The partition port budgets are the first set; the flat run on a routed top
-  is their rebudget reference.
+* The partition port budgets are the first set. The flat run on the trial
+  (run 006) misses the partition boundaries by up to 1.4 ns through routing
+  detours, so it is no rebudget reference yet.
 
 ## Tools
 
@@ -111,12 +122,14 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It runs `signoff run --only lock,design,bench,mutants` on both levels, the
-partition through placement with its floorplan, scan-chain and constraint
-checks (and the same checks on a partition with known faults, which must
-fail), the early sign-off checks of both levels, the four-state runs and the
-self-tests of the scan shift simulation and the flat timing script, and ends
-with a line `ci: N passed, N failed`.
+It runs `signoff run --only lock,design,bench,coverage,mutants` on both
+levels, the partition through placement with its floorplan, scan-chain and
+constraint checks (and the same checks on a partition with known faults,
+which must fail), the early sign-off checks of both levels, the four-state
+runs, and the self-tests of the scan shift simulation, the flat timing script
+and the testbench's register port checks (`tests/bench/selftest.sh`, which
+builds the testbench with an earlier register port and with forced faults,
+and expects each check to fail), and ends with a line `ci: N passed, N failed`.
 
 The flow runs by stage, each from the checkpoint of the one before:
 
@@ -127,6 +140,11 @@ The flow runs by stage, each from the checkpoint of the one before:
     make targets              # plan targets that sign-off does not measure
     make fourstate            # four-state simulation after reset, both levels
     make images               # layout pictures for runs/
+
+The routed top of run 006 is a trial outside the specification, built with
+`TOP_CHANNEL=24 DROUTE_END_ITER=3 make final-top`. Its sign-off needs feed
+points for its own die, which `TOP_CHANNEL=24 make bumps` writes over
+`signoff/kohuhu_rse.bumps.toml`; the committed file holds the 12 um die's.
 
 Sign-off runs from the project root, for example
 `signoff run signoff/rse_partition.toml`. The testbench cases are generated by
