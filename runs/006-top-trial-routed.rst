@@ -166,9 +166,13 @@ with each partition at the 43.73 mW of its own run. The static IR drop of
 11.9% and 13.3% is the first figure for review finding 7. The worst points
 are the partitions' supply, and a top cell in the spine reads 7.7% on VDD.
 The top's supply mesh is M8 and M9 at a 21.6 um pitch with one 1.6 um strap
-of each rail, and the cause is not yet analysed, so the IR split is not
-revised. The ``levels`` miss is the partition's own run folder, older than
-the register port change. The partition's sign-off was run again for it.
+of each rail, about 7% of each layer for each rail, which sign-off takes at
+0.401 ohm a square (0.25 ohm for each um of strap). The share of the drop
+that the mesh, the M7 straps and the vias each take is not yet analysed, so
+the IR split is not revised. The ``levels`` miss is the partition's own run folder, older than
+the register port change. The partition's sign-off was run again for it
+and gave SIGNOFF PASS with 27 checks and unchanged figures, after which
+``signoff run signoff/kohuhu_rse.toml --only levels`` passes.
 
 7 Not done
 ==========
