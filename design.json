@@ -72,7 +72,7 @@
       "+test=resets +seed=5 +verilator+rand+reset+2 +verilator+seed+5",
       "+test=resets +seed=6 +reg_phase_ns=4.1231056 +verilator+rand+reset+2 +verilator+seed+6",
       "+test=transfer +reset=core +seed=7 +verilator+rand+reset+2 +verilator+seed+7",
-      "+test=transfer +reset=register +seed=8 +reg_phase_ns=0.4142135",
+      "+test=transfer +reset=register +seed=8 +reg_phase_ns=0.4142135 +then=contest",
       "+test=transfer +reset=both +seed=9 +reg_phase_ns=2.6457513 +verilator+rand+reset+2 +verilator+seed+9"
     ]
   },

@@ -150,12 +150,13 @@ Icarus runs of both levels (``tests/fourstate/run.sh --all``) pass. Finding
 shifts through every chain of both levels with ``test_mode`` at 1 and both
 resets held released, and passes at the partition's routed netlist and the
 top's placed netlist. Finding 6 is confirmed, and more widely than the
-review found: in 12 um channels the top's placed nets hold 603,000 um of
+review found: in 12 um channels the top's nets after the tree held 603,000 um of
 horizontal wire against 346,000 um of spine tracks, and global routing ends
 with an overflow of 789,208 (runs 004 and 006). A trial with 24 um channels
 routes, with 20,154 router markers left around the voter (run 006). The fix
-that the table gives is not enough, and the voter itself must carry fewer
-ID bits along the spine. Finding 7 has its first figure, on that trial:
+that the table gives is not enough. The voter now compares the IDs a byte a
+stage, and the placed top at 12 um routes globally with an overflow of
+49,038 (run 007), which is still not enough. Finding 7 has its first figure, on that trial:
 11.9% of static drop on VDD and 13.3% on VSS, against the top's 1.5%, worst
 at the partitions' supply. Its cause is not analysed yet, and the split is
 not revised. Finding 8 is measured but not met: the flat timing script on

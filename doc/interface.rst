@@ -231,7 +231,7 @@ and the ID returned are still those of a stored entry.
 
 The latency of a chunk is the number of ``clk`` cycles from the edge that accepts
 its last beat (edge 0) to the edge on which ``out_valid`` rises with its result.
-It is 19 cycles, against the specification's limit of 22, when the chunk meets
+It is 21 cycles, against the specification's limit of 22, when the chunk meets
 no contention. A chunk meets no contention when the skid buffer is empty as its
 last beat arrives, the previous chunk end was accepted at least three cycles
 earlier, a result credit is free and the result queue is empty. Otherwise the

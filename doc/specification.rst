@@ -87,7 +87,8 @@ Four transforms come nearest the planned 26,000 cells per partition, so
 1.4 RTL freeze
 --------------
 
-The RTL is not frozen yet. Its last change is in the register port: the
+The RTL is not frozen yet. Its last two changes are the byte-serial voter
+described below and a change in the register port: the
 ``reg_clk`` side now lowers its request once it takes the acknowledge and holds
 ``reg_ack`` until ``reg_req`` falls, so that a core reset never repeats an
 acknowledged access (*Kohuhu-RSE Interface*, sections 6.1 and 8.1, and finding
@@ -95,20 +96,26 @@ acknowledged access (*Kohuhu-RSE Interface*, sections 6.1 and 8.1, and finding
 registered local copies, one for each region of the spine (section 3.3), from
 the placed top's timing report.
 
-The first pass through the flow found that the top's logic does not fit the
-12 um channels that the requirements allow. Its placed netlist (run 004) holds
-603,000 um of horizontal wire by half-perimeter, against 346,000 um of
-horizontal tracks in the spine (681 usable tracks over 508 um, section 4.3), so
-global routing ends with an overflow of 789,208. Nets of 30 to 100 um carry
-317,000 um of that wire, and the voter, with its compares of 24 captured base
-IDs against each other, holds 19,242 of the top's 25,815 synthesized cells. With 24 um
-channels, which the requirements do not allow, the same logic routes globally
-with an overflow of 27,791, and detailed routing still leaves 20,154 markers
-around the voter after three passes (run 006). A voter that fits the spine must carry
-far fewer ID bits along it, for example by comparing the IDs in slices over
-the cycles between chunk ends, and its cell count also decides the top's
-ceiling of 30,000 cells. The freeze is declared once that change is made and
-run. Coverage is already part of CI.
+The first pass through the flow found that the top's logic did not fit the
+12 um channels that the requirements allow. Its clock-tree database (run 004)
+held 603,000 um of horizontal wire by half-perimeter, against 346,000 um of
+horizontal tracks in the spine (681 usable tracks over 508 um, section 4.3),
+and global routing ended with an overflow of 789,208. The voter held 19,242
+of the top's 25,815 synthesized cells, and it carried all 24 bits of each of
+its 24 candidate IDs to the 240 compares and 24 recency subtracts. With 24 um
+channels, which the requirements do not allow, the same logic routed
+globally with an overflow of 27,791 and left 20,154 markers after three
+passes of detailed routing (run 006).
+
+The voter therefore compares the IDs one byte a stage over three stages,
+which the three cycles between chunk ends allow, and the latency grows from
+19 to 21 cycles (section 2). The top synthesizes to 18,887 cells, and in
+12 um channels its placed nets hold 257,000 um of horizontal wire. Global
+routing of the placed top, before its tree, ends with an overflow of 49,038
+around the voter (run 007). That is still above the 208,000 um that a 60%
+share of the spine allows, so the top's logic and its arrangement along the
+spine need a further change before the freeze is declared. Coverage is
+already part of CI.
 
 
 2 Pipeline
@@ -138,10 +145,14 @@ Edge       Level and place             Work
 12         partition                   Tag compare, victim and ages from the read words, new
                                        set registered, ways 0 and 1 on ``match_``
 13         partition, SRAM             Write of the set, ways 2 and 3 on ``match_``
-13, 14     top, spine centre           Match capture (ways 0 and 1, then ways 2 and 3)
-15 to 18   top, over centre column     240 pairwise ID compares, counts and recency, selection
-                                       from 24 candidates to 4 and then to 1
-19         top, east end               Result queue write, ``out_valid`` rises
+13         top, spine centre           Match capture of ways 0 and 1
+14         top, spine centre           Entry slices loaded: ways 0 and 1 from the capture, ways 2
+                                       and 3 from ``match_``
+15 to 17   top, over centre column     240 pairwise ID compares and 24 recency subtracts, one
+                                       byte of each ID a stage, the slices shifting by a byte
+18 to 20   top, over centre column     Counts and recency order, selection from 24 candidates to
+                                       4 and then to 1
+21         top, east end               Result queue write, ``out_valid`` rises
 =========  ==========================  ==========================================================
 
 The running maximum at edge 9 is the only loop in the datapath. It holds one
@@ -153,9 +164,11 @@ VLSI Design*, section 1.2, and the (4:2)-compressor tree of its section 2.4.2.
 --------------------------
 
 The latency from the edge that accepts the last beat to the edge on which
-``out_valid`` rises is 19 cycles, against the specification's limit of 22. The
-three spare cycles are held for repeater stages that placement may call for, and
-any such stage is added to the stage table above. The exact definition used by
+``out_valid`` rises is 21 cycles, against the specification's limit of 22. Two
+of the three spare cycles went to the byte-serial compares of stages 15 to 17,
+which carry 8 bits of each candidate ID along the spine instead of 24 (section
+1.4). The last spare cycle is held for a repeater stage that placement may call
+for, and such a stage is added to the stage table above. The exact definition used by
 verification is given in *Kohuhu-RSE Interface*, section 5.
 
 The engine accepts one beat per cycle as long as each chunk has three beats or
@@ -163,8 +176,14 @@ more, which is two bytes per cycle for chunks of six bytes or more. Chunk ends
 are issued at least three cycles apart, so a shorter chunk is held at the issue
 stage. Result credits do not limit the rate while ``out_ready`` is high. A
 credit is held from the issue of a last beat at edge 1 until one cycle after its
-result leaves, about 20 cycles in all. At the minimum spacing of three cycles at
-most seven chunks hold credits, and eight are provided.
+result leaves, 22 cycles in all. At the minimum spacing of three cycles seven
+chunks hold credits when the next one issues, and eight are provided. A latency
+of 22 would still be served by eight credits, and 23 would lower the rate.
+
+The voter's stages rely on chunk ends at least three cycles apart, which the
+issue stage enforces. Each entry slice is loaded at edge 14 and shifted at
+edges 15 and 16, and the next chunk's slices load no sooner than edge 17, at
+which the last byte's compare is taken.
 
 2.3 Flow control
 ----------------

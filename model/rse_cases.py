@@ -589,6 +589,102 @@ def case_resets(transforms, scale):
     return writer
 
 
+def partial_vote(chunk_id, matches, id_mask):
+    """Vote of the model with base IDs compared only in the bits of id_mask."""
+    masked = [[(hit, base_id & id_mask) for hit, base_id in partition] for partition in matches]
+    best = None
+    for partition_matches, partition_masked in zip(matches, masked):
+        for (hit, base_id), (_, key_id) in zip(partition_matches, partition_masked):
+            if not hit:
+                continue
+            count = sum(1 for other in masked if any(h and i == key_id for h, i in other))
+            key = (-count, (chunk_id - base_id) & model.ID_MASK)
+            if best is None or key < best[0]:
+                best = (key, base_id, count)
+    return (0, 0) if best is None else (best[1], best[2])
+
+
+# ID bytes left in the compare of a partial vote
+ID_MASKS = (0xFFFF00, 0xFF00FF, 0x00FFFF, 0xFF0000, 0x00FF00, 0x0000FF)
+
+
+def table_matches(engine, data):
+    """Hits of a chunk in the current table, without inserting it."""
+    matches = []
+    for partition, feature in enumerate(engine.features(data)):
+        ways = engine.table[partition][feature & 0xFF]
+        matches.append([(entry.valid and entry.tag == feature >> 8,
+                         entry.base_id if entry.valid and entry.tag == feature >> 8 else 0) for entry in ways])
+    return matches
+
+
+def matching_partitions(probe, data, base):
+    features = probe.features(base)
+    return frozenset(partition for partition, feature in enumerate(probe.features(data)) if feature == features[partition])
+
+
+def contest_sources(writer, probe, sizes):
+    """Base chunk and one edited copy per size, each matching the base in its own partitions only."""
+    for _ in range(200):
+        base = writer.random_bytes(300)
+        copies = {}
+        for _ in range(300):
+            data = writer.edited(base, writer.random.randrange(1, 3))
+            copies.setdefault(matching_partitions(probe, data, base), data)
+        chosen = []
+        used = frozenset()
+        for size in sizes:
+            found = [(partitions, data) for partitions, data in copies.items()
+                     if len(partitions) == size and not partitions & used]
+            if not found:
+                break
+            partitions, data = writer.random.choice(found)
+            chosen.append(data)
+            used |= partitions
+        else:
+            return base, chosen
+    raise RuntimeError(f"no edited copies match in disjoint partition counts {sizes}")
+
+
+def case_contest(transforms, scale):
+    writer = CaseWriter("contest", transforms, 61)
+    probe = model.Engine(transforms)
+    writer.segment(START_RESET)
+
+    # Bases that differ in every nonempty set of ID bytes, older ones first
+    byte_sets = [(0,), (1,), (0, 1), (2,), (0, 2), (1, 2), (0, 1, 2)]
+    vote_sizes = [(3, 1), (2, 2), (1, 3), (3, 2, 1), (2, 1, 1)]
+    contests = 0
+    separated = collections.Counter()
+    older = 0x5A3C10
+    for byte_set in byte_sets:
+        for sizes in vote_sizes * scale:
+            base, copies = contest_sources(writer, probe, sizes)
+            chunk_id = older
+            for data in copies:
+                writer.chunk(data, chunk_id)
+                for byte in byte_set:
+                    chunk_id += 1 << (8 * byte)
+                chunk_id &= model.ID_MASK
+            matches = table_matches(writer.engine, base)
+            base_id, votes = writer.chunk(base, chunk_id)
+            assert votes == max(sizes), (byte_set, sizes, base_id, votes)
+            if len({entry_id for partition in matches for hit, entry_id in partition if hit}) > 1:
+                contests += 1
+            for id_mask in ID_MASKS:
+                if partial_vote(chunk_id, matches, id_mask) != (base_id, votes):
+                    separated[id_mask] += 1
+            older = (older + 0x000101) & model.ID_MASK
+
+    # Every byte compare must change some results
+    for id_mask in ID_MASKS:
+        if separated[id_mask] < 3:
+            raise RuntimeError(f"contest: only {separated[id_mask]} results depend on the ID bits outside {id_mask:06x}")
+    writer.summary = f"{contests} contests, results changed by ID masks " \
+        + " ".join(f"{id_mask:06x}:{separated[id_mask]}" for id_mask in ID_MASKS)
+    return writer
+
+
 CASES = {
     "workload":  case_workload,
     "stream":    case_stream,
@@ -596,6 +692,7 @@ CASES = {
     "clear":     case_clear,
     "overflow":  case_overflow,
     "resets":    case_resets,
+    "contest":   case_contest,
 }
 
 
@@ -637,6 +734,8 @@ def main():
         total = sum(len(data) for data in writer.history)
         histogram = " ".join(f"{votes}:{writer.votes[votes]}" for votes in range(7))
         print(f"wrote {path}: {len(writer.results)} chunks, {total} bytes, votes {histogram}")
+        if hasattr(writer, "summary"):
+            print(f"    {writer.summary}")
     return 0
 
 

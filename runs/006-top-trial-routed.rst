@@ -31,8 +31,8 @@ tracks over 508 um, or 346,000 um, and 208,000 um at the 60% that the
 specification allows a cut. Most of the listed overflow lies over the
 partitions, where the router detoured nets that found no room in the spine.
 The voter holds 19,242 of the top's 25,815 synthesized cells. The horizontal
-wire has to fall to about a third, which no placement setting gives, so the
-top's logic itself must change (*Kohuhu-RSE Specification*, section 1.4).
+wire has to fall to about a third, more than a placement setting can be
+expected to give, so the top's logic itself must change (*Kohuhu-RSE Specification*, section 1.4).
 
 3 Placement and global route
 ============================

@@ -33,6 +33,7 @@ routing.
    006a  top         global route        -41.8     -228.9      -7.8       51,429    n/a     34,482      0.65, figures after tree
    006b  top         global route        -224.2    -2,584.7    +12.3      27,791    n/a     36,723      0.45, figures after tree
    006c  top         routed, GDS         -863.2    -121,696.3  -172.8     n/a       20,154  36,723      trial, three router passes
+   007   top         placed, repaired    +2.4      0           -9.6       49,038    n/a     20,610      voter by bytes, 12 um
    ====  ==========  ==================  ========  ==========  =========  ========  ======  ==========  ======================
 
 2 Pictures

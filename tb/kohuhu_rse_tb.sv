@@ -1797,6 +1797,7 @@ module kohuhu_rse_tb;
       "transfer":  run_transfer();
       "held":      run_held();
       "race":      run_race();
+      "contest":   run_contest();
       default: begin
         $display("BENCH FAIL unknown test %s", name);
         $finish(0);
@@ -1897,6 +1898,20 @@ module kohuhu_rse_tb;
       fail("a reset kind was not applied in mid-traffic");
     end
     $display("covers review finding 4: first chunk after each reset uses the strapped coefficients");
+  endtask
+
+  task automatic run_contest();
+    load_case("contest");
+
+    // A test before this one may have left written coefficients, so the core is reset
+    if (test_name != "contest") begin
+      wait_results_drained();
+      core_reset(1'b1);
+      reset_transitions++;
+    end
+    wait_sweep_done();
+    run_case(0);
+    $display("note: the vote is contested by bases whose chunk IDs differ in one, two or three bytes");
   endtask
 
   task automatic run_transfer();

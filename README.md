@@ -22,9 +22,11 @@ integration notes. Runs are recorded in [runs/](runs/README.rst).
 The table below gives each target of the specification and the measured figure,
 with the run that produced it. The partition's figures come from the RTL and
 scripts of commit `f12bfc0` (run 003d, signed off with `--record`). The
-top's come from commit `9ae81b7`, built as a trial with
+top's routed figures come from commit `9ae81b7`, built as a trial with
 `TOP_CHANNEL=24 DROUTE_END_ITER=3` (run 006), since the top does not route in
 the specification's 12 um channels (run 004). Its partition is the same.
+The byte-serial voter's figures (run 007) come from the commit that brought
+it in, through placement and a global route of the placed top.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -38,7 +40,7 @@ the specification's 12 um channels (run 004). Its partition is the same.
 | SLVT share per level | 25% at most | partition 0%, top 0.7% | runs 003d, 006c |
 | Top sign-off | SIGNOFF PASS | SIGNOFF FAIL: 15 checks pass, routing, DRC, LVS, slack, clocks, electrical and IR open (trial); levels passes once the partition is run again | run 006c |
 | Top channels | 12 um at most | 12 um does not route (overflow 789,208); the trial has 24 um (missed) | runs 004c, 006 |
-| Top cells | about 15,000 (sign-off ceiling 30,000 on synthesized cells) | 25,809 synthesized, 36,723 routed | run 006c |
+| Top cells | about 15,000 (sign-off ceiling 30,000 on synthesized cells) | 18,887 synthesized, 20,610 placed (byte-serial voter); 36,723 routed in the trial | runs 006c, 007 |
 | Top timing | 0.952 ns at SS | setup -863 ps at SS, hold -173 ps at FF (sign-off, extracted, trial) | run 006c |
 | Top routing | no violations | 20,154 router markers after three passes (trial) | run 006c |
 | Top IR drop | 1.5% per rail | 11.9% on VDD, 13.3% on VSS (trial, missed) | run 006c |
@@ -47,7 +49,7 @@ the specification's 12 um channels (run 004). Its partition is the same.
 | Top register arrival | 500 to 590 ps, 595 ps at most | 865 to 1,050 ps, 878 ps mean (missed) | run 006c, `report_targets.tcl` |
 | Skew across the hierarchy | 100 ps | 338 ps at SS, 264 ps at FF (missed) | run 006c, flat timing |
 | Throughput | 2 bytes per cycle | 2.0 | bench, `+test=workload` |
-| Latency, last byte in to result out | 22 cycles at most | 19 | bench, `+test=workload` |
+| Latency, last byte in to result out | 22 cycles at most | 21 (19 before the byte-serial voter) | bench, `+test=workload` |
 | Mutants caught | 85% of 30, 70% of 20 in control | pass at both levels; one survivor at the top, equivalent at the ports (specification, section 7) | sign-off `mutants` |
 | Coverage | 90% lines and branches | pass at both levels | sign-off `coverage` |
 | Scan chains | 4 per partition, 9 at the top | 4 of 710/711 flops; 8 core chains and 1 of 75 at the top; shift simulation passes | runs 003d, 006 |
@@ -57,9 +59,9 @@ Figures that touch the SRAMs rest on the kit's typical-only SRAM view with a
 
 ## Status
 
-RTL freeze: not declared. The top's logic does not fit the specification's
-12 um channels, and the voter must change first (specification, section
-1.4). The register port's last change (review finding 13) is in.
+RTL freeze: not declared. The top's logic does not yet fit the
+specification's 12 um channels (specification, section 1.4). The byte-serial
+voter (run 007) and the register port change of review finding 13 are in.
 
 Closed:
 
@@ -80,11 +82,17 @@ Closed:
 
 Open:
 
-* The top does not route in the 12 um channels that the requirements set:
-  its placed nets hold 603,000 um of horizontal wire against 346,000 um of
-  spine tracks, and the voter holds 19,242 of its 25,809 cells (run 006,
-  section 2). The voter must carry far fewer ID bits along the spine.
-* The routed top is a trial with 24 um channels (run 006), built with
+* The top does not yet route in the 12 um channels that the requirements
+  set. With the voter of run 006 its nets after the tree held 603,000 um of
+  horizontal wire against 346,000 um of spine tracks. The voter now compares
+  the candidate IDs a byte a stage (latency 21 cycles), the top synthesizes
+  to 18,887 cells, and global routing of the placed top ends with an
+  overflow of 49,038 around the voter (run 007), still above what the spine
+  holds. At 12 um the clock-tree stage stops: hold repair reaches its buffer
+  limit (RSZ-0060), so `make final-top` does not complete at the default
+  floorplan.
+* The routed top is a trial with 24 um channels and the earlier voter
+  (run 006, commit `9ae81b7`), built with
   `TOP_CHANNEL=24 DROUTE_END_ITER=3`. Its detailed route stopped after three
   passes with 20,154 markers around the voter, and its sign-off ends SIGNOFF
   FAIL with routing, DRC, LVS, slack, clocks, electrical and IR open
@@ -101,6 +109,10 @@ Open:
   not a proof.
 * One mutant of the top survives, in the table-clear sequencer's settle
   count; no test at the ports can see it (specification, section 7).
+* The contest case generator (`model/rse_cases.py`) refuses to write
+  `tests/cases/contest.hex` when too few votes depend on the lower ID bytes.
+  That guard has been seen to fire only on a scratch input, which is not
+  kept as a test.
 * Scan covers every flop but the synchronizer stages, all of which have an
   asynchronous clear (the plan exempts the first stages only).
 * The ECO stage on a routed database (`make eco-partition`) crashed in
