@@ -25,8 +25,8 @@ scripts of commit `f12bfc0` (run 003d, signed off with `--record`). The
 top's routed figures come from commit `9ae81b7`, built as a trial with
 `TOP_CHANNEL=24 DROUTE_END_ITER=3` (run 006), since the top does not route in
 the specification's 12 um channels (run 004). Its partition is the same.
-The byte-serial voter's figures (run 007) come from the commit that brought
-it in, through placement and a global route of the placed top.
+The byte-serial voter's figures (run 007) come from commit `f6fb777`,
+through placement and a global route of the placed top.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
