@@ -145,13 +145,18 @@ Edge       Level and place             Work
 12         partition                   Tag compare, victim and ages from the read words, new
                                        set registered, ways 0 and 1 on ``match_``
 13         partition, SRAM             Write of the set, ways 2 and 3 on ``match_``
-13         top, spine centre           Match capture of ways 0 and 1
-14         top, spine centre           Entry slices loaded: ways 0 and 1 from the capture, ways 2
+13         top, each column            Match capture of ways 0 and 1, beside the partition
+14         top, each column            Entry slices loaded: ways 0 and 1 from the capture, ways 2
                                        and 3 from ``match_``
-15 to 17   top, over centre column     240 pairwise ID compares and 24 recency subtracts, one
-                                       byte of each ID a stage, the slices shifting by a byte
-18 to 20   top, over centre column     Counts and recency order, selection from 24 candidates to
-                                       4 and then to 1
+15 to 17   top, each column            240 pairwise ID compares and 24 recency subtracts, one
+                                       byte of each ID a stage, the slices shifting by a byte.
+                                       Compares between two columns are made in the centre
+                                       column, those within a column in that column
+18         top, each column            Counts (the centre returns a 3-bit partial count for each
+                                       entry of an outer column) and recency order within each
+                                       partition's four entries
+19         top, each column            Best entry of each partition
+20         top, centre column          Best of the six partition winners
 21         top, east end               Result queue write, ``out_valid`` rises
 =========  ==========================  ==========================================================
 

@@ -646,6 +646,156 @@ def contest_sources(writer, probe, sizes):
     raise RuntimeError(f"no edited copies match in disjoint partition counts {sizes}")
 
 
+# ----------------------------------------------------------------------------
+# Voter faults
+# ----------------------------------------------------------------------------
+
+COLUMNS        = 3
+COLUMN_ENTRIES = 2 * model.WAYS
+RECENCY_BIT    = 10
+
+# Faults of the voter's column logic that a result must show:
+#   ("recency", w)    bit 10 of partition 4's winning recency reads 0 when way w wins
+#   ("cross", c, e)   hit of partition 3 way 3 inverted in its compare with entry e of column c
+#   ("carry", s, n)   byte carry of the pair compare of partition 0 way s and partition 3 way n inverted
+VOTER_FAULTS = tuple([("recency", way) for way in range(model.WAYS)]
+                     + [("cross", column, entry) for column in (1, 2) for entry in range(COLUMN_ENTRIES)]
+                     + [("carry", south, north) for south in range(model.WAYS) for north in range(model.WAYS)])
+
+
+def entry_place(column, entry):
+    return column + COLUMNS * (entry // model.WAYS), entry % model.WAYS
+
+
+def id_bytes_equal(first, second):
+    return [((first ^ second) >> (8 * byte)) & 0xFF == 0 for byte in range(3)]
+
+
+def column_vote(chunk_id, matches, fault=None):
+    """Vote as the voter's columns compute it, with one of VOTER_FAULTS applied if given.
+
+    A missing way carries base ID 0, as the table returns it."""
+    hits = [[hit for hit, _ in partition] for partition in matches]
+    ids = [[base_id for _, base_id in partition] for partition in matches]
+    counts = [[int(hit) for hit in partition] for partition in hits]
+
+    # Pairs within a column, where a partition counts once
+    partners = set()
+    for column in range(COLUMNS):
+        north = column + COLUMNS
+        for south_way in range(model.WAYS):
+            for north_way in range(model.WAYS):
+                both = hits[column][south_way] and hits[north][north_way]
+                equal = id_bytes_equal(ids[column][south_way], ids[north][north_way])
+                if column == 0 and fault == ("carry", south_way, north_way):
+                    match = False
+                    for byte in range(3):
+                        match = both and equal[byte] and not (byte == 0 or match)
+                else:
+                    match = both and all(equal)
+                if match:
+                    partners |= {(column, south_way), (north, north_way)}
+    for partition, way in partners:
+        counts[partition][way] += 1
+
+    # Partitions of other columns holding the base of each entry
+    holders = collections.defaultdict(set)
+    for first in range(COLUMNS):
+        for second in range(first + 1, COLUMNS):
+            for low in range(COLUMN_ENTRIES):
+                for high in range(COLUMN_ENTRIES):
+                    low_partition, low_way = entry_place(first, low)
+                    high_partition, high_way = entry_place(second, high)
+                    low_hit = hits[low_partition][low_way]
+                    if (first, low) == (0, COLUMN_ENTRIES - 1) and fault == ("cross", second, high):
+                        low_hit = not low_hit
+                    if low_hit and hits[high_partition][high_way] \
+                            and ids[low_partition][low_way] == ids[high_partition][high_way]:
+                        holders[low_partition, low_way].add(high_partition)
+                        holders[high_partition, high_way].add(low_partition)
+    for (partition, way), partitions in holders.items():
+        counts[partition][way] += len(partitions)
+
+    # Best way of each partition, then best partition
+    best = None
+    for partition in range(model.PARTITIONS):
+        keys = [(-counts[partition][way], (chunk_id - ids[partition][way]) & model.ID_MASK, way)
+                for way in range(model.WAYS)]
+        count, recency, way = min(keys)
+        if partition == 4 and fault == ("recency", way):
+            recency &= ~(1 << RECENCY_BIT)
+        if best is None or (count, recency) < best:
+            best = (count, recency)
+    votes = -best[0]
+    return ((chunk_id - best[1]) & model.ID_MASK if votes else 0), votes
+
+
+def exact_copy(writer, probe, partitions):
+    """Base chunk and an edited copy that matches it in exactly the given partitions."""
+    wanted = frozenset(partitions)
+    for _ in range(400):
+        base = writer.random_bytes(300)
+        features = probe.features(base)
+        for _ in range(300):
+            data = writer.edited(base, writer.random.randrange(1, 3))
+            found = frozenset(partition for partition, feature in enumerate(probe.features(data))
+                              if feature == features[partition])
+            if found == wanted:
+                return base, data
+    raise RuntimeError(f"no edited copy matches its base in exactly partitions {sorted(wanted)}")
+
+
+def set_filler(writer, partition, set_index, keep):
+    """Eight bytes that fall in one set of a partition and in none of the sets in keep."""
+    engine = writer.engine
+    while True:
+        data = writer.random_bytes(8)
+        values = model.fingerprints(data)
+        if model.super_feature(values, engine.staging_a[partition], engine.staging_b[partition]) & 0xFF != set_index:
+            continue
+        if any(model.super_feature(values, engine.staging_a[other], engine.staging_b[other]) & 0xFF == other_set
+               for other, other_set in keep.items() if other != partition):
+            continue
+        return data
+
+
+def recorded_chunk(writer, outcomes, data, chunk_id):
+    matches = table_matches(writer.engine, data)
+    base_id, votes = writer.chunk(data, chunk_id)
+    outcomes.append((chunk_id, matches, (base_id, votes)))
+    return base_id, votes
+
+
+def planted_base(writer, probe, outcomes, placement, copy_id, chunk_id):
+    """Copy of a base in the given way of each given partition and nowhere else, then the base.
+
+    Fillers in the same sets come first until each way is the victim."""
+    base, copy = exact_copy(writer, probe, placement)
+    features = probe.features(base)
+    sets = {partition: features[partition] & 0xFF for partition in placement}
+    filler_id = copy_id - 0x10
+    for partition, way in placement.items():
+        ways = writer.engine.table[partition][sets[partition]]
+        while model.choose_victim(ways) != way:
+            recorded_chunk(writer, outcomes, set_filler(writer, partition, sets[partition], sets), filler_id)
+            filler_id += 1
+    recorded_chunk(writer, outcomes, copy, copy_id)
+    return recorded_chunk(writer, outcomes, base, chunk_id)
+
+
+def voter_fault_placements():
+    """Partition ways that make each of VOTER_FAULTS change the vote."""
+    for way in range(model.WAYS):
+        yield {4: way}
+    for column in (1, 2):
+        for entry in range(COLUMN_ENTRIES):
+            partition, way = entry_place(column, entry)
+            yield {3: model.WAYS - 1, partition: way}
+    for south in range(model.WAYS):
+        for north in range(model.WAYS):
+            yield {0: south, 3: north}
+
+
 def case_contest(transforms, scale):
     writer = CaseWriter("contest", transforms, 61)
     probe = model.Engine(transforms)
@@ -656,18 +806,19 @@ def case_contest(transforms, scale):
     vote_sizes = [(3, 1), (2, 2), (1, 3), (3, 2, 1), (2, 1, 1)]
     contests = 0
     separated = collections.Counter()
+    outcomes = []
     older = 0x5A3C10
     for byte_set in byte_sets:
         for sizes in vote_sizes * scale:
             base, copies = contest_sources(writer, probe, sizes)
             chunk_id = older
             for data in copies:
-                writer.chunk(data, chunk_id)
+                recorded_chunk(writer, outcomes, data, chunk_id)
                 for byte in byte_set:
                     chunk_id += 1 << (8 * byte)
                 chunk_id &= model.ID_MASK
             matches = table_matches(writer.engine, base)
-            base_id, votes = writer.chunk(base, chunk_id)
+            base_id, votes = recorded_chunk(writer, outcomes, base, chunk_id)
             assert votes == max(sizes), (byte_set, sizes, base_id, votes)
             if len({entry_id for partition in matches for hit, entry_id in partition if hit}) > 1:
                 contests += 1
@@ -676,12 +827,35 @@ def case_contest(transforms, scale):
                     separated[id_mask] += 1
             older = (older + 0x000101) & model.ID_MASK
 
+    # Bases held by single ways of chosen partitions. The base is 0x4C5 chunks
+    # old, so bit 10 of its recency is set.
+    copy_id = 0x6D2000
+    for placement in voter_fault_placements():
+        planted_base(writer, probe, outcomes, placement, copy_id, copy_id + 0x4C5)
+        copy_id += 0x800
+
     # Every byte compare must change some results
     for id_mask in ID_MASKS:
         if separated[id_mask] < 3:
             raise RuntimeError(f"contest: only {separated[id_mask]} results depend on the ID bits outside {id_mask:06x}")
+
+    # Every voter fault must change some result
+    shown = collections.Counter()
+    for chunk_id, matches, result in outcomes:
+        if not any(hit for partition in matches for hit, _ in partition):
+            continue
+        if column_vote(chunk_id, matches) != result:
+            raise RuntimeError(f"contest: the column vote of chunk {chunk_id:06x} differs from the model")
+        for fault in VOTER_FAULTS:
+            if column_vote(chunk_id, matches, fault) != result:
+                shown[fault] += 1
+    missing = [fault for fault in VOTER_FAULTS if shown[fault] == 0]
+    if missing:
+        raise RuntimeError(f"contest: no result shows the voter faults {missing}")
+
     writer.summary = f"{contests} contests, results changed by ID masks " \
-        + " ".join(f"{id_mask:06x}:{separated[id_mask]}" for id_mask in ID_MASKS)
+        + " ".join(f"{id_mask:06x}:{separated[id_mask]}" for id_mask in ID_MASKS) \
+        + f", by each of {len(VOTER_FAULTS)} voter faults {min(shown.values())} or more"
     return writer
 
 

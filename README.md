@@ -110,9 +110,10 @@ Open:
 * One mutant of the top survives, in the table-clear sequencer's settle
   count; no test at the ports can see it (specification, section 7).
 * The contest case generator (`model/rse_cases.py`) refuses to write
-  `tests/cases/contest.hex` when too few votes depend on the lower ID bytes.
-  That guard has been seen to fire only on a scratch input, which is not
-  kept as a test.
+  `tests/cases/contest.hex` when too few votes depend on the lower ID bytes,
+  when its column model of the voter disagrees with the reference vote, or
+  when one of its 36 voter faults changes no result. These guards have been
+  seen to fire only on scratch inputs, which are not kept as tests.
 * Scan covers every flop but the synchronizer stages, all of which have an
   asynchronous clear (the plan exempts the first stages only).
 * The ECO stage on a routed database (`make eco-partition`) crashed in
