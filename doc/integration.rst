@@ -139,8 +139,8 @@ test enable, so gated registers shift.
 ===============
 
 The partition's grid uses M1 to M6, and its supply pins are its M6 straps. The
-top's grid uses M8 and M9 over the whole die and reaches the partitions through
-stacked vias, and the spine's rails through tap columns. The chip's bumps are
+top's grid uses M7 to M9 over the whole die and reaches the partitions from its
+M7 straps, and the channels' rails through vertical M3 straps. The chip's bumps are
 assumed 50 um apart per rail, each feeding the M9 straps under its 16 um pad at
 several points. The static IR limit of 2% per rail is shared as 0.5% in the
 partition and 1.5% at the top, with each SRAM assumed to draw 4 mW.

@@ -467,17 +467,19 @@ Total                                   745                                     
 
 The spine holds 44 cell rows. The track file places seven M2 tracks in each row,
 and one of them lies on the row boundary under the M2 follow-pin rail. The top
-has no supply straps below M8, so the spine's rails are tied to the M8 straps in
-tap columns (section 5.1). Each tap column holds four single-cut stacks, and a
-stack pad blocks up to two tracks on each of M4 and M6. One track on M4 and one
+has no horizontal supply straps below M8, so the spine's rails are tied to the
+M8 straps by vertical M3 straps (section 5.1). Their stacks to M8 stand at the
+two heights where one M8 strap of each net crosses the spine, and a stack pad
+blocks up to two tracks on each of M4 and M6 at each height. One track on M4 and one
 on M6 is lost next to each partition edge to the spacing from the partition's
 obstruction. The 60% limit is 408 tracks, and the remaining 40% is left for the
 spine's cells, their pin access and detours.
 
 Tapping each rail with its own stack would cost two M4 and two M6 tracks per
 rail and leave 517 usable tracks. Cuts B and C below would then stand at 62.5%
-and 63.8%, so the tap columns of section 5.1 are part of the floorplan and not a
-choice of the power grid script.
+and 63.8% (the first passes of the flow did this, with M5 and M6 straps), so
+the M3 straps of section 5.1 are part of the floorplan and not a choice of the
+power grid script.
 
 The wire groups that run along the spine are listed below, with the cuts they
 cross. Cut A is at x = 12 (west margin to column 0), cut B at x = 166 (channel
@@ -490,8 +492,8 @@ Group                              Wires  A     B     C     D
 Beat to the spine centre           45     45    45
 Broadcast to column 0              93           93
 Broadcast to column 2              93                 93
-Match returns of column 0          102          102
-Match returns of column 2          102                102
+Voter traffic of column 0          158          158
+Voter traffic of column 2          158                158
 Voter result to the result queue   52                 52    52
 ``cfg_`` bus                       43           43    43    43
 ``cfg_rdata`` and ``cfg_busy``     9            9     9     9
@@ -499,7 +501,7 @@ Issue control                      3      3     3     3     3
 Core reset                         2      2     2     2     2
 Scan                               20     20    20    20    20
 ``clk`` trunks                     6      6     6     6     3
-Total                                     76    323   330   132
+Total                                     76    379   386   132
 =================================  =====  ====  ====  ====  ====
 
 The beat is 16 data bits, 2 mask bits, last, the 24-bit ID, valid and first.
@@ -511,7 +513,11 @@ chunk and base IDs and the 3-bit count. The ``cfg_`` bus is valid, write, clear,
 and the issue report to the register port. The core reset is the top's
 synchronized reset and the partition reset pipeline. Scan is the nine chains out
 and back, ``scan_en`` and ``test_mode``, and the two ``clk`` trunks are counted
-at three tracks each.
+at three tracks each. The voter captures each partition's ``match_`` bits beside
+it, so they stay in their column. The traffic of an outer column to the centre
+is the low slice byte and hit of its eight entries (72 wires), the centre's
+3-bit partial count for each of them (24), the two partition winners' counts
+and recency values (54) and the broadcast byte of the chunk ID (8).
 
 The counts against the usable tracks and the 60% limit are listed below.
 
@@ -519,8 +525,8 @@ The counts against the usable tracks and the 60% limit are listed below.
 Cut    Position                     Wires  Usable  Share       Margin to 60%
 =====  ===========================  =====  ======  ==========  ===============
 A      x = 12                       76     681     11.2%       332
-B      x = 166                      323    681     47.4%       85
-C      x = 326                      330    681     48.5%       78
+B      x = 166                      379    681     55.7%       29
+C      x = 326                      386    681     56.7%       22
 D      x = 480                      132    681     19.4%       276
 =====  ===========================  =====  ======  ==========  ===============
 
@@ -531,18 +537,15 @@ and back across each cut, although chains 0 and 4 stay in column 0, and the
 they pass along the spine, so that nine wires cross each cut instead of nine per
 partition.
 
-Cut C is the busiest of the four because the column 2 broadcast and returns meet
-the voter result there. The closer case lies inside the centre column, where the
-voter's own wiring joins about 176 wires of through traffic (the broadcast branch
-to one side, the ``cfg_`` bus and its return, control, reset, scan and clock).
-That leaves room for 232 of the voter's wires at any cut through it. The voter
-must not split its 24 captured candidates evenly across a cut, since that needs
-300 wires (12 candidates of 25 bits) and gives 69.9%. Taking the returns of the
-three partitions on one side across the cut in their two-cycle form (153 wires)
-with their partial counts (36 wires) gives about 365 wires (53.6%). The voter's
-arrangement is fixed with the top floorplan, and its cut is counted again from
-the first top placement. The global route of the top must show no overflow in
-the spine.
+Cut C is the busiest of the four because the column 2 broadcast and the voter
+traffic of column 2 meet the voter result there. The closer case lies inside
+the centre column, where the compares between columns see the bytes and hits
+of all 24 entries (216 wires) besides the through traffic (the broadcast branch
+to one side, the ``cfg_`` bus and its return, control, reset, scan and clock,
+about 176 wires). That cut depends on how the compares are arranged along the
+spine, which the placer decides, so it is measured from each top placement
+(section 1.4) and not bounded here. The global route of the top must show no
+overflow in the spine.
 
 
 5 Power
@@ -553,16 +556,23 @@ the spine.
 
 The partition's grid uses M1 to M6, with follow-pin rails on M1 and M2 and straps
 on M5 and M6. Its M6 straps are the supply pins of the abstract. The top's grid
-uses M8 and M9 over the whole die and reaches the partitions' M6 straps through
-stacked vias. The SRAM bands along the north and south die edges draw the
-highest current density, so M8 and M9 are denser over them. Each SRAM is assumed
-to draw 4 mW.
+uses M7 to M9 over the whole die and reaches the partitions' M6 straps from its
+M7 straps. Its straps are listed below. Each SRAM is assumed to draw 4 mW.
 
-The spine's rails reach the M8 straps in tap columns. Each tap column holds one
-short M3 strap per supply net, which ties together the rails of that net across
-the spine, and each M3 strap rises to the M8 strap of its net through two
-single-cut stacks. This keeps the stacks,
-which block horizontal tracks, to four per column (section 4.3).
+=====  ==========  ============  =============  ==========================================
+Layer  Direction   Width         Pitch per net  Use
+=====  ==========  ============  =============  ==========================================
+M3     vertical    0.162 um      5.4 um         Channels only, ties the rails to M8
+M7     vertical    0.544 um      10.8 um        Whole die, joins the partitions' M6 straps
+M8     horizontal  2.0 um        10.8 um        Whole die
+M9     vertical    3.2 um        10.8 um        Whole die, fed by the bumps
+=====  ==========  ============  =============  ==========================================
+
+The channels' rails reach the M8 straps through the M3 straps. Each M3 strap
+rises to the M8 strap of its net through one stack of single-row via arrays, so
+that in the spine the stacks stand at two heights only, where the M8 straps
+cross it (section 4.3). M8 is at its maximum width, and at the 10.8 um pitch
+every 16 um bump pad covers at least one M9 strap of each net.
 
 The chip's bumps are assumed 50 um apart per rail, which gives about 30 bumps of
 each rail over the die. Each bump feeds the M9 straps under its 16 um pad at

@@ -39,7 +39,9 @@ proc register_clock_pins {} {
     return $pins
 }
 
-set trunk_cell BUFx12_ASAP7_75t_L
+# SLVT BUFx16f, as on the register tree: with LVT BUFx12 the pins were
+# reached at 439 ps, against 300
+set trunk_cell BUFx16f_ASAP7_75t_SL
 set clock_port [$block findBTerm clk]
 set clock_net [$clock_port getNet]
 set port_box [$clock_port getBBox]

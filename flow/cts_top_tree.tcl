@@ -36,6 +36,38 @@ foreach box $partition_boxes {
 }
 set spine_centre [expr {($south_top + $north_bottom) / 2}]
 
+# ------------------------------------------------------------------------------
+# Clock gates
+# ------------------------------------------------------------------------------
+# A gate that the placer left by its enable logic sat up to 150 um from its
+# registers, and its tap then lay in another eighth of the die. Each gate
+# moves to the centre of its registers, so that it joins their tap, and
+# takes the stronger SLVT cell, which saves about 20 ps below the tap.
+set gate_master [[ord::get_db] findMaster ICGx2_ASAP7_75t_SL]
+foreach gate [$block getInsts] {
+    if {![string match ICG* [[$gate getMaster] getName]]} continue
+    $gate swapMaster $gate_master
+    set output [[$gate findITerm GCLK] getNet]
+    if {$output eq "NULL"} continue
+    set count 0
+    set sum_x 0
+    set sum_y 0
+    foreach iterm [$output getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        lassign [[$iterm getInst] getLocation] x y
+        incr sum_x $x
+        incr sum_y $y
+        incr count
+    }
+    if {$count == 0} continue
+    $gate setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+    $gate setPlacementStatus PLACED
+}
+detailed_placement -max_displacement {400 200}
+
+# ------------------------------------------------------------------------------
+# Trunk
+# ------------------------------------------------------------------------------
 set clock_net [[$block findBTerm clk] getNet]
 set sinks {}
 foreach iterm [$clock_net getITerms] {
@@ -44,8 +76,9 @@ foreach iterm [$clock_net getITerms] {
     }
 }
 
-# Levels 0 to 3: centre, quarters, eighths, taps
-set trunk_cell BUFx12_ASAP7_75t_L
+# Levels 0 to 3: centre, quarters, eighths, taps. SLVT BUFx16f took the
+# taps from 440 to 400 ps.
+set trunk_cell BUFx16f_ASAP7_75t_SL
 set root [place_cell clk_tree_root $trunk_cell [expr {$width / 2}] $spine_centre]
 set root_net [odb::dbNet_create $block clk_tree_root_net]
 [$root findITerm Y] connect $root_net
@@ -86,6 +119,16 @@ foreach iterm $sinks {
 puts "cts: [llength $sinks] clk sinks on [llength $tap_nets] spine taps"
 detailed_placement -max_displacement {400 200}
 
+# The tree builder moved the taps up to 85 um toward their sinks, which
+# broke the trunk's equal wire lengths, so the trunk is held while it runs.
+set trunk {}
+foreach inst [$block getInsts] {
+    if {[string match clk_tree_* [$inst getName]]} {
+        $inst setPlacementStatus FIRM
+        lappend trunk $inst
+    }
+}
+
 # Local trees: the taps, every gate's output and reg_clk. The tree
 # builder looks the names up as given, so the gated nets, named after
 # their buses, are renamed first.
@@ -102,4 +145,10 @@ foreach inst [$block getInsts] {
     }
 }
 lappend local_nets [[[$block findBTerm reg_clk] getNet] getName]
-clock_tree_synthesis {*}$cts_options -clk_nets $local_nets
+# The local trees use SLVT buffers, as the trunk does
+set top_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
+clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_SL -buf_list $top_buffers \
+    -sink_clustering_enable -apply_ndr none -clk_nets $local_nets
+foreach inst $trunk {
+    $inst setPlacementStatus PLACED
+}

@@ -27,24 +27,30 @@ if {$design eq "kohuhu_rse"} {
             lappend cluster $inst
         }
     }
-    # Bypass gates: the cone from the second stage to the core_reset_n net
-    set net [$block findNet core_reset_n]
-    for {set depth 0} {$depth < 4 && $net ne "NULL"} {incr depth} {
-        set driver ""
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} {
+    # Bypass gates: the whole cone from the second stage to the core_reset_n
+    # net. Following one input of each gate left an inverter of the cone at
+    # the east end, and in_ready missed by 282 ps.
+    set nets [list [$block findNet core_reset_n]]
+    if {[lindex $nets 0] eq "NULL"} {
+        error "place_repair: core_reset_n net not found"
+    }
+    for {set depth 0} {$depth < 4 && [llength $nets]} {incr depth} {
+        set next {}
+        foreach net $nets {
+            foreach iterm [$net getITerms] {
+                if {![$iterm isOutputSignal]} continue
                 set driver [$iterm getInst]
+                if {[string match u_reset_pipeline.* [$driver getName]] || $driver in $cluster} continue
+                lappend cluster $driver
+                foreach input [$driver getITerms] {
+                    set input_net [$input getNet]
+                    if {[$input isInputSignal] && $input_net ne "NULL" && ![llength [$input_net getBTerms]]} {
+                        lappend next $input_net
+                    }
+                }
             }
         }
-        if {$driver eq "" || [string match u_reset_pipeline.* [$driver getName]]} break
-        lappend cluster $driver
-        set next "NULL"
-        foreach iterm [$driver getITerms] {
-            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && ![llength [[$iterm getNet] getBTerms]]} {
-                set next [$iterm getNet]
-            }
-        }
-        set net $next
+        set nets $next
     }
     if {[llength $cluster] < 3} {
         error "place_repair: reset synchronizer cluster has [llength $cluster] cells"

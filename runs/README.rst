@@ -34,6 +34,9 @@ routing.
    006b  top         global route        -224.2    -2,584.7    +12.3      27,791    n/a     36,723      0.45, figures after tree
    006c  top         routed, GDS         -863.2    -121,696.3  -172.8     n/a       20,154  36,723      trial, three router passes
    007   top         placed, repaired    +2.4      0           -9.6       49,038    n/a     20,610      voter by bytes, 12 um
+   008a  top         clock tree          +1.4      0           +17.6      n/a       n/a     26,199      column voter, 12 um
+   008b  top         global route        -994.6    -119,619    -184.4     38,054    n/a     26,199      after tree, 12 um
+   008c  top         routed, GDS         -786.0    -86,574     -192.7     n/a       13,669  26,199      three router passes, 12 um
    ====  ==========  ==================  ========  ==========  =========  ========  ======  ==========  ======================
 
 2 Pictures

@@ -1,0 +1,81 @@
+=======================================================
+008: column voter, spine grid and the top routed at 12 um
+=======================================================
+
+1 Changes
+=========
+
+Run 007 left a global-route overflow of 49,038 in the 12 um spine, around the
+voter, whose pair compares, counts and recency groups formed an all-to-all
+pattern across the three partition columns. The voter is now built by column
+(*Kohuhu-RSE Specification*, sections 2.1 and 4.3). Captures, slices, recency,
+counts and each partition's best way sit beside their partitions, compares
+between columns are made in the centre column, and each column keeps its own
+stage valids and clock gates. The first column build missed setup by up to
+227 ps after the tree on gate enables formed from all six ``match_valid``
+bits, which the column-local control removes. The bench, coverage and mutant
+checks pass, and three survivors of the first build got contest cases.
+
+The top's grid no longer ties the channel rails through M5 and M6 straps with
+a stack on every rail, which took a track near every rail on M4 and M6.
+Vertical M3 straps rise to M8 at two heights of the spine. M8 and M9 moved to
+a 10.8 um pitch, so that every bump pad covers a strap of each net, and all
+30 bumps of each rail now feed the grid (``make bumps``).
+
+The top's tree moves each clock gate to its registers and uses SLVT trunk and
+local buffers. The reset synchronizer's whole bypass cone is anchored, since
+an inverter left behind at the east end cost ``in_ready`` 282 ps.
+
+2 Results
+=========
+
+The table below compares the stages with run 007. All figures are from this
+run's logs and reports, with the flow of the commit that records this run.
+
+.. table:: Run 008 against run 007
+
+   ==========================================  ===============  ====================
+   Figure                                      Run 007          Run 008
+   ==========================================  ===============  ====================
+   Top cells, synthesized                      18,887           18,138
+   Placed setup / hold, ideal clocks           +2.4 / -9.6 ps   +0.7 / -9.9 ps
+   Clock leaf groups before balancing          514 to 825 ps    445 to 584 ps
+   Hold buffers after the tree                 6,183, stopped   4,128
+   Setup / hold after the tree                 not reached      +1.4 / +17.6 ps
+   Top registers / partition pins, mean        not reached      618 / 391 ps
+   Global-route overflow                       49,038 (placed)  38,054 (after tree)
+   Router markers after three passes           not reached      13,669
+   Setup / hold, extracted, dirty routing      not reached      -786 / -193 ps
+   ==========================================  ===============  ====================
+
+The router's lines::
+
+   [INFO DRT-0199]   Number of violations = 13669.
+   [INFO DRT-0267] cpu time = 05:52:35, elapsed time = 00:49:12
+
+The overflow still lies around the centre column, between x = 175 and 325 um,
+in the spine and in detours over partitions 1 and 4. The centre column holds
+the 192 compares between columns, which see all 24 slice bytes, beside the
+through traffic. The extracted timing rests on routes with shorts and
+detours, and the worst paths are long wires on the ``cfg_`` bus and on
+``scan_en`` to the clock gates (1.1 ns of slew).
+
+3 Placement start positions
+===========================
+
+The top's global placement starts every cell at the core's centre and stops
+at an overflow of 0.35, because it diverges later (GPL-0305). The legalizer
+then moved 384 of column 0's voter registers beside column 2. A trial in a
+scratch copy started each cell at its unit's place along the spine and left
+the rest unchanged: the placed top then routed globally with an overflow of
+26,020 against 28,771 from the centre start, with setup +2.2 ps at placement.
+That start is not yet in the flow.
+
+4 Not done
+==========
+
+The routed database of this run went through ``signoff run`` in both modes,
+and the summary is in ``signoff/pending``. Flat timing, the scan shift
+simulation and the four-state run were not run on it. The layout picture of
+this run was not drawn (the script gave an empty image), so
+``runs/img/top_route.png`` still shows run 006.

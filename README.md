@@ -26,7 +26,10 @@ top's routed figures come from commit `9ae81b7`, built as a trial with
 `TOP_CHANNEL=24 DROUTE_END_ITER=3` (run 006), since the top does not route in
 the specification's 12 um channels (run 004). Its partition is the same.
 The byte-serial voter's figures (run 007) come from commit `f6fb777`,
-through placement and a global route of the placed top.
+through placement and a global route of the placed top. The column voter's
+figures at 12 um (run 008) come from the commit that adds
+`runs/008-column-voter-12um-routed.rst`, built with `DROUTE_END_ITER=3`;
+the table below does not yet carry them.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -82,15 +85,14 @@ Closed:
 
 Open:
 
-* The top does not yet route in the 12 um channels that the requirements
-  set. With the voter of run 006 its nets after the tree held 603,000 um of
-  horizontal wire against 346,000 um of spine tracks. The voter now compares
-  the candidate IDs a byte a stage (latency 21 cycles), the top synthesizes
-  to 18,887 cells, and global routing of the placed top ends with an
-  overflow of 49,038 around the voter (run 007), still above what the spine
-  holds. At 12 um the clock-tree stage stops: hold repair reaches its buffer
-  limit (RSZ-0060), so `make final-top` does not complete at the default
-  floorplan.
+* The top does not yet route cleanly in the 12 um channels that the
+  requirements set. The voter is now built by partition column (run 008),
+  and the top goes through the whole flow at 12 um: the tree stage completes
+  (setup +1.4 ps, hold +17.6 ps, 4,128 hold buffers), global routing after
+  the tree ends with an overflow of 38,054 around the centre column, and
+  three router passes leave 13,669 markers. Extracted timing on that routing
+  reads -786 ps setup and -193 ps hold. The top's registers arrive at 618 ps
+  mean and the partition pins at 391 ps, against 500 to 590 and 300.
 * The routed top is a trial with 24 um channels and the earlier voter
   (run 006, commit `9ae81b7`), built with
   `TOP_CHANNEL=24 DROUTE_END_ITER=3`. Its detailed route stopped after three
