@@ -74,8 +74,9 @@ That start is not yet in the flow.
 4 Not done
 ==========
 
-The routed database of this run went through ``signoff run`` in both modes,
-and the summary is in ``signoff/pending``. Flat timing, the scan shift
-simulation and the four-state run were not run on it. The layout picture of
+A ``signoff run`` of the routed database in both modes was started, but
+its results are not recorded here and ``signoff/pending`` still holds the
+figures of run 006. Flat timing, the scan shift simulation and the four-state
+run were not run on it. The layout picture of
 this run was not drawn (the script gave an empty image), so
 ``runs/img/top_route.png`` still shows run 006.
