@@ -71,12 +71,26 @@ the rest unchanged: the placed top then routed globally with an overflow of
 26,020 against 28,771 from the centre start, with setup +2.2 ps at placement.
 That start is not yet in the flow.
 
-4 Not done
+4 Sign-off
 ==========
 
-A ``signoff run`` of the routed database in both modes was started, but
-its results are not recorded here and ``signoff/pending`` still holds the
-figures of run 006. Flat timing, the scan shift simulation and the four-state
-run were not run on it. The layout picture of
+``signoff run signoff/kohuhu_rse.toml`` on the routed database, both modes::
+
+   SIGNOFF FAIL kohuhu_rse (not signed off): 21 passed; failed: clocks, levels,
+   record; open: routing, ir, drc, lvs, slack, electrical
+
+The ``clocks`` check now passes, so its pending row of run 006 was removed
+(the failure is that row). ``levels`` failed because the partition's sign-off
+report predates the voter change in ``rtl/rse_voter.sv``, which the partition
+shares through ``design.json``. ``record`` compares against the trial of run
+006. Static IR drop fell from 11.9% to 4.07% on VDD and from 13.3% to 4.49% on
+VSS, still above the top's 1.5%. The open items and their figures are in
+``signoff/pending``.
+
+5 Not done
+==========
+
+Flat timing, the scan shift simulation and the four-state run were not run on
+this database. The layout picture of
 this run was not drawn (the script gave an empty image), so
 ``runs/img/top_route.png`` still shows run 006.

@@ -99,12 +99,13 @@ Open:
   passes with 20,154 markers around the voter, and its sign-off ends SIGNOFF
   FAIL with routing, DRC, LVS, slack, clocks, electrical and IR open
   (`signoff/pending`).
-* The top's static IR drop in the trial is 11.9% on VDD and 13.3% on VSS
-  against 1.5%; the cause is not yet analysed and the split of review
-  finding 7 is not revised.
-* The top's clock tree misses its arrivals and skew: top registers at 865 to
-  1,050 ps against 500 to 590, partition pins at 474 to 549 ps against 300,
-  and 338 ps of skew across the hierarchy (flat timing, run 006).
+* The top's static IR drop is 4.07% on VDD and 4.49% on VSS against 1.5%
+  (run 008, from 11.9% and 13.3% in the trial, once every bump fed the M9
+  straps); the split of review finding 7 is not revised.
+* The top's clock tree misses its arrivals: top registers at 618 ps mean
+  against 500 to 590, partition pins at 391 ps against 300 (run 008).
+  Sign-off's clock checks pass on run 008. Skew across the hierarchy was
+  338 ps in the trial (flat timing, run 006) and is not measured on run 008.
 * The partition's own clock targets are missed (311 ps insertion, 84.5 ps
   skew against 260 and 60), though sign-off's clock checks pass.
 * The top's `rtl` check rests five fingerprint registers on random cycles,
