@@ -325,6 +325,7 @@ module rse_voter
       logic [WAYS-1:0]                  entry_hit;
       logic [WAYS-1:0][ID_WIDTH-1:0]    entry_id;
       logic [WAYS-1:0][LOW_WIDTH-1:0]   slice_id_next;
+      logic [WAYS-1:0][SLICE_WIDTH-1:0] slice_id_top_next;
       logic [WAYS-1:0]                  slice_hit;
       logic [WAYS-1:0][SLICE_WIDTH-1:0] slice_id_top;
       logic [WAYS-1:0][LOW_WIDTH-1:0]   slice_id;
@@ -338,16 +339,15 @@ module rse_voter
         assign slice_id_next[way] = local_slice_shift ? {slice_id_top[way], slice_id[way][LOW_WIDTH-1:SLICE_WIDTH]}
                                                 : entry_id[way][LOW_WIDTH-1:0];
 
+        assign slice_id_top_next[way]            = entry_id[way][ID_WIDTH-1:LOW_WIDTH];
         assign column_byte[column][WAYS*row+way] = slice_id[way][SLICE_WIDTH-1:0];
       end
 
       assign column_hit[column][WAYS*row +: WAYS] = slice_hit;
 
       always_ff @(posedge local_slice_load_clk) begin
-        slice_hit <= entry_hit;
-        for (int way = 0; way < WAYS; way++) begin
-          slice_id_top[way] <= entry_id[way][ID_WIDTH-1:LOW_WIDTH];
-        end
+        slice_hit    <= entry_hit;
+        slice_id_top <= slice_id_top_next;
       end
 
       always_ff @(posedge local_slice_shift_clk) begin
@@ -493,14 +493,17 @@ module rse_voter
     end
 
     // A partition counts once, however many of its ways hold the base
-    always_comb begin
-      partner_match = '0;
-      for (int south = 0; south < WAYS; south++) begin
-        for (int north = 0; north < WAYS; north++) begin
-          partner_match[south]      = partner_match[south] | pair_match[south][north];
-          partner_match[WAYS+north] = partner_match[WAYS+north] | pair_match[south][north];
-        end
+    for (genvar way = 0; way < WAYS; way++) begin : gen_partner
+      logic [WAYS-1:0] south_match;
+      logic [WAYS-1:0] north_match;
+
+      for (genvar other = 0; other < WAYS; other++) begin : gen_other
+        assign south_match[other] = pair_match[way][other];
+        assign north_match[other] = pair_match[other][way];
       end
+
+      assign partner_match[way]      = |south_match;
+      assign partner_match[WAYS+way] = |north_match;
     end
 
     // ------------------------------------------------------------------------
@@ -536,31 +539,34 @@ module rse_voter
 
       // partition_match[c][e][d][r]: the partition in column d and row r holds
       // the base of entry e of column c
-      always_comb begin
-        partition_match = '0;
-        for (int first = 0; first < COLUMNS; first++) begin
-          for (int second = first + 1; second < COLUMNS; second++) begin
-            for (int low = 0; low < COLUMN_ENTRIES; low++) begin
-              for (int high = 0; high < COLUMN_ENTRIES; high++) begin
-                partition_match[first][low][second][high/WAYS] = partition_match[first][low][second][high/WAYS]
-                                                                 | cross_match[first+second-1][low][high];
-                partition_match[second][high][first][low/WAYS] = partition_match[second][high][first][low/WAYS]
-                                                                 | cross_match[first+second-1][low][high];
+      for (genvar target = 0; target < COLUMNS; target++) begin : gen_target
+        for (genvar entry = 0; entry < COLUMN_ENTRIES; entry++) begin : gen_entry
+          logic [COLUMNS*ROWS-1:0] votes;
+
+          for (genvar source = 0; source < COLUMNS; source++) begin : gen_source
+            for (genvar row = 0; row < ROWS; row++) begin : gen_row
+              logic [WAYS-1:0] way_match;
+
+              for (genvar way = 0; way < WAYS; way++) begin : gen_way
+                if (target < source) begin : gen_later
+                  assign way_match[way] = cross_match[target+source-1][entry][WAYS*row+way];
+                end else if (target > source) begin : gen_earlier
+                  assign way_match[way] = cross_match[target+source-1][WAYS*row+way][entry];
+                end else begin : gen_own
+                  assign way_match[way] = 1'b0;
+                end
               end
+
+              assign partition_match[target][entry][source][row] = |way_match;
             end
           end
-        end
-      end
 
-      always_comb begin
-        partial_count = '0;
-        for (int target = 0; target < COLUMNS; target++) begin
-          for (int entry = 0; entry < COLUMN_ENTRIES; entry++) begin
-            for (int source = 0; source < COLUMNS; source++) begin
-              for (int row = 0; row < ROWS; row++) begin
-                partial_count[target][entry] = partial_count[target][entry]
-                                             + {2'd0, partition_match[target][entry][source][row]};
-              end
+          assign votes = partition_match[target][entry];
+
+          always_comb begin
+            partial_count[target][entry] = '0;
+            for (int index = 0; index < COLUMNS * ROWS; index++) begin
+              partial_count[target][entry] = partial_count[target][entry] + {2'd0, votes[index]};
             end
           end
         end
