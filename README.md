@@ -27,9 +27,8 @@ top's routed figures come from commit `9ae81b7`, built as a trial with
 the specification's 12 um channels (run 004). Its partition is the same.
 The byte-serial voter's figures (run 007) come from commit `f6fb777`,
 through placement and a global route of the placed top. The column voter's
-figures at 12 um (run 008) come from the commit that adds
-`runs/008-column-voter-12um-routed.rst`, built with `DROUTE_END_ITER=3`;
-the table below does not yet carry them.
+figures at 12 um (run 008) come from commit `e02e457`, built with
+`DROUTE_END_ITER=3`.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -40,17 +39,17 @@ the table below does not yet carry them.
 | Partition skew | 60 ps at most | 84.5 ps (missed); sign-off's port skew passes | run 003d, `make targets` |
 | Partition cells | about 26,000 | 19,643 synthesized, 25,134 routed | run 003d |
 | Partition utilization | 53% at the start of placement | 52.8% | floorplan report |
-| SLVT share per level | 25% at most | partition 0%, top 0.7% | runs 003d, 006c |
-| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL: 15 checks pass, routing, DRC, LVS, slack, clocks, electrical and IR open (trial); levels passes once the partition is run again | run 006c |
-| Top channels | 12 um at most | 12 um does not route (overflow 789,208); the trial has 24 um (missed) | runs 004c, 006 |
-| Top cells | about 15,000 (sign-off ceiling 30,000 on synthesized cells) | 18,887 synthesized, 20,610 placed (byte-serial voter); 36,723 routed in the trial | runs 006c, 007 |
-| Top timing | 0.952 ns at SS | setup -863 ps at SS, hold -173 ps at FF (sign-off, extracted, trial) | run 006c |
-| Top routing | no violations | 20,154 router markers after three passes (trial) | run 006c |
-| Top IR drop | 1.5% per rail | 11.9% on VDD, 13.3% on VSS (trial, missed) | run 006c |
+| SLVT share per level | 25% at most | partition 0%, top 4.4% | runs 003d, 008b |
+| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL: 21 checks pass; routing, DRC, LVS, slack, electrical and IR open; levels and record failed (partition report older than the voter change, trial figures recorded) | run 008c |
+| Top channels | 12 um at most | 12 um, global overflow 38,054 after the tree (missed: routing not clean) | run 008b |
+| Top cells | about 15,000 (sign-off ceiling 30,000 on synthesized cells) | 18,138 synthesized, 26,199 after the tree (column voter) | run 008 |
+| Top timing | 0.952 ns at SS | setup -786 ps at SS, hold -193 ps at FF (sign-off, extracted, unfinished routing) | run 008c |
+| Top routing | no violations | 13,669 router markers after three passes at 12 um | run 008c |
+| Top IR drop | 1.5% per rail | 4.07% on VDD, 4.49% on VSS (missed) | run 008c |
 | Top power | none | 269 mW at TT | run 006c |
-| Partition clk pins | 300 ps within 10 ps | 474 to 549 ps (missed) | run 006c, `report_targets.tcl` |
-| Top register arrival | 500 to 590 ps, 595 ps at most | 865 to 1,050 ps, 878 ps mean (missed) | run 006c, `report_targets.tcl` |
-| Skew across the hierarchy | 100 ps | 338 ps at SS, 264 ps at FF (missed) | run 006c, flat timing |
+| Partition clk pins | 300 ps within 10 ps | 391 ps mean (missed) | run 008a, tree log |
+| Top register arrival | 500 to 590 ps, 595 ps at most | 618 ps mean (missed) | run 008a, tree log |
+| Skew across the hierarchy | 100 ps | 338 ps at SS, 264 ps at FF (missed, trial; not run on run 008) | run 006c, flat timing |
 | Throughput | 2 bytes per cycle | 2.0 | bench, `+test=workload` |
 | Latency, last byte in to result out | 22 cycles at most | 21 (19 before the byte-serial voter) | bench, `+test=workload` |
 | Mutants caught | 85% of 30, 70% of 20 in control | pass at both levels; one survivor at the top, equivalent at the ports (specification, section 7) | sign-off `mutants` |
