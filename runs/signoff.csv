@@ -15,7 +15,7 @@ kohuhu_rse,synth_cells,25809
 kohuhu_rse,timed_endpoints,17441
 kohuhu_rse,wire_length_um,524832
 rse_partition,bench_bytes_per_cycle,2
-rse_partition,bench_latency_cycles,19
+rse_partition,bench_latency_cycles,21
 rse_partition,cell_area_um2,3656.26
 rse_partition,core_area_um2,11267.4
 rse_partition,die_area_um2,12256.5
@@ -23,7 +23,7 @@ rse_partition,excepted_endpoints,0
 rse_partition,exceptions,2
 rse_partition,hold_slack_ns,0.010202
 rse_partition,period_ns,0.952
-rse_partition,power_mw,43.7274
+rse_partition,power_mw,43.7265
 rse_partition,setup_slack_ns,0.002698
 rse_partition,synth_cells,19643
 rse_partition,timed_endpoints,12198
