@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # ==============================================================================
-# selftest.sh: top-level bench on register port faults
+# selftest.sh: top-level bench on register port and match faults
 # ==============================================================================
 set -uo pipefail
 
@@ -32,7 +32,8 @@ for tool in verilator python3 timeout; do
   command -v "$tool" > /dev/null || fail "$tool not found"
 done
 cases=tests/cases
-for file in design.json "$cases/register_port_faults.sv" "$cases/rse_register_port_core_reset_ack.sv"; do
+for file in design.json "$cases/register_port_faults.sv" "$cases/match_valid_fault.sv" \
+    "$cases/rse_register_port_core_reset_ack.sv"; do
   [ -f "$file" ] || fail "$file not found"
 done
 mkdir -p "$work" || fail "cannot create $work"
@@ -62,7 +63,7 @@ print("\n".join(files + design["bench"]["files"]))' "$port")
   [ -x "$work/$name/sim" ] || fail "build $name gave no simulator"
 }
 
-build faults rtl/rse_register_port.sv "$cases/register_port_faults.sv"
+build faults rtl/rse_register_port.sv "$cases/register_port_faults.sv" "$cases/match_valid_fault.sv"
 build old "$cases/rse_register_port_core_reset_ack.sv"
 
 # ==============================================================================
@@ -118,6 +119,7 @@ check() {
 # Fault module bound in, but no fault selected
 check quiet_held faults "+test=held +seed=11"
 check quiet_race faults "+test=race +seed=12"
+check quiet_overflow faults "+test=overflow +seed=4"
 
 # Faults on reg_ack
 check rise_in_reset faults "+test=race +seed=12 +fault=rise_in_reset" \
@@ -149,6 +151,10 @@ check rdata_mixed_race faults "+test=race +seed=12 +fault=rdata_mixed" \
   "raced by rst_n [0-9.]+ ns after the request, performed after it: returned [0-9a-f]{4}0000"
 check rdata_mixed_transfer faults "+test=transfer +reset=core +seed=7 +fault=rdata_mixed" \
   "interrupted read of [0-9a-f]{2} performed after the reset returned [0-9a-f]{4}0000"
+
+# Partition 4 out of step with the others for one cycle
+check match_valid_skew faults "+test=overflow +seed=4 +partition_fault=match_valid_skew" \
+  "cycle [0-9]+: match_valid 101111 differs between partitions"
 
 # Too few points to reach both outcomes
 check held_points faults "+test=held +seed=11 +points=1" \
