@@ -188,7 +188,7 @@ check-top: $(T)/5_2_place.odb
 # ------------------------------------------------------------------------------
 # Own checks on the routed levels
 # ------------------------------------------------------------------------------
-.PHONY: scan-shift flat-timing targets own-checks
+.PHONY: scan-shift flat-timing targets fourstate-netlist own-checks
 
 scan-shift: $(P)/8_final.odb $(T)/8_final.odb
 	tests/scan/run.sh rse_partition
@@ -201,15 +201,22 @@ targets: $(P)/8_final.odb $(T)/8_final.odb
 	STAGE=8_final DESIGN=$(PARTITION) $(OPENROAD) -log $(P)/logs/targets.log flow/report_targets.tcl
 	STAGE=8_final DESIGN=$(TOP) $(OPENROAD) -log $(T)/logs/targets.log flow/report_targets.tcl
 
-own-checks: scan-shift flat-timing targets fourstate
+# Four-state reset runs on the routed netlists, with the cell models of the
+# scan shift run
+fourstate-netlist: scan-shift
+	tests/fourstate/run.sh --level kohuhu_rse tests/fourstate/kohuhu_rse_netlist.list
+	tests/fourstate/run.sh --level rse_partition tests/fourstate/rse_partition_netlist.list
+
+own-checks: scan-shift flat-timing targets fourstate fourstate-netlist
 
 # ------------------------------------------------------------------------------
 # Pictures and continuous integration
 # ------------------------------------------------------------------------------
-# A DEF of each routed level, drawn by KLayout
+# A DEF of each routed level, drawn by KLayout with its cells, its blocks and
+# its global-route overflow
 images: $(P)/8_final.odb $(T)/8_final.odb
 	$(PYTHON_EXE) flow/image.py $(PARTITION) 8_final runs/img/partition_route.png
-	$(PYTHON_EXE) flow/image.py $(TOP) 8_final runs/img/top_route.png
+	$(PYTHON_EXE) flow/image.py $(TOP) 8_final runs/img/top_route.png $(T)/reports/7_1_congestion.rpt
 
 # The partition through placement, then its floorplan, scan and constraint
 # checks, which must also fail on a partition with known faults

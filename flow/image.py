@@ -3,12 +3,14 @@
 # ==============================================================================
 
 import os
+import re
 import sys
 
 import klayout.db as db
 import klayout.lay as lay
 
 design, stage, image = sys.argv[1:4]
+congestion = sys.argv[4] if len(sys.argv) > 4 else None
 platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7", "lef")
 
 # Views
@@ -22,39 +24,54 @@ if design == "kohuhu_rse":
 options = db.LoadLayoutOptions()
 options.lefdef_config.lef_files = lefs
 options.lefdef_config.macro_resolution_mode = 1
+layout = db.Layout()
+layout.read(f"build/{design}/{stage}.def", options)
+top = layout.top_cell()
 
-# Die outline, cell pins on M1 (placement density), macro blockages and the
-# ports. Supply straps are left out, as they hide the placement.
-shown = {
-    (31, 0): "#000000",
-    (12, 2): "#3060c0",
-    (18, 3): "#c04040",
-    (20, 2): "#20a020",
-    (18, 2): "#20a020",
-}
+# Picture layers
+# Cells are drawn as their outlines, without fill, decap and tap cells,
+# whose rails would cover every row, and without the grid's via cells.
+outline = layout.layer(1000, 0)
+logic = layout.layer(1001, 0)
+blocks = layout.layer(1002, 0)
+overflow = layout.layer(1003, 0)
+top.shapes(outline).insert(top.bbox())
+standard = re.compile(r"_ASAP7_75t_(L|R|SL)$")
+skipped = re.compile(r"^(FILLER|DECAP|TAPCELL)")
+for instance in top.each_inst():
+    name = instance.cell.name
+    if name in ("fakeram_256x64", "rse_partition"):
+        top.shapes(blocks).insert(instance.bbox())
+    elif standard.search(name) and not skipped.match(name):
+        top.shapes(logic).insert(instance.bbox())
+
+# Global-route overflow, one box for each congested cell of the grid
+entry = re.compile(r"capacity:\d+ usage:\d+ overflow:\d+\s*\n\s*bbox = \(([\d.]+), ([\d.]+)\) - \(([\d.]+), ([\d.]+)\)")
+if congestion:
+    with open(congestion) as stream:
+        for match in entry.finditer(stream.read()):
+            x0, y0, x1, y1 = (float(value) / layout.dbu for value in match.groups())
+            top.shapes(overflow).insert(db.Box(int(x0), int(y0), int(x1), int(y1)))
 
 view = lay.LayoutView()
 view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
 view.set_config("text-visible", "false")
-view.load_layout(f"build/{design}/{stage}.def", options, False)
+index = view.show_layout(layout, False)
 view.max_hier()
 view.clear_layers()
-layout = view.cellview(0).layout()
-for index in layout.layer_indexes():
-    info = layout.get_info(index)
-    colour = shown.get((info.layer, info.datatype))
-    if colour is None:
-        continue
+for layer, colour, pattern in ((outline, "#000000", 1), (blocks, "#c8c8c8", 0),
+                               (logic, "#3060c0", 0), (overflow, "#d02020", 0)):
+    info = layout.get_info(layer)
     properties = lay.LayerPropertiesNode()
-    properties.source = f"{info.layer}/{info.datatype}@1"
+    properties.source = f"{info.layer}/{info.datatype}@{index + 1}"
     properties.fill_color = int(colour[1:], 16)
     properties.frame_color = int(colour[1:], 16)
-    properties.dither_pattern = {31: 1, 18: 0, 20: 0}.get(info.layer, 5)
+    properties.dither_pattern = pattern
     view.insert_layer(view.end_layers(), properties)
 view.zoom_fit()
 
 width = 900
-box = layout.top_cell().bbox()
+box = top.bbox()
 height = max(1, int(width * box.height() / box.width()))
 view.save_image(image, width, height)

@@ -121,7 +121,9 @@ defines=()
 if [ -n "$list" ]; then
   [ -f "$list" ] || fail "file list $list_argument not found"
   mapfile -t sources < <(grep -v -e '^[[:space:]]*#' -e '^[[:space:]]*$' "$list")
-  defines=(-DNETLIST)
+  # The cell models' specify blocks hold only zero delays and edge-sensitive
+  # ifnone paths, which Icarus does not support, so they are compiled out.
+  defines=(-DNETLIST -gno-specify)
 else
   [ -f "$design" ] || fail "$design not found"
   mapfile -t sources < <(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' "$design")
@@ -135,7 +137,10 @@ iverilog -g2012 "${defines[@]}" "${roots[@]}" -o "$work/fourstate.vvp" \
 
 # Icarus only widens the sensitivity of an always_comb with a constant part
 # select, which cannot change its result. Every other "sorry" is fatal.
-if grep -i 'sorry' "$work/compile.log" | grep -v 'constant selects in always_\* processes'; then
+# A netlist's specify paths are compiled out, so their message is expected.
+accepted=(-e 'constant selects in always_\* processes')
+[ -z "$list" ] || accepted+=(-e 'ifnone with an edge-sensitive path')
+if grep -i 'sorry' "$work/compile.log" | grep -v "${accepted[@]}"; then
   fail "construct not supported by iverilog"
 fi
 
