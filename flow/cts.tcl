@@ -332,9 +332,17 @@ report_clock_skew -digits 1 > $report_dir/6_cts_skew_before_repair.txt
 # The gates' clones share their enable nets, whose slew then exceeded the
 # kit's 320 ps, by 7 ps after routing with no margin; hold has 20 ps of
 # margin, since the SRAM inputs missed hold by 6 ps at sign-off with 10.
+# The top has no SRAM of its own and keeps 10 ps. Its hold repair may use
+# the kit's delay cells, which the platform bars with its *xp* cells: with
+# BUFx2 alone the voter's register-to-register paths took 4,128 buffers.
+set hold_margin 20
+if {$design eq "kohuhu_rse"} {
+    set hold_margin 10
+    unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}]
+}
 repair_design -slew_margin 10
 repair_timing -setup -setup_margin 0 -repair_tns 100
-repair_timing -hold -hold_margin 20 -setup_margin 0
+repair_timing -hold -hold_margin $hold_margin -setup_margin 0
 detailed_placement -max_displacement {400 200}
 optimize_mirroring
 check_placement -verbose

@@ -115,7 +115,18 @@ foreach iterm $sinks {
     $iterm disconnect
     $iterm connect [lindex $parents $tap 0]
 }
-[$root findITerm A] connect $clock_net
+
+# The clk port drove 260 um of wire to the root itself, 81 ps at SS through
+# the port's driving cell. A buffer at the port takes that wire, and the
+# port's own net reaches only the buffers beside it.
+set dbu [$block getDbUnitsPerMicron]
+set port_box [[$block findBTerm clk] getBBox]
+set port_buffer [place_cell clk_tree_port $trunk_cell \
+    [expr {[$port_box xMax] + 2 * $dbu}] [expr {[$port_box yMin] + $dbu}]]
+[$port_buffer findITerm A] connect $clock_net
+set port_net [odb::dbNet_create $block clk_tree_port_net]
+[$port_buffer findITerm Y] connect $port_net
+[$root findITerm A] connect $port_net
 puts "cts: [llength $sinks] clk sinks on [llength $tap_nets] spine taps"
 detailed_placement -max_displacement {400 200}
 
