@@ -1947,30 +1947,3 @@ module kohuhu_rse_tb;
   endtask
 
 endmodule
-
-// ============================================================================
-// Partition match alignment
-// ============================================================================
-
-// Each voter column takes its stage valids from its own two partitions, so
-// match_valid must be equal in all six. An unknown bit is reported as well.
-// The checker is bound into the voter, so it is part of the RTL runs only:
-// the gate-level runs read a flattened netlist without that module.
-module kohuhu_rse_match_alignment (
-  input logic       clk,
-  input logic [5:0] match_valid
-);
-
-  always @(posedge clk) begin
-    if (kohuhu_rse_tb.checks_armed && kohuhu_rse_tb.rst_n
-        && match_valid !== '0 && match_valid !== '1) begin
-      kohuhu_rse_tb.fail($sformatf("match_valid %b differs between partitions", match_valid));
-    end
-  end
-
-endmodule
-
-bind rse_voter kohuhu_rse_match_alignment u_match_alignment (
-  .clk         (clk),
-  .match_valid (match_valid)
-);

@@ -32,8 +32,8 @@ for tool in verilator python3 timeout; do
   command -v "$tool" > /dev/null || fail "$tool not found"
 done
 cases=tests/cases
-for file in design.json "$cases/register_port_faults.sv" "$cases/match_valid_fault.sv" \
-    "$cases/rse_register_port_core_reset_ack.sv"; do
+for file in design.json tests/bench/match_alignment.sv "$cases/register_port_faults.sv" \
+    "$cases/match_valid_fault.sv" "$cases/rse_register_port_core_reset_ack.sv"; do
   [ -f "$file" ] || fail "$file not found"
 done
 mkdir -p "$work" || fail "cannot create $work"
@@ -63,7 +63,8 @@ print("\n".join(files + design["bench"]["files"]))' "$port")
   [ -x "$work/$name/sim" ] || fail "build $name gave no simulator"
 }
 
-build faults rtl/rse_register_port.sv "$cases/register_port_faults.sv" "$cases/match_valid_fault.sv"
+build faults rtl/rse_register_port.sv tests/bench/match_alignment.sv \
+  "$cases/register_port_faults.sv" "$cases/match_valid_fault.sv"
 build old "$cases/rse_register_port_core_reset_ack.sv"
 
 # ==============================================================================
@@ -120,6 +121,15 @@ check() {
 check quiet_held faults "+test=held +seed=11"
 check quiet_race faults "+test=race +seed=12"
 check quiet_overflow faults "+test=overflow +seed=4"
+
+# The sign-off bench's runs, with the match alignment check bound into the
+# voter
+index=0
+while IFS= read -r plusargs; do
+  check "bench_$index" faults "$plusargs"
+  index=$((index + 1))
+done < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))')
+[ "$index" -gt 0 ] || fail "no bench runs in design.json"
 
 # Faults on reg_ack
 check rise_in_reset faults "+test=race +seed=12 +fault=rise_in_reset" \
