@@ -126,11 +126,39 @@ register transfer run also takes ``+reset=KIND``.
 |     |                                              |          | acknowledged is performed again after the    |                                    |
 |     |                                              |          | reset (*Kohuhu-RSE Interface*, section 8.1). |                                    |
 +-----+----------------------------------------------+----------+----------------------------------------------+------------------------------------+
+| 15  | The first column build of the voter formed   | serious  | Each column takes its stage valids and gates | Tree stage of run 008 (setup       |
+|     | its stage valids and clock-gate enables once |          | from its own two partitions'                 | +1.4 ps). A check bound into the   |
+|     | from all six ``match_valid`` bits and drove  |          | ``match_valid`` (*Kohuhu-RSE Specification*, | voter that all six bits agree, in  |
+|     | them to gates in all three columns. After    |          | section 2.1). This relies on all six         | the twelve bench runs of           |
+|     | the top's tree the enables missed setup by   |          | partitions raising ``match_valid`` in the    | ``tests/bench/selftest.sh``, seen  |
+|     | up to 227 ps.                                |          | same cycles, which is checked on every edge. | to fail on                         |
+|     |                                              |          | The copies carry ``keep``, because synthesis | ``match_valid_fault.sv``. Three    |
+|     |                                              |          | merges equal registers.                      | copies of each column control      |
+|     |                                              |          |                                              | register in the synthesized top.   |
++-----+----------------------------------------------+----------+----------------------------------------------+------------------------------------+
+| 16  | With the voter split by column, a fault in   | serious  | The contest case plants bases that one       | ``+test=contest``. Sign-off's      |
+|     | one column's slice, compare or count logic   |          | column's logic alone decides. Its generator  | mutants check.                     |
+|     | changes a result only for a base that this   |          | refuses to write the case unless each of 36  |                                    |
+|     | column alone decides. The contest case held  |          | modelled voter faults changes a result       |                                    |
+|     | no such base, and three mutants of the first |          | (*Testbench case files*, section 4).         |                                    |
+|     | column build survived.                       |          |                                              |                                    |
++-----+----------------------------------------------+----------+----------------------------------------------+------------------------------------+
+| 17  | The top's grid tied every channel rail to M8 | serious  | Vertical M3 straps tie the rails to M8 at    | Spine cut count (*Kohuhu-RSE       |
+|     | through M5 and M6 straps with a via stack on |          | two heights of the spine, and M8 and M9 run  | Specification*, section 4.3).      |
+|     | each rail. The stacks took a track near      |          | at a 10.8 um pitch, so that every bump pad   | Sign-off's ``ir`` check with the   |
+|     | every rail on M4 and M6, which put cuts B    |          | covers a strap of each net (*Kohuhu-RSE      | bump feed model (run 008).         |
+|     | and C of the spine at 62.5% and 63.8% of     |          | Specification*, sections 4.3 and 5.1).       |                                    |
+|     | their tracks, and the static drop with the   |          |                                              |                                    |
+|     | bump feed model was 11.9% on VDD and 13.3%   |          |                                              |                                    |
+|     | on VSS (run 006).                            |          |                                              |                                    |
++-----+----------------------------------------------+----------+----------------------------------------------+------------------------------------+
 
 Findings 12 to 14 come from a second reading of the plan, after the first
 pass through the flow. Findings 12 and 14 were already handled by the
 constraints and the design. Finding 13 was not, and the register port was
-changed for it.
+changed for it. Findings 15 to 17 come from the review of two changes of the
+architecture, the voter built by partition column and the top's grid, with
+the cases worked through the first build of each (runs 007 and 008).
 
 The review found the following sound in the same cases: the two-byte Rabin
 update in one cycle, the read at edge 11 and write at edge 13 without a bypass,
@@ -145,24 +173,27 @@ budgets with uncertainty and OCV.
 ========
 
 The testbench runs named in the table exist and pass, and the four-state
-Icarus runs of both levels (``tests/fourstate/run.sh --all``) pass. Finding
-10 is covered by the scan shift simulation (``tests/scan/run.sh``), which
-shifts through every chain of both levels with ``test_mode`` at 1 and both
-resets held released, and passes at the partition's routed netlist and the
-top's placed netlist. Finding 6 is confirmed, and more widely than the
-review found: in 12 um channels the top's nets after the tree held 603,000 um of
-horizontal wire against 346,000 um of spine tracks, and global routing ends
-with an overflow of 789,208 (runs 004 and 006). A trial with 24 um channels
-routes, with 20,154 router markers left around the voter (run 006). The fix
-that the table gives is not enough. The voter now compares the IDs a byte a
-stage, and the placed top at 12 um routes globally with an overflow of
-49,038 (run 007), which is still not enough. Finding 7 has its first figure, on that trial:
-11.9% of static drop on VDD and 13.3% on VSS, against the top's 1.5%, worst
-at the partitions' supply. Its cause is not analysed yet, and the split is
-not revised. Finding 8 is measured but not met: the flat timing script on
-the routed trial reads 338 ps of skew across the hierarchy at SS. Finding
-12 is checked by sign-off's port timing on the trial, where only
-``out_valid`` misses its output budget, by 7.3 ps, from the reset
-synchronizer's gate. A change of
-the architecture after this point is reviewed in the same way, and its
-findings are added to the table above.
+Icarus runs of both levels (``tests/fourstate/run.sh --all``) pass, on the
+RTL and on the routed netlists of run 008. Finding 10 is covered by the scan
+shift simulation (``tests/scan/run.sh``), which shifts through every chain
+of both levels with ``test_mode`` at 1 and both resets held released, and
+passes on the routed netlists of both levels.
+
+Finding 6 is confirmed, and more widely than the review found. In 12 um
+channels the top's nets after the tree held 603,000 um of horizontal wire
+against 346,000 um of spine tracks, and global routing ended with an
+overflow of 789,208 (run 004). The byte-serial voter (run 007) and the
+voter built by column (run 008, findings 15 and 16) brought the overflow
+after the tree to 38,054, and it was 40,088 in run 009, still around the
+centre column (*Kohuhu-RSE Specification*, section 1.4). The fix that the table
+gives is not enough.
+
+Finding 7 is measured and not met. With every bump feeding the M9 straps
+under its pad (finding 17), the static drop of run 008 is 4.07% on VDD and
+4.49% on VSS, worst inside partitions 1 and 2 between their SRAM pairs, against 2%
+for both levels together. A new split of the 2% cannot cover that, so the
+split is not revised yet. Finding 8 is measured and not met: the flat
+timing script on run 008 reads 348.7 ps of skew across the hierarchy at SS
+and 253.5 ps at FF. Finding 12 is checked by sign-off's port timing. A
+change of the architecture after this point is reviewed in the same way,
+and its findings are added to the table above.

@@ -56,10 +56,10 @@ addresses and reset coefficients. The top instantiates it with no parameter
 override. The top holds the input stage, the fingerprint, the broadcast and
 return pipelines, the voter, the result queue and the register port.
 
-Trial synthesis of the top, with the partitions as black boxes, gives about
-21,100 cells, of which about 18,400 are in the voter. This is a trial result
-against the planned 15,000 cells and does not change the plan. The
-specification's ceiling for the top is 30,000 cells.
+Synthesis of the top with the voter built by column, the partitions as black
+boxes, gives 18,330 cells (run 009), against the planned 15,000. The figure
+does not change the plan. The specification's ceiling for the top is 30,000
+synthesized cells.
 
 1.3 Transforms
 --------------
@@ -87,35 +87,31 @@ Four transforms come nearest the planned 26,000 cells per partition, so
 1.4 RTL freeze
 --------------
 
-The RTL is not frozen yet. Its last two changes are the byte-serial voter
-described below and a change in the register port: the
-``reg_clk`` side now lowers its request once it takes the acknowledge and holds
-``reg_ack`` until ``reg_req`` falls, so that a core reset never repeats an
-acknowledged access (*Kohuhu-RSE Interface*, sections 6.1 and 8.1, and finding
-13 of the design review). The change before it gave the core reset three
-registered local copies, one for each region of the spine (section 3.3), from
-the placed top's timing report.
+The RTL is not frozen yet. Its last changes are the voter built by partition
+column (section 2.1, findings 15 and 16 of the design review), the
+byte-serial voter before it, and the register port change of finding 13
+(*Kohuhu-RSE Interface*, sections 6.1 and 8.1).
 
 The first pass through the flow found that the top's logic did not fit the
-12 um channels that the requirements allow. Its clock-tree database (run 004)
-held 603,000 um of horizontal wire by half-perimeter, against 346,000 um of
-horizontal tracks in the spine (681 usable tracks over 508 um, section 4.3),
-and global routing ended with an overflow of 789,208. The voter held 19,242
-of the top's 25,815 synthesized cells, and it carried all 24 bits of each of
-its 24 candidate IDs to the 240 compares and 24 recency subtracts. With 24 um
-channels, which the requirements do not allow, the same logic routed
-globally with an overflow of 27,791 and left 20,154 markers after three
-passes of detailed routing (run 006).
+12 um channels that the requirements allow. Global routing of its tree
+stage ended with an overflow of 789,208 (run 004), and with 24 um channels,
+which the requirements do not allow, three router passes left 20,154
+markers (run 006). The byte-serial voter brought the overflow of the placed
+top to 49,038 (run 007). The voter built by column brought it to 38,054
+after the tree, and three router passes then left 13,669 markers (run 008).
+Delay cells for the top's hold repair cut its hold buffers from 4,128 to
+1,034, and start positions for its cells were tried, but the overflow stayed
+at 40,088, with 24,475 markers after three passes (run 009).
 
-The voter therefore compares the IDs one byte a stage over three stages,
-which the three cycles between chunk ends allow, and the latency grows from
-19 to 21 cycles (section 2). The top synthesizes to 18,887 cells, and in
-12 um channels its placed nets hold 257,000 um of horizontal wire. Global
-routing of the placed top, before its tree, ends with an overflow of 49,038
-around the voter (run 007). That is still above the 208,000 um that a 60%
-share of the spine allows, so the top's logic and its arrangement along the
-spine need a further change before the freeze is declared. Coverage is
-already part of CI.
+The remaining overflow lies in the centre column's stretch of the spine.
+About 600 nets cross each vertical cut there at placement, against the 379
+and 386 that section 4.3 counts at cuts B and C, because the compares
+between columns, column 1's own voter logic and the inputs of stage 20 are
+placed there beside the through traffic. Fencing each column's logic into
+its own column raised the overflow to 190,895 (run 009b). The freeze
+therefore waits for a change that takes wires out of the centre column's
+spine, in the arrangement of the voter or in the traffic along the spine,
+and for a top that routes at 12 um with it. Coverage is already part of CI.
 
 
 2 Pipeline

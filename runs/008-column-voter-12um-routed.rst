@@ -1,6 +1,6 @@
-=======================================================
+=========================================================
 008: column voter, spine grid and the top routed at 12 um
-=======================================================
+=========================================================
 
 1 Changes
 =========
@@ -87,10 +87,45 @@ shares through ``design.json``. ``record`` compares against the trial of run
 VSS, still above the top's 1.5%. The open items and their figures are in
 ``signoff/pending``.
 
-5 Not done
+5 Own checks on the routed database
+===================================
+
+The project's own checks ran later on this run's routed top and the
+partition's routed netlist, with the scripts named below.
+
+.. table:: Flat timing of run 008 (``tests/flat/run.sh ss ff``)
+
+   =======================================  ===============  ===============
+   Figure                                   SS (setup)       FF (hold)
+   =======================================  ===============  ===============
+   Cells, top and six instances             177,027          177,027
+   Worst slack, whole design                -1,444.3 ps      -195.0 ps
+   Worst slack, top registers               -634.0 ps        +4.8 ps
+   Worst slack, top outputs                 +141.4 ps        -94.9 ps
+   Worst boundary slack, instances 0 to 5   -1,444.3 ps      -195.0 ps
+   Worst slack inside each instance         +3.2 ps          +11.0 ps
+   Skew inside each instance                57.3 ps          38.6 ps
+   Skew of the top's clk registers          100.4 ps         50.9 ps
+   Skew across the hierarchy                348.7 ps         253.5 ps
+   =======================================  ===============  ===============
+
+The worst setup path runs from ``u_control.cfg_wdata[14]`` into
+``u_partition_0``, 2.2 ns of it on one inverter's net, which the unfinished
+route took around the centre column. Sign-off reads the same path through
+the partition's timing view and reports -786 ps. Every net was annotated
+from the extracted parasitics.
+
+``tests/scan/run.sh kohuhu_rse`` flushed a pattern through the top's nine
+chains (eight of 2,648 to 2,650 cells through the partitions, and the
+register-port chain of 75) and reported ``SCAN PASS``.
+
+The four-state reset run on the routed netlists, with the cell models of the
+scan run (``make fourstate-netlist``), reported ``FOURSTATE PASS`` for the
+top and for the partition. No control output was unknown after reset.
+
+6 Not done
 ==========
 
-Flat timing, the scan shift simulation and the four-state run were not run on
-this database. The layout picture of
-this run was not drawn (the script gave an empty image), so
-``runs/img/top_route.png`` still shows run 006.
+The layout picture of this run showed only the fill and the partitions, as
+fill covers every row. ``flow/image.py`` now leaves fill, decap and taps
+out, and ``runs/img/top_route.png`` shows run 009.

@@ -37,6 +37,12 @@ routing.
    008a  top         clock tree          +1.4      0           +17.6      n/a       n/a     26,199      column voter, 12 um
    008b  top         global route        -994.6    -119,619    -184.4     38,054    n/a     26,199      after tree, 12 um
    008c  top         routed, GDS         -786.0    -86,574     -192.7     n/a       13,669  26,199      three router passes, 12 um
+   009a  top         global route        -37.7     -185.0      +7.6       49,642    n/a     26,305      seeds, after tree
+   009b  top         global route        n/a       n/a         n/a        190,895   n/a     n/a         fences
+   009c  top         global route        -181.7    -3,242.0    -27.3      211,296   n/a     26,797      fences, after tree
+   009d  top         global route        -1.3      -4.2        -0.1       35,551    n/a     23,579      HB cells, after tree
+   009e  top         global route        -2.3      -2.6        +8.4       32,198    n/a     23,325      HB, seeds, after tree
+   009   top         routed, GDS         -1,139.3  -148,500    -52.0      40,088    24,475  22,848      three passes, 12 um
    ====  ==========  ==================  ========  ==========  =========  ========  ======  ==========  ======================
 
 2 Pictures
@@ -44,7 +50,8 @@ routing.
 
 ``img/partition_place.png`` and ``img/top_place.png`` show the placed levels
 of runs 001 and 002. ``img/partition_route.png`` shows the routed partition
-of run 003d, drawn from its final DEF by ``make images`` (cells and fill in
-blue, SRAMs in red). ``img/top_cts.png`` shows the top after its clock tree
-(run 004b), and ``img/top_route.png`` the routed trial of run 006c with
-24 um channels (partitions in red).
+of run 003d, drawn from its final DEF by ``make images`` (cells in blue,
+SRAMs in grey). ``img/top_cts.png`` shows the top after its clock tree
+(run 004b), and ``img/top_route.png`` the routed top of run 009 at 12 um,
+with its cells in blue, the partitions in grey and the global-route
+overflow in red.

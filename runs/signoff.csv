@@ -1,19 +1,19 @@
 name,figure,value
 kohuhu_rse,bench_bytes_per_cycle,2
-kohuhu_rse,bench_latency_cycles,19
-kohuhu_rse,cell_area_um2,5454.35
-kohuhu_rse,core_area_um2,101948
-kohuhu_rse,die_area_um2,102249
+kohuhu_rse,bench_latency_cycles,21
+kohuhu_rse,cell_area_um2,3874.08
+kohuhu_rse,core_area_um2,87111.3
+kohuhu_rse,die_area_um2,87385.7
 kohuhu_rse,excepted_endpoints,378
 kohuhu_rse,exceptions,8
-kohuhu_rse,hold_slack_ns,-0.172762
+kohuhu_rse,hold_slack_ns,-0.051967
 kohuhu_rse,max_delays_ns,10.952
 kohuhu_rse,period_ns,0.952
-kohuhu_rse,power_mw,268.964
-kohuhu_rse,setup_slack_ns,-0.863182
-kohuhu_rse,synth_cells,25809
-kohuhu_rse,timed_endpoints,17441
-kohuhu_rse,wire_length_um,524832
+kohuhu_rse,power_mw,268.917
+kohuhu_rse,setup_slack_ns,-1.13935
+kohuhu_rse,synth_cells,18324
+kohuhu_rse,timed_endpoints,19029
+kohuhu_rse,wire_length_um,406444
 rse_partition,bench_bytes_per_cycle,2
 rse_partition,bench_latency_cycles,21
 rse_partition,cell_area_um2,3656.26

@@ -11,7 +11,7 @@ own Yosys and OpenROAD scripts.
 
 ![Routed partition](runs/img/partition_route.png)
 
-![Top, routed trial with 24 um channels](runs/img/top_route.png)
+![Top at 12 um, run 009: cells blue, partitions grey, global-route overflow red](runs/img/top_route.png)
 
 The specification is in [doc/](doc/index.rst): the plan with its floorplan and
 clocking, the interface, the partition port budgets, the review table and the
@@ -27,8 +27,10 @@ top's routed figures come from commit `9ae81b7`, built as a trial with
 the specification's 12 um channels (run 004). Its partition is the same.
 The byte-serial voter's figures (run 007) come from commit `f6fb777`,
 through placement and a global route of the placed top. The column voter's
-figures at 12 um (run 008) come from commit `e02e457`, built with
-`DROUTE_END_ITER=3`.
+figures at 12 um come from commit `e02e457` (run 008) and from commit
+`164cc0b` (run 009), both built with `DROUTE_END_ITER=3 make final-top`.
+Later commits change only tests, documents and records, not the flow or
+the RTL.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -39,74 +41,81 @@ figures at 12 um (run 008) come from commit `e02e457`, built with
 | Partition skew | 60 ps at most | 84.5 ps (missed); sign-off's port skew passes | run 003d, `make targets` |
 | Partition cells | about 26,000 | 19,643 synthesized, 25,134 routed | run 003d |
 | Partition utilization | 53% at the start of placement | 52.8% | floorplan report |
-| SLVT share per level | 25% at most | partition 0%, top 4.4% | runs 003d, 008b |
-| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL: 21 checks pass; routing, DRC, LVS, slack, electrical and IR open; levels and record failed (partition report older than the voter change, trial figures recorded) | run 008c |
-| Top channels | 12 um at most | 12 um, global overflow 38,054 after the tree (missed: routing not clean) | run 008b |
-| Top cells | about 15,000 (sign-off ceiling 30,000 on synthesized cells) | 18,138 synthesized, 26,199 after the tree (column voter) | run 008 |
-| Top timing | 0.952 ns at SS | setup -786 ps at SS, hold -193 ps at FF (sign-off, extracted, unfinished routing) | run 008c |
-| Top routing | no violations | 13,669 router markers after three passes at 12 um | run 008c |
-| Top IR drop | 1.5% per rail | 4.07% on VDD, 4.49% on VSS (missed) | run 008c |
-| Top power | none | 269 mW at TT | run 006c |
-| Partition clk pins | 300 ps within 10 ps | 391 ps mean (missed) | run 008a, tree log |
-| Top register arrival | 500 to 590 ps, 595 ps at most | 618 ps mean (missed) | run 008a, tree log |
-| Skew across the hierarchy | 100 ps | 338 ps at SS, 264 ps at FF (missed, trial; not run on run 008) | run 006c, flat timing |
+| SLVT share per level | 25% at most | partition 0%, top 5.1% | runs 003d, 009 |
+| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL: 23 checks pass; routing, DRC, LVS, slack, electrical and IR open; record failed only on its stale pending row (removed) | run 009 |
+| Top channels | 12 um at most | 12 um (east margin 12.01 um), global overflow 40,088 after the tree (missed: routing not clean) | run 009 |
+| Top cells | about 15,000 (sign-off ceiling 30,000 on synthesized cells) | 18,330 synthesized, 22,848 after the tree (1,034 hold buffers) | run 009 |
+| Top timing | 0.952 ns at SS | setup -1,139 ps at SS, hold -52 ps at FF (sign-off, extracted, unfinished routing) | run 009 |
+| Top routing | no violations | 24,475 router markers after three passes at 12 um (13,669 in run 008) | run 009 |
+| Top IR drop | 1.5% per rail (2% with the partition) | 4.35% on VDD, 4.49% on VSS (missed) | run 009 |
+| Top power | none | 269 mW at TT | run 009 |
+| Partition clk pins | 300 ps within 10 ps | 358 ps mean after the tree; 508 to 589 ps extracted on unfinished routing (missed) | run 009, tree log, `make targets` |
+| Top register arrival | 500 to 590 ps, 595 ps at most | 600 ps mean after the tree; 804 to 881 ps extracted (missed) | run 009, tree log, `make targets` |
+| Skew across the hierarchy | 100 ps | 139.1 ps at SS, 111.5 ps at FF (missed) | run 009, flat timing |
 | Throughput | 2 bytes per cycle | 2.0 | bench, `+test=workload` |
 | Latency, last byte in to result out | 22 cycles at most | 21 (19 before the byte-serial voter) | bench, `+test=workload` |
 | Mutants caught | 85% of 30, 70% of 20 in control | pass at both levels; one survivor at the top, equivalent at the ports (specification, section 7) | sign-off `mutants` |
 | Coverage | 90% lines and branches | pass at both levels | sign-off `coverage` |
-| Scan chains | 4 per partition, 9 at the top | 4 of 710/711 flops; 8 core chains and 1 of 75 at the top; shift simulation passes | runs 003d, 006 |
+| Scan chains | 4 per partition, 9 at the top | 4 of 710/711 flops; 8 core chains of 2,648 to 2,650 and 1 of 75 at the top; shift simulation passes on both routed netlists | runs 003d, 009 |
 
 Figures that touch the SRAMs rest on the kit's typical-only SRAM view with a
 10% derate, and are estimates.
 
 ## Status
 
-RTL freeze: not declared. The top's logic does not yet fit the
-specification's 12 um channels (specification, section 1.4). The byte-serial
-voter (run 007) and the register port change of review finding 13 are in.
+RTL freeze: not declared. The top does not yet route in the specification's
+12 um channels, and the remaining overflow lies in the centre column's
+stretch of the spine, where about 600 nets cross each cut against the 380
+that the plan counts (specification, section 1.4). The freeze waits for a
+change that takes wires out of that stretch.
 
 Closed:
 
 * The partition is signed off: `signoff run signoff/rse_partition.toml`
-  gives SIGNOFF PASS on its routed database and GDS (run 003d, and again
-  with the same figures after the register port change), with the figures
+  gives SIGNOFF PASS, 27 checks, on its routed database and GDS (run 003d,
+  and again with the same figures on the current files), with the figures
   recorded in `runs/signoff.csv`.
 * The partition has a routed database, a GDS and its hand-off views (LEF,
-  Liberty at SS, TT and FF, netlist, SPEF, GDS, SDC), built by
+  Liberty at SS, TT and FF, each written in a session of its own from an SDC
+  without a driving cell, netlist, SPEF, GDS, SDC), built by
   `make views-partition` from the committed files.
-* Review findings 12 to 14 (port delays against the tree, a core reset in
-  the register port's acknowledge phase, and read data across a core reset)
-  have their tests, and the register port was changed for finding 13.
-* Scan chains are stitched by location at both levels, and the shift
-  simulation passes through every chain of both levels (the top's on the
-  trial's placed netlist).
-* The four-state simulation after reset passes at both levels.
+* Both levels go through the whole flow to a routed database and a GDS from
+  the committed files, and sign-off runs on both in both modes (top: run
+  009, every miss in `signoff/pending`).
+* The flat timing script, the scan shift simulation and the four-state runs
+  have run on the routed top and partition (runs 008 and 009): scan shift
+  and four-state pass at both levels.
+* Review findings 12 to 17 have their tests or runs. Findings 15 to 17
+  cover the voter built by column and the top's grid. The six partitions'
+  `match_valid` bits are checked to agree on every edge in the twelve bench
+  runs (`tests/bench/match_alignment.sv`, bound by
+  `tests/bench/selftest.sh`), and the check is seen to fail on a forced
+  skew.
+* Coverage and mutants pass at both levels (sign-off).
 
 Open:
 
-* The top does not yet route cleanly in the 12 um channels that the
-  requirements set. The voter is now built by partition column (run 008),
-  and the top goes through the whole flow at 12 um: the tree stage completes
-  (setup +1.4 ps, hold +17.6 ps, 4,128 hold buffers), global routing after
-  the tree ends with an overflow of 38,054 around the centre column, and
-  three router passes leave 13,669 markers. Extracted timing on that routing
-  reads -786 ps setup and -193 ps hold. The top's registers arrive at 618 ps
-  mean and the partition pins at 391 ps, against 500 to 590 and 300.
-* The routed top is a trial with 24 um channels and the earlier voter
-  (run 006, commit `9ae81b7`), built with
-  `TOP_CHANNEL=24 DROUTE_END_ITER=3`. Its detailed route stopped after three
-  passes with 20,154 markers around the voter, and its sign-off ends SIGNOFF
-  FAIL with routing, DRC, LVS, slack, clocks, electrical and IR open
-  (`signoff/pending`).
-* The top's static IR drop is 4.07% on VDD and 4.49% on VSS against 1.5%
-  (run 008, from 11.9% and 13.3% in the trial, once every bump fed the M9
-  straps); the split of review finding 7 is not revised.
-* The top's clock tree misses its arrivals: top registers at 618 ps mean
-  against 500 to 590, partition pins at 391 ps against 300 (run 008).
-  Sign-off's clock checks pass on run 008. Skew across the hierarchy was
-  338 ps in the trial (flat timing, run 006) and is not measured on run 008.
+* The top does not route cleanly at 12 um. Run 009 ends global routing
+  after the tree with an overflow of 40,088 around the centre column and
+  three router passes with 24,475 markers (13,669 in run 008). Extracted
+  timing on that routing reads -1,139 ps setup and -52 ps hold at sign-off,
+  with 306 pins over the slew limit. The delay cells cut the hold buffers
+  from 4,128 to 1,034; start positions and column fences did not help
+  (run 009).
+* The top's static IR drop is 4.35% on VDD and 4.49% on VSS against 1.5%,
+  and 2% is the budget for both levels together, so the split of review
+  finding 7 is not revised.
+* The top's clock misses its arrivals: after the tree the top registers
+  arrive at 600 ps mean (500 to 590) and the partition pins at 358 ps (300),
+  and the skew across the hierarchy is 139.1 ps at SS against 100 ps (run
+  009, flat timing).
+* The east margin measures 12.01 um against 12 um at most, from the rounding
+  of the column origins (`make targets`).
 * The partition's own clock targets are missed (311 ps insertion, 84.5 ps
   skew against 260 and 60), though sign-off's clock checks pass.
+* The start positions of the top's cells (`flow/place_global.tcl`) are in
+  the flow but not shown to help: run 009d without them gave a lower
+  overflow on the same netlist than run 009 with them.
 * The top's `rtl` check rests five fingerprint registers on random cycles,
   not a proof.
 * One mutant of the top survives, in the table-clear sequencer's settle
@@ -116,13 +125,16 @@ Open:
   when its column model of the voter disagrees with the reference vote, or
   when one of its 36 voter faults changes no result. These guards have been
   seen to fire only on scratch inputs, which are not kept as tests.
+* The match alignment check runs on the RTL only: the gate-level runs read
+  a flattened netlist without the voter module, and the sign-off bench may
+  not reach inside the design.
 * Scan covers every flop but the synchronizer stages, all of which have an
   asynchronous clear (the plan exempts the first stages only).
 * The ECO stage on a routed database (`make eco-partition`) crashed in
   detailed routing and is outside the default chain.
-* The partition port budgets are the first set. The flat run on the trial
-  (run 006) misses the partition boundaries by up to 1.4 ns through routing
-  detours, so it is no rebudget reference yet.
+* The partition port budgets are the first set. Flat timing on run 009
+  misses the partition boundaries by up to 1.8 ns through routing detours,
+  so it is no rebudget reference yet.
 
 ## Tools
 
@@ -143,9 +155,11 @@ levels, the partition through placement with its floorplan, scan-chain and
 constraint checks (and the same checks on a partition with known faults,
 which must fail), the early sign-off checks of both levels, the four-state
 runs, and the self-tests of the scan shift simulation, the flat timing script
-and the testbench's register port checks (`tests/bench/selftest.sh`, which
-builds the testbench with an earlier register port and with forced faults,
-and expects each check to fail), and ends with a line `ci: N passed, N failed`.
+and the testbench's own checks (`tests/bench/selftest.sh`, which builds the
+testbench with an earlier register port, with forced faults and with the
+match alignment check bound into the voter, runs the twelve sign-off bench
+runs with that check, and expects each fault to be reported), and ends with
+a line `ci: N passed, N failed`.
 
 The flow runs by stage, each from the checkpoint of the one before:
 
@@ -155,9 +169,12 @@ The flow runs by stage, each from the checkpoint of the one before:
     make flat-timing          # flat timing of the top and six instances at SS and FF
     make targets              # plan targets that sign-off does not measure
     make fourstate            # four-state simulation after reset, both levels
+    make fourstate-netlist    # the same on both routed netlists
     make images               # layout pictures for runs/
 
-The routed top of run 006 is a trial outside the specification, built with
+The routed top of runs 008 and 009 stopped after three router passes
+(`DROUTE_END_ITER=3 make final-top`). The routed top of run 006 is a trial
+outside the specification, built with
 `TOP_CHANNEL=24 DROUTE_END_ITER=3 make final-top`. Its sign-off needs feed
 points for its own die, which `TOP_CHANNEL=24 make bumps` writes over
 `signoff/kohuhu_rse.bumps.toml`; the committed file holds the 12 um die's.
