@@ -187,6 +187,9 @@ No trial widened the spine's capacity or reduced the traffic across the
 centre column, which the overflow calls for (*Kohuhu-RSE Specification*,
 section 1.4). A trial with a global placement density of 0.30 on run 008's
 netlist spread the cells further and raised the router's demand to 930,871,
-with an overflow of 37,606, so it was not taken. The east margin measures
+with an overflow of 37,606, so it was not taken. Forty congestion
+iterations of the global router on 009e's tree database, in place of ten,
+ended at 38,629 against 32,198, with the demand up from 666,454 to 758,687,
+so the top keeps ten. The east margin measures
 12.01 um against 12 um at most (``make targets``), from the rounding of the
 column origins, and is not yet corrected in the floorplan.
