@@ -185,8 +185,10 @@ against 346,000 um of spine tracks, and global routing ended with an
 overflow of 789,208 (run 004). The byte-serial voter (run 007) and the
 voter built by column (run 008, findings 15 and 16) brought the overflow
 after the tree to 38,054, and it was 40,088 in run 009, still around the
-centre column (*Kohuhu-RSE Specification*, section 1.4). The fix that the table
-gives is not enough.
+centre column. Fingerprint copies in each column and a column winner at
+stage 19 did not lower it (run 010) and were dropped. The fix that the table
+gives is not enough, and the miss is listed with its cause
+(*Kohuhu-RSE Specification*, section 1.4).
 
 Finding 7 is measured and not met. With every bump feeding the M9 straps
 under its pad (finding 17), the static drop of run 008 is 4.07% on VDD and
@@ -196,4 +198,9 @@ split is not revised yet. Finding 8 is measured and not met: the flat
 timing script on run 008 reads 348.7 ps of skew across the hierarchy at SS
 and 253.5 ps at FF. Finding 12 is checked by sign-off's port timing. A
 change of the architecture after this point is reviewed in the same way,
-and its findings are added to the table above.
+and its findings are added to the table above. The two changes of run 010
+were reviewed the same way before their trial: each column's fingerprint
+copy must see every beat in the same cycle as the others and leave reset on
+the same edge, and the column winner must give the same result as the six
+partition winners on every tie. No fault was found that they would have
+brought, and they were dropped for their routing figures alone.

@@ -43,6 +43,12 @@ routing.
    009d  top         global route        -1.3      -4.2        -0.1       35,551    n/a     23,579      HB cells, after tree
    009e  top         global route        -2.3      -2.6        +8.4       32,198    n/a     23,325      HB, seeds, after tree
    009   top         routed, GDS         -1,139.3  -148,500    -52.0      40,088    24,475  22,848      three passes, 12 um
+   010a  top         global route        -36.4     -460.5      +8.1       40,335    n/a     22,562      column winner, after tree
+   010b  top         global route        +0.5      0           +3.9       45,261    n/a     27,629      fingerprint copies
+   010   top         global route        -30.2     -390.2      +7.0       48,806    n/a     26,429      both, after tree
+   010c  top         global route        -39.1     -162.7      -42.0      60,057    n/a     26,677      both, density 0.65
+   010d  top         global route        -7.8      -19.6       +6.0       47,130    n/a     27,032      both, no start positions
+   010e  top         global route        -12.4     -68.1       -8.5       49,946    n/a     27,237      both, 0.65, overflow 0.15
    ====  ==========  ==================  ========  ==========  =========  ========  ======  ==========  ======================
 
 2 Pictures
@@ -54,4 +60,5 @@ of run 003d, drawn from its final DEF by ``make images`` (cells in blue,
 SRAMs in grey). ``img/top_cts.png`` shows the top after its clock tree
 (run 004b), and ``img/top_route.png`` the routed top of run 009 at 12 um,
 with its cells in blue, the partitions in grey and the global-route
-overflow in red.
+overflow in red. ``img/top_010_gr.png`` shows run 010b after global route,
+drawn the same way.
