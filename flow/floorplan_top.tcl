@@ -13,9 +13,10 @@ set dbu   [$block getDbUnitsPerMicron]
 # ------------------------------------------------------------------------------
 # Two rows of three partitions around a spine, with 12 um channels between
 # the columns, along the west and east edges and in the spine. The die
-# follows from the partition's own outline, rounded up to whole sites and
-# rows at the east and north edges. TOP_CHANNEL sets another width for a
-# trial, outside the specification's 12 um.
+# follows from the partition's own outline, rounded down to whole sites at
+# the east edge, so that the east margin stays within 12 um, and up to whole
+# rows at the north edge. TOP_CHANNEL sets another width for a trial, outside
+# the specification's 12 um.
 set channel 12.0
 if {[info exists ::env(TOP_CHANNEL)] && $::env(TOP_CHANNEL) ne ""} {
     set channel $::env(TOP_CHANNEL)
@@ -26,7 +27,10 @@ set partition_height [expr {[$partition_master getHeight] / double($dbu)}]
 proc round_up {value grid} {
     return [expr {round(ceil($value / $grid - 1e-6) * $grid * 1000) / 1000.0}]
 }
-set die_width  [round_up [expr {4 * $channel + 3 * $partition_width}] 0.054]
+proc round_down {value grid} {
+    return [expr {round(floor($value / $grid + 1e-6) * $grid * 1000) / 1000.0}]
+}
+set die_width  [round_down [expr {4 * $channel + 3 * $partition_width}] 0.054]
 set die_height [round_up [expr {2 * $partition_height + $channel}] 0.27]
 
 # The rows start one row in from the south and north edges, so that no rail
