@@ -87,31 +87,36 @@ Four transforms come nearest the planned 26,000 cells per partition, so
 1.4 RTL freeze
 --------------
 
-The RTL is not frozen yet. Its last changes are the voter built by partition
-column (section 2.1, findings 15 and 16 of the design review), the
-byte-serial voter before it, and the register port change of finding 13
-(*Kohuhu-RSE Interface*, sections 6.1 and 8.1).
+The RTL is frozen at the RTL of commit ``531dd80``, declared with the run
+011 record. Later RTL changes need a reason from a report, a review or a
+failing test, and are recorded with it. The last changes before the freeze
+are the voter built by partition column (section 2.1, findings 15 and 16 of
+the design review), the byte-serial voter before it, and the register port
+change of finding 13 (*Kohuhu-RSE Interface*, sections 6.1 and 8.1).
+Coverage is part of CI.
 
 The first pass through the flow found that the top's logic did not fit the
 12 um channels that the requirements allow. Global routing of its tree
 stage ended with an overflow of 789,208 (run 004), and with 24 um channels,
 which the requirements do not allow, three router passes left 20,154
-markers (run 006). The byte-serial voter brought the overflow of the placed
-top to 49,038 (run 007). The voter built by column brought it to 38,054
-after the tree, and three router passes then left 13,669 markers (run 008).
-Delay cells for the top's hold repair cut its hold buffers from 4,128 to
-1,034, and start positions for its cells were tried, but the overflow stayed
-at 40,088, with 24,475 markers after three passes (run 009).
+markers (run 006). Four changes aimed at the spine's traffic followed: the
+byte-serial voter brought the overflow of the placed top to 49,038 (run
+007), the voter built by column brought it to 38,054 after the tree, with
+13,669 markers after three router passes (run 008), delay cells and start
+positions left it at 40,088 (run 009), and fingerprint copies in each
+column and a column winner at stage 19 did not lower it (45,261 and 40,335,
+run 010) and were dropped.
 
-The remaining overflow lies in the centre column's stretch of the spine.
-About 600 nets cross each vertical cut there at placement, against the 379
-and 386 that section 4.3 counts at cuts B and C, because the compares
-between columns, column 1's own voter logic and the inputs of stage 20 are
-placed there beside the through traffic. Fencing each column's logic into
-its own column raised the overflow to 190,895 (run 009b). The freeze
-therefore waits for a change that takes wires out of the centre column's
-spine, in the arrangement of the voter or in the traffic along the spine,
-and for a top that routes at 12 um with it. Coverage is already part of CI.
+The top therefore does not route in 12 um channels, and this stays listed
+in ``signoff/pending`` with its best figure and its cause. The overflow
+lies over the centre column. The recency logic of all 24 entries, 24 bits
+wide from stage 17 to stage 19, is placed as one group at the junction of
+the spine and channel C, drawn toward stage 20 and the result queue at the
+east end, so the slice bytes of every column and the group's own nets cross
+the centre column (run 010). The change that this calls for is in the
+voter's recency path, which would keep only the pairwise order of the
+recency bytes as they are formed and the winner's ID in a rotating slice.
+That change has not been made.
 
 
 2 Pipeline

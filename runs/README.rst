@@ -49,6 +49,7 @@ routing.
    010c  top         global route        -39.1     -162.7      -42.0      60,057    n/a     26,677      both, density 0.65
    010d  top         global route        -7.8      -19.6       +6.0       47,130    n/a     27,032      both, no start positions
    010e  top         global route        -12.4     -68.1       -8.5       49,946    n/a     27,237      both, 0.65, overflow 0.15
+   011   top         routed, GDS         -1,239.1  -201,600    -73.9      47,290    27,304  23,063      east margin, freeze
    ====  ==========  ==================  ========  ==========  =========  ========  ======  ==========  ======================
 
 2 Pictures
@@ -58,7 +59,7 @@ routing.
 of runs 001 and 002. ``img/partition_route.png`` shows the routed partition
 of run 003d, drawn from its final DEF by ``make images`` (cells in blue,
 SRAMs in grey). ``img/top_cts.png`` shows the top after its clock tree
-(run 004b), and ``img/top_route.png`` the routed top of run 009 at 12 um,
+(run 004b), and ``img/top_route.png`` the routed top of run 011 at 12 um,
 with its cells in blue, the partitions in grey and the global-route
 overflow in red. ``img/top_010_gr.png`` shows run 010b after global route,
 drawn the same way.

@@ -11,7 +11,7 @@ own Yosys and OpenROAD scripts.
 
 ![Routed partition](runs/img/partition_route.png)
 
-![Top at 12 um, run 009: cells blue, partitions grey, global-route overflow red](runs/img/top_route.png)
+![Top at 12 um, run 011: cells blue, partitions grey, global-route overflow red](runs/img/top_route.png)
 
 The specification is in [doc/](doc/index.rst): the plan with its floorplan and
 clocking, the interface, the partition port budgets, the review table and the
@@ -27,10 +27,11 @@ top's routed figures come from commit `9ae81b7`, built as a trial with
 the specification's 12 um channels (run 004). Its partition is the same.
 The byte-serial voter's figures (run 007) come from commit `f6fb777`,
 through placement and a global route of the placed top. The column voter's
-figures at 12 um come from commit `e02e457` (run 008) and from commit
-`164cc0b` (run 009), both built with `DROUTE_END_ITER=3 make final-top`.
-Later commits change only tests, documents and records, not the flow or
-the RTL.
+figures at 12 um come from commit `e02e457` (run 008), from commit
+`164cc0b` (run 009) and from commit `872d031` (run 011, the same RTL and
+flow with the east margin within 12 um), each built with
+`DROUTE_END_ITER=3 make final-top`. The trials of run 010 ran at global
+route on changes that were dropped.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -41,33 +42,37 @@ the RTL.
 | Partition skew | 60 ps at most | 84.5 ps (missed); sign-off's port skew passes | run 003d, `make targets` |
 | Partition cells | about 26,000 | 19,643 synthesized, 25,134 routed | run 003d |
 | Partition utilization | 53% at the start of placement | 52.8% | floorplan report |
-| SLVT share per level | 25% at most | partition 0%, top 5.1% | runs 003d, 009 |
-| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL: 23 checks pass; routing, DRC, LVS, slack, electrical and IR open; record failed only on its stale pending row (removed) | run 009 |
-| Top channels | 12 um at most | 12 um (east margin 12.01 um), global overflow 40,088 after the tree (missed: routing not clean) | run 009 |
-| Top cells | about 15,000 (sign-off ceiling 30,000 on synthesized cells) | 18,330 synthesized, 22,848 after the tree (1,034 hold buffers) | run 009 |
-| Top timing | 0.952 ns at SS | setup -1,139 ps at SS, hold -52 ps at FF (sign-off, extracted, unfinished routing) | run 009 |
-| Top routing | no violations | 24,475 router markers after three passes at 12 um (13,669 in run 008) | run 009 |
-| Top IR drop | 1.5% per rail (2% with the partition) | 4.35% on VDD, 4.49% on VSS (missed) | run 009 |
-| Top power | none | 269 mW at TT | run 009 |
-| Partition clk pins | 300 ps within 10 ps | 358 ps mean after the tree; 508 to 589 ps extracted on unfinished routing (missed) | run 009, tree log, `make targets` |
-| Top register arrival | 500 to 590 ps, 595 ps at most | 600 ps mean after the tree; 804 to 881 ps extracted (missed) | run 009, tree log, `make targets` |
-| Skew across the hierarchy | 100 ps | 139.1 ps at SS, 111.5 ps at FF (missed) | run 009, flat timing |
+| SLVT share per level | 25% at most | partition 0%, top 5.1% | runs 003d, 011 |
+| Top sign-off | SIGNOFF PASS | SIGNOFF OPEN: 23 checks pass; routing, DRC, LVS, slack, electrical and IR open | run 011 |
+| Top channels | 12 um at most | 12 um (east margin 11.95 um), global overflow 47,290 after the tree (40,088 in run 009; missed: routing not clean) | run 011 |
+| Top cells | about 15,000 (sign-off ceiling 30,000 on synthesized cells) | 18,330 synthesized, 23,063 after the tree (118 hold buffers) | run 011 |
+| Top timing | 0.952 ns at SS | setup -1,239 ps at SS, hold -74 ps at FF (sign-off, extracted, unfinished routing) | run 011 |
+| Top routing | no violations | 27,304 router markers after iterations 0 to 3 at 12 um (24,475 in run 009, 13,669 in run 008) | run 011 |
+| Top IR drop | 1.5% per rail (2% with the partition) | 4.07% on VDD, 4.49% on VSS (missed) | run 011 |
+| Top power | none | 269 mW at TT | run 011 |
+| Partition clk pins | 300 ps within 10 ps | 360 ps mean after the tree; 549 to 646 ps extracted on unfinished routing (missed) | run 011, tree log, `make targets` |
+| Top register arrival | 500 to 590 ps, 595 ps at most | 604 ps mean after the tree; 737 to 834 ps extracted (missed) | run 011, tree log, `make targets` |
+| Skew across the hierarchy | 100 ps | 202.8 ps at SS, 137.3 ps at FF (missed; 139.1 and 111.5 ps in run 009) | run 011, flat timing |
 | Throughput | 2 bytes per cycle | 2.0 | bench, `+test=workload` |
 | Latency, last byte in to result out | 22 cycles at most | 21 (19 before the byte-serial voter) | bench, `+test=workload` |
 | Mutants caught | 85% of 30, 70% of 20 in control | pass at both levels; one survivor at the top, equivalent at the ports (specification, section 7) | sign-off `mutants` |
 | Coverage | 90% lines and branches | pass at both levels | sign-off `coverage` |
-| Scan chains | 4 per partition, 9 at the top | 4 of 710/711 flops; 8 core chains of 2,648 to 2,650 and 1 of 75 at the top; shift simulation passes on both routed netlists | runs 003d, 009 |
+| Scan chains | 4 per partition, 9 at the top | 4 of 710/711 flops; 8 core chains of 2,648 to 2,650 and 1 of 75 at the top; shift simulation passes on both routed netlists | runs 003d, 011 |
 
 Figures that touch the SRAMs rest on the kit's typical-only SRAM view with a
 10% derate, and are estimates.
 
 ## Status
 
-RTL freeze: not declared. The top does not yet route in the specification's
-12 um channels, and the remaining overflow lies in the centre column's
-stretch of the spine, where about 600 nets cross each cut against the 380
-that the plan counts (specification, section 1.4). The freeze waits for a
-change that takes wires out of that stretch.
+RTL freeze: declared at the RTL of commit `531dd80` (specification,
+section 1.4, run 011). The design is not signed off. The top does not route
+in the specification's 12 um channels after four changes aimed at the
+spine's traffic (runs 007 to 010), so the miss stays listed in
+`signoff/pending` with its best figure (13,669 router markers, run 008) and
+its cause: the recency logic of all 24 voter entries is placed as one group
+at the junction of the spine and channel C, and its nets and the slice
+bytes that feed it cross the centre column (run 010). A later RTL change
+for it needs that reason and a record.
 
 Closed:
 
@@ -81,10 +86,10 @@ Closed:
   `make views-partition` from the committed files.
 * Both levels go through the whole flow to a routed database and a GDS from
   the committed files, and sign-off runs on both in both modes (top: run
-  009, every miss in `signoff/pending`).
+  011, every miss in `signoff/pending`).
 * The flat timing script, the scan shift simulation and the four-state runs
-  have run on the routed top and partition (runs 008 and 009): scan shift
-  and four-state pass at both levels.
+  have run on the routed top and partition (runs 008, 009 and 011): scan
+  shift and four-state pass at both levels.
 * Review findings 12 to 17 have their tests or runs. Findings 15 to 17
   cover the voter built by column and the top's grid. The six partitions'
   `match_valid` bits are checked to agree on every edge in the twelve bench
@@ -95,22 +100,22 @@ Closed:
 
 Open:
 
-* The top does not route cleanly at 12 um. Run 009 ends global routing
-  after the tree with an overflow of 40,088 around the centre column and
-  three router passes with 24,475 markers (13,669 in run 008). Extracted
-  timing on that routing reads -1,139 ps setup and -52 ps hold at sign-off,
-  with 306 pins over the slew limit. The delay cells cut the hold buffers
-  from 4,128 to 1,034; start positions and column fences did not help
-  (run 009).
-* The top's static IR drop is 4.35% on VDD and 4.49% on VSS against 1.5%,
+* The top does not route cleanly at 12 um. Run 011 ends global routing
+  after the tree with an overflow of 47,290 around the centre column
+  (40,088 in run 009 on the same RTL, a spread between placements) and
+  four router iterations with 27,304 markers (13,669 in run 008).
+  Extracted timing on that routing reads -1,239 ps setup and -74 ps hold at
+  sign-off, with 336 pins over the slew limit. Start positions and column
+  fences (run 009), fingerprint copies in each column and a column winner
+  (run 010) did not help; the next change would be in the voter's recency
+  path (run 010, section 3).
+* The top's static IR drop is 4.07% on VDD and 4.49% on VSS against 1.5%,
   and 2% is the budget for both levels together, so the split of review
   finding 7 is not revised.
 * The top's clock misses its arrivals: after the tree the top registers
-  arrive at 600 ps mean (500 to 590) and the partition pins at 358 ps (300),
-  and the skew across the hierarchy is 139.1 ps at SS against 100 ps (run
-  009, flat timing).
-* The east margin measures 12.01 um against 12 um at most, from the rounding
-  of the column origins (`make targets`).
+  arrive at 604 ps mean (500 to 590) and the partition pins at 360 ps (300),
+  and the skew across the hierarchy is 202.8 ps at SS against 100 ps (run
+  011, flat timing).
 * The partition's own clock targets are missed (311 ps insertion, 84.5 ps
   skew against 260 and 60), though sign-off's clock checks pass.
 * The start positions of the top's cells (`flow/place_global.tcl`) are in
@@ -132,8 +137,8 @@ Open:
   asynchronous clear (the plan exempts the first stages only).
 * The ECO stage on a routed database (`make eco-partition`) crashed in
   detailed routing and is outside the default chain.
-* The partition port budgets are the first set. Flat timing on run 009
-  misses the partition boundaries by up to 1.8 ns through routing detours,
+* The partition port budgets are the first set. Flat timing on run 011
+  misses the partition boundaries by up to 2.0 ns through routing detours,
   so it is no rebudget reference yet.
 
 ## Tools
@@ -172,7 +177,7 @@ The flow runs by stage, each from the checkpoint of the one before:
     make fourstate-netlist    # the same on both routed netlists
     make images               # layout pictures for runs/
 
-The routed top of runs 008 and 009 stopped after three router passes
+The routed top of runs 008, 009 and 011 stopped after three router passes
 (`DROUTE_END_ITER=3 make final-top`). The routed top of run 006 is a trial
 outside the specification, built with
 `TOP_CHANNEL=24 DROUTE_END_ITER=3 make final-top`. Its sign-off needs feed
