@@ -188,7 +188,7 @@ check-top: $(T)/5_2_place.odb
 # ------------------------------------------------------------------------------
 # Own checks on the routed levels
 # ------------------------------------------------------------------------------
-.PHONY: scan-shift flat-timing targets fourstate-netlist own-checks
+.PHONY: scan-shift flat-timing targets fourstate-netlist ir-spread own-checks
 
 scan-shift: $(P)/8_final.odb $(T)/8_final.odb
 	tests/scan/run.sh rse_partition
@@ -207,7 +207,18 @@ fourstate-netlist: scan-shift
 	tests/fourstate/run.sh --level kohuhu_rse tests/fourstate/kohuhu_rse_netlist.list
 	tests/fourstate/run.sh --level rse_partition tests/fourstate/rse_partition_netlist.list
 
-own-checks: scan-shift flat-timing targets fourstate fourstate-netlist
+# Static drop of the routed top with each partition's current drawn along its
+# supply straps: the stand-in for sign-off's ir check, which draws a hardened
+# block's current at its pins' midpoints (signoff/pending). Sign-off's own ir
+# check judges the copy; the target fails unless both rails pass.
+ir-spread: $(T)/8_final.odb $(P)/abstract/$(PARTITION).lef flow/split_supply_pins.py flow/ir_spread.tcl
+	@mkdir -p $(T)/ir_spread $(T)/logs $(T)/reports
+	$(PYTHON_EXE) flow/split_supply_pins.py $(P)/abstract/$(PARTITION).lef $(T)/ir_spread/$(PARTITION).lef 5.4
+	$(OPENROAD) -log $(T)/logs/ir_spread.log flow/ir_spread.tcl
+	signoff run signoff/$(TOP).toml --only ir -D stage=8_final_spread --out build/ir_spread
+	$(PYTHON_EXE) tests/ir/verdict.py build/ir_spread/report.json $(T)/reports/ir_spread.txt
+
+own-checks: scan-shift flat-timing targets fourstate fourstate-netlist ir-spread
 
 # ------------------------------------------------------------------------------
 # Pictures and continuous integration
