@@ -461,19 +461,20 @@ file.
 Layer  Track pitch                      Raw tracks   Subtracted                             Usable
 =====  ===============================  ===========  =====================================  ========
 M2     7 tracks per 0.270 um row        308          44, on the follow-pin rails            264
-M4     0.048 um                         250          8 at tap stacks, 2 at partition edges  240
-M6     0.064 um                         187          8 at tap stacks, 2 at partition edges  177
-Total                                   745                                                 681
+M4     0.048 um                         250          20 at stacks, 2 at partition edges     228
+M6     0.064 um                         187          20 at stacks, 2 at partition edges     165
+Total                                   745                                                 657
 =====  ===============================  ===========  =====================================  ========
 
 The spine holds 44 cell rows. The track file places seven M2 tracks in each row,
 and one of them lies on the row boundary under the M2 follow-pin rail. The top
 has no horizontal supply straps below M8, so the spine's rails are tied to the
 M8 straps by vertical M3 straps (section 5.1). Their stacks to M8 stand at the
-two heights where one M8 strap of each net crosses the spine, and a stack pad
-blocks up to two tracks on each of M4 and M6 at each height. One track on M4 and one
+five heights where an M8 strap crosses the spine's M3 straps (three of VDD and
+two of VSS, at y = 81.2, 83.8, 86.5, 89.2 and 91.2 um), and the stacks at each
+height block up to four tracks on each of M4 and M6. One track on M4 and one
 on M6 is lost next to each partition edge to the spacing from the partition's
-obstruction. The 60% limit is 408 tracks, and the remaining 40% is left for the
+obstruction. The 60% limit is 394 tracks, and the remaining 40% is left for the
 spine's cells, their pin access and detours.
 
 Tapping each rail with its own stack would cost two M4 and two M6 tracks per
@@ -525,10 +526,10 @@ The counts against the usable tracks and the 60% limit are listed below.
 =====  ===========================  =====  ======  ==========  ===============
 Cut    Position                     Wires  Usable  Share       Margin to 60%
 =====  ===========================  =====  ======  ==========  ===============
-A      x = 12                       76     681     11.2%       332
-B      x = 166                      379    681     55.7%       29
-C      x = 326                      386    681     56.7%       22
-D      x = 480                      132    681     19.4%       276
+A      x = 12                       76     657     11.6%       318
+B      x = 166                      379    657     57.7%       15
+C      x = 326                      386    657     58.8%       8
+D      x = 480                      132    657     20.1%       262
 =====  ===========================  =====  ======  ==========  ===============
 
 The counts are upper bounds for scan and clock. Every scan chain is counted out
@@ -564,16 +565,22 @@ M7 straps. Its straps are listed below. Each SRAM is assumed to draw 4 mW.
 Layer  Direction   Width         Pitch per net  Use
 =====  ==========  ============  =============  ==========================================
 M3     vertical    0.162 um      5.4 um         Channels only, ties the rails to M8
-M7     vertical    0.544 um      10.8 um        Whole die, joins the partitions' M6 straps
-M8     horizontal  2.0 um        10.8 um        Whole die
+M7     vertical    0.544 um      5.4 um         Whole die, joins the partitions' M6 straps
+M8     horizontal  1.7 um        5.4 um         Whole die
 M9     vertical    3.2 um        10.8 um        Whole die, fed by the bumps
 =====  ==========  ============  =============  ==========================================
 
 The channels' rails reach the M8 straps through the M3 straps. Each M3 strap
 rises to the M8 strap of its net through one stack of single-row via arrays, so
-that in the spine the stacks stand at two heights only, where the M8 straps
-cross it (section 4.3). M8 is at its maximum width, and at the 10.8 um pitch
-every 16 um bump pad covers at least one M9 strap of each net.
+that in the spine the stacks stand only at the five heights where the M8 straps
+cross it (section 4.3). The core grid's straps keep 0.5 um from the partitions,
+and the rows 2 um. Where a row in a column channel ends more than 2.7 um from
+the last M3 strap of a net, that strap is copied with its vias to the row's end.
+M7 and M8 stand at 5.4 um for each net, since a partition's current reaches the
+bumps through the M7 straps over it and sideways on M8, the only horizontal
+supply layer above it (run 012). M8 takes 1.7 um straps with the 1.0 um spacing
+of wide M8. At the 10.8 um pitch of M9 every 16 um bump pad covers at least one
+M9 strap of each net.
 
 The chip's bumps are assumed 50 um apart per rail, which gives about 30 bumps of
 each rail over the die. Each bump feeds the M9 straps under its 16 um pad at

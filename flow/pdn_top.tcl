@@ -73,6 +73,10 @@ add_pdn_connect -grid partition -layers {M6 M7} -cut_pitch {0.078 0.078}
 # procedure copies the last strap of the net, with its vias to the rails
 # and its stacks to M8, to the row end. The rails and the M8 straps are
 # continuous across a channel, so the copied vias land on the same shapes.
+# A copy keeps 0.2 um from every M7 strap and 0.09 um from every M3 strap:
+# copies that landed on an M7 strap of their own net in run 012 broke V7
+# spacing 368 times and M7's 0.64 um width 16 times in sign-off's DRC.
+# A copied shape must lie within the template strap's width.
 proc add_channel_straps {max_cantilever} {
     set block [ord::get_db_block]
     set dbu   [$block getDbUnitsPerMicron]
@@ -95,6 +99,21 @@ proc add_channel_straps {max_cantilever} {
         set x [expr {max($x, [lindex $span 1])}]
     }
     if {[$die xMax] > $x} { lappend channels [list $x [$die xMax]] }
+
+    # Vertical M3 and M7 straps of both nets, with the clearance a copy keeps
+    set obstacles {}
+    foreach net_name {VDD VSS} {
+        foreach swire [[$block findNet $net_name] getSWires] {
+            foreach box [$swire getWires] {
+                if {[$box isVia]} continue
+                set layer [[$box getTechLayer] getName]
+                if {$layer ni {M3 M7}} continue
+                if {[$box getDY] < [$box getDX]} continue
+                set clearance [expr {round(($layer eq "M7" ? 0.2 : 0.09) * $dbu)}]
+                lappend obstacles [list [$box xMin] [$box xMax] $clearance]
+            }
+        }
+    }
 
     set added 0
     foreach channel $channels {
@@ -128,23 +147,44 @@ proc add_channel_straps {max_cantilever} {
             set first [lindex $straps 0]
             set last  [lindex $straps end]
             set width [expr {[lindex $first 1] - [lindex $first 0]}]
-            # VDD takes the place nearer the row end, VSS the next one in
-            set step [expr {$net_name eq "VDD" ? 0 : round(0.252 * $dbu)}]
+            # Each copy starts at the row end and steps inwards past the
+            # other straps; VDD goes first, so VSS steps past it too.
             set moves {}
             if {[lindex $first 0] - $rx0 > $limit} {
-                lappend moves [list $first [expr {$rx0 + round(0.054 * $dbu) + $step}]]
+                lappend moves [list $first [expr {$rx0 + round(0.054 * $dbu)}] 1]
             }
             if {$rx1 - [lindex $last 1] > $limit} {
-                lappend moves [list $last [expr {$rx1 - round(0.054 * $dbu) - $step - $width}]]
+                lappend moves [list $last [expr {$rx1 - round(0.054 * $dbu) - $width}] -1]
             }
             foreach move $moves {
-                lassign $move template new_x
+                lassign $move template new_x direction
                 lassign $template tx0 tx1 ty0 ty1 swire
+                set blocked 1
+                while {$blocked} {
+                    set blocked 0
+                    foreach obstacle $obstacles {
+                        lassign $obstacle ox0 ox1 clearance
+                        if {$new_x < $ox1 + $clearance && $new_x + $width > $ox0 - $clearance} {
+                            set blocked 1
+                            break
+                        }
+                    }
+                    if {$blocked} {
+                        set new_x [expr {$new_x + $direction * round(0.018 * $dbu)}]
+                    }
+                    if {($direction > 0 && $new_x - $rx0 > $limit) ||
+                        ($direction < 0 && $rx1 - $new_x - $width > $limit)} {
+                        error "channel straps: no room for a $net_name strap within $max_cantilever um of the row end in channel $cx0 to $cx1"
+                    }
+                }
+                lappend obstacles [list $new_x [expr {$new_x + $width}] [expr {round(0.09 * $dbu)}]]
                 set dx [expr {$new_x - $tx0}]
                 set margin [expr {round(0.1 * $dbu)}]
+                # Only shapes that lie within the strap's own width: the
+                # rails' via arrays run along whole rows and stay where
+                # they are (copied in run 012, they broke V1 spacing).
                 foreach box [$swire getWires] {
-                    set mx [expr {([$box xMin] + [$box xMax]) / 2}]
-                    if {$mx < $tx0 - $margin || $mx > $tx1 + $margin} continue
+                    if {[$box xMin] < $tx0 - $margin || [$box xMax] > $tx1 + $margin} continue
                     if {[$box isVia]} {
                         lassign [$box getViaXY] vx vy
                         set via [$box getBlockVia]
