@@ -191,10 +191,16 @@ gives is not enough, and the miss is listed with its cause
 (*Kohuhu-RSE Specification*, section 1.4).
 
 Finding 7 is measured and not met. With every bump feeding the M9 straps
-under its pad (finding 17), the static drop of run 008 is 4.07% on VDD and
-4.49% on VSS, worst inside partitions 1 and 2 between their SRAM pairs, against 2%
-for both levels together. A new split of the 2% cannot cover that, so the
-split is not revised yet. Finding 8 is measured and not met: the flat
+under its pad (finding 17), sign-off's static drop was 4.35% on VDD and 4.49%
+on VSS in run 011. Sign-off's check draws each partition's current at the
+midpoints of its M6 supply straps, so that the top's grid must carry it
+sideways from one line through each partition (run 012, section 3). M7 and
+M8 straps at half the pitch and straps beside the channels' row ends took
+the check's figure to 2.64% and 2.56% (run 012). The project's stand-in,
+``make ir-spread``, which runs the same check with the partitions' current
+spread along their straps, reads 1.47% on VDD and 1.81% on VSS in run 012,
+and 1.51% and 1.79% in run 013, against the top's 1.5%, worst at spine
+cells. The split is not revised while the stand-in misses it. Finding 8 is measured and not met: the flat
 timing script on run 008 reads 348.7 ps of skew across the hierarchy at SS
 and 253.5 ps at FF. Finding 12 is checked by sign-off's port timing. A
 change of the architecture after this point is reviewed in the same way,

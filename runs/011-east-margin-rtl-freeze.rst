@@ -57,7 +57,8 @@ The same 23 checks pass as in run 009, and ``record`` wrote the run's
 figures to ``runs/signoff.csv``. Setup misses by 1,239 ps at SS on
 ``cfg_wdata`` into ``u_partition_4`` and hold by 74 ps at FF on
 ``fp_first`` into ``u_partition_0``, both on detoured routes. The static
-drop is 4.07% on VDD and 4.49% on VSS, and LVS finds 110 shorts in the
+drop is 4.35% on VDD (30.4 mV at a repeater in channel A; this record
+first gave 4.07%, a figure carried over from run 008) and 4.49% on VSS, and LVS finds 110 shorts in the
 unfinished route. The open items and their figures are in
 ``signoff/pending``, and ``img/top_route.png`` now shows this run.
 

@@ -50,6 +50,9 @@ routing.
    010d  top         global route        -7.8      -19.6       +6.0       47,130    n/a     27,032      both, no start positions
    010e  top         global route        -12.4     -68.1       -8.5       49,946    n/a     27,237      both, 0.65, overflow 0.15
    011   top         routed, GDS         -1,239.1  -201,600    -73.9      47,290    27,304  23,063      east margin, freeze
+   012a  top         grid trials (011)   n/a       n/a         n/a        n/a       n/a     n/a         drop 4.07/4.49 to 2.64/2.56%
+   012   top         routed, GDS         -1,478.3  -226,300    -46.9      47,736    26,152  23,074      M7, M8 at 5.4 um
+   013   top         routed, GDS         -1,234.8  -207,300    -52.3      48,017    27,364  23,059      row-end straps fixed
    ====  ==========  ==================  ========  ==========  =========  ========  ======  ==========  ======================
 
 2 Pictures
@@ -59,7 +62,7 @@ routing.
 of runs 001 and 002. ``img/partition_route.png`` shows the routed partition
 of run 003d, drawn from its final DEF by ``make images`` (cells in blue,
 SRAMs in grey). ``img/top_cts.png`` shows the top after its clock tree
-(run 004b), and ``img/top_route.png`` the routed top of run 011 at 12 um,
+(run 004b), and ``img/top_route.png`` the routed top of run 013 at 12 um,
 with its cells in blue, the partitions in grey and the global-route
 overflow in red. ``img/top_010_gr.png`` shows run 010b after global route,
 drawn the same way.
