@@ -16,10 +16,15 @@ set dbu   [$block getDbUnitsPerMicron]
 # follows from the partition's own outline, rounded down to whole sites at
 # the east edge, so that the east margin stays within 12 um, and up to whole
 # rows at the north edge. TOP_CHANNEL sets another width for a trial, outside
-# the specification's 12 um.
+# the specification's 12 um, and TOP_SPINE another width of the spine alone
+# (the channels between the columns and the margins stay at TOP_CHANNEL).
 set channel 12.0
 if {[info exists ::env(TOP_CHANNEL)] && $::env(TOP_CHANNEL) ne ""} {
     set channel $::env(TOP_CHANNEL)
+}
+set spine $channel
+if {[info exists ::env(TOP_SPINE)] && $::env(TOP_SPINE) ne ""} {
+    set spine $::env(TOP_SPINE)
 }
 set partition_master [[ord::get_db] findMaster rse_partition]
 set partition_width  [expr {[$partition_master getWidth] / double($dbu)}]
@@ -31,7 +36,7 @@ proc round_down {value grid} {
     return [expr {round(floor($value / $grid + 1e-6) * $grid * 1000) / 1000.0}]
 }
 set die_width  [round_down [expr {4 * $channel + 3 * $partition_width}] 0.054]
-set die_height [round_up [expr {2 * $partition_height + $channel}] 0.27]
+set die_height [round_up [expr {2 * $partition_height + $spine}] 0.27]
 
 # The rows start one row in from the south and north edges, so that no rail
 # straddles the die edge. The partitions still sit on the die edges.
@@ -53,7 +58,7 @@ puts $report [format "%-22s %10.2f x %.2f um" "die" $die_width $die_height]
 # that every port edge faces the spine. Column origins are multiples of
 # 0.048 um, which keeps the M5 ports on the top's tracks. They are placed by
 # odb, because place_macro refuses a block outside the rows.
-set north_y [expr {$partition_height + $channel}]
+set north_y [expr {$partition_height + $spine}]
 for {set index 0} {$index < 6} {incr index} {
     set column [expr {$index % 3}]
     set x [expr {$channel + $column * ($partition_width + $channel)}]

@@ -9,7 +9,13 @@ set platform_dir $::env(FLOW_HOME)/platforms/asap7
 set lib_dir      $platform_dir/lib/NLDM
 
 file mkdir $report_dir
-set_thread_count 8
+# Eight threads; FLOW_THREADS sets another count for trials run side by side.
+# Results repeat exactly at one count.
+set flow_threads 8
+if {[info exists ::env(FLOW_THREADS)] && $::env(FLOW_THREADS) ne ""} {
+    set flow_threads $::env(FLOW_THREADS)
+}
+set_thread_count $flow_threads
 source flow/report_vt.tcl
 
 # Known Liberty warnings of the kit

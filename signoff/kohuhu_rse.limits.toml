@@ -71,3 +71,8 @@ min    = 2.0
 [[goal]]
 figure = "bench_latency_cycles"
 max    = 22
+
+# Six partitions with 12 um channels, margins and spine (about 508 x 172 um)
+[[goal]]
+figure = "die_area_um2"
+max    = 87500

@@ -30,3 +30,9 @@ name           = ["clk"]
 modes          = ["shift"]
 period_ns      = 10.0
 uncertainty_ns = [0.008, 0.030]
+
+# Outline at 53% starting utilization and about 2:1 (153.36 x 79.92 um
+# for the frozen netlist), with 2% for rounding
+[[goal]]
+figure = "die_area_um2"
+max    = 12500
