@@ -67,6 +67,8 @@ tests/ir/selftest.sh > "$out/ir-self-test.log" 2>&1
 record ir-self-test $?
 tests/bench/selftest.sh --work "$out/bench-self-test" > "$out/bench-self-test.log" 2>&1
 record bench-self-test $?
+tests/bench/contest_guards.sh --work "$out/contest-guards" > "$out/contest-guards.log" 2>&1
+record contest-guards $?
 
 wait $top_function
 record top-function $?

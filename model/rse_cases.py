@@ -6,6 +6,7 @@
 import argparse
 import collections
 import copy
+import itertools
 import os
 import random
 import re
@@ -796,43 +797,292 @@ def voter_fault_placements():
             yield {0: south, 3: north}
 
 
-def case_contest(transforms, scale):
+# ----------------------------------------------------------------------------
+# Directed voter ties
+# ----------------------------------------------------------------------------
+
+# Recencies of a newer and an older base, (chunk ID - base ID) mod 2^24
+RECENCY_PAIRS = (
+    (0x2A5C71, 0x3B5C71),   # high byte only
+    (0x2A5C71, 0x2A6D71),   # middle byte only
+    (0x2A5C71, 0x2A5C82),   # low byte only
+    (0x2A5CF0, 0x3B5C10),   # low byte against the high byte
+    (0x2A5CF0, 0x2A6D10),   # low byte against the middle byte
+    (0x2AF071, 0x3B1071),   # middle byte against the high byte
+    (0x2AF0F0, 0x3B1010),   # low and middle bytes against the high byte
+    (0x00FFFF, 0x010000),   # borrow through two bytes
+    (0x0000FF, 0x000100),   # borrow through one byte
+)
+
+# Newest first, then three older bases that each differ from it in other bytes
+RECENCY_QUADS = (
+    (0x2A5C71, 0x3B5C71, 0x2A6D71, 0x2A5C82),
+    (0x2A80F0, 0x3B0010, 0x2A9010, 0x2A80F1),
+)
+
+WAY_PAIRS = ((0, 1), (2, 3), (0, 2), (1, 3), (0, 3), (1, 2))
+
+# Older and newer partition sets of ties between partitions
+PARTITION_LAYOUTS = (({0}, {1}), ({4}, {2}), ({5}, {3}), ({0, 3}, {2, 4}), ({1, 5}, {0, 4}), ({2, 3}, {1, 5}))
+
+
+class Tie:
+    """Bases planted in chosen ways before a query chunk, and the result it must give.
+
+    Each insert is (base ID, {partition: way}), and its copy matches the query
+    in exactly those partitions. A way of None takes the victim."""
+
+    def __init__(self, chunk_id, inserts, base_id, votes):
+        self.chunk_id = chunk_id & model.ID_MASK
+        self.inserts = [(insert_id & model.ID_MASK, placement) for insert_id, placement in inserts]
+        self.expected = (base_id & model.ID_MASK, votes)
+
+
+def same_ways(partitions, way):
+    return {partition: way for partition in partitions}
+
+
+def recency_ties():
+    ties = []
+    chunk_id = 0x1C2B3A
+
+    # Two bases in two ways of the same partitions, the newer in the higher or lower way
+    for index, (newer, older) in enumerate(RECENCY_PAIRS):
+        for flip in range(2):
+            step = 2 * index + flip
+            partition = step % model.PARTITIONS
+            partitions = [(partition + offset) % model.PARTITIONS for offset in ((0,), (0, 3), (0, 1, 2))[index % 3]]
+            low, high = WAY_PAIRS[(step + step // 6) % 6]
+            older_way, newer_way = (high, low) if flip else (low, high)
+            ties.append(Tie(chunk_id, [(chunk_id - older, same_ways(partitions, older_way)),
+                                       (chunk_id - newer, same_ways(partitions, newer_way))],
+                            chunk_id - newer, len(partitions)))
+            chunk_id += 0x05A3C7
+
+    # Two bases in separate partitions
+    for index, (newer, older) in enumerate(RECENCY_PAIRS):
+        for flip in range(2):
+            older_set, newer_set = PARTITION_LAYOUTS[(2 * index + flip) % len(PARTITION_LAYOUTS)]
+            if flip:
+                older_set, newer_set = newer_set, older_set
+            ties.append(Tie(chunk_id, [(chunk_id - older, same_ways(older_set, None)),
+                                       (chunk_id - newer, same_ways(newer_set, None))],
+                            chunk_id - newer, len(newer_set)))
+            chunk_id += 0x05A3C7
+
+    # Four bases in the four ways of the same partitions, the newest in each way
+    for index, recencies in enumerate(RECENCY_QUADS):
+        for way in range(model.WAYS):
+            partition = (3 * index + way) % model.PARTITIONS
+            partitions = [partition] if index == 0 else [partition, (partition + 3) % model.PARTITIONS]
+            oldest_first = sorted(recencies, reverse=True)
+            inserts = [(chunk_id - recency, same_ways(partitions, (way + 1 + order) % model.WAYS))
+                       for order, recency in enumerate(oldest_first)]
+            ties.append(Tie(chunk_id, inserts, chunk_id - recencies[0], len(partitions)))
+            chunk_id += 0x05A3C7
+    return ties
+
+
+def wrap_ties():
+    ties = []
+
+    # Bases on both sides of the wrap, in two ways of the same partitions and in separate partitions
+    for partitions in ([2], [1, 5]):
+        for older_way, newer_way in ((0, 1), (3, 1)):
+            ties.append(Tie(0x000003, [(0xFFFFFE, same_ways(partitions, older_way)),
+                                       (0x000001, same_ways(partitions, newer_way))], 0x000001, len(partitions)))
+    for older_set, newer_set in (({4}, {0}), ({0}, {4}), ({1, 3}, {2, 5})):
+        ties.append(Tie(0x000003, [(0xFFFFFE, same_ways(older_set, None)),
+                                   (0x000001, same_ways(newer_set, None))], 0x000001, len(newer_set)))
+
+    # The insert of 000000 sees FFFFFF in the lower way and leaves a borrow, which the query's
+    # first byte must not take.
+    for partitions, older_way, newer_way in (([3], 0, 1), ([0, 2, 4], 1, 3), ([5], 2, 0)):
+        ties.append(Tie(0x000002, [(0xFFFFFF, same_ways(partitions, older_way)),
+                                   (0x000000, same_ways(partitions, newer_way))], 0x000000, len(partitions)))
+
+    # Recencies one apart across a byte borrow, and a query at 000000
+    for older, newer, chunk_id in ((0xFF0005, 0xFF0006, 0x000005), (0xFFFF05, 0xFFFF06, 0x000005),
+                                   (0xFFFFFE, 0xFFFFFF, 0x000000)):
+        for older_way, newer_way in ((1, 2), (2, 1)):
+            ties.append(Tie(chunk_id, [(older, {4: older_way}), (newer, {4: newer_way})], newer, 1))
+
+    # Four ways across the wrap
+    for way in (0, 3):
+        ids = (0xFFFFFE, 0xFFFFFF, 0x000000, 0x000001)
+        inserts = [(base_id, {1: (way + 1 + order) % model.WAYS}) for order, base_id in enumerate(ids)]
+        ties.append(Tie(0x000002, inserts, 0x000001, 1))
+    return ties
+
+
+def equal_id_ties():
+    # The same ID in several ways of a partition stands for an entry kept over 2^24
+    # chunks. The copies reuse the chunk ID to place it.
+    chunk_id = 0x6E1234
+    base = chunk_id - 0x000321
+    other = chunk_id - 0x010203
+    ties = [
+        Tie(chunk_id, [(base, {0: 0}), (base, {0: 1})], base, 1),
+        Tie(chunk_id, [(base, {5: 1}), (base, {5: 2}), (base, {5: 3})], base, 1),
+        Tie(chunk_id, [(base, {2: way}) for way in range(model.WAYS)], base, 1),
+        Tie(chunk_id, [(base, {1: 0, 2: 3}), (base, {1: 2})], base, 2),
+        Tie(chunk_id, [(base, {4: 0, 1: 1}), (base, {4: 1}), (base, {4: 3})], base, 2),
+        Tie(chunk_id, [(base, same_ways(range(model.PARTITIONS), 0))] + [(base, {3: way}) for way in (1, 2, 3)], base, 6),
+        Tie(chunk_id, [(base, {0: 0, 3: 1, 2: 0}), (base, {0: 2, 3: 3})], base, 3),
+        # Equal IDs against a base of the same count
+        Tie(chunk_id, [(other, {3: 0}), (base, {3: 1}), (base, {3: 2}), (base, {3: 3})], base, 1),
+        Tie(chunk_id, [(other, {3: 3}), (base, {3: 0}), (base, {3: 1}), (base, {3: 2})], base, 1),
+        Tie(chunk_id, [(base - 0x1000, {5: 0}), (base - 0x1000, {5: 1}), (base - 0x1000, {5: 2}), (base, {5: 3})], base, 1),
+        Tie(chunk_id, [(other, {1: None})] + [(base, {4: way}) for way in range(model.WAYS)], base, 1),
+        # Two ways of partition 0 count once, so the older base held by three partitions wins
+        Tie(chunk_id, [(other, same_ways((2, 3, 4), None)), (base, {0: 0, 1: 0}), (base, {0: 1})], other, 3),
+    ]
+    return ties
+
+
+def directed_ties():
+    return recency_ties() + wrap_ties() + equal_id_ties()
+
+
+def tie_copies(writer, probe, wanted):
+    """Query chunk and, for each wanted partition set, a copy that matches it in exactly those partitions."""
+    everywhere = frozenset(range(model.PARTITIONS))
+    for _ in range(100):
+        query = writer.random_bytes(300)
+        features = probe.features(query)
+        copies = {everywhere: query}
+        for _ in range(1000):
+            if wanted <= copies.keys():
+                return query, copies
+            data = writer.edited(query, writer.random.randrange(1, 3))
+            found = frozenset(partition for partition, feature in enumerate(probe.features(data))
+                              if feature == features[partition])
+            copies.setdefault(found, data)
+    raise RuntimeError(f"contest: no query chunk has copies matching in exactly {sorted(map(sorted, wanted))}")
+
+
+def planted_tie(writer, probe, outcomes, tie, filler_ids):
+    """Copies of a query in the ways of the tie, fillers first where a way is not yet the victim, then the query."""
+    query, copies = tie_copies(writer, probe, {frozenset(placement) for _, placement in tie.inserts})
+    sets = {partition: feature & 0xFF for partition, feature in enumerate(probe.features(query))}
+    planned = [[(False, 0)] * model.WAYS for _ in range(model.PARTITIONS)]
+    for base_id, placement in tie.inserts:
+        for partition, way in placement.items():
+            ways = writer.engine.table[partition][sets[partition]]
+            while way is not None and model.choose_victim(ways) != way:
+                recorded_chunk(writer, outcomes, set_filler(writer, partition, sets[partition], sets), next(filler_ids))
+            planned[partition][model.choose_victim(ways)] = (True, base_id)
+        recorded_chunk(writer, outcomes, copies[frozenset(placement)], base_id)
+    if table_matches(writer.engine, query) != planned:
+        raise RuntimeError(f"contest: the ways of the tie at chunk {tie.chunk_id:06x} are not as planned")
+    result = recorded_chunk(writer, outcomes, query, tie.chunk_id)
+    if result != tie.expected:
+        raise RuntimeError(f"contest: the tie at chunk {tie.chunk_id:06x} gives base {result[0]:06x} votes {result[1]}, "
+                           f"planned {tie.expected[0]:06x} votes {tie.expected[1]}")
+
+
+# ----------------------------------------------------------------------------
+# Contest plan
+# ----------------------------------------------------------------------------
+
+BYTE_SETS  = ((0,), (1,), (0, 1), (2,), (0, 2), (1, 2), (0, 1, 2))
+VOTE_SIZES = ((3, 1), (2, 2), (1, 3), (3, 2, 1), (2, 1, 1))
+
+
+class ContestPlan:
+    def __init__(self, contests, placements, ties, model_fault=None):
+        self.contests = contests
+        self.placements = placements
+        self.ties = ties
+        self.model_fault = model_fault
+
+
+def default_contest_plan(scale):
+    contests = [(byte_set, sizes) for byte_set in BYTE_SETS for sizes in VOTE_SIZES * scale]
+    return ContestPlan(contests, list(voter_fault_placements()), directed_ties())
+
+
+def read_contest_plan(path):
+    """Plan of a contest input file, which holds no directed ties."""
+    contests = []
+    placements = []
+    model_fault = None
+    with open(path) as handle:
+        lines = handle.readlines()
+    for number, line in enumerate(lines, 1):
+        words = line.split("#")[0].split()
+        if not words:
+            continue
+        kind, fields = words[0], words[1:]
+        try:
+            if kind == "contest" and len(fields) == 2:
+                byte_set = tuple(int(byte) for byte in fields[0].split(","))
+                sizes = tuple(int(size) for size in fields[1].split(","))
+                if len(set(byte_set)) != len(byte_set) or not set(byte_set) <= {0, 1, 2}:
+                    raise ValueError
+                if min(sizes) < 1 or sum(sizes) > model.PARTITIONS:
+                    raise ValueError
+                contests.append((byte_set, sizes))
+            elif kind == "plant" and fields:
+                placement = {}
+                for field in fields:
+                    partition, way = (int(value) for value in field.split(":"))
+                    if partition in placement or not 0 <= partition < model.PARTITIONS or not 0 <= way < model.WAYS:
+                        raise ValueError
+                    placement[partition] = way
+                placements.append(placement)
+            elif kind == "model-fault" and fields and model_fault is None:
+                model_fault = (fields[0],) + tuple(int(field) for field in fields[1:])
+                if model_fault not in VOTER_FAULTS:
+                    raise ValueError
+            else:
+                raise ValueError
+        except ValueError:
+            raise RuntimeError(f"{path}, line {number}: cannot read '{line.strip()}'") from None
+    return ContestPlan(contests, placements, [], model_fault)
+
+
+def case_contest(transforms, scale, plan=None):
     writer = CaseWriter("contest", transforms, 61)
     probe = model.Engine(transforms)
     writer.segment(START_RESET)
+    if plan is None:
+        plan = default_contest_plan(scale)
 
     # Bases that differ in every nonempty set of ID bytes, older ones first
-    byte_sets = [(0,), (1,), (0, 1), (2,), (0, 2), (1, 2), (0, 1, 2)]
-    vote_sizes = [(3, 1), (2, 2), (1, 3), (3, 2, 1), (2, 1, 1)]
     contests = 0
     separated = collections.Counter()
     outcomes = []
     older = 0x5A3C10
-    for byte_set in byte_sets:
-        for sizes in vote_sizes * scale:
-            base, copies = contest_sources(writer, probe, sizes)
-            chunk_id = older
-            for data in copies:
-                recorded_chunk(writer, outcomes, data, chunk_id)
-                for byte in byte_set:
-                    chunk_id += 1 << (8 * byte)
-                chunk_id &= model.ID_MASK
-            matches = table_matches(writer.engine, base)
-            base_id, votes = recorded_chunk(writer, outcomes, base, chunk_id)
-            assert votes == max(sizes), (byte_set, sizes, base_id, votes)
-            if len({entry_id for partition in matches for hit, entry_id in partition if hit}) > 1:
-                contests += 1
-            for id_mask in ID_MASKS:
-                if partial_vote(chunk_id, matches, id_mask) != (base_id, votes):
-                    separated[id_mask] += 1
-            older = (older + 0x000101) & model.ID_MASK
+    for byte_set, sizes in plan.contests:
+        base, copies = contest_sources(writer, probe, sizes)
+        chunk_id = older
+        for data in copies:
+            recorded_chunk(writer, outcomes, data, chunk_id)
+            for byte in byte_set:
+                chunk_id += 1 << (8 * byte)
+            chunk_id &= model.ID_MASK
+        matches = table_matches(writer.engine, base)
+        base_id, votes = recorded_chunk(writer, outcomes, base, chunk_id)
+        assert votes == max(sizes), (byte_set, sizes, base_id, votes)
+        if len({entry_id for partition in matches for hit, entry_id in partition if hit}) > 1:
+            contests += 1
+        for id_mask in ID_MASKS:
+            if partial_vote(chunk_id, matches, id_mask) != (base_id, votes):
+                separated[id_mask] += 1
+        older = (older + 0x000101) & model.ID_MASK
 
     # Bases held by single ways of chosen partitions. The base is 0x4C5 chunks
     # old, so bit 10 of its recency is set.
     copy_id = 0x6D2000
-    for placement in voter_fault_placements():
+    for placement in plan.placements:
         planted_base(writer, probe, outcomes, placement, copy_id, copy_id + 0x4C5)
         copy_id += 0x800
+
+    # Ties on count decided by recency, bases across the wrap and equal IDs in several ways
+    filler_ids = (identifier & model.ID_MASK for identifier in itertools.count(0x7A0000))
+    for tie in plan.ties:
+        planted_tie(writer, probe, outcomes, tie, filler_ids)
 
     # Every byte compare must change some results
     for id_mask in ID_MASKS:
@@ -844,7 +1094,7 @@ def case_contest(transforms, scale):
     for chunk_id, matches, result in outcomes:
         if not any(hit for partition in matches for hit, _ in partition):
             continue
-        if column_vote(chunk_id, matches) != result:
+        if column_vote(chunk_id, matches, plan.model_fault) != result:
             raise RuntimeError(f"contest: the column vote of chunk {chunk_id:06x} differs from the model")
         for fault in VOTER_FAULTS:
             if column_vote(chunk_id, matches, fault) != result:
@@ -855,7 +1105,8 @@ def case_contest(transforms, scale):
 
     writer.summary = f"{contests} contests, results changed by ID masks " \
         + " ".join(f"{id_mask:06x}:{separated[id_mask]}" for id_mask in ID_MASKS) \
-        + f", by each of {len(VOTER_FAULTS)} voter faults {min(shown.values())} or more"
+        + f", by each of {len(VOTER_FAULTS)} voter faults {min(shown.values())} or more" \
+        + f", {len(plan.ties)} directed ties"
     return writer
 
 
@@ -892,18 +1143,39 @@ def package_transforms():
 
 
 def main():
+    cases = os.path.normpath(os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases"))
     parser = argparse.ArgumentParser(description="Writes the testbench case files")
-    parser.add_argument("--out", default=os.path.normpath(os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases")))
+    parser.add_argument("--out", default=cases)
     parser.add_argument("--transforms", type=int, default=None, help="default: TRANSFORMS_DEFAULT of rtl/rse_pkg.sv")
     parser.add_argument("--scale", type=int, default=1, help="multiplies the chunk counts")
+    parser.add_argument("--case", action="append", choices=list(CASES), help="writes only this case, may be repeated")
+    parser.add_argument("--contest-input", metavar="FILE", help="contest plan that replaces the built-in one")
     arguments = parser.parse_args()
+
+    # A contest case from another plan must not replace the committed one
+    plan = None
+    if arguments.contest_input is not None:
+        if os.path.realpath(arguments.out) == os.path.realpath(cases):
+            parser.error("--contest-input needs --out with another folder")
+        try:
+            plan = read_contest_plan(arguments.contest_input)
+        except (OSError, RuntimeError) as error:
+            print(f"error: {error}", file=sys.stderr)
+            return 1
 
     if arguments.transforms is None:
         arguments.transforms = package_transforms()
     os.makedirs(arguments.out, exist_ok=True)
     print(f"wrote {write_register_map(arguments.out, arguments.transforms)}")
     for name, build in CASES.items():
-        writer = build(arguments.transforms, arguments.scale)
+        if arguments.case and name not in arguments.case:
+            continue
+        try:
+            writer = build(arguments.transforms, arguments.scale, plan) if name == "contest" \
+                else build(arguments.transforms, arguments.scale)
+        except RuntimeError as error:
+            print(f"error: {error}", file=sys.stderr)
+            return 1
         path = writer.save(arguments.out)
         total = sum(len(data) for data in writer.history)
         histogram = " ".join(f"{votes}:{writer.votes[votes]}" for votes in range(7))
