@@ -27,6 +27,7 @@ module rse_voter
   localparam int COLUMN_ENTRIES = ROWS * WAYS;
   localparam int WAY_PAIRS      = WAYS * (WAYS - 1) / 2;
   localparam int SLICE_WIDTH    = 8;
+  localparam int LOW_WIDTH      = ID_WIDTH - SLICE_WIDTH;
 
   // Column c holds partition c in the south row and partition c + 3 in the
   // north row. Entry 4r + w of a column is way w of its row r partition.
@@ -180,8 +181,6 @@ module rse_voter
 
   for (genvar column = 0; column < COLUMNS; column++) begin : gen_column
     logic [COLUMN_ENTRIES-1:0] partner_match;
-    logic [ID_WIDTH-1:0]       column_chunk_id;
-    logic [ID_WIDTH-1:0]       column_chunk_id_18;
 
     // ------------------------------------------------------------------------
     // Column control
@@ -207,7 +206,9 @@ module rse_voter
     logic                  local_slice_load_clk;
     logic                  local_slice_shift_clk;
     logic                  local_compare_clk;
-    logic                  local_stage_17_clk;
+    logic                  local_recency_low_clk;
+    logic                  local_recency_middle_clk;
+    logic                  local_recency_high_clk;
     logic                  local_stage_18_clk;
     logic                  local_stage_19_clk;
 
@@ -263,11 +264,25 @@ module rse_voter
       .gated_clk   (local_compare_clk)
     );
 
-    rse_clock_gate u_stage_17_gate (
+    rse_clock_gate u_recency_low_gate (
+      .clk         (clk),
+      .enable      (local_capture_valid),
+      .test_enable (scan_en),
+      .gated_clk   (local_recency_low_clk)
+    );
+
+    rse_clock_gate u_recency_middle_gate (
+      .clk         (clk),
+      .enable      (local_valid_15),
+      .test_enable (scan_en),
+      .gated_clk   (local_recency_middle_clk)
+    );
+
+    rse_clock_gate u_recency_high_gate (
       .clk         (clk),
       .enable      (local_valid_16),
       .test_enable (scan_en),
-      .gated_clk   (local_stage_17_clk)
+      .gated_clk   (local_recency_high_clk)
     );
 
     rse_clock_gate u_stage_18_gate (
@@ -283,15 +298,6 @@ module rse_voter
       .test_enable (scan_en),
       .gated_clk   (local_stage_19_clk)
     );
-
-    // Chunk ID assembled from the broadcast bytes, for the winners' recency
-    always_ff @(posedge local_compare_clk) begin
-      column_chunk_id <= {chunk_slice, column_chunk_id[ID_WIDTH-1:SLICE_WIDTH]};
-    end
-
-    always_ff @(posedge local_stage_18_clk) begin
-      column_chunk_id_18 <= column_chunk_id;
-    end
 
     for (genvar row = 0; row < ROWS; row++) begin : gen_partition
       localparam int PARTITION = column + COLUMNS * row;
@@ -313,33 +319,35 @@ module rse_voter
       // ----------------------------------------------------------------------
 
       // Ways 0 and 1 come from id_low and ways 2 and 3 from the match inputs.
-      // Each slice rotates by a byte a step, so its low byte reaches the
-      // compares and the whole ID is back in place for the copy at edge 17.
-      // Chunk ends are at least three cycles apart, so the next load comes at
-      // edge 17 at the earliest, the edge that takes the last byte.
+      // Only the low byte of slice_id reaches the compares. Chunk ends are at
+      // least three cycles apart, so the next load comes at edge 17 at the
+      // earliest, the edge that takes the last byte.
       logic [WAYS-1:0]                  entry_hit;
       logic [WAYS-1:0][ID_WIDTH-1:0]    entry_id;
-      logic [WAYS-1:0][ID_WIDTH-1:0]    slice_id_next;
-      logic [WAYS-1:0][ID_WIDTH-1:0]    slice_id_rotated;
+      logic [WAYS-1:0][LOW_WIDTH-1:0]   slice_id_next;
+      logic [WAYS-1:0][SLICE_WIDTH-1:0] slice_id_top_next;
       logic [WAYS-1:0]                  slice_hit;
-      logic [WAYS-1:0][ID_WIDTH-1:0]    slice_id;
+      logic [WAYS-1:0][SLICE_WIDTH-1:0] slice_id_top;
+      logic [WAYS-1:0][LOW_WIDTH-1:0]   slice_id;
 
       assign entry_hit = {match_hit[PARTITION], hit_low};
       assign entry_id  = {match_id[PARTITION], id_low};
 
       // The load is selected by the absence of a shift, so that match_valid
-      // reaches only the gate enable and not the select of the multiplexers.
+      // reaches only the gate enable and not the select of 384 multiplexers.
       for (genvar way = 0; way < WAYS; way++) begin : gen_slice
-        assign slice_id_rotated[way] = {slice_id[way][SLICE_WIDTH-1:0], slice_id[way][ID_WIDTH-1:SLICE_WIDTH]};
-        assign slice_id_next[way]    = local_slice_shift ? slice_id_rotated[way] : entry_id[way];
+        assign slice_id_next[way] = local_slice_shift ? {slice_id_top[way], slice_id[way][LOW_WIDTH-1:SLICE_WIDTH]}
+                                                : entry_id[way][LOW_WIDTH-1:0];
 
+        assign slice_id_top_next[way]            = entry_id[way][ID_WIDTH-1:LOW_WIDTH];
         assign column_byte[column][WAYS*row+way] = slice_id[way][SLICE_WIDTH-1:0];
       end
 
       assign column_hit[column][WAYS*row +: WAYS] = slice_hit;
 
       always_ff @(posedge local_slice_load_clk) begin
-        slice_hit <= entry_hit;
+        slice_hit    <= entry_hit;
+        slice_id_top <= slice_id_top_next;
       end
 
       always_ff @(posedge local_slice_shift_clk) begin
@@ -347,55 +355,52 @@ module rse_voter
       end
 
       // ----------------------------------------------------------------------
-      // Stages 15 to 17: recency order, one byte per stage
+      // Stages 15 to 17: recency, one byte per stage
       // ----------------------------------------------------------------------
 
       logic [WAYS-1:0][SLICE_WIDTH-1:0] difference;
       logic [WAYS-1:0]                  borrow_next;
       logic [WAYS-1:0]                  borrow;
-      logic [WAY_PAIRS-1:0]             newer_step;
-      logic [WAY_PAIRS-1:0]             newer;
-      logic [WAYS-1:0][ID_WIDTH-1:0]    id_17;
+      logic [WAYS-1:0][SLICE_WIDTH-1:0] recency_low;
+      logic [WAYS-1:0][SLICE_WIDTH-1:0] recency_middle;
+      logic [WAYS-1:0][SLICE_WIDTH-1:0] recency_high;
+      logic [WAYS-1:0][ID_WIDTH-1:0]    recency_17;
       logic [WAYS-1:0]                  hit_17;
 
-      // Newest base first: the smallest (chunk ID - base ID) mod 2^24. Only
-      // the order of each pair of ways is kept, built from the low byte up,
-      // so no entry carries its 24-bit recency past the compares.
+      // Newest base first: the smallest (chunk ID - base ID) mod 2^24
       for (genvar way = 0; way < WAYS; way++) begin : gen_recency
         assign {borrow_next[way], difference[way]} = {1'b0, chunk_slice}
                                                    - {1'b0, slice_id[way][SLICE_WIDTH-1:0]}
                                                    - {{SLICE_WIDTH{1'b0}}, borrow[way] & !local_capture_valid};
-      end
-
-      // newer bit of pair (a, b), a < b: way b is strictly newer than way a
-      for (genvar low = 0; low < WAYS; low++) begin : gen_newer_low
-        for (genvar high = low + 1; high < WAYS; high++) begin : gen_newer_high
-          localparam int PAIR = way_pair_index(low, high);
-
-          assign newer_step[PAIR] = (difference[high] < difference[low])
-                                  | ((difference[high] == difference[low]) & newer[PAIR] & !local_capture_valid);
-        end
+        assign recency_17[way] = {recency_high[way], recency_middle[way], recency_low[way]};
       end
 
       always_ff @(posedge local_compare_clk) begin
         borrow <= borrow_next;
-        newer  <= newer_step;
       end
 
-      // The next chunk reloads the slices at edge 17 at the earliest, so the
-      // selection at edge 19 reads this copy of the IDs.
-      always_ff @(posedge local_stage_17_clk) begin
-        id_17  <= slice_id_rotated;
-        hit_17 <= slice_hit;
+      always_ff @(posedge local_recency_low_clk) begin
+        recency_low <= difference;
+      end
+
+      always_ff @(posedge local_recency_middle_clk) begin
+        recency_middle <= difference;
+      end
+
+      always_ff @(posedge local_recency_high_clk) begin
+        recency_high <= difference;
+        hit_17       <= slice_hit;
       end
 
       // ----------------------------------------------------------------------
-      // Stage 18: counts within the partition
+      // Stage 18: counts and pairwise recency within the partition
       // ----------------------------------------------------------------------
 
-      logic [WAYS-1:0][2:0] count_next;
-      logic [WAYS-1:0][2:0] count_18;
-      logic [WAY_PAIRS-1:0] newer_18;
+      logic [WAYS-1:0][2:0]          count_next;
+      logic [WAY_PAIRS-1:0]          newer_next;
+      logic [WAYS-1:0][2:0]          count_18;
+      logic [WAY_PAIRS-1:0]          newer_18;
+      logic [WAYS-1:0][ID_WIDTH-1:0] recency_18;
 
       // Own hit, the other partition of the column and the four partitions of
       // the other columns
@@ -404,11 +409,19 @@ module rse_voter
                                + cross_count[column][WAYS*row+way];
       end
 
-      // The next chunk's first compare rewrites newer at edge 18 at the
-      // earliest, so the selection stage reads this copy.
+      // newer bit of pair (a, b), a < b: way b is strictly newer than way a
+      for (genvar low = 0; low < WAYS; low++) begin : gen_newer_low
+        for (genvar high = low + 1; high < WAYS; high++) begin : gen_newer_high
+          assign newer_next[way_pair_index(low, high)] = recency_17[high] < recency_17[low];
+        end
+      end
+
+      // The next chunk rewrites recency_low at edge 18 at the earliest, so the
+      // selection stage reads this copy.
       always_ff @(posedge local_stage_18_clk) begin
-        count_18 <= count_next;
-        newer_18 <= newer;
+        count_18   <= count_next;
+        newer_18   <= newer_next;
+        recency_18 <= recency_17;
       end
 
       // ----------------------------------------------------------------------
@@ -418,7 +431,6 @@ module rse_voter
       logic [WAYS-1:0][WAYS-1:0] beats;
       logic [WAYS-1:0]           winner;
       logic [2:0]                best_count_next;
-      logic [ID_WIDTH-1:0]       best_id;
       logic [ID_WIDTH-1:0]       best_recency_next;
       logic [2:0]                best_count;
       logic [ID_WIDTH-1:0]       best_recency;
@@ -443,15 +455,13 @@ module rse_voter
       end
 
       always_comb begin
-        best_count_next = '0;
-        best_id         = '0;
+        best_count_next   = '0;
+        best_recency_next = '0;
         for (int way = 0; way < WAYS; way++) begin
-          best_count_next = best_count_next | ({3{winner[way]}} & count_18[way]);
-          best_id         = best_id | ({ID_WIDTH{winner[way]}} & id_17[way]);
+          best_count_next   = best_count_next | ({3{winner[way]}} & count_18[way]);
+          best_recency_next = best_recency_next | ({ID_WIDTH{winner[way]}} & recency_18[way]);
         end
       end
-
-      assign best_recency_next = column_chunk_id_18 - best_id;
 
       always_ff @(posedge local_stage_19_clk) begin
         best_count   <= best_count_next;
