@@ -22,7 +22,10 @@ set channel 12.0
 if {[info exists ::env(TOP_CHANNEL)] && $::env(TOP_CHANNEL) ne ""} {
     set channel $::env(TOP_CHANNEL)
 }
-set spine $channel
+# The spine is 20 um wide, the narrowest width at which the global route
+# of the tree stage ended without overflow (run 014: 48,017 at 12 um, 5,023
+# at 16, 1,061 at 18, 279 at 19, none at 20). The requirements allow 12 um.
+set spine 20.0
 if {[info exists ::env(TOP_SPINE)] && $::env(TOP_SPINE) ne ""} {
     set spine $::env(TOP_SPINE)
 }

@@ -53,6 +53,17 @@ routing.
    012a  top         grid trials (011)   n/a       n/a         n/a        n/a       n/a     n/a         drop 4.07/4.49 to 2.64/2.56%
    012   top         routed, GDS         -1,478.3  -226,300    -46.9      47,736    26,152  23,074      M7, M8 at 5.4 um
    013   top         routed, GDS         -1,234.8  -207,300    -52.3      48,017    27,364  23,059      row-end straps fixed
+   014a  top         global route        -686.3    n/a         -223.4     5,023     n/a     23,129      spine 16 um
+   014b  top         global route        -164.2    n/a         -15.6      1,061     n/a     22,390      spine 18 um
+   014c  top         global route        -18.9     n/a         -11.8      279       n/a     22,329      spine 19 um
+   014d  top         global route        -80.6     n/a         -14.9      0         n/a     22,228      spine 20 um
+   014e  top         global route        -43.0     n/a         +6.8       0         n/a     22,553      spine 28 um
+   014f  top         global route        -49.1     n/a         +1.5       0         n/a     22,018      spine 36 um
+   014g  top         global route        -1,320.1  n/a         -115.5     51,207    n/a     24,731      order bits, 12 um
+   014h  top         global route        -1,174.3  n/a         -35.4      46,837    n/a     26,327      order bits, 0.35
+   014i  top         global route        -663.7    n/a         -83.4      28,739    n/a     24,164      order bits, 16 um
+   014j  top         global route        -542.1    n/a         -45.4      10,332    n/a     23,477      order bits, 18 um
+   014k  top         global route        -116.6    n/a         -40.0      1,470     n/a     23,697      order bits, 20 um
    ====  ==========  ==================  ========  ==========  =========  ========  ======  ==========  ======================
 
 2 Pictures
@@ -65,4 +76,5 @@ SRAMs in grey). ``img/top_cts.png`` shows the top after its clock tree
 (run 004b), and ``img/top_route.png`` the routed top of run 013 at 12 um,
 with its cells in blue, the partitions in grey and the global-route
 overflow in red. ``img/top_010_gr.png`` shows run 010b after global route,
-drawn the same way.
+drawn the same way, and ``img/top_014_v12_gr.png`` and
+``img/top_014_s20_gr.png`` show runs 014g and 014d after global route.
