@@ -152,6 +152,33 @@ register transfer run also takes ``+reset=KIND``.
 |     | bump feed model was 11.9% on VDD and 13.3%   |          |                                              |                                    |
 |     | on VSS (run 006).                            |          |                                              |                                    |
 +-----+----------------------------------------------+----------+----------------------------------------------+------------------------------------+
+| 18  | The voter change of run 014 (order bits      | minor    | The change was recorded with its reason (run | Run 014 record. Commits 8d77352    |
+|     | formed a byte a stage, the winner's ID from  |          | 010, section 3) and its trial (run 014), and | and 245688a.                       |
+|     | a rotating slice) came without its reason in |          | reverted for its routing figures. Section    |                                    |
+|     | the specification, whose section 1.4 still   |          | 1.4 of *Kohuhu-RSE Specification* gives      |                                    |
+|     | said that the change had not been made, and  |          | both.                                        |                                    |
+|     | whose stage table described the old stages   |          |                                              |                                    |
+|     | 15 to 19.                                    |          |                                              |                                    |
++-----+----------------------------------------------+----------+----------------------------------------------+------------------------------------+
+| 19  | The change grew the voter from 14,324 to     | minor    | None needed after the revert. A later voter  | Synthesis of run 014 (19,643 cells |
+|     | 15,667 cells at the top's synthesis          |          | must count its cells before its trial.       | against 18,330 for the whole top). |
+|     | settings, although it removed 396 flops,     |          |                                              |                                    |
+|     | because each partition's winner recency took |          |                                              |                                    |
+|     | a 24-bit subtract at stage 19 (about 1,400   |          |                                              |                                    |
+|     | cells).                                      |          |                                              |                                    |
++-----+----------------------------------------------+----------+----------------------------------------------+------------------------------------+
+| 20  | Every entry still carried 24 bits from edge  | minor    | None needed after the revert. The copy       | Global route of run 014 (no gain   |
+|     | 17 to edge 19, in the ID copy that the       |          | follows from the pipeline, since the next    | at any spine width).               |
+|     | selection at edge 19 reads, so the change    |          | chunk reloads the slices at edge 17.         |                                    |
+|     | did not meet its stated aim that no entry    |          |                                              |                                    |
+|     | carries 24 bits past stage 17.               |          |                                              |                                    |
++-----+----------------------------------------------+----------+----------------------------------------------+------------------------------------+
+| 21  | The first-step mask of the pairwise order    | minor    | None needed after the revert. Such a mutant  | Order-bit faults on a scratch copy |
+|     | bits can change no result, since a stale bit |          | is to be listed as equivalent, and the mask  | of the new voter, with the contest |
+|     | survives only between fully equal recencies, |          | kept to hold unknowns out of the four-state  | case's directed ties (*Testbench   |
+|     | which means the same base ID. Its mutant     |          | run.                                         | case files*, section 5).           |
+|     | would survive every bench.                   |          |                                              |                                    |
++-----+----------------------------------------------+----------+----------------------------------------------+------------------------------------+
 
 Findings 12 to 14 come from a second reading of the plan, after the first
 pass through the flow. Findings 12 and 14 were already handled by the
@@ -159,6 +186,13 @@ constraints and the design. Finding 13 was not, and the register port was
 changed for it. Findings 15 to 17 come from the review of two changes of the
 architecture, the voter built by partition column and the top's grid, with
 the cases worked through the first build of each (runs 007 and 008).
+Findings 18 to 21 come from the review of the voter change of run 014,
+which worked through its RTL against the frozen voter with a bounded
+equivalence proof of 36 cycles (six chunks at the minimum spacing, resets at
+any cycle) and 20 million cycles of random co-simulation, both without a
+mismatch, and with a timing estimate of stage 19 at SS (+295.5 ps against
++482.0 ps). No functional fault was found, and the change was reverted for
+its routing figures alone.
 
 The review found the following sound in the same cases: the two-byte Rabin
 update in one cycle, the read at edge 11 and write at edge 13 without a bypass,
@@ -186,9 +220,12 @@ overflow of 789,208 (run 004). The byte-serial voter (run 007) and the
 voter built by column (run 008, findings 15 and 16) brought the overflow
 after the tree to 38,054, and it was 40,088 in run 009, still around the
 centre column. Fingerprint copies in each column and a column winner at
-stage 19 did not lower it (run 010) and were dropped. The fix that the table
-gives is not enough, and the miss is listed with its cause
-(*Kohuhu-RSE Specification*, section 1.4).
+stage 19 did not lower it (run 010) and were dropped, and so was a voter
+that kept only the pairwise order of the recency bytes (run 014, findings 18
+to 21). The fix that the table gives is not enough, and the miss is listed
+with its cause (*Kohuhu-RSE Specification*, section 1.4). The global route
+after the tree ends without overflow with a 20 um spine (run 014), which the
+top now uses.
 
 Finding 7 is measured and not met. With every bump feeding the M9 straps
 under its pad (finding 17), sign-off's static drop was 4.35% on VDD and 4.49%

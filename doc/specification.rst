@@ -107,16 +107,19 @@ positions left it at 40,088 (run 009), and fingerprint copies in each
 column and a column winner at stage 19 did not lower it (45,261 and 40,335,
 run 010) and were dropped.
 
-The top therefore does not route in 12 um channels, and this stays listed
-in ``signoff/pending`` with its best figure and its cause. The overflow
-lies over the centre column. The recency logic of all 24 entries, 24 bits
-wide from stage 17 to stage 19, is placed as one group at the junction of
-the spine and channel C, drawn toward stage 20 and the result queue at the
-east end, so the slice bytes of every column and the group's own nets cross
-the centre column (run 010). The change that this calls for is in the
-voter's recency path, which would keep only the pairwise order of the
-recency bytes as they are formed and the winner's ID in a rotating slice.
-That change has not been made.
+The voter change that run 010 called for was made and tried (run 014). It
+kept only the pairwise order of the recency bytes as they were formed and
+took the winner's ID from a rotating slice. It raised the global overflow at
+every spine width tried, because most of the nets across the centre
+column's stretch of the spine are local wiring of the cells packed there
+and not traffic along it, and it was reverted. The RTL of commit
+``531dd80`` stands.
+
+The top therefore does not route in a 12 um spine, and this stays listed
+in ``signoff/pending`` with its best figure and its cause. Its global route
+after the tree ends without overflow at a spine of 20 um and with 279 at
+19 um (run 014), so the spine is 20 um wide (section 4.2). The channels
+between the columns and the west and east margins stay within 12 um.
 
 
 2 Pipeline
@@ -419,24 +422,29 @@ multipliers fill the two sides. Signals and supply use M1 to M6.
 4.2 Top
 -------
 
-The top die is 492 x 160 um. Its width is three partition columns of 148 um with
-12 um channels between them and 12 um margins on the west and east edges
-(3 x 148 + 4 x 12). Its height is two rows of 74 um around a 12 um spine
-(2 x 74 + 12). The six instances are placed as listed below.
+The top die is 508.03 x 180.09 um. Its width is three partition columns of
+153.36 um with 12 um channels between them and 12 um margins on the west and
+east edges (the east margin is 11.95 um, rounded down to whole sites). Its
+height is two rows of 79.92 um around a 20 um spine, rounded up to whole
+rows. The spine is wider than the 12 um that the requirements allow for the
+top's channels, because the top's logic routes without overflow only from
+20 um on (section 1.4), and the die is larger than the 87,500 um2 of the
+die-area goal. Both are listed misses. The six instances are placed as
+listed below.
 
 =================  ======================  ===========  ========  ========
 Instance           Lower-left corner       Orientation  Row       Column
 =================  ======================  ===========  ========  ========
 ``u_partition_0``  (12, 0)                 R0           south     0
-``u_partition_1``  (172, 0)                R0           south     1
-``u_partition_2``  (332, 0)                R0           south     2
-``u_partition_3``  (12, 86)                MX           north     0
-``u_partition_4``  (172, 86)               MX           north     1
-``u_partition_5``  (332, 86)               MX           north     2
+``u_partition_1``  (177.36, 0)             R0           south     1
+``u_partition_2``  (342.72, 0)             R0           south     2
+``u_partition_3``  (12, 99.92)             MX           north     0
+``u_partition_4``  (177.36, 99.92)         MX           north     1
+``u_partition_5``  (342.72, 99.92)         MX           north     2
 =================  ======================  ===========  ========  ========
 
 The north row is mirrored about the x axis, so every port edge faces the spine
-(y = 74 to 86) and the SRAM bands lie along the north and south die edges. The
+(y = 79.92 to 99.92) and the SRAM bands lie along the north and south die edges. The
 spine and the channels hold the top logic and route signals on M1 to M7.
 
 ``clk``, ``rst_n``, ``in_*`` and the scan ports (67 pins) enter on the west edge
@@ -445,8 +453,10 @@ near the southwest corner, on the chunker's side. ``out_*``, ``reg_*`` and
 skid buffer and issue stage sit at the southwest corner. The window, the
 fingerprint and the broadcast register sit at the spine centre (x = 246), so
 only the beat crosses the west half of the spine and the fingerprint fans out
-from the centre. The voter sits over the centre column and spreads along the
-spine. The result queue and the register port sit at the east end.
+from the centre. In the placed top the fingerprint lands at the spine's west
+end instead (x = 0 to 74 um in run 014), near the beat's source, so its
+broadcast runs the whole spine. The voter sits over the centre column and
+spreads along the spine. The result queue and the register port sit at the east end.
 
 4.3 Spine cut count
 -------------------
@@ -548,6 +558,29 @@ about 176 wires). That cut depends on how the compares are arranged along the
 spine, which the placer decides, so it is measured from each top placement
 (section 1.4) and not bounded here. The global route of the top must show no
 overflow in the spine.
+
+These counts hold in a 12 um spine, and the top still did not route there.
+The nets that cross a cut at placement, counted from the placed database,
+are far more than the table's through traffic, because the cells packed
+where the spine meets a channel wire to each other across it. Of the 1,313
+nets across x = 336 um in run 014g, 910 reach less than 20 um to each
+side. M2 and M4, which carry that local wiring, held most of the overflow.
+
+The 20 um spine of section 4.2 has the usable tracks listed below. Its
+M3 straps rise to M8 at seven heights (y = 81.07, 83.77, 86.47, 89.17,
+91.87, 94.57 and 97.27 um), and each blocks up to four tracks on M4 and M6.
+
+=====  ===========  =====================================  ========
+Layer  Raw tracks   Subtracted                             Usable
+=====  ===========  =====================================  ========
+M2     518          74, on the follow-pin rails            444
+M4     416          28 at stacks, 2 at partition edges     386
+M6     312          28 at stacks, 2 at partition edges     282
+Total  1,246                                               1,112
+=====  ===========  =====================================  ========
+
+The wire groups above then take 6.8%, 34.1%, 34.7% and 11.9% of the usable
+tracks at cuts A to D, against a limit of 667 tracks.
 
 
 5 Power

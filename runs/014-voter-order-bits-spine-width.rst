@@ -21,7 +21,12 @@ in its stages 15 to 19 (commit ``8d77352``):
   the result are unchanged, and so is every wire that leaves a column
   (specification, section 4.3).
 
-The change passed sign-off's ``lock``, ``design`` and ``bench`` checks. The
+The change was reviewed against the frozen voter before its trial
+(*Kohuhu-RSE Design Review*, findings 18 to 21). A bounded equivalence
+proof of 36 cycles and 20 million cycles of random co-simulation found no
+mismatch at the voter's ports, and stage 19 was estimated at +295.5 ps of
+slack at SS against +482.0 ps before. The change passed sign-off's
+``lock``, ``design`` and ``bench`` checks. The
 74 directed ties of the contest case (commit ``127b29c``) were written for
 it and pass on both voters. On the new voter they catch a slice rotated the
 wrong way and a borrow not cleared at the first byte, which the earlier cases
