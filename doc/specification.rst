@@ -361,7 +361,29 @@ reset. The behaviour of each reset and its minimum length are given in
 -------------------------
 
 Full scan covers all flops except the synchronizer stages with an
-asynchronous clear. The core has eight chains on ``clk``, each passing through
+asynchronous clear. The ten flops off the chains are all at the top, and are
+listed below.
+
+=============================================  =======  ==============  =============  ======================================
+Synchronizer                                   Clock    Clear           Stages off     Reason
+=============================================  =======  ==============  =============  ======================================
+``u_reset_pipeline.u_reset_synchronizer``      clk      ``rst_n``       first, second  Bypassed by ``test_mode``, so no
+                                                                                       output of either stage is seen in test
+                                                                                       mode
+``u_register_port.u_reset_synchronizer``       reg_clk  ``reg_rst_n``   first, second  Bypassed by ``test_mode``
+``u_register_port.u_core_reset_synchronizer``  reg_clk  ``rst_n``       first, second  Bypassed by ``test_mode``
+``u_register_port.u_ack_synchronizer``         reg_clk  register reset  first, second  First stage exempt, second stage not
+                                                                                       chained (listed miss)
+``u_register_port.u_request_synchronizer``     clk      core reset      first, second  First stage exempt, second stage not
+                                                                                       chained (listed miss)
+=============================================  =======  ==============  =============  ======================================
+
+The two handshake synchronizers take their clears from the synchronized
+resets, which follow the reset pins in test mode, so their second stages
+could join the chains with the pins held released during shift. That has
+not been done.
+
+The core has eight chains on ``clk``, each passing through
 top flops and three partition chain slots, and the register port has one chain
 on ``reg_clk``. The chains are stitched on the placed database by location. The chain order
 is given in *Kohuhu-RSE Integration Notes*, section 4.
