@@ -493,6 +493,26 @@ foreach instance $instances {
     set end [worst_path "$instance boundary" -through $boundary]
     figure instance $instance boundary_${check}_ps [slack_of $end]
 
+    # Port groups of the budgets. A group whose pins time no path is
+    # reported as unconstrained, and a group with no pins at all is left out.
+    foreach {group patterns} {fp {fp_*} cfg {cfg_*} match {match_*} reset {rst_n} scan {scan_* test_mode}} {
+        set pins {}
+        foreach pattern $patterns {
+            foreach pin [get_pins -quiet $instance/$pattern] {
+                lappend pins $pin
+            }
+        }
+        if {![llength $pins]} continue
+        set end [worst_path "$instance $group ports" -through $pins]
+        if {$end eq ""} {
+            set line "instance $instance boundary_${group}_${check}_ps unconstrained"
+            puts $report $line
+            puts $line
+        } else {
+            figure instance $instance boundary_${group}_${check}_ps [slack_of $end]
+        }
+    }
+
     # A path from a register inside to a register inside may still leave the
     # instance and come back through the top, which the name check catches.
     set inside_starts [dict get $startpoints $instance]
