@@ -149,12 +149,17 @@ proc add_channel_straps {max_cantilever} {
             set width [expr {[lindex $first 1] - [lindex $first 0]}]
             # Each copy starts at the row end and steps inwards past the
             # other straps; VDD goes first, so VSS steps past it too.
+            # At the die's west and east edges a copy starts 0.5 um in: one
+            # at 0.054 um put its M4 stack pads against the M4 pins there
+            # (five router markers in run 015).
+            set west_gap [expr {round(($rx0 == [$die xMin] ? 0.5 : 0.054) * $dbu)}]
+            set east_gap [expr {round(($rx1 == [$die xMax] ? 0.5 : 0.054) * $dbu)}]
             set moves {}
             if {[lindex $first 0] - $rx0 > $limit} {
-                lappend moves [list $first [expr {$rx0 + round(0.054 * $dbu)}] 1]
+                lappend moves [list $first [expr {$rx0 + $west_gap}] 1]
             }
             if {$rx1 - [lindex $last 1] > $limit} {
-                lappend moves [list $last [expr {$rx1 - round(0.054 * $dbu) - $width}] -1]
+                lappend moves [list $last [expr {$rx1 - $east_gap - $width}] -1]
             }
             foreach move $moves {
                 lassign $move template new_x direction
