@@ -48,6 +48,25 @@ foreach gate [$block getInsts] {
         lassign [[$iterm getInst] getLocation] x y
         dict lappend bins [list [expr {$x / $region}] [expr {$y / $region}]] $iterm
     }
+
+    # Partition: regions split by x into groups of at most 40 registers.
+    # A gated tree of 100 registers or more came out 30 ps later than one
+    # of 20, which set the partition's latest insertion.
+    if {$design eq "rse_partition"} {
+        set split {}
+        dict for {bin sinks} $bins {
+            set parts [expr {([llength $sinks] + 39) / 40}]
+            set ordered [lsort -integer -index 0 [lmap iterm $sinks {
+                list [lindex [[$iterm getInst] getLocation] 0] $iterm
+            }]]
+            set size [expr {([llength $ordered] + $parts - 1) / $parts}]
+            for {set part 0} {$part < $parts} {incr part} {
+                set slice [lrange $ordered [expr {$part * $size}] [expr {($part + 1) * $size - 1}]]
+                dict set split [concat $bin $part] [lmap entry $slice {lindex $entry 1}]
+            }
+        }
+        set bins $split
+    }
     if {[dict size $bins] < 2} continue
 
     # The gate keeps its largest region
@@ -95,9 +114,119 @@ set cts_options [list \
     -balance_levels \
     -apply_ndr none]
 
-# The partition's tree comes from the tree builder alone.
+# The partition's tree comes from the tree builder, corrected below
 if {$design eq "rse_partition"} {
     clock_tree_synthesis {*}$cts_options
+}
+
+# ------------------------------------------------------------------------------
+# Partition: builder's delay buffers and ungated registers
+# ------------------------------------------------------------------------------
+# The builder balances the gated branches on its own latency estimate. It
+# put a BUFx12 ahead of 78 of the 107 gates and a chain of seven ahead of the
+# ungated registers, which then arrived 40 ps and 70 ps later than the
+# unpadded gates. Its delay buffers are removed, the ungated register tree
+# is hung on the gates' level, and every branch is balanced on propagated
+# arrivals further below.
+proc remove_clock_buffer {inst} {
+    set input [[$inst findITerm A] getNet]
+    set output [[$inst findITerm Y] getNet]
+    foreach iterm [$output getITerms] {
+        if {[$iterm getInst] eq $inst} continue
+        $iterm disconnect
+        $iterm connect $input
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+}
+
+proc drives_gate {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        set master_name [[$inst getMaster] getName]
+        if {[string match ICG* $master_name]} {
+            return 1
+        }
+        if {[string match BUF* $master_name] && [drives_gate [[$inst findITerm Y] getNet]]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# Buffers whose own net drives clock gates
+proc gate_leaves {} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match BUF* [[$inst getMaster] getName]]} continue
+        set net [[$inst findITerm Y] getNet]
+        if {$net eq "NULL"} continue
+        foreach iterm [$net getITerms] {
+            if {[[$iterm getMTerm] getName] eq "CLK" && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+                lappend found $inst
+                break
+            }
+        }
+    }
+    return $found
+}
+
+proc nearest {insts x y} {
+    set best ""
+    set best_distance 0
+    foreach inst $insts {
+        lassign [$inst getLocation] inst_x inst_y
+        set distance [expr {abs($inst_x - $x) + abs($inst_y - $y)}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $inst
+            set best_distance $distance
+        }
+    }
+    return [list $best $best_distance]
+}
+
+set ungated_roots {}
+if {$design eq "rse_partition"} {
+    set delay_buffers {}
+    foreach inst [$block getInsts] {
+        if {[string match delaybuf_* [$inst getName]]} {
+            lappend delay_buffers $inst
+        }
+    }
+    foreach inst $delay_buffers {
+        remove_clock_buffer $inst
+    }
+    puts "cts: [llength $delay_buffers] delay buffers of the tree builder removed"
+
+    # The ungated tree's root buffer only repeats the clock into the next
+    # one. It is removed, and the next buffer joins the nearest net that
+    # drives gates, where it stands in place of a gate.
+    set port_net [[$block findBTerm clk] getNet]
+    foreach iterm [$port_net getITerms] {
+        set root [$iterm getInst]
+        if {[$iterm isOutputSignal] || ![string match BUF* [[$root getMaster] getName]]} continue
+        set output [[$root findITerm Y] getNet]
+        if {[drives_gate $output] || [llength [$output getITerms]] != 2} continue
+        remove_clock_buffer $root
+    }
+    set leaves [gate_leaves]
+    foreach iterm [$port_net getITerms] {
+        set root [$iterm getInst]
+        if {[$iterm isOutputSignal] || ![string match BUF* [[$root getMaster] getName]]} continue
+        if {[drives_gate [[$root findITerm Y] getNet]]} continue
+        lassign [$root getLocation] x y
+        lassign [nearest $leaves $x $y] leaf distance
+        if {$leaf eq ""} {
+            error "cts: no net of the gate tree for [$root getName]"
+        }
+        set leaf_net [[$leaf findITerm Y] getNet]
+        $iterm disconnect
+        $iterm connect $leaf_net
+        lappend ungated_roots $root
+        puts [format "cts: ungated tree at %s on %s, %.1f um away" \
+            [$root getName] [$leaf_net getName] [expr {double($distance) / $dbu}]]
+    }
 }
 
 # The top's tree is designed along its spine
@@ -106,53 +235,8 @@ if {$design eq "kohuhu_rse"} {
 }
 
 # ------------------------------------------------------------------------------
-# Macro clock pins on the register tree
+# Macro clock pins on the tree
 # ------------------------------------------------------------------------------
-# Each pin joins the leaf net of the nearest tree buffer that drives
-# registers of the ungated clock, so that it is clocked with them.
-proc ungated {net} {
-    for {set depth 0} {$depth < 64} {incr depth} {
-        if {[llength [$net getBTerms]]} {
-            return 1
-        }
-        set driver ""
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} {
-                set driver $iterm
-            }
-        }
-        if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
-            return 0
-        }
-        set net [[[$driver getInst] findITerm A] getNet]
-        if {$net eq "NULL"} {
-            return 0
-        }
-    }
-    return 0
-}
-
-proc leaf_nets {} {
-    set block [ord::get_db_block]
-    set found {}
-    foreach inst [$block getInsts] {
-        if {![string match BUF* [[$inst getMaster] getName]]} continue
-        set output [$inst findITerm Y]
-        set net [$output getNet]
-        if {$net eq "NULL" || ![ungated $net]} continue
-        set registers 0
-        foreach iterm [$net getITerms] {
-            set master_name [[[$iterm getInst] getMaster] getName]
-            if {[[$iterm getMTerm] getName] eq "CLK" && [regexp {^(DFF|SDF)} $master_name]} {
-                incr registers
-            }
-        }
-        if {$registers == 0} continue
-        lappend found [list $inst $net]
-    }
-    return $found
-}
-
 # The partitions' clk pins get a trunk of their own further below
 set partition_pins {}
 set sram_pins {}
@@ -165,41 +249,34 @@ foreach item $held {
 }
 set held $sram_pins
 
+# Each pin gets a leaf buffer of its own beside it, so that the SRAM's pin
+# load and wire stay off the tree's nets, whose slew they had raised to
+# 100 ps at TT. The buffer is fed from the nearest net that drives gates,
+# one level above the registers, and is padded with the gated groups below.
+set sram_buffers {}
 if {[llength $held]} {
-    set leaves [leaf_nets]
+    set leaves [gate_leaves]
     if {![llength $leaves]} {
-        error "cts: no leaf buffer found for the macro clock pins"
+        error "cts: no net of the gate tree for the macro clock pins"
     }
     foreach item $held {
         lassign $item iterm old_name
         set box [$iterm getBBox]
         set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
         set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
-        set best ""
-        set best_distance 0
-        foreach leaf $leaves {
-            lassign $leaf inst net
-            lassign [$inst getLocation] x y
-            set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-            if {$best eq "" || $distance < $best_distance} {
-                set best $inst
-                set best_distance $distance
-            }
-        }
-        # A leaf buffer of its own beside the pin, fed from the chosen leaf's
-        # parent net: the SRAM's pin load and wire then stay off the leaf
-        # net, whose slew they had raised to 100 ps at TT.
+        lassign [nearest $leaves $pin_x $pin_y] leaf distance
         set macro [$iterm getInst]
-        set parent [[$best findITerm A] getNet]
-        set buffer [odb::dbInst_create $block [$best getMaster] clkbuf_macro_[regsub -all {[.\[\]]} [$macro getName] _]]
+        set feed [[$leaf findITerm Y] getNet]
+        set buffer [odb::dbInst_create $block [$leaf getMaster] clkbuf_macro_[regsub -all {[.\[\]]} [$macro getName] _]]
         $buffer setLocation $pin_x $pin_y
         $buffer setPlacementStatus PLACED
-        [$buffer findITerm A] connect $parent
+        [$buffer findITerm A] connect $feed
         set leaf_net [odb::dbNet_create $block [$buffer getName]_clk]
         [$buffer findITerm Y] connect $leaf_net
         $iterm connect $leaf_net
-        puts [format "cts: %s/%s on its own buffer from %s, %.1f um from the tree's leaf buffer" \
-            [$macro getName] [[$iterm getMTerm] getName] [$parent getName] [expr {double($best_distance) / $dbu}]]
+        lappend sram_buffers $buffer
+        puts [format "cts: %s/%s on its own buffer from %s, %.1f um from its driver" \
+            [$macro getName] [[$iterm getMTerm] getName] [$feed getName] [expr {double($distance) / $dbu}]]
     }
 }
 
@@ -215,51 +292,13 @@ repair_clock_nets
 estimate_parasitics -placement
 
 # ------------------------------------------------------------------------------
-# SRAM clock arrival
-# ------------------------------------------------------------------------------
-# An SRAM clock pin loads 25 fF, and its own buffer put it 60 ps after the
-# registers, which cost the read paths 12 ps at sign-off. Each SRAM buffer
-# is fed one level further up the tree while its pin arrives more than 10 ps
-# after the registers' mean.
-if {[llength $held]} {
-    set register_mean [mean_clock_arrival clk ss]
-    foreach item $held {
-        set iterm [lindex $item 0]
-        set pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-        set buffer [lindex [[$iterm getNet] getITerms] 0]
-        foreach candidate [[$iterm getNet] getITerms] {
-            if {[$candidate isOutputSignal]} {
-                set buffer [$candidate getInst]
-            }
-        }
-        for {set level 0} {$level < 4} {incr level} {
-            set arrival [get_property [get_pins $pin] arrival_max_rise]
-            if {$arrival <= $register_mean + 10.0} break
-            set input [$buffer findITerm A]
-            set driver ""
-            foreach candidate [[$input getNet] getITerms] {
-                if {[$candidate isOutputSignal] && [string match BUF* [[[$candidate getInst] getMaster] getName]]} {
-                    set driver [$candidate getInst]
-                }
-            }
-            if {$driver eq ""} break
-            set upper [[$driver findITerm A] getNet]
-            $input disconnect
-            $input connect $upper
-            estimate_parasitics -placement
-        }
-        puts [format "cts: %s at %.1f ps, registers at %.1f ps" $pin \
-            [get_property [get_pins $pin] arrival_max_rise] $register_mean]
-    }
-}
-
-# ------------------------------------------------------------------------------
 # Gated branches
 # ------------------------------------------------------------------------------
-# The tree builder balances the gates' clock pins, not their registers, so
-# the gated groups came out up to 60 ps apart in the partition. Each group
-# whose mean arrival lies more than 12 ps ahead of the 75th percentile of
-# the groups gets delay buffers ahead of its gate.
+# The gated groups come out up to 60 ps apart in the partition, since the
+# tree ends at the gates' clock pins. Each group whose mean arrival lies
+# more than 12 ps ahead of the 75th percentile of the groups gets delay
+# buffers ahead of its gate. The ungated register tree and each SRAM
+# buffer count as groups too, padded ahead of their own buffer.
 proc group_sinks {net} {
     set found {}
     foreach iterm [$net getITerms] {
@@ -293,17 +332,21 @@ if {$design eq "rse_partition"} {
         if {$output eq "NULL"} continue
         set sinks [group_sinks $output]
         if {![llength $sinks]} continue
-        lappend groups [list $gate $sinks [mean_pin_arrival $sinks]]
+        lappend groups [list $gate CLK $sinks [mean_pin_arrival $sinks]]
     }
-    set means [lsort -real [lmap group $groups {lindex $group 2}]]
+    foreach buffer [concat $ungated_roots $sram_buffers] {
+        set sinks [group_sinks [[$buffer findITerm Y] getNet]]
+        lappend groups [list $buffer A $sinks [mean_pin_arrival $sinks]]
+    }
+    set means [lsort -real [lmap group $groups {lindex $group 3}]]
     set group_target [lindex $means [expr {int(0.75 * ([llength $means] - 1))}]]
     set padded 0
     foreach group $groups {
-        lassign $group gate sinks arrival
+        lassign $group gate pin sinks arrival
         set count 0
         while {$arrival < $group_target - 12.0 && $count < 6} {
-            set clock_pin [$gate findITerm CLK]
-            insert_buffer -net [[$clock_pin getNet] getName] -load_pins [list [$gate getName]/CLK] \
+            set clock_pin [$gate findITerm $pin]
+            insert_buffer -net [[$clock_pin getNet] getName] -load_pins [list [$gate getName]/$pin] \
                 -buffer_cell BUFx2_ASAP7_75t_L -buffer_name [$gate getName]_delay_$count
             estimate_parasitics -placement
             set arrival [mean_pin_arrival $sinks]
@@ -311,7 +354,7 @@ if {$design eq "rse_partition"} {
             incr padded
         }
     }
-    puts [format "cts: %d delay buffers ahead of gates, target %.1f ps" $padded $group_target]
+    puts [format "cts: %d delay buffers ahead of %d groups, target %.1f ps" $padded [llength $groups] $group_target]
 } else {
     source flow/cts_top_balance.tcl
 }
