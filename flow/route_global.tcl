@@ -32,17 +32,19 @@ report_stage 7_1_global_route_before_repair
 # Repair on global-route parasitics
 # ------------------------------------------------------------------------------
 # Under incremental routing each buffer that repair adds is routed again at
-# once. In the top's crowded spine one repair_design ran for more than 30
-# minutes that way (run 006), so the top keeps the repair of its tree stage.
-if {$design ne "kohuhu_rse"} {
-    global_route -start_incremental
-    repair_design
-    repair_timing -setup -setup_margin 0 -repair_tns 100
-    repair_timing -hold -hold_margin 20 -setup_margin 0
-    detailed_placement -max_displacement {400 200}
-    global_route -end_incremental {*}$congestion_options \
-        -congestion_report_file $report_dir/7_1_congestion_repair.rpt
-}
+# once. In the 12 um spine one repair_design ran for more than 30 minutes
+# that way (run 006). The 20 um spine routes without overflow, and the whole
+# repair took about ten minutes there (trial on run 015), so both levels repair
+# here. The top's hold margin is 10 ps: at 20 ps some 2,500 of its
+# endpoints, nearly all within the margin, took a buffer each.
+set hold_margin [expr {$design eq "kohuhu_rse" ? 10 : 20}]
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin 0 -repair_tns 100
+repair_timing -hold -hold_margin $hold_margin -setup_margin 0
+detailed_placement -max_displacement {400 200}
+global_route -end_incremental {*}$congestion_options \
+    -congestion_report_file $report_dir/7_1_congestion_repair.rpt
 
 # ------------------------------------------------------------------------------
 # Antennas
