@@ -64,6 +64,7 @@ routing.
    014i  top         global route        -663.7    n/a         -83.4      28,739    n/a     24,164      order bits, 16 um
    014j  top         global route        -542.1    n/a         -45.4      10,332    n/a     23,477      order bits, 18 um
    014k  top         global route        -116.6    n/a         -40.0      1,470     n/a     23,697      order bits, 20 um
+   015   top         routed, GDS         -83.8     -2,314      -15.0      0         5       22,228      spine 20 um
    ====  ==========  ==================  ========  ==========  =========  ========  ======  ==========  ======================
 
 2 Pictures
@@ -77,4 +78,5 @@ SRAMs in grey). ``img/top_cts.png`` shows the top after its clock tree
 with its cells in blue, the partitions in grey and the global-route
 overflow in red. ``img/top_010_gr.png`` shows run 010b after global route,
 drawn the same way, and ``img/top_014_v12_gr.png`` and
-``img/top_014_s20_gr.png`` show runs 014g and 014d after global route.
+``img/top_014_s20_gr.png`` show runs 014g and 014d after global route, and ``img/top_015_route.png``
+the routed top of run 015.
