@@ -1,8 +1,6 @@
 # ==============================================================================
 # eco.tcl: timing repair on the routed database
 # ==============================================================================
-# Repairs setup and hold on extracted parasitics, then routes again only the
-# nets whose pins were added, resized or moved.
 
 source flow/setup.tcl
 set ::clock_tree_built 1
@@ -14,17 +12,24 @@ set block [ord::get_db_block]
 # ------------------------------------------------------------------------------
 # Extracted parasitics
 # ------------------------------------------------------------------------------
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+# extract_parasitics rewrites every wire of the session's database and drops
+# the router's patches. The router then read 2,657 broken nets back and
+# crashed (run 003d), so the Makefile extracts the routed database in a
+# session of its own (ECO_STEP=extract) and the repair reads its SPEF.
 set spef $build_dir/7_2_route.spef
-write_spef $spef
+if {[info exists ::env(ECO_STEP)] && $::env(ECO_STEP) eq "extract"} {
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    write_spef $spef
+    exit
+}
 foreach corner $corners {
     read_spef -corner $corner $spef
 }
 report_stage 7_3_eco_before
 
 # ------------------------------------------------------------------------------
-# Repair
+# Snapshot
 # ------------------------------------------------------------------------------
 proc net_terms {net} {
     set terms {}
@@ -33,37 +38,84 @@ proc net_terms {net} {
     }
     return [lsort $terms]
 }
-set before {}
+
+set cells_before {}
 foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+    set master [[$inst getMaster] getName]
+    if {[string match DECAP* $master] || [string match FILLER* $master]} continue
+    dict set cells_before [$inst getName] [list $master [$inst getLocation]]
 }
-set net_before {}
+set nets_before {}
 foreach net [$block getNets] {
     if {![$net isSpecial]} {
-        dict set net_before [$net getName] [net_terms $net]
+        dict set nets_before [$net getName] [net_terms $net]
     }
 }
 
+# ------------------------------------------------------------------------------
+# Repair
+# ------------------------------------------------------------------------------
 remove_fillers
-global_route -start_incremental
+
+# On a routed design repair_timing builds the trees of the nets that it edits
+# from their global routes, which still end at the old pins, and it stops
+# (RSZ-0074, or GRT-0703 under incremental routing). The edited nets are
+# estimated from placement instead, and every other net keeps the SPEF.
+rename design_is_routed design_is_routed_wires
+proc design_is_routed {args} {
+    return 0
+}
+est::set_parasitics_src placement
+repair_design
 repair_timing -setup -setup_margin 5 -repair_tns 100
 repair_timing -hold -hold_margin 10 -setup_margin 0
+rename design_is_routed ""
+rename design_is_routed_wires design_is_routed
+
+# Only new and resized cells are legalized. Every other cell is locked, so
+# that its pins and the wires on them stay where the router left them. A
+# new cell that abuts an old one left shorts between their pin vias on M2
+# that no reroute cleared, so new and resized cells keep one site clear.
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] ne "PLACED"} continue
+    if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    } else {
+        dpl::set_padding_inst $inst 1 1
+    }
+}
+global_route -start_incremental
 detailed_placement -max_displacement {400 200}
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
 check_placement -verbose
 
-# Nets whose pins changed, and nets of every cell that is new, resized or
-# moved, lose their wires
+# ------------------------------------------------------------------------------
+# Changed nets
+# ------------------------------------------------------------------------------
+# A net loses its wire when its pins changed, or when it reaches a cell that
+# is new, resized or moved.
 set touched {}
 foreach net [$block getNets] {
     if {[$net isSpecial]} continue
     set name [$net getName]
-    if {![dict exists $net_before $name] || [dict get $net_before $name] ne [net_terms $net]} {
+    if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne [net_terms $net]} {
         dict set touched $name $net
     }
 }
+set cells_added 0
+set cells_changed 0
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+    if {![dict exists $cells_before $name]} {
+        incr cells_added
+    } elseif {[dict get $cells_before $name] ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
+        incr cells_changed
+    } else {
         continue
     }
     foreach iterm [$inst getITerms] {
@@ -73,15 +125,28 @@ foreach inst [$block getInsts] {
         }
     }
 }
+set stream [open $report_dir/7_3_eco_nets.txt w]
+puts $stream [join [lsort [dict keys $touched]] \n]
+close $stream
+# Incremental global routing sees only the edits made after it started, so
+# each changed net is reconnected once to put it on the router's list.
 dict for {name net} $touched {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
         odb::dbWire_destroy $wire
     }
+    set iterm [lindex [$net getITerms] 0]
+    $iterm disconnect
+    $iterm connect $net
 }
-puts "eco: [dict size $touched] nets rerouted"
+set cells_removed [expr {[dict size $cells_before] + $cells_added - [llength [$block getInsts]]}]
+puts "eco: $cells_added cells added, $cells_changed resized or moved, $cells_removed removed, [dict size $touched] nets rerouted"
 
-# Fill goes back ahead of the router, as in route_detail.tcl
+# ------------------------------------------------------------------------------
+# Fill and global route
+# ------------------------------------------------------------------------------
+# Fill goes back ahead of the router, as in route_detail.tcl, because decap
+# placed after routing can break spacing to the wires.
 set flavours [expr {$design eq "kohuhu_rse" ? {R L SL} : {R L}}]
 set fill_cells {}
 foreach flavour $flavours {
@@ -92,14 +157,124 @@ foreach flavour $flavours {
 filler_placement $fill_cells
 global_connect
 check_placement -verbose
-global_route -end_incremental -congestion_report_file $report_dir/7_3_eco_congestion.rpt
+
+set congestion_options {}
+if {$design eq "kohuhu_rse"} {
+    set congestion_options {-allow_congestion}
+}
+global_route -end_incremental {*}$congestion_options \
+    -congestion_report_file $report_dir/7_3_eco_congestion.rpt
 
 # ------------------------------------------------------------------------------
-# Route
+# Detailed route
 # ------------------------------------------------------------------------------
-detailed_route \
-    -output_drc $report_dir/7_3_eco_drc.rpt \
-    -droute_end_iter 64 \
-    -verbose 1
+# The router can stop on a pin of an untouched net that has lost its access
+# point next to the new cells (DRT-1231), or leave markers between a new net
+# and an old wire that it does not rip up. Those nets lose their wires as
+# well, and the router runs again. The top keeps the markers of its routed
+# database, so it gets no second run for markers.
+proc find_net {block name} {
+    foreach candidate [list $name [string map {\\ {}} $name]] {
+        set net [$block findNet $candidate]
+        if {$net ne "NULL"} {
+            return $net
+        }
+    }
+    return NULL
+}
+
+proc find_iterm {block name} {
+    foreach candidate [list $name [string map {\\ {}} $name]] {
+        set slash [string last / $candidate]
+        set inst [$block findInst [string range $candidate 0 [expr {$slash - 1}]]]
+        if {$inst ne "NULL"} {
+            return [$inst findITerm [string range $candidate [expr {$slash + 1}] end]]
+        }
+    }
+    return NULL
+}
+
+set drc_report $report_dir/7_3_eco_drc.rpt
+set end_iteration 20
+set marker_runs [expr {$design eq "kohuhu_rse" ? 0 : 3}]
+for {set run 1} {$run <= 4} {incr run} {
+    utl::teeStringBegin
+    set failed [catch {
+        detailed_route \
+            -output_drc $drc_report \
+            -droute_end_iter $end_iteration \
+            -verbose 1
+    } message]
+    set output [utl::teeStringEnd]
+
+    set nets {}
+    if {$failed} {
+        if {![regexp {DRT-1231\] Pin (\S+) does not have access point} $output -> pin]} {
+            error $message
+        }
+        set iterm [find_iterm $block $pin]
+        if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+            lappend nets [$iterm getNet]
+        }
+    } elseif {$run <= $marker_runs} {
+        set stream [open $drc_report]
+        set markers [read $stream]
+        close $stream
+        foreach {match name} [regexp -all -inline {net:(\S+)} $markers] {
+            set net [find_net $block $name]
+            if {$net ne "NULL" && ![$net isSpecial]} {
+                dict set nets [$net getName] $net
+            }
+        }
+        # Every cell within a micron of a marker gives up its nets too
+        set dbu [$block getDbUnitsPerMicron]
+        set boxes {}
+        foreach {match x1 y1 x2 y2} [regexp -all -inline {bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)} $markers] {
+            lappend boxes [list [expr {($x1 - 1) * $dbu}] [expr {($y1 - 1) * $dbu}] [expr {($x2 + 1) * $dbu}] [expr {($y2 + 1) * $dbu}]]
+        }
+        foreach inst [$block getInsts] {
+            set cell [$inst getBBox]
+            foreach box $boxes {
+                lassign $box x1 y1 x2 y2
+                if {[$cell xMax] < $x1 || [$cell xMin] > $x2 || [$cell yMax] < $y1 || [$cell yMin] > $y2} continue
+                foreach iterm [$inst getITerms] {
+                    set net [$iterm getNet]
+                    if {$net ne "NULL" && ![$net isSpecial]} {
+                        dict set nets [$net getName] $net
+                    }
+                }
+            }
+        }
+        set nets [dict values $nets]
+    }
+    if {![llength $nets]} break
+
+    set stream [open $report_dir/7_3_eco_nets.txt a]
+    foreach net $nets {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+        puts $stream [$net getName]
+    }
+    close $stream
+    puts "eco: route $run left [expr {$failed ? "DRT-1231" : "markers"}], [llength $nets] more nets rerouted"
+}
+if {$failed} {
+    error $message
+}
+
+check_antennas -report_file $report_dir/7_3_eco_antenna.rpt
 
 write_db $build_dir/7_3_eco.odb
+
+# ------------------------------------------------------------------------------
+# Result on extracted parasitics
+# ------------------------------------------------------------------------------
+# The database is written first, since extraction drops the router's patches
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/7_3_eco.spef
+foreach corner $corners {
+    read_spef -corner $corner $build_dir/7_3_eco.spef
+}
+report_stage 7_3_eco
