@@ -286,36 +286,46 @@ partition registers. ``reg_clk`` enters on the east edge and stays at the east
 end with the register port.
 
 The clock budgets at the slow corner are listed below, measured from the top
-``clk`` pin.
+``clk`` pin, with the figures measured on the routed and extracted top of run
+016 (flat timing and ``make targets``).
 
 =======================================  ====================  ======================
-Item                                     Budget                Derived arrival
+Item                                     Budget                Run 016
 =======================================  ====================  ======================
-Partition ``clk`` pins                   300 ps, within 10 ps  295 to 305 ps
-Partition clock insertion                at most 260 ps        200 to 260 ps
-Skew within a partition                  at most 80 ps         60 ps (tree)
-Partition registers                                            495 to 565 ps
-Top registers                            500 to 590 ps         500 to 590 ps
-Clock insertion from the top pin         at most 595 ps        590 ps (latest)
-Skew across the hierarchy                at most 100 ps        95 ps
+Partition ``clk`` pins                   trunk arrival         314.3 to 385.2 ps
+Partition clock insertion                at most 260 ps        219 to 251 ps
+Skew within a partition                  at most 80 ps         32.0 ps
+Partition registers                                            519.6 to 622.6 ps
+Top registers                            500 to 590 ps         519.2 to 577.5 ps
+Clock insertion from the top pin         at most 595 ps        622.6 ps (missed)
+Skew across the hierarchy, SS            at most 100 ps        103.4 ps (missed)
+Skew across the hierarchy, FF            at most 100 ps        70.7 ps
 =======================================  ====================  ======================
 
-The partition tree is held to 60 ps of skew within the 80 ps limit, because the
-10 ps spread of its pins adds to it across instances. The earliest register of
-the hierarchy must arrive no earlier than 490 ps (590 ps less 100 ps). With pins
-as early as 295 ps, the partition's shortest insertion must therefore be at least
-195 ps. The partition tree is built for 200 to 260 ps, and a faster tree is
-delayed at its root. The top's registers
-are clocked late for the same reason. The project's flat timing script checks
-insertion and skew within each partition and across the hierarchy at both
-corners. The measured figures are recorded in the runs.
+The first plan put the partition pins at 300 ps within 10 ps, which the
+trunk cannot reach. From the ``clk`` port at the southwest corner the farthest
+pin, in column 2, lies about 509 um away, and the trunk reaches it at 371 ps.
+Column 0 is reached through the spine's centre and arrives at 387 ps, and
+column 1 at 316 ps. The pins are aimed at the top registers' mean arrival
+less the partition's mean insertion (365 ps in run 016), and are left at the
+trunk's own arrival where that is later. The pins were balanced on placement
+estimates and came out 70.9 ps apart after extraction, which sets both misses
+above. A faster trunk to columns 0 and 2, balanced on routed parasitics, is
+needed to meet them.
 
 The partition's tree is built by the tree builder from its ``clk`` pin.
 Ahead of it, each clock gate is cloned into every 50 um square that holds some
-of its registers, so that every gated net is local. After it, each SRAM clock
-pin gets a leaf buffer of its own, fed from the net above the nearest leaf of
-the ungated tree, and every gated group more than 12 ps ahead of the 75th
-percentile of the groups gets delay buffers ahead of its gate.
+of its registers, and a square with more than 40 registers is split by x
+into more clones, so that every gated net is local and no gated tree is much
+deeper than another. After it, the builder's own delay buffers are removed,
+because it balances the branches on its own latency estimate and had put
+the ungated registers 70 ps behind the gates. The ungated register tree is
+hung on the gate tree's level, each SRAM clock pin gets a leaf buffer of its
+own fed from the nearest net that drives gates, and every group (a gate's
+registers, the ungated tree, an SRAM) more than 12 ps ahead of the 75th
+percentile of the groups gets delay buffers ahead of its driver. After
+routing and extraction the partition's insertion is 219 to 251 ps with
+32.0 ps of skew at SS (run 016).
 
 The top's register tree is designed along the spine. A binary tree of buffers
 on the spine's centre line, rooted at the spine's centre, ends in eight taps,
@@ -657,8 +667,25 @@ Total      2.0%      12.6 mV
 =========  ========  =========
 
 The 24 SRAMs alone draw 96 mW (152 mA) under the 4 mW assumption. The split is
-revised once after the first top-level static IR analysis, and the revision is
-recorded in the runs.
+revised once, from the measured drops of both levels on their final grids
+(run 016), as listed below. Sign-off's ``ir`` check reads the partition's
+drop on its own. The top's figure is the spread-current stand-in
+(``make ir-spread``), because sign-off's check draws each partition's current
+at one line through its centre (``signoff/pending``).
+
+=========  ==============  ==============  ===============
+Level      Measured, VDD   Measured, VSS   Revised share
+=========  ==============  ==============  ===============
+Partition  0.351%          0.298%          0.4%
+Top        1.558%          1.533%          1.6%
+Total      1.909%          1.831%          2.0%
+=========  ==============  ==============  ===============
+
+Both rails meet the 2% of the requirements in total, and each level meets its
+revised share. The locked sign-off limits keep the first split (0.5% and
+1.5%), so the top's stand-in is still judged against 1.5% and its item stays
+open. The top's worst cells are spine cells near x = 80 to 90 um, fed by
+stacks from the M3 straps to M8 whose V5 level has a single cut.
 
 
 6 Budgets
