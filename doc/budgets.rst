@@ -25,8 +25,9 @@ first flat run at the top.
 ==========
 
 The partition measures 153.36 by 79.92 um with its ports on the north edge,
-and the top places three columns at x = 12, 177.36 and 342.72 um with a 12 um
-spine between the rows. The spine centre is at x = 254.04 um. The table below
+and the top places three columns at x = 12, 177.36 and 342.72 um with a
+spine between the rows (12 um in the first plan, 20 um since run 014, which
+adds about 4 um to each wire below). The spine centre is at x = 254.04 um. The table below
 gives, for each port group, the farthest port from the spine register that
 serves it, with wires taken along the spine.
 

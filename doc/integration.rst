@@ -46,7 +46,7 @@ Its derivation is kept in *Partition Port Budgets*.
 2 Placement and straps
 ======================
 
-The six instances form two rows of three around a 12 um spine of top logic, at
+The six instances form two rows of three around a 20 um spine of top logic, at
 the positions of *Kohuhu-RSE Specification*, section 4.2. The south row is
 placed in R0 and the north row mirrored about the x axis (MX), so every port edge
 faces the spine. Each instance's ``instance_index`` is tied to a constant at the
@@ -73,10 +73,12 @@ is read from the CONFIG register.
 3 Clock and reset hook-up
 =========================
 
-``clk`` enters at the southwest corner of the top. The top's tree drives the six
-partition ``clk`` pins at 300 ps within 10 ps of each other, and the top's registers
-at 500 to 590 ps, at the slow corner. The partition's tree adds at most
-260 ps. The chip drives the top's ``clk`` pin only, and the clock budgets of
+``clk`` enters at the southwest corner of the top. At the slow corner the top's
+tree drives the six partition ``clk`` pins at 314 to 385 ps and the top's
+registers at 519 to 578 ps, and the partition's tree adds 219 to 251 ps (run
+016, extracted). The latest register of the hierarchy therefore arrives at
+623 ps, against the 595 ps of the requirements, and the skew across the
+hierarchy is 103 ps at SS and 71 ps at FF. Both are open items. The chip drives the top's ``clk`` pin only, and the clock budgets of
 *Kohuhu-RSE Specification*, section 3.2, hold from that pin. ``reg_clk`` enters
 on the east edge and is asynchronous to ``clk``.
 
@@ -142,8 +144,11 @@ The partition's grid uses M1 to M6, and its supply pins are its M6 straps. The
 top's grid uses M7 to M9 over the whole die and reaches the partitions from its
 M7 straps, and the channels' rails through vertical M3 straps. The chip's bumps are
 assumed 50 um apart per rail, each feeding the M9 straps under its 16 um pad at
-several points. The static IR limit of 2% per rail is shared as 0.5% in the
-partition and 1.5% at the top, with each SRAM assumed to draw 4 mW.
+several points. The static IR limit of 2% per rail is shared as 0.4% in the
+partition and 1.6% at the top, revised once from the measured drops of run 016
+(0.35% and 1.56% on VDD, *Kohuhu-RSE Specification*, section 5.2), with each
+SRAM assumed to draw 4 mW. The sign-off limits still hold the first split of
+0.5% and 1.5%.
 
 
 6 Known rules
