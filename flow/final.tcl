@@ -4,9 +4,7 @@
 
 source flow/setup.tcl
 set ::clock_tree_built 1
-# The top takes the ECO stage's repair of its routed database. The
-# partition does not: there it cost 23 ps of setup (Makefile, ECO stage).
-load_checkpoint [expr {$design eq "kohuhu_rse" ? "7_3_eco" : "7_2_route"}]
+load_checkpoint 7_2_route
 set_propagated_clock [all_clocks]
 
 # ------------------------------------------------------------------------------
