@@ -229,10 +229,11 @@ own-checks: scan-shift flat-timing targets fourstate fourstate-netlist ir-spread
 # Pictures and continuous integration
 # ------------------------------------------------------------------------------
 # A DEF of each routed level, drawn by KLayout with its cells, its blocks and
-# its global-route overflow
+# its global-route overflow, where the last global route left a report
 images: $(P)/8_final.odb $(T)/8_final.odb
 	$(PYTHON_EXE) flow/image.py $(PARTITION) 8_final runs/img/partition_route.png
-	$(PYTHON_EXE) flow/image.py $(TOP) 8_final runs/img/top_route.png $(T)/reports/7_1_congestion.rpt
+	$(PYTHON_EXE) flow/image.py $(TOP) 8_final runs/img/top_route.png \
+	    $$(test $(T)/reports/7_1_congestion.rpt -nt $(T)/6_cts.odb && echo $(T)/reports/7_1_congestion.rpt)
 
 # The partition through placement, then its floorplan, scan and constraint
 # checks, which must also fail on a partition with known faults

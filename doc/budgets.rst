@@ -33,14 +33,14 @@ serves it, with wires taken along the spine.
 
 .. table:: Longest boundary wire per port group
 
-   ============================  ==================  ===============  =========
-   Port group                    Register at the top Worst copies     Wire (um)
-   ============================  ==================  ===============  =========
-   ``fp_*`` inputs               broadcast, centre   0 and 3          207
-   ``cfg_*`` inputs, ``rst_n``   spine, centre       0 and 3          221
-   ``match_*`` outputs           match capture       2 and 5          185
-   ``cfg_rdata``, ``cfg_busy``   spine, centre       0 and 3          221
-   ============================  ==================  ===============  =========
+   ============================  ===================  ===============  =========
+   Port group                    Register at the top  Worst copies     Wire (um)
+   ============================  ===================  ===============  =========
+   ``fp_*`` inputs               broadcast, centre    0 and 3          207
+   ``cfg_*`` inputs, ``rst_n``   spine, centre        0 and 3          221
+   ``match_*`` outputs           match capture        2 and 5          185
+   ``cfg_rdata``, ``cfg_busy``   spine, centre        0 and 3          221
+   ============================  ===================  ===============  =========
 
 The nearest ports are those of copies 1 and 4, about 8 um from the spine
 registers.

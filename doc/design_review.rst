@@ -227,19 +227,22 @@ with its cause (*Kohuhu-RSE Specification*, section 1.4). The global route
 after the tree ends without overflow with a 20 um spine (run 014), which the
 top now uses.
 
-Finding 7 is measured and not met. With every bump feeding the M9 straps
-under its pad (finding 17), sign-off's static drop was 4.35% on VDD and 4.49%
-on VSS in run 011. Sign-off's check draws each partition's current at the
-midpoints of its M6 supply straps, so that the top's grid must carry it
-sideways from one line through each partition (run 012, section 3). M7 and
-M8 straps at half the pitch and straps beside the channels' row ends took
-the check's figure to 2.64% and 2.56% (run 012). The project's stand-in,
-``make ir-spread``, which runs the same check with the partitions' current
-spread along their straps, reads 1.47% on VDD and 1.81% on VSS in run 012,
-and 1.51% and 1.79% in run 013, against the top's 1.5%, worst at spine
-cells. The split is not revised while the stand-in misses it. Finding 8 is measured and not met: the flat
-timing script on run 008 reads 348.7 ps of skew across the hierarchy at SS
-and 253.5 ps at FF. Finding 12 is checked by sign-off's port timing. A
+Finding 7 is measured, and the split is revised once. With every bump
+feeding the M9 straps under its pad (finding 17), sign-off's static drop was
+4.35% on VDD and 4.49% on VSS in run 011. Sign-off's check draws each
+partition's current at the midpoints of its M6 supply straps, so that the
+top's grid must carry it sideways from one line through each partition (run
+012, section 3). M7 and M8 straps at half the pitch and straps beside the
+channels' row ends took the check's figure to 2.64% and 2.56% (run 012). The
+project's stand-in, ``make ir-spread``, which runs the same check with the
+partitions' current spread along their straps, reads 1.558% on VDD and
+1.533% on VSS in run 016, and the partition's own drop is 0.351% and 0.298%.
+Both rails are within the 2% in total, and the split is revised to 0.4% and
+1.6% (*Kohuhu-RSE Specification*, section 5.2). The locked sign-off limit of
+the top stays at 1.5%, so the item stays open. Finding 8 is measured and
+not met: the flat timing script on run 016 reads 103.4 ps of skew across the
+hierarchy at SS and 70.7 ps at FF, with the latest register at 622.6 ps
+(348.7 and 253.5 ps in run 008). Finding 12 is checked by sign-off's port timing. A
 change of the architecture after this point is reviewed in the same way,
 and its findings are added to the table above. The two changes of run 010
 were reviewed the same way before their trial: each column's fingerprint

@@ -65,18 +65,20 @@ routing.
    014j  top         global route        -542.1    n/a         -45.4      10,332    n/a     23,477      order bits, 18 um
    014k  top         global route        -116.6    n/a         -40.0      1,470     n/a     23,697      order bits, 20 um
    015   top         routed, GDS         -83.8     -2,314      -15.0      0         5       22,228      spine 20 um
+   016p  partition   routed, GDS         +4.2      0           +14.4      0         0       24,983      tree rebuilt, all pass
+   016   top         routed, GDS         -64.7     -710        pass       0         0       22,443      repair at global route
+   016e  top         ECO, GDS            -35.0     -382        pass       n/a       0       22,542      31 nets open
    ====  ==========  ==================  ========  ==========  =========  ========  ======  ==========  ======================
 
 2 Pictures
 ==========
 
 ``img/partition_place.png`` and ``img/top_place.png`` show the placed levels
-of runs 001 and 002. ``img/partition_route.png`` shows the routed partition
-of run 003d, drawn from its final DEF by ``make images`` (cells in blue,
-SRAMs in grey). ``img/top_cts.png`` shows the top after its clock tree
-(run 004b), and ``img/top_route.png`` the routed top of run 013 at 12 um,
-with its cells in blue, the partitions in grey and the global-route
-overflow in red. ``img/top_010_gr.png`` shows run 010b after global route,
-drawn the same way, and ``img/top_014_v12_gr.png`` and
-``img/top_014_s20_gr.png`` show runs 014g and 014d after global route, and ``img/top_015_route.png``
-the routed top of run 015.
+of runs 001 and 002. ``img/partition_route.png`` and ``img/top_route.png``
+show the routed partition and top of run 016, drawn from their final DEFs by
+``make images`` (cells in blue, SRAMs and partitions in grey, global-route
+overflow in red where the last global route left any). ``img/top_cts.png``
+shows the top after its clock tree (run 004b). ``img/top_010_gr.png`` shows
+run 010b after global route at 12 um, ``img/top_014_v12_gr.png`` and
+``img/top_014_s20_gr.png`` show runs 014g and 014d after global route, and
+``img/top_015_route.png`` the routed top of run 015.
