@@ -151,7 +151,17 @@ stage was rebuilt from ``7_2_route`` (run 016f). On the partition of run
 003d the same stage cost 23 ps of setup by rerouting a 21-pin net after one
 resize, so it stays out of both chains.
 
-5 Not done
+5 Run 016f
+==========
+
+The top's final stage was rebuilt from run 016's ``7_2_route`` after the ECO
+trial (commit ``c701f44``), with the stale pending rows removed.
+``signoff run signoff/kohuhu_rse.toml --record`` gave SIGNOFF OPEN with 25
+checks passing, and ir, slack, electrical and the die-area goal open, each
+on its pending row. Its figures are run 016's: setup -64.7 ps at SS, hold
++4.6 ps at FF, 268 mW. The own checks gave run 016's figures again.
+
+6 Not done
 ==========
 
 The second round of repair that the ECO stage would need, and a check that

@@ -36,7 +36,7 @@ same database). The RTL is that of commit `531dd80`, frozen since run 011.
 | Partition cells | about 26,000 | 19,643 synthesized, 24,983 routed | run 016 |
 | Partition outline | 12,500 um2 at most | 12,257 um2 | run 016 |
 | SLVT share per level | 25% at most | partition 0%, top 4.9% | run 016 |
-| Top sign-off | SIGNOFF PASS | SIGNOFF OPEN: setup, electrical, IR and the die-area goal open | run 016f |
+| Top sign-off | SIGNOFF PASS | SIGNOFF OPEN, 25 checks pass; setup, electrical, IR and the die-area goal open | run 016f |
 | Top channels | 12 um at most | channels 12 um (east margin 11.95 um), spine 20 um (missed); global route clean after the tree | runs 014, 016 |
 | Top die area | 87,500 um2 at most | 91,491 um2 (missed, from the 20 um spine) | run 016 |
 | Top routing | no violations | 0 router markers, DRC and LVS pass | run 016 |
