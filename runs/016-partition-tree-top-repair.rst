@@ -164,6 +164,12 @@ on its pending row. Its figures are run 016's: setup -64.7 ps at SS, hold
 6 Not done
 ==========
 
+A trial that repaired the top at global route with margins (60 ps of setup,
+30% of slew and 20% of capacitance), so that routing would not undo the
+repair, ended global route at -71.7 ps against -5.8 ps without them, after
+130 buffers, and was stopped before detailed routing. The margins were not
+kept.
+
 The second round of repair that the ECO stage would need, and a check that
 fails it on open nets, were not written. The top's trunk was not rebuilt. The rebudget was not
 started.
