@@ -63,6 +63,8 @@ tests/scan/run.sh --self-test > "$out/scan-self-test.log" 2>&1
 record scan-self-test $?
 tests/flat/selftest.sh > "$out/flat-self-test.log" 2>&1
 record flat-self-test $?
+tests/flat/rebudget_selftest.sh > "$out/rebudget-self-test.log" 2>&1
+record rebudget-self-test $?
 tests/ir/selftest.sh > "$out/ir-self-test.log" 2>&1
 record ir-self-test $?
 tests/bench/selftest.sh --work "$out/bench-self-test" > "$out/bench-self-test.log" 2>&1

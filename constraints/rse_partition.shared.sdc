@@ -61,15 +61,29 @@ set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeram_256x64]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
-set input_max   340
-set input_min    10
-set output_max  260
-set output_min  -40
+# BEGIN port budgets: written by flow/rebudget.py from run 016 flat timing.
+# Rerun the script to change them. Each entry: group, direction, ports,
+# minimum and maximum delay in ps from the mean clock arrival.
+set budget_groups {
+    {fp    input  {fp_*} -20 710}
+    {cfg   input  {cfg_valid cfg_write cfg_clear cfg_addr[*] cfg_wdata[*]} 90 675}
+    {reset input  {rst_n} 0 345}
+    {scan  input  {scan_in[*] scan_en test_mode} -15 465}
+    {cfg   output {cfg_rdata[*] cfg_busy} 40 685}
+    {match output {match_*} -55 680}
+    {scan  output {scan_out[*]} 5 560}
+    {other  input  {instance_index[*]} 90 345}
+}
+# END port budgets
 
-set budget_inputs [get_ports {rst_n instance_index[*] fp_* cfg_valid cfg_write cfg_clear cfg_addr[*] cfg_wdata[*] scan_in[*] scan_en test_mode}]
-set budget_outputs [get_ports {cfg_rdata[*] cfg_busy match_* scan_out[*]}]
-
-set_input_delay  {*}$outside -max $input_max  $budget_inputs
-set_input_delay  {*}$outside -min $input_min  $budget_inputs
-set_output_delay {*}$outside -max $output_max $budget_outputs
-set_output_delay {*}$outside -min $output_min $budget_outputs
+foreach entry $budget_groups {
+    lassign $entry group direction ports low high
+    set objects [get_ports $ports]
+    if {$direction eq "input"} {
+        set_input_delay  {*}$outside -max $high $objects
+        set_input_delay  {*}$outside -min $low  $objects
+    } else {
+        set_output_delay {*}$outside -max $high $objects
+        set_output_delay {*}$outside -min $low  $objects
+    }
+}

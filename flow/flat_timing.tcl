@@ -620,6 +620,111 @@ foreach level $levels {
 }
 spread design kohuhu_rse clk_register $all_flops 1
 
+# ------------------------------------------------------------------------------
+# Budget use
+# ------------------------------------------------------------------------------
+# What the top takes of each port group, counted like the partition's
+# budgets from the mean clock arrival at the instance's registers (midway
+# between early and late). Inputs are read at the cells just inside the pin,
+# outputs at the cell that drives it. flow/rebudget.py reads these lines.
+proc edge_times {pin kind side} {
+    set times {}
+    foreach edge {rise fall} {
+        set time [get_property $pin ${kind}_${side}_${edge}]
+        if {[string is double -strict $time] && abs($time) < 1e6} {
+            lappend times $time
+        }
+    }
+    return $times
+}
+
+set period [get_property [get_clocks clk] period]
+foreach instance $instances {
+    set means {}
+    foreach pin [concat $flops(clk,$instance) $macros(clk,$instance)] {
+        # The rising edge only: the registers take that edge
+        set early [get_property $pin arrival_min_rise]
+        set late  [get_property $pin arrival_max_rise]
+        if {[string is double -strict $early] && [string is double -strict $late] && abs($early) < 1e6 && abs($late) < 1e6} {
+            lappend means [expr {($early + $late) / 2.0}]
+        }
+    }
+    if {![llength $means]} {
+        figure instance $instance clk_register_mean_ps none
+        continue
+    }
+    set sum 0.0
+    foreach time $means {
+        set sum [expr {$sum + $time}]
+    }
+    set mean [expr {$sum / [llength $means]}]
+    figure instance $instance clk_register_mean_ps $mean 0
+
+    foreach {group direction patterns} {
+        fp     input  {fp_*}
+        cfg    input  {cfg_valid cfg_write cfg_clear cfg_addr* cfg_wdata*}
+        reset  input  {rst_n}
+        scan   input  {scan_in* scan_en test_mode}
+        cfg    output {cfg_rdata* cfg_busy}
+        match  output {match_*}
+        scan   output {scan_out*}
+    } {
+        set uses {}
+        set ports 0
+        foreach pattern $patterns {
+            foreach port [get_pins -quiet $instance/$pattern] {
+                if {[get_property $port direction] ne $direction} continue
+                incr ports
+                set name [get_full_name $port]
+                foreach pin [get_pins -quiet -of_objects [get_nets -quiet $name]] {
+                    if {![string match $instance/*/* [get_full_name $pin]]} continue
+                    if {[get_property $pin is_hierarchical]} continue
+                    set pin_direction [get_property $pin direction]
+                    if {$direction eq "input" && $pin_direction eq "input"} {
+                        set times [edge_times $pin arrival $side]
+                        if {![llength $times]} continue
+                        if {$side eq "max"} {
+                            lappend uses [expr {[tcl::mathfunc::max {*}$times] - $mean}]
+                        } else {
+                            lappend uses [expr {[tcl::mathfunc::min {*}$times] - $mean}]
+                        }
+                    } elseif {$direction eq "output" && $pin_direction eq "output"} {
+                        set required {}
+                        foreach edge {rise fall} {
+                            set arrival [get_property $pin arrival_${side}_$edge]
+                            set slack   [get_property $pin slack_${side}_$edge]
+                            if {![string is double -strict $arrival] || abs($arrival) > 1e6} continue
+                            if {![string is double -strict $slack] || abs($slack) > 1e6} continue
+                            lappend required [expr {$side eq "max" ? $arrival + $slack : $arrival - $slack}]
+                        }
+                        if {![llength $required]} continue
+                        if {$side eq "max"} {
+                            lappend uses [expr {$period + $mean - [tcl::mathfunc::min {*}$required]}]
+                        } else {
+                            lappend uses [expr {$mean - [tcl::mathfunc::max {*}$required]}]
+                        }
+                    }
+                }
+            }
+        }
+        set key budget_${group}_${direction}_${side}_ps
+        if {!$ports} continue
+        if {![llength $uses]} {
+            set line "instance $instance $key unconstrained"
+            puts $report $line
+            puts $line
+            continue
+        }
+        # The worst use: latest input and largest output need at SS, earliest
+        # input and most negative output need at FF
+        if {$side eq "max"} {
+            figure instance $instance $key [tcl::mathfunc::max {*}$uses]
+        } else {
+            figure instance $instance $key [tcl::mathfunc::min {*}$uses]
+        }
+    }
+}
+
 figure design kohuhu_rse runtime_s [expr {([clock milliseconds] - $start_time) / 1000.0}]
 
 } message options]} {

@@ -15,11 +15,41 @@ sdc  = ["constraints/rse_partition.func.sdc"]
 name = "shift"
 sdc  = ["constraints/rse_partition.shift.sdc"]
 
-# Port budgets, derived in the partition port budgets document
+# BEGIN port budgets: written by flow/rebudget.py from run 016 flat timing; the '*'
+# entry is the loosest of the groups, which each tighten it
 [[timing.port]]
 name      = ["*"]
-input_ns  = [0.010, 0.340]
-output_ns = [-0.040, 0.260]
+input_ns  = [0.090, 0.345]
+output_ns = [0.040, 0.560]
+
+[[timing.port]]
+name      = ["fp_*"]
+input_ns  = [-0.020, 0.710]
+
+[[timing.port]]
+name      = ["cfg_valid", "cfg_write", "cfg_clear", "cfg_addr*", "cfg_wdata*"]
+input_ns  = [0.090, 0.675]
+
+[[timing.port]]
+name      = ["rst_n"]
+input_ns  = [0.000, 0.345]
+
+[[timing.port]]
+name      = ["scan_in*", "scan_en", "test_mode"]
+input_ns  = [-0.015, 0.465]
+
+[[timing.port]]
+name      = ["cfg_rdata*", "cfg_busy"]
+output_ns = [0.040, 0.685]
+
+[[timing.port]]
+name      = ["match_*"]
+output_ns = [-0.055, 0.680]
+
+[[timing.port]]
+name      = ["scan_out*"]
+output_ns = [0.005, 0.560]
+# END port budgets
 
 # Drive and load at every port, in every mode
 [[timing.port]]
