@@ -226,6 +226,54 @@ ir-spread: $(T)/8_final.odb $(P)/abstract/$(PARTITION).lef flow/split_supply_pin
 own-checks: scan-shift flat-timing targets fourstate fourstate-netlist ir-spread
 
 # ------------------------------------------------------------------------------
+# Port budgets
+# ------------------------------------------------------------------------------
+# The single rebudget: budgets from the flat run's report (flow/rebudget.py).
+# `make rebudget-check` compares the committed budgets with the committed
+# report excerpt of run 016; `make rebudget` writes them from a new flat run.
+.PHONY: rebudget rebudget-check
+REBUDGET_SOURCE ?= run 016 flat timing
+rebudget:
+	$(PYTHON_EXE) flow/rebudget.py build/flat/flat_timing_ss.txt build/flat/flat_timing_ff.txt \
+	    --source "$(REBUDGET_SOURCE)"
+
+rebudget-check:
+	$(PYTHON_EXE) flow/rebudget.py tests/cases/rebudget_run016_ss.txt tests/cases/rebudget_run016_ff.txt \
+	    --source "$(REBUDGET_SOURCE)" --check
+
+# ------------------------------------------------------------------------------
+# Sign-off and hand-off
+# ------------------------------------------------------------------------------
+# make signoff: both levels through the flow, sign-off of each (both modes are
+# in each configuration), then the own checks. Every step runs; the summary
+# names each step's result and the target fails if any step failed. SIGNOFF
+# OPEN counts as run, with its open items on the pending list.
+.PHONY: signoff handoff
+SIGNOFF_FLAGS ?= -j 8 --record
+signoff:
+	@mkdir -p build/logs
+	tests/release/signoff.sh "$(SIGNOFF_FLAGS)"
+
+$(T)/abstract/$(TOP).lef: $(T)/8_final.odb flow/abstract_top.tcl
+	$(call openroad,$(TOP),abstract_top,abstract_top)
+
+# Every hand-off view, from committed files, into build/handoff with a
+# manifest of checksums (doc/handoff.rst lists each view and its check)
+HANDOFF := build/handoff
+handoff: views-partition $(T)/8_final.odb $(T)/abstract/$(TOP).lef
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)/rse_partition $(HANDOFF)/kohuhu_rse $(HANDOFF)/budgets
+	cp $(VIEWS)/* $(HANDOFF)/rse_partition/
+	cp $(T)/8_final.gds $(HANDOFF)/kohuhu_rse/$(TOP).gds
+	cp $(T)/abstract/$(TOP).lef $(HANDOFF)/kohuhu_rse/$(TOP).lef
+	cp $(T)/8_final.v $(HANDOFF)/kohuhu_rse/$(TOP).v
+	cp $(T)/8_final.spef $(HANDOFF)/kohuhu_rse/$(TOP).spef
+	cp constraints/$(TOP).shared.sdc constraints/$(TOP).func.sdc constraints/$(TOP).shift.sdc $(HANDOFF)/kohuhu_rse/
+	cp constraints/$(PARTITION).shared.sdc signoff/$(PARTITION).toml doc/budgets.rst $(HANDOFF)/budgets/
+	cd $(HANDOFF) && find . -type f ! -name MANIFEST.txt | sort | xargs sha256sum > MANIFEST.txt
+	@echo "handoff: $$(wc -l < $(HANDOFF)/MANIFEST.txt) files in $(HANDOFF)"
+
+# ------------------------------------------------------------------------------
 # Pictures and continuous integration
 # ------------------------------------------------------------------------------
 # A DEF of each routed level, drawn by KLayout with its cells, its blocks and
