@@ -232,13 +232,13 @@ own-checks: scan-shift flat-timing targets fourstate fourstate-netlist ir-spread
 # `make rebudget-check` compares the committed budgets with the committed
 # report excerpt of run 016; `make rebudget` writes them from a new flat run.
 .PHONY: rebudget rebudget-check
-REBUDGET_SOURCE ?= run 016 flat timing
+REBUDGET_SOURCE ?= run 017 flat timing
 rebudget:
 	$(PYTHON_EXE) flow/rebudget.py build/flat/flat_timing_ss.txt build/flat/flat_timing_ff.txt \
 	    --source "$(REBUDGET_SOURCE)"
 
 rebudget-check:
-	$(PYTHON_EXE) flow/rebudget.py tests/cases/rebudget_run016_ss.txt tests/cases/rebudget_run016_ff.txt \
+	$(PYTHON_EXE) flow/rebudget.py tests/cases/rebudget_run017_ss.txt tests/cases/rebudget_run017_ff.txt \
 	    --source "$(REBUDGET_SOURCE)" --check
 
 # ------------------------------------------------------------------------------

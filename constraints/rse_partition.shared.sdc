@@ -61,18 +61,21 @@ set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeram_256x64]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
-# BEGIN port budgets: written by flow/rebudget.py from run 016 flat timing.
+# BEGIN port budgets: written by flow/rebudget.py from run 017 flat timing.
 # Rerun the script to change them. Each entry: group, direction, ports,
 # minimum and maximum delay in ps from the mean clock arrival.
 set budget_groups {
-    {fp    input  {fp_*} -20 710}
-    {cfg   input  {cfg_valid cfg_write cfg_clear cfg_addr[*] cfg_wdata[*]} 90 675}
-    {reset input  {rst_n} 0 345}
-    {scan  input  {scan_in[*] scan_en test_mode} -15 465}
-    {cfg   output {cfg_rdata[*] cfg_busy} 40 685}
-    {match output {match_*} -55 680}
-    {scan  output {scan_out[*]} 5 560}
-    {other  input  {instance_index[*]} 90 345}
+    {fp_control  input  {fp_valid fp_first} 15 435}
+    {fp_last     input  {fp_last} 225 785}
+    {fp_data     input  {fp_value0[*] fp_value1[*] fp_mask[*] fp_chunk_id[*]} 15 605}
+    {cfg_control input  {cfg_valid cfg_write cfg_clear} 65 530}
+    {cfg_data    input  {cfg_addr[*] cfg_wdata[*]} 65 650}
+    {reset       input  {rst_n} 40 360}
+    {scan        input  {scan_in[*] scan_en test_mode} 30 485}
+    {cfg         output {cfg_rdata[*] cfg_busy} 0 635}
+    {match       output {match_*} -65 645}
+    {scan        output {scan_out[*]} -40 515}
+    {other       input  {instance_index[*]} 225 360}
 }
 # END port budgets
 

@@ -661,13 +661,16 @@ foreach instance $instances {
     figure instance $instance clk_register_mean_ps $mean 0
 
     foreach {group direction patterns} {
-        fp     input  {fp_*}
-        cfg    input  {cfg_valid cfg_write cfg_clear cfg_addr* cfg_wdata*}
-        reset  input  {rst_n}
-        scan   input  {scan_in* scan_en test_mode}
-        cfg    output {cfg_rdata* cfg_busy}
-        match  output {match_*}
-        scan   output {scan_out*}
+        fp_control   input  {fp_valid fp_first}
+        fp_last      input  {fp_last}
+        fp_data      input  {fp_value0* fp_value1* fp_mask* fp_chunk_id*}
+        cfg_control  input  {cfg_valid cfg_write cfg_clear}
+        cfg_data     input  {cfg_addr* cfg_wdata*}
+        reset        input  {rst_n}
+        scan         input  {scan_in* scan_en test_mode}
+        cfg          output {cfg_rdata* cfg_busy}
+        match        output {match_*}
+        scan         output {scan_out*}
     } {
         set uses {}
         set ports 0

@@ -13,9 +13,12 @@ INSTANCES = [f"u_partition_{index}" for index in range(6)]
 
 # Port groups: name, direction, SDC port patterns, signoff name patterns
 GROUPS = [
-    ("fp", "input", "fp_*", ["fp_*"]),
-    ("cfg", "input", "cfg_valid cfg_write cfg_clear cfg_addr[*] cfg_wdata[*]",
-     ["cfg_valid", "cfg_write", "cfg_clear", "cfg_addr*", "cfg_wdata*"]),
+    ("fp_control", "input", "fp_valid fp_first", ["fp_valid", "fp_first"]),
+    ("fp_last", "input", "fp_last", ["fp_last"]),
+    ("fp_data", "input", "fp_value0[*] fp_value1[*] fp_mask[*] fp_chunk_id[*]",
+     ["fp_value0*", "fp_value1*", "fp_mask*", "fp_chunk_id*"]),
+    ("cfg_control", "input", "cfg_valid cfg_write cfg_clear", ["cfg_valid", "cfg_write", "cfg_clear"]),
+    ("cfg_data", "input", "cfg_addr[*] cfg_wdata[*]", ["cfg_addr*", "cfg_wdata*"]),
     ("reset", "input", "rst_n", ["rst_n"]),
     ("scan", "input", "scan_in[*] scan_en test_mode", ["scan_in*", "scan_en", "test_mode"]),
     ("cfg", "output", "cfg_rdata[*] cfg_busy", ["cfg_rdata*", "cfg_busy"]),
@@ -52,7 +55,7 @@ def read_report(path, corner):
     header = {}
     uses = {}
     side = "max" if corner == "ss" else "min"
-    pattern = re.compile(r"^instance (u_partition_\d+) budget_(\w+?)_(input|output)_(max|min)_ps (\S+)$")
+    pattern = re.compile(r"^instance (u_partition_\d+) budget_(\w+)_(input|output)_(max|min)_ps (\S+)$")
     for line in lines:
         for key in ("stage", "corner", "check", "parasitics"):
             if line.startswith(key + " ") and key not in header:
@@ -126,9 +129,9 @@ def sdc_block(budgets, source):
     ]
     for group, direction, ports, _ in GROUPS:
         entry = budgets[(group, direction)]
-        lines.append(f"    {{{group:<5} {direction:<6} {{{ports}}} {entry['min']:g} {entry['max']:g}}}")
+        lines.append(f"    {{{group:<11} {direction:<6} {{{ports}}} {entry['min']:g} {entry['max']:g}}}")
     low, high = loosest(budgets, "input")
-    lines.append(f"    {{other  input  {{{OTHER_INPUTS}}} {low:g} {high:g}}}")
+    lines.append(f"    {{{'other':<11} input  {{{OTHER_INPUTS}}} {low:g} {high:g}}}")
     lines.append("}")
     lines.append(SDC_END)
     return lines
@@ -212,12 +215,12 @@ def main():
         print(f"REBUDGET FAIL {error}")
         return 1
 
-    print(f"{'group':<6} {'dir':<6} {'old min':>8} {'new min':>8} {'worst FF':>9} {'at':<14} "
+    print(f"{'group':<11} {'dir':<6} {'old min':>8} {'new min':>8} {'worst FF':>9} {'at':<14} "
           f"{'old max':>8} {'new max':>8} {'worst SS':>9} {'at':<14}")
     for group, direction, _, _ in GROUPS:
         entry = budgets[(group, direction)]
         old_min, old_max = old.get((group, direction), (float("nan"), float("nan")))
-        print(f"{group:<6} {direction:<6} {old_min:>8.0f} {entry['min']:>8.0f} {entry['worst_min']:>9.1f} "
+        print(f"{group:<11} {direction:<6} {old_min:>8.0f} {entry['min']:>8.0f} {entry['worst_min']:>9.1f} "
               f"{entry['worst_min_instance']:<14} {old_max:>8.0f} {entry['max']:>8.0f} "
               f"{entry['worst_max']:>9.1f} {entry['worst_max_instance']:<14}")
 

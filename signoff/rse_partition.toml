@@ -15,40 +15,52 @@ sdc  = ["constraints/rse_partition.func.sdc"]
 name = "shift"
 sdc  = ["constraints/rse_partition.shift.sdc"]
 
-# BEGIN port budgets: written by flow/rebudget.py from run 016 flat timing; the '*'
+# BEGIN port budgets: written by flow/rebudget.py from run 017 flat timing; the '*'
 # entry is the loosest of the groups, which each tighten it
 [[timing.port]]
 name      = ["*"]
-input_ns  = [0.090, 0.345]
-output_ns = [0.040, 0.560]
+input_ns  = [0.225, 0.360]
+output_ns = [0.000, 0.515]
 
 [[timing.port]]
-name      = ["fp_*"]
-input_ns  = [-0.020, 0.710]
+name      = ["fp_valid", "fp_first"]
+input_ns  = [0.015, 0.435]
 
 [[timing.port]]
-name      = ["cfg_valid", "cfg_write", "cfg_clear", "cfg_addr*", "cfg_wdata*"]
-input_ns  = [0.090, 0.675]
+name      = ["fp_last"]
+input_ns  = [0.225, 0.785]
+
+[[timing.port]]
+name      = ["fp_value0*", "fp_value1*", "fp_mask*", "fp_chunk_id*"]
+input_ns  = [0.015, 0.605]
+
+[[timing.port]]
+name      = ["cfg_valid", "cfg_write", "cfg_clear"]
+input_ns  = [0.065, 0.530]
+
+[[timing.port]]
+name      = ["cfg_addr*", "cfg_wdata*"]
+input_ns  = [0.065, 0.650]
 
 [[timing.port]]
 name      = ["rst_n"]
-input_ns  = [0.000, 0.345]
+input_ns  = [0.040, 0.360]
 
 [[timing.port]]
 name      = ["scan_in*", "scan_en", "test_mode"]
-input_ns  = [-0.015, 0.465]
+input_ns  = [0.030, 0.485]
 
 [[timing.port]]
 name      = ["cfg_rdata*", "cfg_busy"]
-output_ns = [0.040, 0.685]
+output_ns = [0.000, 0.635]
 
 [[timing.port]]
 name      = ["match_*"]
-output_ns = [-0.055, 0.680]
+output_ns = [-0.065, 0.645]
 
 [[timing.port]]
 name      = ["scan_out*"]
-output_ns = [0.005, 0.560]
+output_ns = [-0.040, 0.515]
 # END port budgets
 
 # Drive and load at every port, in every mode

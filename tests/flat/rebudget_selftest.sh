@@ -4,7 +4,7 @@
 # broken copies of it
 # ==============================================================================
 # The committed budgets must be exactly what flow/rebudget.py derives from the
-# committed run 016 input, and the script must refuse an input that lacks an
+# committed run 017 input, and the script must refuse an input that lacks an
 # instance, a port group, a corner's figure or the run's last line.
 set -uo pipefail
 
@@ -14,7 +14,7 @@ cd "$root"
 cases=tests/cases
 work=build/flat/rebudget_selftest
 mkdir -p "$work"
-source_name="run 016 flat timing"
+source_name="run 017 flat timing"
 passed=0
 failed=0
 
@@ -44,28 +44,28 @@ check() {
   failed=$((failed + 1))
 }
 
-ss=$cases/rebudget_run016_ss.txt
-ff=$cases/rebudget_run016_ff.txt
+ss=$cases/rebudget_run017_ss.txt
+ff=$cases/rebudget_run017_ff.txt
 
 # The committed constraints follow from the committed input
 check committed "REBUDGET SAME" "$ss" "$ff" --check
 
 # Broken inputs
 grep -v "^instance u_partition_4 " "$ss" > "$work/no_instance_ss.txt"
-check missing_instance "no fp input figure for u_partition_4" "$work/no_instance_ss.txt" "$ff"
+check missing_instance "no fp_control input figure for u_partition_4" "$work/no_instance_ss.txt" "$ff"
 grep -v "budget_match_output" "$ff" > "$work/no_group_ff.txt"
 check missing_group "no match output figure for u_partition_0" "$ss" "$work/no_group_ff.txt"
 head -n -1 "$ss" > "$work/unfinished_ss.txt"
 check unfinished_run "did not end with FLAT DONE" "$work/unfinished_ss.txt" "$ff"
 check swapped_corners "min figure in a ss report" "$ff" "$ss"
-sed 's/budget_cfg_input_max_ps 650.2/budget_cfg_input_max_ps 650.2ps/' "$ss" > "$work/unreadable_ss.txt"
+sed 's/budget_cfg_data_input_max_ps 626.0/budget_cfg_data_input_max_ps 626.0ps/' "$ss" > "$work/unreadable_ss.txt"
 check unreadable_value "unreadable value" "$work/unreadable_ss.txt" "$ff"
 sed 's/^parasitics extracted/parasitics estimated/' "$ss" > "$work/estimated_ss.txt"
 check estimated "expected extracted" "$work/estimated_ss.txt" "$ff"
 check missing_file "No such file" "$work/none.txt" "$ff"
 
 # A changed budget in the constraints is caught by --check
-sed -i 's/^\(    {fp    input  {fp_\*}\) \S* \S*}/\1 10 340}/' "$work/committed.sdc"
+sed -i "s/^\(    {fp_control  input  {fp_valid fp_first}\) \S* \S*}/\1 10 340}/" "$work/committed.sdc"
 cp "$work/committed.sdc" "$work/edited.sdc"
 output=$(python3 flow/rebudget.py "$ss" "$ff" --sdc "$work/edited.sdc" --toml "$work/committed.toml" \
   --source "$source_name" --check 2>&1) && status=0 || status=$?
