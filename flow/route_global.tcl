@@ -46,6 +46,21 @@ detailed_placement -max_displacement {400 200}
 global_route -end_incremental {*}$congestion_options \
     -congestion_report_file $report_dir/7_1_congestion_repair.rpt
 
+# Second round at the top
+# The top's 500 hold buffers and their legalization took setup from 0 to
+# -19 ps and hold from +10 to -11 ps (trial on the views with input
+# transition limits), so the top repairs once more on the new routes.
+if {$design eq "kohuhu_rse"} {
+    estimate_parasitics -global_routing
+    report_stage 7_1_global_route_first_repair
+    global_route -start_incremental
+    repair_timing -setup -setup_margin 0 -repair_tns 100
+    repair_timing -hold -hold_margin $hold_margin -setup_margin 0
+    detailed_placement -max_displacement {400 200}
+    global_route -end_incremental {*}$congestion_options \
+        -congestion_report_file $report_dir/7_1_congestion_repair_2.rpt
+}
+
 # ------------------------------------------------------------------------------
 # Antennas
 # ------------------------------------------------------------------------------
