@@ -75,7 +75,7 @@ set budget_groups {
     {cfg         output {cfg_rdata[*] cfg_busy} 0 635}
     {match       output {match_*} -65 645}
     {scan        output {scan_out[*]} -40 515}
-    {other       input  {instance_index[*]} 225 360}
+    {other       input  {instance_index[*]} 10 340}
 }
 # END port budgets
 

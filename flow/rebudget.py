@@ -26,7 +26,8 @@ GROUPS = [
     ("scan", "output", "scan_out[*]", ["scan_out*"]),
 ]
 
-# Inputs that the top ties to constants; they take the loosest input budget
+# Inputs that the top ties to constants. Flat timing has no figure for them,
+# so they keep the budget that the SDC holds.
 OTHER_INPUTS = "instance_index[*]"
 
 SETUP_MARGIN = 20.0
@@ -130,8 +131,8 @@ def sdc_block(budgets, source):
     for group, direction, ports, _ in GROUPS:
         entry = budgets[(group, direction)]
         lines.append(f"    {{{group:<11} {direction:<6} {{{ports}}} {entry['min']:g} {entry['max']:g}}}")
-    low, high = loosest(budgets, "input")
-    lines.append(f"    {{{'other':<11} input  {{{OTHER_INPUTS}}} {low:g} {high:g}}}")
+    other = budgets[("other", "input")]
+    lines.append(f"    {{{'other':<11} input  {{{OTHER_INPUTS}}} {other['min']:g} {other['max']:g}}}")
     lines.append("}")
     lines.append(SDC_END)
     return lines
@@ -209,6 +210,10 @@ def main():
             except OSError as error:
                 raise RebudgetError(f"{path}: {error.strerror}")
         old = old_budgets(texts[arguments.sdc])
+        if ("other", "input") not in old:
+            raise RebudgetError(f"{arguments.sdc}: no budget for the tied inputs ({OTHER_INPUTS})")
+        low, high = old[("other", "input")]
+        budgets[("other", "input")] = {"min": low, "max": high}
         new_sdc = replace_block(texts[arguments.sdc], SDC_BEGIN, SDC_END, sdc_block(budgets, source), arguments.sdc)
         new_toml = replace_block(texts[arguments.toml], TOML_BEGIN, TOML_END, toml_block(budgets, source), arguments.toml)
     except RebudgetError as error:

@@ -19,7 +19,7 @@ sdc  = ["constraints/rse_partition.shift.sdc"]
 # entry is the loosest of the groups, which each tighten it
 [[timing.port]]
 name      = ["*"]
-input_ns  = [0.225, 0.360]
+input_ns  = [0.225, 0.340]
 output_ns = [0.000, 0.515]
 
 [[timing.port]]
