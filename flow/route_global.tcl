@@ -38,25 +38,57 @@ report_stage 7_1_global_route_before_repair
 # here. The top's hold margin is 10 ps: at 20 ps some 2,500 of its
 # endpoints, nearly all within the margin, took a buffer each.
 set hold_margin [expr {$design eq "kohuhu_rse" ? 10 : 20}]
+
+# Wire capacitance for the top's setup and slew repair
+# On run 017 the extracted wire capacitance of the top's nets was 1.11 times
+# the global-route estimate at the median and 1.20 at the upper quartile, and
+# the slew and setup misses after routing sat on those nets. The top's
+# design and setup repair therefore see the platform's layer capacitance
+# times 1.2. Hold repair sees the platform's values, because more
+# capacitance would hide hold misses.
+proc scale_layer_capacitance {factor} {
+    global platform_dir
+    set stream [open $platform_dir/setRC.tcl]
+    foreach line [split [read $stream] \n] {
+        if {[regexp {^set_layer_rc -layer (M[2-7]) -resistance (\S+) -capacitance (\S+)} $line -> layer resistance capacitance]} {
+            set_layer_rc -layer $layer -resistance $resistance -capacitance [expr {$capacitance * $factor}]
+        }
+    }
+    close $stream
+    estimate_parasitics -global_routing
+}
+
+proc repair_round {first} {
+    global design hold_margin
+    set top [expr {$design eq "kohuhu_rse"}]
+    if {$top} {
+        scale_layer_capacitance 1.2
+    }
+    if {$first} {
+        repair_design
+    }
+    repair_timing -setup -setup_margin 0 -repair_tns 100
+    if {$top} {
+        scale_layer_capacitance 1.0
+    }
+    repair_timing -hold -hold_margin $hold_margin -setup_margin 0
+    detailed_placement -max_displacement {400 200}
+}
+
 global_route -start_incremental
-repair_design
-repair_timing -setup -setup_margin 0 -repair_tns 100
-repair_timing -hold -hold_margin $hold_margin -setup_margin 0
-detailed_placement -max_displacement {400 200}
+repair_round 1
 global_route -end_incremental {*}$congestion_options \
     -congestion_report_file $report_dir/7_1_congestion_repair.rpt
 
 # Second round at the top
 # The top's 500 hold buffers and their legalization took setup from 0 to
-# -19 ps and hold from +10 to -11 ps (trial on the views with input
-# transition limits), so the top repairs once more on the new routes.
+# -19 ps and hold from +10 to -11 ps (run 017), so the top repairs once more
+# on the new routes.
 if {$design eq "kohuhu_rse"} {
     estimate_parasitics -global_routing
     report_stage 7_1_global_route_first_repair
     global_route -start_incremental
-    repair_timing -setup -setup_margin 0 -repair_tns 100
-    repair_timing -hold -hold_margin $hold_margin -setup_margin 0
-    detailed_placement -max_displacement {400 200}
+    repair_round 0
     global_route -end_incremental {*}$congestion_options \
         -congestion_report_file $report_dir/7_1_congestion_repair_2.rpt
 }
