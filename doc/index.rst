@@ -16,5 +16,6 @@ Document                                           Content
 `Kohuhu-RSE Interface <interface.rst>`_            Ports, protocols, function, registers, resets and concurrent requests
 `Partition Port Budgets <budgets.rst>`_            Derivation of the partition's port budgets and their revision record
 `Kohuhu-RSE Integration Notes <integration.rst>`_  Hand-off views, placement, hook-up and scan chains
+`Kohuhu-RSE Hand-off Views <handoff.rst>`_         Views of both levels, the targets that build them and their checks
 `Kohuhu-RSE Design Review <design_review.rst>`_    Findings of the architecture review, fixes and covering runs
 =================================================  =====================================================================

@@ -68,6 +68,8 @@ routing.
    016p  partition   routed, GDS         +4.2      0           +14.4      0         0       24,983      tree rebuilt, all pass
    016   top         routed, GDS         -64.7     -710        pass       0         0       22,443      repair at global route
    016e  top         ECO, GDS            -35.0     -382        pass       n/a       0       22,542      31 nets open
+   017a  top         routed, GDS         -72.4     -1,088      +7.1       0         0       23,760      views limit inputs, flow
+   017b  top         routed, GDS         +11.4     0           +7.3       0         0       23,968      capacitance x1.2, flow
    ====  ==========  ==================  ========  ==========  =========  ========  ======  ==========  ======================
 
 2 Pictures
@@ -81,4 +83,6 @@ overflow in red where the last global route left any). ``img/top_cts.png``
 shows the top after its clock tree (run 004b). ``img/top_010_gr.png`` shows
 run 010b after global route at 12 um, ``img/top_014_v12_gr.png`` and
 ``img/top_014_s20_gr.png`` show runs 014g and 014d after global route, and
-``img/top_015_route.png`` the routed top of run 015.
+``img/top_015_route.png`` the routed top of run 015, and
+``img/top_route_017.png`` the routed top of run 017b. Runs 017a and 017b
+give the flow's own figures on extracted parasitics; neither was signed off.
