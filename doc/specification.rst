@@ -736,9 +736,11 @@ Each partition instance sees a different clock arrival and wire length at its
 ports, because the clock and the chunk input enter at one corner. A budget taken
 from one placement would break another. The partition's port budgets are
 therefore written once from the worst of the six placements, and the partition
-is closed once against them. They are revised once after the first flat run. The
-revision record keeps the old and new budgets and each instance's worst boundary
-slack before and after. The derivation and the record are kept in
+is closed once against them. They are revised once, per port group, from the
+first flat run on a routed top whose boundary nets meet the input transition
+limit of the partition's views (run 017). The revision record keeps the old and
+new budgets and each instance's worst boundary slack before (run 016, the first
+flat run) and after. The derivation and the record are kept in
 *Partition Port Budgets*.
 
 The design is complete when flat timing with extracted parasitics, across the

@@ -58,7 +58,7 @@ proc scale_layer_capacitance {factor} {
     estimate_parasitics -global_routing
 }
 
-proc repair_round {first} {
+proc repair_round {first setup_margin} {
     global design hold_margin
     set top [expr {$design eq "kohuhu_rse"}]
     if {$top} {
@@ -67,7 +67,7 @@ proc repair_round {first} {
     if {$first} {
         repair_design
     }
-    repair_timing -setup -setup_margin 0 -repair_tns 100
+    repair_timing -setup -setup_margin $setup_margin -repair_tns 100
     if {$top} {
         scale_layer_capacitance 1.0
     }
@@ -76,22 +76,22 @@ proc repair_round {first} {
 }
 
 global_route -start_incremental
-repair_round 1
+repair_round 1 0
 global_route -end_incremental {*}$congestion_options \
     -congestion_report_file $report_dir/7_1_congestion_repair.rpt
 
-# Second round at the top
+# Second round
 # The top's 500 hold buffers and their legalization took setup from 0 to
-# -19 ps and hold from +10 to -11 ps (run 017), so the top repairs once more
-# on the new routes.
-if {$design eq "kohuhu_rse"} {
-    estimate_parasitics -global_routing
-    report_stage 7_1_global_route_first_repair
-    global_route -start_incremental
-    repair_round 0
-    global_route -end_incremental {*}$congestion_options \
-        -congestion_report_file $report_dir/7_1_congestion_repair_2.rpt
-}
+# -19 ps and hold from +10 to -11 ps (run 017), and one round left the
+# partition at -16 ps, which extraction took to -20.5 ps (release trial on
+# the revised budgets). Both levels repair once more on the new routes, the
+# partition with 10 ps of setup margin.
+estimate_parasitics -global_routing
+report_stage 7_1_global_route_first_repair
+global_route -start_incremental
+repair_round 0 [expr {$design eq "kohuhu_rse" ? 0 : 10}]
+global_route -end_incremental {*}$congestion_options \
+    -congestion_report_file $report_dir/7_1_congestion_repair_2.rpt
 
 # ------------------------------------------------------------------------------
 # Antennas
