@@ -1,6 +1,10 @@
-=======================
-Partition port budgets
-=======================
+.. ===========================================================================
+.. budgets.rst: partition port budgets and their revision record
+.. ===========================================================================
+
+========================
+Partition Port Budgets
+========================
 
 1 Design
 ========
@@ -18,8 +22,9 @@ its boundary. The budgets therefore give the top nearly all of it. The top
 launches the broadcast from the register at the spine centre, and it captures
 the lookup result and the configuration read-back in registers in the spine.
 
-The budgets are written once from the floorplan and revised once after the
-first flat run at the top.
+The budgets were written once from the floorplan (sections 2 to 4) and
+revised once, per port group, from the first flat run on a routed top
+(section 6). The revised set is the one in force.
 
 2 Geometry
 ==========
@@ -109,9 +114,157 @@ in ``runs/``.
 6 Revision record
 =================
 
-The budgets above are the first set and have not been revised. The first
-flat run (run 004, section 5) timed the top at its clock-tree checkpoint with
-placement-estimated parasitics, while the top's clock missed its arrivals by
-up to 250 ps. Its worst boundary slacks (setup -153 to -257 ps at SS, hold
-+10 to -94 ps at FF) reflect that skew, not the budgets, so it is not taken
-as the reference. The revision waits for a flat run on a routed top.
+6.1 Reference run
+-----------------
+
+The first flat run on a top that routes clean was run 016. It showed the
+``cfg_*`` inputs of columns 0 and 1 missing setup by up to 139.3 ps, but
+the cause was at the top. The ``cfg_valid`` net, one INVx4 driving all six
+instances, reached ``u_partition_0`` with a transition of 1.49 ns after
+499 ps of wire, because the partition's views carried no transition limit
+on their inputs and the top's repair did not buffer such nets. A partition
+trial against budgets derived from run 016 ended at -57.7 ps, because a
+710 ps budget on ``fp_valid`` leaves no time before the clock-gate enable
+that it drives. Run 016 is therefore kept as the slack before the revision,
+and the budgets are derived from run 017.
+
+In run 017 every data input of the partition's views carries a limit of
+80 ps (``flow/abstract.tcl``), which adds at most 17 ps into the first cell
+at SS. The top was rebuilt on these views with run 016's partition, routed
+without a marker, and timed flat with extracted parasitics, setup at SS and
+hold at FF.
+
+6.2 Method
+----------
+
+For every instance and port group ``flow/flat_timing.tcl`` reports what the
+top takes of the cycle, counted like the budgets from the mean clock arrival
+at that instance's registers (midway between early and late). An input's
+figure is its data arrival just inside the pin, latest at SS and earliest at
+FF. An output's figure is the delay that the top needs after the pin, taken
+from the required time at the cell that drives the pin.
+
+``flow/rebudget.py`` reads the two reports and takes each budget from the
+instance that is worst for it. The maximum budgets get 20 ps of setup
+margin and the minimum budgets 10 ps of hold margin, which covers the 4 to
+6 ps by which hold inside an instance reads worse in flat timing than
+alone. Values are rounded outwards to 5 ps. The script writes the set
+between the markers of ``constraints/rse_partition.shared.sdc`` and the
+matching entries of ``signoff/rse_partition.toml``, whose ``*`` entry is
+the loosest of the groups. ``instance_index``, which has no figure,
+keeps the budget that the SDC holds. The script's input is kept in
+``tests/cases/rebudget_run017_ss.txt`` and ``rebudget_run017_ff.txt``, and
+``make rebudget-check`` confirms that the committed set follows from it.
+
+The first set gave one budget to every input. Run 017 shows that the
+inputs differ too much for that. ``fp_last`` arrives up to 763 ps after the
+mean clock where ``fp_valid`` and ``fp_first`` take at most 414 ps, and
+``fp_valid`` drives clock-gate enables, which are clocked about 120 ps
+before the registers. The inputs are therefore budgeted in seven groups.
+
+6.3 Old and new budgets
+-----------------------
+
+The table below gives both sets in ps, with the worst instance's figure in
+run 017 that each new value comes from.
+
+.. table:: Budget revision, from run 017
+
+   ==================================  ========  ========  ============  ========  ========  ============
+   Port group                          Min, old  Min, new  Worst FF      Max, old  Max, new  Worst SS
+   ==================================  ========  ========  ============  ========  ========  ============
+   ``fp_valid``, ``fp_first``          10        15        25.2 (0)      340       435       413.6 (5)
+   ``fp_last``                         10        225       236.5 (2)     340       785       763.4 (3)
+   ``fp_value*``, ``fp_mask``,         10        15        27.5 (3)      340       605       583.7 (5)
+   ``fp_chunk_id``
+   ``cfg_valid``, ``cfg_write``,       10        65        77.4 (5)      340       530       507.3 (3)
+   ``cfg_clear``
+   ``cfg_addr``, ``cfg_wdata``         10        65        75.1 (5)      340       650       626.7 (3)
+   ``rst_n``                           10        40        51.1 (0)      340       360       336.7 (5)
+   ``scan_in``, ``scan_en``,           10        30        44.7 (0)      340       485       463.1 (4)
+   ``test_mode``
+   ``cfg_rdata``, ``cfg_busy``         -40       0         11.0 (2)      260       635       613.2 (3)
+   ``match_*``                         -40       -65       -53.7 (1)     260       645       624.5 (5)
+   ``scan_out``                        -40       -40       -28.1 (0)     260       515       492.5 (2)
+   ``instance_index`` (tied)           10        10        none          340       340       none
+   ==================================  ========  ========  ============  ========  ========  ============
+
+The reasons for the changes are these.
+
+* Every maximum input budget grows because the top's broadcast and
+  configuration registers sit in the spine and their nets reach the
+  partitions of columns 0 and 2 through 200 um or more of repeated wire.
+  ``fp_last`` is the latest, at 475 to 763 ps.
+* The maximum output budgets grow because the top's capture registers for
+  ``match_*`` and the read-back sit in the spine, up to 220 um from the
+  pins. The partition's outputs are driven by registers, so it meets the
+  new budgets with the same logic.
+* The minimum input budgets rise because no input reaches any instance
+  less than 25 ps after its mean clock at FF, and ``fp_last`` and the
+  configuration inputs not less than 75 ps. The partition then needs less
+  hold padding on those inputs, which gives their setup paths back the
+  padding's delay.
+* The minimum budget of ``match_*`` falls because the top holds the
+  results of column 1 until 54 ps after that partition's mean clock at
+  FF, where the first set allowed 40 ps.
+* ``instance_index`` is tied to a constant at the top, so flat timing has
+  no figure for it, and it keeps the first set. A trial that gave it the
+  loosest input budget of the other groups (360 ps) missed by 11.1 ps on
+  its paths into the coefficient clock-gate enables.
+
+6.4 Boundary slack before and after
+-----------------------------------
+
+Each instance's worst boundary slack by port group before the revision is
+listed below in ps, from run 016 with the first set of budgets.
+
+.. table:: Worst boundary slack before the revision, run 016
+
+   ===============  ======  ======  ======  ======  ======  ======  ======  ======  ======  ======
+   Instance         fp      cfg     match   rst_n   scan    fp      cfg     match   rst_n   scan
+                    setup   setup   setup   setup   setup   hold    hold    hold    hold    hold
+   ===============  ======  ======  ======  ======  ======  ======  ======  ======  ======  ======
+   u_partition_0    46.8    -139.3  84.8    228.0   295.2   0.9     259.1   33.1    18.9    16.0
+   u_partition_1    -5.6    -105.4  324.0   39.7    295.2   135.9   138.3   21.5    153.9   116.1
+   u_partition_2    -56.5   113.2   115.4   29.3    128.4   188.6   146.2   38.1    145.0   26.0
+   u_partition_3    46.0    -139.2  86.0    222.3   303.0   -1.9    266.4   33.5    19.6    114.4
+   u_partition_4    -22.0   -114.8  335.6   36.1    303.0   137.3   120.7   21.2    154.0   115.9
+   u_partition_5    -56.1   186.9   111.7   28.6    149.4   191.0   151.6   36.6    145.5   40.5
+   ===============  ======  ======  ======  ======  ======  ======  ======  ======  ======  ======
+
+The reference run 017, still with the partition closed against the first
+set, gave the figures below.
+
+.. table:: Worst boundary slack, run 017 (first set of budgets)
+
+   ===============  ======  ======  ======  ======  ======  ======  ======  ======  ======  ======
+   Instance         fp      cfg     match   rst_n   scan    fp      cfg     match   rst_n   scan
+                    setup   setup   setup   setup   setup   hold    hold    hold    hold    hold
+   ===============  ======  ======  ======  ======  ======  ======  ======  ======  ======  ======
+   u_partition_0    -17.0   81.5    130.6   217.3   340.2   37.0    210.8   12.7    51.7    51.3
+   u_partition_1    39.4    217.9   345.1   59.3    340.2   178.7   96.8    9.3     171.3   115.9
+   u_partition_2    124.9   139.8   126.3   28.5    172.8   189.6   89.2    21.2    174.0   76.9
+   u_partition_3    -17.8   67.9    124.4   211.7   327.2   40.6    221.1   3.5     52.5    75.8
+   u_partition_4    64.7    243.4   375.9   47.2    327.2   171.0   79.1    5.9     171.9   116.0
+   u_partition_5    123.9   218.1   120.3   26.8    175.5   188.7   88.0    20.0    175.9   93.8
+   ===============  ======  ======  ======  ======  ======  ======  ======  ======  ======  ======
+
+After the revision the partition was closed against the new set and the
+top rebuilt on its views in the release run (run 018), and flat timing met
+at both corners: setup +7.3 ps at SS and hold +5.5 ps at FF, both inside
+the partitions. Every boundary group of every instance met, as listed below
+in ps.
+
+.. table:: Worst boundary slack after the revision, release run (run 018)
+
+   ===============  ======  ======  ======  ======  ======  ======  ======  ======  ======  ======
+   Instance         fp      cfg     match   rst_n   scan    fp      cfg     match   rst_n   scan
+                    setup   setup   setup   setup   setup   hold    hold    hold    hold    hold
+   ===============  ======  ======  ======  ======  ======  ======  ======  ======  ======  ======
+   u_partition_0    112.4   137.3   70.3    209.5   373.8   16.1    184.9   48.4    52.8    18.1
+   u_partition_1    180.9   296.7   311.1   105.1   342.3   146.9   102.5   11.5    147.4   94.4
+   u_partition_2    138.3   155.2   79.5    42.5    171.2   169.2   51.6    17.3    177.6   40.2
+   u_partition_3    111.6   123.2   54.6    208.8   378.3   13.5    185.5   49.0    53.5    100.5
+   u_partition_4    205.4   296.2   304.4   104.4   352.6   137.6   84.1    9.1     148.1   94.5
+   u_partition_5    137.2   227.7   62.9    40.9    157.7   168.0   42.5    17.5    179.3   57.2
+   ===============  ======  ======  ======  ======  ======  ======  ======  ======  ======  ======

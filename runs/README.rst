@@ -70,6 +70,8 @@ routing.
    016e  top         ECO, GDS            -35.0     -382        pass       n/a       0       22,542      31 nets open
    017a  top         routed, GDS         -72.4     -1,088      +7.1       0         0       23,760      views limit inputs, flow
    017b  top         routed, GDS         +11.4     0           +7.3       0         0       23,968      capacitance x1.2, flow
+   018p  partition   routed, GDS         +3.1      0           +13.4      0         0       25,176      revised budgets, PASS
+   018   top         routed, GDS         +15.3     0           +5.5       0         0       23,402      release run, OPEN
    ====  ==========  ==================  ========  ==========  =========  ========  ======  ==========  ======================
 
 2 Pictures
@@ -77,7 +79,7 @@ routing.
 
 ``img/partition_place.png`` and ``img/top_place.png`` show the placed levels
 of runs 001 and 002. ``img/partition_route.png`` and ``img/top_route.png``
-show the routed partition and top of run 016, drawn from their final DEFs by
+show the routed partition and top of run 018 (the release run), drawn from their final DEFs by
 ``make images`` (cells in blue, SRAMs and partitions in grey, global-route
 overflow in red where the last global route left any). ``img/top_cts.png``
 shows the top after its clock tree (run 004b). ``img/top_010_gr.png`` shows

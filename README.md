@@ -9,115 +9,104 @@ looks each super-feature up in a 4-way table of four 256 x 64 SRAMs, and votes
 over the returned bases. The design is implemented on ASAP7 with the project's
 own Yosys and OpenROAD scripts.
 
-![Routed top, run 016: cells blue, partitions grey](runs/img/top_route.png)
+![Routed top, release run 018: cells blue, partitions grey](runs/img/top_route.png)
 
-![Routed partition, run 016](runs/img/partition_route.png)
-
-The specification is in [doc/](doc/index.rst): the plan with its floorplan and
-clocking, the interface, the partition port budgets, the review table and the
-integration notes. Runs are recorded in [runs/](runs/README.rst).
+Release 1.0 is described in [doc/release.rst](doc/release.rst). The
+specification is in [doc/](doc/index.rst): the plan with its floorplan and
+clocking, the interface, the partition port budgets with their revision
+record, the review table, the integration notes and the hand-off views. Runs
+are recorded in [runs/](runs/README.rst).
 
 ## Targets and measured results
 
 The table below gives each target of the specification and the measured
-figure, with the run that produced it. The partition's figures come from
-commit `384eb66` (run 016, signed off with `--record`). The top's come from
-commit `0d1e645` (run 016, `make final-top`, the same RTL and partition),
-judged again with the pending list of commit `c701f44` (run 016f, the
-same database). The RTL is that of commit `531dd80`, frozen since run 011.
+figure. Every figure comes from the release run, run 018: `make signoff`
+from a clean clone of commit `8bed256` with an empty build folder, which
+built both levels, signed each off with `--record` and ran the own checks.
+The RTL is that of commit `531dd80`, frozen since run 011.
 
-| Target | Specification | Measured | Source |
+| Target | Specification | Measured, run 018 (commit `8bed256`) | Source |
 |---|---|---|---|
-| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | run 016 |
-| Partition timing, 0.952 ns | setup at SS, hold at FF | setup +4.2 ps, hold +14.4 ps (sign-off, extracted) | run 016 |
-| Partition IR drop | 0.5% per rail (0.4% after the revision) | 0.351% on VDD, 0.298% on VSS | run 016 |
-| Partition clock insertion | 260 ps at most | 251.0 ps latest, 236.5 ps mean | run 016, `make targets` |
-| Partition skew | 80 ps at most (60 ps by plan) | 32.0 ps | run 016, `make targets` |
-| Partition cells | about 26,000 | 19,643 synthesized, 24,983 routed | run 016 |
-| Partition outline | 12,500 um2 at most | 12,257 um2 | run 016 |
-| SLVT share per level | 25% at most | partition 0%, top 4.9% | run 016 |
-| Top sign-off | SIGNOFF PASS | SIGNOFF OPEN, 25 checks pass; setup, electrical, IR and the die-area goal open | run 016f |
-| Top channels | 12 um at most | channels 12 um (east margin 11.95 um), spine 20 um (missed); global route clean after the tree | runs 014, 016 |
-| Top die area | 87,500 um2 at most | 91,491 um2 (missed, from the 20 um spine) | run 016 |
-| Top routing | no violations | 0 router markers, DRC and LVS pass | run 016 |
-| Top timing | 0.952 ns at SS | setup -64.7 ps at SS (37 endpoints), hold met at FF (sign-off, extracted) | run 016 |
-| Top electrical | no slew or capacitance misses | 141 slew pins at SS (worst 0.45 ns against 0.32), 17 capacitance pins (missed) | run 016 |
-| Top IR drop | 1.5% per rail (1.6% after the revision), 2% with the partition | stand-in `make ir-spread` 1.558% on VDD, 1.533% on VSS; 1.909% and 1.831% with the partition; sign-off's check 2.75% and 2.54% (a `tool:` item) | run 016 |
-| Top cells | about 15,000 (sign-off ceiling 30,000 on synthesized cells) | 18,324 synthesized, 22,443 routed | run 016 |
-| Top power | none | 268 mW at TT | run 016 |
-| Partition clk pins | trunk arrival (300 ps within 10 ps by plan) | 314.3 to 385.2 ps extracted | run 016, `make targets` |
-| Top register arrival | 500 to 590 ps | 519.2 to 577.5 ps | run 016, `make targets` |
-| Clock insertion, top pin to every register | 595 ps at most | 622.6 ps (missed) | run 016, flat timing |
-| Skew across the hierarchy | 100 ps | 103.4 ps at SS (missed), 70.7 ps at FF | run 016, flat timing |
-| Throughput | 2 bytes per cycle | 2.0 | bench, `+test=workload` |
-| Latency, last byte in to result out | 22 cycles at most | 21 | bench, `+test=workload` |
-| Mutants caught | 85% of 30, 70% of 20 in control | pass at both levels; one survivor at the top, equivalent at the ports (specification, section 7) | sign-off `mutants`, run 016 |
-| Coverage | 90% lines and branches | pass at both levels | sign-off `coverage`, run 016 |
-| Scan chains | 4 per partition, 9 at the top | shift simulation passes on both routed netlists; ten synchronizer flops off the chains (specification, section 3.4) | run 016 |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | sign-off |
+| Partition timing, 0.952 ns | setup at SS, hold at FF | setup +3.1 ps, hold +13.4 ps | sign-off, extracted |
+| Partition IR drop | 0.5% per rail (0.4% after the revision) | 0.363% on VDD, 0.319% on VSS | sign-off `ir` |
+| Partition clock insertion | 260 ps at most | 251.1 ps latest, 235.9 ps mean | `make targets` |
+| Partition skew | 80 ps at most (60 ps by plan) | 30.0 ps | `make targets` |
+| Partition cells | about 26,000 | 19,643 synthesized, 25,176 routed | sign-off, `make targets` |
+| Partition outline | 12,500 um2 at most | 12,257 um2 | sign-off goal |
+| SLVT share per level | 25% at most | partition 0%, top 5.4% | `make targets` |
+| Top sign-off | SIGNOFF PASS | SIGNOFF OPEN, 25 checks pass; electrical, IR (`tool:` row) and the die-area goal open | sign-off |
+| Top timing, 0.952 ns | setup at SS, hold at FF | setup +15.3 ps, hold +5.5 ps | sign-off, extracted |
+| Flat timing on the revised budgets | meet at SS and FF | setup +7.3 ps at SS, hold +5.5 ps at FF; every boundary group of every instance met | `make flat-timing` |
+| Top electrical | no slew or capacitance misses | 6 slew pins at SS (worst 0.376 ns against 0.32), 1 capacitance pin (24.6 fF against 23.04) (missed) | sign-off |
+| Top routing | no violations | 0 router markers, DRC and LVS pass | sign-off |
+| Top channels | 12 um at most | channels 12 um (east margin 11.95 um), spine 20 um (missed) | `make targets`, run 014 |
+| Top die area | 87,500 um2 at most | 91,491 um2 (missed, from the 20 um spine) | sign-off goal |
+| Top IR drop | 1.5% per rail (1.6% after the revision), 2% with the partition | stand-in `make ir-spread` 1.117% on VDD, 1.355% on VSS; 1.48% and 1.67% with the partition; sign-off's check 2.76% and 2.55% (a `tool:` item) | `make ir-spread`, sign-off |
+| Top cells | about 15,000 (sign-off ceiling 30,000 on synthesized cells) | 18,324 synthesized, 23,402 routed | sign-off, `make targets` |
+| Top power | none | 269.0 mW at TT | sign-off |
+| Partition clk pins | trunk arrival | 308.4 to 373.1 ps | `make targets` |
+| Top register arrival | 500 to 590 ps | 529.8 to 592.5 ps (missed by 2.5 ps) | `make targets` |
+| Clock insertion, top pin to every register | 595 ps at most | 610.5 ps (missed) | `make flat-timing` |
+| Skew across the hierarchy | 100 ps at most | 94.7 ps at SS, 80.2 ps at FF | `make flat-timing` |
+| Throughput | 2 bytes per cycle | 2.0 | sign-off `bench`, `+test=workload` |
+| Latency, last byte in to result out | 22 cycles at most | 21 | sign-off `bench`, `+test=workload` |
+| Mutants caught | 85% of 30, 70% of 20 in control | pass at both levels; one survivor at the top, equivalent at the ports (specification, section 7) | sign-off `mutants` |
+| Coverage | 90% lines and branches | pass at both levels | sign-off `coverage` |
+| Scan chains | 4 per partition, 9 at the top | shift simulation passes on both routed netlists; ten synchronizer flops off the chains (specification, section 3.4) | `make scan-shift` |
 
 Figures that touch the SRAMs rest on the kit's typical-only SRAM view with a
-10% derate, and are estimates.
+10% derate, and are estimates. The release run's clone had no lock folder
+beside it, so sign-off's `lock` check was not applicable there; `signoff
+lock` in the working copy passes.
 
 ## Status
 
-The design is not signed off. The partition is. The top routes cleanly in a
-20 um spine, and sign-off leaves four items open at the top, all listed in
-`signoff/pending`.
+The partition is signed off. The top is not: sign-off leaves three items
+open, each on a row of `signoff/pending`.
 
 Closed:
 
-* The partition is signed off: `signoff run signoff/rse_partition.toml`
-  gives SIGNOFF PASS, 28 checks, on its routed database and GDS (run 016),
-  with its clock targets met (251.0 ps latest insertion, 32.0 ps skew).
-* The partition's views (LEF, Liberty at SS, TT and FF, each written in a
-  session of its own, netlist, SPEF, GDS, SDC) are built by
-  `make views-partition` from the committed files.
-* The top routes with no router marker, and sign-off's routing, DRC, LVS,
-  clock, hold and output checks pass (run 016). Global route after the tree
-  ends without overflow at 20 um (run 014).
-* The voter change that run 010 called for was made, reviewed (findings 18
-  to 21), tested and tried at five spine widths, and reverted because it
-  routed worse (run 014).
-* The contest case holds 74 directed voter ties, and each of the contest
-  generator's three guards is seen to fire on a committed bad plan in CI
-  (`tests/bench/contest_guards.sh`).
-* The first flat run on a cleanly routed top is recorded with each
-  instance's worst boundary slack by port group (run 016, section 3).
-* The IR split is revised once from the measured drops of both levels
-  (specification, section 5.2).
-* Scan shift and the four-state runs pass on both routed netlists; coverage
-  and mutants pass at both levels.
+* The partition is signed off against the revised port budgets
+  (`signoff run signoff/rse_partition.toml`: SIGNOFF PASS, 27 checks, run
+  018), with its clock targets met.
+* The port budgets were revised once, per port group, by `flow/rebudget.py`
+  from the flat timing of run 017, with the old and new values and each
+  instance's boundary slack before and after in *Partition Port Budgets*,
+  section 6. Flat timing on the revised budgets meets at SS and FF (run 018).
+* The top meets setup and hold at sign-off (+15.3 ps and +5.5 ps), routes
+  with no marker, and passes DRC, LVS, clocks and the other checks except
+  those listed below (run 018).
+* The skew across the hierarchy meets 100 ps at both corners (run 018).
+* The top's static drop meets the locked 1.5% on the stand-in, and both
+  rails meet the requirements' 2% with the partition's own drop (run 018).
+* `make signoff` and `make handoff` build every result and view from a clean
+  checkout (run 018); the views are listed in
+  [doc/handoff.rst](doc/handoff.rst) and what an integrator needs in
+  [doc/integration.rst](doc/integration.rst).
+* Every partition data input states an 80 ps transition limit in its views,
+  which the top's repair and sign-off now judge (run 017).
 
 Open:
 
+* Top electrical: six pins over the slew limit (worst 0.376 ns against
+  0.32 ns) and one over the capacitance limit (24.6 fF against 23.04 fF) on
+  voter nets of column 1, which extract above the 1.2 times the layer
+  capacitance that the global-route repair sees (run 018).
+* Sign-off's `ir` check reads 2.76% and 2.55%, because it draws each
+  partition's current at one line through its centre; the stand-in above
+  meets the limit, so this is a `tool:` item.
 * The spine is 20 um wide against the 12 um that the requirements allow,
   and the die misses its area goal (91,491 against 87,500 um2). At 12 um
   global route after the tree ends with an overflow of 38,054 to 51,207
   (runs 008 to 014), from the local wiring of the cells packed where the
   spine meets channel C (run 014, section 3).
-* Top setup misses by 64.7 ps at SS on 37 endpoints, from the voter's
-  `valid_15` control register across the spine, and 141 pins miss the slew
-  limit and 17 the capacitance limit (run 016).
-* The ECO stage (`make eco-top`, `make eco-partition`) no longer crashes
-  and took the top's setup to -35.0 ps and its slew misses to 19 pins, but
-  left 31 rerouted nets open, which the router does not report, so it is
-  outside the default chain at both levels (run 016, section 4).
-* The top's clock misses its insertion (622.6 ps against 595 ps) and, at
-  SS, the skew across the hierarchy (103.4 ps against 100 ps): the
-  partition pins, balanced on placement estimates, come out 70.9 ps apart
-  after extraction (run 016).
-* The top's static drop: sign-off's `ir` check draws each partition's
-  current at one line through its centre and reads 2.75% and 2.54%, so it is
-  a `tool:` item. The stand-in `make ir-spread`, which runs the same check
-  with the partitions' current spread along their straps, reads 1.558% on
-  VDD and 1.533% on VSS against the locked 1.5%. With the partition's own
-  drop both rails are within the 2% of the requirements, and the revised
-  split gives the top 1.6%, but the locked limit is 1.5%. The stand-in is an
-  own check, not sign-off.
-* The partition port budgets are the first set. The flat run of run 016
-  shows the `cfg_` inputs of columns 0 and 1 missing setup by up to
-  139.3 ps and the `fp_` inputs of column 2 by 56.5 ps inside the
-  partitions, which the rebudget must take up.
+* The latest register of the hierarchy arrives at 610.5 ps against 595 ps,
+  and the top's registers up to 592.5 ps against 590 ps: the trunk reaches
+  column 0 through the spine centre, 64.7 ps after column 1 (run 018).
+* The ECO stage (`make eco-top`, `make eco-partition`) is outside the
+  default chain: on run 016 it left 31 rerouted nets open, which the router
+  does not report (run 016, section 4).
 * The second stages of the register port's two handshake synchronizers are
   not on the scan chains (specification, section 3.4).
 * The top's `rtl` check rests six fingerprint compare points on random
@@ -149,7 +138,9 @@ levels, the partition through placement with its floorplan, scan-chain and
 constraint checks (and the same checks on a partition with known faults,
 which must fail), the early sign-off checks of both levels, the four-state
 runs, and the self-tests of the scan shift simulation, the flat timing script,
-the spread-current drop check (`tests/ir/selftest.sh`), the testbench's own
+the spread-current drop check (`tests/ir/selftest.sh`), the rebudget script
+(`tests/flat/rebudget_selftest.sh`, which also fails on a report with a
+missing instance or port group), the testbench's own
 checks (`tests/bench/selftest.sh`, which builds the testbench with an earlier
 register port, with forced faults and with the match alignment check bound
 into the voter, runs the twelve sign-off bench runs with that check, and
@@ -168,6 +159,16 @@ The flow runs by stage, each from the checkpoint of the one before:
     make fourstate            # four-state simulation after reset, both levels
     make fourstate-netlist    # the same on both routed netlists
     make images               # layout pictures for runs/
+
+`make signoff` is the release run: it builds both levels from committed
+files, signs each off with `--record`, runs every own check above and
+builds the hand-off views, and ends with a summary of each step
+(`tests/release/signoff.sh`). `make handoff` collects the views in
+`build/handoff` with a checksum manifest ([doc/handoff.rst](doc/handoff.rst)).
+`make rebudget` writes the partition's port budgets from a flat run's
+reports, and `make rebudget-check` confirms that the committed budgets
+follow from the committed excerpt of run 017 (`flow/rebudget.py`,
+*Partition Port Budgets*, section 6).
 
 `make eco-top` and `make eco-partition` run the ECO stage on a routed
 database into `7_3_eco.odb`, outside the default chain (run 016, section 4).
