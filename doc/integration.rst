@@ -11,7 +11,7 @@ placements of the hardened partition ``rse_partition``. The chip places the top
 as one block of 508.03 x 180.09 um (91,491 um2), with the chunk input, the clock
 and the test ports on its west edge and the result and register ports on its
 east edge. Its function and ports are given in *Kohuhu-RSE Specification* and
-*Kohuhu-RSE Interface*. Figures below are those of run 016 unless stated
+*Kohuhu-RSE Interface*. Figures below are those of run 018, the release run, unless stated
 otherwise, at the slow corner (SS, 0.63 V, 100 C) with extracted parasitics.
 
 
@@ -132,27 +132,27 @@ The supply pins are the partition's M6 straps, 14 for each net (section 5.1).
 ``clk`` enters on the west edge near the southwest corner. The chip drives the
 top's ``clk`` pin only, and every clock figure below counts from that pin. The
 clock budgets of *Kohuhu-RSE Specification*, section 3.2, hold from the same
-pin. The run 016 figures at SS are listed below.
+pin. The figures of the release run (run 018) at SS are listed below.
 
 =========================================  ==================  ==============  =====================
-Point                                      Run 016             Target          From
+Point                                      Run 018             Target          From
 =========================================  ==================  ==============  =====================
 Top ``clk`` pin                            0 ps (reference)
-Partition ``clk`` pins                     314.3 to 385.2 ps   trunk arrival   ``make targets``
-Added by the partition's tree              219 to 251 ps       260 ps at most  ``make targets``
-Partition registers                        519.6 to 622.6 ps                   flat timing
-Top registers                              519.2 to 577.5 ps   500 to 590 ps   ``make targets``
-Latest register of the hierarchy           622.6 ps            595 ps at most  flat timing
-Skew across the hierarchy, SS              103.4 ps            100 ps at most  flat timing
-Skew across the hierarchy, FF              70.7 ps             100 ps at most  flat timing
+Partition ``clk`` pins                     308.4 to 373.1 ps   trunk arrival   ``make targets``
+Added by the partition's tree              up to 251.1 ps      260 ps at most  ``make targets``
+Partition registers                        515.7 to 610.5 ps                   flat timing
+Top registers                              529.8 to 592.5 ps   500 to 590 ps   ``make targets``
+Latest register of the hierarchy           610.5 ps            595 ps at most  flat timing
+Skew across the hierarchy, SS              94.7 ps             100 ps at most  flat timing
+Skew across the hierarchy, FF              80.2 ps             100 ps at most  flat timing
 =========================================  ==================  ==============  =====================
 
 Column 1 is reached first and columns 0 and 2 through the spine's centre, so
-the pins lie 70.9 ps apart. The partition's tree figure is measured on the
-partition alone, with the BUFx4 drive of its constraints at its ``clk`` pin. In
-the flat run, where the top's tree drives the pin, each instance's registers
-arrive 203 to 236 ps after its ``clk`` pin. The latest insertion and the skew at
-SS miss their targets and are open items (section 8).
+the pins lie 64.7 ps apart. The partition's tree figure is measured on the
+partition alone, with the BUFx4 drive of its constraints at its ``clk`` pin.
+The latest insertion and the top's latest register miss their targets and are
+open items (section 8). The skew across the hierarchy meets 100 ps at both
+corners.
 
 ``reg_clk`` enters on the east edge and is asynchronous to ``clk``. It stays at
 the east end with the register port.
@@ -235,7 +235,8 @@ margin of the budgets covers. The top must deliver every partition input within
 nets to it and sign-off's ``electrical`` check at the top judges it. The top of
 run 016 was built on views without the limit. In run 017, the first top built
 with it, one partition pin still missed it after routing (``fp_last`` of
-``u_partition_4``, 264 ps).
+``u_partition_4``, 264 ps). In the release run (run 018) every partition
+input meets it.
 
 3.5 Resets
 ----------
@@ -349,25 +350,25 @@ straps at least as densely, or the top's drop must be analysed again.
 The static IR limit is 2% per rail in total, shared between the two levels.
 The split is revised once from the measured drops of run 016 (*Kohuhu-RSE
 Specification*, section 5.2), and the locked sign-off limits keep the first
-split. The shares and the drops of run 016 are listed below.
+split. The shares and the drops of the release run (run 018) are listed below.
 
 =========  ===============  =============  ============  ============  ==================================
-Level      Sign-off limit   Revised share  Run 016, VDD  Run 016, VSS  From
+Level      Sign-off limit   Revised share  Run 018, VDD  Run 018, VSS  From
 =========  ===============  =============  ============  ============  ==================================
-Partition  0.5%             0.4%           0.351%        0.298%        sign-off of the partition
-Top        1.5%             1.6%           1.558%        1.533%        ``make ir-spread`` (stand-in)
-Total      2.0%             2.0%           1.909%        1.831%
+Partition  0.5%             0.4%           0.363%        0.319%        sign-off of the partition
+Top        1.5%             1.6%           1.117%        1.355%        ``make ir-spread`` (stand-in)
+Total      2.0%             2.0%           1.480%        1.674%
 =========  ===============  =============  ============  ============  ==================================
 
 The top's figure comes from the stand-in, which runs sign-off's ``ir`` check
 on a copy of the top whose partition supply pins are cut into 5.4 um pieces, so
 that each partition's current is spread along its straps. Sign-off's own
 ``ir`` check at the top draws each partition's 43.7 mW at the midpoints of its
-M6 straps, one line through its centre, and reads 2.75% on VDD and 2.54% on
+M6 straps, one line through its centre, and reads 2.76% on VDD and 2.55% on
 VSS. Its pending row gives the cause with a reason that starts with ``tool:``.
-The top's stand-in meets the revised 1.6% and misses the locked 1.5%. The
-block draws 268 mW at TT in all, of which 262 mW are the six partitions
-(sign-off of the top, run 016). Each SRAM is assumed to draw 4 mW.
+The top's stand-in meets both the locked 1.5% and the revised 1.6%. The
+block draws 269 mW at TT in all (sign-off of the top, run 018). Each SRAM is
+assumed to draw 4 mW.
 
 
 6 Table SRAM
@@ -418,20 +419,15 @@ The open items at the time of writing are listed below, one for each row of
 +-------------------------------------+-----------------------------------------------+-----------------------------------------------+
 | Row                                 | Figure and cause                              | Impact on integration                         |
 +=====================================+===============================================+===============================================+
-| ``kohuhu_rse:slack``                | Setup -64.7 ps at SS on 37 of 9,401           | The top does not close at 952 ps at SS. The   |
-|                                     | endpoints, from ``u_voter.valid_15`` to the   | paths are internal, and hold and output setup |
-|                                     | recency registers of column 1 across the      | pass.                                         |
-|                                     | spine.                                        |                                               |
+| ``kohuhu_rse:electrical``           | 6 pins over the slew limit at SS (worst 0.376 | Internal to the top. Every partition input    |
+|                                     | ns against 0.32 ns) and 1 over the            | meets the 80 ps limit of section 3.4.         |
+|                                     | capacitance limit (24.6 fF against 23.04 fF), |                                               |
+|                                     | on voter nets of column 1 in the spine.       |                                               |
 +-------------------------------------+-----------------------------------------------+-----------------------------------------------+
-| ``kohuhu_rse:electrical``           | 141 pins over the slew limit at SS (worst     | Internal to the top. The input transition     |
-|                                     | 0.45 ns against 0.32 ns, on voter nets across | limit of section 3.4 was not yet in the views |
-|                                     | the spine) and 17 over the capacitance limit  | judged.                                       |
-|                                     | (worst 102.6 fF against 92.16 fF).            |                                               |
-+-------------------------------------+-----------------------------------------------+-----------------------------------------------+
-| ``kohuhu_rse:ir``                   | Sign-off's check reads 2.75% and 2.54%,       | The top's drop rests on the stand-in and on   |
+| ``kohuhu_rse:ir``                   | Sign-off's check reads 2.76% and 2.55%,       | The top's drop rests on the stand-in and on   |
 |                                     | because it draws each partition's current at  | the feed points of section 5.2. The chip must |
 |                                     | its strap midpoints (``tool:``). The stand-in | feed the M9 straps at least as densely.       |
-|                                     | reads 1.558% and 1.533% against the locked    |                                               |
+|                                     | reads 1.117% and 1.355%, within the locked    |                                               |
 |                                     | 1.5%.                                         |                                               |
 +-------------------------------------+-----------------------------------------------+-----------------------------------------------+
 | ``kohuhu_rse:goals:die_area_um2``   | The die is 508.03 x 180.09 um (91,491 um2)    | The chip must reserve 508.03 x 180.09 um.     |
@@ -443,15 +439,11 @@ The open items at the time of writing are listed below, one for each row of
 |                                     | wiring of the cells packed where the spine    |                                               |
 |                                     | meets channel C.                              |                                               |
 +-------------------------------------+-----------------------------------------------+-----------------------------------------------+
-| ``top_clock_arrival``               | Partition ``clk`` pins at 314.3 to 385.2 ps,  | The chip's clock plan must allow 622.6 ps     |
-|                                     | and the latest register at 622.6 ps against   | from the top's ``clk`` pin to the latest      |
+| ``top_clock_arrival``               | Partition ``clk`` pins at 308.4 to 373.1 ps,  | The chip's clock plan must allow 610.5 ps     |
+|                                     | and the latest register at 610.5 ps against   | from the top's ``clk`` pin to the latest      |
 |                                     | 595 ps.                                       | register.                                     |
 +-------------------------------------+-----------------------------------------------+-----------------------------------------------+
-| ``top_hierarchy_skew``              | 103.4 ps across the hierarchy at SS against   | Internal. The skew is part of the flat timing |
-|                                     | 100 ps (70.7 ps at FF), from the pins' 70.9   | and of sign-off's timing.                     |
-|                                     | ps spread.                                    |                                               |
-+-------------------------------------+-----------------------------------------------+-----------------------------------------------+
-| ``top_cells``                       | 22,443 cells after routing against the plan's | None at the ports. The area and power figures |
+| ``top_cells``                       | 23,402 cells after routing against the plan's | None at the ports. The area and power figures |
 |                                     | 15,000. Sign-off's ceiling counts the 18,324  | above include them.                           |
 |                                     | synthesized cells and passes.                 |                                               |
 +-------------------------------------+-----------------------------------------------+-----------------------------------------------+

@@ -101,7 +101,17 @@ against 23.04 fF. These nets extract above the 1.2 times the layer
 capacitance that the global-route repair sees. The die-area goal misses
 because of the 20 um spine (run 014).
 
-4 Not run
+4 Trial not kept
+================
+
+To clear the electrical misses, a trial repeated the top's global-route
+repair from run 018's tree stage with 20% of slew margin and 10% of
+capacitance margin on top of the 1.2 times capacitance. It added 135
+buffers on 72 nets and read +22.0 ps at global route, but after routing (no
+marker) and extraction the flow read -9.8 ps of setup on ``out_base_id``,
+with two slew pins and two capacitance pins still over. It was not kept.
+
+5 Not run
 =========
 
 The ECO stage was not run. The layout was not checked against any deck
