@@ -77,10 +77,10 @@ $(P)/7_2_route.odb: $(P)/7_1_global_route.odb flow/route_detail.tcl
 	$(call openroad,$(PARTITION),7_2_route,route_detail)
 
 # Timing repair on the routed database. Extraction runs in a session of its
-# own, because it rewrites the wires of the database that it reads. Not in
-# the default chain: on the partition of run 003d its one upsized cell moved a
-# 21-pin net's route and cost 23 ps of setup, and on the top of run 016 it
-# left 31 of its 364 rerouted nets open, with no router marker.
+# own, because it rewrites the wires of the database that it reads. The top's
+# final stage follows it (run 019). The partition's does not: on run 003d its
+# one upsized cell moved a 21-pin net's route and cost 23 ps of setup, and the
+# partition meets every check without it.
 eco-partition: $(P)/7_3_eco.odb
 eco-top:       $(T)/7_3_eco.odb
 
@@ -181,7 +181,7 @@ $(T)/7_3_eco.odb: $(T)/7_2_route.odb flow/eco.tcl
 	$(call openroad,$(TOP),7_3_eco_extract,eco,ECO_STEP=extract)
 	$(call openroad,$(TOP),7_3_eco,eco)
 
-$(T)/8_final.odb: $(T)/7_2_route.odb flow/final.tcl flow/gds.py $(P)/8_final.gds
+$(T)/8_final.odb: $(T)/7_3_eco.odb flow/final.tcl flow/gds.py $(P)/8_final.gds
 	$(call openroad,$(TOP),8_final,final)
 	$(PYTHON_EXE) flow/gds.py $(TOP)
 

@@ -72,6 +72,16 @@ repair_timing -hold -hold_margin 10 -setup_margin 0
 rename design_is_routed ""
 rename design_is_routed_wires design_is_routed
 
+# Nets that the repair created are unknown to incremental global routing,
+# which then gives them no guide, and the router leaves them without a wire
+# and without a marker (26 open nets on run 018). A full global route gives
+# every net its guide first; the router keeps the wires of untouched nets.
+set congestion_options {}
+if {$design eq "kohuhu_rse"} {
+    set congestion_options {-allow_congestion}
+}
+global_route {*}$congestion_options
+
 # Only new and resized cells are legalized. Every other cell is locked, so
 # that its pins and the wires on them stay where the router left them. A
 # new cell that abuts an old one left shorts between their pin vias on M2
@@ -158,10 +168,6 @@ filler_placement $fill_cells
 global_connect
 check_placement -verbose
 
-set congestion_options {}
-if {$design eq "kohuhu_rse"} {
-    set congestion_options {-allow_congestion}
-}
 global_route -end_incremental {*}$congestion_options \
     -congestion_report_file $report_dir/7_3_eco_congestion.rpt
 

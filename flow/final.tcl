@@ -4,7 +4,9 @@
 
 source flow/setup.tcl
 set ::clock_tree_built 1
-load_checkpoint 7_2_route
+
+# The top's final stage follows its ECO stage
+load_checkpoint [expr {$design eq "kohuhu_rse" ? "7_3_eco" : "7_2_route"}]
 set_propagated_clock [all_clocks]
 
 # ------------------------------------------------------------------------------
