@@ -412,7 +412,7 @@ The rules below hold at the chip level and are not checked by the engine.
 8 Open items
 ============
 
-The open items at the time of writing are listed below, one for each row of
+The open items of release 1.0 are listed below, one for each row of its
 ``signoff/pending``, with their figure and their impact on integration.
 ``README.md`` holds the current list.
 

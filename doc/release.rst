@@ -10,9 +10,12 @@ Release 1.0 of Kohuhu-RSE is the hardened top level ``kohuhu_rse`` with six
 placements of the hardened partition ``rse_partition``, on ASAP7 at
 1.05 GHz (952 ps). Its design files are those of commit ``8bed256``, from
 which the release run (run 018) built and judged both levels: ``make
-signoff`` from a clean clone with an empty build folder. Later commits on
-the release line change only documents, run records, ``runs/signoff.csv``
-and the reasons in ``signoff/pending``.
+signoff`` from a clean clone with an empty build folder. Commits
+``359a657`` and ``5b9c6fa`` that follow it change only documents, run
+records, ``runs/signoff.csv`` and ``signoff/pending``, and a fresh-clone CI
+run passed on ``5b9c6fa``. Commit ``9d584f9`` and later change the flow
+(the ECO stage in the top's chain, run 019) and are not part of release
+1.0.
 
 
 1 Signed off

@@ -72,6 +72,7 @@ routing.
    017b  top         routed, GDS         +11.4     0           +7.3       0         0       23,968      capacitance x1.2, flow
    018p  partition   routed, GDS         +3.1      0           +13.4      0         0       25,176      revised budgets, PASS
    018   top         routed, GDS         +15.3     0           +5.5       0         0       23,402      release run, OPEN
+   019   top         ECO, GDS            +15.4     0           +10.0      n/a       0       n/a         ECO on 018, scratch
    ====  ==========  ==================  ========  ==========  =========  ========  ======  ==========  ======================
 
 2 Pictures

@@ -62,8 +62,14 @@ lock` in the working copy passes.
 
 ## Status
 
-The partition is signed off. The top is not: sign-off leaves three items
-open, each on a row of `signoff/pending`.
+The partition is signed off. The top is not: in the release run sign-off
+left three items open, each on a row of `signoff/pending`. After the
+release, the ECO stage joined the top's default chain (commit `9d584f9`,
+run 019). On run 018's routed top it cleared the electrical misses with no
+open net, and every check then passed except the `ir` item and the die-area
+goal, both listed. Run 019 ran in a scratch build and was judged by two
+partial sign-off runs, so its figures stand beside the release's and do not
+replace them until a release run from a clean checkout repeats them.
 
 Closed:
 
@@ -89,10 +95,11 @@ Closed:
 
 Open:
 
-* Top electrical: six pins over the slew limit (worst 0.376 ns against
-  0.32 ns) and one over the capacitance limit (24.6 fF against 23.04 fF) on
-  voter nets of column 1, which extract above the 1.2 times the layer
-  capacitance that the global-route repair sees (run 018).
+* Top electrical in the release: six pins over the slew limit (worst
+  0.376 ns against 0.32 ns) and one over the capacitance limit (24.6 fF
+  against 23.04 fF) on voter nets of column 1, which extract above the 1.2
+  times the layer capacitance that the global-route repair sees (run 018).
+  The ECO stage cleared them in run 019, which no release run has repeated.
 * Sign-off's `ir` check reads 2.76% and 2.55%, because it draws each
   partition's current at one line through its centre; the stand-in above
   meets the limit, so this is a `tool:` item.
@@ -104,9 +111,10 @@ Open:
 * The latest register of the hierarchy arrives at 610.5 ps against 595 ps,
   and the top's registers up to 592.5 ps against 590 ps: the trunk reaches
   column 0 through the spine centre, 64.7 ps after column 1 (run 018).
-* The ECO stage (`make eco-top`, `make eco-partition`) is outside the
-  default chain: on run 016 it left 31 rerouted nets open, which the router
-  does not report (run 016, section 4).
+* The partition's ECO stage (`make eco-partition`) is outside its default
+  chain, since the partition meets every check without it. The cause of the
+  open nets that kept the top's ECO stage out until run 019 (nets created
+  by the repair got no global-route guide) is fixed (run 019).
 * The second stages of the register port's two handshake synchronizers are
   not on the scan chains (specification, section 3.4).
 * The top's `rtl` check rests six fingerprint compare points on random
@@ -171,7 +179,8 @@ follow from the committed excerpt of run 017 (`flow/rebudget.py`,
 *Partition Port Budgets*, section 6).
 
 `make eco-top` and `make eco-partition` run the ECO stage on a routed
-database into `7_3_eco.odb`, outside the default chain (run 016, section 4).
+database into `7_3_eco.odb`. The top's final stage follows it (run 019); the
+partition's final stage reads `7_2_route.odb`.
 `TOP_SPINE` and `TOP_CHANNEL` set other widths of the top's spine and
 channels for trials, and `FLOW_THREADS` another thread count than the
 default eight, for trials side by side. The routed tops of runs 008 to 013
