@@ -286,20 +286,20 @@ partition registers. ``reg_clk`` enters on the east edge and stays at the east
 end with the register port.
 
 The clock budgets at the slow corner are listed below, measured from the top
-``clk`` pin, with the figures measured on the routed and extracted top of run
-016 (flat timing and ``make targets``).
+``clk`` pin, with the figures measured on the routed and extracted top of the
+release run, run 018 (flat timing and ``make targets``).
 
 =======================================  ====================  ======================
-Item                                     Budget                Run 016
+Item                                     Budget                Run 018
 =======================================  ====================  ======================
-Partition ``clk`` pins                   trunk arrival         314.3 to 385.2 ps
-Partition clock insertion                at most 260 ps        219 to 251 ps
-Skew within a partition                  at most 80 ps         32.0 ps
-Partition registers                                            519.6 to 622.6 ps
-Top registers                            500 to 590 ps         519.2 to 577.5 ps
-Clock insertion from the top pin         at most 595 ps        622.6 ps (missed)
-Skew across the hierarchy, SS            at most 100 ps        103.4 ps (missed)
-Skew across the hierarchy, FF            at most 100 ps        70.7 ps
+Partition ``clk`` pins                   trunk arrival         308.4 to 373.1 ps
+Partition clock insertion                at most 260 ps        up to 251.1 ps
+Skew within a partition                  at most 80 ps         30.0 ps
+Partition registers                                            515.7 to 610.5 ps
+Top registers                            500 to 590 ps         529.8 to 592.5 ps
+Clock insertion from the top pin         at most 595 ps        610.5 ps (missed)
+Skew across the hierarchy, SS            at most 100 ps        94.7 ps
+Skew across the hierarchy, FF            at most 100 ps        80.2 ps
 =======================================  ====================  ======================
 
 The first plan put the partition pins at 300 ps within 10 ps, which the
@@ -309,9 +309,9 @@ Column 0 is reached through the spine's centre and arrives at 387 ps, and
 column 1 at 316 ps. The pins are aimed at the top registers' mean arrival
 less the partition's mean insertion (365 ps in run 016), and are left at the
 trunk's own arrival where that is later. The pins were balanced on placement
-estimates and came out 70.9 ps apart after extraction, which sets both misses
-above. A faster trunk to columns 0 and 2, balanced on routed parasitics, is
-needed to meet them.
+estimates and came out 70.9 ps apart after extraction in run 016, and
+64.7 ps apart in run 018, which sets the insertion miss above. A faster trunk
+to columns 0 and 2, balanced on routed parasitics, is needed to meet it.
 
 The partition's tree is built by the tree builder from its ``clk`` pin.
 Ahead of it, each clock gate is cloned into every 50 um square that holds some
