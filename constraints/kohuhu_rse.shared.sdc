@@ -88,6 +88,18 @@ set core_test_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3
 
 set_input_delay  {*}$core_outside     -max 430  $core_test_inputs
 set_input_delay  {*}$core_outside     -min 0    $core_test_inputs
+
+# The flow repairs the clk inputs against a max delay 30 ps above and a min
+# delay 35 ps below the values above. Flat timing takes its reference
+# register from the whole hierarchy, whose mean arrival lay 25 ps behind the
+# top registers' own at SS and 31 ps ahead of it at FF in run 021 (trial B),
+# so an input that met hold by 24.8 ps at the top missed it by 6.3 ps flat.
+# Sign-off and flat timing keep the values above.
+if {[info exists ::rse_flow]} {
+    set_input_delay {*}$core_outside -max 460 [concat $chunk_inputs $core_test_inputs]
+    set_input_delay {*}$core_outside -max 410 $result_inputs
+    set_input_delay {*}$core_outside -min -35 [concat $chunk_inputs $result_inputs $core_test_inputs]
+}
 set_output_delay {*}$core_outside     -max 430  $core_test_outputs
 set_output_delay {*}$core_outside     -min 0    $core_test_outputs
 set_input_delay  {*}$register_outside -max 2500 [get_ports scan_in[8]]

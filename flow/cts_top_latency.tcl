@@ -5,12 +5,14 @@
 
 # The partitions' clk pins are reached by a trunk of their own: a root buffer
 # at the clk port, one at the spine's centre and one for each column, which
-# feeds its south and north partition. The top's registers and the partition
-# registers behind the pins must arrive together. The plan puts the pins at
-# 300 ps and the top's registers at 300 ps plus the partition's own mean
-# insertion, held between 500 and 590 ps. Where the top's tree is already
-# later than that, the pins are delayed to the top's register arrival less
-# the partition's insertion instead.
+# feeds its south and north partition. The centre feeds the columns at and
+# beyond it; a column between the port and the centre is fed on the way.
+# The columns are then padded to the latest one. The top's registers and
+# the partition registers behind the pins must arrive together. The plan
+# puts the pins at 300 ps and the top's registers at 300 ps plus the
+# partition's own mean insertion, held between 500 and 590 ps. Where the
+# top's tree is already later than that, the pins are delayed to the top's
+# register arrival less the partition's insertion instead.
 proc place_buffer {name master_name x y} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
@@ -77,9 +79,17 @@ set centre [place_buffer clk_trunk_centre $trunk_cell $centre_x $spine_y]
 set centre_net [odb::dbNet_create $block clk_trunk_centre_net]
 [$centre findITerm Y] connect $centre_net
 
+# A column between the port and the centre is fed from the root's net, on
+# the way to the centre: through the centre its pins were reached 64.7 ps
+# after the centre column's (run 018). It is then padded to the latest
+# column below.
 foreach x $column_xs {
     set column [place_buffer clk_trunk_column_$x $trunk_cell $x $spine_y]
-    [$column findITerm A] connect $centre_net
+    if {abs($x - $port_x) < abs($centre_x - $port_x)} {
+        [$column findITerm A] connect $root_net
+    } else {
+        [$column findITerm A] connect $centre_net
+    }
     set column_net [odb::dbNet_create $block clk_trunk_column_${x}_net]
     [$column findITerm Y] connect $column_net
     foreach iterm [dict get $columns $x] {
@@ -93,6 +103,45 @@ estimate_parasitics -placement
 repair_clock_nets
 detailed_placement -max_displacement {400 200}
 estimate_parasitics -placement
+
+# Each delay buffer goes ahead of the previous one at the input of the
+# buffer that it delays (a column's or the root), so that it drives one
+# buffer input and not the trunk's wire.
+proc delay_ahead {root_pin target pins prefix} {
+    upvar 1 block block
+    set count 0
+    while {[mean_arrival $pins] < $target - 8.0 && $count < 60} {
+        set net [[$root_pin getNet] getName]
+        set name [[$root_pin getInst] getName]/[[$root_pin getMTerm] getName]
+        insert_buffer -net $net -load_pins [list $name] -buffer_cell BUFx2_ASAP7_75t_L \
+            -buffer_name ${prefix}_$count
+        # The new buffer now drives the pin; its own input is the next root
+        foreach iterm [[$root_pin getNet] getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set root_pin [[$iterm getInst] findITerm A]
+            }
+        }
+        incr count
+        estimate_parasitics -placement
+    }
+    return $count
+}
+
+# Columns: each column's pins are padded, ahead of the column's buffer, to
+# the latest column's mean arrival
+set column_means {}
+foreach x $column_xs {
+    set names [lmap iterm [dict get $columns $x] {string cat [[$iterm getInst] getName] /clk}]
+    dict set column_means $x [mean_arrival $names]
+}
+set latest_column [tcl::mathfunc::max {*}[dict values $column_means]]
+foreach x $column_xs {
+    set names [lmap iterm [dict get $columns $x] {string cat [[$iterm getInst] getName] /clk}]
+    set column [$block findInst clk_trunk_column_$x]
+    set count [delay_ahead [$column findITerm A] $latest_column $names clk_column_${x}_delay]
+    puts [format "cts: column at x = %d: pins at %.1f ps, %d delay buffers, now %.1f ps" \
+        $x [dict get $column_means $x] $count [mean_arrival $names]]
+}
 
 # ------------------------------------------------------------------------------
 # Targets
@@ -121,28 +170,6 @@ puts [format "cts: targets %.1f ps at the top's registers, %.1f ps at the partit
 # ------------------------------------------------------------------------------
 # Delay buffers
 # ------------------------------------------------------------------------------
-# Each delay buffer goes ahead of the previous one at the root's input, so
-# that it drives one buffer input and not the trunk's wire.
-proc delay_ahead {root_pin target pins prefix} {
-    upvar 1 block block
-    set count 0
-    while {[mean_arrival $pins] < $target - 8.0 && $count < 60} {
-        set net [[$root_pin getNet] getName]
-        set name [[$root_pin getInst] getName]/[[$root_pin getMTerm] getName]
-        insert_buffer -net $net -load_pins [list $name] -buffer_cell BUFx2_ASAP7_75t_L \
-            -buffer_name ${prefix}_$count
-        # The new buffer now drives the pin; its own input is the next root
-        foreach iterm [[$root_pin getNet] getITerms] {
-            if {[$iterm isOutputSignal]} {
-                set root_pin [[$iterm getInst] findITerm A]
-            }
-        }
-        incr count
-        estimate_parasitics -placement
-    }
-    return $count
-}
-
 # The register tree's root is found before the trunk gets its delays
 set tree_root ""
 foreach iterm [$clock_net getITerms] {

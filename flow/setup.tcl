@@ -87,12 +87,19 @@ if {!$allow_slvt} {
 # ------------------------------------------------------------------------------
 # The partition ends on M6, so that the top can pass over it on M7 to M9.
 set max_routing_layer [expr {$design eq "rse_partition" ? "M6" : "M7"}]
+# Clock nets run on M4 and up in the partition. At the top they cross the
+# die, 250 to 500 um from the clk port to the spine taps and the partition
+# pins. On M4 and M5, in the spine's congestion, the east taps came out 31 to
+# 53 ps behind the west ones after routing (run 021, trial A). The top's
+# clock nets run on M6 and M7, which have the lowest resistance and where
+# M7 is nearly free.
+set clock_min_layer [expr {$design eq "kohuhu_rse" ? "M6" : "M4"}]
 
 proc load_checkpoint {stage} {
-    global build_dir max_routing_layer
+    global build_dir max_routing_layer clock_min_layer
     read_db $build_dir/$stage.odb
     if {[llength [[ord::get_db_block] getTrackGrids]]} {
-        set_routing_layers -signal M2-$max_routing_layer -clock M4-$max_routing_layer
+        set_routing_layers -signal M2-$max_routing_layer -clock $clock_min_layer-$max_routing_layer
     }
     read_constraints
 }
@@ -103,8 +110,9 @@ proc read_constraints {} {
     set ::rse_flow 1
     read_sdc constraints/$design.func.sdc
     source $platform_dir/setRC.tcl
-    # Clock nets are routed on M5 and above, not at the platform's average
-    set_wire_rc -clock -layer M5
+    # Clock nets are estimated on the layer they mostly run on, M5 in the
+    # partition and M6 at the top, not at the platform's average
+    set_wire_rc -clock -layer [expr {$design eq "kohuhu_rse" ? "M6" : "M5"}]
     # The platform leaves M8 and M9 without resistance, which stops IR analysis
     set_layer_rc -layer M8 -resistance 8.4E-03 -capacitance 1.0E-10
     set_layer_rc -layer M9 -resistance 8.9E-03 -capacitance 1.0E-10

@@ -64,7 +64,7 @@ read_db build/$design/$::env(STAGE).odb
 set ::rse_flow 1
 read_sdc constraints/$design.func.sdc
 source $platform_dir/setRC.tcl
-set_wire_rc -clock -layer M5
+set_wire_rc -clock -layer [expr {$design eq "kohuhu_rse" ? "M6" : "M5"}]
 
 # Propagated clocks get estimated wires, which ideal clocks don't
 set_propagated_clock [all_clocks]
