@@ -282,6 +282,7 @@ images: $(P)/8_final.odb $(T)/8_final.odb
 	$(PYTHON_EXE) flow/image.py $(PARTITION) 8_final runs/img/partition_route.png
 	$(PYTHON_EXE) flow/image.py $(TOP) 8_final runs/img/top_route.png \
 	    $$(test $(T)/reports/7_1_congestion.rpt -nt $(T)/6_cts.odb && echo $(T)/reports/7_1_congestion.rpt)
+	$(PYTHON_EXE) flow/image.py $(TOP) 8_final runs/img/top_clock.png --clock
 
 # The partition through placement, then its floorplan, scan and constraint
 # checks, which must also fail on a partition with known faults

@@ -91,9 +91,9 @@ set_input_delay  {*}$core_outside     -min 0    $core_test_inputs
 
 # The flow repairs the clk inputs against a max delay 30 ps above and a min
 # delay 35 ps below the values above. Flat timing takes its reference
-# register from the whole hierarchy, whose mean arrival lay 25 ps behind the
-# top registers' own at SS and 31 ps ahead of it at FF in run 021 (trial B),
-# so an input that met hold by 24.8 ps at the top missed it by 6.3 ps flat.
+# register from the whole hierarchy. In run 021 (trial B) that reference
+# arrived 21 ps later than the top's own at SS and 31 ps earlier at FF, and
+# an input that met hold by 24.8 ps at the top missed it by 6.3 ps flat.
 # Sign-off and flat timing keep the values above.
 if {[info exists ::rse_flow]} {
     set_input_delay {*}$core_outside -max 460 [concat $chunk_inputs $core_test_inputs]

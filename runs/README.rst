@@ -73,6 +73,8 @@ routing.
    018p  partition   routed, GDS         +3.1      0           +13.4      0         0       25,176      revised budgets, PASS
    018   top         routed, GDS         +15.3     0           +5.5       0         0       23,402      release run, OPEN
    019   top         ECO, GDS            +15.4     0           +10.0      n/a       0       n/a         ECO on 018, scratch
+   020   top         ECO, GDS            +15.4     0           +10.0      0         0       23,447      release run, OPEN
+   021   top         ECO, GDS            +7.3      0           +10.0      0         0       n/a         clock trial, flat
    ====  ==========  ==================  ========  ==========  =========  ========  ======  ==========  ======================
 
 2 Pictures
@@ -89,3 +91,8 @@ run 010b after global route at 12 um, ``img/top_014_v12_gr.png`` and
 ``img/top_015_route.png`` the routed top of run 015, and
 ``img/top_route_017.png`` the routed top of run 017b. Runs 017a and 017b
 give the flow's own figures on extracted parasitics; neither was signed off.
+``img/top_clock_018.png`` and ``img/top_clock_021.png`` show the top's
+routed clock nets of run 018 and of run 021's trial B3 (``flow/image.py
+--clock``), and ``img/top_route_021.png`` the routed top of that trial.
+Run 021's row gives flat timing's figures (``flow/flat_timing.tcl``) for
+the whole design; the trial was not signed off.
