@@ -89,13 +89,15 @@ set core_test_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3
 set_input_delay  {*}$core_outside     -max 430  $core_test_inputs
 set_input_delay  {*}$core_outside     -min 0    $core_test_inputs
 
-# The flow repairs the clk inputs against a max delay 30 ps above and a min
-# delay 35 ps below the values above. Flat timing takes its reference
+# The ECO stage repairs the clk inputs against a max delay 30 ps above and
+# a min delay 35 ps below the values above. Flat timing takes its reference
 # register from the whole hierarchy. In run 021 (trial B) that reference
 # arrived 21 ps later than the top's own at SS and 31 ps earlier at FF, and
-# an input that met hold by 24.8 ps at the top missed it by 6.3 ps flat.
+# an input that met hold by 24.8 ps at the top missed it by 6.3 ps flat. The
+# earlier stages repair on the values above, because on estimated clocks the
+# margins put three hold buffers (257 ps at SS) on in_valid (run 022).
 # Sign-off and flat timing keep the values above.
-if {[info exists ::rse_flow]} {
+if {[info exists ::rse_flow] && [info exists ::rse_eco]} {
     set_input_delay {*}$core_outside -max 460 [concat $chunk_inputs $core_test_inputs]
     set_input_delay {*}$core_outside -max 410 $result_inputs
     set_input_delay {*}$core_outside -min -35 [concat $chunk_inputs $result_inputs $core_test_inputs]

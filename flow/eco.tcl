@@ -4,6 +4,8 @@
 
 source flow/setup.tcl
 set ::clock_tree_built 1
+# The top's SDC adds its input margins for this stage
+set ::rse_eco 1
 load_checkpoint 7_2_route
 set_propagated_clock [all_clocks]
 
