@@ -132,27 +132,26 @@ The supply pins are the partition's M6 straps, 14 for each net (section 5.1).
 ``clk`` enters on the west edge near the southwest corner. The chip drives the
 top's ``clk`` pin only, and every clock figure below counts from that pin. The
 clock budgets of *Kohuhu-RSE Specification*, section 3.2, hold from the same
-pin. The figures of the release run (run 018) at SS are listed below.
+pin. The figures of the latest release run (run 022) at SS are listed below.
 
 =========================================  ==================  ==============  =====================
-Point                                      Run 018             Target          From
+Point                                      Run 022             Target          From
 =========================================  ==================  ==============  =====================
 Top ``clk`` pin                            0 ps (reference)
-Partition ``clk`` pins                     308.4 to 373.1 ps   trunk arrival   ``make targets``
+Partition ``clk`` pins                     313.6 to 336.8 ps   300 +- 10 ps    ``make targets``
 Added by the partition's tree              up to 251.1 ps      260 ps at most  ``make targets``
-Partition registers                        515.7 to 610.5 ps                   flat timing
-Top registers                              529.8 to 592.5 ps   500 to 590 ps   ``make targets``
-Latest register of the hierarchy           610.5 ps            595 ps at most  flat timing
-Skew across the hierarchy, SS              94.7 ps             100 ps at most  flat timing
-Skew across the hierarchy, FF              80.2 ps             100 ps at most  flat timing
+Partition registers                        520.8 to 573.8 ps                   flat timing
+Top registers                              484.7 to 568.0 ps   500 to 590 ps   ``make targets``
+Latest register of the hierarchy           573.8 ps            595 ps at most  flat timing
+Skew across the hierarchy, SS              89.0 ps             100 ps at most  flat timing
+Skew across the hierarchy, FF              80.7 ps             100 ps at most  flat timing
 =========================================  ==================  ==============  =====================
 
-Column 1 is reached first and columns 0 and 2 through the spine's centre, so
-the pins lie 64.7 ps apart. The partition's tree figure is measured on the
-partition alone, with the BUFx4 drive of its constraints at its ``clk`` pin.
-The latest insertion and the top's latest register miss their targets and are
-open items (section 8). The skew across the hierarchy meets 100 ps at both
-corners.
+The insertion and the skew across the hierarchy meet their limits. The pins
+lie 23.2 ps apart and later than the plan's 300 ps, and the top's earliest
+register arrives before the plan's 500 ps; both are open items (section 8).
+The partition's tree figure is measured on the partition alone, with the
+BUFx4 drive of its constraints at its ``clk`` pin.
 
 ``reg_clk`` enters on the east edge and is asynchronous to ``clk``. It stays at
 the east end with the register port.
@@ -412,22 +411,19 @@ The rules below hold at the chip level and are not checked by the engine.
 8 Open items
 ============
 
-The open items of release 1.0 are listed below, one for each row of its
-``signoff/pending``, with their figure and their impact on integration.
-``README.md`` holds the current list.
+The open items of the latest release run (run 022) are listed below, one
+for each row of its ``signoff/pending``, with their figure and their impact on
+integration. Its flat timing also missed setup by 7.5 ps on one input path
+of the top (``in_valid``), which the flow of commit ``8bc19d0`` removes
+(run 023). ``README.md`` holds the current list.
 
 +-------------------------------------+-----------------------------------------------+-----------------------------------------------+
 | Row                                 | Figure and cause                              | Impact on integration                         |
 +=====================================+===============================================+===============================================+
-| ``kohuhu_rse:electrical``           | 6 pins over the slew limit at SS (worst 0.376 | Internal to the top. Every partition input    |
-|                                     | ns against 0.32 ns) and 1 over the            | meets the 80 ps limit of section 3.4.         |
-|                                     | capacitance limit (24.6 fF against 23.04 fF), |                                               |
-|                                     | on voter nets of column 1 in the spine.       |                                               |
-+-------------------------------------+-----------------------------------------------+-----------------------------------------------+
 | ``kohuhu_rse:ir``                   | Sign-off's check reads 2.76% and 2.55%,       | The top's drop rests on the stand-in and on   |
 |                                     | because it draws each partition's current at  | the feed points of section 5.2. The chip must |
 |                                     | its strap midpoints (``tool:``). The stand-in | feed the M9 straps at least as densely.       |
-|                                     | reads 1.117% and 1.355%, within the locked    |                                               |
+|                                     | reads 1.117% and 1.189%, within the locked    |                                               |
 |                                     | 1.5%.                                         |                                               |
 +-------------------------------------+-----------------------------------------------+-----------------------------------------------+
 | ``kohuhu_rse:goals:die_area_um2``   | The die is 508.03 x 180.09 um (91,491 um2)    | The chip must reserve 508.03 x 180.09 um.     |
@@ -439,11 +435,14 @@ The open items of release 1.0 are listed below, one for each row of its
 |                                     | wiring of the cells packed where the spine    |                                               |
 |                                     | meets channel C.                              |                                               |
 +-------------------------------------+-----------------------------------------------+-----------------------------------------------+
-| ``top_clock_arrival``               | Partition ``clk`` pins at 308.4 to 373.1 ps,  | The chip's clock plan must allow 610.5 ps     |
-|                                     | and the latest register at 610.5 ps against   | from the top's ``clk`` pin to the latest      |
-|                                     | 595 ps.                                       | register.                                     |
+| ``top_clock_arrival``               | Partition ``clk`` pins at 313.6 to 336.8 ps,  | The chip's clock plan must allow 573.8 ps     |
+|                                     | 23.2 ps apart, against 300 ps within 10 ps,   | from the top's ``clk`` pin to the latest      |
+|                                     | and the top's earliest register at 484.7 ps   | register.                                     |
+|                                     | against 500 ps. The insertion (573.8 ps) and  |                                               |
+|                                     | the skew across the hierarchy meet their      |                                               |
+|                                     | limits.                                       |                                               |
 +-------------------------------------+-----------------------------------------------+-----------------------------------------------+
-| ``top_cells``                       | 23,402 cells after routing against the plan's | None at the ports. The area and power figures |
+| ``top_cells``                       | 23,479 cells after routing against the plan's | None at the ports. The area and power figures |
 |                                     | 15,000. Sign-off's ceiling counts the 18,324  | above include them.                           |
 |                                     | synthesized cells and passes.                 |                                               |
 +-------------------------------------+-----------------------------------------------+-----------------------------------------------+
@@ -451,10 +450,11 @@ The open items of release 1.0 are listed below, one for each row of its
 |                                     | handshake synchronizers are not on the scan   | generation must treat as non-scan.            |
 |                                     | chains.                                       |                                               |
 +-------------------------------------+-----------------------------------------------+-----------------------------------------------+
-| ``eco_stage``                       | The ECO stage is outside the default chain.   | None on the views. No repair after routing is |
-|                                     | It cost the partition 23 ps of setup and left | applied, so the misses above stand as routed. |
-|                                     | 31 nets of the top open.                      |                                               |
+| ``eco_stage``                       | The partition's ECO stage is outside its      | None on the views.                            |
+|                                     | default chain. The partition meets every      |                                               |
+|                                     | check without it; the top's chain runs its    |                                               |
+|                                     | own.                                          |                                               |
 +-------------------------------------+-----------------------------------------------+-----------------------------------------------+
 
-The figures of the release run, on the revised budgets, are given in
-*Kohuhu-RSE Release 1.0* and the README.
+The figures of release 1.0 are given in *Kohuhu-RSE Release 1.0*, and those
+of the latest release run in the README and in its run record.

@@ -287,31 +287,39 @@ end with the register port.
 
 The clock budgets at the slow corner are listed below, measured from the top
 ``clk`` pin, with the figures measured on the routed and extracted top of the
-release run, run 018 (flat timing and ``make targets``).
+latest release run, run 022 (flat timing and ``make targets``).
 
 =======================================  ====================  ======================
-Item                                     Budget                Run 018
+Item                                     Budget                Run 022
 =======================================  ====================  ======================
-Partition ``clk`` pins                   trunk arrival         308.4 to 373.1 ps
+Partition ``clk`` pins                   300 ps, within 10 ps  313.6 to 336.8 ps
 Partition clock insertion                at most 260 ps        up to 251.1 ps
 Skew within a partition                  at most 80 ps         30.0 ps
-Partition registers                                            515.7 to 610.5 ps
-Top registers                            500 to 590 ps         529.8 to 592.5 ps
-Clock insertion from the top pin         at most 595 ps        610.5 ps (missed)
-Skew across the hierarchy, SS            at most 100 ps        94.7 ps
-Skew across the hierarchy, FF            at most 100 ps        80.2 ps
+Partition registers                                            520.8 to 573.8 ps
+Top registers                            500 to 590 ps         484.7 to 568.0 ps
+Clock insertion from the top pin         at most 595 ps        573.8 ps
+Skew across the hierarchy, SS            at most 100 ps        89.0 ps
+Skew across the hierarchy, FF            at most 100 ps        80.7 ps
 =======================================  ====================  ======================
 
-The first plan put the partition pins at 300 ps within 10 ps, which the
-trunk cannot reach. From the ``clk`` port at the southwest corner the farthest
-pin, in column 2, lies about 509 um away, and the trunk reaches it at 371 ps.
-Column 0 is reached through the spine's centre and arrives at 387 ps, and
-column 1 at 316 ps. The pins are aimed at the top registers' mean arrival
-less the partition's mean insertion (365 ps in run 016), and are left at the
-trunk's own arrival where that is later. The pins were balanced on placement
-estimates and came out 70.9 ps apart after extraction in run 016, and
-64.7 ps apart in run 018, which sets the insertion miss above. A faster trunk
-to columns 0 and 2, balanced on routed parasitics, is needed to meet it.
+The pins lie later than the plan's 300 ps, because they follow the top
+registers' arrival less the partition's mean insertion, and in run 022 they
+lie 23.2 ps apart, column 2 early. Run 023, with the top's input margins in
+the ECO stage alone, put them 9.2 ps apart (332.4 to 341.6 ps) and the top
+registers at 506.6 to 554.4 ps. From the ``clk`` port at the southwest
+corner the farthest pin, in column 2, lies about 509 um away. Column 0 lies
+between the port and the spine's centre and is fed on the way there, and
+every column is then padded with delay buffers to the latest column on
+placement estimates. Until run 020
+column 0 was fed through the centre and its pins arrived 64.7 ps after column
+1's, which set an insertion of 610.5 ps (run 018).
+
+All of the top's clock nets run on M6 and M7. On M4 and M5, in the spine's
+congestion, the routes of the trunk's long nets had left one half of the
+spine taps 31 to 53 ps behind the other (run 021). At FF the pins' spread
+differs from SS (20.2 ps in run 022, 34.0 ps in run 023), because the
+column padding is made of cells and the trunk mostly of wire, which scale
+differently between the corners.
 
 The partition's tree is built by the tree builder from its ``clk`` pin.
 Ahead of it, each clock gate is cloned into every 50 um square that holds some
@@ -333,7 +341,7 @@ one for each eighth of the die's width and each at the same wire length from
 the root. Every ``clk`` sink joins the tap of its eighth, the clock gates are
 cloned by region as in the partition, and the tree builder builds only the
 local trees below the taps and the gates. Every leaf net more than 12 ps ahead
-of the 75th percentile of the leaf nets then gets delay buffers ahead of its
+of the 98th percentile of the leaf nets then gets delay buffers ahead of its
 driver. The partition trunk is separate: a root buffer at the ``clk`` port,
 one at the spine's centre and one for each column, which feeds the column's
 south and north partition. Delay buffers behind the port then set the
@@ -760,13 +768,35 @@ workload run streams chunks of even length between 64 and 4096 bytes with
 ``FIGURE latency_cycles`` (the worst latency of the run). The figures are
 recorded in the runs.
 
-Sign-off draws mutants of the RTL and runs the testbench on each. At the top,
-one mutant survives (number 99 of the draw): bit 0 of the settle count in the
-table-clear sequencer of ``rse_control`` is inverted, so the count loads 6
-instead of 7 and ``clear_active`` falls one cycle earlier. The partitions'
-returned ``cfg_busy`` already holds STATUS bit 0, ``issue_stop`` and
-``in_ready`` from four edges after the clear request until the sweep ends, so
-any settle count of 2 or more gives the same port behaviour, cycle for cycle,
-in all twelve testbench runs and eight more clear runs that were compared. No
-test at the ports can tell the two apart, and the mutant is recorded as
-equivalent at the ports.
+Sign-off draws mutants of the RTL and runs the testbench on each. The
+mutants that survive are listed below, with the draw's numbers of runs 018 to
+022. Each was also run beside the unmutated design through all twelve
+testbench runs of the top, with every output of the top compared at every
+clock edge once it carries data, and none changed a port of the top. That
+comparison is a simulation, not a proof.
+
+.. table:: Surviving mutants
+
+   =========  =============================================  ====================================================
+   Mutant     Change                                         Why the top's ports do not show it
+   =========  =============================================  ====================================================
+   top 100    ``rse_control``: bit 0 of the settle count     ``cfg_busy`` from the partitions holds STATUS bit 0,
+              inverted, so the count loads 6 instead of 7    ``issue_stop`` and ``in_ready`` from three edges
+              and ``clear_count`` is left at 1               after the clear until the sweep ends, about 260
+                                                             edges later. The leftover count is read only while
+                                                             ``clear_active`` is set and the next clear
+                                                             overwrites it.
+   part. 23   ``rse_table``: the hit of way 1 stuck at 1 in  A valid entry of way 1 that misses puts its ID into
+              the ID mask                                    ``match_id`` against section 7 of *Kohuhu-RSE
+                                                             Interface*, but the voter gates every compare and
+                                                             count by the way's hit.
+   part. 34   ``rse_coefficients``: the read counter never   The shift register shifts only zeros after the
+              counts down after a read                       read. Only the read clock gate stays open.
+   part. 101  ``rse_coefficients``: bit 1 of the read        A byte is left over only after a partition reset of
+              counter inverted                               one or two cycles, and the interface requires 16.
+   part. 110  ``rse_partition``: the reset of position 0     ``request_valid`` follows ``cfg_valid`` in reset,
+              stuck inactive                                 but ``cfg_valid`` comes from the control, whose
+                                                             reset ends one stage before the partitions', so it
+                                                             is still low while a partition is in reset.
+   =========  =============================================  ====================================================
+

@@ -75,6 +75,8 @@ routing.
    019   top         ECO, GDS            +15.4     0           +10.0      n/a       0       n/a         ECO on 018, scratch
    020   top         ECO, GDS            +15.4     0           +10.0      0         0       23,447      release run, OPEN
    021   top         ECO, GDS            +7.3      0           +10.0      0         0       n/a         clock trial, flat
+   022   top         ECO, GDS            +3.0      0           +10.0      0         0       23,479      release run, OPEN
+   023   top         ECO, GDS            +7.3      0           +10.0      0         0       n/a         margins in ECO, flat
    ====  ==========  ==================  ========  ==========  =========  ========  ======  ==========  ======================
 
 2 Pictures
@@ -82,7 +84,7 @@ routing.
 
 ``img/partition_place.png`` and ``img/top_place.png`` show the placed levels
 of runs 001 and 002. ``img/partition_route.png`` and ``img/top_route.png``
-show the routed partition and top of run 018 (the release run), drawn from their final DEFs by
+showed the routed partition and top of run 018 (release 1.0), drawn from their final DEFs by
 ``make images`` (cells in blue, SRAMs and partitions in grey, global-route
 overflow in red where the last global route left any). ``img/top_cts.png``
 shows the top after its clock tree (run 004b). ``img/top_010_gr.png`` shows
@@ -94,5 +96,8 @@ give the flow's own figures on extracted parasitics; neither was signed off.
 ``img/top_clock_018.png`` and ``img/top_clock_021.png`` show the top's
 routed clock nets of run 018 and of run 021's trial B3 (``flow/image.py
 --clock``), and ``img/top_route_021.png`` the routed top of that trial.
-Run 021's row gives flat timing's figures (``flow/flat_timing.tcl``) for
-the whole design; the trial was not signed off.
+Runs 021 and 023 give flat timing's figures (``flow/flat_timing.tcl``) for
+the whole design; neither was signed off. ``img/top_clock_023.png`` shows
+the clock nets of run 023. Since run 022, ``img/partition_route.png``,
+``img/top_route.png`` and ``img/top_clock.png`` are the pictures of the
+latest release run, run 022.

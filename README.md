@@ -9,7 +9,7 @@ looks each super-feature up in a 4-way table of four 256 x 64 SRAMs, and votes
 over the returned bases. The design is implemented on ASAP7 with the project's
 own Yosys and OpenROAD scripts.
 
-![Routed top, release run 018: cells blue, partitions grey](runs/img/top_route.png)
+![Routed top, release run 022: cells blue, partitions grey](runs/img/top_route.png)
 
 Release 1.0 is described in [doc/release.rst](doc/release.rst). The
 specification is in [doc/](doc/index.rst): the plan with its floorplan and
@@ -20,12 +20,15 @@ are recorded in [runs/](runs/README.rst).
 ## Targets and measured results
 
 The table below gives each target of the specification and the measured
-figure. Every figure comes from the release run, run 018: `make signoff`
-from a clean clone of commit `8bed256` with an empty build folder, which
-built both levels, signed each off with `--record` and ran the own checks.
+figure. Every figure comes from the latest release run, run 022: `make
+signoff` from a clean clone of commit `b825182` with an empty build folder,
+which built both levels, signed each off with `--record` and ran the own
+checks. Release 1.0 (run 018, commit `8bed256`) stays the declared release,
+because run 022's flat timing misses setup by 7.5 ps on one input path of the
+top; commit `8bc19d0` fixes the cause (run 023).
 The RTL is that of commit `531dd80`, frozen since run 011.
 
-| Target | Specification | Measured, run 018 (commit `8bed256`) | Source |
+| Target | Specification | Measured, run 022 (commit `b825182`) | Source |
 |---|---|---|---|
 | Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | sign-off |
 | Partition timing, 0.952 ns | setup at SS, hold at FF | setup +3.1 ps, hold +13.4 ps | sign-off, extracted |
@@ -35,23 +38,23 @@ The RTL is that of commit `531dd80`, frozen since run 011.
 | Partition cells | about 26,000 | 19,643 synthesized, 25,176 routed | sign-off, `make targets` |
 | Partition outline | 12,500 um2 at most | 12,257 um2 | sign-off goal |
 | SLVT share per level | 25% at most | partition 0%, top 5.4% | `make targets` |
-| Top sign-off | SIGNOFF PASS | SIGNOFF OPEN, 25 checks pass; electrical, IR (`tool:` row) and the die-area goal open | sign-off |
-| Top timing, 0.952 ns | setup at SS, hold at FF | setup +15.3 ps, hold +5.5 ps | sign-off, extracted |
-| Flat timing on the revised budgets | meet at SS and FF | setup +7.3 ps at SS, hold +5.5 ps at FF; every boundary group of every instance met | `make flat-timing` |
-| Top electrical | no slew or capacitance misses | 6 slew pins at SS (worst 0.376 ns against 0.32), 1 capacitance pin (24.6 fF against 23.04) (missed) | sign-off |
+| Top sign-off | SIGNOFF PASS | SIGNOFF OPEN, 26 checks pass; IR (`tool:` row) and the die-area goal open | sign-off |
+| Top timing, 0.952 ns | setup at SS, hold at FF | setup +3.0 ps, hold +10.0 ps | sign-off, extracted |
+| Flat timing on the revised budgets | meet at SS and FF | setup -7.5 ps at SS on `in_valid` to `u_input_buffer.write_pointer` (missed; +7.3 ps in run 023), hold +7.9 ps at FF; every boundary group of every instance met | `make flat-timing` |
+| Top electrical | no slew or capacitance misses | none | sign-off |
 | Top routing | no violations | 0 router markers, DRC and LVS pass | sign-off |
 | Top channels | 12 um at most | channels 12 um (east margin 11.95 um), spine 20 um (missed) | `make targets`, run 014 |
 | Top die area | 87,500 um2 at most | 91,491 um2 (missed, from the 20 um spine) | sign-off goal |
-| Top IR drop | 1.5% per rail (1.6% after the revision), 2% with the partition | stand-in `make ir-spread` 1.117% on VDD, 1.355% on VSS; 1.48% and 1.67% with the partition; sign-off's check 2.76% and 2.55% (a `tool:` item) | `make ir-spread`, sign-off |
-| Top cells | about 15,000 (sign-off ceiling 30,000 on synthesized cells) | 18,324 synthesized, 23,402 routed | sign-off, `make targets` |
+| Top IR drop | 1.5% per rail (1.6% after the revision), 2% with the partition | stand-in `make ir-spread` 1.117% on VDD, 1.189% on VSS; 1.48% and 1.51% with the partition; sign-off's check 2.76% and 2.55% (a `tool:` item) | `make ir-spread`, sign-off |
+| Top cells | about 15,000 (sign-off ceiling 30,000 on synthesized cells) | 18,324 synthesized, 23,479 routed | sign-off, `make targets` |
 | Top power | none | 269.0 mW at TT | sign-off |
-| Partition clk pins | trunk arrival | 308.4 to 373.1 ps | `make targets` |
-| Top register arrival | 500 to 590 ps | 529.8 to 592.5 ps (missed by 2.5 ps) | `make targets` |
-| Clock insertion, top pin to every register | 595 ps at most | 610.5 ps (missed) | `make flat-timing` |
-| Skew across the hierarchy | 100 ps at most | 94.7 ps at SS, 80.2 ps at FF | `make flat-timing` |
+| Partition clk pins | 300 ps within 10 ps (plan) | 313.6 to 336.8 ps, 23.2 ps apart (missed; 9.2 ps apart in run 023) | `make targets` |
+| Top register arrival | 500 to 590 ps | 484.7 to 568.0 ps (missed by 15.3 ps; 506.6 to 554.4 ps in run 023) | `make targets` |
+| Clock insertion, top pin to every register | 595 ps at most | 573.8 ps | `make flat-timing` |
+| Skew across the hierarchy | 100 ps at most | 89.0 ps at SS, 80.7 ps at FF | `make flat-timing` |
 | Throughput | 2 bytes per cycle | 2.0 | sign-off `bench`, `+test=workload` |
 | Latency, last byte in to result out | 22 cycles at most | 21 | sign-off `bench`, `+test=workload` |
-| Mutants caught | 85% of 30, 70% of 20 in control | pass at both levels; one survivor at the top, equivalent at the ports (specification, section 7) | sign-off `mutants` |
+| Mutants caught | 85% of 30, 70% of 20 in control | pass at both levels; one survivor at the top and four in the partition, none visible at the top's ports (specification, section 7) | sign-off `mutants` |
 | Coverage | 90% lines and branches | pass at both levels | sign-off `coverage` |
 | Scan chains | 4 per partition, 9 at the top | shift simulation passes on both routed netlists; ten synchronizer flops off the chains (specification, section 3.4) | `make scan-shift` |
 
@@ -62,32 +65,40 @@ lock` in the working copy passes.
 
 ## Status
 
-The partition is signed off. The top is not: in the release run sign-off
-left three items open, each on a row of `signoff/pending`. After the
-release, the ECO stage joined the top's default chain (commit `9d584f9`,
-run 019). On run 018's routed top it cleared the electrical misses with no
-open net, and every check then passed except the `ir` item and the die-area
-goal, both listed. Run 019 ran in a scratch build and was judged by two
-partial sign-off runs, so its figures stand beside the release's and do not
-replace them until a release run from a clean checkout repeats them.
+The partition is signed off. The top is not, but in the latest release run
+(run 022) sign-off left only the two items open that the specification lets
+stand: the `ir` check on its `tool:` row, with the stand-in meeting the
+limit, and the die-area goal, which follows from the 20 um spine under the
+decision of run 014. The clock now meets the insertion limit. Flat timing
+in that run misses setup by 7.5 ps on one input path of the top, because
+the flow's input margins were applied before routing; commit `8bc19d0`
+applies them in the ECO stage alone, and run 023 (scratch, not signed off)
+shows +7.3 ps and +10.0 ps. No release run has repeated run 023 yet.
 
 Closed:
 
 * The partition is signed off against the revised port budgets
-  (`signoff run signoff/rse_partition.toml`: SIGNOFF PASS, 27 checks, run
-  018), with its clock targets met.
+  (`signoff run signoff/rse_partition.toml`: SIGNOFF PASS, 27 checks, runs
+  018 to 022), with its clock targets met.
 * The port budgets were revised once, per port group, by `flow/rebudget.py`
   from the flat timing of run 017, with the old and new values and each
   instance's boundary slack before and after in *Partition Port Budgets*,
-  section 6. Flat timing on the revised budgets meets at SS and FF (run 018).
-* The top meets setup and hold at sign-off (+15.3 ps and +5.5 ps), routes
-  with no marker, and passes DRC, LVS, clocks and the other checks except
-  those listed below (run 018).
-* The skew across the hierarchy meets 100 ps at both corners (run 018).
+  section 6. Every boundary group of every instance meets in flat timing on
+  the revised budgets (run 022).
+* The top meets setup and hold at sign-off (+3.0 ps and +10.0 ps), has no
+  slew or capacitance miss, routes with no marker, and passes DRC, LVS,
+  clocks and every other check except the two listed below (run 022). The
+  ECO stage is in its chain (run 019, repeated from a clean checkout in
+  runs 020 and 022).
+* The clock insertion from the top's `clk` pin to every register meets
+  595 ps (573.8 ps), and the skew across the hierarchy meets 100 ps at both
+  corners (89.0 ps at SS, 80.7 ps at FF), run 022. The partition trunk feeds
+  column 0 on its way to the spine's centre and the top's clock nets run on
+  M6 and M7 (run 021).
 * The top's static drop meets the locked 1.5% on the stand-in, and both
-  rails meet the requirements' 2% with the partition's own drop (run 018).
+  rails meet the requirements' 2% with the partition's own drop (run 022).
 * `make signoff` and `make handoff` build every result and view from a clean
-  checkout (run 018); the views are listed in
+  checkout (run 022); the views are listed in
   [doc/handoff.rst](doc/handoff.rst) and what an integrator needs in
   [doc/integration.rst](doc/integration.rst).
 * Every partition data input states an 80 ps transition limit in its views,
@@ -95,11 +106,15 @@ Closed:
 
 Open:
 
-* Top electrical in the release: six pins over the slew limit (worst
-  0.376 ns against 0.32 ns) and one over the capacitance limit (24.6 fF
-  against 23.04 fF) on voter nets of column 1, which extract above the 1.2
-  times the layer capacitance that the global-route repair sees (run 018).
-  The ECO stage cleared them in run 019, which no release run has repeated.
+* Flat timing misses setup by 7.5 ps at SS from `in_valid` to
+  `u_input_buffer.write_pointer`, which carries three hold buffers (run 022,
+  section 3). Fixed in the flow at commit `8bc19d0` (run 023: +7.3 ps), not
+  yet repeated by a release run.
+* The partition `clk` pins lie 23.2 ps apart (313.6 to 336.8 ps) against
+  the plan's 300 ps within 10 ps, and the top's earliest register arrives at
+  484.7 ps against the plan's 500 ps (run 022). Run 023 puts the pins 9.2 ps
+  apart at 332.4 to 341.6 ps and the top registers at 506.6 to 554.4 ps. The
+  pins follow the top registers' arrival, so they stay later than 300 ps.
 * Sign-off's `ir` check reads 2.76% and 2.55%, because it draws each
   partition's current at one line through its centre; the stand-in above
   meets the limit, so this is a `tool:` item.
@@ -108,19 +123,15 @@ Open:
   global route after the tree ends with an overflow of 38,054 to 51,207
   (runs 008 to 014), from the local wiring of the cells packed where the
   spine meets channel C (run 014, section 3).
-* The latest register of the hierarchy arrives at 610.5 ps against 595 ps,
-  and the top's registers up to 592.5 ps against 590 ps: the trunk reaches
-  column 0 through the spine centre, 64.7 ps after column 1 (run 018).
 * The partition's ECO stage (`make eco-partition`) is outside its default
-  chain, since the partition meets every check without it. The cause of the
-  open nets that kept the top's ECO stage out until run 019 (nets created
-  by the repair got no global-route guide) is fixed (run 019).
+  chain, since the partition meets every check without it.
 * The second stages of the register port's two handshake synchronizers are
   not on the scan chains (specification, section 3.4).
 * The top's `rtl` check rests six fingerprint compare points on random
   cycles, not a proof.
-* One mutant of the top survives, in the table-clear sequencer's settle
-  count; no test at the ports can see it (specification, section 7).
+* Mutants: one of the top and four of the partition survive. Each was run
+  beside the unmutated design through all twelve testbench runs of the top,
+  and none changed a port of the top (specification, section 7).
 * The match alignment check runs on the RTL only: the gate-level runs read
   a flattened netlist without the voter module, and the sign-off bench may
   not reach inside the design.
