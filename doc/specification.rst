@@ -768,17 +768,24 @@ workload run streams chunks of even length between 64 and 4096 bytes with
 ``FIGURE latency_cycles`` (the worst latency of the run). The figures are
 recorded in the runs.
 
-Sign-off draws mutants of the RTL and runs the testbench on each. The
-mutants that survive are listed below, with the draw's numbers of runs 018 to
-022. Each was also run beside the unmutated design through all twelve
-testbench runs of the top, with every output of the top compared at every
-clock edge once it carries data, and none changed a port of the top. That
-comparison is a simulation, not a proof.
+Sign-off draws mutants of the RTL and runs the testbenches on each. The
+partition has a port testbench of its own (``tb/rse_partition_tb.sv``, an
+extra bench of its sign-off), which checks every output of the partition
+against a model of its table, coefficients and sweep under the rules of
+*Kohuhu-RSE Interface*, sections 7 and 8. It catches two mutants that the
+top's ports hide: the hit of way 1 stuck at 1 in the table's ID mask (number
+23), which puts a missed way's ID into ``match_id``, and the reset of
+position 0 stuck inactive (number 110), which lets a command sent during
+reset take effect. The mutants that still survive are listed below, with
+the draw's numbers. Each was also run beside the unmutated design through
+all twelve testbench runs of the top, with every output of the top compared
+at every clock edge once it carries data, and none changed a port of the
+top. That comparison is a simulation, not a proof.
 
 .. table:: Surviving mutants
 
    =========  =============================================  ====================================================
-   Mutant     Change                                         Why the top's ports do not show it
+   Mutant     Change                                         Why no port shows it
    =========  =============================================  ====================================================
    top 100    ``rse_control``: bit 0 of the settle count     ``cfg_busy`` from the partitions holds STATUS bit 0,
               inverted, so the count loads 6 instead of 7    ``issue_stop`` and ``in_ready`` from three edges
@@ -786,17 +793,9 @@ comparison is a simulation, not a proof.
                                                              edges later. The leftover count is read only while
                                                              ``clear_active`` is set and the next clear
                                                              overwrites it.
-   part. 23   ``rse_table``: the hit of way 1 stuck at 1 in  A valid entry of way 1 that misses puts its ID into
-              the ID mask                                    ``match_id`` against section 7 of *Kohuhu-RSE
-                                                             Interface*, but the voter gates every compare and
-                                                             count by the way's hit.
    part. 34   ``rse_coefficients``: the read counter never   The shift register shifts only zeros after the
               counts down after a read                       read. Only the read clock gate stays open.
    part. 101  ``rse_coefficients``: bit 1 of the read        A byte is left over only after a partition reset of
               counter inverted                               one or two cycles, and the interface requires 16.
-   part. 110  ``rse_partition``: the reset of position 0     ``request_valid`` follows ``cfg_valid`` in reset,
-              stuck inactive                                 but ``cfg_valid`` comes from the control, whose
-                                                             reset ends one stage before the partitions', so it
-                                                             is still low while a partition is in reset.
    =========  =============================================  ====================================================
 

@@ -95,3 +95,16 @@ reason = "flow/scan_stitch.tcl connects SI pins and drives scan_out from the cha
 synth = "build/rse_partition/1_synth.v"
 odb   = "build/rse_partition/$stage.odb"
 gds   = "build/rse_partition/8_final.gds"
+
+# Partition port bench
+[[extra_bench]]
+top      = "rse_partition_tb"
+files    = ["tb/rse_partition_tb.sv"]
+plusargs = [
+  "+test=lookup +index=0 +seed=1",
+  "+test=lookup +index=5 +seed=2 +verilator+rand+reset+2 +verilator+seed+2",
+  "+test=reset +index=3 +seed=4",
+  "+test=reset +index=1 +seed=5 +verilator+rand+reset+2 +verilator+seed+5",
+  "+test=traffic +index=2 +seed=3",
+  "+test=traffic +index=4 +seed=6 +verilator+rand+reset+2 +verilator+seed+6",
+]
