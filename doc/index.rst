@@ -18,5 +18,5 @@ Document                                           Content
 `Kohuhu-RSE Integration Notes <integration.rst>`_  Hand-off views, placement, hook-up and scan chains
 `Kohuhu-RSE Hand-off Views <handoff.rst>`_         Views of both levels, the targets that build them and their checks
 `Kohuhu-RSE Design Review <design_review.rst>`_    Findings of the architecture review, fixes and covering runs
-`Kohuhu-RSE Release 1.0 <release.rst>`_            Release commit, sign-off verdicts, listed misses and what was not run
+`Kohuhu-RSE Release 1.1 <release.rst>`_            Release commit, sign-off verdicts, listed misses and what was not run
 =================================================  =====================================================================

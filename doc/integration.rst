@@ -132,26 +132,27 @@ The supply pins are the partition's M6 straps, 14 for each net (section 5.1).
 ``clk`` enters on the west edge near the southwest corner. The chip drives the
 top's ``clk`` pin only, and every clock figure below counts from that pin. The
 clock budgets of *Kohuhu-RSE Specification*, section 3.2, hold from the same
-pin. The figures of the latest release run (run 022) at SS are listed below.
+pin. The figures of the release run of release 1.1 (run 024) at SS are listed
+below.
 
 =========================================  ==================  ==============  =====================
-Point                                      Run 022             Target          From
+Point                                      Run 024             Target          From
 =========================================  ==================  ==============  =====================
 Top ``clk`` pin                            0 ps (reference)
-Partition ``clk`` pins                     313.6 to 336.8 ps   300 +- 10 ps    ``make targets``
+Partition ``clk`` pins                     330.6 to 339.9 ps   300 +- 10 ps    ``make targets``
 Added by the partition's tree              up to 251.1 ps      260 ps at most  ``make targets``
-Partition registers                        520.8 to 573.8 ps                   flat timing
-Top registers                              484.7 to 568.0 ps   500 to 590 ps   ``make targets``
-Latest register of the hierarchy           573.8 ps            595 ps at most  flat timing
-Skew across the hierarchy, SS              89.0 ps             100 ps at most  flat timing
-Skew across the hierarchy, FF              80.7 ps             100 ps at most  flat timing
+Partition registers                        538.1 to 576.9 ps                   flat timing
+Top registers                              506.6 to 554.4 ps   500 to 590 ps   ``make targets``
+Latest register of the hierarchy           576.9 ps            595 ps at most  flat timing
+Skew across the hierarchy, SS              70.3 ps             100 ps at most  flat timing
+Skew across the hierarchy, FF              70.4 ps             100 ps at most  flat timing
 =========================================  ==================  ==============  =====================
 
-The insertion and the skew across the hierarchy meet their limits. The pins
-lie 23.2 ps apart and later than the plan's 300 ps, and the top's earliest
-register arrives before the plan's 500 ps; both are open items (section 8).
-The partition's tree figure is measured on the partition alone, with the
-BUFx4 drive of its constraints at its ``clk`` pin.
+The insertion, the skew across the hierarchy and the top registers' window
+meet their limits, and the pins lie 9.4 ps apart. The pins arrive later
+than the plan's 300 ps, an open item (section 8). The partition's tree
+figure is measured on the partition alone, with the BUFx4 drive of its
+constraints at its ``clk`` pin.
 
 ``reg_clk`` enters on the east edge and is asynchronous to ``clk``. It stays at
 the east end with the register port.
@@ -220,7 +221,7 @@ Group              Dir     Ports                                               M
 
 The partitions of runs 016 and 017 were closed against the first set. The
 release run closes the partition against the revised set and rebuilds the
-top on its views (*Kohuhu-RSE Release 1.0*).
+top on its views (*Kohuhu-RSE Release 1.1*).
 
 3.4 Partition input transition
 ------------------------------
@@ -411,11 +412,9 @@ The rules below hold at the chip level and are not checked by the engine.
 8 Open items
 ============
 
-The open items of the latest release run (run 022) are listed below, one
-for each row of its ``signoff/pending``, with their figure and their impact on
-integration. Its flat timing also missed setup by 7.5 ps on one input path
-of the top (``in_valid``), which the flow of commit ``8bc19d0`` removes
-(run 023). ``README.md`` holds the current list.
+The open items of release 1.1 are listed below, one for each row of its
+``signoff/pending``, with their figure (run 024) and their impact on
+integration. ``README.md`` holds the current list.
 
 +-------------------------------------+-----------------------------------------------+-----------------------------------------------+
 | Row                                 | Figure and cause                              | Impact on integration                         |
@@ -423,7 +422,7 @@ of the top (``in_valid``), which the flow of commit ``8bc19d0`` removes
 | ``kohuhu_rse:ir``                   | Sign-off's check reads 2.76% and 2.55%,       | The top's drop rests on the stand-in and on   |
 |                                     | because it draws each partition's current at  | the feed points of section 5.2. The chip must |
 |                                     | its strap midpoints (``tool:``). The stand-in | feed the M9 straps at least as densely.       |
-|                                     | reads 1.117% and 1.189%, within the locked    |                                               |
+|                                     | reads 1.117% and 1.190%, within the locked    |                                               |
 |                                     | 1.5%.                                         |                                               |
 +-------------------------------------+-----------------------------------------------+-----------------------------------------------+
 | ``kohuhu_rse:goals:die_area_um2``   | The die is 508.03 x 180.09 um (91,491 um2)    | The chip must reserve 508.03 x 180.09 um.     |
@@ -435,14 +434,13 @@ of the top (``in_valid``), which the flow of commit ``8bc19d0`` removes
 |                                     | wiring of the cells packed where the spine    |                                               |
 |                                     | meets channel C.                              |                                               |
 +-------------------------------------+-----------------------------------------------+-----------------------------------------------+
-| ``top_clock_arrival``               | Partition ``clk`` pins at 313.6 to 336.8 ps,  | The chip's clock plan must allow 573.8 ps     |
-|                                     | 23.2 ps apart, against 300 ps within 10 ps,   | from the top's ``clk`` pin to the latest      |
-|                                     | and the top's earliest register at 484.7 ps   | register.                                     |
-|                                     | against 500 ps. The insertion (573.8 ps) and  |                                               |
-|                                     | the skew across the hierarchy meet their      |                                               |
-|                                     | limits.                                       |                                               |
+| ``top_clock_arrival``               | Partition ``clk`` pins at 330.6 to 339.9 ps   | The chip's clock plan must allow 576.9 ps     |
+|                                     | against 300 ps. They follow the top           | from the top's ``clk`` pin to the latest      |
+|                                     | registers' arrival less the partition's mean  | register.                                     |
+|                                     | insertion. The insertion (576.9 ps) and the   |                                               |
+|                                     | skew across the hierarchy meet their limits.  |                                               |
 +-------------------------------------+-----------------------------------------------+-----------------------------------------------+
-| ``top_cells``                       | 23,479 cells after routing against the plan's | None at the ports. The area and power figures |
+| ``top_cells``                       | 23,351 cells after routing against the plan's | None at the ports. The area and power figures |
 |                                     | 15,000. Sign-off's ceiling counts the 18,324  | above include them.                           |
 |                                     | synthesized cells and passes.                 |                                               |
 +-------------------------------------+-----------------------------------------------+-----------------------------------------------+
@@ -456,5 +454,5 @@ of the top (``in_valid``), which the flow of commit ``8bc19d0`` removes
 |                                     | own.                                          |                                               |
 +-------------------------------------+-----------------------------------------------+-----------------------------------------------+
 
-The figures of release 1.0 are given in *Kohuhu-RSE Release 1.0*, and those
-of the latest release run in the README and in its run record.
+The figures of the release run are given in *Kohuhu-RSE Release 1.1* and the
+README.

@@ -287,39 +287,38 @@ end with the register port.
 
 The clock budgets at the slow corner are listed below, measured from the top
 ``clk`` pin, with the figures measured on the routed and extracted top of the
-latest release run, run 022 (flat timing and ``make targets``).
+release run, run 024 (flat timing and ``make targets``).
 
 =======================================  ====================  ======================
-Item                                     Budget                Run 022
+Item                                     Budget                Run 024
 =======================================  ====================  ======================
-Partition ``clk`` pins                   300 ps, within 10 ps  313.6 to 336.8 ps
+Partition ``clk`` pins                   300 ps, within 10 ps  330.6 to 339.9 ps
 Partition clock insertion                at most 260 ps        up to 251.1 ps
 Skew within a partition                  at most 80 ps         30.0 ps
-Partition registers                                            520.8 to 573.8 ps
-Top registers                            500 to 590 ps         484.7 to 568.0 ps
-Clock insertion from the top pin         at most 595 ps        573.8 ps
-Skew across the hierarchy, SS            at most 100 ps        89.0 ps
-Skew across the hierarchy, FF            at most 100 ps        80.7 ps
+Partition registers                                            538.1 to 576.9 ps
+Top registers                            500 to 590 ps         506.6 to 554.4 ps
+Clock insertion from the top pin         at most 595 ps        576.9 ps
+Skew across the hierarchy, SS            at most 100 ps        70.3 ps
+Skew across the hierarchy, FF            at most 100 ps        70.4 ps
 =======================================  ====================  ======================
 
-The pins lie later than the plan's 300 ps, because they follow the top
-registers' arrival less the partition's mean insertion, and in run 022 they
-lie 23.2 ps apart, column 2 early. Run 023, with the top's input margins in
-the ECO stage alone, put them 9.2 ps apart (332.4 to 341.6 ps) and the top
-registers at 506.6 to 554.4 ps. From the ``clk`` port at the southwest
-corner the farthest pin, in column 2, lies about 509 um away. Column 0 lies
-between the port and the spine's centre and is fed on the way there, and
-every column is then padded with delay buffers to the latest column on
-placement estimates. Until run 020
-column 0 was fed through the centre and its pins arrived 64.7 ps after column
-1's, which set an insertion of 610.5 ps (run 018).
+The pins lie within 10 ps of each other (9.4 ps) but later than the plan's
+300 ps, because they follow the top registers' arrival less the partition's
+mean insertion. From the ``clk`` port at the southwest corner the farthest
+pin, in column 2, lies about 509 um away. Column 0 lies between the port and
+the spine's centre and is fed on the way there, and every column is then
+padded with delay buffers to the latest column on placement estimates. Until
+run 020 column 0 was fed through the centre and its pins arrived 64.7 ps
+after column 1's, which set an insertion of 610.5 ps (run 018).
 
 All of the top's clock nets run on M6 and M7. On M4 and M5, in the spine's
 congestion, the routes of the trunk's long nets had left one half of the
-spine taps 31 to 53 ps behind the other (run 021). At FF the pins' spread
-differs from SS (20.2 ps in run 022, 34.0 ps in run 023), because the
-column padding is made of cells and the trunk mostly of wire, which scale
-differently between the corners.
+spine taps 31 to 53 ps behind the other (run 021). At FF the pins lie
+34.0 ps apart (181.6 to 215.6 ps, run 024), because the column padding is
+made of cells and the trunk mostly of wire, which scale differently between
+the corners. The flow's input margins for flat timing apply in the ECO stage
+alone (run 023); applied from placement on, they changed the tree stage's
+hold repair, and run 022 came out with the pins 23.2 ps apart.
 
 The partition's tree is built by the tree builder from its ``clk`` pin.
 Ahead of it, each clock gate is cloned into every 50 um square that holds some

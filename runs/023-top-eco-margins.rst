@@ -47,5 +47,5 @@ The top's routed clock nets of run 023 (``flow/image.py --clock``).
 =========
 
 The top of run 023 was not signed off, and the run started from run 022's
-placed database, not from a clean checkout. No release run of commit
-``8bc19d0`` has repeated it yet.
+placed database, not from a clean checkout. Run 024, the release run of
+commit ``8bc19d0``, repeats its figures.

@@ -77,6 +77,8 @@ routing.
    021   top         ECO, GDS            +7.3      0           +10.0      0         0       n/a         clock trial, flat
    022   top         ECO, GDS            +3.0      0           +10.0      0         0       23,479      release run, OPEN
    023   top         ECO, GDS            +7.3      0           +10.0      0         0       n/a         margins in ECO, flat
+   024p  partition   routed, GDS         +3.1      0           +13.4      0         0       25,176      release 1.1, PASS
+   024   top         ECO, GDS            +20.2     0           +10.0      0         0       23,351      release 1.1, OPEN
    ====  ==========  ==================  ========  ==========  =========  ========  ======  ==========  ======================
 
 2 Pictures
@@ -98,6 +100,6 @@ routed clock nets of run 018 and of run 021's trial B3 (``flow/image.py
 --clock``), and ``img/top_route_021.png`` the routed top of that trial.
 Runs 021 and 023 give flat timing's figures (``flow/flat_timing.tcl``) for
 the whole design; neither was signed off. ``img/top_clock_023.png`` shows
-the clock nets of run 023. Since run 022, ``img/partition_route.png``,
-``img/top_route.png`` and ``img/top_clock.png`` are the pictures of the
-latest release run, run 022.
+the clock nets of run 023. ``img/partition_route.png``,
+``img/top_route.png`` and ``img/top_clock.png`` are now the pictures of
+the release run of release 1.1, run 024.

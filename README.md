@@ -9,9 +9,9 @@ looks each super-feature up in a 4-way table of four 256 x 64 SRAMs, and votes
 over the returned bases. The design is implemented on ASAP7 with the project's
 own Yosys and OpenROAD scripts.
 
-![Routed top, release run 022: cells blue, partitions grey](runs/img/top_route.png)
+![Routed top, release run 024: cells blue, partitions grey](runs/img/top_route.png)
 
-Release 1.0 is described in [doc/release.rst](doc/release.rst). The
+Release 1.1 is described in [doc/release.rst](doc/release.rst). The
 specification is in [doc/](doc/index.rst): the plan with its floorplan and
 clocking, the interface, the partition port budgets with their revision
 record, the review table, the integration notes and the hand-off views. Runs
@@ -20,15 +20,13 @@ are recorded in [runs/](runs/README.rst).
 ## Targets and measured results
 
 The table below gives each target of the specification and the measured
-figure. Every figure comes from the latest release run, run 022: `make
-signoff` from a clean clone of commit `b825182` with an empty build folder,
-which built both levels, signed each off with `--record` and ran the own
-checks. Release 1.0 (run 018, commit `8bed256`) stays the declared release,
-because run 022's flat timing misses setup by 7.5 ps on one input path of the
-top; commit `8bc19d0` fixes the cause (run 023).
+figure. Every figure comes from the release run of release 1.1, run 024:
+`make signoff` from a clean clone of commit `8bc19d0` with an empty build
+folder, which built both levels, signed each off with `--record` and ran the
+own checks.
 The RTL is that of commit `531dd80`, frozen since run 011.
 
-| Target | Specification | Measured, run 022 (commit `b825182`) | Source |
+| Target | Specification | Measured, run 024 (commit `8bc19d0`) | Source |
 |---|---|---|---|
 | Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | sign-off |
 | Partition timing, 0.952 ns | setup at SS, hold at FF | setup +3.1 ps, hold +13.4 ps | sign-off, extracted |
@@ -39,19 +37,19 @@ The RTL is that of commit `531dd80`, frozen since run 011.
 | Partition outline | 12,500 um2 at most | 12,257 um2 | sign-off goal |
 | SLVT share per level | 25% at most | partition 0%, top 5.4% | `make targets` |
 | Top sign-off | SIGNOFF PASS | SIGNOFF OPEN, 26 checks pass; IR (`tool:` row) and the die-area goal open | sign-off |
-| Top timing, 0.952 ns | setup at SS, hold at FF | setup +3.0 ps, hold +10.0 ps | sign-off, extracted |
-| Flat timing on the revised budgets | meet at SS and FF | setup -7.5 ps at SS on `in_valid` to `u_input_buffer.write_pointer` (missed; +7.3 ps in run 023), hold +7.9 ps at FF; every boundary group of every instance met | `make flat-timing` |
+| Top timing, 0.952 ns | setup at SS, hold at FF | setup +20.2 ps, hold +10.0 ps | sign-off, extracted |
+| Flat timing on the revised budgets | meet at SS and FF | setup +7.3 ps at SS, hold +10.0 ps at FF; every boundary group of every instance met | `make flat-timing` |
 | Top electrical | no slew or capacitance misses | none | sign-off |
 | Top routing | no violations | 0 router markers, DRC and LVS pass | sign-off |
 | Top channels | 12 um at most | channels 12 um (east margin 11.95 um), spine 20 um (missed) | `make targets`, run 014 |
 | Top die area | 87,500 um2 at most | 91,491 um2 (missed, from the 20 um spine) | sign-off goal |
-| Top IR drop | 1.5% per rail (1.6% after the revision), 2% with the partition | stand-in `make ir-spread` 1.117% on VDD, 1.189% on VSS; 1.48% and 1.51% with the partition; sign-off's check 2.76% and 2.55% (a `tool:` item) | `make ir-spread`, sign-off |
-| Top cells | about 15,000 (sign-off ceiling 30,000 on synthesized cells) | 18,324 synthesized, 23,479 routed | sign-off, `make targets` |
+| Top IR drop | 1.5% per rail (1.6% after the revision), 2% with the partition | stand-in `make ir-spread` 1.117% on VDD, 1.190% on VSS; 1.48% and 1.51% with the partition; sign-off's check 2.76% and 2.55% (a `tool:` item) | `make ir-spread`, sign-off |
+| Top cells | about 15,000 (sign-off ceiling 30,000 on synthesized cells) | 18,324 synthesized, 23,351 routed | sign-off, `make targets` |
 | Top power | none | 269.0 mW at TT | sign-off |
-| Partition clk pins | 300 ps within 10 ps (plan) | 313.6 to 336.8 ps, 23.2 ps apart (missed; 9.2 ps apart in run 023) | `make targets` |
-| Top register arrival | 500 to 590 ps | 484.7 to 568.0 ps (missed by 15.3 ps; 506.6 to 554.4 ps in run 023) | `make targets` |
-| Clock insertion, top pin to every register | 595 ps at most | 573.8 ps | `make flat-timing` |
-| Skew across the hierarchy | 100 ps at most | 89.0 ps at SS, 80.7 ps at FF | `make flat-timing` |
+| Partition clk pins | 300 ps within 10 ps (plan) | 330.6 to 339.9 ps, 9.4 ps apart (later than 300 ps, missed) | `make targets` |
+| Top register arrival | 500 to 590 ps | 506.6 to 554.4 ps | `make targets` |
+| Clock insertion, top pin to every register | 595 ps at most | 576.9 ps | `make flat-timing` |
+| Skew across the hierarchy | 100 ps at most | 70.3 ps at SS, 70.4 ps at FF | `make flat-timing` |
 | Throughput | 2 bytes per cycle | 2.0 | sign-off `bench`, `+test=workload` |
 | Latency, last byte in to result out | 22 cycles at most | 21 | sign-off `bench`, `+test=workload` |
 | Mutants caught | 85% of 30, 70% of 20 in control | pass at both levels; one survivor at the top and two in the partition, none visible at any port (specification, section 7) | sign-off `mutants` |
@@ -65,40 +63,39 @@ lock` in the working copy passes.
 
 ## Status
 
-The partition is signed off. The top is not, but in the latest release run
-(run 022) sign-off left only the two items open that the specification lets
-stand: the `ir` check on its `tool:` row, with the stand-in meeting the
-limit, and the die-area goal, which follows from the 20 um spine under the
-decision of run 014. The clock now meets the insertion limit. Flat timing
-in that run misses setup by 7.5 ps on one input path of the top, because
-the flow's input margins were applied before routing; commit `8bc19d0`
-applies them in the ECO stage alone, and run 023 (scratch, not signed off)
-shows +7.3 ps and +10.0 ps. No release run has repeated run 023 yet.
+The partition is signed off. The top is not, but in the release run of
+release 1.1 (run 024) sign-off left only the two items open that the
+specification lets stand: the `ir` check on its `tool:` row, with the
+stand-in meeting the limit, and the die-area goal, which follows from the
+20 um spine under the decision of run 014. Flat timing across the top and
+all six instances meets at both corners on the revised budgets, and the
+clock meets its insertion and skew limits.
 
 Closed:
 
 * The partition is signed off against the revised port budgets
   (`signoff run signoff/rse_partition.toml`: SIGNOFF PASS, 27 checks, runs
-  018 to 022), with its clock targets met.
+  018 to 024), with its clock targets met.
 * The port budgets were revised once, per port group, by `flow/rebudget.py`
   from the flat timing of run 017, with the old and new values and each
   instance's boundary slack before and after in *Partition Port Budgets*,
-  section 6. Every boundary group of every instance meets in flat timing on
-  the revised budgets (run 022).
-* The top meets setup and hold at sign-off (+3.0 ps and +10.0 ps), has no
+  section 6. Flat timing on the revised budgets meets at SS and FF (+7.3 ps
+  and +10.0 ps), with every boundary group of every instance met (run 024).
+* The top meets setup and hold at sign-off (+20.2 ps and +10.0 ps), has no
   slew or capacitance miss, routes with no marker, and passes DRC, LVS,
-  clocks and every other check except the two listed below (run 022). The
+  clocks and every other check except the two listed below (run 024). The
   ECO stage is in its chain (run 019, repeated from a clean checkout in
-  runs 020 and 022).
+  runs 020, 022 and 024).
 * The clock insertion from the top's `clk` pin to every register meets
-  595 ps (573.8 ps), and the skew across the hierarchy meets 100 ps at both
-  corners (89.0 ps at SS, 80.7 ps at FF), run 022. The partition trunk feeds
+  595 ps (576.9 ps), and the skew across the hierarchy meets 100 ps at both
+  corners (70.3 ps at SS, 70.4 ps at FF), run 024. The partition trunk feeds
   column 0 on its way to the spine's centre and the top's clock nets run on
-  M6 and M7 (run 021).
+  M6 and M7 (run 021). The partition pins lie within 10 ps of each other
+  (9.4 ps) and the top's registers within 500 to 590 ps.
 * The top's static drop meets the locked 1.5% on the stand-in, and both
-  rails meet the requirements' 2% with the partition's own drop (run 022).
+  rails meet the requirements' 2% with the partition's own drop (run 024).
 * `make signoff` and `make handoff` build every result and view from a clean
-  checkout (run 022); the views are listed in
+  checkout (run 024); the views are listed in
   [doc/handoff.rst](doc/handoff.rst) and what an integrator needs in
   [doc/integration.rst](doc/integration.rst).
 * Every partition data input states an 80 ps transition limit in its views,
@@ -106,15 +103,9 @@ Closed:
 
 Open:
 
-* Flat timing misses setup by 7.5 ps at SS from `in_valid` to
-  `u_input_buffer.write_pointer`, which carries three hold buffers (run 022,
-  section 3). Fixed in the flow at commit `8bc19d0` (run 023: +7.3 ps), not
-  yet repeated by a release run.
-* The partition `clk` pins lie 23.2 ps apart (313.6 to 336.8 ps) against
-  the plan's 300 ps within 10 ps, and the top's earliest register arrives at
-  484.7 ps against the plan's 500 ps (run 022). Run 023 puts the pins 9.2 ps
-  apart at 332.4 to 341.6 ps and the top registers at 506.6 to 554.4 ps. The
-  pins follow the top registers' arrival, so they stay later than 300 ps.
+* The partition `clk` pins arrive at 330.6 to 339.9 ps, later than the plan's
+  300 ps, because they follow the top registers' arrival less the
+  partition's mean insertion (run 024).
 * Sign-off's `ir` check reads 2.76% and 2.55%, because it draws each
   partition's current at one line through its centre; the stand-in above
   meets the limit, so this is a `tool:` item.
