@@ -1,6 +1,6 @@
-==============================================
+===============================================
 003: partition clock tree, routing and sign-off
-==============================================
+===============================================
 
 1 Run
 =====
