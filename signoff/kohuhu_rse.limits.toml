@@ -7,8 +7,9 @@ kit  = "asap7"
 cells = 30000
 
 [limits]
-# 2% per rail in total, shared with the partition's 0.5%
-ir_drop_pct = 1.5
+# 2% per rail in total, shared with the partition's 0.4% (split revised once
+# from both levels' final-grid drops)
+ir_drop_pct = 1.6
 
 [routing]
 top_layer        = "M7"

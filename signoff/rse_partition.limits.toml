@@ -7,8 +7,9 @@ kit  = "asap7"
 cells = 52000
 
 [limits]
-# 2% per rail in total, shared with the top's 1.5%
-ir_drop_pct = 0.5
+# 2% per rail in total, shared with the top's 1.6% (split revised once from
+# both levels' final-grid drops)
+ir_drop_pct = 0.4
 
 [routing]
 top_layer        = "M6"
