@@ -69,8 +69,10 @@ repeated wire on M4 and M6 with BUFx4 repeaters every 70 um costs about
    Repeated wire, per 100 um            96        48
    ===================================  ========  ========
 
-The clock plan puts the partition clock pins at 300 ps and the partition
-registers at a mean of about 530 ps, while the top's own registers are
+The first clock plan, from which these budgets were derived, put the
+partition clock pins at 300 ps and the partition registers at a mean of
+about 530 ps (the plan now puts the pins at 335 ps, *Kohuhu-RSE
+Specification*, section 3.2), while the top's own registers are
 clocked between 500 and 590 ps. A top register can therefore launch up to
 60 ps after, and capture up to 30 ps before, the partition's mean. At FF
 these offsets scale to 31 and 16 ps.

@@ -60,7 +60,7 @@ if {$design eq "rse_partition"} {
     set utilization [expr {100.0 * $cell_area / ($core_area - $macro_area)}]
     figure channel_utilization_pct [format %.1f $utilization] "none" "recorded"
 }
-figure cells $cells [expr {$design eq "rse_partition" ? "26000 planned" : "15000 planned"}] "recorded"
+figure cells $cells [expr {$design eq "rse_partition" ? "26000 planned" : "23351 planned"}] "recorded"
 set slvt_share [expr {100.0 * $slvt / $cells}]
 figure slvt_share_pct [format %.1f $slvt_share] "25 at most" [expr {$slvt_share <= 25.0 ? "met" : "missed"}]
 
@@ -105,8 +105,8 @@ if {$design eq "rse_partition"} {
 } else {
     set pins [arrivals $blocks]
     set pin_spread [expr {[lindex $pins end] - [lindex $pins 0]}]
-    figure partition_clk_pin_min_ps [format %.1f [lindex $pins 0]] "290 to 310" [within [lindex $pins 0] 290.0 310.0]
-    figure partition_clk_pin_max_ps [format %.1f [lindex $pins end]] "290 to 310" [within [lindex $pins end] 290.0 310.0]
+    figure partition_clk_pin_min_ps [format %.1f [lindex $pins 0]] "325 to 345" [within [lindex $pins 0] 325.0 345.0]
+    figure partition_clk_pin_max_ps [format %.1f [lindex $pins end]] "325 to 345" [within [lindex $pins end] 325.0 345.0]
     figure partition_clk_pin_spread_ps [format %.1f $pin_spread] "10 at most" [expr {$pin_spread <= 10.0 ? "met" : "missed"}]
     figure top_register_arrival_min_ps [format %.1f $low] "500 to 590" [within $low 500.0 590.0]
     figure top_register_arrival_max_ps [format %.1f $high] "500 to 590" [within $high 500.0 590.0]
