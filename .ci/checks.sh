@@ -72,6 +72,14 @@ record bench-self-test $?
 tests/bench/contest_guards.sh --work "$out/contest-guards" > "$out/contest-guards.log" 2>&1
 record contest-guards $?
 
+# Documents, run records and case files
+python3 tests/docs/build.py --work "$out/docs" > "$out/docs.log" 2>&1
+record docs $?
+python3 tests/docs/build.py --self-test --work "$out/docs" > "$out/docs-self-test.log" 2>&1
+record docs-self-test $?
+tests/casegen/run.sh --self-test --work "$out/case-files" > "$out/case-files.log" 2>&1
+record case-files $?
+
 wait $top_function
 record top-function $?
 wait $partition_function

@@ -21,14 +21,14 @@ The table below gives the figures at the end of each stage that was timed.
 
 .. table:: Partition figures by stage
 
-   ==================  ===========  ==========  ===========  ===========
-   Stage               Setup WNS    Setup TNS   Hold WNS     Utilization
-                       SS (ps)      SS (ps)     FF (ps)
-   ==================  ===========  ==========  ===========  ===========
-   Synthesis (no wire) -276         n/a         n/a          n/a
-   Global placement    0 (met)      0           -14.7        54%
-   Placed, repaired    +15.4        0           -14.2        54%
-   ==================  ===========  ==========  ===========  ===========
+   ===================  ===========  ==========  ===========  ===========
+   Stage                Setup WNS    Setup TNS   Hold WNS     Utilization
+                        SS (ps)      SS (ps)     FF (ps)
+   ===================  ===========  ==========  ===========  ===========
+   Synthesis (no wire)  -276         n/a         n/a          n/a
+   Global placement     0 (met)      0           -14.7        54%
+   Placed, repaired     +15.4        0           -14.2        54%
+   ===================  ===========  ==========  ===========  ===========
 
 The floorplan check (``make check-partition``) passes on the placed
 partition: 54.0% utilization, four macros in two back-to-back pairs with a

@@ -169,18 +169,18 @@ at x = 174.150 and 499.950 um for VSS, clear of the M7 straps.
 
 .. table:: Run 013 against run 012
 
-   ==========================================  ===============  ===============
-   Figure                                      Run 012          Run 013
-   ==========================================  ===============  ===============
-   Balance buffers, hold buffers (tree log)    837, 1,145       814, 1,155
-   Cells after the tree                        23,074           23,059
-   Setup / hold after the tree                 -8.5 / +4.6 ps   -7.6 / +7.7 ps
-   Global-route demand / overflow              700,994 / 47,736 696,812 / 48,017
-   Router markers, iterations 0 to 3           26,152           27,364
-   Static drop, sign-off (VDD / VSS)           2.64% / 2.56%    2.64% / 2.56%
-   Static drop, ``make ir-spread``             1.47% / 1.81%    1.51% / 1.79%
-   Hierarchy skew, flat timing (SS / FF)       146.9 / 110.1    180.0 / 116.8
-   ==========================================  ===============  ===============
+   ==========================================  ================  ================
+   Figure                                      Run 012           Run 013
+   ==========================================  ================  ================
+   Balance buffers, hold buffers (tree log)    837, 1,145        814, 1,155
+   Cells after the tree                        23,074            23,059
+   Setup / hold after the tree                 -8.5 / +4.6 ps    -7.6 / +7.7 ps
+   Global-route demand / overflow              700,994 / 47,736  696,812 / 48,017
+   Router markers, iterations 0 to 3           26,152            27,364
+   Static drop, sign-off (VDD / VSS)           2.64% / 2.56%     2.64% / 2.56%
+   Static drop, ``make ir-spread``             1.47% / 1.81%     1.51% / 1.79%
+   Hierarchy skew, flat timing (SS / FF)       146.9 / 110.1     180.0 / 116.8
+   ==========================================  ================  ================
 
 The router's lines::
 
