@@ -274,12 +274,24 @@ set setup_names {
 dict for {name pattern} $setup_names {
     set setup_count($name) 0
 }
+
+# Each warning lists its items below it, indented
+set section ""
+set input_names {}
 foreach line [split $setup_log \n] {
+    if {[regexp {^\s+(\S+)\s*$} $line -> item]} {
+        if {$section eq "inputs_without_delay"} {
+            lappend input_names $item
+        }
+        continue
+    }
+    set section ""
     if {![regexp {^Warning} $line]} continue
     set known 0
     dict for {name pattern} $setup_names {
         if {[regexp {^Warning: There (?:is|are) ([0-9]+) } $line -> count] && [regexp $pattern $line]} {
             incr setup_count($name) $count
+            set section $name
             set known 1
             break
         }
@@ -290,6 +302,14 @@ foreach line [split $setup_log \n] {
 }
 dict for {name pattern} $setup_names {
     figure design kohuhu_rse $name $setup_count($name) [expr {$name eq "unclocked_register_pins"}]
+}
+
+# Inputs without delay, by name
+foreach port $input_names {
+    puts $report "design kohuhu_rse input_without_delay $port"
+}
+if {[llength $input_names] != $setup_count(inputs_without_delay)} {
+    lappend failures "check_setup names [llength $input_names] of $setup_count(inputs_without_delay) inputs without delay"
 }
 foreach name {unclocked_register_pins multiple_clock_register_pins generated_clock_faults} {
     if {$setup_count($name)} {
