@@ -374,18 +374,18 @@ Port                Dir   Width  Function
 ``fp_valid``        in    1      Broadcast beat valid
 ``fp_first``        in    1      First beat of a chunk
 ``fp_last``         in    1      Last beat of a chunk
-``fp_mask``         in    2      11 for two positions and in idle cycles, 01 for position 0
-                                 only (last beat only)
+``fp_mask``         in    2      11 for two positions, 01 for position 0 only (last beat
+                                 only)
 ``fp_value0``       in    32     Fingerprint at the beat's first position
 ``fp_value1``       in    32     Fingerprint at the beat's second position
-``fp_chunk_id``     in    24     Chunk ID when ``fp_last`` is 1, otherwise 0
+``fp_chunk_id``     in    24     Chunk ID of a last beat
 ``cfg_valid``       in    1      Register command pulse
 ``cfg_write``       in    1      1 for a write, 0 for a read
 ``cfg_clear``       in    1      Table clear pulse
 ``cfg_addr``        in    8      Word address
 ``cfg_wdata``       in    32     Write data
 ``cfg_rdata``       out   8      Read data, one byte per cycle
-``cfg_busy``        out   1      Sweep in progress
+``cfg_busy``        out   1      Sweep or reset in progress
 ``match_valid``     out   1      Lookup result valid
 ``match_hit``       out   2      Hits of two ways
 ``match_id``        out   48     Base IDs of two ways, the higher way in bits 47:24
@@ -405,19 +405,124 @@ least three cycles apart and no back-pressure. The top does not send
 ``cfg_clear`` while a chunk end lies between the partition's input register and
 its table write, and issues no beat while any ``cfg_busy`` is 1.
 
-A ``cfg_`` write is a one-cycle pulse of ``cfg_valid`` and ``cfg_write``. The
-partition that owns the address writes its staging copy. A read is a one-cycle
-pulse of ``cfg_valid`` with ``cfg_write`` = 0. If the pulse is sampled at edge n,
-the owner drives byte k of the 32-bit staging value (least significant byte
-first) on ``cfg_rdata`` after edge n+1+k, for k = 0 to 3. At all other times, and
-on each partition that does not own the address, ``cfg_rdata`` is 0, and the top
-ORs the six buses. A ``cfg_clear`` pulse starts a 256-cycle sweep. ``cfg_busy`` is
-1 from the cycle after the pulse is sampled through the last sweep write, and
-also while ``rst_n`` is low and through the sweep that starts at each reset
-release. If the pulse is sampled at edge n, ``cfg_busy`` rises after edge n+1,
-and the sweep's writes are issued at edges n+2 to n+257, so ``cfg_busy`` falls
-after edge n+258. If ``rst_n`` is first sampled high at edge R, ``cfg_busy``
-falls after edge R+256.
+7.1 Input fields
+----------------
+
+Each input field is read only at the edges listed below. At every other edge the
+partition ignores it, and any value may be driven. The top drives ``fp_mask`` = 11
+and ``fp_chunk_id`` = 0 when they are not read, but the partition does not depend
+on this. ``fp_valid``, ``cfg_valid`` and ``cfg_clear`` must be 0 at every edge
+that is to carry no beat or command.
+
+=================  ================================================================
+Field              Read at an edge that samples
+=================  ================================================================
+``fp_valid``       Every edge
+``fp_first``       ``fp_valid`` = 1, also while ``rst_n`` is low (section 7.2)
+``fp_last``        ``fp_valid`` = 1 and ``rst_n`` = 1
+``fp_mask``        ``fp_valid`` = 1 and ``rst_n`` = 1. Only bit 1 is read, and it must
+                   be 1 on every beat other than a last beat with one position.
+``fp_value0``      ``fp_valid`` = 1 and ``rst_n`` = 1
+``fp_value1``      ``fp_valid`` = 1, ``fp_mask[1]`` = 1 and ``rst_n`` = 1
+``fp_chunk_id``    ``fp_valid`` = 1, ``fp_last`` = 1 and ``rst_n`` = 1
+``cfg_valid``      ``rst_n`` = 1
+``cfg_clear``      ``rst_n`` = 1. It is a command of its own and is not qualified by
+                   ``cfg_valid``.
+``cfg_write``      ``cfg_valid`` = 1 and ``rst_n`` = 1
+``cfg_addr``       ``cfg_valid`` = 1 and ``rst_n`` = 1
+``cfg_wdata``      ``cfg_valid`` = 1, ``cfg_write`` = 1 and ``rst_n`` = 1, on the partition
+                   that owns ``cfg_addr``
+=================  ================================================================
+
+7.2 Coefficients
+----------------
+
+A ``cfg_`` write is a one-cycle pulse of ``cfg_valid`` and ``cfg_write``. If the
+pulse is sampled at edge n, the partition that owns the address writes its
+staging copy at edge n+1. The active copy is loaded at every edge that samples
+``fp_valid`` and ``fp_first`` at 1, from the staging copy as it stood before that
+edge, and every beat of the chunk is hashed with the loaded set. For a first beat
+sampled at edge m, the chunk uses the old or the new value as listed below.
+
+==========  ================================================================
+m - n       Value used by the chunk
+==========  ================================================================
+-1 or less  Old. The write lands during or after the chunk and does not
+            change it.
+0           Old
+1           Old. The staging copy changes on the edge that loads the active
+            copy.
+2 or more   New
+==========  ================================================================
+
+The load of the active copy has no reset term. A first beat sampled while
+``rst_n`` is low loads it as well, and the beat itself is dropped. At the first
+edge that samples ``rst_n`` low the load takes the staging value from before the
+reset, and at every later edge of the reset the reset value. Because every chunk
+begins with a first beat, which loads the active copy again, only beats that
+follow the reset without a first beat can show this load. The top never sends a
+first beat while a partition's ``rst_n`` is low (section 8.1). The active copy
+itself has no reset value and is undefined after power-up until the first beat
+with ``fp_first`` = 1.
+
+7.3 Read-back
+-------------
+
+A read is a one-cycle pulse of ``cfg_valid`` with ``cfg_write`` = 0. If the pulse
+is sampled at edge n, the owner drives byte k of the 32-bit staging value (least
+significant byte first) on ``cfg_rdata`` after edge n+1+k, for k = 0 to 3. The
+value includes every write sampled before edge n. At all other times, and on
+each partition that does not own the address, ``cfg_rdata`` is 0, and the top ORs
+the six buses.
+
+A second command sampled at edge n+j, with j from 1 to 3, meets bytes of the
+first read that are still to be driven. Its effect on the first read's owner is
+listed below. From j = 4 on, the bytes of two reads follow each other without
+loss.
+
+=======================================  =============================================
+Second command at edge n+j               ``cfg_rdata`` of the first read's owner
+=======================================  =============================================
+Read of the same partition               Bytes 0 to j-1 of the first value after edges
+                                         n+1 to n+j, then the four bytes of the second
+                                         value after edges n+j+1 to n+j+4. The other
+                                         bytes of the first value are lost.
+Read of a reserved offset of the same    As above, with 0 as the second value
+partition
+Read of another partition                The four bytes of the first value, unchanged.
+                                         The other partition drives its bytes after
+                                         edges n+j+1 to n+j+4, so the ORed bus would
+                                         carry both.
+Write                                    The four bytes of the first value, unchanged,
+                                         also when the write is to the word being read
+=======================================  =============================================
+
+The top never sends a second command while the bytes of a read are driven. Its
+register port starts one access at a time, because ``access_start`` in
+``rse_register_port`` waits until ``access_busy`` is clear, and ``access_busy``
+clears only with ``access_done``, which ``rse_control`` raises for a partition
+read once the fourth byte has been collected. A read sampled by the partitions at
+edge n is therefore followed by no ``cfg_valid`` before edge n+9.
+
+7.4 Sweep and reset
+-------------------
+
+A ``cfg_clear`` pulse starts a 256-cycle sweep that writes every set invalid. If
+the pulse is sampled at edge n, ``cfg_busy`` rises after edge n+1, and the sweep's
+writes are issued at edges n+2 to n+257, so ``cfg_busy`` falls after edge n+258.
+A pulse sampled during a sweep starts the sweep again.
+
+``rst_n`` is a synchronous reset. Every edge that samples it low sets ``cfg_busy``
+and restarts the sweep, and no command or beat sampled at such an edge takes
+effect, apart from the load of the active copy (section 7.2). After each such
+edge ``cfg_rdata`` and the ``match_`` outputs are 0. Until the first edge that
+samples ``rst_n`` low, ``cfg_busy`` keeps its value, so it is still 0 in the cycle
+in which ``rst_n`` falls if no sweep was running, and it is undefined after
+power-up. If ``rst_n`` is first sampled high at edge R, ``cfg_busy`` falls after
+edge R+256. The timing of a core reset at the top is given in section 8.1.
+
+7.5 Match return
+----------------
 
 For a chunk end sampled at the partition input at edge 4, ``match_valid`` is 1
 after edges 12 and 13. After edge 12, ``match_hit`` = {hit1, hit0} and
@@ -442,10 +547,14 @@ Reset                      Effect
 ``rst_n`` alone            All core state is cleared, including the skid buffer, the
                            pipelines, the result queue, the credits, the command state and
                            every partition. Chunks in flight and queued results are lost, and
-                           the next beat accepted starts a chunk. Staging and active
-                           coefficients return to their reset values. ``in_ready``
-                           and ``out_valid`` fall at once, and the partitions enter reset two
-                           ``clk`` cycles later. The read data registers of the register
+                           the next beat accepted starts a chunk. The staging coefficients
+                           return to their reset values, which the first chunk after the
+                           reset loads into the active copy. ``in_ready`` and ``out_valid``
+                           fall at once, and the partitions enter reset two ``clk`` cycles
+                           later. Counting the first ``clk`` edge after the assertion as
+                           edge 1, the partitions first sample their reset low at edge 3,
+                           and their ``cfg_busy`` rises after that edge. The read data
+                           registers of the register
                            port are not reset, and its ``reg_clk`` side keeps its state,
                            ``reg_ack`` included.
                            Counting the first ``clk`` edge after the release as edge 1,
@@ -507,6 +616,18 @@ reset too. A request raised in the first cycle after a reset ends is
 captured once its domain has left reset and is then completed normally. A beat
 offered in the first cycle after ``rst_n`` ends waits until ``in_ready`` rises
 after the sweep.
+
+No beat reaches a partition while its reset is asserted. The fingerprint register
+that drives ``fp_valid`` takes its reset from the centre copy, one register behind
+the synchronizer, while the partitions' reset passes two registers. The
+fingerprint register therefore enters reset one edge before the partitions.
+After the release the issue register and the fingerprint register leave reset
+at the same edge, one edge before the partitions, and the first value that the
+fingerprint register takes is the issue register's reset value. ``fp_valid`` is
+thus 0 at every edge at which a partition samples its reset low. In addition,
+``in_ready`` stays 0 and the issue stage stays stopped after a core reset until
+every sweep has ended (section 2). This holds from the first core reset on, and
+before it the state of the top is undefined.
 
 8.2 Minimum lengths
 -------------------

@@ -631,6 +631,68 @@ The wire groups above then take 6.8%, 34.1%, 34.7% and 11.9% of the usable
 tracks at cuts A to D, against a limit of 667 tracks.
 
 
+4.4 Budget for a 12 um spine
+----------------------------
+
+A 12 um spine needs both less traffic along it and less local wiring at any
+one place (section 4.3). Its budget is set before the RTL that would meet it.
+No cut may carry more than 40% of the 657 usable tracks (263) in through
+traffic, which leaves 60% to the cells of the spine, their pin access and
+detours. Traffic that ends at a junction of the spine with a channel counts at
+neither side of it.
+
+Three changes are needed for that, and each is kept only because the table
+below needs it:
+
+* The fingerprint is computed in each column from the beat, so that the 45
+  wires of the beat run along the spine in place of the 93 ``fp_*`` bits.
+  Copies of the fingerprint were tried in run 010 without a traffic budget
+  and with the compares still in one place, and did not lower the overflow.
+  Here they serve the cut table, together with the two changes below.
+* The ``cfg_`` command is sent along the spine on 12 wires over several
+  cycles and widened beside each column before the partitions' ports. The
+  register port runs at 200 MHz with a four-phase handshake, so a few core
+  cycles more per access cost no throughput.
+* The voter's compares between columns are split by column pair. The pair
+  of columns 0 and 1 is made where the spine meets the channel between them
+  (junction B), the pair of columns 1 and 2 and the final stage where it meets
+  the channel between columns 1 and 2 (junction C), and the pair of the outer
+  columns in the middle of the spine. Each group is a module instance that
+  keeps its hierarchy through synthesis and is fenced at its place, reaching
+  into the channel at a junction.
+
+Scan stitched by column is not needed and is not made. The through traffic of
+each cut before and after the three changes is listed below, in wires, with
+the scan chains and ``clk`` trunks counted as upper bounds as in section 4.3.
+
+=========================================  ======  ======  ======  ======
+Group                                      A       B       C       D
+=========================================  ======  ======  ======  ======
+Released RTL (section 4.3)                 76      379     386     132
+Fingerprint in each column                         -93     -48
+``cfg_`` command on 12 wires                       -31     -31     -31
+Compares and final stage at the junctions          -8      -114
+Planned                                    76      247     193     101
+Share of 657 usable tracks                 11.6%   37.6%   29.4%   15.4%
+=========================================  ======  ======  ======  ======
+
+At cut B the outer column's entry bytes and hits still run to the middle
+pair (72 wires), its two partition winners to the final stage (54) and the
+middle pair's counts back (16). At cut C only the outer column's bytes and
+hits, the counts back and the chunk ID byte remain (96), and the voter
+result starts east of it.
+
+The local wiring is budgeted per 20 um bin of the spine from the 20 um
+spine of run 024, which routes. Its busiest bins hold 229 um2 of cells
+(57% of the bin), 3,124 um of M2, 6,150 um of M4 and 4,281 um of M6, which
+is 35%, 80% and 76% of the bin's usable tracks. At the same shares a bin of
+the 12 um spine may hold 137 um2 of cells, 1,850 um of M2, 3,650 um of M4 and
+2,500 um of M6. The spine's bins between x = 160 and 400 um therefore have
+to shed about 40% of their cells and wiring into the channels, which the
+fences at the junctions give room for (two channel arms of 12 x 80 um at
+each junction).
+
+
 5 Power
 =======
 
@@ -784,11 +846,15 @@ against a model of its table, coefficients and sweep under the rules of
 top's ports hide: the hit of way 1 stuck at 1 in the table's ID mask (number
 23), which puts a missed way's ID into ``match_id``, and the reset of
 position 0 stuck inactive (number 110), which lets a command sent during
-reset take effect. The mutants that still survive are listed below, with
-the draw's numbers. Each was also run beside the unmutated design through
-all twelve testbench runs of the top, with every output of the top compared
-at every clock edge once it carries data, and none changed a port of the
-top. That comparison is a simulation, not a proof.
+reset take effect. A second extra bench (``tb/rse_partition_rules_tb.sv``)
+checks the edge-exact rules of section 7 of that document against a model of
+the same kind, among them the coefficient load against a write, overlapping
+reads, the input fields that the partition ignores, ``cfg_busy`` at a reset and
+the load of the active coefficients during a reset. The mutants that still
+survive are listed below, with the draw's numbers. Each was also run beside
+the unmutated design through all twelve testbench runs of the top, with every
+output of the top compared at every clock edge once it carries data, and none
+changed a port of the top. That comparison is a simulation, not a proof.
 
 .. table:: Surviving mutants
 

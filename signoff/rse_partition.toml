@@ -108,3 +108,17 @@ plusargs = [
   "+test=traffic +index=2 +seed=3",
   "+test=traffic +index=4 +seed=6 +verilator+rand+reset+2 +verilator+seed+6",
 ]
+
+# Partition port rules at their edges
+[[extra_bench]]
+top      = "rse_partition_rules_tb"
+files    = ["tb/rse_partition_rules_tb.sv"]
+plusargs = [
+  "+test=write_first +index=0 +seed=1",
+  "+test=write_first +index=5 +seed=2 +verilator+rand+reset+2 +verilator+seed+2",
+  "+test=read_overlap +index=3 +seed=3",
+  "+test=idle_fields +index=1 +seed=4 +verilator+rand+reset+2 +verilator+seed+4",
+  "+test=idle_fields +index=5 +seed=9",
+  "+test=reset_busy +index=4 +seed=5",
+  "+test=reset_first +index=2 +seed=6 +verilator+rand+reset+2 +verilator+seed+6",
+]
