@@ -69,6 +69,8 @@ tests/ir/selftest.sh > "$out/ir-self-test.log" 2>&1
 record ir-self-test $?
 tests/bench/selftest.sh --work "$out/bench-self-test" > "$out/bench-self-test.log" 2>&1
 record bench-self-test $?
+tests/bench/rules.sh --work "$out/bench-rules" > "$out/bench-rules.log" 2>&1
+record bench-rules $?
 tests/bench/contest_guards.sh --work "$out/contest-guards" > "$out/contest-guards.log" 2>&1
 record contest-guards $?
 
