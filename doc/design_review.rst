@@ -179,6 +179,36 @@ register transfer run also takes ``+reset=KIND``.
 |     | which means the same base ID. Its mutant     |          | run.                                         | case files*, section 5).           |
 |     | would survive every bench.                   |          |                                              |                                    |
 +-----+----------------------------------------------+----------+----------------------------------------------+------------------------------------+
+| 22  | A ``cfg_`` write and a first beat close      | minor    | Stated edge-exact in *Kohuhu-RSE Interface*, | ``tb/rse_partition_rules_tb.sv``,  |
+|     | together: the interface gave no edge at      |          | section 7.2: with the write sampled at edge  | ``+test=write_first`` (m - n from  |
+|     | which the new coefficient takes effect, and  |          | n and the first beat at m, m - n of 1 or     | -3 to 4).                          |
+|     | a first beat on the edge after the write     |          | less uses the old value and 2 or more the    |                                    |
+|     | still loads the old value.                   |          | new.                                         |                                    |
++-----+----------------------------------------------+----------+----------------------------------------------+------------------------------------+
+| 23  | A second read pulse while the first read's   | minor    | The outcome for the same partition, a        | ``+test=read_overlap`` of the      |
+|     | four bytes are still driven: the interface   |          | reserved offset, another partition and a     | rules bench;                       |
+|     | did not say what ``cfg_rdata`` shows.        |          | write is stated (*Kohuhu-RSE Interface*,     | ``tests/bench/rules.sh`` asserts   |
+|     |                                              |          | section 7.3), with the top's rule that it    | the top's rule in all twelve runs  |
+|     |                                              |          | never sends one: ``access_start`` waits for  | of the top's bench.                |
+|     |                                              |          | ``access_busy``.                             |                                    |
++-----+----------------------------------------------+----------+----------------------------------------------+------------------------------------+
+| 24  | Data fields without a valid: the interface   | minor    | A table of the edges at which each field is  | ``+test=idle_fields`` (each field  |
+|     | did not say which partition inputs may       |          | read (*Kohuhu-RSE Interface*, section 7.1).  | toggled alone and all together,    |
+|     | change while no beat or command is valid.    |          | ``fp_valid``, ``cfg_valid`` and              | every output compared every        |
+|     |                                              |          | ``cfg_clear`` must be 0 when idle, and       | cycle).                            |
+|     |                                              |          | ``cfg_clear`` is a command of its own.       |                                    |
++-----+----------------------------------------------+----------+----------------------------------------------+------------------------------------+
+| 25  | The interface said ``cfg_busy`` is 1 while   | minor    | Section 7.4 and section 8.1 state the RTL's  | ``+test=reset_busy`` (1, 2 and 16  |
+|     | ``rst_n`` is low, but the synchronous reset  |          | behaviour edge by edge, also counted from a  | low edges, idle, during a sweep,   |
+|     | raises it only from the first edge that      |          | core reset at the top.                       | with a clear at the reset edge).   |
+|     | samples ``rst_n`` low.                       |          |                                              |                                    |
++-----+----------------------------------------------+----------+----------------------------------------------+------------------------------------+
+| 26  | The active coefficients load on a first beat | minor    | Stated in section 7.2, with the reason the   | ``+test=reset_first``;             |
+|     | even while the partition is in reset, which  |          | top never sends one (section 8.1: the        | ``tests/bench/rules.sh`` asserts   |
+|     | the interface did not state.                 |          | fingerprint register enters reset an edge    | the top's rule, and its reset-     |
+|     |                                              |          | ahead of the partitions and leaves it with   | stream bench fails on a reset      |
+|     |                                              |          | them).                                       | pipeline without its stages.       |
++-----+----------------------------------------------+----------+----------------------------------------------+------------------------------------+
 
 Findings 12 to 14 come from a second reading of the plan, after the first
 pass through the flow. Findings 12 and 14 were already handled by the
@@ -193,6 +223,14 @@ any cycle) and 20 million cycles of random co-simulation, both without a
 mismatch, and with a timing estimate of stage 19 at SS (+295.5 ps against
 +482.0 ps). No functional fault was found, and the change was reverted for
 its routing figures alone.
+
+Findings 22 to 26 come from the partition's port testbenches, which found
+five places where *Kohuhu-RSE Interface*, section 7, was silent or differed
+from the RTL. The RTL's behaviour was acceptable in each case, so the
+interface now states it, and each rule has a run of the partition's rules
+bench. The top's own rules for findings 23 and 26 are asserted at the
+partitions' ports in the top bench's runs by ``tests/bench/rules.sh``,
+since sign-off's bench does not allow a bound checker.
 
 The review found the following sound in the same cases: the two-byte Rabin
 update in one cycle, the read at edge 11 and write at edge 13 without a bypass,
@@ -238,8 +276,9 @@ project's stand-in, ``make ir-spread``, which runs the same check with the
 partitions' current spread along their straps, reads 1.558% on VDD and
 1.533% on VSS in run 016, and the partition's own drop is 0.351% and 0.298%.
 Both rails are within the 2% in total, and the split is revised to 0.4% and
-1.6% (*Kohuhu-RSE Specification*, section 5.2). The locked sign-off limit of
-the top stays at 1.5%, so the item stays open. Finding 8 is measured and
+1.6% (*Kohuhu-RSE Specification*, section 5.2), which the sign-off limits of
+both levels now hold. The stand-in reads 1.117% and 1.190% in run 024, and
+sign-off's own check stays open as a ``tool:`` item. Finding 8 is measured and
 not met: the flat timing script on run 016 reads 103.4 ps of skew across the
 hierarchy at SS and 70.7 ps at FF, with the latest register at 622.6 ps
 (348.7 and 253.5 ps in run 008). Finding 12 is checked by sign-off's port timing. A

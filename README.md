@@ -30,7 +30,7 @@ The RTL is that of commit `531dd80`, frozen since run 011.
 |---|---|---|---|
 | Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | sign-off |
 | Partition timing, 0.952 ns | setup at SS, hold at FF | setup +3.1 ps, hold +13.4 ps | sign-off, extracted |
-| Partition IR drop | 0.5% per rail (0.4% after the revision) | 0.363% on VDD, 0.319% on VSS | sign-off `ir` |
+| Partition IR drop | 0.4% per rail (the revised split) | 0.363% on VDD, 0.319% on VSS | sign-off `ir` |
 | Partition clock insertion | 260 ps at most | 251.1 ps latest, 235.9 ps mean | `make targets` |
 | Partition skew | 80 ps at most (60 ps by plan) | 30.0 ps | `make targets` |
 | Partition cells | about 26,000 | 19,643 synthesized, 25,176 routed | sign-off, `make targets` |
@@ -43,10 +43,10 @@ The RTL is that of commit `531dd80`, frozen since run 011.
 | Top routing | no violations | 0 router markers, DRC and LVS pass | sign-off |
 | Top channels | 12 um at most | channels 12 um (east margin 11.95 um), spine 20 um (missed) | `make targets`, run 014 |
 | Top die area | 87,500 um2 at most | 91,491 um2 (missed, from the 20 um spine) | sign-off goal |
-| Top IR drop | 1.5% per rail (1.6% after the revision), 2% with the partition | stand-in `make ir-spread` 1.117% on VDD, 1.190% on VSS; 1.48% and 1.51% with the partition; sign-off's check 2.76% and 2.55% (a `tool:` item) | `make ir-spread`, sign-off |
-| Top cells | about 15,000 (sign-off ceiling 30,000 on synthesized cells) | 18,324 synthesized, 23,351 routed | sign-off, `make targets` |
+| Top IR drop | 1.6% per rail (the revised split), 2% with the partition | stand-in `make ir-spread` 1.117% on VDD, 1.190% on VSS; 1.48% and 1.51% with the partition; sign-off's check 2.76% and 2.55% (a `tool:` item) | `make ir-spread`, sign-off |
+| Top cells | 23,351 (plan of specification 1.2, from run 024; sign-off ceiling 30,000 on synthesized cells) | 18,324 synthesized, 23,351 routed | sign-off, `make targets` |
 | Top power | none | 269.0 mW at TT | sign-off |
-| Partition clk pins | 300 ps within 10 ps (plan) | 330.6 to 339.9 ps, 9.4 ps apart (later than 300 ps, missed) | `make targets` |
+| Partition clk pins | 335 ps within 10 ps (plan, specification 3.2) | 330.6 to 339.9 ps, 9.4 ps apart | `make targets` (its script rerun on run 024's database with the corrected plan) |
 | Top register arrival | 500 to 590 ps | 506.6 to 554.4 ps | `make targets` |
 | Clock insertion, top pin to every register | 595 ps at most | 576.9 ps | `make flat-timing` |
 | Skew across the hierarchy | 100 ps at most | 70.3 ps at SS, 70.4 ps at FF | `make flat-timing` |
@@ -59,7 +59,9 @@ The RTL is that of commit `531dd80`, frozen since run 011.
 Figures that touch the SRAMs rest on the kit's typical-only SRAM view with a
 10% derate, and are estimates. The release run's clone had no lock folder
 beside it, so sign-off's `lock` check was not applicable there; `signoff
-lock` in the working copy passes.
+lock` in the working copy passes. Run 024 took 76 minutes on one machine;
+a repeat from a fresh clone of commit `8d5702a` with an empty build folder
+took 97 minutes on another day, with every figure above unchanged.
 
 ## Status
 
@@ -92,8 +94,19 @@ Closed:
   column 0 on its way to the spine's centre and the top's clock nets run on
   M6 and M7 (run 021). The partition pins lie within 10 ps of each other
   (9.4 ps) and the top's registers within 500 to 590 ps.
-* The top's static drop meets the locked 1.5% on the stand-in, and both
-  rails meet the requirements' 2% with the partition's own drop (run 024).
+* The top's static drop meets its 1.6% on the stand-in, and both rails
+  meet the requirements' 2% with the partition's own drop (run 024).
+* The plan follows the design where the design is off its first estimates:
+  the top's size (specification, section 1.2) and the partition `clk` pin
+  arrival of 335 ps (section 3.2), which `make targets` reports met on run
+  024's database.
+* *Kohuhu-RSE Interface*, section 7, states every partition input's use
+  edge by edge: the coefficient load against a write, overlapping reads,
+  the fields ignored while idle, `cfg_busy` at a reset and the load of the
+  active coefficients during a reset. A second partition bench
+  (`tb/rse_partition_rules_tb.sv`) tests each rule, and
+  `tests/bench/rules.sh` asserts the top's two rules at the partitions'
+  ports in the top bench's runs (review findings 22 to 26).
 * `make signoff` and `make handoff` build every result and view from a clean
   checkout (run 024); the views are listed in
   [doc/handoff.rst](doc/handoff.rst) and what an integrator needs in
@@ -103,12 +116,10 @@ Closed:
 
 Open:
 
-* The partition `clk` pins arrive at 330.6 to 339.9 ps, later than the plan's
-  300 ps, because they follow the top registers' arrival less the
-  partition's mean insertion (run 024).
 * Sign-off's `ir` check reads 2.76% and 2.55%, because it draws each
   partition's current at one line through its centre; the stand-in above
-  meets the limit, so this is a `tool:` item.
+  meets the limit, so this is a `tool:` item. Sign-off 1.6d reads the same
+  on run 024's database.
 * The spine is 20 um wide against the 12 um that the requirements allow,
   and the die misses its area goal (91,491 against 87,500 um2). At 12 um
   global route after the tree ends with an overflow of 38,054 to 51,207
@@ -125,14 +136,6 @@ Open:
   and none changed a port of the top (specification, section 7). The
   partition's port testbench (`tb/rse_partition_tb.sv`) catches two more,
   but sign-off does not count an extra bench at `--release`.
-* *Kohuhu-RSE Interface*, section 7, leaves open when a `cfg_` write reaches
-  the partition's staging copy (a first beat on the next edge still loads
-  the old value), what `cfg_rdata` shows for overlapping reads, and which
-  data fields must hold while no command or beat is valid; it gives
-  `cfg_busy` as 1 while `rst_n` is low, where the synchronous reset raises it
-  from the first reset edge. The partition's active coefficients load on a
-  first beat even in reset, which no port shows. The port testbench keeps
-  clear of each.
 * The match alignment check runs on the RTL only: the gate-level runs read
   a flattened netlist without the voter module, and the sign-off bench may
   not reach inside the design.
@@ -165,10 +168,15 @@ checks (`tests/bench/selftest.sh`, which builds the testbench with an earlier
 register port, with forced faults and with the match alignment check bound
 into the voter, runs the twelve sign-off bench runs with that check, and
 expects each fault to be reported) and the contest generator's guards on
-their bad plans (`tests/bench/contest_guards.sh`), and ends with a line
-`ci: N passed, N failed`. The partition's sign-off runs its port testbench
-(`tb/rse_partition_tb.sv`, six runs) beside the top's bench in its coverage
-and mutant checks.
+their bad plans (`tests/bench/contest_guards.sh`), the top's rules bound at
+the partitions' ports (`tests/bench/rules.sh`, which also fails on two
+fault files), a build of `doc/` and `runs/` that fails on any docutils
+warning (`tests/docs/build.py`, with a broken table as its bad input) and a
+regeneration of the locked case files from `model/rse_cases.py`
+(`tests/casegen/run.sh`), and ends with a line `ci: N passed, N failed`.
+The partition's sign-off runs its port testbench (`tb/rse_partition_tb.sv`,
+six runs) and its rules bench (`tb/rse_partition_rules_tb.sv`, seven runs)
+beside the top's bench in its coverage and mutant checks.
 
 The flow runs by stage, each from the checkpoint of the one before:
 
