@@ -20,12 +20,7 @@
     "rtl/rse_input_buffer.sv",
     "rtl/rse_issue.sv",
     "rtl/rse_fingerprint.sv",
-    "rtl/rse_config_sender.sv",
-    "rtl/rse_config_column.sv",
     "rtl/rse_control.sv",
-    "rtl/rse_voter_column.sv",
-    "rtl/rse_voter_pair.sv",
-    "rtl/rse_voter_final.sv",
     "rtl/rse_voter.sv",
     "rtl/rse_result_queue.sv",
     "rtl/kohuhu_rse.sv"

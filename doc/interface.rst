@@ -274,9 +274,8 @@ Every request is acknowledged, including writes to read-only or reserved
 addresses, which are ignored. The number of cycles to the acknowledge is not
 fixed, because the request crosses into the ``clk`` domain and back. Once the
 ``clk`` side has taken a request, a write or a read of 0x00 to 0x0F completes one
-``clk`` cycle later, and a read of 0x10 or above takes 13 cycles, because its
-command crosses the spine to the partitions in five beats of nine bits and it
-then collects four bytes from them. Every access sends exactly one command
+``clk`` cycle later, and a read of 0x10 or above takes 8 cycles, because it
+collects four bytes from the partitions. Every access sends exactly one command
 on the partitions' ``cfg_`` bus, and only the owner of the address acts on it.
 An access starts only after the partitions have left reset. ``reg_rdata`` is not
 reset. It loads only when the acknowledge of a read rises and holds its value

@@ -96,11 +96,6 @@ foreach pass {estimate correction correction} {
         # the crowded spine and each one drove 30 fF of wire (95 ps a stage)
         lassign [$driver getLocation] x y
         set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-        # The tree builder can leave a buffer just outside the core before
-        # legalization, which insert_buffer refuses (RSZ-0086)
-        set core [[ord::get_db_block] getCoreArea]
-        set x [expr {min(max($x, [$core xMin]), [$core xMax] - 1000)}]
-        set y [expr {min(max($y, [$core yMin]), [$core yMax] - 1000)}]
         set location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
         for {set step 0} {$step < $count} {incr step} {
             set pin [$driver findITerm $input]

@@ -29,18 +29,6 @@ if {$design eq "kohuhu_rse"} {
     set south [[$block findInst u_partition_0] getBBox]
     set north [[$block findInst u_partition_3] getBBox]
     set spine_y [expr {([$south yMax] + [$north yMin]) / 2.0 / $dbu}]
-    # Junctions of the spine with the channels between the columns
-    set west_box   [[$block findInst u_partition_0] getBBox]
-    set centre_box [[$block findInst u_partition_1] getBBox]
-    set east_box   [[$block findInst u_partition_2] getBBox]
-    set junction_b [list [expr {[$west_box xMax] / double($dbu)}] [expr {[$centre_box xMin] / double($dbu)}]]
-    set junction_c [list [expr {[$centre_box xMax] / double($dbu)}] [expr {[$east_box xMin] / double($dbu)}]]
-    set group_x [dict create \
-        pair_01 [expr {([lindex $junction_b 0] + [lindex $junction_b 1]) / 2}] \
-        pair_12 [expr {([lindex $junction_c 0] + [lindex $junction_c 1]) / 2}] \
-        final   [expr {([lindex $junction_c 0] + [lindex $junction_c 1]) / 2}] \
-        pair_02 [expr {$width / 2}]]
-    array set group_insts {}
     set unit_x [list \
         u_input_buffer 20.0 u_issue 30.0 u_fingerprint [expr {$width / 2}] \
         u_reset_pipeline [expr {0.4 * $width}] u_voter [expr {$width / 2}] \
@@ -54,22 +42,12 @@ if {$design eq "kohuhu_rse"} {
         if {[string match TAPCELL* $master_name]} continue
         lappend movable $inst
         set name [$inst getName]
-        if {[regexp {^u_voter\.gen_column\\?\[(\d)\\?\]} $name -> column]
-            || [regexp {^u_voter\.u_column_(\d)/} $name -> column]
-            || [regexp {^gen_fingerprint\\?\[(\d)\\?\]\.u_fingerprint/} $name -> column]
-            || [regexp {^u_config_column_(\d)/} $name -> column]} {
+        if {[regexp {^u_voter\.gen_column\\?\[(\d)\\?\]} $name -> column]} {
             set start($inst) [lindex $column_x $column]
             set unit_start($inst) 1
-        } elseif {[regexp {^u_voter\.u_(pair_\d\d|final)/} $name -> group]} {
-            set start($inst) [dict get $group_x $group]
-            set unit_start($inst) 1
-            lappend group_insts($group) $inst
         } elseif {[regexp {^(u_[a-z_]+)\.} $name -> unit] && [dict exists $unit_x $unit]} {
             set start($inst) [dict get $unit_x $unit]
             set unit_start($inst) 1
-            if {$unit in {u_input_buffer u_issue}} {
-                lappend group_insts(input) $inst
-            }
         }
     }
     for {set pass 0} {$pass < 3} {incr pass} {
@@ -111,50 +89,6 @@ if {$design eq "kohuhu_rse"} {
         $inst setPlacementStatus PLACED
     }
     puts "place_global: [llength $movable] cells started at their units"
-
-    # The voter's compare groups are fenced in the channel where their
-    # inputs meet: the pairs of neighbouring columns in the channel between
-    # them, and the final stage with the pair of columns 1 and 2. The placer
-    # takes a fence's bounding box from every other cell, so a fence holds
-    # the channel alone and leaves the spine to the rest. The pair of the
-    # outer columns starts in the spine's middle without a fence.
-    set core [$block getCoreArea]
-    set spine_low  [$south yMax]
-    set spine_high [$north yMin]
-    proc fence {name boxes insts} {
-        set block [ord::get_db_block]
-        set region [odb::dbRegion_create $block $name]
-        $region setRegionType EXCLUSIVE
-        foreach box $boxes {
-            odb::dbBox_create $region {*}$box
-        }
-        set group [odb::dbGroup_create $region $name]
-        foreach inst $insts {
-            $group addInst $inst
-        }
-        puts "place_global: [llength $insts] cells fenced in $name"
-    }
-    foreach {name junction groups} [list junction_b $junction_b {pair_01} junction_c $junction_c {pair_12 final}] {
-        set x_low  [expr {round([lindex $junction 0] * $dbu)}]
-        set x_high [expr {round([lindex $junction 1] * $dbu)}]
-        set insts {}
-        foreach group $groups {
-            if {[info exists group_insts($group)]} {
-                lappend insts {*}$group_insts($group)
-            }
-        }
-        if {![llength $insts]} {
-            error "place_global: no cells of $groups"
-        }
-        fence $name [list [list $x_low [$core yMin] $x_high [$core yMax]]] $insts
-    }
-    # The issue register feeds the fingerprint of every column, and the
-    # placer drew it and the skid buffer's control toward the east column,
-    # 470 ps late on in_valid. The input stage is fenced at the west end,
-    # beside the chunk port.
-    fence west_end [list \
-        [list [$core xMin] $spine_low [expr {round(30.0 * $dbu)}] $spine_high] \
-        [list [$core xMin] [$core yMin] [$west_box xMin] [$core yMax]]] $group_insts(input)
 }
 
 # The top's cells live in narrow channels between blocks that obstruct M1 to

@@ -129,16 +129,6 @@ unset_dont_touch $clock_nets
 # Cells added by repair join the supply nets
 global_connect
 
-# The voter's fences serve placement only. The clock tree's delay buffers
-# join no group, and legalizing them beside fenced gates stopped the tree
-# stage (RSZ-0086), so the fences end here and their cells stay in place.
-foreach region [[ord::get_db_block] getRegions] {
-    foreach group [$region getGroups] {
-        odb::dbGroup_destroy $group
-    }
-    odb::dbRegion_destroy $region
-}
-
 estimate_parasitics -placement
 report_stage 5_2_place
 write_db $build_dir/5_2_place.odb

@@ -37,7 +37,7 @@ lappend sources flow/rse_clock_gate.v
 
 set slang_options [list -D SYNTHESIS --top $design]
 if {$design eq "kohuhu_rse"} {
-    lappend slang_options --blackboxed-module rse_partition --keep-hierarchy
+    lappend slang_options --blackboxed-module rse_partition
 }
 if {[info exists ::env(TRANSFORMS)] && $::env(TRANSFORMS) ne ""} {
     lappend slang_options -G TRANSFORMS=$::env(TRANSFORMS)
@@ -48,14 +48,6 @@ hierarchy -check -top $design
 
 # A register whose signal the RTL marks keep is not merged with an equal one
 setattr -set keep 1 w:* a:keep %i {%ci1:+$dff[Q]} c:* %i
-
-# The top's groups that the floorplan places by region keep their hierarchy,
-# so that placement finds their cells by instance name
-if {$design eq "kohuhu_rse"} {
-    foreach module {rse_fingerprint rse_voter_pair rse_voter_column rse_voter_final rse_config_column} {
-        setattr -mod -set keep_hierarchy 1 "${module}\$*"
-    }
-}
 
 # ------------------------------------------------------------------------------
 # Generic synthesis

@@ -112,42 +112,35 @@ module kohuhu_rse
   );
 
   // --------------------------------------------------------------------------
-  // Fingerprint of each column
+  // Fingerprint broadcast
   // --------------------------------------------------------------------------
 
-  localparam int COLUMNS = PARTITIONS / 2;
+  logic        fp_valid;
+  logic        fp_first;
+  logic        fp_last;
+  logic [1:0]  fp_mask;
+  logic [31:0] fp_value0;
+  logic [31:0] fp_value1;
+  logic [23:0] fp_chunk_id;
 
-  // Each column computes the fingerprint from the beat for its own two
-  // partitions, so that only the 45-wire beat runs along the spine in place
-  // of the 93-wire broadcast.
-  logic [COLUMNS-1:0]        fp_valid;
-  logic [COLUMNS-1:0]        fp_first;
-  logic [COLUMNS-1:0]        fp_last;
-  logic [COLUMNS-1:0][1:0]   fp_mask;
-  logic [COLUMNS-1:0][31:0]  fp_value0;
-  logic [COLUMNS-1:0][31:0]  fp_value1;
-  logic [COLUMNS-1:0][23:0]  fp_chunk_id;
-
-  for (genvar column = 0; column < COLUMNS; column++) begin : gen_fingerprint
-    rse_fingerprint u_fingerprint (
-      .clk          (clk),
-      .reset_n      (centre_reset_n),
-      .scan_en      (scan_en),
-      .issue_valid  (issue_valid),
-      .issue_first  (issue_first),
-      .issue_last   (issue_last),
-      .issue_single (issue_single),
-      .issue_data   (issue_data),
-      .issue_id     (issue_id),
-      .fp_valid     (fp_valid[column]),
-      .fp_first     (fp_first[column]),
-      .fp_last      (fp_last[column]),
-      .fp_mask      (fp_mask[column]),
-      .fp_value0    (fp_value0[column]),
-      .fp_value1    (fp_value1[column]),
-      .fp_chunk_id  (fp_chunk_id[column])
-    );
-  end
+  rse_fingerprint u_fingerprint (
+    .clk          (clk),
+    .reset_n      (centre_reset_n),
+    .scan_en      (scan_en),
+    .issue_valid  (issue_valid),
+    .issue_first  (issue_first),
+    .issue_last   (issue_last),
+    .issue_single (issue_single),
+    .issue_data   (issue_data),
+    .issue_id     (issue_id),
+    .fp_valid     (fp_valid),
+    .fp_first     (fp_first),
+    .fp_last      (fp_last),
+    .fp_mask      (fp_mask),
+    .fp_value0    (fp_value0),
+    .fp_value1    (fp_value1),
+    .fp_chunk_id  (fp_chunk_id)
+  );
 
   // --------------------------------------------------------------------------
   // Register port and configuration bus
@@ -159,11 +152,13 @@ module kohuhu_rse
   logic [31:0]                access_wdata;
   logic                       access_done;
   logic [31:0]                access_rdata;
-  logic                       link_more;
-  logic [8:0]                 link_data;
-  logic                       link_clear;
-  logic [COLUMNS-1:0][7:0]    return_rdata;
-  logic [COLUMNS-1:0]         return_busy;
+  logic                       cfg_valid;
+  logic                       cfg_write;
+  logic                       cfg_clear;
+  logic [7:0]                 cfg_addr;
+  logic [31:0]                cfg_wdata;
+  logic [PARTITIONS-1:0][7:0] cfg_rdata;
+  logic [PARTITIONS-1:0]      cfg_busy;
 
   rse_register_port u_register_port (
     .reg_clk         (reg_clk),
@@ -198,87 +193,14 @@ module kohuhu_rse
     .access_wdata (access_wdata),
     .access_done  (access_done),
     .access_rdata (access_rdata),
-    .link_more    (link_more),
-    .link_data    (link_data),
-    .link_clear   (link_clear),
-    .return_rdata (return_rdata[COLUMNS-1]),
-    .return_busy  (return_busy[COLUMNS-1]),
+    .cfg_valid    (cfg_valid),
+    .cfg_write    (cfg_write),
+    .cfg_clear    (cfg_clear),
+    .cfg_addr     (cfg_addr),
+    .cfg_wdata    (cfg_wdata),
+    .cfg_rdata    (cfg_rdata),
+    .cfg_busy     (cfg_busy),
     .issue_stop   (issue_stop)
-  );
-
-  // --------------------------------------------------------------------------
-  // Configuration bus of each column
-  // --------------------------------------------------------------------------
-
-  // Commands cross the spine in five beats of nine bits from the east end,
-  // and each column widens them for its two partitions. Read data and busy
-  // are ORed column by column on their way back east.
-  logic [COLUMNS-1:0]         cfg_valid;
-  logic [COLUMNS-1:0]         cfg_write;
-  logic [COLUMNS-1:0]         cfg_clear;
-  logic [COLUMNS-1:0][7:0]    cfg_addr;
-  logic [COLUMNS-1:0][31:0]   cfg_wdata;
-  logic [PARTITIONS-1:0][7:0] cfg_rdata;
-  logic [PARTITIONS-1:0]      cfg_busy;
-
-  rse_config_column u_config_column_0 (
-    .clk        (clk),
-    .reset_n    (west_reset_n),
-    .scan_en    (scan_en),
-    .link_more  (link_more),
-    .link_data  (link_data),
-    .link_clear (link_clear),
-    .cfg_valid  (cfg_valid[0]),
-    .cfg_write  (cfg_write[0]),
-    .cfg_clear  (cfg_clear[0]),
-    .cfg_addr   (cfg_addr[0]),
-    .cfg_wdata  (cfg_wdata[0]),
-    .cfg_rdata  ({cfg_rdata[3], cfg_rdata[0]}),
-    .cfg_busy   ({cfg_busy[3], cfg_busy[0]}),
-    .west_rdata (8'd0),
-    .west_busy  (1'b0),
-    .east_rdata (return_rdata[0]),
-    .east_busy  (return_busy[0])
-  );
-
-  rse_config_column u_config_column_1 (
-    .clk        (clk),
-    .reset_n    (centre_reset_n),
-    .scan_en    (scan_en),
-    .link_more  (link_more),
-    .link_data  (link_data),
-    .link_clear (link_clear),
-    .cfg_valid  (cfg_valid[1]),
-    .cfg_write  (cfg_write[1]),
-    .cfg_clear  (cfg_clear[1]),
-    .cfg_addr   (cfg_addr[1]),
-    .cfg_wdata  (cfg_wdata[1]),
-    .cfg_rdata  ({cfg_rdata[4], cfg_rdata[1]}),
-    .cfg_busy   ({cfg_busy[4], cfg_busy[1]}),
-    .west_rdata (return_rdata[0]),
-    .west_busy  (return_busy[0]),
-    .east_rdata (return_rdata[1]),
-    .east_busy  (return_busy[1])
-  );
-
-  rse_config_column u_config_column_2 (
-    .clk        (clk),
-    .reset_n    (east_reset_n),
-    .scan_en    (scan_en),
-    .link_more  (link_more),
-    .link_data  (link_data),
-    .link_clear (link_clear),
-    .cfg_valid  (cfg_valid[2]),
-    .cfg_write  (cfg_write[2]),
-    .cfg_clear  (cfg_clear[2]),
-    .cfg_addr   (cfg_addr[2]),
-    .cfg_wdata  (cfg_wdata[2]),
-    .cfg_rdata  ({cfg_rdata[5], cfg_rdata[2]}),
-    .cfg_busy   ({cfg_busy[5], cfg_busy[2]}),
-    .west_rdata (return_rdata[1]),
-    .west_busy  (return_busy[1]),
-    .east_rdata (return_rdata[2]),
-    .east_busy  (return_busy[2])
   );
 
   // --------------------------------------------------------------------------
@@ -295,18 +217,18 @@ module kohuhu_rse
     .clk            (clk),
     .rst_n          (partition_reset_n),
     .instance_index (3'd0),
-    .fp_valid       (fp_valid[0]),
-    .fp_first       (fp_first[0]),
-    .fp_last        (fp_last[0]),
-    .fp_mask        (fp_mask[0]),
-    .fp_value0      (fp_value0[0]),
-    .fp_value1      (fp_value1[0]),
-    .fp_chunk_id    (fp_chunk_id[0]),
-    .cfg_valid      (cfg_valid[0]),
-    .cfg_write      (cfg_write[0]),
-    .cfg_clear      (cfg_clear[0]),
-    .cfg_addr       (cfg_addr[0]),
-    .cfg_wdata      (cfg_wdata[0]),
+    .fp_valid       (fp_valid),
+    .fp_first       (fp_first),
+    .fp_last        (fp_last),
+    .fp_mask        (fp_mask),
+    .fp_value0      (fp_value0),
+    .fp_value1      (fp_value1),
+    .fp_chunk_id    (fp_chunk_id),
+    .cfg_valid      (cfg_valid),
+    .cfg_write      (cfg_write),
+    .cfg_clear      (cfg_clear),
+    .cfg_addr       (cfg_addr),
+    .cfg_wdata      (cfg_wdata),
     .cfg_rdata      (cfg_rdata[0]),
     .cfg_busy       (cfg_busy[0]),
     .match_valid    (match_valid[0]),
@@ -322,18 +244,18 @@ module kohuhu_rse
     .clk            (clk),
     .rst_n          (partition_reset_n),
     .instance_index (3'd1),
-    .fp_valid       (fp_valid[1]),
-    .fp_first       (fp_first[1]),
-    .fp_last        (fp_last[1]),
-    .fp_mask        (fp_mask[1]),
-    .fp_value0      (fp_value0[1]),
-    .fp_value1      (fp_value1[1]),
-    .fp_chunk_id    (fp_chunk_id[1]),
-    .cfg_valid      (cfg_valid[1]),
-    .cfg_write      (cfg_write[1]),
-    .cfg_clear      (cfg_clear[1]),
-    .cfg_addr       (cfg_addr[1]),
-    .cfg_wdata      (cfg_wdata[1]),
+    .fp_valid       (fp_valid),
+    .fp_first       (fp_first),
+    .fp_last        (fp_last),
+    .fp_mask        (fp_mask),
+    .fp_value0      (fp_value0),
+    .fp_value1      (fp_value1),
+    .fp_chunk_id    (fp_chunk_id),
+    .cfg_valid      (cfg_valid),
+    .cfg_write      (cfg_write),
+    .cfg_clear      (cfg_clear),
+    .cfg_addr       (cfg_addr),
+    .cfg_wdata      (cfg_wdata),
     .cfg_rdata      (cfg_rdata[1]),
     .cfg_busy       (cfg_busy[1]),
     .match_valid    (match_valid[1]),
@@ -349,18 +271,18 @@ module kohuhu_rse
     .clk            (clk),
     .rst_n          (partition_reset_n),
     .instance_index (3'd2),
-    .fp_valid       (fp_valid[2]),
-    .fp_first       (fp_first[2]),
-    .fp_last        (fp_last[2]),
-    .fp_mask        (fp_mask[2]),
-    .fp_value0      (fp_value0[2]),
-    .fp_value1      (fp_value1[2]),
-    .fp_chunk_id    (fp_chunk_id[2]),
-    .cfg_valid      (cfg_valid[2]),
-    .cfg_write      (cfg_write[2]),
-    .cfg_clear      (cfg_clear[2]),
-    .cfg_addr       (cfg_addr[2]),
-    .cfg_wdata      (cfg_wdata[2]),
+    .fp_valid       (fp_valid),
+    .fp_first       (fp_first),
+    .fp_last        (fp_last),
+    .fp_mask        (fp_mask),
+    .fp_value0      (fp_value0),
+    .fp_value1      (fp_value1),
+    .fp_chunk_id    (fp_chunk_id),
+    .cfg_valid      (cfg_valid),
+    .cfg_write      (cfg_write),
+    .cfg_clear      (cfg_clear),
+    .cfg_addr       (cfg_addr),
+    .cfg_wdata      (cfg_wdata),
     .cfg_rdata      (cfg_rdata[2]),
     .cfg_busy       (cfg_busy[2]),
     .match_valid    (match_valid[2]),
@@ -376,18 +298,18 @@ module kohuhu_rse
     .clk            (clk),
     .rst_n          (partition_reset_n),
     .instance_index (3'd3),
-    .fp_valid       (fp_valid[0]),
-    .fp_first       (fp_first[0]),
-    .fp_last        (fp_last[0]),
-    .fp_mask        (fp_mask[0]),
-    .fp_value0      (fp_value0[0]),
-    .fp_value1      (fp_value1[0]),
-    .fp_chunk_id    (fp_chunk_id[0]),
-    .cfg_valid      (cfg_valid[0]),
-    .cfg_write      (cfg_write[0]),
-    .cfg_clear      (cfg_clear[0]),
-    .cfg_addr       (cfg_addr[0]),
-    .cfg_wdata      (cfg_wdata[0]),
+    .fp_valid       (fp_valid),
+    .fp_first       (fp_first),
+    .fp_last        (fp_last),
+    .fp_mask        (fp_mask),
+    .fp_value0      (fp_value0),
+    .fp_value1      (fp_value1),
+    .fp_chunk_id    (fp_chunk_id),
+    .cfg_valid      (cfg_valid),
+    .cfg_write      (cfg_write),
+    .cfg_clear      (cfg_clear),
+    .cfg_addr       (cfg_addr),
+    .cfg_wdata      (cfg_wdata),
     .cfg_rdata      (cfg_rdata[3]),
     .cfg_busy       (cfg_busy[3]),
     .match_valid    (match_valid[3]),
@@ -403,18 +325,18 @@ module kohuhu_rse
     .clk            (clk),
     .rst_n          (partition_reset_n),
     .instance_index (3'd4),
-    .fp_valid       (fp_valid[1]),
-    .fp_first       (fp_first[1]),
-    .fp_last        (fp_last[1]),
-    .fp_mask        (fp_mask[1]),
-    .fp_value0      (fp_value0[1]),
-    .fp_value1      (fp_value1[1]),
-    .fp_chunk_id    (fp_chunk_id[1]),
-    .cfg_valid      (cfg_valid[1]),
-    .cfg_write      (cfg_write[1]),
-    .cfg_clear      (cfg_clear[1]),
-    .cfg_addr       (cfg_addr[1]),
-    .cfg_wdata      (cfg_wdata[1]),
+    .fp_valid       (fp_valid),
+    .fp_first       (fp_first),
+    .fp_last        (fp_last),
+    .fp_mask        (fp_mask),
+    .fp_value0      (fp_value0),
+    .fp_value1      (fp_value1),
+    .fp_chunk_id    (fp_chunk_id),
+    .cfg_valid      (cfg_valid),
+    .cfg_write      (cfg_write),
+    .cfg_clear      (cfg_clear),
+    .cfg_addr       (cfg_addr),
+    .cfg_wdata      (cfg_wdata),
     .cfg_rdata      (cfg_rdata[4]),
     .cfg_busy       (cfg_busy[4]),
     .match_valid    (match_valid[4]),
@@ -430,18 +352,18 @@ module kohuhu_rse
     .clk            (clk),
     .rst_n          (partition_reset_n),
     .instance_index (3'd5),
-    .fp_valid       (fp_valid[2]),
-    .fp_first       (fp_first[2]),
-    .fp_last        (fp_last[2]),
-    .fp_mask        (fp_mask[2]),
-    .fp_value0      (fp_value0[2]),
-    .fp_value1      (fp_value1[2]),
-    .fp_chunk_id    (fp_chunk_id[2]),
-    .cfg_valid      (cfg_valid[2]),
-    .cfg_write      (cfg_write[2]),
-    .cfg_clear      (cfg_clear[2]),
-    .cfg_addr       (cfg_addr[2]),
-    .cfg_wdata      (cfg_wdata[2]),
+    .fp_valid       (fp_valid),
+    .fp_first       (fp_first),
+    .fp_last        (fp_last),
+    .fp_mask        (fp_mask),
+    .fp_value0      (fp_value0),
+    .fp_value1      (fp_value1),
+    .fp_chunk_id    (fp_chunk_id),
+    .cfg_valid      (cfg_valid),
+    .cfg_write      (cfg_write),
+    .cfg_clear      (cfg_clear),
+    .cfg_addr       (cfg_addr),
+    .cfg_wdata      (cfg_wdata),
     .cfg_rdata      (cfg_rdata[5]),
     .cfg_busy       (cfg_busy[5]),
     .match_valid    (match_valid[5]),

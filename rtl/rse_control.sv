@@ -14,26 +14,26 @@ module rse_control
   input  logic [31:0]                access_wdata,
   output logic                       access_done,
   output logic [31:0]                access_rdata,
-  output logic                       link_more,
-  output logic [8:0]                 link_data,
-  output logic                       link_clear,
-  input  logic [7:0]                 return_rdata,
-  input  logic                       return_busy,
+  output logic                       cfg_valid,
+  output logic                       cfg_write,
+  output logic                       cfg_clear,
+  output logic [7:0]                 cfg_addr,
+  output logic [31:0]                cfg_wdata,
+  input  logic [PARTITIONS-1:0][7:0] cfg_rdata,
+  input  logic [PARTITIONS-1:0]      cfg_busy,
   output logic                       issue_stop
 );
 
   localparam logic [7:0]  CONTROL_ADDR = 8'h02;
   localparam logic [31:0] CONFIG_VALUE = {24'd0, 4'(PARTITIONS), 4'(TRANSFORMS_DEFAULT)};
 
-  // The command reaches the partitions in five beats and their read data
-  // returns through the spine. With the pulse on the command register at
-  // step 0, byte k is in read_byte at step 10 + k.
-  localparam logic [3:0] FIRST_BYTE_STEP = 4'd10;
-  localparam logic [3:0] LAST_BYTE_STEP  = 4'd13;
+  // Partition read data returns through the spine. With the pulse on the
+  // command register at step 0, byte k is in read_byte at step 5 + k.
+  localparam logic [3:0] FIRST_BYTE_STEP = 4'd5;
+  localparam logic [3:0] LAST_BYTE_STEP  = 4'd8;
 
   // Drain of 15 cycles covers the issue of a chunk end up to one cycle after
-  // the command and its table write twelve cycles later. The settle holds
-  // STATUS until busy_q has risen, four edges after the clear pulse leaves.
+  // the command and its table write twelve cycles later.
   localparam logic [3:0] DRAIN_CYCLES  = 4'd15;
   localparam logic [3:0] SETTLE_CYCLES = 4'd7;
 
@@ -85,22 +85,33 @@ module rse_control
   end
 
   // --------------------------------------------------------------------------
-  // Configuration link along the spine
+  // Configuration bus spine stage
   // --------------------------------------------------------------------------
 
-  rse_config_sender u_config_sender (
-    .clk        (clk),
-    .reset_n    (reset_n),
-    .scan_en    (scan_en),
-    .send       (command_valid),
-    .send_write (command_write),
-    .send_addr  (command_addr),
-    .send_wdata (command_wdata),
-    .clear      (clear_request),
-    .link_more  (link_more),
-    .link_data  (link_data),
-    .link_clear (link_clear)
+  logic bus_clk;
+
+  rse_clock_gate u_bus_gate (
+    .clk         (clk),
+    .enable      (command_valid),
+    .test_enable (scan_en),
+    .gated_clk   (bus_clk)
   );
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      cfg_valid <= 1'b0;
+      cfg_clear <= 1'b0;
+    end else begin
+      cfg_valid <= command_valid;
+      cfg_clear <= clear_request;
+    end
+  end
+
+  always_ff @(posedge bus_clk) begin
+    cfg_write <= command_write;
+    cfg_addr  <= command_addr;
+    cfg_wdata <= command_wdata;
+  end
 
   // --------------------------------------------------------------------------
   // Read data collection
@@ -118,8 +129,8 @@ module rse_control
       read_byte <= 8'd0;
       busy_q    <= 1'b1;
     end else begin
-      read_byte <= return_rdata;
-      busy_q    <= return_busy;
+      read_byte <= cfg_rdata[0] | cfg_rdata[1] | cfg_rdata[2] | cfg_rdata[3] | cfg_rdata[4] | cfg_rdata[5];
+      busy_q    <= |cfg_busy;
     end
   end
 
