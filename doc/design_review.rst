@@ -209,6 +209,42 @@ register transfer run also takes ``+reset=KIND``.
 |     |                                              |          | ahead of the partitions and leaves it with   | stream bench fails on a reset      |
 |     |                                              |          | them).                                       | pipeline without its stages.       |
 +-----+----------------------------------------------+----------+----------------------------------------------+------------------------------------+
+| 27  | Cut B against the budget of specification    | serious  | None needed after the revert. A later        | Run 025 review placements; count   |
+|     | 4.4: the voter's chunk-ID queue takes        |          | attempt indexes the centre copy and counts   | of nets across x = 166 um in a     |
+|     | ``fp_last`` and ``fp_chunk_id`` through      |          | the cut from the RTL, with the design        | placed database.                   |
+|     | ports narrower than the three copies, so it  |          | check's width lint clean.                    |                                    |
+|     | reads column 0's fingerprint copy, and 25    |          |                                              |                                    |
+|     | wires that the table does not list cross cut |          |                                              |                                    |
+|     | B (270 wires, 41.1%, against 263).           |          |                                              |                                    |
++-----+----------------------------------------------+----------+----------------------------------------------+------------------------------------+
+| 28  | The fingerprint copies leave their columns:  | serious  | None needed after the revert. A fence for    | Run 025 review placements,         |
+|     | only a start position holds them, and at 12  |          | each copy would take its stretch of the      | positions of each copy's cells.    |
+|     | to 16 um column 1's copy lands 89% to 98%    |          | spine from the column's voter logic (run     |                                    |
+|     | west of x = 177 um and column 2's in the     |          | 025, section 6).                             |                                    |
+|     | east margin, so 43 to 88 of its 93 nets      |          |                                              |                                    |
+|     | cross the cuts that the budget clears.       |          |                                              |                                    |
++-----+----------------------------------------------+----------+----------------------------------------------+------------------------------------+
+| 29  | The fences across the spine leave column 1's | serious  | Runs 025c to 025e fence only the channels.   | Runs 025a to 025e, global route    |
+|     | unfenced logic (991 um2) 164%, 132% and 110% |          | The overflow stayed, and the change was      | after the tree.                    |
+|     | of its rows at 12, 14 and 16 um, and the     |          | reverted.                                    |                                    |
+|     | column's nets cross x = 320 and 355 um 1,061 |          |                                              |                                    |
+|     | and 1,319 times against 657 tracks.          |          |                                              |                                    |
++-----+----------------------------------------------+----------+----------------------------------------------+------------------------------------+
+| 30  | The clock trunk's root and centre buffers at | minor    | Runs 025c to 025e have no middle fence. None | Clock tree stage of runs 025c to   |
+|     | x = 254 um lie inside the middle fence, and  |          | needed after the revert.                     | 025e.                              |
+|     | legalizing moved them 30 um, which breaks    |          |                                              |                                    |
+|     | the trunk's equal wire lengths.              |          |                                              |                                    |
++-----+----------------------------------------------+----------+----------------------------------------------+------------------------------------+
+| 31  | The borrow of one partition's recency        | minor    | A testbench of the wrap with hits in every   | ``tb/kohuhu_rse_wrap_tb.sv``, an   |
+|     | subtract not cleared at the first byte of a  |          | partition.                                   | extra bench of the top's sign-off. |
+|     | match survives every testbench run, on the   |          |                                              |                                    |
+|     | split voter and on the released one. It      |          |                                              |                                    |
+|     | changes the base ID after the chunk-ID wrap. |          |                                              |                                    |
++-----+----------------------------------------------+----------+----------------------------------------------+------------------------------------+
+| 32  | The specification's sections 1.4, 2.1, 2.3,  | minor    | None needed after the revert. Section 1.4    | Run 025 record.                    |
+|     | 3.3 and 4.2 still described the released     |          | records the attempt, and section 4.4 keeps   |                                    |
+|     | design beside the change.                    |          | the budget.                                  |                                    |
++-----+----------------------------------------------+----------+----------------------------------------------+------------------------------------+
 
 Findings 12 to 14 come from a second reading of the plan, after the first
 pass through the flow. Findings 12 and 14 were already handled by the
@@ -231,6 +267,12 @@ interface now states it, and each rule has a run of the partition's rules
 bench. The top's own rules for findings 23 and 26 are asserted at the
 partitions' ports in the top bench's runs by ``tests/bench/rules.sh``,
 since sign-off's bench does not allow a bound checker.
+
+Findings 27 to 32 come from the review of the sixth attempt at the 12 um
+spine (run 025), which worked through the change's RTL and placements of
+its own at 12, 14 and 16 um with a reviewer who had no part in the change.
+The change was reverted for its routing figures, and finding 31, a gap of
+the testbench that the released voter shares, has its own test.
 
 The review found the following sound in the same cases: the two-byte Rabin
 update in one cycle, the read at edge 11 and write at edge 13 without a bypass,

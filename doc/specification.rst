@@ -126,6 +126,16 @@ after the tree ends without overflow at a spine of 20 um and with 279 at
 19 um (run 014), so the spine is 20 um wide (section 4.2). The channels
 between the columns and the west and east margins stay within 12 um.
 
+A sixth attempt set a budget for the spine first (section 4.4) and made the
+three changes that it needs: the fingerprint in each column, the ``cfg_``
+command on an 11-wire link, and the voter's compares split by column pair,
+kept as hierarchy and fenced in the channels at the junctions (run 025,
+commit ``b45a0c9``). Its global route after the tree ended with 4,556
+overflow at 16 um, 24,328 at 14 um and 229,227 at 12 um, because every
+input of a junction's logic still enters it from the spine beside the
+junction. No spine of 16 um or narrower ended without overflow, so the
+change was reverted and the RTL of commit ``531dd80`` stands.
+
 
 2 Pipeline
 ==========
@@ -649,8 +659,9 @@ below needs it:
   Copies of the fingerprint were tried in run 010 without a traffic budget
   and with the compares still in one place, and did not lower the overflow.
   Here they serve the cut table, together with the two changes below.
-* The ``cfg_`` command is sent along the spine on 12 wires over several
-  cycles and widened beside each column before the partitions' ports. The
+* The ``cfg_`` command is sent along the spine on 11 wires (nine data bits,
+  a frame bit and the clear) in five cycles, and widened beside each column
+  before the partitions' ports. The
   register port runs at 200 MHz with a four-phase handshake, so a few core
   cycles more per access cost no throughput.
 * The voter's compares between columns are split by column pair. The pair
@@ -670,10 +681,10 @@ Group                                      A       B       C       D
 =========================================  ======  ======  ======  ======
 Released RTL (section 4.3)                 76      379     386     132
 Fingerprint in each column                         -93     -48
-``cfg_`` command on 12 wires                       -31     -31     -31
+``cfg_`` command on 11 wires                       -32     -32     -32
 Compares and final stage at the junctions          -8      -114
-Planned                                    76      247     193     101
-Share of 657 usable tracks                 11.6%   37.6%   29.4%   15.4%
+Planned                                    76      246     192     100
+Share of 657 usable tracks                 11.6%   37.4%   29.2%   15.2%
 =========================================  ======  ======  ======  ======
 
 At cut B the outer column's entry bytes and hits still run to the middle
@@ -681,6 +692,13 @@ pair (72 wires), its two partition winners to the final stage (54) and the
 middle pair's counts back (16). At cut C only the outer column's bytes and
 hits, the counts back and the chunk ID byte remain (96), and the voter
 result starts east of it.
+
+The three changes were made and tried in run 025. They did not bring the
+global route of a 16 um or narrower spine to zero overflow and were
+reverted (section 1.4). The budget stays as the measure for a later
+attempt, with the review's recount of cut B (270 wires with the voter's
+chunk-ID queue fed from column 0's copy, *Kohuhu-RSE Design Review*,
+finding 27).
 
 The local wiring is budgeted per 20 um bin of the spine from the 20 um
 spine of run 024, which routes. Its busiest bins hold 229 um2 of cells

@@ -79,6 +79,11 @@ routing.
    023   top         ECO, GDS            +7.3      0           +10.0      0         0       n/a         margins in ECO, flat
    024p  partition   routed, GDS         +3.1      0           +13.4      0         0       25,176      release 1.1, PASS
    024   top         ECO, GDS            +20.2     0           +10.0      0         0       23,351      release 1.1, OPEN
+   025a  top         GR after tree       -35.2     -350.2      0.0        90,898    n/a     31,448      16 um, junction fences
+   025b  top         GR after tree       -55.6     -365.7      -35.9      232,935   n/a     31,751      14 um, junction fences
+   025c  top         GR after tree       -0.1      -0.1        +5.4       4,556     n/a     31,128      16 um, channel fences
+   025d  top         GR after tree       -7.7      -18.3       +2.2       24,328    n/a     31,728      14 um, channel fences
+   025e  top         GR after tree       -232.6    -21,020.3   -140.9     229,227   n/a     31,282      12 um, channel fences
    ====  ==========  ==================  ========  ==========  =========  ========  ======  ==========  ======================
 
 2 Pictures
@@ -102,4 +107,7 @@ Runs 021 and 023 give flat timing's figures (``flow/flat_timing.tcl``) for
 the whole design; neither was signed off. ``img/top_clock_023.png`` shows
 the clock nets of run 023. ``img/partition_route.png``,
 ``img/top_route.png`` and ``img/top_clock.png`` are now the pictures of
-the release run of release 1.1, run 024.
+the release run of release 1.1, run 024. ``img/top_025c_gr.png``,
+``img/top_025e_gr.png`` and ``img/top_025a_gr.png`` show runs 025c, 025e
+and 025a after the tree, with their global-route overflow in red. Runs 025a
+to 025e give the flow's figures after the tree, on placement parasitics.

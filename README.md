@@ -124,7 +124,12 @@ Open:
   and the die misses its area goal (91,491 against 87,500 um2). At 12 um
   global route after the tree ends with an overflow of 38,054 to 51,207
   (runs 008 to 014), from the local wiring of the cells packed where the
-  spine meets channel C (run 014, section 3).
+  spine meets channel C (run 014, section 3). A sixth attempt (run 025) set
+  a cut budget first and made its three changes: the fingerprint in each
+  column, the `cfg_` command on an 11-wire link and the voter's compares
+  fenced in the channels at the junctions. It left 4,556 overflow at 16 um
+  and 229,227 at 12 um, because the junction logic's inputs still enter it
+  from the spine, and it was reverted (commit `2e4287a`).
 * The partition's ECO stage (`make eco-partition`) is outside its default
   chain, since the partition meets every check without it.
 * The second stages of the register port's two handshake synchronizers are
