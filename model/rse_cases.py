@@ -1110,6 +1110,179 @@ def case_contest(transforms, scale, plan=None):
     return writer
 
 
+# ----------------------------------------------------------------------------
+# Chunk-ID wrap
+# ----------------------------------------------------------------------------
+
+# Faults of the voter's recency subtract that a result must show. Fault (p, w)
+# keeps the borrow out of the last ID byte of way w of partition p and takes
+# it into the first byte of the next chunk. The recency of that way then comes
+# out one lower, and the result names the base ID plus one.
+STALE_BORROW_FAULTS = tuple((partition, way) for partition in range(model.PARTITIONS) for way in range(model.WAYS))
+
+WRAP_CHAIN_START = 0xFFFFFB
+WRAP_CHAIN_COPIES = 10
+
+
+def last_borrows(chunk_id, matches):
+    """Borrow out of the high byte of each way's subtract. A missing way carries base ID 0."""
+    return [[hit and base_id > chunk_id for hit, base_id in partition] for partition in matches]
+
+
+def borrow_vote(chunk_id, matches, borrows, fault=None):
+    """Vote with the previous chunk's borrow kept in the way of one of STALE_BORROW_FAULTS."""
+    best = None
+    for partition, partition_matches in enumerate(matches):
+        for way, (hit, base_id) in enumerate(partition_matches):
+            if not hit:
+                continue
+            count = sum(1 for other in matches if any(h and i == base_id for h, i in other))
+            kept = int(fault == (partition, way) and borrows[partition][way])
+            key = (-count, (chunk_id - base_id - kept) & model.ID_MASK)
+            if best is None or key < best:
+                best = key
+    if best is None:
+        return 0, 0
+    return (chunk_id - best[1]) & model.ID_MASK, -best[0]
+
+
+def free_sets(features, reserved):
+    return not any(feature & 0xFF in reserved[partition] for partition, feature in enumerate(features))
+
+
+def reserve_sets(features, reserved):
+    for partition, feature in enumerate(features):
+        reserved[partition].add(feature & 0xFF)
+
+
+def wrap_layout(copies, partition):
+    """Newer and older partition sets of equal size, the newer holding the partition, if copies exist for them."""
+    if frozenset([partition]) not in copies:
+        return None
+    for newer in copies:
+        if partition not in newer or len(newer) not in (2, 3):
+            continue
+        for older in copies:
+            if len(older) == len(newer) and not older & newer:
+                return newer, older
+    return None
+
+
+def wrap_query(writer, probe, reserved, partition):
+    """Query chunk in sets of no earlier tie, with the copies of a tie won in the given partition."""
+    for _ in range(200):
+        query = writer.random_bytes(300)
+        features = probe.features(query)
+        if not free_sets(features, reserved):
+            continue
+        copies = {}
+        for _ in range(1000):
+            data = writer.edited(query, writer.random.randrange(1, 3))
+            found = frozenset(other for other, feature in enumerate(probe.features(data))
+                              if feature == features[other])
+            copies.setdefault(found, data)
+            layout = wrap_layout(copies, partition)
+            if layout is not None:
+                newer, older = layout
+                return query, features, copies[newer], copies[older], copies[frozenset([partition])], layout
+    raise RuntimeError(f"wrap: no query chunk gives a tie on count won in partition {partition}")
+
+
+def wrap_filler(writer, partition, set_index, reserved):
+    """Eight bytes in one set of a partition and in no reserved set of the others."""
+    engine = writer.engine
+    while True:
+        data = writer.random_bytes(8)
+        values = model.fingerprints(data)
+        if model.super_feature(values, engine.staging_a[partition], engine.staging_b[partition]) & 0xFF != set_index:
+            continue
+        if any(model.super_feature(values, engine.staging_a[other], engine.staging_b[other]) & 0xFF in reserved[other]
+               for other in range(model.PARTITIONS) if other != partition):
+            continue
+        return data
+
+
+def case_wrap(transforms, scale):
+    writer = CaseWriter("wrap", transforms, 71)
+    probe = model.Engine(transforms)
+    writer.next_id = WRAP_CHAIN_START - 0x100 * scale
+    writer.segment(START_RESET)
+    reserved = [set() for _ in range(model.PARTITIONS)]
+    outcomes = []
+    groups = []
+
+    def send(data, group):
+        recorded_chunk(writer, outcomes, data, writer.next_id)
+        groups.append(group)
+
+    # Ties on count planted before the wrap, the newer base in each way of each partition
+    ties = []
+    for _ in range(scale):
+        for way in range(model.WAYS):
+            for partition in range(model.PARTITIONS):
+                query, features, newer_copy, older_copy, borrow_copy, layout = \
+                    wrap_query(writer, probe, reserved, partition)
+                reserve_sets(features, reserved)
+                set_index = features[partition] & 0xFF
+                older_id = writer.next_id
+                send(older_copy, "plant")
+                ways = writer.engine.table[partition][set_index]
+                while model.choose_victim(ways) != way:
+                    send(wrap_filler(writer, partition, set_index, reserved), "plant")
+                newer_id = writer.next_id
+                send(newer_copy, "plant")
+                ties.append((partition, way, query, borrow_copy, older_id, newer_id, layout))
+    if writer.next_id > WRAP_CHAIN_START or writer.next_id < 0x800000:
+        raise RuntimeError(f"wrap: the planted bases run up to {writer.next_id:06x}, past the repeats")
+
+    # One chunk repeated across the wrap. From 000001 on, the winner sits in the way whose
+    # entry above the chunk ID the previous repeat hit and replaced.
+    while True:
+        repeat = writer.random_bytes(64)
+        features = probe.features(repeat)
+        if free_sets(features, reserved):
+            reserve_sets(features, reserved)
+            break
+    writer.next_id = WRAP_CHAIN_START
+    for _ in range(WRAP_CHAIN_COPIES):
+        send(repeat, "repeat")
+
+    # After the wrap, a copy that hits the newer base in its partition alone, then the query
+    for partition, way, query, borrow_copy, older_id, newer_id, (newer, older) in ties:
+        send(borrow_copy, "tie")
+        matches = table_matches(writer.engine, query)
+        held = [(other, base_id) for other, partition_matches in enumerate(matches)
+                for hit, base_id in partition_matches if hit]
+        planned = {(other, newer_id) for other in newer} | {(other, older_id) for other in older} \
+            | {(partition, writer.results[-1][0])}
+        if matches[partition][way] != (True, newer_id) or len(held) != len(planned) or set(held) != planned:
+            raise RuntimeError(f"wrap: the query of partition {partition} way {way} does not see the planted bases")
+        send(query, "tie")
+        if writer.results[-1][1:] != (newer_id, len(newer)):
+            raise RuntimeError(f"wrap: the query of partition {partition} way {way} does not find base {newer_id:06x}")
+
+    # Every fault must change results of both groups
+    shown = {group: collections.Counter() for group in ("repeat", "tie")}
+    borrows = None
+    for (chunk_id, matches, result), group in zip(outcomes, groups):
+        if borrows is not None and any(hit for partition in matches for hit, _ in partition):
+            if borrow_vote(chunk_id, matches, borrows) != result:
+                raise RuntimeError(f"wrap: the borrow vote of chunk {chunk_id:06x} differs from the model")
+            for fault in STALE_BORROW_FAULTS:
+                if group in shown and borrow_vote(chunk_id, matches, borrows, fault) != result:
+                    shown[group][fault] += 1
+        borrows = last_borrows(chunk_id, matches)
+    for group, counts in shown.items():
+        missing = [fault for fault in STALE_BORROW_FAULTS if counts[fault] == 0]
+        if missing:
+            raise RuntimeError(f"wrap: no {group} result shows the kept borrows {missing}")
+
+    writer.summary = f"{len(ties)} ties, {WRAP_CHAIN_COPIES} repeats from {WRAP_CHAIN_START:06x}, " \
+        + f"by each of {len(STALE_BORROW_FAULTS)} kept borrows " \
+        + " and ".join(f"{min(counts.values())} or more {group} results" for group, counts in shown.items())
+    return writer
+
+
 CASES = {
     "workload":  case_workload,
     "stream":    case_stream,
@@ -1118,6 +1291,7 @@ CASES = {
     "overflow":  case_overflow,
     "resets":    case_resets,
     "contest":   case_contest,
+    "wrap":      case_wrap,
 }
 
 

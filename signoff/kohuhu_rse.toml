@@ -88,3 +88,12 @@ reason = "flow/scan_stitch.tcl connects SI pins, puts the top's flops ahead of t
 synth = "build/kohuhu_rse/1_synth.v"
 odb   = "build/kohuhu_rse/$stage.odb"
 gds   = "build/kohuhu_rse/8_final.gds"
+
+# Chunk-ID wrap case, streamed back to back and with gaps
+[[extra_bench]]
+top      = "kohuhu_rse_wrap_tb"
+files    = ["tb/kohuhu_rse_wrap_tb.sv"]
+plusargs = [
+  "+seed=1",
+  "+seed=2 +gap_percent=30",
+]

@@ -61,7 +61,7 @@ Figures that touch the SRAMs rest on the kit's typical-only SRAM view with a
 beside it, so sign-off's `lock` check was not applicable there; `signoff
 lock` in the working copy passes. Run 024 took 76 minutes on one machine;
 a repeat from a fresh clone of commit `8d5702a` with an empty build folder
-took 97 minutes on another day, with every figure above unchanged.
+took 97 minutes, with every figure above unchanged.
 
 ## Status
 
@@ -181,7 +181,11 @@ regeneration of the locked case files from `model/rse_cases.py`
 (`tests/casegen/run.sh`), and ends with a line `ci: N passed, N failed`.
 The partition's sign-off runs its port testbench (`tb/rse_partition_tb.sv`,
 six runs) and its rules bench (`tb/rse_partition_rules_tb.sv`, seven runs)
-beside the top's bench in its coverage and mutant checks.
+beside the top's bench in its coverage and mutant checks, and the top's
+sign-off runs a bench of the chunk-ID wrap (`tb/kohuhu_rse_wrap_tb.sv`, two
+runs on `tests/cases/wrap.hex`) beside its own. The wrap bench catches a
+recency borrow left over from the previous match in any partition, which
+the top's bench does not (review finding 31).
 
 The flow runs by stage, each from the checkpoint of the one before:
 
