@@ -69,9 +69,9 @@ The partition is signed off. The top is not, but in the release run of
 release 1.1 (run 024) sign-off left only the two items open that the
 specification lets stand: the `ir` check on its `tool:` row, with the
 stand-in meeting the limit, and the die-area goal, which follows from the
-20 um spine under the decision of run 014. Flat timing across the top and
-all six instances meets at both corners on the revised budgets, and the
-clock meets its insertion and skew limits.
+20 um spine under the decisions of runs 014 and 025. Flat timing across the
+top and all six instances meets at both corners on the revised budgets, and
+the clock meets its insertion and skew limits.
 
 Closed:
 
