@@ -434,7 +434,8 @@ integration. ``README.md`` holds the current list.
 | ``top_channels``                    | The spine is 20 um wide against 12 um. At 12  | Sets the die height of 180.09 um.             |
 |                                     | um global route overflows, from the local     |                                               |
 |                                     | wiring of the cells packed where the spine    |                                               |
-|                                     | meets channel C.                              |                                               |
+|                                     | meets channel C. Six attempts (runs 004 to    |                                               |
+|                                     | 014 and 025) did not change that.             |                                               |
 +-------------------------------------+-----------------------------------------------+-----------------------------------------------+
 | ``scan_synchronizers``              | The second stages of the register port's two  | Two flops without scan access, which test     |
 |                                     | handshake synchronizers are not on the scan   | generation must treat as non-scan.            |
