@@ -88,6 +88,40 @@ that the attempt allows: runs 025c to 025e fence only the channels, so that
 the spine stays free and the pairs and the final stage sit in the channel
 arms next to the spine.
 
+The overflow of runs 025c to 025e by 20 um bin of x is listed below, from
+the global router's congestion report, which gives each congested cell of
+its grid once for all layers (4,034, 20,715 and 37,819 in all, against the
+final report's 4,556, 24,328 and 229,227). Bins without overflow in any of
+the three runs are left out. Junction B lies at x = 165 to 177 um and
+junction C at x = 331 to 343 um. Run 024 has none.
+
+.. table:: Overflow by bin of x, global route after the tree
+
+   ==========  ======  ======  ======
+   Bin, um     025c    025d    025e
+   ==========  ======  ======  ======
+   20 to 40    0       34      443   
+   40 to 60    0       0       105   
+   140 to 160  0       0       172   
+   160 to 180  0       2       61    
+   180 to 200  0       75      1,709 
+   200 to 220  0       853     2,143 
+   220 to 240  0       29      1,907 
+   240 to 260  0       32      1,714 
+   260 to 280  0       995     2,382 
+   280 to 300  0       1,045   3,052 
+   300 to 320  213     646     3,765 
+   320 to 340  2,177   2,887   1,794 
+   340 to 360  91      2,697   2,556 
+   360 to 380  990     2,177   3,626 
+   380 to 400  563     4,455   5,390 
+   400 to 420  0       4,377   1,981 
+   420 to 440  0       49      1,823 
+   440 to 460  0       305     816   
+   460 to 480  0       38      1,425 
+   480 to 500  0       19      955   
+   ==========  ======  ======  ======
+
 ``img/top_025c_gr.png`` shows run 025c after the tree with its overflow in
 red, ``img/top_025e_gr.png`` run 025e and ``img/top_025a_gr.png`` run
 025a. Run 025c's overflow lies on
