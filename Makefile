@@ -6,8 +6,17 @@ export FLOW_HOME ?= /opt/orfs/flow
 
 PARTITION := rse_partition
 TOP       := kohuhu_rse
-P         := build/$(PARTITION)
-T         := build/$(TOP)
+
+# Speed grade: empty for the 1.05 GHz grade, GRADE=1100 for the 1.10 GHz
+# grade, which builds from the same scripts into build/<level>_1100 with its
+# own period and partition port budgets
+export GRADE ?=
+SUFFIX    := $(if $(GRADE),_$(GRADE))
+# Each grade runs at a thread count of its own, so that both release runs fit
+# on 15 cores side by side. Results repeat exactly at one count.
+export FLOW_THREADS ?= $(if $(GRADE),7,8)
+P         := build/$(PARTITION)$(SUFFIX)
+T         := build/$(TOP)$(SUFFIX)
 
 OPENROAD  := openroad -no_init -exit
 PYTHON_EXE ?= python3
@@ -21,8 +30,8 @@ ABSTRACT_SOURCE ?= 8_final
 
 # $(call openroad,design,log name,script[,more variables])
 define openroad
-	@mkdir -p build/$(1)/logs
-	DESIGN=$(1) $(4) $(OPENROAD) -log build/$(1)/logs/$(2).log flow/$(3).tcl
+	@mkdir -p build/$(1)$(SUFFIX)/logs
+	DESIGN=$(1) $(4) $(OPENROAD) -log build/$(1)$(SUFFIX)/logs/$(2).log flow/$(3).tcl
 endef
 
 .PHONY: synth-partition scan-partition floorplan-partition pdn-partition \
@@ -50,7 +59,7 @@ $(P)/1_synth.v: $(PARTITION_RTL)
 $(P)/2_scan.odb: $(P)/1_synth.v flow/scan.tcl $(SETUP)
 	$(call openroad,$(PARTITION),2_scan,scan)
 
-$(P)/3_floorplan.odb: $(P)/2_scan.odb flow/floorplan_partition.tcl constraints/$(PARTITION).*.sdc
+$(P)/3_floorplan.odb: $(P)/2_scan.odb flow/floorplan_partition.tcl constraints/$(PARTITION)*.sdc
 	$(call openroad,$(PARTITION),3_floorplan,floorplan_partition)
 
 $(P)/4_pdn.odb: $(P)/3_floorplan.odb flow/pdn_partition.tcl
@@ -118,6 +127,7 @@ $(P)/abstract/$(PARTITION)_tt.lib: $(P)/$(ABSTRACT_SOURCE).odb flow/abstract.tcl
 
 # Hand-off views of the routed partition
 VIEWS := $(P)/views
+GRADE_BUDGETS := $(if $(GRADE),constraints/$(PARTITION)$(SUFFIX).budgets.sdc)
 views-partition: $(P)/8_final.odb
 	$(MAKE) abstract-partition ABSTRACT_SOURCE=8_final
 	mkdir -p $(VIEWS)
@@ -126,7 +136,8 @@ views-partition: $(P)/8_final.odb
 	cp $(P)/8_final.v $(VIEWS)/$(PARTITION).v
 	cp $(P)/8_final.spef $(VIEWS)/$(PARTITION).spef
 	cp $(P)/8_final.gds $(VIEWS)/$(PARTITION).gds
-	cp constraints/$(PARTITION).shared.sdc constraints/$(PARTITION).func.sdc constraints/$(PARTITION).shift.sdc $(VIEWS)/
+	cp constraints/$(PARTITION).shared.sdc constraints/$(PARTITION)$(SUFFIX).func.sdc \
+	   constraints/$(PARTITION)$(SUFFIX).shift.sdc $(GRADE_BUDGETS) $(VIEWS)/
 
 # ------------------------------------------------------------------------------
 # Top
@@ -147,7 +158,7 @@ $(T)/1_synth.v: $(RTL)
 $(T)/2_scan.odb: $(T)/1_synth.v $(ABSTRACT) flow/scan.tcl $(SETUP)
 	$(call openroad,$(TOP),2_scan,scan)
 
-$(T)/3_floorplan.odb: $(T)/2_scan.odb flow/floorplan_top.tcl constraints/$(TOP).*.sdc
+$(T)/3_floorplan.odb: $(T)/2_scan.odb flow/floorplan_top.tcl constraints/$(TOP)*.sdc
 	$(call openroad,$(TOP),3_floorplan,floorplan_top)
 
 $(T)/4_pdn.odb: $(T)/3_floorplan.odb flow/pdn_top.tcl
@@ -220,8 +231,8 @@ ir-spread: $(T)/8_final.odb $(P)/abstract/$(PARTITION).lef flow/split_supply_pin
 	@mkdir -p $(T)/ir_spread $(T)/logs $(T)/reports
 	$(PYTHON_EXE) flow/split_supply_pins.py $(P)/abstract/$(PARTITION).lef $(T)/ir_spread/$(PARTITION).lef 5.4
 	$(OPENROAD) -log $(T)/logs/ir_spread.log flow/ir_spread.tcl
-	signoff run signoff/$(TOP).toml --only ir -D stage=8_final_spread --out build/ir_spread
-	$(PYTHON_EXE) tests/ir/verdict.py build/ir_spread/report.json $(T)/reports/ir_spread.txt
+	signoff run signoff/$(TOP)$(SUFFIX).toml --only ir -D stage=8_final_spread --out build/ir_spread$(SUFFIX)
+	$(PYTHON_EXE) tests/ir/verdict.py build/ir_spread$(SUFFIX)/report.json $(T)/reports/ir_spread.txt
 
 own-checks: scan-shift flat-timing targets fourstate fourstate-netlist ir-spread
 
@@ -233,13 +244,17 @@ own-checks: scan-shift flat-timing targets fourstate fourstate-netlist ir-spread
 # report excerpt of run 016; `make rebudget` writes them from a new flat run.
 .PHONY: rebudget rebudget-check
 REBUDGET_SOURCE ?= run 017 flat timing
+REBUDGET_FILES := $(if $(GRADE),--sdc constraints/$(PARTITION)$(SUFFIX).budgets.sdc --toml signoff/$(PARTITION)$(SUFFIX).toml)
 rebudget:
-	$(PYTHON_EXE) flow/rebudget.py build/flat/flat_timing_ss.txt build/flat/flat_timing_ff.txt \
-	    --source "$(REBUDGET_SOURCE)"
+	$(PYTHON_EXE) flow/rebudget.py build/flat$(SUFFIX)/flat_timing_ss.txt build/flat$(SUFFIX)/flat_timing_ff.txt \
+	    --source "$(REBUDGET_SOURCE)" $(REBUDGET_FILES)
 
 rebudget-check:
 	$(PYTHON_EXE) flow/rebudget.py tests/cases/rebudget_run017_ss.txt tests/cases/rebudget_run017_ff.txt \
-	    --source "$(REBUDGET_SOURCE)" --check
+	    --source "run 017 flat timing" --check
+	$(PYTHON_EXE) flow/rebudget.py tests/cases/rebudget_run024_ss.txt tests/cases/rebudget_run024_ff.txt \
+	    --source "run 024 flat timing" --check \
+	    --sdc constraints/$(PARTITION)_1100.budgets.sdc --toml signoff/$(PARTITION)_1100.toml
 
 # ------------------------------------------------------------------------------
 # Sign-off and hand-off
@@ -249,18 +264,25 @@ rebudget-check:
 # names each step's result and the target fails if any step failed. SIGNOFF
 # OPEN counts as run, with its open items on the pending list.
 .PHONY: signoff handoff
-SIGNOFF_FLAGS ?= -j 8 --record
+SIGNOFF_FLAGS ?= -j $(FLOW_THREADS) --record
 signoff:
-	@mkdir -p build/logs
+	@mkdir -p build/logs$(SUFFIX)
 	tests/release/signoff.sh "$(SIGNOFF_FLAGS)"
 
 $(T)/abstract/$(TOP).lef: $(T)/8_final.odb flow/abstract_top.tcl
 	$(call openroad,$(TOP),abstract_top,abstract_top)
 
-# Every hand-off view, from committed files, into build/handoff with a
-# manifest of checksums (doc/handoff.rst lists each view and its check)
-HANDOFF := build/handoff
-handoff: views-partition $(T)/8_final.odb $(T)/abstract/$(TOP).lef
+# Every hand-off view of one grade, from committed files, into
+# build/handoff/<grade> with a manifest of checksums (doc/handoff.rst lists
+# each view and its check). make handoff builds both grades.
+.PHONY: handoff-grade
+GRADE_NAME := $(if $(GRADE),$(GRADE),1050)
+HANDOFF := build/handoff/$(GRADE_NAME)
+handoff:
+	$(MAKE) handoff-grade GRADE=
+	$(MAKE) handoff-grade GRADE=1100
+
+handoff-grade: views-partition $(T)/8_final.odb $(T)/abstract/$(TOP).lef
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)/rse_partition $(HANDOFF)/kohuhu_rse $(HANDOFF)/budgets
 	cp $(VIEWS)/* $(HANDOFF)/rse_partition/
@@ -268,8 +290,8 @@ handoff: views-partition $(T)/8_final.odb $(T)/abstract/$(TOP).lef
 	cp $(T)/abstract/$(TOP).lef $(HANDOFF)/kohuhu_rse/$(TOP).lef
 	cp $(T)/8_final.v $(HANDOFF)/kohuhu_rse/$(TOP).v
 	cp $(T)/8_final.spef $(HANDOFF)/kohuhu_rse/$(TOP).spef
-	cp constraints/$(TOP).shared.sdc constraints/$(TOP).func.sdc constraints/$(TOP).shift.sdc $(HANDOFF)/kohuhu_rse/
-	cp constraints/$(PARTITION).shared.sdc signoff/$(PARTITION).toml doc/budgets.rst $(HANDOFF)/budgets/
+	cp constraints/$(TOP).shared.sdc constraints/$(TOP)$(SUFFIX).func.sdc constraints/$(TOP)$(SUFFIX).shift.sdc $(HANDOFF)/kohuhu_rse/
+	cp constraints/$(PARTITION).shared.sdc $(GRADE_BUDGETS) signoff/$(PARTITION)$(SUFFIX).toml doc/budgets.rst $(HANDOFF)/budgets/
 	cd $(HANDOFF) && find . -type f ! -name MANIFEST.txt | sort | xargs sha256sum > MANIFEST.txt
 	@echo "handoff: $$(wc -l < $(HANDOFF)/MANIFEST.txt) files in $(HANDOFF)"
 
@@ -279,10 +301,10 @@ handoff: views-partition $(T)/8_final.odb $(T)/abstract/$(TOP).lef
 # A DEF of each routed level, drawn by KLayout with its cells, its blocks and
 # its global-route overflow, where the last global route left a report
 images: $(P)/8_final.odb $(T)/8_final.odb
-	$(PYTHON_EXE) flow/image.py $(PARTITION) 8_final runs/img/partition_route.png
-	$(PYTHON_EXE) flow/image.py $(TOP) 8_final runs/img/top_route.png \
+	$(PYTHON_EXE) flow/image.py $(PARTITION) 8_final runs/img/partition_route$(SUFFIX).png
+	$(PYTHON_EXE) flow/image.py $(TOP) 8_final runs/img/top_route$(SUFFIX).png \
 	    $$(test $(T)/reports/7_1_congestion.rpt -nt $(T)/6_cts.odb && echo $(T)/reports/7_1_congestion.rpt)
-	$(PYTHON_EXE) flow/image.py $(TOP) 8_final runs/img/top_clock.png --clock
+	$(PYTHON_EXE) flow/image.py $(TOP) 8_final runs/img/top_clock$(SUFFIX).png --clock
 
 # The partition through placement, then its floorplan, scan and constraint
 # checks, which must also fail on a partition with known faults

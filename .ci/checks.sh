@@ -81,6 +81,8 @@ python3 tests/docs/build.py --self-test --work "$out/docs" > "$out/docs-self-tes
 record docs-self-test $?
 tests/casegen/run.sh --self-test --work "$out/case-files" > "$out/case-files.log" 2>&1
 record case-files $?
+python3 flow/grade_designs.py --check > "$out/grade-designs.log" 2>&1
+record grade-designs $?
 
 wait $top_function
 record top-function $?

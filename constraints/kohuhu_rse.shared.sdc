@@ -1,14 +1,18 @@
 # ==============================================================================
 # kohuhu_rse.shared.sdc: top clocks, ports, crossings and derates
 # ==============================================================================
-# Units are ps and fF. The mode file sets rse_mode before sourcing this file.
+# Units are ps and fF. The mode file sets rse_mode and the speed grade,
+# rse_grade, before sourcing this file. The port budgets are the same at both
+# grades.
 
-set shift [expr {$::rse_mode eq "shift"}]
+set shift        [expr {$::rse_mode eq "shift"}]
+set grade_period [dict get {1050 952 1100 909} $::rse_grade]
+set core_period  [expr {$shift ? 10000 : $grade_period}]
 
 # ------------------------------------------------------------------------------
 # Clocks
 # ------------------------------------------------------------------------------
-create_clock -name clk     -period [expr {$shift ? 10000 : 952}]  [get_ports clk]
+create_clock -name clk     -period $core_period                     [get_ports clk]
 create_clock -name reg_clk -period [expr {$shift ? 10000 : 5000}] [get_ports reg_clk]
 set_clock_uncertainty -setup 30 [get_clocks {clk reg_clk}]
 set_clock_uncertainty -hold 8   [get_clocks {clk reg_clk}]
@@ -114,7 +118,6 @@ set_output_delay {*}$register_outside -min 0    [get_ports scan_out[8]]
 # ------------------------------------------------------------------------------
 # rst_n is asserted asynchronously and released through the core reset
 # synchronizer, so it is bounded to one core period without a hold check.
-set core_period [expr {$shift ? 10000 : 952}]
 set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_n]
 # Asynchronous assertion has no hold relation to clk
 set_false_path -hold -from [get_ports rst_n]
@@ -124,12 +127,12 @@ set_false_path -hold -from [get_ports rst_n]
 # ------------------------------------------------------------------------------
 # The clk side reads the holding registers only after the request has passed
 # its two-flop synchronizer, so the data needs no more than one core period.
-set_max_delay 952 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
+set_max_delay $grade_period -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
 # The clocks are asynchronous, so no hold relation exists from reg_clk to clk
 set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
 
 # reg_rdata loads read_data only after the acknowledge has passed its two-flop
 # synchronizer, so one core period bounds this direction too.
-set_max_delay 952 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk]
+set_max_delay $grade_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk]
 # The clocks are asynchronous, so no hold relation exists from clk to reg_clk
 set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]

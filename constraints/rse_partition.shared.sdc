@@ -1,9 +1,11 @@
 # ==============================================================================
 # rse_partition.shared.sdc: partition clocks, ports and derates
 # ==============================================================================
-# Units are ps and fF. The mode file sets rse_mode before sourcing this file.
+# Units are ps and fF. The mode file sets rse_mode and the speed grade,
+# rse_grade, before sourcing this file.
 
-set clk_period [expr {$::rse_mode eq "shift" ? 10000 : 952}]
+set core_period [dict get {1050 952 1100 909} $::rse_grade]
+set clk_period  [expr {$::rse_mode eq "shift" ? 10000 : $core_period}]
 
 # ------------------------------------------------------------------------------
 # Clock
@@ -78,6 +80,11 @@ set budget_groups {
     {other       input  {instance_index[*]} 10 340}
 }
 # END port budgets
+
+# The 1.10 GHz grade has budgets of its own
+if {$::rse_grade eq "1100"} {
+    source constraints/rse_partition_1100.budgets.sdc
+}
 
 foreach entry $budget_groups {
     lassign $entry group direction ports low high

@@ -891,3 +891,106 @@ changed a port of the top. That comparison is a simulation, not a proof.
               counter inverted                               one or two cycles, and the interface requires 16.
    =========  =============================================  ====================================================
 
+
+
+8 Speed grade 1.10 GHz
+======================
+
+8.1 Grade
+---------
+
+The block is built at two speed grades from the same commit and RTL. The
+1.05 GHz grade (``clk`` period 0.952 ns) is the default build. The 1.10 GHz
+grade runs ``clk`` at a period of 0.909 ns. Its limits are
+``signoff/rse_partition_1100.limits.toml`` and
+``signoff/kohuhu_rse_1100.limits.toml``, which differ from the 1.05 GHz
+grade's only in that period, and its configurations are
+``signoff/rse_partition_1100.toml`` and ``signoff/kohuhu_rse_1100.toml``.
+The grade is built by the same scripts with ``GRADE=1100`` into
+``build/rse_partition_1100`` and ``build/kohuhu_rse_1100``. The period and
+the partition's port budgets (section 8.3) are the only inputs that differ.
+
+8.2 What stays
+--------------
+
+Everything else of the 1.05 GHz grade holds at the 1.10 GHz grade unchanged:
+
+* the RTL, the partition's outline (153.36 x 79.92 um) and pins, and the top's
+  floorplan with its 20 um spine (section 4);
+* both power grids and the IR split of 0.4% in the partition and 1.6% at the
+  top (section 5), unless the partition's drop at the grade's power needs more;
+* the clock structure (section 3.2) and its limits: insertion at most 595 ps
+  from the top's ``clk`` pin to every register of the hierarchy, the partition
+  ``clk`` pins at 335 +- 10 ps, skew at most 100 ps across the hierarchy and
+  80 ps within a partition;
+* the clock uncertainty (30 ps setup, 8 ps hold), ``reg_clk`` at 200 MHz and
+  scan shift at 100 MHz;
+* the top's port budgets in absolute time: 430 ps on the chunk port, 380 ps on
+  the result port and 2.5 ns on the register port (section 6.2), so that the
+  remaining path shrinks by 43 ps on the ``clk`` ports;
+* the cell ceilings, both outline goals, the throughput of 2 bytes per cycle
+  and the latency of at most 22 cycles.
+
+8.3 Partition port budgets
+--------------------------
+
+The budgets of the 1.05 GHz grade (section 6.3) give the partition 43 ps less
+on every boundary path at 0.909 ns. The grade's budgets are derived instead
+from the boundary arrivals of run 024's flat timing (release 1.1), which are
+the top's own delays from its registers to each partition pin and from each
+pin to its capturing register. They are wire, repeater and logic delays along
+the spine and the column channels, set by the floorplan, and do not scale with
+the period. Each budget is the worst arrival of the six instances with 20 ps of
+setup margin and 10 ps of hold margin, rounded outward to 5 ps, as
+``flow/rebudget.py`` derives it from run 024's reports
+(``tests/cases/rebudget_run024_ss.txt`` and ``_ff.txt``). The budgets are
+written in ``constraints/rse_partition_1100.budgets.sdc`` and in the grade's
+configuration. They may be revised once, from the grade's first flat run. The
+derivation, both sets and each instance's worst boundary slack before and
+after are kept in *Partition Port Budgets*, section 7.
+
+The grade's first set is listed below beside the 1.05 GHz grade's, as minimum
+and maximum delay in ps from the mean clock arrival.
+
+===============  =========  ===================  ===================
+Group            Direction  1.05 GHz grade       1.10 GHz grade
+===============  =========  ===================  ===================
+``fp_control``   input      15 to 435            55 to 475
+``fp_last``      input      225 to 785           210 to 745
+``fp_data``      input      15 to 605            60 to 555
+``cfg_control``  input      65 to 530            55 to 525
+``cfg_data``     input      65 to 650            50 to 590
+``reset``        input      40 to 360            85 to 315
+``scan``         input      30 to 485            30 to 435
+``cfg``          output     0 to 635             15 to 650
+``match``        output     -65 to 645           -75 to 670
+``scan``         output     -40 to 515           -65 to 545
+===============  =========  ===================  ===================
+
+The ``match`` and ``cfg`` output budgets grow, because run 024's top takes up
+to 649.7 and 628.0 ps behind those pins, and the partition's side of those
+paths must therefore close in 209 and 229 ps at the grade's period. The input
+budgets shrink where the top delivers earlier than the 1.05 GHz grade's
+budgets allowed.
+
+8.4 SLVT
+--------
+
+Synthesis maps every level to LVT cells. Timing repair, at placement, after the
+tree, at global route and in the ECO stage, may swap a cell on a failing path
+to its SLVT twin, at both levels and at both grades. At most 25% of each
+level's cells may be SLVT, counted by ``flow/report_vt.tcl``, which stops a
+stage above it, and reported per level by ``make targets``.
+
+8.5 Closure
+-----------
+
+The grade is closed as the 1.05 GHz grade is (section 6.3): each level at
+SIGNOFF PASS, the top with only the ``ir`` tool row and the die-area goal
+open, and flat timing across the top and all six instances, with extracted
+parasitics, met at SS and FF on the grade's budgets. The six multipliers that
+feed the compare-and-hold loop every cycle are the grade's known risk. If a
+target is not met after three different attempts, each judged at placement or
+global route, the target is listed as open with its best figure, the run that
+made it and the path that limits it, and the grade is not released as signed
+off.

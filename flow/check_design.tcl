@@ -29,7 +29,7 @@ proc um {value} {
 # body records its own.
 set sdc_error ""
 sta::with_output_to_variable sdc_messages {
-    if {[catch {read_sdc constraints/$::design.func.sdc} message]} {
+    if {[catch {read_sdc constraints/$::design$::grade_suffix.func.sdc} message]} {
         set ::sdc_error $message
     }
 }

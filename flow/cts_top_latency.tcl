@@ -146,9 +146,9 @@ foreach x $column_xs {
 # ------------------------------------------------------------------------------
 # Targets
 # ------------------------------------------------------------------------------
-set stream [open build/rse_partition/reports/clock_latency.txt]
+set stream [open $::partition_dir/reports/clock_latency.txt]
 if {![regexp {mean_register_latency_ps\s+([-0-9.]+)} [read $stream] -> partition_latency]} {
-    error "cts: no partition latency in build/rse_partition/reports/clock_latency.txt"
+    error "cts: no partition latency in $::partition_dir/reports/clock_latency.txt"
 }
 close $stream
 

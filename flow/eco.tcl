@@ -159,7 +159,7 @@ puts "eco: $cells_added cells added, $cells_changed resized or moved, $cells_rem
 # ------------------------------------------------------------------------------
 # Fill goes back ahead of the router, as in route_detail.tcl, because decap
 # placed after routing can break spacing to the wires.
-set flavours [expr {$design eq "kohuhu_rse" ? {R L SL} : {R L}}]
+set flavours {R L SL}
 set fill_cells {}
 foreach flavour $flavours {
     foreach name {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLERxp5} {

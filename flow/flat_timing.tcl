@@ -75,13 +75,15 @@ set start_time [clock milliseconds]
 # ------------------------------------------------------------------------------
 set corner       [setting CORNER ""]
 set stage        [setting STAGE 8_final]
-set top_netlist  [setting TOP_NETLIST  build/kohuhu_rse/$stage.v]
-set part_netlist [setting PART_NETLIST build/rse_partition/$stage.v]
-set top_spef     [setting TOP_SPEF     build/kohuhu_rse/$stage.spef]
-set part_spef    [setting PART_SPEF    build/rse_partition/$stage.spef]
-set report_dir   [setting FLAT_DIR     build/flat]
+set grade        [setting GRADE ""]
+set suffix       [expr {$grade eq "" ? "" : "_$grade"}]
+set top_netlist  [setting TOP_NETLIST  build/kohuhu_rse$suffix/$stage.v]
+set part_netlist [setting PART_NETLIST build/rse_partition$suffix/$stage.v]
+set top_spef     [setting TOP_SPEF     build/kohuhu_rse$suffix/$stage.spef]
+set part_spef    [setting PART_SPEF    build/rse_partition$suffix/$stage.spef]
+set report_dir   [setting FLAT_DIR     build/flat$suffix]
 set parasitics   [setting PARASITICS   extracted]
-set sdc          constraints/kohuhu_rse.func.sdc
+set sdc          constraints/kohuhu_rse$suffix.func.sdc
 set lib_dir      [setting FLOW_HOME /opt/orfs/flow]/platforms/asap7/lib/NLDM
 set instances    {u_partition_0 u_partition_1 u_partition_2 u_partition_3 u_partition_4 u_partition_5}
 

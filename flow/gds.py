@@ -13,7 +13,8 @@ flow_home = pathlib.Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow"))
 platform = flow_home / "platforms" / "asap7"
 
 design = sys.argv[1]
-build = pathlib.Path("build") / design
+suffix = f"_{os.environ['GRADE']}" if os.environ.get("GRADE") else ""
+build = pathlib.Path("build") / f"{design}{suffix}"
 definition = build / "8_final.def"
 output = build / "8_final.gds"
 
@@ -22,8 +23,8 @@ lefs += [platform / "lef" / f"asap7sc7p5t_28_{flavour}_1x_220121a.lef" for flavo
 lefs += [platform / "lef" / "fakeram_256x64.lef"]
 streams = [platform / "gds" / f"asap7sc7p5t_28_{flavour}_220121a.gds" for flavour in ("L", "R", "SL")]
 if design == "kohuhu_rse":
-    lefs.append(pathlib.Path("build/rse_partition/abstract/rse_partition.lef"))
-    streams.append(pathlib.Path("build/rse_partition/8_final.gds"))
+    lefs.append(pathlib.Path(f"build/rse_partition{suffix}/abstract/rse_partition.lef"))
+    streams.append(pathlib.Path(f"build/rse_partition{suffix}/8_final.gds"))
 
 for path in [definition, *lefs, *streams]:
     if not path.is_file():

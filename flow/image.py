@@ -16,6 +16,7 @@ clock = "--clock" in sys.argv[1:]
 design, stage, image = arguments[0:3]
 congestion = arguments[3] if len(arguments) > 3 else None
 platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7", "lef")
+suffix = f"_{os.environ['GRADE']}" if os.environ.get("GRADE") else ""
 
 # Views
 lefs = [os.path.join(platform, "asap7_tech_1x_201209.lef")]
@@ -23,13 +24,13 @@ for flavour in ("L", "R", "SL"):
     lefs.append(os.path.join(platform, f"asap7sc7p5t_28_{flavour}_1x_220121a.lef"))
 lefs.append(os.path.join(platform, "fakeram_256x64.lef"))
 if design == "kohuhu_rse":
-    lefs.append(os.path.abspath("build/rse_partition/abstract/rse_partition.lef"))
+    lefs.append(os.path.abspath(f"build/rse_partition{suffix}/abstract/rse_partition.lef"))
 
 options = db.LoadLayoutOptions()
 options.lefdef_config.lef_files = lefs
 options.lefdef_config.macro_resolution_mode = 1
 layout = db.Layout()
-layout.read(f"build/{design}/{stage}.def", options)
+layout.read(f"build/{design}{suffix}/{stage}.def", options)
 top = layout.top_cell()
 
 # Picture layers
@@ -64,7 +65,7 @@ if clock:
     statement = re.compile(r"(?:ROUTED|NEW)\s+(M\d)\s+((?:\(\s*[-\d*]+\s+[-\d*]+(?:\s+\d+)?\s*\)\s*)+)")
     point = re.compile(r"\(\s*([-\d*]+)\s+([-\d*]+)")
     scale = 1.0
-    with open(f"build/{design}/{stage}.def") as stream:
+    with open(f"build/{design}{suffix}/{stage}.def") as stream:
         text = stream.read()
     units = re.search(r"UNITS DISTANCE MICRONS (\d+)", text)
     scale = 1.0 / (float(units.group(1)) * layout.dbu)
@@ -85,7 +86,7 @@ if clock:
                     top.shapes(target).insert(db.Path([db.Point(*previous), db.Point(x, y)], int(0.6 / layout.dbu)))
                 previous = (x, y)
     if drawn == 0:
-        sys.exit(f"image: no clock net in build/{design}/{stage}.def")
+        sys.exit(f"image: no clock net in build/{design}{suffix}/{stage}.def")
 
 view = lay.LayoutView()
 view.set_config("background-color", "#ffffff")

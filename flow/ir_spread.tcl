@@ -7,7 +7,8 @@
 # cells, routing and bump feed points, is the routed top's own.
 
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
-set build_dir    build/kohuhu_rse
+set grade_suffix [expr {[info exists ::env(GRADE)] && $::env(GRADE) ne "" ? "_$::env(GRADE)" : ""}]
+set build_dir    build/kohuhu_rse$grade_suffix
 set spread_dir   $build_dir/ir_spread
 
 read_lef $platform_dir/lef/asap7_tech_1x_201209.lef

@@ -12,9 +12,9 @@ set_propagated_clock [all_clocks]
 # ------------------------------------------------------------------------------
 # Fill and decap go in ahead of the router, which then keeps its wires clear
 # of them.
-# The top also holds SLVT cells, which need fill of their own implant
-# (DPL-0050 otherwise).
-set flavours [expr {$design eq "kohuhu_rse" ? {R L SL} : {R L}}]
+# Repair places SLVT cells at both levels, which need fill of their own
+# implant (DPL-0050 otherwise).
+set flavours {R L SL}
 set fill_cells {}
 foreach flavour $flavours {
     foreach name {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLERxp5} {

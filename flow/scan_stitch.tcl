@@ -219,7 +219,7 @@ if {$design eq "kohuhu_rse"} {
     }
 
     # Partition chain lengths from the partition's own chain file
-    set partition_chains build/rse_partition/reports/scan_chains.txt
+    set partition_chains $::partition_dir/reports/scan_chains.txt
     set stream [open $partition_chains]
     array set slot_length {}
     while {[gets $stream line] >= 0} {

@@ -3,14 +3,18 @@
 # ==============================================================================
 
 set design       $::env(DESIGN)
-set build_dir    build/$design
+# Speed grade: the 1.05 GHz grade has no suffix, the 1.10 GHz grade builds
+# under build/<level>_1100 from the same scripts
+set grade_suffix [expr {[info exists ::env(GRADE)] && $::env(GRADE) ne "" ? "_$::env(GRADE)" : ""}]
+set build_dir    build/$design$grade_suffix
+set partition_dir build/rse_partition$grade_suffix
 set report_dir   $build_dir/reports
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
 set lib_dir      $platform_dir/lib/NLDM
 
 file mkdir $report_dir
-# Eight threads; FLOW_THREADS sets another count for trials run side by side.
-# Results repeat exactly at one count.
+# Eight threads unless FLOW_THREADS sets another count. The Makefile gives
+# the 1.10 GHz grade seven. Results repeat exactly at one count.
 set flow_threads 8
 if {[info exists ::env(FLOW_THREADS)] && $::env(FLOW_THREADS) ne ""} {
     set flow_threads $::env(FLOW_THREADS)
@@ -51,7 +55,7 @@ foreach corner $corners {
     # The table macro has one typical view, derated in the SDC
     read_liberty -corner $corner $lib_dir/fakeram_256x64.lib
     if {$design eq "kohuhu_rse"} {
-        read_liberty -corner $corner build/rse_partition/abstract/rse_partition_$corner.lib
+        read_liberty -corner $corner $partition_dir/abstract/rse_partition_$corner.lib
     }
 }
 
@@ -64,17 +68,17 @@ foreach flavour {L R SL} {
 }
 read_lef $platform_dir/lef/fakeram_256x64.lef
 if {$design eq "kohuhu_rse"} {
-    read_lef build/rse_partition/abstract/rse_partition.lef
+    read_lef $partition_dir/abstract/rse_partition.lef
 }
 
 # ------------------------------------------------------------------------------
 # Cell use
 # ------------------------------------------------------------------------------
-# SLVT is held back in the partition, which closes without it. The top's
-# reset and port paths cross the die and get it, under a quarter of the
-# cells (flow/report_vt.tcl). ALLOW_SLVT overrides the choice.
+# Synthesis maps to LVT. Repair may swap cells on failing paths to SLVT at
+# both levels, and flow/report_vt.tcl stops a stage whose SLVT share is above
+# a quarter of the cells. ALLOW_SLVT=0 holds SLVT back for a trial.
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* SDFL* DHL* DLL* ICGx*DC_*}
-set allow_slvt [expr {$design eq "kohuhu_rse"}]
+set allow_slvt 1
 if {[info exists ::env(ALLOW_SLVT)] && $::env(ALLOW_SLVT) ne ""} {
     set allow_slvt $::env(ALLOW_SLVT)
 }
@@ -105,10 +109,10 @@ proc load_checkpoint {stage} {
 }
 
 proc read_constraints {} {
-    global design platform_dir dont_use
+    global design platform_dir dont_use grade_suffix
     set_dont_use $dont_use
     set ::rse_flow 1
-    read_sdc constraints/$design.func.sdc
+    read_sdc constraints/$design$grade_suffix.func.sdc
     source $platform_dir/setRC.tcl
     # Clock nets are estimated on the layer they mostly run on, M5 in the
     # partition and M6 at the top, not at the platform's average

@@ -38,6 +38,8 @@ lappend sources flow/rse_clock_gate.v
 set slang_options [list -D SYNTHESIS --top $design]
 if {$design eq "kohuhu_rse"} {
     lappend slang_options --blackboxed-module rse_partition
+} else {
+    lappend slang_options --keep-hierarchy
 }
 if {[info exists ::env(TRANSFORMS)] && $::env(TRANSFORMS) ne ""} {
     lappend slang_options -G TRANSFORMS=$::env(TRANSFORMS)
@@ -46,13 +48,21 @@ read_slang {*}$slang_options {*}$sources
 setattr -unset init
 hierarchy -check -top $design
 
-# A register whose signal the RTL marks keep is not merged with an equal one
-setattr -set keep 1 w:* a:keep %i {%ci1:+$dff[Q]} c:* %i
+# The final adder of each multiply-add stays a module of its own until it is
+# mapped. Flattened with its stage, ABC folded the prefix tree into a
+# 21-cell chain of 788 ps at SS, because the stage's delay target leaves it
+# room. Mapped alone it keeps its levels.
+set adders {}
+if {$design eq "rse_partition"} {
+    set adders {rse_prefix_adder*}
+    select -assert-any {*}$adders
+    setattr -mod -set keep_hierarchy 1 {*}$adders
+}
 
 # ------------------------------------------------------------------------------
 # Generic synthesis
 # ------------------------------------------------------------------------------
-# ABC is run once below, on the kit's cells with a delay target.
+# ABC is run below, on the kit's cells with a delay target.
 synth -top $design -flatten -noabc -extra-map +/choices/kogge-stone.v
 
 # Registers keep the name of the signal that they drive
@@ -75,22 +85,27 @@ opt
 # The top's voter subtracts and compares 24-bit IDs, which ABC's default
 # script folds into carry chains close to 300 ps slower. At the top, SOP balancing
 # and delay mapping with resizing keep them fast for 13% more area. The
-# partition's datapath is built from prefix adders and meets with the
-# default script.
+# partition's datapath meets with the default script, apart from its final
+# adders, which the default script maps as a ripple chain of 838 ps at SS
+# even at a target of 250 ps. The top's script maps them in 296 ps.
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF* DHL* DLL*}
-if {$design eq "kohuhu_rse"} {
-    set abc_options [list -D 600 -script \
-        "+strash;&get,-n;&st;&syn2;&if,-g,-K,6;&synch2;&nf,{D};&put;buffer,-c;topo;stime,-c;upsize,-c,{D};dnsize,-c,{D}"]
-} else {
-    set abc_options [list -D 800]
-}
+set library_options {}
 foreach lib $logic_libs {
-    lappend abc_options -liberty $lib
+    lappend library_options -liberty $lib
 }
 foreach pattern $dont_use {
-    lappend abc_options -dont_use $pattern
+    lappend library_options -dont_use $pattern
 }
-abc {*}$abc_options
+set delay_script "+strash;&get,-n;&st;&syn2;&if,-g,-K,6;&synch2;&nf,{D};&put;buffer,-c;topo;stime,-c;upsize,-c,{D};dnsize,-c,{D}"
+
+if {$design eq "kohuhu_rse"} {
+    abc -D 600 -script $delay_script {*}$library_options
+} else {
+    abc -D 250 -script $delay_script {*}$library_options {*}$adders
+    abc -D 800 {*}$library_options $design
+    flatten
+    opt_clean
+}
 
 setundef -zero
 splitnets

@@ -50,6 +50,19 @@ ff=$cases/rebudget_run017_ff.txt
 # The committed constraints follow from the committed input
 check committed "REBUDGET SAME" "$ss" "$ff" --check
 
+# The 1.10 GHz grade's committed budgets follow from their own input
+status=0
+output=$(python3 flow/rebudget.py "$cases/rebudget_run024_ss.txt" "$cases/rebudget_run024_ff.txt" \
+  --sdc constraints/rse_partition_1100.budgets.sdc --toml signoff/rse_partition_1100.toml \
+  --source "run 024 flat timing" --check 2>&1) || status=$?
+if [ $status -eq 0 ] && [ "$(printf '%s\n' "$output" | tail -n 1)" = "REBUDGET SAME" ]; then
+  echo "PASS committed_1100"
+  passed=$((passed + 1))
+else
+  echo "FAIL committed_1100: $(printf '%s\n' "$output" | tail -n 1)"
+  failed=$((failed + 1))
+fi
+
 # Broken inputs
 grep -v "^instance u_partition_4 " "$ss" > "$work/no_instance_ss.txt"
 check missing_instance "no fp_control input figure for u_partition_4" "$work/no_instance_ss.txt" "$ff"

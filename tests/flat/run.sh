@@ -27,21 +27,25 @@ for tool in sta timeout; do
   command -v "$tool" > /dev/null || fail "$tool not found"
 done
 
+# Speed grade: GRADE=1100 reads the build folders of the 1.10 GHz grade
+suffix=${GRADE:+_$GRADE}
+
 # Development parasitics
 # --estimate times a placed checkpoint with parasitics estimated from the
 # placement. Its figures are a development aid only, so they go to a folder
 # of their own.
 if [ $estimate -eq 1 ]; then
-  export FLAT_DIR=${FLAT_DIR:-build/flat/estimate}
+  export FLAT_DIR=${FLAT_DIR:-build/flat$suffix/estimate}
   export PARASITICS=estimated
   command -v openroad > /dev/null || fail "openroad not found"
   export STAGE=${STAGE:-5_2_place}
-  [ -f build/rse_partition/abstract/rse_partition_ss.lib ] ||
-    fail "missing file build/rse_partition/abstract/rse_partition_ss.lib"
+  [ -f build/rse_partition$suffix/abstract/rse_partition_ss.lib ] ||
+    fail "missing file build/rse_partition$suffix/abstract/rse_partition_ss.lib"
   mkdir -p "$FLAT_DIR"
   cat > "$FLAT_DIR/estimate.tcl" << 'EOF'
 # Written by tests/flat/run.sh --estimate
 set design       $::env(DESIGN)
+set suffix       $::env(SUFFIX)
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
 set lib_dir      $platform_dir/lib/NLDM
 set_thread_count 4
@@ -58,11 +62,11 @@ foreach vt {LVT RVT SLVT} {
 }
 read_liberty $lib_dir/fakeram_256x64.lib
 if {$design eq "kohuhu_rse"} {
-    read_liberty build/rse_partition/abstract/rse_partition_ss.lib
+    read_liberty build/rse_partition$suffix/abstract/rse_partition_ss.lib
 }
-read_db build/$design/$::env(STAGE).odb
+read_db build/$design$suffix/$::env(STAGE).odb
 set ::rse_flow 1
-read_sdc constraints/$design.func.sdc
+read_sdc constraints/$design$suffix.func.sdc
 source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer [expr {$design eq "kohuhu_rse" ? "M6" : "M5"}]
 
@@ -73,11 +77,11 @@ write_verilog $::env(OUT_DIR)/$::env(STAGE).v
 EOF
   export FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
   for design in rse_partition kohuhu_rse; do
-    odb=build/$design/$STAGE.odb
+    odb=build/$design$suffix/$STAGE.odb
     [ -f "$odb" ] || fail "missing file $odb"
     out=$FLAT_DIR/$design
     mkdir -p "$out"
-    DESIGN=$design OUT_DIR=$out timeout 1800 openroad -no_init -exit \
+    DESIGN=$design SUFFIX=$suffix OUT_DIR=$out timeout 1800 openroad -no_init -exit \
       -log "$out/estimate.log" "$FLAT_DIR/estimate.tcl" > /dev/null 2>&1 ||
       fail "estimate of $odb failed, see $out/estimate.log"
   done
@@ -88,7 +92,7 @@ EOF
 fi
 
 # Flat timing
-export FLAT_DIR=${FLAT_DIR:-build/flat}
+export FLAT_DIR=${FLAT_DIR:-build/flat$suffix}
 mkdir -p "$FLAT_DIR"
 failed=()
 for corner in "${corners[@]}"; do

@@ -14,7 +14,9 @@ root=$(cd "$(dirname "${BASH_SOURCE[0]}")/../.." && pwd)
 cd "$root"
 
 flags=${1:--j 8 --record}
-logs=build/logs
+# GRADE=1100 runs the 1.10 GHz grade in its own build folders
+suffix=${GRADE:+_$GRADE}
+logs=build/logs$suffix
 mkdir -p "$logs"
 declare -a summary=()
 failed=0
@@ -56,7 +58,7 @@ step partition-flow make final-partition && partition_ok=1
 if [ $partition_ok -eq 1 ]; then
   echo "$(stamp) start partition-signoff"
   # shellcheck disable=SC2086
-  signoff run signoff/rse_partition.toml $flags > "$logs/release_partition_signoff.log" 2>&1 &
+  signoff run signoff/rse_partition$suffix.toml $flags > "$logs/release_partition_signoff.log" 2>&1 &
   partition_signoff=$!
   step views-partition make views-partition
   top_ok=0
@@ -66,10 +68,10 @@ if [ $partition_ok -eq 1 ]; then
   if [ $top_ok -eq 1 ]; then
     echo "$(stamp) start top-signoff"
     # shellcheck disable=SC2086
-    signoff run signoff/kohuhu_rse.toml $flags > "$logs/release_top_signoff.log" 2>&1
+    signoff run signoff/kohuhu_rse$suffix.toml $flags > "$logs/release_top_signoff.log" 2>&1
     verdict top-signoff "$logs/release_top_signoff.log"
     step own-checks make own-checks
-    step handoff make handoff
+    step handoff make handoff-grade
     step images make images
   else
     summary+=("top-signoff, own-checks, handoff, images: not run (top flow failed)")

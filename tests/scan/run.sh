@@ -137,14 +137,16 @@ fi
 level=$1
 stage=${2:-8_final}
 partition_stage=${3:-$stage}
+# GRADE=1100 reads the build folders of the 1.10 GHz grade
+suffix=${GRADE:+_$GRADE}
 
 case "$level" in
   rse_partition)
-    netlists=(build/rse_partition/$stage.v)
+    netlists=(build/rse_partition$suffix/$stage.v)
     limit=300
     ;;
   kohuhu_rse)
-    netlists=(build/kohuhu_rse/$stage.v build/rse_partition/$partition_stage.v)
+    netlists=(build/kohuhu_rse$suffix/$stage.v build/rse_partition$suffix/$partition_stage.v)
     limit=600
     ;;
   *)
@@ -153,5 +155,5 @@ case "$level" in
     ;;
 esac
 
-simulate "$level/$stage" "$level" "build/$level/reports/scan_chains.txt" "$limit" "${netlists[@]}" \
+simulate "$level$suffix/$stage" "$level" "build/$level$suffix/reports/scan_chains.txt" "$limit" "${netlists[@]}" \
   || exit 1
