@@ -244,7 +244,7 @@ own-checks: scan-shift flat-timing targets fourstate fourstate-netlist ir-spread
 # report excerpt of run 016; `make rebudget` writes them from a new flat run.
 .PHONY: rebudget rebudget-check
 REBUDGET_SOURCE ?= run 017 flat timing
-REBUDGET_FILES := $(if $(GRADE),--sdc constraints/$(PARTITION)$(SUFFIX).budgets.sdc --toml signoff/$(PARTITION)$(SUFFIX).toml)
+REBUDGET_FILES := $(if $(GRADE),--grade $(GRADE) --sdc constraints/$(PARTITION)$(SUFFIX).budgets.sdc --toml signoff/$(PARTITION)$(SUFFIX).toml)
 rebudget:
 	$(PYTHON_EXE) flow/rebudget.py build/flat$(SUFFIX)/flat_timing_ss.txt build/flat$(SUFFIX)/flat_timing_ff.txt \
 	    --source "$(REBUDGET_SOURCE)" $(REBUDGET_FILES)
@@ -253,7 +253,7 @@ rebudget-check:
 	$(PYTHON_EXE) flow/rebudget.py tests/cases/rebudget_run017_ss.txt tests/cases/rebudget_run017_ff.txt \
 	    --source "run 017 flat timing" --check
 	$(PYTHON_EXE) flow/rebudget.py tests/cases/rebudget_run024_ss.txt tests/cases/rebudget_run024_ff.txt \
-	    --source "run 024 flat timing" --check \
+	    --source "run 024 flat timing" --check --grade 1100 \
 	    --sdc constraints/$(PARTITION)_1100.budgets.sdc --toml signoff/$(PARTITION)_1100.toml
 
 # ------------------------------------------------------------------------------

@@ -17,7 +17,8 @@ set budget_groups {
     {reset       input  {rst_n} 85 315}
     {scan        input  {scan_in[*] scan_en test_mode} 30 435}
     {cfg         output {cfg_rdata[*] cfg_busy} 15 650}
-    {match       output {match_*} -75 670}
+    {match_valid output {match_valid} -60 670}
+    {match_data  output {match_hit[*] match_id[*]} -75 405}
     {scan        output {scan_out[*]} -65 545}
     {other       input  {instance_index[*]} 10 340}
 }

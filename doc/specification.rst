@@ -942,36 +942,46 @@ pin to its capturing register. They are wire, repeater and logic delays along
 the spine and the column channels, set by the floorplan, and do not scale with
 the period. Each budget is the worst arrival of the six instances with 20 ps of
 setup margin and 10 ps of hold margin, rounded outward to 5 ps, as
-``flow/rebudget.py`` derives it from run 024's reports
-(``tests/cases/rebudget_run024_ss.txt`` and ``_ff.txt``). The budgets are
-written in ``constraints/rse_partition_1100.budgets.sdc`` and in the grade's
-configuration. They may be revised once, from the grade's first flat run. The
-derivation, both sets and each instance's worst boundary slack before and
-after are kept in *Partition Port Budgets*, section 7.
+``flow/rebudget.py --grade 1100`` derives it from run 024's reports
+(``tests/cases/rebudget_run024_ss.txt`` and ``_ff.txt``).
 
-The grade's first set is listed below beside the 1.05 GHz grade's, as minimum
-and maximum delay in ps from the mean clock arrival.
+The grade budgets ``match_valid`` apart from the match data (``match_hit``,
+``match_id``). The valid bit feeds the top's capture clock-gate enables along
+the spine and takes up to 649.7 ps behind the pin, where the data is captured
+beside each partition and takes at most 381.0 ps. One group for both gave the
+data outputs a window of 126 ps between the setup and hold budgets at
+0.909 ns, in which hold repair could not add delay without breaking setup
+(section 8.5).
 
-===============  =========  ===================  ===================
-Group            Direction  1.05 GHz grade       1.10 GHz grade
-===============  =========  ===================  ===================
-``fp_control``   input      15 to 435            55 to 475
-``fp_last``      input      225 to 785           210 to 745
-``fp_data``      input      15 to 605            60 to 555
-``cfg_control``  input      65 to 530            55 to 525
-``cfg_data``     input      65 to 650            50 to 590
-``reset``        input      40 to 360            85 to 315
-``scan``         input      30 to 485            30 to 435
-``cfg``          output     0 to 635             15 to 650
-``match``        output     -65 to 645           -75 to 670
-``scan``         output     -40 to 515           -65 to 545
-===============  =========  ===================  ===================
+The budgets are written in ``constraints/rse_partition_1100.budgets.sdc`` and
+in the grade's configuration. They may be revised once, from the grade's first
+flat run. The derivation, each set and each instance's worst boundary slack
+before and after are kept in *Partition Port Budgets*, section 7.
 
-The ``match`` and ``cfg`` output budgets grow, because run 024's top takes up
-to 649.7 and 628.0 ps behind those pins, and the partition's side of those
-paths must therefore close in 209 and 229 ps at the grade's period. The input
-budgets shrink where the top delivers earlier than the 1.05 GHz grade's
-budgets allowed.
+The grade's set is listed below beside the 1.05 GHz grade's, as minimum and
+maximum delay in ps from the mean clock arrival.
+
+==================================  =========  ===================  ===================
+Group                               Direction  1.05 GHz grade       1.10 GHz grade
+==================================  =========  ===================  ===================
+``fp_control``                      input      15 to 435            55 to 475
+``fp_last``                         input      225 to 785           210 to 745
+``fp_data``                         input      15 to 605            60 to 555
+``cfg_control``                     input      65 to 530            55 to 525
+``cfg_data``                        input      65 to 650            50 to 590
+``reset``                           input      40 to 360            85 to 315
+``scan``                            input      30 to 485            30 to 435
+``cfg``                             output     0 to 635             15 to 650
+``match_valid``                     output     -65 to 645           -60 to 670
+``match_hit``, ``match_id``         output     -65 to 645           -75 to 405
+``scan``                            output     -40 to 515           -65 to 545
+==================================  =========  ===================  ===================
+
+The ``match_valid`` and ``cfg`` output budgets grow, because run 024's top
+takes up to 649.7 and 628.0 ps behind those pins, and the partition's side of
+those paths must therefore close in 209 and 229 ps at the grade's period. The
+input budgets and the match data's output budget shrink where the top
+delivers or captures earlier than the 1.05 GHz grade's budgets allowed.
 
 8.4 SLVT
 --------
@@ -988,7 +998,14 @@ stage above it, and reported per level by ``make targets``.
 The grade is closed as the 1.05 GHz grade is (section 6.3): each level at
 SIGNOFF PASS, the top with only the ``ir`` tool row and the die-area goal
 open, and flat timing across the top and all six instances, with extracted
-parasitics, met at SS and FF on the grade's budgets. The six multipliers that
+parasitics, met at SS and FF on the grade's budgets.
+
+A first set of the grade's budgets, with the match outputs in one group, was
+tried on the partition through routing before any closure run. Its data
+outputs missed hold by up to 6.3 ps with 10 ps of setup slack left: at SS the
+output path takes about 2.5 times its FF delay, so a hold buffer cost more
+setup than the window held. The set of section 8.3 replaced it before the
+partition was closed. The six multipliers that
 feed the compare-and-hold loop every cycle are the grade's known risk. If a
 target is not met after three different attempts, each judged at placement or
 global route, the target is listed as open with its best figure, the run that

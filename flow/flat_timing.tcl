@@ -692,6 +692,8 @@ foreach instance $instances {
         scan         input  {scan_in* scan_en test_mode}
         cfg          output {cfg_rdata* cfg_busy}
         match        output {match_*}
+        match_valid  output {match_valid}
+        match_data   output {match_hit* match_id*}
         scan         output {scan_out*}
     } {
         set uses {}

@@ -26,6 +26,19 @@ GROUPS = [
     ("scan", "output", "scan_out[*]", ["scan_out*"]),
 ]
 
+# The 1.10 GHz grade budgets match_valid apart from the match data. The
+# valid bit feeds the top's capture clock-gate enables through the spine,
+# while the data is captured beside each partition, and one budget for
+# both left the partition's data outputs a window too narrow to repair hold
+# at 0.909 ns.
+GRADE_GROUPS = {
+    "1050": GROUPS,
+    "1100": [group for group in GROUPS if group[0] != "match"][:8] + [
+        ("match_valid", "output", "match_valid", ["match_valid"]),
+        ("match_data", "output", "match_hit[*] match_id[*]", ["match_hit*", "match_id*"]),
+    ] + [group for group in GROUPS if group[0] == "scan" and group[1] == "output"],
+}
+
 # Inputs that the top ties to constants. Flat timing has no figure for them,
 # so they keep the budget that the SDC holds.
 OTHER_INPUTS = "instance_index[*]"
@@ -38,6 +51,13 @@ SDC_BEGIN = "# BEGIN port budgets"
 SDC_END = "# END port budgets"
 TOML_BEGIN = "# BEGIN port budgets"
 TOML_END = "# END port budgets"
+
+
+SELECTED = {"grade": "1050"}
+
+
+def groups():
+    return GRADE_GROUPS[SELECTED["grade"]]
 
 
 class RebudgetError(Exception):
@@ -81,7 +101,7 @@ def read_report(path, corner):
     if header.get("parasitics") != "extracted":
         raise RebudgetError(f"{path}: parasitics '{header.get('parasitics')}', expected extracted")
     for instance in INSTANCES:
-        for group, direction, _, _ in GROUPS:
+        for group, direction, _, _ in groups():
             if (instance, group, direction) not in uses:
                 raise RebudgetError(f"{path}: no {group} {direction} figure for {instance}")
     return uses, header
@@ -95,7 +115,7 @@ def outward(value, up):
 def derive(ss_uses, ff_uses):
     """Return {(group, direction): dict} with the worst uses and the budgets."""
     budgets = {}
-    for group, direction, _, _ in GROUPS:
+    for group, direction, _, _ in groups():
         key = (group, direction)
         late = [(ss_uses[(i, group, direction)], i) for i in INSTANCES if ss_uses[(i, group, direction)] is not None]
         early = [(ff_uses[(i, group, direction)], i) for i in INSTANCES if ff_uses[(i, group, direction)] is not None]
@@ -128,7 +148,7 @@ def sdc_block(budgets, source):
         "# minimum and maximum delay in ps from the mean clock arrival.",
         "set budget_groups {",
     ]
-    for group, direction, ports, _ in GROUPS:
+    for group, direction, ports, _ in groups():
         entry = budgets[(group, direction)]
         lines.append(f"    {{{group:<11} {direction:<6} {{{ports}}} {entry['min']:g} {entry['max']:g}}}")
     other = budgets[("other", "input")]
@@ -149,7 +169,7 @@ def toml_block(budgets, source):
     out_low, out_high = loosest(budgets, "output")
     lines.append(f"input_ns  = [{in_low / 1000:.3f}, {in_high / 1000:.3f}]")
     lines.append(f"output_ns = [{out_low / 1000:.3f}, {out_high / 1000:.3f}]")
-    for group, direction, _, names in GROUPS:
+    for group, direction, _, names in groups():
         entry = budgets[(group, direction)]
         quoted = ", ".join(f'"{name}"' for name in names)
         lines.append("")
@@ -192,7 +212,9 @@ def main():
     parser.add_argument("--toml", default="signoff/rse_partition.toml")
     parser.add_argument("--source", default=None, help="run named in the written files")
     parser.add_argument("--check", action="store_true", help="compare only, write nothing")
+    parser.add_argument("--grade", choices=sorted(GRADE_GROUPS), default="1050", help="speed grade's port groups")
     arguments = parser.parse_args()
+    SELECTED["grade"] = arguments.grade
 
     try:
         ss_uses, ss_header = read_report(arguments.ss_report, "ss")
@@ -222,7 +244,7 @@ def main():
 
     print(f"{'group':<11} {'dir':<6} {'old min':>8} {'new min':>8} {'worst FF':>9} {'at':<14} "
           f"{'old max':>8} {'new max':>8} {'worst SS':>9} {'at':<14}")
-    for group, direction, _, _ in GROUPS:
+    for group, direction, _, _ in groups():
         entry = budgets[(group, direction)]
         old_min, old_max = old.get((group, direction), (float("nan"), float("nan")))
         print(f"{group:<11} {direction:<6} {old_min:>8.0f} {entry['min']:>8.0f} {entry['worst_min']:>9.1f} "

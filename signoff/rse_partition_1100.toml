@@ -20,7 +20,7 @@ sdc  = ["constraints/rse_partition_1100.shift.sdc"]
 [[timing.port]]
 name      = ["*"]
 input_ns  = [0.210, 0.315]
-output_ns = [0.015, 0.545]
+output_ns = [0.015, 0.405]
 
 [[timing.port]]
 name      = ["fp_valid", "fp_first"]
@@ -55,8 +55,12 @@ name      = ["cfg_rdata*", "cfg_busy"]
 output_ns = [0.015, 0.650]
 
 [[timing.port]]
-name      = ["match_*"]
-output_ns = [-0.075, 0.670]
+name      = ["match_valid"]
+output_ns = [-0.060, 0.670]
+
+[[timing.port]]
+name      = ["match_hit*", "match_id*"]
+output_ns = [-0.075, 0.405]
 
 [[timing.port]]
 name      = ["scan_out*"]

@@ -54,7 +54,7 @@ check committed "REBUDGET SAME" "$ss" "$ff" --check
 status=0
 output=$(python3 flow/rebudget.py "$cases/rebudget_run024_ss.txt" "$cases/rebudget_run024_ff.txt" \
   --sdc constraints/rse_partition_1100.budgets.sdc --toml signoff/rse_partition_1100.toml \
-  --source "run 024 flat timing" --check 2>&1) || status=$?
+  --source "run 024 flat timing" --grade 1100 --check 2>&1) || status=$?
 if [ $status -eq 0 ] && [ "$(printf '%s\n' "$output" | tail -n 1)" = "REBUDGET SAME" ]; then
   echo "PASS committed_1100"
   passed=$((passed + 1))
