@@ -84,6 +84,18 @@ record case-files $?
 python3 flow/grade_designs.py --check > "$out/grade-designs.log" 2>&1
 record grade-designs $?
 
+# Equivalence of changed units with their released versions
+tests/equiv/result_queue.sh --work "$out/equiv-result-queue" > "$out/equiv-result-queue.log" 2>&1
+record equiv-result-queue $?
+tests/equiv/result_queue.sh --self-test --work "$out/equiv-result-queue-self-test" \
+    > "$out/equiv-result-queue-self-test.log" 2>&1
+record equiv-result-queue-self-test $?
+tests/equiv/result_queue_cosim.sh --work "$out/cosim-result-queue" > "$out/cosim-result-queue.log" 2>&1
+record cosim-result-queue $?
+tests/equiv/result_queue_cosim.sh --self-test --cycles 3000000 --work "$out/cosim-result-queue-self-test" \
+    > "$out/cosim-result-queue-self-test.log" 2>&1
+record cosim-result-queue-self-test $?
+
 wait $top_function
 record top-function $?
 wait $partition_function
