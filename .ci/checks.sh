@@ -95,6 +95,19 @@ record cosim-result-queue $?
 tests/equiv/result_queue_cosim.sh --self-test --cycles 3000000 --work "$out/cosim-result-queue-self-test" \
     > "$out/cosim-result-queue-self-test.log" 2>&1
 record cosim-result-queue-self-test $?
+tests/equiv/partition_reset.sh --work "$out/equiv-partition-reset" > "$out/equiv-partition-reset.log" 2>&1
+record equiv-partition-reset $?
+tests/equiv/partition_reset.sh --self-test --work "$out/equiv-partition-reset-self-test" \
+    > "$out/equiv-partition-reset-self-test.log" 2>&1
+record equiv-partition-reset-self-test $?
+tests/equiv/partition_reset_cosim.sh --work "$out/cosim-partition-reset" > "$out/cosim-partition-reset.log" 2>&1
+record cosim-partition-reset $?
+# The co-simulation must fail on a partition whose beat valid resets late
+tests/equiv/partition_reset_cosim.sh --partition tests/cases/rse_partition_reset_fault.sv --cycles 100000 \
+    --work "$out/cosim-partition-reset-self-test" > "$out/cosim-partition-reset-self-test.log" 2>&1
+status=$?
+[ $status -ne 0 ] && grep -q '^COSIM FAIL cycle ' "$out/cosim-partition-reset-self-test.log"
+record cosim-partition-reset-self-test $?
 
 wait $top_function
 record top-function $?

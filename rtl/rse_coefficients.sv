@@ -9,6 +9,7 @@ module rse_coefficients
 ) (
   input  logic                             clk,
   input  logic                             rst_n,
+  input  logic                             rst_copy_n,
   input  logic                             scan_en,
   input  logic [2:0]                       instance_index,
   input  logic                             request_valid,
@@ -72,47 +73,58 @@ module rse_coefficients
   logic [TRANSFORMS-1:0][31:1] staging_a;
   logic [TRANSFORMS-1:0][31:0] staging_b;
 
+  // The flops take their reset from the registered copy of rst_n, one edge
+  // late. In the cycle after an edge that samples rst_n low they may still
+  // hold the old value or a write, so the strapped value is read in their
+  // place. No write reaches them while the copy is low, because the request
+  // register is reset by rst_n itself, so a gate opened by the copy always
+  // loads the strapped value.
   for (genvar t = 0; t < TRANSFORMS; t++) begin : g_staging
     localparam logic [255:0] RESET_A = reset_column_a(t);
     localparam logic [255:0] RESET_B = reset_column_b(t);
 
     logic        staging_a_clk;
     logic        staging_b_clk;
+    logic [31:1] reset_a;
+    logic [31:0] reset_b;
     logic [31:1] value_a;
     logic [31:0] value_b;
 
+    assign reset_a = RESET_A[32 * instance_index + 1 +: 31];
+    assign reset_b = RESET_B[32 * instance_index +: 32];
+
     rse_clock_gate u_gate_a (
       .clk         (clk),
-      .enable      ((write_request & select_a[t]) | ~rst_n),
+      .enable      ((write_request & select_a[t]) | ~rst_copy_n),
       .test_enable (scan_en),
       .gated_clk   (staging_a_clk)
     );
 
     rse_clock_gate u_gate_b (
       .clk         (clk),
-      .enable      ((write_request & select_b[t]) | ~rst_n),
+      .enable      ((write_request & select_b[t]) | ~rst_copy_n),
       .test_enable (scan_en),
       .gated_clk   (staging_b_clk)
     );
 
     always_ff @(posedge staging_a_clk) begin
-      if (!rst_n) begin
-        value_a <= RESET_A[32 * instance_index + 1 +: 31];
-      end else begin
+      if (write_request & select_a[t]) begin
         value_a <= request_data[31:1];
+      end else begin
+        value_a <= reset_a;
       end
     end
 
     always_ff @(posedge staging_b_clk) begin
-      if (!rst_n) begin
-        value_b <= RESET_B[32 * instance_index +: 32];
-      end else begin
+      if (write_request & select_b[t]) begin
         value_b <= request_data;
+      end else begin
+        value_b <= reset_b;
       end
     end
 
-    assign staging_a[t] = value_a;
-    assign staging_b[t] = value_b;
+    assign staging_a[t] = rst_copy_n ? value_a : reset_a;
+    assign staging_b[t] = rst_copy_n ? value_b : reset_b;
   end
 
   // ==========================================================================
@@ -157,10 +169,16 @@ module rse_coefficients
   end
 
   // Bytes 1 to 3 wait in a shift register that fills with zeros, so the
-  // fifth load after a request clears the bus
+  // fifth load after a request clears the bus. rst_n clears the bus through
+  // the two load selects, at the edge that samples it.
   logic        read_clk;
+  logic        read_start;
+  logic        read_step;
   logic [2:0]  read_remaining;
   logic [23:0] read_shift;
+
+  assign read_start = rst_n & read_request;
+  assign read_step  = rst_n & ~read_request;
 
   rse_clock_gate u_gate_read (
     .clk         (clk),
@@ -170,15 +188,15 @@ module rse_coefficients
   );
 
   always_ff @(posedge read_clk) begin
-    if (!rst_n) begin
-      read_remaining <= 3'd0;
-      read_data      <= 8'd0;
-    end else if (read_request) begin
+    if (read_start) begin
       read_remaining <= 3'd4;
       read_data      <= read_word[7:0];
-    end else begin
+    end else if (read_step) begin
       read_remaining <= read_remaining - 3'd1;
       read_data      <= read_shift[7:0];
+    end else begin
+      read_remaining <= 3'd0;
+      read_data      <= 8'd0;
     end
   end
 

@@ -8,7 +8,7 @@ module rse_maximum
   parameter int TRANSFORMS = TRANSFORMS_DEFAULT
 ) (
   input  logic                                 clk,
-  input  logic                                 rst_n,
+  input  logic                                 rst_copy_n,
   input  logic                                 scan_en,
   input  logic                                 beat_valid,
   input  logic                                 beat_first,
@@ -43,19 +43,18 @@ module rse_maximum
     end
   end
 
-  // Beat flags
+  // Beat flags, valid qualified by the registered copy of rst_n
   logic flag_clk;
+  logic maximum_valid_flop;
   logic maximum_valid;
   logic maximum_first;
   logic maximum_last;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      maximum_valid <= 1'b0;
-    end else begin
-      maximum_valid <= beat_valid;
-    end
+    maximum_valid_flop <= beat_valid;
   end
+
+  assign maximum_valid = maximum_valid_flop & rst_copy_n;
 
   rse_clock_gate u_gate_flag (
     .clk         (clk),
@@ -95,12 +94,12 @@ module rse_maximum
   end
 
   // The maxima are final while this pulse is high
+  logic chunk_done_flop;
+
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      chunk_done <= 1'b0;
-    end else begin
-      chunk_done <= maximum_valid & maximum_last;
-    end
+    chunk_done_flop <= maximum_valid & maximum_last;
   end
+
+  assign chunk_done = chunk_done_flop & rst_copy_n;
 
 endmodule

@@ -10,7 +10,7 @@
 
 module rse_multiply_add (
   input  logic        clk,
-  input  logic        rst_n,
+  input  logic        rst_copy_n,
   input  logic        scan_en,
   input  logic        valid_in,
   input  logic [31:0] coefficient_a,
@@ -24,20 +24,24 @@ module rse_multiply_add (
   // Valid pipeline
   // --------------------------------------------------------------------------
 
+  // The flops have no reset. Each is qualified by the registered copy of
+  // rst_n, which equals a flop reset by rst_n at the same edge and keeps the
+  // partition's reset port off these bits.
+  logic valid_stage1_flop;
+  logic valid_stage2_flop;
+  logic valid_stage3_flop;
   logic valid_stage1;
   logic valid_stage2;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      valid_stage1 <= 1'b0;
-      valid_stage2 <= 1'b0;
-      valid_out    <= 1'b0;
-    end else begin
-      valid_stage1 <= valid_in;
-      valid_stage2 <= valid_stage1;
-      valid_out    <= valid_stage2;
-    end
+    valid_stage1_flop <= valid_in;
+    valid_stage2_flop <= valid_stage1;
+    valid_stage3_flop <= valid_stage2;
   end
+
+  assign valid_stage1 = valid_stage1_flop & rst_copy_n;
+  assign valid_stage2 = valid_stage2_flop & rst_copy_n;
+  assign valid_out    = valid_stage3_flop & rst_copy_n;
 
   // --------------------------------------------------------------------------
   // Stage 1: partial products and two 4:2 levels

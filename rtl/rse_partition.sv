@@ -43,6 +43,25 @@ module rse_partition
   /* verilator lint_on UNUSEDSIGNAL */
 
   // ==========================================================================
+  // Reset copies
+  // ==========================================================================
+
+  // rst_n itself drives only the flops and selects that must react at the
+  // edge that samples it: command and beat acceptance, the sweep, the table
+  // enables and the outputs. Every other reset term is taken from a
+  // registered copy, one for each region, so that rst_n has few loads and
+  // the bulk of the fan-out starts from a flop. Synthesis would merge the
+  // equal registers, and marking the wires alone does not stop it, so the
+  // processes are marked as well.
+  (* keep *) logic datapath_copy_n;
+  (* keep *) logic coefficients_copy_n;
+  (* keep *) logic table_copy_n;
+
+  (* keep *) always_ff @(posedge clk) datapath_copy_n <= rst_n;
+  (* keep *) always_ff @(posedge clk) coefficients_copy_n <= rst_n;
+  (* keep *) always_ff @(posedge clk) table_copy_n <= rst_n;
+
+  // ==========================================================================
   // Edge 4: input register
   // ==========================================================================
 
@@ -127,6 +146,7 @@ module rse_partition
   ) u_coefficients (
     .clk             (clk),
     .rst_n           (rst_n),
+    .rst_copy_n      (coefficients_copy_n),
     .scan_en         (scan_en),
     .instance_index  (instance_index),
     .request_valid   (request_valid),
@@ -149,7 +169,7 @@ module rse_partition
   for (genvar t = 0; t < TRANSFORMS; t++) begin : g_transform
     rse_multiply_add u_position_0 (
       .clk           (clk),
-      .rst_n         (rst_n),
+      .rst_copy_n    (datapath_copy_n),
       .scan_en       (scan_en),
       .valid_in      (beat_valid),
       .coefficient_a (coefficient_a[t]),
@@ -161,7 +181,7 @@ module rse_partition
 
     rse_multiply_add u_position_1 (
       .clk           (clk),
-      .rst_n         (rst_n),
+      .rst_copy_n    (datapath_copy_n),
       .scan_en       (scan_en),
       .valid_in      (beat_valid & beat_high),
       .coefficient_a (coefficient_a[t]),
@@ -172,18 +192,17 @@ module rse_partition
     );
   end
 
-  // Beat flags alongside the multipliers
+  // Beat flags alongside the multipliers, valid qualified by the copy
+  logic [2:0] multiply_valid_flop;
   logic [2:0] multiply_valid;
   logic [2:0] multiply_first;
   logic [2:0] multiply_last;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      multiply_valid <= 3'd0;
-    end else begin
-      multiply_valid <= {multiply_valid[1:0], beat_valid};
-    end
+    multiply_valid_flop <= {multiply_valid[1:0], beat_valid};
   end
+
+  assign multiply_valid = multiply_valid_flop & {3{datapath_copy_n}};
 
   logic [2:0] flag_enable;
   logic [2:0] flag_first;
@@ -254,7 +273,7 @@ module rse_partition
     .TRANSFORMS (TRANSFORMS)
   ) u_maximum (
     .clk           (clk),
-    .rst_n         (rst_n),
+    .rst_copy_n    (datapath_copy_n),
     .scan_en       (scan_en),
     .beat_valid    (multiply_valid[2]),
     .beat_first    (multiply_first[2]),
@@ -274,6 +293,7 @@ module rse_partition
   ) u_table (
     .clk         (clk),
     .rst_n       (rst_n),
+    .rst_copy_n  (table_copy_n),
     .scan_en     (scan_en),
     .lookup      (chunk_done),
     .maximum     (maximum),

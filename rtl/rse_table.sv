@@ -9,6 +9,7 @@ module rse_table
 ) (
   input  logic                          clk,
   input  logic                          rst_n,
+  input  logic                          rst_copy_n,
   input  logic                          scan_en,
   input  logic                          lookup,
   input  logic [TRANSFORMS-1:0][31:0]   maximum,
@@ -37,17 +38,17 @@ module rse_table
   // Clear sweep
   // ==========================================================================
 
-  // Bit 8 of the count marks the cycle of the last sweep write
+  // Bit 8 of the count marks the cycle of the last sweep write. A reset and
+  // a clear restart the sweep alike, so rst_n enters through one gate.
   logic [8:0] sweep_count;
   logic       sweep_load;
+  logic       sweep_restart;
 
-  assign sweep_load = busy & ~sweep_count[8];
+  assign sweep_load    = busy & ~sweep_count[8];
+  assign sweep_restart = clear | ~rst_n;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      busy        <= 1'b1;
-      sweep_count <= 9'd0;
-    end else if (clear) begin
+    if (sweep_restart) begin
       busy        <= 1'b1;
       sweep_count <= 9'd0;
     end else if (sweep_count[8]) begin
@@ -102,44 +103,35 @@ module rse_table
     memory_address <= sweep_load ? sweep_count[7:0] : super_feature[7:0];
   end
 
-  // Lookup stages after edges 10, 11 and 12
+  // Lookup stages after edges 10, 11 and 12, qualified by the copy
+  logic stage_read_flop;
+  logic stage_compare_flop;
+  logic stage_write_flop;
   logic stage_read;
   logic stage_compare;
   logic stage_write;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      stage_read    <= 1'b0;
-      stage_compare <= 1'b0;
-      stage_write   <= 1'b0;
-    end else begin
-      stage_read    <= lookup;
-      stage_compare <= stage_read;
-      stage_write   <= stage_compare;
-    end
+    stage_read_flop    <= lookup;
+    stage_compare_flop <= stage_read;
+    stage_write_flop   <= stage_compare;
   end
 
-  // Chip and write enables
+  assign stage_read    = stage_read_flop & rst_copy_n;
+  assign stage_compare = stage_compare_flop & rst_copy_n;
+  assign stage_write   = stage_write_flop & rst_copy_n;
+
+  // Chip and write enables. A sweep write has priority over a lookup read,
+  // and a lookup read over the write-back of a compare.
+  logic memory_access;
   logic memory_enable;
   logic memory_write;
 
+  assign memory_access = rst_n & (sweep_load | lookup | stage_compare);
+
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      memory_enable <= 1'b0;
-      memory_write  <= 1'b0;
-    end else if (sweep_load) begin
-      memory_enable <= 1'b1;
-      memory_write  <= 1'b1;
-    end else if (lookup) begin
-      memory_enable <= 1'b1;
-      memory_write  <= 1'b0;
-    end else if (stage_compare) begin
-      memory_enable <= 1'b1;
-      memory_write  <= 1'b1;
-    end else begin
-      memory_enable <= 1'b0;
-      memory_write  <= 1'b0;
-    end
+    memory_enable <= memory_access;
+    memory_write  <= memory_access & (sweep_load | ~lookup);
   end
 
   // ==========================================================================
@@ -269,7 +261,11 @@ module rse_table
   // Match return: ways 0 and 1 at edge 12, ways 2 and 3 at edge 13
   // ==========================================================================
 
+  // rst_n clears the return through one select, at the edge that samples it
   logic match_clk;
+  logic match_load;
+
+  assign match_load = rst_n & (stage_compare | stage_write);
 
   rse_clock_gate u_gate_match (
     .clk         (clk),
@@ -279,7 +275,7 @@ module rse_table
   );
 
   always_ff @(posedge match_clk) begin
-    if (!rst_n) begin
+    if (!match_load) begin
       match_valid <= 1'b0;
       match_hit   <= 2'd0;
       match_id    <= 48'd0;
@@ -287,14 +283,10 @@ module rse_table
       match_valid <= 1'b1;
       match_hit   <= hit[1:0];
       match_id    <= {hit_id[1], hit_id[0]};
-    end else if (stage_write) begin
+    end else begin
       match_valid <= 1'b1;
       match_hit   <= upper_hit;
       match_id    <= upper_id;
-    end else begin
-      match_valid <= 1'b0;
-      match_hit   <= 2'd0;
-      match_id    <= 48'd0;
     end
   end
 

@@ -122,3 +122,9 @@ plusargs = [
   "+test=reset_busy +index=4 +seed=5",
   "+test=reset_first +index=2 +seed=6 +verilator+rand+reset+2 +verilator+seed+6",
 ]
+
+# Partition reset at its edges
+[[extra_bench]]
+top      = "rse_partition_reset_tb"
+files    = ["tb/rse_partition_reset_tb.sv"]
+plusargs = ["+seed=1"]
