@@ -77,16 +77,20 @@ if [ "$mode" = self-test ]; then
   level=rse_partition
 fi
 
+# GRADE=1100 reads the routed netlists of the 1.10 GHz grade and works in
+# folders of its own
+suffix=${GRADE:+_$GRADE}
+
 case "$level" in
   kohuhu_rse)
     design=design.json
     bench=kohuhu_rse_fourstate_tb
-    work=build/fourstate
+    work=build/fourstate$suffix
     ;;
   rse_partition)
     design=designs/rse_partition.json
     bench=rse_partition_fourstate_tb
-    work=build/fourstate_partition
+    work=build/fourstate_partition$suffix
     ;;
   *)
     fail "unknown level $level"
@@ -120,7 +124,8 @@ mkdir -p "$work"
 defines=()
 if [ -n "$list" ]; then
   [ -f "$list" ] || fail "file list $list_argument not found"
-  mapfile -t sources < <(grep -v -e '^[[:space:]]*#' -e '^[[:space:]]*$' "$list")
+  mapfile -t sources < <(grep -v -e '^[[:space:]]*#' -e '^[[:space:]]*$' "$list" |
+    sed -e "s#^build/\(scan/\)\{0,1\}\(kohuhu_rse\|rse_partition\)/#build/\1\2$suffix/#")
   # The cell models' specify blocks hold only zero delays and edge-sensitive
   # ifnone paths, which Icarus does not support, so they are compiled out.
   defines=(-DNETLIST -gno-specify)
