@@ -19,8 +19,12 @@ otherwise, at the slow corner (SS, 0.63 V, 100 C) with extracted parasitics.
 ================
 
 Every view, the target that builds it and the check that reads it are listed
-in *Kohuhu-RSE Hand-off Views*. ``make handoff`` collects them in
-``build/handoff`` with a manifest of checksums.
+in *Kohuhu-RSE Hand-off Views*. ``make handoff`` collects them for both speed
+grades, in ``build/handoff/1050`` for the 1.05 GHz grade and
+``build/handoff/1100`` for the 1.10 GHz grade, each with a manifest of
+checksums. The two grades share the RTL, the floorplans and the pins, and
+differ in their timing views, their netlists and layouts after repair, and
+the partition's port budgets.
 
 The partition's Liberty views are written in one session per corner, so that
 each view carries the delays of its own corner. Each is written from the routed
@@ -224,6 +228,14 @@ The partitions of runs 016 and 017 were closed against the first set. The
 release run closes the partition against the revised set and rebuilds the
 top on its views (*Kohuhu-RSE Release 1.1*).
 
+The 1.10 GHz grade has a set of its own, in
+``constraints/rse_partition_1100.budgets.sdc`` and
+``signoff/rse_partition_1100.toml``, which budgets ``match_valid`` apart from
+``match_hit`` and ``match_id``. Its values and derivation are given in
+*Kohuhu-RSE Specification*, section 8.3, and *Partition Port Budgets*,
+section 7. A chip that uses the grade's views must meet that set at each
+placement.
+
 3.4 Partition input transition
 ------------------------------
 
@@ -260,7 +272,11 @@ Reset          Minimum length                                       Clocks that 
 Each domain leaves reset two edges of its clock after the release. Counting the
 first ``clk`` edge after the release of ``rst_n`` as edge 1, the partitions leave
 reset at edge 5, their table sweeps end at edge 261 and ``in_ready`` rises after
-edge 264. No ``reg_ack`` rises before the third ``reg_clk`` edge after a
+edge 264. Inside each partition the reset reaches the datapath, the
+coefficients and the table's lookup stages from registered copies of
+``rst_n``, a cycle later than its pins, which the partition hides from its
+ports (*Kohuhu-RSE Specification*, section 3.3). The timing budget of
+``rst_n`` therefore ends at a few flops and selects next to the pin. No ``reg_ack`` rises before the third ``reg_clk`` edge after a
 release. ``test_mode`` bypasses both synchronizers, so in the ``shift`` mode a
 reset follows its pin directly and the chip's test controller drives the
 resets during scan.

@@ -100,6 +100,23 @@ the design review), the byte-serial voter before it, and the register port
 change of finding 13 (*Kohuhu-RSE Interface*, sections 6.1 and 8.1).
 Coverage is part of CI.
 
+Release 1.2 changes the RTL in two places and the synthesis in one, each for
+a worst path of run 024 (its record, section 3). None changes the behaviour
+at the ports of either level, and each is proved equivalent to the released
+unit (section 7).
+
+* The partition's synchronous reset reaches its bulk logic from registered
+  copies of ``rst_n`` (section 3.3), because ``rst_n`` arrived 360 ps into the
+  cycle by its budget and then fanned out through four buffers to a
+  clock-gate enable (+3.1 ps).
+* The result queue drives ``out_*`` from a head register (section 2.1),
+  because the read pointer's 240 loads and the 8:1 read multiplexer sat in
+  front of the result port (+20.2 ps).
+* The final adder of each multiply-add is kept as a module through synthesis
+  and mapped with a delay script, because the flattened mapping made its
+  Sklansky tree a 21-cell chain of 788 ps (flat +7.3 ps). The RTL of the
+  adder is unchanged.
+
 The first pass through the flow found that the top's logic did not fit the
 12 um channels that the requirements allow. Global routing of its tree
 stage ended with an overflow of 789,208 (run 004), and with 24 um channels,
@@ -176,7 +193,7 @@ Edge       Level and place             Work
                                        partition's four entries
 19         top, each column            Best entry of each partition
 20         top, centre column          Best of the six partition winners
-21         top, east end               Result queue write, ``out_valid`` rises
+21         top, east end               Result queue write or head register load, ``out_valid`` rises
 =========  ==========================  ==========================================================
 
 The running maximum at edge 9 is the only loop in the datapath. It holds one
@@ -387,6 +404,17 @@ three local copies, one register each for the west end (issue), the centre
 of the top's flops take a synchronous reset from their region's copy, a cycle
 after the synchronizer, so that the reset net never spans the die within one
 cycle. The synchronizer stages clear asynchronously.
+
+Inside the partition, ``rst_n`` drives only the logic that must react at the
+edge that samples it: the acceptance of beats and commands, the sweep and
+``cfg_busy``, the memory enables, the read-back and the match return. Three
+registers copy ``rst_n`` for the multiply-add datapath, the coefficients and
+the table, and the rest of the partition's reset terms come from them, a cycle
+later. A valid bit so reset is masked by its copy, and the staging
+coefficients are read as their strapped values while the copy is low, so the
+partition's ports behave exactly as with one reset (*Kohuhu-RSE Interface*,
+section 7.4). ``rst_n`` reaches 17 cell inputs in the synthesized partition,
+where it reached 165.
 
 A reset of one domain alone leaves the other domain's half of the handshake in a
 defined state, and no port accepts a transfer while the logic behind it is in
@@ -891,6 +919,27 @@ changed a port of the top. That comparison is a simulation, not a proof.
               counter inverted                               one or two cycles, and the interface requires 16.
    =========  =============================================  ====================================================
 
+
+
+The units changed for release 1.2 are proved equivalent to the released ones
+at their boundaries, and each proof is seen to fail on a fault file. The
+proofs and a random co-simulation of each unit against its released version
+run in CI. They are listed below.
+
+==========================  =============================================  ===========================================
+Unit                        Proof                                          Co-simulation
+==========================  =============================================  ===========================================
+``rse_partition``           ``tests/equiv/partition_reset.sh``: unbounded  ``tests/equiv/partition_reset_cosim.sh``:
+(reset copies)              (ABC ``dprove``), SRAM read data shared,       every output every cycle, resets of 1 to
+                            ``rst_n`` low for the first 16 edges then      40 edges with commands and beats in reset
+                            free, ``scan_en`` at 0                         and at the first edge after it
+``rse_result_queue``        ``tests/equiv/result_queue.sh``: unbounded     ``tests/equiv/result_queue_cosim.sh``:
+(head register)             (k-induction), ``out_valid`` and               random writes, ``out_ready`` and resets
+                            ``credit_return`` every cycle, data while      under the credit rule
+                            ``out_valid`` is 1, no write to a full queue
+==========================  =============================================  ===========================================
+
+The final adder's RTL is unchanged, and only its synthesis differs.
 
 
 8 Speed grade 1.10 GHz
