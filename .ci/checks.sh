@@ -50,6 +50,16 @@ record partition-abstract $?
 make synth-top > "$out/top-synth.log" 2>&1
 record top-synth $?
 
+# Registers that the RTL keeps apart, in both synthesized netlists
+tests/synth/check_registers.sh build/kohuhu_rse/1_synth.v u_reset_pipeline.stage_reset_n \
+    u_reset_pipeline.west_copy_n u_reset_pipeline.centre_copy_n u_reset_pipeline.east_copy_n \
+    > "$out/kept-registers.log" 2>&1 &&
+  tests/synth/check_registers.sh build/rse_partition/1_synth.v datapath_copy_n coefficients_copy_n \
+    table_copy_n >> "$out/kept-registers.log" 2>&1
+record kept-registers $?
+tests/synth/check_registers.sh --self-test > "$out/kept-registers-self-test.log" 2>&1
+record kept-registers-self-test $?
+
 signoff_check partition-early signoff/rse_partition.toml --early build/rse_partition/5_2_place.odb -j 4
 record partition-early $?
 signoff_check top-early signoff/kohuhu_rse.toml --early build/kohuhu_rse/1_synth.v -j 4

@@ -414,7 +414,7 @@ later. A valid bit so reset is masked by its copy, and the staging
 coefficients are read as their strapped values while the copy is low, so the
 partition's ports behave exactly as with one reset (*Kohuhu-RSE Interface*,
 section 7.4). ``rst_n`` reaches 17 cell inputs in the synthesized partition,
-where it reached 165.
+where it reached 153 in release 1.1's netlist.
 
 A reset of one domain alone leaves the other domain's half of the handshake in a
 defined state, and no port accepts a transfer while the logic behind it is in

@@ -141,6 +141,10 @@ proc remove_clock_buffer {inst} {
 }
 
 proc drives_gate {net} {
+    # A buffer left without a load has no output net
+    if {$net eq "NULL"} {
+        return 0
+    }
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} continue
         set inst [$iterm getInst]

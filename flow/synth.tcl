@@ -48,6 +48,9 @@ read_slang {*}$slang_options {*}$sources
 setattr -unset init
 hierarchy -check -top $design
 
+# A register whose signal the RTL marks keep is not merged with an equal one
+setattr -set keep 1 w:* a:keep %i {%ci1:+$dff[Q]} c:* %i
+
 # The final adder of each multiply-add stays a module of its own until it is
 # mapped. Flattened with its stage, ABC folded the prefix tree into a
 # 21-cell chain of 788 ps at SS, because the stage's delay target leaves it
@@ -103,6 +106,7 @@ if {$design eq "kohuhu_rse"} {
 } else {
     abc -D 250 -script $delay_script {*}$library_options {*}$adders
     abc -D 800 {*}$library_options $design
+    setattr -mod -unset keep_hierarchy {*}$adders
     flatten
     opt_clean
 }
