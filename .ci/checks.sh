@@ -118,6 +118,12 @@ tests/equiv/partition_reset_cosim.sh --partition tests/cases/rse_partition_reset
 status=$?
 [ $status -ne 0 ] && grep -q '^COSIM FAIL cycle ' "$out/cosim-partition-reset-self-test.log"
 record cosim-partition-reset-self-test $?
+tests/equiv/partition_reset_fourstate.sh --work "$out/fourstate-partition-reset" \
+    > "$out/fourstate-partition-reset.log" 2>&1
+record fourstate-partition-reset $?
+tests/equiv/partition_reset_fourstate.sh --self-test --work "$out/fourstate-partition-reset-self-test" \
+    > "$out/fourstate-partition-reset-self-test.log" 2>&1
+record fourstate-partition-reset-self-test $?
 
 wait $top_function
 record top-function $?

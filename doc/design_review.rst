@@ -245,6 +245,36 @@ register transfer run also takes ``+reset=KIND``.
 |     | 3.3 and 4.2 still described the released     |          | records the attempt, and section 4.4 keeps   |                                    |
 |     | design beside the change.                    |          | the budget.                                  |                                    |
 +-----+----------------------------------------------+----------+----------------------------------------------+------------------------------------+
+| 33  | flow/synth.tcl lost the line that moves keep | serious  | The line is restored (commit 1e25744), and   | tests/synth/check_registers.sh on  |
+|     | from marked wires to their flops, with the   |          | only the result queue's flop names now       | both synthesized netlists in CI,   |
+|     | change that maps the final adders apart. The |          | differ from release 1.1's top netlist. The   | with its self-test on              |
+|     | top's three regional reset copies and its    |          | partition marks its copies' processes too.   | tests/cases/registers_merged.v.    |
+|     | reset stage, equal registers, merged into    |          |                                              |                                    |
+|     | one flop that drove the reset across the     |          |                                              |                                    |
+|     | die.                                         |          |                                              |                                    |
++-----+----------------------------------------------+----------+----------------------------------------------+------------------------------------+
+| 34  | The partition's synthesized netlist held     | minor    | The attribute is cleared before the netlist  | Release run 026: one module in     |
+|     | nine modules, because flatten skips modules  |          | is flattened.                                | each 1_synth.v.                    |
+|     | marked keep_hierarchy.                       |          |                                              |                                    |
++-----+----------------------------------------------+----------+----------------------------------------------+------------------------------------+
+| 35  | Specification 3.3 gave rst_n 165 loads in    | minor    | Section 3.3 gives 153.                       | Count of rst_n pins in release     |
+|     | the released partition; its netlist has 153. |          |                                              | 1.1's netlist.                     |
++-----+----------------------------------------------+----------+----------------------------------------------+------------------------------------+
+| 36  | The proof and the co-simulation of the reset | minor    | A four-state co-simulation of the released   | tests/equiv/partition_reset_fourst |
+|     | copies are two-state, and the copies replace |          | and new partitions from an unknown power-up  | ate.sh in CI, and its self-test on |
+|     | reset branches by masks and a select whose   |          | state, with unread fields unknown and resets | tests/cases/rse_partition_reset_fa |
+|     | unknown values differ in simulation.         |          | of 1 to 40 edges.                            | ult.sv.                            |
++-----+----------------------------------------------+----------+----------------------------------------------+------------------------------------+
+| 37  | The partition's proof starts from one power- | minor    | None. Every new flop without a reset is      | tests/equiv/partition_reset_fourst |
+|     | up state (every flop at 0, the copies at 1), |          | flushed within two reset edges, and the      | ate.sh (random, RTL only).         |
+|     | so a later flop that outlives the reset      |          | four-state co-simulation starts from unknown |                                    |
+|     | would be missed unless its value at 0        |          | values. A proof from free initial values is  |                                    |
+|     | mattered.                                    |          | not written.                                 |                                    |
++-----+----------------------------------------------+----------+----------------------------------------------+------------------------------------+
+| 38  | A fault that removes the staging mask is     | minor    | None. A time-out is reported as a failure,   | Review run of the proof on the     |
+|     | found by the proof only after 351 s of its   |          | so the margin can only cost a false failure. | fault (counterexample at frame     |
+|     | 600 s limit.                                 |          |                                              | 25).                               |
++-----+----------------------------------------------+----------+----------------------------------------------+------------------------------------+
 
 Findings 12 to 14 come from a second reading of the plan, after the first
 pass through the flow. Findings 12 and 14 were already handled by the
@@ -273,6 +303,22 @@ spine (run 025), which worked through the change's RTL and placements of
 its own at 12, 14 and 16 um with a reviewer who had no part in the change.
 The change was reverted for its routing figures, and finding 31, a gap of
 the testbench that the released voter shares, has its own test.
+
+Findings 33 to 38 come from the review of release 1.2's changes (the
+partition's reset copies, the result queue's head register and the final
+adders' synthesis), made with the requirements, the specification and the
+diff by a reviewer with no part in them. The reviewer ran both proofs and
+their self-tests, both co-simulations, an equivalence check of each of the
+eight mapped adders against ``rtl/rse_prefix_adder.sv``, a four-state
+co-simulation of the two partitions and a fault of its own for the
+partition's proof, and read the benches, the scan and check scripts and
+the sign-off configurations. Finding 33 was a fault of the synthesis
+script and was fixed before the release run. The review found the ports of
+both levels unchanged, the result queue's proof free of assumptions beyond
+the credit rule, and the copies scan-replaced. With ``scan_en`` at 1 the
+staging coefficients now load their strapped values where the released
+design loaded the request data, which only matters during shift, when the
+scan path replaces their data.
 
 The review found the following sound in the same cases: the two-byte Rabin
 update in one cycle, the read at edge 11 and write at edge 13 without a bypass,
