@@ -24,7 +24,8 @@ the lookup result and the configuration read-back in registers in the spine.
 
 The budgets were written once from the floorplan (sections 2 to 4) and
 revised once, per port group, from the first flat run on a routed top
-(section 6). The revised set is the one in force.
+(section 6). The revised set is the one in force at the 1.05 GHz grade. The
+1.10 GHz grade has a set of its own (section 7).
 
 2 Geometry
 ==========
@@ -270,3 +271,64 @@ in ps.
    u_partition_4    205.4   296.2   304.4   104.4   352.6   137.6   84.1    9.1     148.1   94.5
    u_partition_5    137.2   227.7   62.9    40.9    157.7   168.0   42.5    17.5    179.3   57.2
    ===============  ======  ======  ======  ======  ======  ======  ======  ======  ======  ======
+
+
+7 Speed grade 1.10 GHz
+======================
+
+7.1 Derivation
+--------------
+
+At the 1.10 GHz grade (``clk`` at 0.909 ns) the budgets of section 6 give the
+partition 43 ps less on every boundary path. The top's part of each path is
+its own wire, repeater and logic delay along the spine and the column
+channels, which the floorplan sets and the period does not. The grade's
+budgets are therefore derived from the top's arrivals of release 1.1 (run 024)
+by the method of section 6.2, with the same margins of 20 ps for setup and
+10 ps for hold, rounded outward to 5 ps. Flat timing was run again on run
+024's netlists and SPEF files to report ``match_valid`` apart from the match
+data, and gave every other figure unchanged. The script's input is kept in
+``tests/cases/rebudget_run024_ss.txt`` and ``rebudget_run024_ff.txt``, the set
+in ``constraints/rse_partition_1100.budgets.sdc`` and
+``signoff/rse_partition_1100.toml``, and ``make rebudget-check`` confirms that
+the set follows from the input (``flow/rebudget.py --grade 1100``).
+
+The grade's first set kept one group for the match outputs, as section 6 does.
+Its maximum came from ``match_valid``, which the top gates into its capture
+clock-gate enables along the spine (649.7 ps behind the pin of
+``u_partition_5``), and its minimum from the match data, which the top captures
+beside each partition and holds until 61.6 ps after the mean clock at FF. A
+partition trial through routing against that set, before any closure run,
+left the data outputs 6.3 ps short of hold with 10 ps of setup slack, because
+at SS the output path takes about 2.5 times its FF delay and a hold buffer
+costs more setup than the 126 ps window held. The set in force budgets
+``match_valid`` and the data apart. It was written before the grade's
+partition was closed, and it has not been revised.
+
+7.2 Budgets
+-----------
+
+The grade's budgets are listed below in ps, with the worst instance's figure
+in run 024 that each comes from.
+
+.. table:: Budgets of the 1.10 GHz grade, from run 024
+
+   ==================================  ========  ============  ========  ============
+   Port group                          Min       Worst FF      Max       Worst SS
+   ==================================  ========  ============  ========  ============
+   ``fp_valid``, ``fp_first``          55        65.5 (0)      475       451.2 (5)
+   ``fp_last``                         210       222.5 (2)     745       722.1 (3)
+   ``fp_value*``, ``fp_mask``,         60        70.8 (3)      555       531.5 (5)
+   ``fp_chunk_id``
+   ``cfg_valid``, ``cfg_write``,       55        66.1 (5)      525       504.9 (3)
+   ``cfg_clear``
+   ``cfg_addr``, ``cfg_wdata``         50        62.4 (5)      590       568.8 (3)
+   ``rst_n``                           85        96.9 (0)      315       294.5 (5)
+   ``scan_in``, ``scan_en``,           30        42.7 (2)      435       413.7 (2)
+   ``test_mode``
+   ``cfg_rdata``, ``cfg_busy``         15        29.3 (2)      650       628.0 (2)
+   ``match_valid``                     -60       -48.7 (1)     670       649.7 (5)
+   ``match_hit``, ``match_id``         -75       -61.6 (4)     405       381.0 (0)
+   ``scan_out``                        -65       -51.8 (0)     545       521.9 (2)
+   ``instance_index`` (tied)           10        none          340       none
+   ==================================  ========  ============  ========  ============

@@ -8,10 +8,13 @@ Kohuhu-RSE Hand-off Views
 
 Kohuhu-RSE is handed off as the hardened top level ``kohuhu_rse`` and the
 hardened partition ``rse_partition`` that it places six times, each as a set of
-views. ``make handoff`` builds every view from the committed sources and copies
-it into ``build/handoff``, in one folder for each level and one for the
-partition's port budgets. ``MANIFEST.txt`` in the same folder holds the sha256
-sum of every other file. The views that the flow generates are not committed,
+views, at two speed grades: 1.05 GHz and 1.10 GHz. ``make handoff`` builds
+every view of both grades from the committed sources and copies them into
+``build/handoff/1050`` and ``build/handoff/1100``, each with one folder for
+each level and one for the partition's port budgets. ``MANIFEST.txt`` in each
+grade's folder holds the sha256 sum of every other file of that grade.
+``make handoff-grade`` builds one grade, the 1.05 GHz grade by default and the
+1.10 GHz grade with ``GRADE=1100``. The views that the flow generates are not committed,
 so the manifest's checksums identify the build that a set of views came from.
 How the views are hooked up is described in *Kohuhu-RSE Integration Notes*.
 
@@ -19,9 +22,11 @@ How the views are hooked up is described in *Kohuhu-RSE Integration Notes*.
 1 Build
 =======
 
-``make handoff`` depends on ``views-partition``, the top's routed database and
-the top's LEF, so it runs every flow stage whose inputs have changed. The steps
-are listed below.
+``make handoff-grade`` depends on ``views-partition``, the top's routed
+database and the top's LEF of its grade, so it runs every flow stage whose
+inputs have changed. The steps are listed below for the 1.05 GHz grade. The
+1.10 GHz grade builds in ``build/rse_partition_1100`` and
+``build/kohuhu_rse_1100`` and copies into ``build/handoff/1100``.
 
 #. ``make views-partition`` takes the partition to ``8_final``, writes its LEF
    and its Liberty views at SS, TT and FF from ``8_final``, each in a session of
@@ -31,9 +36,15 @@ are listed below.
    with the partition's GDS in place (``flow/gds.py``).
 #. The top's LEF is written from its ``8_final`` database by
    ``flow/abstract_top.tcl``. No other target depends on it.
-#. ``build/handoff`` is emptied, the views are copied in, and ``MANIFEST.txt``
-   is written. The target ends with the line ``handoff: N files in
-   build/handoff``, where N is 20 for the set of section 2.
+#. ``build/handoff/1050`` is emptied, the views are copied in, and
+   ``MANIFEST.txt`` is written. The target ends with the line ``handoff: N
+   files in build/handoff/1050``, where N is 20 for the set of section 2.
+   The 1.10 GHz grade's set holds 22 files: its mode files are
+   ``rse_partition_1100.func.sdc``, ``rse_partition_1100.shift.sdc``,
+   ``kohuhu_rse_1100.func.sdc`` and ``kohuhu_rse_1100.shift.sdc``, and the
+   partition's folder and the budgets folder also hold
+   ``rse_partition_1100.budgets.sdc``, with ``rse_partition_1100.toml`` in
+   place of ``rse_partition.toml``.
 
 The SDC files, ``signoff/rse_partition.toml`` and ``doc/budgets.rst`` are
 copied from the repository as they stand.
@@ -42,8 +53,10 @@ copied from the repository as they stand.
 2 Views
 =======
 
-Every file of ``build/handoff`` is listed below with its level, the make target
-that builds it, its corner or mode and the check that reads it. A view that no
+Every file of ``build/handoff/1050`` is listed below with its level, the make
+target that builds it, its corner or mode and the check that reads it. The
+1.10 GHz grade's files are read by the same checks run with ``GRADE=1100``
+and by ``signoff/rse_partition_1100.toml`` and ``signoff/kohuhu_rse_1100.toml``. A view that no
 check reads is marked none. The table names the checks and not their results,
 which are kept in the run records.
 
@@ -127,10 +140,14 @@ SPEFs and ``constraints/kohuhu_rse.func.sdc``, and ``make scan-shift`` and
 ``make fourstate-netlist`` simulate both routed netlists.
 
 ``make rebudget-check`` runs ``flow/rebudget.py --check`` on the committed
-excerpt of run 016's flat timing reports (``tests/cases/rebudget_run016_ss.txt``
-and ``rebudget_run016_ff.txt``), and fails unless the budget blocks of
+excerpt of run 017's flat timing reports (``tests/cases/rebudget_run017_ss.txt``
+and ``rebudget_run017_ff.txt``), and fails unless the budget blocks of
 ``constraints/rse_partition.shared.sdc`` and ``signoff/rse_partition.toml``
-are exactly what the script derives from them.
+are exactly what the script derives from them. It makes the same comparison
+for the 1.10 GHz grade on run 024's excerpt
+(``tests/cases/rebudget_run024_ss.txt`` and ``_ff.txt``) with
+``constraints/rse_partition_1100.budgets.sdc`` and
+``signoff/rse_partition_1100.toml``.
 ``tests/flat/rebudget_selftest.sh``, which ``make ci`` runs, makes the same
 comparison and also expects the script to refuse broken copies of the excerpt.
 Neither reads ``doc/budgets.rst``. ``budgets/rse_partition.shared.sdc`` is the
