@@ -296,6 +296,62 @@ repair_clock_nets
 estimate_parasitics -placement
 
 # ------------------------------------------------------------------------------
+# Long leaf nets
+# ------------------------------------------------------------------------------
+# The partition's ungated registers are few and lie all over it. At the
+# 1.10 GHz grade the builder gave one of their leaf nets sinks up to 85 um
+# from its buffer, 84 ps of slew at SS after the tree and 72 ps at TT at
+# sign-off, where 60 ps is allowed (run 026). The sinks of a leaf net with
+# more than 60 ps of slew at SS that lie over 25 um from its buffer get a
+# buffer of their own at their centre, fed from the net that feeds the
+# leaf's buffer, so that they keep the same number of buffers.
+if {$design eq "rse_partition"} {
+    set dbu [$block getDefUnits]
+    set split 0
+    foreach inst [$block getInsts] {
+        if {![string match BUF* [[$inst getMaster] getName]]} continue
+        set net [[$inst findITerm Y] getNet]
+        if {$net eq "NULL" || ![string match clknet* [$net getName]]} continue
+        lassign [$inst getLocation] driver_x driver_y
+        set worst 0.0
+        set far {}
+        set far_sinks {}
+        set far_input ""
+        set sum_x 0
+        set sum_y 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal] || [[$iterm getMTerm] getName] ne "CLK"} continue
+            set sink [$iterm getInst]
+            set worst [expr {max($worst, [get_property [get_pins "[$sink getName]/CLK"] slew_max])}]
+            lassign [$sink getLocation] x y
+            if {abs($x - $driver_x) + abs($y - $driver_y) > 25 * $dbu} {
+                lappend far "[$sink getName]/CLK"
+                lappend far_sinks $sink
+                incr sum_x $x
+                incr sum_y $y
+            }
+        }
+        if {$worst <= 60.0 || [llength $far] == 0} continue
+        set count [llength $far]
+        insert_buffer -net [$net getName] -load_pins $far -buffer_cell BUFx4_ASAP7_75t_L \
+            -location [list [expr {double($sum_x) / $count / $dbu}] [expr {double($sum_y) / $count / $dbu}]] \
+            -buffer_name [$net getName]_far
+        set far_net [[[lindex $far_sinks 0] findITerm CLK] getNet]
+        foreach iterm [$far_net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set far_input [[$iterm getInst] findITerm A]
+            }
+        }
+        $far_input disconnect
+        $far_input connect [[$inst findITerm A] getNet]
+        puts [format "cts: %s, %.1f ps of slew, %d far sinks on a buffer of their own" [$net getName] $worst $count]
+        incr split
+    }
+    puts "cts: $split leaf nets split"
+    estimate_parasitics -placement
+}
+
+# ------------------------------------------------------------------------------
 # Gated branches
 # ------------------------------------------------------------------------------
 # The gated groups come out up to 60 ps apart in the partition, since the
