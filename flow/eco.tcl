@@ -55,6 +55,49 @@ foreach net [$block getNets] {
 }
 
 # ------------------------------------------------------------------------------
+# Extracted slew
+# ------------------------------------------------------------------------------
+# The repair below sees placement estimates, which put a routed 87 um net of
+# the 1.05 GHz top's voter at 249 ps of slew where extraction gives 339 ps,
+# against the kit's 320 ps (run 026). Each net whose extracted slew passes
+# 300 ps at SS therefore gets a BUFx6f beside its driver for all its loads,
+# before the placement estimates take over.
+set slew_nets {}
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} continue
+    set driver ""
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+        } else {
+            lappend loads "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        }
+    }
+    if {$driver eq "" || ![llength $loads] || [llength [$net getBTerms]]} continue
+    if {[string match rse_partition [[$driver getMaster] getName]]} continue
+    set worst 0.0
+    foreach pin $loads {
+        set worst [expr {max($worst, [get_property [get_pins $pin] slew_max])}]
+    }
+    if {$worst > 300.0} {
+        lappend slew_nets [list [$net getName] $driver $loads $worst]
+    }
+}
+set dbu [$block getDefUnits]
+set index 0
+foreach item $slew_nets {
+    lassign $item name driver loads worst
+    lassign [$driver getLocation] x y
+    insert_buffer -net $name -load_pins $loads -buffer_cell BUFx6f_ASAP7_75t_L \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+        -buffer_name eco_slew_$index
+    incr index
+    puts [format "eco: %s, %.1f ps of extracted slew, %d loads behind a buffer" $name $worst [llength $loads]]
+}
+puts "eco: [llength $slew_nets] nets over 300 ps of extracted slew"
+
+# ------------------------------------------------------------------------------
 # Repair
 # ------------------------------------------------------------------------------
 remove_fillers
