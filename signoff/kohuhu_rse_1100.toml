@@ -97,3 +97,12 @@ plusargs = [
   "+seed=1",
   "+seed=2 +gap_percent=30",
 ]
+
+# The core reset synchronizer keeps its RTL in the mutant runs. Its reset is
+# asynchronous, and with a mutant select ORed into that reset the Verilator
+# model of the drawn netlist missed the assertion that the top's bench checks
+# 10 ps after rst_n falls, twice in the unmutated run of test=transfer
+# +reset=core +seed=7 at 0.909 ns (run 026); without the OR the run passes.
+[[mutants.keep]]
+module = "rse_reset_synchronizer"
+reason = "its reset is asserted asynchronously, which the mutant select ORed into it delays in the simulation model"
