@@ -14,13 +14,17 @@ proc snap {value grid} {
 # ------------------------------------------------------------------------------
 # Outline
 # ------------------------------------------------------------------------------
-# The core holds the scan netlist and the macros at 53% utilization, 2:1.
-# Its sides are multiples of 2.16 um (rows of 0.27 um, M4 and M5 pitches of
-# 0.048 um), so that macro pins land on tracks.
-set utilization 0.53
-set aspect      2.0
+# The outline is the one that release 1.1 sized for its scan netlist and
+# macros at 53% utilization, 2:1, and it is fixed there: the top's floorplan,
+# the pins and both speed grades' views assume it. Its sides are multiples of
+# 2.16 um (rows of 0.27 um, M4 and M5 pitches of 0.048 um), so that macro pins
+# land on tracks. Sized from release 1.2's netlist, whose final adders are
+# mapped for delay, the core would be one step wider (run 026).
 set margin      2.16
-set grid        2.16
+set core_width  149.04
+set core_height 75.60
+set die_width   [expr {$core_width + 2 * $margin}]
+set die_height  [expr {$core_height + 2 * $margin}]
 
 set cell_area  0.0
 set macros     {}
@@ -35,11 +39,6 @@ foreach inst [$block getInsts] {
     }
 }
 set macro_total [expr {[llength $macros] * $macro_area}]
-set core_area   [expr {($cell_area + $macro_total) / $utilization}]
-set core_width  [snap [expr {sqrt($core_area * $aspect)}] $grid]
-set core_height [snap [expr {$core_area / $core_width}] $grid]
-set die_width   [expr {$core_width + 2 * $margin}]
-set die_height  [expr {$core_height + 2 * $margin}]
 
 initialize_floorplan \
     -die_area  [list 0 0 $die_width $die_height] \
