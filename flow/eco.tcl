@@ -59,9 +59,11 @@ foreach net [$block getNets] {
 # ------------------------------------------------------------------------------
 # The repair below sees placement estimates, which put a routed 87 um net of
 # the 1.05 GHz top's voter at 249 ps of slew where extraction gives 339 ps,
-# against the kit's 320 ps (run 026). Each net whose extracted slew passes
-# 300 ps at SS therefore gets a BUFx6f beside its driver for all its loads,
-# before the placement estimates take over.
+# against the kit's 320 ps (run 026). Each net of at most four loads whose
+# extracted slew passes 300 ps at SS therefore gets a BUFx6f beside its
+# driver for all its loads, before the placement estimates take over. Nets
+# with more loads are left to the repair: a buffer for all the loads of a
+# scan_en branch raised its slew to 473 ps (run 027).
 set slew_nets {}
 foreach net [$block getNets] {
     if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} continue
@@ -74,7 +76,7 @@ foreach net [$block getNets] {
             lappend loads "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
         }
     }
-    if {$driver eq "" || ![llength $loads] || [llength [$net getBTerms]]} continue
+    if {$driver eq "" || ![llength $loads] || [llength $loads] > 4 || [llength [$net getBTerms]]} continue
     if {[string match rse_partition [[$driver getMaster] getName]]} continue
     set worst 0.0
     foreach pin $loads {
