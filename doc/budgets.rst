@@ -332,3 +332,43 @@ in run 024 that each comes from.
    ``scan_out``                        -65       -51.8 (0)     545       521.9 (2)
    ``instance_index`` (tied)           10        none          340       none
    ==================================  ========  ============  ========  ============
+
+7.3 Boundary slack
+------------------
+
+The grade's first flat run on this set was that of run 026, whose 1.10 GHz
+partition missed only a clock slew limit at sign-off. Every boundary group
+of every instance met, as listed below in ps, with setup at SS and hold at
+FF. The whole design met by +1.3 ps at SS, on a path from ``out_ready`` into
+the result queue's head register at the top, and by +10.0 ps at FF.
+
+.. table:: Worst boundary slack at 0.909 ns, run 026
+
+   ===============  ======  ======  ======  ======  ======  ======  ======  ======  ======  ======
+   Instance         fp      cfg     match   rst_n   scan    fp      cfg     match   rst_n   scan  
+                    setup   setup   setup   setup   setup   hold    hold    hold    hold    hold  
+   ===============  ======  ======  ======  ======  ======  ======  ======  ======  ======  ======
+   u_partition_0    143.3   161.7   131.4   264.7   366.1   34.6    169.0   29.3    87.6    52.6  
+   u_partition_1    264.6   281.8   240.0   200.6   262.3   85.8    121.4   15.3    125.8   110.0 
+   u_partition_2    176.8   161.7   301.7   65.1    95.1    132.2   52.1    26.5    201.3   55.7  
+   u_partition_3    142.8   153.4   128.4   264.3   374.2   35.0    172.3   14.7    88.0    72.8  
+   u_partition_4    286.8   281.1   242.8   199.9   281.4   85.0    102.5   13.8    126.5   109.9 
+   u_partition_5    176.2   229.8   294.7   63.7    108.6   131.1   42.1    25.7    202.8   63.9  
+   ===============  ======  ======  ======  ======  ======  ======  ======  ======  ======  ======
+
+No boundary group needed more of the cycle than the set gives it, so the set
+was not revised. The release run (run 027) gave the figures below.
+
+.. table:: Worst boundary slack at 0.909 ns, run 027
+
+   ===============  ======  ======  ======  ======  ======  ======  ======  ======  ======  ======
+   Instance         fp      cfg     match   rst_n   scan    fp      cfg     match   rst_n   scan  
+                    setup   setup   setup   setup   setup   hold    hold    hold    hold    hold  
+   ===============  ======  ======  ======  ======  ======  ======  ======  ======  ======  ======
+   u_partition_0    115.0   158.1   56.4    224.9   395.7   41.2    179.9   39.8    112.7   44.9  
+   u_partition_1    232.6   289.1   182.1   170.5   311.7   84.9    134.3   25.9    139.9   81.8  
+   u_partition_2    129.7   155.1   269.8   19.0    133.6   139.3   49.6    35.3    226.9   28.6  
+   u_partition_3    114.5   154.0   61.1    224.2   360.4   41.1    172.4   37.0    113.4   48.9  
+   u_partition_4    231.6   288.1   183.0   169.8   335.7   88.2    114.8   28.3    140.6   96.7  
+   u_partition_5    128.6   228.5   265.3   21.8    165.5   140.2   42.2    35.4    226.7   47.0  
+   ===============  ======  ======  ======  ======  ======  ======  ======  ======  ======  ======

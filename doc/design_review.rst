@@ -253,7 +253,7 @@ register transfer run also takes ``+reset=KIND``.
 |     | one flop that drove the reset across the     |          |                                              |                                    |
 |     | die.                                         |          |                                              |                                    |
 +-----+----------------------------------------------+----------+----------------------------------------------+------------------------------------+
-| 34  | The partition's synthesized netlist held     | minor    | The attribute is cleared before the netlist  | Release run 026: one module in     |
+| 34  | The partition's synthesized netlist held     | minor    | The attribute is cleared before the netlist  | Release run 027: one module in     |
 |     | nine modules, because flatten skips modules  |          | is flattened.                                | each 1_synth.v.                    |
 |     | marked keep_hierarchy.                       |          |                                              |                                    |
 +-----+----------------------------------------------+----------+----------------------------------------------+------------------------------------+

@@ -896,30 +896,39 @@ reset take effect. A second extra bench (``tb/rse_partition_rules_tb.sv``)
 checks the edge-exact rules of section 7 of that document against a model of
 the same kind, among them the coefficient load against a write, overlapping
 reads, the input fields that the partition ignores, ``cfg_busy`` at a reset and
-the load of the active coefficients during a reset. The mutants that still
-survive are listed below, with the draw's numbers. Each was also run beside
-the unmutated design through all twelve testbench runs of the top, with every
-output of the top compared at every clock edge once it carries data, and none
-changed a port of the top. That comparison is a simulation, not a proof.
+the load of the active coefficients during a reset. A third extra bench
+(``tb/rse_partition_reset_tb.sv``) drives the partition's reset at its edges.
+The mutants that survive release 1.2's draws (run 027, the same at both
+grades) are listed below, with the draw's numbers. Those marked with release
+1.1's number are the same mutation as in release 1.1's draw, and each of
+those was run beside the unmutated design through all twelve testbench runs
+of the top, with every output of the top compared at every clock edge once
+it carries data, and none changed a port of the top. That comparison is a
+simulation, not a proof, and it was not repeated for the two new survivors.
+The top's bench does not reach them. The partition's reset bench, which
+sign-off runs only at the partition, catches both.
 
-.. table:: Surviving mutants
+.. table:: Surviving mutants, run 027
 
-   =========  =============================================  ====================================================
-   Mutant     Change                                         Why no port shows it
-   =========  =============================================  ====================================================
-   top 100    ``rse_control``: bit 0 of the settle count     ``cfg_busy`` from the partitions holds STATUS bit 0,
-              inverted, so the count loads 6 instead of 7    ``issue_stop`` and ``in_ready`` from three edges
-              and ``clear_count`` is left at 1               after the clear until the sweep ends, about 260
-                                                             edges later. The leftover count is read only while
-                                                             ``clear_active`` is set and the next clear
-                                                             overwrites it.
-   part. 34   ``rse_coefficients``: the read counter never   The shift register shifts only zeros after the
-              counts down after a read                       read. Only the read clock gate stays open.
-   part. 101  ``rse_coefficients``: bit 1 of the read        A byte is left over only after a partition reset of
-              counter inverted                               one or two cycles, and the interface requires 16.
-   =========  =============================================  ====================================================
-
-
+   ================  =============================================  ====================================================
+   Mutant            Change                                         Why no port shows it
+   ================  =============================================  ====================================================
+   top 109           ``rse_control``: bit 0 of the settle count     ``cfg_busy`` from the partitions holds STATUS bit 0,
+   (1.1: top 100)    inverted, so the count loads 6 instead of 7    ``issue_stop`` and ``in_ready`` from three edges
+                     and ``clear_count`` is left at 1               after the clear until the sweep ends, about 260
+                                                                    edges later. The leftover count is read only while
+                                                                    ``clear_active`` is set and the next clear
+                                                                    overwrites it.
+   top 97            ``rse_coefficients``: bit 1 of the read        Only a read cut by a reset of one edge shows it,
+                     counter's cleared value inverted               which the partition's reset bench drives and the
+                                                                    top's resets of 16 edges or more do not.
+   top 103           ``rse_partition``: the datapath reset copy     A beat in the multipliers at a reset edge is
+                     stuck at 1                                     carried on. The partition's reset bench shows it
+                                                                    with a chunk that follows without a first beat,
+                                                                    which the top never sends.
+   part. 32          ``rse_coefficients``: the read counter never   The shift register shifts only zeros after the
+   (1.1: part. 34)   counts down after a read                       read. Only the read clock gate stays open.
+   ================  =============================================  ====================================================
 
 The units changed for release 1.2 are proved equivalent to the released ones
 at their boundaries, and each proof is seen to fail on a fault file. The

@@ -96,4 +96,39 @@ again from a commit with the fix (run 027).
 Both tops ended global route without overflow (setup +23.9 ps and +22.6 ps,
 hold +8.7 ps and +9.4 ps after repair) and the ECO stage took them to
 +11.6 ps and +10.4 ps of setup with 10 ps of hold in the flow's own
-report.
+report. Their sign-off found three more faults.
+
+.. code-block:: text
+
+   kohuhu_rse       SIGNOFF FAIL: failed: electrical; open: ir, goals
+     fail slew/func/SS: 4 pins over; worst _19667_/C 0.3393 ns (at most 0.32), _19673_/A 0.3392 ns (at most 0.32)
+   kohuhu_rse_1100  SIGNOFF FAIL: failed: mutants, levels; open: ir, goals
+     error run: with no mutant on, run test=transfer,reset=core,seed=7,... of kohuhu_rse_tb does not pass
+       on the RTL as Yosys reads it: in_ready or out_valid not low at once when rst_n falls
+
+* The 1.05 GHz top's net ``_03873_`` runs 87 um from an SDFHx1 in the voter
+  to two loads and reads 339 ps of slew from the extracted layout, where the
+  ECO stage's repair saw 249 ps from placement estimates. The ECO stage now
+  reads the extracted slew of every net and buffers each one over 300 ps
+  beside its driver before the estimates take over (commit ``15ce19c``): 19
+  nets at 1.05 GHz and 20 at 1.10 GHz on these databases.
+* In the drawn netlist of the mutant runs the core reset synchronizer's
+  asynchronous reset is ``rst_n`` ORed with a mutant select, and the
+  Verilator model missed that edge twice in the unmutated run at 0.909 ns.
+  The bench passes on the RTL and at gate level, and the same run passes
+  with the OR removed by hand. Both top configurations now keep
+  ``rse_reset_synchronizer`` as written in the mutant runs (commit
+  ``5925738``).
+* ``levels`` failed because the 1.10 GHz partition had.
+
+The partition's outline had also come out one 2.16 um step wider than
+release 1.1's (155.52 x 79.92 um), because the floorplan sized the core from
+the netlist's cell area, which the final adders raised by 1.7%, and the
+top's die grew with it to 92,658 um2. The outline is now fixed at release
+1.1's 153.36 x 79.92 um (commit ``8392df4``), at 54.0% utilization.
+
+The own checks of this run were left to run at a low priority beside the
+next release run and are not counted. Flat timing at 1.05 GHz met by
++11.6 ps at SS and +5.1 ps at FF, and at 1.10 GHz by +1.3 ps at SS, where
+the worst path ran from ``out_ready`` into the result queue's head register.
+The release was run again from commit ``8392df4`` (run 027).

@@ -84,6 +84,20 @@ routing.
    025c  top         GR after tree       -0.1      -0.1        +5.4       4,556     n/a     31,128      16 um, channel fences
    025d  top         GR after tree       -7.7      -18.3       +2.2       24,328    n/a     31,728      14 um, channel fences
    025e  top         GR after tree       -232.6    -21,020.3   -140.9     229,227   n/a     31,282      12 um, channel fences
+   026a  partition   placed, repaired    +0.9      0           n/a        n/a       n/a     21,301      1.10 GHz, adder flattened
+   026b  partition   placed, repaired    +23.9     0           n/a        n/a       n/a     21,958      1.10 GHz, adders apart
+   026c  partition   routed, GDS         +1.8      0           -6.3       0         0       26,161      1.10 GHz, first budget set
+   026d  partition   routed, GDS         +16.3     0           +12.9      0         0       26,008      1.10 GHz, match_valid apart
+   026e  partition   routed, GDS         +9.4      0           +11.3      0         0       26,350      1.05 GHz, adders apart
+   026f  top         GR after tree       n/a       n/a         n/a        447       n/a     n/a         1.10 GHz, copies merged
+   026p  partition   routed, GDS         +15.1     0           +15.3      0         0       26,626      first release run, PASS
+   026q  partition   routed, GDS         +20.6     0           +7.7       0         0       26,424      1.10 GHz, clock slew FAIL
+   026   top         ECO, GDS            +11.6     0           +10.1      0         0       23,677      slew FAIL
+   026r  top         ECO, GDS            +9.1      0           +10.0      0         0       23,497      1.10 GHz, mutants FAIL
+   027p  partition   routed, GDS         +7.6      0           +13.4      0         0       26,829      release 1.2, PASS
+   027q  partition   routed, GDS         +22.4     0           +12.0      0         0       26,474      1.10 GHz, PASS
+   027   top         ECO, GDS            +17.4     0           +9.6       0         0       23,800      release 1.2, OPEN
+   027r  top         ECO, GDS            +6.5      0           +10.0      0         0       23,822      1.10 GHz, OPEN
    ====  ==========  ==================  ========  ==========  =========  ========  ======  ==========  ======================
 
 2 Pictures
@@ -111,3 +125,9 @@ the release run of release 1.1, run 024. ``img/top_025c_gr.png``,
 ``img/top_025e_gr.png`` and ``img/top_025a_gr.png`` show runs 025c, 025e
 and 025a after the tree, with their global-route overflow in red. Runs 025a
 to 025e give the flow's figures after the tree, on placement parasitics.
+Runs 026a to 026f give the flow's own figures on extracted parasitics once
+routed. ``img/partition_route.png``, ``img/top_route.png`` and
+``img/top_clock.png`` are now the pictures of the 1.05 GHz grade of release
+1.2's release run, run 027, and ``img/partition_route_1100.png``,
+``img/top_route_1100.png`` and ``img/top_clock_1100.png`` those of its
+1.10 GHz grade.
