@@ -1069,3 +1069,88 @@ target is not met after three different attempts, each judged at placement or
 global route, the target is listed as open with its best figure, the run that
 made it and the path that limits it, and the grade is not released as signed
 off.
+
+
+9 Minimum vote count (release 1.3)
+==================================
+
+9.1 Change
+----------
+
+The delta encoder behind the engine asks that a weak match not be offered as
+a delta base, because a base chosen by one or two super-features often
+compresses worse than no base at all. Release 1.3 adds a register to the top
+for this:
+
+==========  ==========  ======  =====  ==================================================
+Address     Name        Access  Reset  Content
+==========  ==========  ======  =====  ==================================================
+0x05        MIN_VOTES   RW      0      Bits 2:0 the minimum count. Bits 31:3 read 0, and
+                                       writes to them are ignored.
+==========  ==========  ======  =====  ==================================================
+
+A result whose chosen count is below MIN_VOTES leaves the engine as a result
+with no hit, with ``out_base_id`` and ``out_votes`` at 0 and its
+``out_chunk_id`` unchanged. With MIN_VOTES at 0 or 1 every result is as in
+release 1.2. Every chunk still gets exactly one result, in order, and is
+looked up and inserted into the tables as before. The latency stays 21 cycles
+without contention and the throughput 2 bytes per cycle. Which results see a
+new value after a write, and what each reset does to the register, are given
+in *Kohuhu-RSE Interface*, sections 6.2, 8.1 and 9.
+
+Address 0x05 is reserved in release 1.2, reads 0 and is never written by the
+released testbench, so that testbench and its case files pass unchanged on
+the changed design. Its register map file keeps 0x05 as reserved.
+
+9.2 Logic
+---------
+
+MIN_VOTES is a 3-bit register of the top's command logic (``rse_control``),
+written on the ``clk`` edge that completes the access and cleared by the core
+reset only. The threshold joins the voter's select of a count of 0, after the
+stage-20 register: the count is compared with MIN_VOTES and a count below it
+zeroes both fields on their way into the result queue. The compare of the
+partition winners, the voter's longest logic, is not touched, and a result
+sees MIN_VOTES as it stands at the edge that writes it into the queue.
+
+9.3 Implementation as an ECO
+----------------------------
+
+The change is made in the top only, as an ECO on release 1.2's final routed
+top at each grade. The frozen design's RTL and scripts are not changed, so
+``make`` rebuilds release 1.2's databases. The RTL, model and test change is
+the patch ``eco/min_votes.patch``, which ``make`` applies to a copy of the
+sources in ``build/eco/src``. The copy is synthesized by the frozen design's
+synthesis script, and the ECO stage (``make eco-function``) copies the cones
+of the changed registers from that netlist into the routed database, sweeps
+the gates left without loads and places, routes and repairs only what
+changed:
+
+* new cells are placed by legalization next to their loads, with every other
+  cell locked;
+* no partition instance, macro, pin, power strap, clock-tree buffer or clock
+  gate moves or changes size;
+* the new flops join existing leaf nets of ``clk``, and an existing top scan
+  chain on ``clk``;
+* only the changed nets, and nets whose pins moved, are routed again;
+* timing repair after the change is done in the same stage, by sizing and
+  buffers, with SLVT only on a failing path.
+
+If the ECO cannot close, the paths or the congestion that stop it are
+recorded with what a new implementation would need, and the design is not
+implemented again within release 1.3.
+
+9.4 Sign-off
+------------
+
+The frozen design is signed off as in release 1.2, by the same
+configurations. The ECO'd top has its own configurations,
+``signoff/kohuhu_rse_eco.toml`` and ``signoff/kohuhu_rse_eco_1100.toml``,
+with the grade's limits, the patched copy's RTL as its design, the patched
+synthesis as the reference of ``equiv``, the new testbench as an extra bench
+and a ``[frozen]`` table whose start is the frozen design's routed top. It
+keeps the ports, pins, pin order, outline, placement and clock tree, except
+for the removed cells and the new flops. The ECO'd top is released when it is
+no worse than release 1.2: SIGNOFF OPEN with only the ``ir`` tool row and the
+die-area goal, flat timing met at SS and FF on the grade's budgets, and the
+clock, SLVT, drop, latency and throughput limits met.
