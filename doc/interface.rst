@@ -36,7 +36,7 @@ Port              Dir  Width  Clock        Function
 ``out_ready``     in   1      ``clk``      Result can be taken
 ``out_chunk_id``  out  24     ``clk``      Chunk ID of the result
 ``out_base_id``   out  24     ``clk``      Chosen base, 0 when ``out_votes`` is 0
-``out_votes``     out  3      ``clk``      Partitions that matched the base, 0 to 6
+``out_votes``     out  3      ``clk``      Count of the chosen base, 0 to 6 (section 3)
 ``reg_req``       in   1      ``reg_clk``  Register request
 ``reg_ack``       out  1      ``reg_clk``  Register acknowledge
 ``reg_write``     in   1      ``reg_clk``  1 for a write, 0 for a read
@@ -51,6 +51,9 @@ Port              Dir  Width  Clock        Function
 
 In the ``func`` mode ``scan_en`` and ``test_mode`` are 0. All other inputs are
 sampled on the rising edge of their clock, and all outputs change after it.
+The exceptions are ``in_ready`` and ``out_valid``, which also fall at once when
+``rst_n`` is asserted, and ``reg_ack``, which does so when ``reg_rst_n`` is
+asserted (section 8.1).
 
 
 2 Chunk port
@@ -96,22 +99,42 @@ and see the empty table (section 9).
 =============
 
 A result is transferred on a rising ``clk`` edge at which ``out_valid`` and
-``out_ready`` are both 1. ``out_valid`` is a registered output and does not
-depend on ``out_ready``. Once ``out_valid`` is 1 it stays 1, with the result
-unchanged, until the result is taken. Results leave in the order in which their
-chunks ended. The fields are listed below.
+``out_ready`` are both 1. ``out_valid`` does not depend on ``out_ready``. Once
+``out_valid`` is 1 it stays 1, with the result unchanged, until the result is
+taken. Every chunk gives exactly one result, and results leave in the order in
+which their chunks ended. The fields are listed below.
 
-================  =============================================================
+================  ============================================================================
 Field             Content
-================  =============================================================
+================  ============================================================================
 ``out_chunk_id``  ``in_id`` of the chunk's last beat
-``out_base_id``   The chosen base (section 4.7), or 0 when no way matched
-``out_votes``     The count of the chosen base, 1 to 6, or 0 when no way matched
-================  =============================================================
+``out_base_id``   The chosen base (section 4.7), or 0 when no way matched or the count is
+                  below MIN_VOTES
+``out_votes``     The count of the chosen base, 1 to 6, or 0 when no way matched or the count
+                  is below MIN_VOTES
+================  ============================================================================
+
+A result whose count is below MIN_VOTES (section 6.2) leaves as a result with no
+hit, with ``out_base_id`` and ``out_votes`` at 0 and ``out_chunk_id`` unchanged.
+The filter acts on the result alone. The chunk is looked up and inserted into
+the tables as any other, and the latency and throughput of section 5 still
+hold. With MIN_VOTES at 0 or 1 no result is changed. A result is filtered with
+MIN_VOTES as it stands at the ``clk`` edge that writes it into the result queue.
+For a chunk that meets no contention this is edge 21 of section 5, the edge on
+which ``out_valid`` rises with the result when the queue is empty. Otherwise it
+is later by the cycles that the last beat waits at the issue stage. Release 1.2
+has no MIN_VOTES. Its address 0x05 is reserved there, and its results are those
+of release 1.3 with MIN_VOTES at 0.
 
 The result queue holds eight results, and the engine never produces a ninth
-while eight wait (section 5). ``out_valid`` is 0 while ``rst_n`` is asserted, and
-queued results are lost at a core reset.
+while eight wait (section 5). Queued results are lost at a core reset.
+
+``out_valid`` is driven by one AND gate from two ``clk`` flops, the valid flop
+of the result queue and the output of the core reset synchronizer. It is
+therefore 0 from the moment ``rst_n`` is asserted, without waiting for a ``clk``
+edge. A flop alone cannot do this, because the ASAP7 library has no scan flop
+with an asynchronous clear. The output timing of the port, this gate included, is
+given in *Kohuhu-RSE Integration Notes*, section 3.2.
 
 
 4 Function
@@ -214,7 +237,8 @@ counts once even if two of its ways hold that ID. The winner is the hit with the
 highest count. A tie between different IDs goes to the newest base, the one with
 the smallest (chunk ID - base ID) mod 2^24, where the chunk ID is the current
 chunk's ``in_id``. The result carries the winner's ID as ``out_base_id`` and its
-count as ``out_votes``. With no hit at all, both are 0.
+count as ``out_votes``. With no hit at all, both are 0. They are 0 as well when
+the winner's count is below MIN_VOTES (section 3).
 
 4.8 Chunk-ID wrap
 -----------------
@@ -298,7 +322,11 @@ Address             Name            Access  Reset           Content
                                                             is 1. Reads 0.
 0x03                STATUS          RO      1, then 0       Bit 0 is 1 while a table clear or the
                                                             post-reset sweep is in progress
-0x04 to 0x0F        reserved                0               Read 0, writes ignored
+0x04                reserved                0               Read 0, writes ignored
+0x05                MIN_VOTES       RW      0               Bits 2:0 the minimum count of a result
+                                                            (section 3). Bits 31:3 read 0, and writes
+                                                            to them are ignored.
+0x06 to 0x0F        reserved                0               Read 0, writes ignored
 0x10*(p+1) + 2t     COEF_A[p][t]    RW      a_t(p)          Staged a_t of partition p. Bit 0 is forced to
                                                             1 and always reads 1.
 0x10*(p+1) + 2t+1   COEF_B[p][t]    RW      b_t(p)          Staged b_t of partition p
@@ -310,6 +338,12 @@ above 2 * ``TRANSFORMS`` are reserved, as are the addresses from 0x70 up.
 STATUS bit 0 reads 1 in each read performed after the acknowledge of a table
 clear until its sweep has finished, and 1 after a core reset until the sweep
 that follows it has finished.
+
+MIN_VOTES is held in the top's command logic in the ``clk`` domain and is
+cleared only by the core reset. A write changes it at the ``clk`` edge that
+completes the access, the edge at which the acknowledge level of the register
+port's ``clk`` side rises, and ``reg_ack`` rises at least two ``reg_clk`` edges
+later. The results that see the old or the new value are given in section 9.
 
 6.3 Coefficient reset values
 ----------------------------
@@ -549,22 +583,21 @@ Reset                      Effect
                            every partition. Chunks in flight and queued results are lost, and
                            the next beat accepted starts a chunk. The staging coefficients
                            return to their reset values, which the first chunk after the
-                           reset loads into the active copy. ``in_ready`` and ``out_valid``
-                           fall at once, and the partitions enter reset two ``clk`` cycles
-                           later. Counting the first ``clk`` edge after the assertion as
-                           edge 1, the partitions first sample their reset low at edge 3,
-                           and their ``cfg_busy`` rises after that edge. The read data
-                           registers of the register
-                           port are not reset, and its ``reg_clk`` side keeps its state,
-                           ``reg_ack`` included.
-                           Counting the first ``clk`` edge after the release as edge 1,
-                           the partitions leave reset at edge 5, their sweeps end at edge
-                           261 and ``in_ready`` rises after edge 264.
+                           reset loads into the active copy. MIN_VOTES returns to 0.
+                           ``in_ready`` and ``out_valid`` fall at once, and the partitions
+                           enter reset two ``clk`` cycles later. Counting the first ``clk``
+                           edge after the assertion as edge 1, the partitions first sample
+                           their reset low at edge 3, and their ``cfg_busy`` rises after
+                           that edge. The read data registers of the register port are not
+                           reset, and its ``reg_clk`` side keeps its state, ``reg_ack``
+                           included. Counting the first ``clk`` edge after the release as
+                           edge 1, the partitions leave reset at edge 5, their sweeps end at
+                           edge 261 and ``in_ready`` rises after edge 264.
 ``reg_rst_n`` alone        ``reg_ack`` falls at once, and the request and acknowledge flops
                            of the ``reg_clk`` side clear at its next edge. The holding
                            registers do not load during the reset. ``reg_rdata`` keeps its
-                           value. The chunk and result ports, the coefficients and the table
-                           are not affected.
+                           value. The chunk and result ports, the coefficients, MIN_VOTES
+                           and the table are not affected.
 Both                       Both effects above.
 =========================  ==================================================================
 
@@ -586,9 +619,12 @@ and data, or not at all, as follows:
   the access is not performed again. A request that was not yet acknowledged
   stays pending, and is performed once after the partitions have left reset,
   with the held address and data. Its read data is then read after the reset.
+  A write to MIN_VOTES that was acknowledged before the reset is thus
+  overwritten with 0, and a pending one sets MIN_VOTES to its data after the
+  reset.
 * Both. The request is forgotten on both sides. A write that reached the
-  coefficient registers before ``rst_n`` was asserted is overwritten with the
-  reset value.
+  coefficient registers or MIN_VOTES before ``rst_n`` was asserted is
+  overwritten with the reset value.
 
 After ``reg_rst_n``, alone or with ``rst_n``, a request that is still high is
 taken as a new request and performed once, with the address and data then on
@@ -728,6 +764,15 @@ correct and a testbench must accept both.
 |                                    | after a core reset, is ignored. No chunk is issued before the      |
 |                                    | running sweep ends, so the table is empty afterwards.              |
 +------------------------------------+--------------------------------------------------------------------+
+| MIN_VOTES write while results are  | A result is filtered with the value held at the edge that writes   |
+| in flight                          | it into the result queue (section 3). A chunk whose last beat is   |
+|                                    | accepted after ``reg_ack`` rises, with no core reset since, is     |
+|                                    | filtered with the new value. A chunk whose last beat was accepted  |
+|                                    | at least 17 ``clk`` cycles before ``reg_req`` rose, and that met   |
+|                                    | no contention (section 5), is filtered with the old value, as is   |
+|                                    | every result presented with ``out_valid`` high before ``reg_req``  |
+|                                    | rose. Otherwise the order is free.                                 |
++------------------------------------+--------------------------------------------------------------------+
 | Chunk ends fewer than three cycles | The issue stage holds the later last beat until three cycles have  |
 | apart                              | passed. Results leave in chunk order, and ``in_ready`` falls if    |
 |                                    | the skid buffer fills.                                             |
@@ -746,6 +791,12 @@ correct and a testbench must accept both.
 | Register request during a core     | No ``reg_ack`` rises until the core has left reset. The request is |
 | reset                              | then performed once, after the partitions have left reset.         |
 +------------------------------------+--------------------------------------------------------------------+
+| MIN_VOTES and a core reset         | A write acknowledged before ``rst_n`` is asserted is overwritten   |
+|                                    | with 0. A write not yet acknowledged stays pending and is          |
+|                                    | performed once after the partitions have left reset, so MIN_VOTES  |
+|                                    | then holds its data (section 8.1). ``reg_rst_n`` alone leaves      |
+|                                    | MIN_VOTES unchanged.                                               |
++------------------------------------+--------------------------------------------------------------------+
 | Read and write of one address      | Requests are served one at a time in the order of the handshake,   |
 |                                    | so a read returns the last value written.                          |
 +------------------------------------+--------------------------------------------------------------------+
@@ -758,3 +809,13 @@ correct and a testbench must accept both.
 | Two ways of one partition hold the | The partition counts once toward that ID (section 4.7).            |
 | same ID                            |                                                                    |
 +------------------------------------+--------------------------------------------------------------------+
+
+The bound of 17 cycles for a MIN_VOTES write follows from its shortest path.
+Counting the first ``clk`` edge after ``reg_req`` rises as edge e, the write is
+made no earlier than edge e + 3. Edges e and e + 1 pass the request through the
+two stages of the request synchronizer, edge e + 2 loads the command register
+and edge e + 3 completes the access, which writes MIN_VOTES. A last beat
+accepted at edge a without contention is written into the result queue at
+edge a + 21, which is at or before edge e + 3 when ``reg_req`` rises at least
+17 cycles after edge a. A result written into the queue at the edge that writes
+MIN_VOTES sees the old value.
