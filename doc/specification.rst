@@ -1154,3 +1154,35 @@ for the removed cells and the new flops. The ECO'd top is released when it is
 no worse than release 1.2: SIGNOFF OPEN with only the ``ir`` tool row and the
 die-area goal, flat timing met at SS and FF on the grade's budgets, and the
 clock, SLVT, drop, latency and throughput limits met.
+
+9.5 ECO plan and targets
+------------------------
+
+The logical patch (``flow/eco_patch.py``) compares the frozen routed netlist
+with the synthesis of the patched copy by simulation of random words and
+gives, at both grades, the edits below. Each added cell is listed with the
+RTL signal that it implements in the stage's report.
+
+==============================================================  ======
+Edit                                                            Count
+==============================================================  ======
+MIN_VOTES flops (``u_control.min_votes[2:0]``)                  3
+Write enable and data of MIN_VOTES                              13
+Compare of the count with MIN_VOTES                             7
+One gate on each of ``result_votes`` and ``result_base_id``     27
+Read data of address 0x05 and the result head's vote bits       14
+Gates swept, left without loads                                 5
+==============================================================  ======
+
+The compare's output drives 27 gates along the east end, and timing repair is
+expected to add up to 15 buffers. The targets of the ECO, as goals on
+sign-off's ``frozen`` figures at each grade, follow from this plan:
+
+=================  ======  ==================================================
+Figure             Goal    Plan
+=================  ======  ==================================================
+``cells_added``    90      64 cells of the patch and up to 15 repair buffers
+``cells_moved``    0       every unchanged cell is locked during legalization
+``nets_rerouted``  250     about 140 nets whose pins change, and neighbours
+                           that the router moves to clear its markers
+=================  ======  ==================================================
