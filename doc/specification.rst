@@ -1167,10 +1167,11 @@ RTL signal that it implements in the stage's report.
 Edit                                                            Count
 ==============================================================  ======
 MIN_VOTES flops (``u_control.min_votes[2:0]``)                  3
-Write enable and data of MIN_VOTES                              13
+Write enable and data of MIN_VOTES                              11
 Compare of the count with MIN_VOTES                             7
 One gate on each of ``result_votes`` and ``result_base_id``     27
-Read data of address 0x05 and the result head's vote bits       14
+Read data of address 0x05                                       13
+Next state of two vote bits of the result head                  3
 Gates swept, left without loads                                 5
 ==============================================================  ======
 
