@@ -348,14 +348,18 @@ handoff:
 	$(MAKE) handoff-grade GRADE=
 	$(MAKE) handoff-grade GRADE=1100
 
-handoff-grade: views-partition $(T)/8_final.odb $(T)/abstract/$(TOP).lef
+$(E)/abstract/$(TOP).lef: $(E)/8_final.odb flow/eco_abstract_top.tcl
+	ECO_DIR=$(E) DESIGN=$(TOP) $(OPENROAD) -log $(E)/logs/abstract_top.log flow/eco_abstract_top.tcl
+
+# The top's views are the ECO'd top's
+handoff-grade: views-partition $(E)/8_final.odb $(E)/abstract/$(TOP).lef
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)/rse_partition $(HANDOFF)/kohuhu_rse $(HANDOFF)/budgets
 	cp $(VIEWS)/* $(HANDOFF)/rse_partition/
-	cp $(T)/8_final.gds $(HANDOFF)/kohuhu_rse/$(TOP).gds
-	cp $(T)/abstract/$(TOP).lef $(HANDOFF)/kohuhu_rse/$(TOP).lef
-	cp $(T)/8_final.v $(HANDOFF)/kohuhu_rse/$(TOP).v
-	cp $(T)/8_final.spef $(HANDOFF)/kohuhu_rse/$(TOP).spef
+	cp $(E)/8_final.gds $(HANDOFF)/kohuhu_rse/$(TOP).gds
+	cp $(E)/abstract/$(TOP).lef $(HANDOFF)/kohuhu_rse/$(TOP).lef
+	cp $(E)/8_final.v $(HANDOFF)/kohuhu_rse/$(TOP).v
+	cp $(E)/8_final.spef $(HANDOFF)/kohuhu_rse/$(TOP).spef
 	cp constraints/$(TOP).shared.sdc constraints/$(TOP)$(SUFFIX).func.sdc constraints/$(TOP)$(SUFFIX).shift.sdc $(HANDOFF)/kohuhu_rse/
 	cp constraints/$(PARTITION).shared.sdc $(GRADE_BUDGETS) signoff/$(PARTITION)$(SUFFIX).toml doc/budgets.rst $(HANDOFF)/budgets/
 	cd $(HANDOFF) && find . -type f ! -name MANIFEST.txt | sort | xargs sha256sum > MANIFEST.txt

@@ -2,12 +2,13 @@
 # ==============================================================================
 # signoff.sh: the release run behind `make signoff`
 # ==============================================================================
-# Builds both levels from committed files, signs each off in both modes, runs
-# the own checks and builds the hand-off views. Every step runs even when an
-# earlier one failed, unless it needs that step's result. The summary gives
-# each step's result; the script fails if any step failed or did not run.
-# SIGNOFF OPEN counts as a completed sign-off run; its open items are on
-# signoff/pending.
+# Builds both levels of the frozen design and the top's functional ECO from
+# committed files, signs off the partition, the frozen top and the ECO'd top
+# in both modes, runs the own checks on the ECO'd top and builds the hand-off
+# views. Every step runs even when an earlier one failed, unless it needs that
+# step's result. The summary gives each step's result and time; the script
+# fails if any step failed or did not run. SIGNOFF OPEN counts as a completed
+# sign-off run; its open items are on signoff/pending.
 set -uo pipefail
 
 root=$(cd "$(dirname "${BASH_SOURCE[0]}")/../.." && pwd)
@@ -52,6 +53,9 @@ for tool in make openroad yosys sta signoff; do
   command -v "$tool" > /dev/null || { echo "signoff.sh: $tool not found"; exit 1; }
 done
 
+started=$(date +%s)
+echo "$(stamp) release run starts"
+
 # Partition, then its sign-off beside the top's flow
 partition_ok=0
 step partition-flow make final-partition && partition_ok=1
@@ -66,22 +70,37 @@ if [ $partition_ok -eq 1 ]; then
   wait $partition_signoff
   verdict partition-signoff "$logs/release_partition_signoff.log"
   if [ $top_ok -eq 1 ]; then
+    # The frozen top's sign-off runs beside the ECO stage
     echo "$(stamp) start top-signoff"
     # shellcheck disable=SC2086
-    signoff run signoff/kohuhu_rse$suffix.toml $flags > "$logs/release_top_signoff.log" 2>&1
+    signoff run signoff/kohuhu_rse$suffix.toml $flags > "$logs/release_top_signoff.log" 2>&1 &
+    top_signoff=$!
+    eco_ok=0
+    step eco-function make eco-function && eco_ok=1
+    wait $top_signoff
     verdict top-signoff "$logs/release_top_signoff.log"
-    step own-checks make own-checks
-    step handoff make handoff-grade
-    step images make images
+    if [ $eco_ok -eq 1 ]; then
+      echo "$(stamp) start eco-signoff"
+      # shellcheck disable=SC2086
+      signoff run signoff/kohuhu_rse_eco$suffix.toml $flags > "$logs/release_eco_signoff.log" 2>&1
+      verdict eco-signoff "$logs/release_eco_signoff.log"
+      step own-checks make own-checks-eco
+      step handoff make handoff-grade
+      step images make images images-eco
+    else
+      summary+=("eco-signoff, own-checks, handoff, images: not run (ECO stage failed)")
+      failed=1
+    fi
   else
-    summary+=("top-signoff, own-checks, handoff, images: not run (top flow failed)")
+    summary+=("top-signoff, eco-function, eco-signoff, own-checks, handoff, images: not run (top flow failed)")
     failed=1
   fi
 else
-  summary+=("partition-signoff, top-flow, top-signoff, own-checks, handoff, images: not run (partition flow failed)")
+  summary+=("partition-signoff, top-flow, top-signoff, eco-function, eco-signoff, own-checks, handoff, images: not run (partition flow failed)")
   failed=1
 fi
 
+echo "$(stamp) release run ends, $(( ($(date +%s) - started) / 60 )) minutes"
 echo "release run summary"
 for line in "${summary[@]}"; do
   echo "  $line"
