@@ -136,28 +136,127 @@ The supply pins are the partition's M6 straps, 14 for each net (section 5.1).
 ``clk`` enters on the west edge near the southwest corner. The chip drives the
 top's ``clk`` pin only, and every clock figure below counts from that pin. The
 clock budgets of *Kohuhu-RSE Specification*, section 3.2, hold from the same
-pin. The figures of the release run of release 1.1 (run 024) at SS are listed
-below.
+pin. The figures of the release runs of release 1.1 (run 024) and of release
+1.2 (run 027), both of the 1.05 GHz grade at SS, are listed below.
 
-=========================================  ==================  ==============  =====================
-Point                                      Run 024             Target          From
-=========================================  ==================  ==============  =====================
-Top ``clk`` pin                            0 ps (reference)
-Partition ``clk`` pins                     330.6 to 339.9 ps   335 +- 10 ps    ``make targets``
-Added by the partition's tree              up to 251.1 ps      260 ps at most  ``make targets``
-Partition registers                        538.1 to 576.9 ps                   flat timing
-Top registers                              506.6 to 554.4 ps   500 to 590 ps   ``make targets``
-Latest register of the hierarchy           576.9 ps            595 ps at most  flat timing
-Skew across the hierarchy, SS              70.3 ps             100 ps at most  flat timing
-Skew across the hierarchy, FF              70.4 ps             100 ps at most  flat timing
-=========================================  ==================  ==============  =====================
+=========================================  ==================  ==================  ==============  =====================
+Point                                      Run 024             Run 027             Target          From
+=========================================  ==================  ==================  ==============  =====================
+Top ``clk`` pin                            0 ps (reference)    0 ps (reference)
+Partition ``clk`` pins                     330.6 to 339.9 ps   332.4 to 344.6 ps   335 +- 10 ps    ``make targets``
+Added by the partition's tree              up to 251.1 ps      up to 259.9 ps      260 ps at most  ``make targets``
+Partition registers                        538.1 to 576.9 ps   537.1 to 592.5 ps                   flat timing
+Top registers                              506.6 to 554.4 ps   499.7 to 555.2 ps   500 to 590 ps   ``make targets``
+Latest register of the hierarchy           576.9 ps            592.5 ps            595 ps at most  flat timing
+Skew across the hierarchy, SS              70.3 ps             92.7 ps             100 ps at most  flat timing
+Skew across the hierarchy, FF              70.4 ps             68.2 ps             100 ps at most  flat timing
+=========================================  ==================  ==================  ==============  =====================
 
-The insertion, the skew across the hierarchy and the top registers' window
-meet their limits, and the pins lie 9.4 ps apart, within the plan's 335 ps
-(the top registers' arrival at the spine's far taps, about 570 ps, less the
-partition's mean insertion). The partition's tree
+In run 024 the insertion, the skew across the hierarchy and the top registers'
+window meet their limits, and the pins lie 9.4 ps apart, within the plan's
+335 ps (the top registers' arrival at the spine's far taps, about 570 ps, less
+the partition's mean insertion). In run 027 the latest register, the insertion
+and the skew still meet their limits, by 2.5 ps, 0.1 ps and 7.3 ps. The pins
+lie 12.1 ps apart and the earliest top register arrives at 499.7 ps, and
+``make targets`` reports both as missed against the plan. The partition's tree
 figure is measured on the partition alone, with the BUFx4 drive of its
 constraints at its ``clk`` pin.
+
+The latest arrival of run 027 was traced in an OpenSTA session on the routed
+netlists of both levels, with the top's SPEF and the partition's SPEF read
+below each instance (``read_spef -path``), with the SDC and the SRAM derate of
+``flow/flat_timing.tcl``, at SS with late arrivals. The session gives the flat
+timing figures above. In every instance the latest register is the same flop,
+``u_table.upper_id[7]``, 246.2 to 246.5 ps after the instance's ``clk`` pin
+(taken at the input of its first clock buffer). The order between the
+instances is therefore set at the top, where the middle column receives the
+clock last: the pins of ``u_partition_1`` and ``u_partition_4`` at 346.0 and
+345.9 ps, those of the other four instances at 334.0 to 336.0 ps. The ten
+latest registers of the hierarchy are listed below, with their location in the
+top's coordinates.
+
+====  =======================  =================  ============  ================
+Rank  Register                 Instance           Arrival (ps)  Location (um)
+====  =======================  =================  ============  ================
+1     ``u_table.upper_id[7]``  ``u_partition_1``  592.5         (255.31, 18.23)
+2     ``u_table.upper_id[5]``  ``u_partition_1``  592.5         (255.36, 17.95)
+3     ``u_table.upper_id[2]``  ``u_partition_1``  592.4         (253.53, 17.95)
+4     ``u_table.upper_id[3]``  ``u_partition_1``  592.4         (252.99, 18.23)
+5     ``u_table.upper_id[0]``  ``u_partition_1``  592.3         (251.42, 18.23)
+6     ``u_table.upper_id[7]``  ``u_partition_4``  592.3         (255.31, 161.61)
+7     ``u_table.upper_id[1]``  ``u_partition_1``  592.3         (251.37, 17.95)
+8     ``u_table.upper_id[5]``  ``u_partition_4``  592.3         (255.36, 161.89)
+9     ``u_table.upper_id[2]``  ``u_partition_4``  592.2         (253.53, 161.89)
+10    ``u_table.upper_id[3]``  ``u_partition_4``  592.2         (252.99, 161.61)
+====  =======================  =================  ============  ================
+
+All ten are driven by the leaf buffer
+``clkbuf_1_0__f_u_table.u_gate_upper.gated_clk`` (BUFx12_ASAP7_75t_L, 16
+registers). It lies at (75.87, 20.39) um in the partition's coordinates, which
+is (253.23, 20.39) um in ``u_partition_1`` and (253.23, 159.45) um in
+``u_partition_4``, between the SRAM ways 1 and 2 on the partition's side away
+from its pins. The clock path to the latest register is listed below, with the
+arrival at each cell's output unless a pin is named.
+
+===================================================  ================================  ================
+Cell                                                 Location in the top (um)          Arrival (ps)
+===================================================  ================================  ================
+``clk`` pin                                          (0.04, 6.64)                      7.1
+``clk_partition_delay_*`` (two BUFx2)                (2.29, 7.16 to 7.42)              53.7
+``clk_trunk_root``                                   (2.70, 6.88)                      75.1
+``wire2714``, ``wire2713``                           (58.48, 82.22), (176.15, 90.58)   187.8
+``clk_trunk_centre``                                 (254.61, 89.78)                   232.1
+``clk_column_254_delay_*`` (four BUFx2)              x = 254, y = 90.6 to 92.5         320.4
+``clk_trunk_column_254``                             (254.61, 90.58)                   342.2
+``u_partition_1`` ``clk`` pin                        (254.03, 79.88)                   346.0
+``clkbuf_0_clk``                                     (253.34, 48.73)                   378.9
+``clkbuf_2_0_0_clk``                                 (222.34, 52.78)                   425.7
+``clkbuf_leaf_30_clk``                               (206.41, 23.89)                   487.2
+``u_table.u_gate_upper.u_icg``, CLK and GCLK         (253.45, 21.73)                   496.6 and 532.1
+``clkbuf_0_u_table.u_gate_upper.gated_clk``          (253.39, 21.20)                   561.5
+``clkbuf_1_0__f_u_table.u_gate_upper.gated_clk``     (253.23, 20.39)                   590.5
+``u_table.upper_id[7]``, CLK                         (255.31, 18.23)                   592.5
+===================================================  ================================  ================
+
+The partition's tree adds 246.4 ps on this path (259.9 ps on the partition
+alone). The main tree takes 141.2 ps of it, from the pin to the output of the
+leaf ``clkbuf_leaf_30_clk``, and the remaining 105.3 ps lie below that leaf,
+in the clock gate and the two buffers of its gated tree. The gate stands among
+its registers, but its clock comes from ``clkbuf_leaf_30_clk``, 47 um to the
+west beyond SRAM way 1, whose three other loads are gates of
+``u_table.u_gate_write`` and ``u_table.u_gate_lookup`` next to it (x = 25 to
+28 um in the partition). The leaf ``clkbuf_leaf_29_clk`` of the same branch
+lies 8 um from the gate, at (72.41, 26.32) um in the partition. In run 024 the
+latest register was ``u_coefficients.active_a[29]`` of ``u_partition_1``
+(576.9 ps, below the gate ``u_coefficients.u_gate_active``), and the
+``u_table.upper_id`` registers of that instance arrived at 559.7 to 566.6 ps.
+
+From run 024 to run 027 the latest register moved by 15.6 ps, 4.4 ps of it at
+the ``clk`` pin of ``u_partition_1`` (341.6 to 346.0 ps) and the rest inside
+the partition. The earliest register moved from 506.6 ps
+(``u_voter.chunk_id_19[7]``) to 499.7 ps (``u_issue.issue_data[4]``, below the
+gate clone ``u_issue.u_issue_gate.u_icg_region_0`` at the west end, x = 6 to
+9 um), which accounts for the rest of the skew's growth from 70.3 to 92.7 ps.
+
+The middle column is later because of its padding. ``flow/cts_top_latency.tcl``
+pads the pins of each column to the latest column's mean arrival with BUFx2
+cells ahead of the column's trunk buffer. The middle column (x = 254 um) takes
+four of them at the spine's centre, and came out at 339.8 ps against 328.1 and
+327.5 ps for the columns at x = 89 and 419 um (``kohuhu_rse/logs/6_cts.log``,
+placement parasitics). Run 024 shows the same, 339.6 ps against 328.3 and
+327.1 ps. Neither a change to the padding nor a nearer leaf for
+``u_table.u_gate_upper.u_icg`` has been tried.
+
+At 1.10 GHz (run 027, measured in the same way) the latest register is
+``u_coefficients.g_staging[3].value_b[27]`` of ``u_partition_1`` at 575.2 ps,
+with ``u_partition_4`` at 575.1 ps. The middle column again has the latest pins
+(338.6 and 338.5 ps against 324.7 to 333.3 ps), and the partition adds 236.6 ps
+(251.1 ps on the partition alone). The leaf is
+``clkbuf_1_0__f_u_coefficients.g_staging[3].u_gate_b.u_icg_region_0_clk`` at
+(43.85, 72.50) um in the partition, near its pin edge, below a gate clone that
+is padded by one BUFx2 on ``clkbuf_leaf_11_clk``. The ``u_table.upper_id``
+registers arrive at 570.5 ps at most in that grade. The earliest register is
+``u_issue.issue_data[4]`` at 502.9 ps, and the skew is 72.3 ps.
 
 ``reg_clk`` enters on the east edge and is asynchronous to ``clk``. It stays at
 the east end with the register port.
@@ -194,6 +293,85 @@ has no input delay. Its paths are bounded to one core period from the pin
 (952 ps, 10 ns in the ``shift`` mode) without a hold check, because it is
 released through a synchronizer. ``reg_rst_n`` is timed like the register bus,
 so that its release meets recovery at the register port's synchronizer.
+
+``out_valid`` is not a registered output. It is the AND of two ``clk`` flops,
+the valid flop at the head of the result queue and the last stage of the core
+reset synchronizer, so that it falls as soon as ``rst_n`` is asserted
+(*Kohuhu-RSE Interface*, section 3). ``flow/place_repair.tcl`` places the
+synchronizer and its test-mode select 40% along the spine, where both
+``in_ready`` at the west edge and ``out_valid`` at the east edge meet their
+budgets, so the reset branch of ``out_valid`` crosses 277 um of the spine. The
+cells of the port's path in the routed top of run 027 are listed below. The
+1.10 GHz top has the same cells at the same places, with ``_22677_``,
+``_22678_`` and ``_22830_`` in SLVT.
+
+===================================================================  =========================  ================  ===============================================
+Cell                                                                 Type                       Location (um)     Role
+===================================================================  =========================  ================  ===============================================
+``u_reset_pipeline.u_reset_synchronizer.second_stage$_DFF_PN0_``     DFFASRHQNx1_ASAP7_75t_L    (203.90, 90.05)   Last synchronizer stage, cleared by ``rst_n``
+``_22677_``                                                          OA21x2_ASAP7_75t_L         (203.34, 91.12)   Test-mode select of ``core_reset_n``
+``load_slew1603``                                                    BUFx6f_ASAP7_75t_L         (203.80, 91.12)   Repeater
+``_22678_``                                                          INVx6_ASAP7_75t_R          (202.99, 90.31)   Drives ``core_reset_n``, 4 loads
+``wire364``                                                          BUFx16f_ASAP7_75t_R        (229.77, 84.64)   Repeater
+``wire363``                                                          BUFx16f_ASAP7_75t_SL       (363.26, 84.64)   Repeater
+``u_result_queue.valid_q$_SDFF_PN0_``                                SDFHx1_ASAP7_75t_L         (473.99, 89.23)   Valid flop of the queue's head
+``_22829_``                                                          INVx1_ASAP7_75t_L          (479.44, 91.67)   Inverts the valid flop's QN
+``_22830_``                                                          AND2x2_ASAP7_75t_L         (481.03, 91.12)   The AND of the two
+``output187``                                                        BUFx2_ASAP7_75t_L          (507.79, 94.91)   Output buffer
+``out_valid`` pin                                                    M4, east edge              (507.99, 94.86)
+===================================================================  =========================  ================  ===============================================
+
+The arrivals at the ``out_valid`` pin, counted from the top's ``clk`` pin, are
+listed below. They come from an OpenSTA session on the routed top of run 027
+(``8_final.odb`` with its extracted ``8_final.spef``, the partition's Liberty
+views and the sign-off branch of the SDC), whose slacks on this port equal
+those of sign-off's top timing. Setup is taken at SS with late arrivals and
+hold at FF with early arrivals. At SS the pin must be reached by 1,068.2 ps at
+1.05 GHz and by 1,023.1 ps at 1.10 GHz, which is the 380 ps budget counted from
+the mean register arrival, less the 30 ps of clock uncertainty.
+
+========  =========  ================  ==============  ================  ==========
+Grade     Check      Launching flop    At its CLK pin  At ``out_valid``  Slack
+========  =========  ================  ==============  ================  ==========
+1.05 GHz  Setup, SS  ``second_stage``  521.2 ps        1,050.9 ps        +17.4 ps
+1.05 GHz  Setup, SS  ``valid_q``       523.5 ps        739.9 ps          +328.3 ps
+1.05 GHz  Hold, FF   ``valid_q``       326.5 ps        421.3 ps          +81.3 ps
+1.05 GHz  Hold, FF   ``second_stage``  325.4 ps        594.3 ps          +254.2 ps
+1.10 GHz  Setup, SS  ``second_stage``  522.5 ps        1,002.3 ps        +20.8 ps
+1.10 GHz  Setup, SS  ``valid_q``       518.1 ps        724.8 ps          +298.3 ps
+1.10 GHz  Hold, FF   ``valid_q``       321.2 ps        413.2 ps          +75.5 ps
+1.10 GHz  Hold, FF   ``second_stage``  325.7 ps        577.5 ps          +239.9 ps
+========  =========  ================  ==============  ================  ==========
+
+The synchronizer sets the port's setup and the valid flop its hold. From the
+launching clock pin to the port, the synchronizer's path takes 529.7 ps at
+1.05 GHz and 479.8 ps at 1.10 GHz (SS), and the valid flop's takes 94.8 and
+92.0 ps (FF).
+
+When ``rst_n`` is asserted, the synchronizer's asynchronous clear (RESETN)
+raises its QN, and ``out_valid`` falls without a ``clk`` edge. The path runs
+from the ``rst_n`` pin on the west edge, at (0.04, 6.25) um, through
+``input127`` (BUFx4) and two BUFx16f repeaters at x = 63 and 150 um
+(``wire1860`` and ``wire1859``, at 1.10 GHz ``wire1859`` and ``wire1858``) to
+RESETN, and then along the path above. Sign-off's timing does not cover it,
+because OpenSTA leaves the asynchronous set and clear arcs off by default and
+sign-off's session does not enable them. With
+the arcs enabled (``sta_preset_clear_arcs_enabled``) and an input delay of 0
+on ``rst_n``, the same session gives the delays below, from the fall of
+``rst_n`` to the fall of ``out_valid``, with the derates of 0.95 (early) and
+1.05 (late).
+
+========  ==========  ==========  ==========  ==========
+Grade     SS, early   SS, late    FF, early   FF, late
+========  ==========  ==========  ==========  ==========
+1.05 GHz  735.7 ps    844.4 ps    483.9 ps    553.4 ps
+1.10 GHz  667.6 ps    769.0 ps    448.2 ps    512.3 ps
+========  ==========  ==========  ==========  ==========
+
+The fall is not timed to ``clk``. The result consumer must therefore be reset
+with ``rst_n`` too, or ignore ``out_valid`` from the assertion of ``rst_n``
+on. ``in_ready`` falls through the same synchronizer, and its timing is not
+given here.
 
 3.3 Partition port budgets
 --------------------------
@@ -280,6 +458,64 @@ ports (*Kohuhu-RSE Specification*, section 3.3). The timing budget of
 release. ``test_mode`` bypasses both synchronizers, so in the ``shift`` mode a
 reset follows its pin directly and the chip's test controller drives the
 resets during scan.
+
+3.6 Fingerprint clock-gate enable
+---------------------------------
+
+The worst setup path of the 1.10 GHz top in run 027 (+6.5 ps at SS, sign-off)
+runs from ``u_fingerprint.fp_last$_SDFF_PN0_`` to the enable of the
+fingerprint's own clock gate ``u_fingerprint.u_control_gate.u_icg``, 713.4 ps
+after the flop's clock pin, against 42.3 ps of clock-gate setup. The gate opens
+in the cycle after ``fp_last`` so that the chunk ID returns to 0. It clocks 25
+flops, ``u_fingerprint.fp_chunk_id[23:0]`` and ``u_fingerprint.fp_mask[1]``,
+which lie at x = 33.0 to 49.2 um and y = 82.2 to 84.4 um in the spine's west
+end. The gate sits among them at (41.07, 83.30) um, the flop of ``fp_last`` at
+(50.73, 83.03) um, 10 um away, and the enable's OR gate ``_29103_`` at
+(55.46, 83.03) um. Source and gate are close together. The path is long
+because the OR gate takes ``fp_last`` from the far end of the broadcast net.
+The cells of the path are listed below with the arrivals of sign-off's report
+at SS (*027: release run of release 1.2*, section 3.4).
+
+==============================================  =======================  ================  ============
+Cell                                            Type                     Location (um)     Arrival (ps)
+==============================================  =======================  ================  ============
+``u_fingerprint.fp_last$_SDFF_PN0_``, CLK, QN   SDFHx3_ASAP7_75t_SL      (50.73, 83.03)    514.7, 598.6
+``wire1759``                                    BUFx16f_ASAP7_75t_R      (90.88, 83.30)    659.5
+``wire1758``                                    BUFx16f_ASAP7_75t_SL     (199.26, 83.03)   723.4
+``wire1757``                                    BUFx16f_ASAP7_75t_SL     (307.69, 83.03)   804.0
+``_15428_``                                     INVx4_ASAP7_75t_SL       (403.70, 82.75)   869.2
+``wire1628``                                    BUFx6f_ASAP7_75t_L       (386.80, 83.03)   904.0
+``wire1627``                                    BUFx16f_ASAP7_75t_R      (371.95, 82.22)   943.2
+``wire1626``                                    BUFx4f_ASAP7_75t_L       (239.87, 82.22)   1,031.5
+``load_slew1625``                               BUFx3_ASAP7_75t_SL       (219.08, 82.48)   1,067.0
+``wire1624``                                    BUFx16f_ASAP7_75t_R      (202.01, 82.48)   1,105.6
+``wire1623``                                    BUFx4f_ASAP7_75t_L       (70.31, 82.22)    1,185.8
+``_29103_``                                     OR3x1_ASAP7_75t_L        (55.46, 83.03)    1,226.8
+``u_fingerprint.u_control_gate.u_icg``, ENA     ICGx2_ASAP7_75t_SL       (41.07, 83.30)    1,228.1
+==============================================  =======================  ================  ============
+
+The flop's inverted output (QN) goes to two gates of the voter at x = 406 um
+and to the inverter ``_15428_``, the only source of ``fp_last`` in the
+netlist. The inverter's loads are the ``fp_last`` pins of the six partitions
+(x = 88.7, 254.0 and 419.4 um in both rows), four gates of the voter's
+chunk-ID queue at x = 407 um, three of them its clock-gate enables, beside the
+queue at x = 411 to 417 um, and the OR gate ``_29103_``. Global placement (``5_1_global_place.odb``) put the inverter at
+(403.62, 82.75) um among the voter's loads, and the OR gate and the clock gate
+beside the flop. Placement repair (``5_2_place.odb``) then buffered both
+halves, three buffers from the flop east to the inverter (354 um cell to cell)
+and six from the inverter back west to the OR gate (351 um). These cells keep their places
+through routing. CTS moved the clock gate by 11 um among its registers and
+sized it to ICGx2, and did not split it, since all its registers lie within one
+50 um region. In the 1.05 GHz top the flop, the inverter and the clock gate
+sit at the same places and the OR gate at (54.70, 83.83) um, and sign-off meets
+the path with +41.9 ps.
+
+The path would be shortened by giving the OR gate a source of its own beside
+the flop: a clone of ``_15428_`` placed there, or the flop's QN taken into an
+enable gate of the opposite input polarity. That would remove the ten
+repeaters and about 700 um of wire from the enable, and leave the broadcast
+and the voter's loads as they are. In the RTL, the same result comes from a
+second, kept ``fp_last`` register for the gate. None of these has been tried.
 
 
 4 Scan chains and test mode
@@ -425,6 +661,21 @@ The rules below hold at the chip level and are not checked by the engine.
   CONTROL register and its end is read from STATUS.
 * Coefficient writes take effect for chunks whose first beat enters the
   partitions after the write. Every chunk is hashed with one coefficient set.
+
+Release 1.3 adds one top register, MIN_VOTES at word address 0x05, in the
+top's command logic on ``clk``. Bits 2:0 hold the minimum count, and its reset
+value is 0. A result whose count is below it leaves as a result with no hit,
+with ``out_base_id`` and ``out_votes`` at 0 and ``out_chunk_id`` unchanged.
+With 0 or 1 every result is as in release 1.2, and the lookup, the table
+update, the latency and the throughput do not change at any value. The core
+reset clears the register and ``reg_rst_n`` alone keeps it, so the controller
+must write it again after every ``rst_n``. A write applies to every chunk whose
+last beat is accepted after ``reg_ack`` rises, with no core reset in between.
+It does not apply to a result presented before ``reg_req`` rose, or to a chunk
+whose last beat was accepted at least 17 ``clk`` cycles before ``reg_req`` rose
+and that met no contention. Results in between may see either value. The
+exact timing, the behaviour at each reset and the cases that meet are given in
+*Kohuhu-RSE Interface*, sections 6.2 and 9.
 
 
 8 Open items
