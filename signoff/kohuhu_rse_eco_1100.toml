@@ -113,6 +113,14 @@ top      = "kohuhu_rse_min_votes_tb"
 files    = ["build/eco_1100/src/tb/kohuhu_rse_min_votes_tb.sv"]
 plusargs = [
   "+test=registers +cases=build/eco_1100/src/tests/cases",
+  "+test=registers +seed=2 +reg_phase_ns=2.2360679 +verilator+rand+reset+2 +verilator+seed+2 +cases=build/eco_1100/src/tests/cases",
+  "+test=thresholds +seed=3 +cases=build/eco_1100/src/tests/cases",
+  "+test=sweep +seed=4 +cases=build/eco_1100/src/tests/cases",
+  "+test=sweep +seed=5 +reg_phase_ns=0.6180339 +cases=build/eco_1100/src/tests/cases",
+  "+test=resets +seed=6 +cases=build/eco_1100/src/tests/cases",
+  "+test=resets +seed=7 +reg_phase_ns=4.1231056 +verilator+rand+reset+2 +verilator+seed+7 +cases=build/eco_1100/src/tests/cases",
+  "+test=first_cycle +seed=8 +cases=build/eco_1100/src/tests/cases",
+  "+test=first_cycle +seed=9 +reg_phase_ns=0.4142135 +verilator+rand+reset+2 +verilator+seed+9 +cases=build/eco_1100/src/tests/cases",
 ]
 
 # The ECO keeps the frozen top's ports, pins, outline, placement and clock
