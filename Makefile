@@ -222,8 +222,8 @@ eco-function: $(E)/8_final.odb
 $(ECO_SRC)/.patched: $(ECO_PATCH) $(ECO_SOURCES)
 	rm -rf $(ECO_SRC)
 	mkdir -p $(ECO_SRC)/flow $(ECO_SRC)/tests
-	cp -r rtl model tb $(ECO_SRC)/
-	cp -r tests/cases tests/casegen $(ECO_SRC)/tests/
+	cp -rL rtl model tb $(ECO_SRC)/
+	cp -rL tests/cases tests/casegen $(ECO_SRC)/tests/
 	cp flow/rse_clock_gate.v $(ECO_SRC)/flow/
 	patch -p1 -s -d $(ECO_SRC) < $(ECO_PATCH)
 	touch $@
@@ -293,7 +293,11 @@ targets-eco: $(P)/8_final.odb $(E)/8_final.odb
 fourstate-netlist-eco: scan-shift-eco
 	ECO=1 tests/fourstate/run.sh --level kohuhu_rse tests/fourstate/kohuhu_rse_netlist.list
 
-ir-spread-eco: $(E)/8_final.odb $(P)/abstract/$(PARTITION).lef flow/split_supply_pins.py flow/ir_spread.tcl
+# Sign-off draws each partition's current from the partition's own sign-off
+# report. Without that report it draws none and the check still passes, so
+# the report is a prerequisite here.
+ir-spread-eco: $(E)/8_final.odb $(P)/abstract/$(PARTITION).lef flow/split_supply_pins.py flow/ir_spread.tcl \
+               build/signoff/$(PARTITION)$(SUFFIX)/report.json
 	@mkdir -p $(E)/ir_spread $(E)/logs $(E)/reports
 	$(PYTHON_EXE) flow/split_supply_pins.py $(P)/abstract/$(PARTITION).lef $(E)/ir_spread/$(PARTITION).lef 5.4
 	ECO=1 $(OPENROAD) -log $(E)/logs/ir_spread.log flow/ir_spread.tcl

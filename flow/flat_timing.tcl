@@ -77,11 +77,17 @@ set corner       [setting CORNER ""]
 set stage        [setting STAGE 8_final]
 set grade        [setting GRADE ""]
 set suffix       [expr {$grade eq "" ? "" : "_$grade"}]
-set top_netlist  [setting TOP_NETLIST  build/kohuhu_rse$suffix/$stage.v]
+set eco          [setting ECO ""]
+if {$eco ni {"" 1}} {
+    stop "ECO must be 1 or unset, not '$eco'"
+}
+# ECO=1 reads the ECO'd top, the partition is the frozen one
+set variant      [expr {$eco eq "1" ? "_eco" : ""}]
+set top_netlist  [setting TOP_NETLIST  build/kohuhu_rse$variant$suffix/$stage.v]
 set part_netlist [setting PART_NETLIST build/rse_partition$suffix/$stage.v]
-set top_spef     [setting TOP_SPEF     build/kohuhu_rse$suffix/$stage.spef]
+set top_spef     [setting TOP_SPEF     build/kohuhu_rse$variant$suffix/$stage.spef]
 set part_spef    [setting PART_SPEF    build/rse_partition$suffix/$stage.spef]
-set report_dir   [setting FLAT_DIR     build/flat$suffix]
+set report_dir   [setting FLAT_DIR     build/flat$variant$suffix]
 set parasitics   [setting PARASITICS   extracted]
 set sdc          constraints/kohuhu_rse$suffix.func.sdc
 set lib_dir      [setting FLOW_HOME /opt/orfs/flow]/platforms/asap7/lib/NLDM

@@ -6,6 +6,23 @@
 # line, and fails when a figure cannot be measured.
 
 source flow/setup.tcl
+
+# ECO=1 measures the ECO'd top in build/kohuhu_rse_eco and reports into its
+# reports folder. The paths are set here because flow/setup.tcl builds the
+# frozen design and stays as it is.
+set eco [expr {[info exists ::env(ECO)] ? $::env(ECO) : ""}]
+if {$eco ni {"" 1}} {
+    error "report_targets: ECO must be 1 or unset, not '$eco'"
+}
+if {$eco eq "1"} {
+    if {$design ne "kohuhu_rse"} {
+        error "report_targets: ECO=1 applies to kohuhu_rse only, not $design"
+    }
+    set build_dir  build/kohuhu_rse_eco$grade_suffix
+    set report_dir $build_dir/reports
+    file mkdir $report_dir
+}
+
 set stage $::env(STAGE)
 set ::clock_tree_built 1
 set corners {ss}
