@@ -342,8 +342,8 @@ that follows it has finished.
 MIN_VOTES is held in the top's command logic in the ``clk`` domain and is
 cleared only by the core reset. A write changes it at the ``clk`` edge that
 completes the access, the edge at which the acknowledge level of the register
-port's ``clk`` side rises, and ``reg_ack`` rises at least two ``reg_clk`` edges
-later. The results that see the old or the new value are given in section 9.
+port's ``clk`` side rises, and ``reg_ack`` rises no earlier than the third
+``reg_clk`` edge after it (two synchronizer stages, then the acknowledge flop). The results that see the old or the new value are given in section 9.
 
 6.3 Coefficient reset values
 ----------------------------
@@ -811,10 +811,12 @@ correct and a testbench must accept both.
 +------------------------------------+--------------------------------------------------------------------+
 
 The bound of 17 cycles for a MIN_VOTES write follows from its shortest path.
-Counting the first ``clk`` edge after ``reg_req`` rises as edge e, the write is
-made no earlier than edge e + 3. Edges e and e + 1 pass the request through the
-two stages of the request synchronizer, edge e + 2 loads the command register
-and edge e + 3 completes the access, which writes MIN_VOTES. A last beat
+The request is first taken into the request flop at a ``reg_clk`` edge at or
+after the rise of ``reg_req``. Counting the first ``clk`` edge after that as
+edge e, the write is made no earlier than edge e + 3. Edges e and e + 1 pass
+the request through the two stages of the request synchronizer, edge e + 2
+loads the command register and edge e + 3 completes the access, which writes
+MIN_VOTES. A last beat
 accepted at edge a without contention is written into the result queue at
 edge a + 21, which is at or before edge e + 3 when ``reg_req`` rises at least
 17 cycles after edge a. A result written into the queue at the edge that writes

@@ -1171,7 +1171,7 @@ Write enable and data of MIN_VOTES                              11
 Compare of the count with MIN_VOTES                             7
 One gate on each of ``result_votes`` and ``result_base_id``     27
 Read data of address 0x05                                       13
-Next state of two vote bits of the result head                  3
+Next state of two base-ID bits of the result head               3
 Gates swept, left without loads                                 5
 ==============================================================  ======
 

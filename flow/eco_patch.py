@@ -235,7 +235,8 @@ class Model:
     """Every net of a netlist as a word of random patterns, from its flops,
     macros and ports"""
 
-    def __init__(self, netlist, cells, macro_pins, width):
+    def __init__(self, netlist, cells, macro_pins, width, salt=""):
+        self.salt = salt
         self.netlist = netlist
         self.cells = cells
         self.macro_pins = macro_pins
@@ -331,8 +332,17 @@ class Model:
         return [instance.pins[pin] for pin in cell.inputs if pin in instance.pins]
 
     def leaf(self, key):
-        digest = hashlib.shake_256(key.encode()).digest(self.width // 8)
-        return int.from_bytes(digest, "little") & self.mask
+        """Random patterns of one leaf. A quarter of them lean to 1 and a
+        quarter to 0, so that wide AND and OR terms also switch."""
+        size = self.width // 8
+        words = [int.from_bytes(hashlib.shake_256(f"{self.salt}{part} {key}".encode()).digest(size), "little")
+                 for part in range(3)]
+        quarter = self.width // 4
+        low = (1 << quarter) - 1
+        lean_one = (words[1] | words[2]) & (low << quarter)
+        lean_zero = (words[1] & words[2]) & (low << (2 * quarter))
+        uniform = words[0] & (self.mask ^ (low << quarter) ^ (low << (2 * quarter)))
+        return (uniform | lean_one | lean_zero) & self.mask
 
     def simulate(self, override=None):
         values = {"1'b0": 0, "1'b1": self.mask}
@@ -413,6 +423,7 @@ class Patch:
         self.names = set(routed.netlist.instances)
         self.net_names = set(routed.driver) | set(routed.loads)
         self.count = 0
+        self.new_region = set()
 
     def refresh(self, values, blocked):
         """Routed nets by function, after the nets driven anew so far"""
@@ -445,7 +456,10 @@ class Patch:
         return name
 
     def match(self, synth_net):
-        """A routed net that carries the synthesized net's function"""
+        """A routed net that carries the synthesized net's function. No
+        routed net carries a function of the new registers."""
+        if synth_net in self.new_region:
+            return None
         value = self.synth_values.get(synth_net)
         if value is None or value in (0, self.routed.mask):
             return None
@@ -591,7 +605,7 @@ def main():
     parser.add_argument("--lef", required=True)
     parser.add_argument("--out", required=True)
     parser.add_argument("--report")
-    parser.add_argument("--width", type=int, default=2048)
+    parser.add_argument("--width", type=int, default=8192)
     parser.add_argument("--self-test", action="store_true", help="also damage the patch and see the check fail")
     parser.add_argument("--inserted", nargs="*", default=["<port>/scan_out*", "u_partition_*/scan_in*"],
                         help="endpoints that scan insertion rewired, as INSTANCE/PIN patterns")
@@ -629,6 +643,12 @@ def main():
     for key in inserted:
         del synth_points[key]
     lines.append(f"endpoints of inserted scan logic not compared: {len(inserted)}")
+    # An endpoint that the new registers reach has changed, whatever the
+    # patterns show: a decode of a wide address can hide from them
+    new_region = fanout_nets(synth, [net for name in new_flops
+                                     for pin, net in synth.netlist.instances[name].pins.items()
+                                     if pin in cells[synth.netlist.instances[name].master].outputs])
+    reached = 0
     for key, synth_net in synth_points.items():
         if key[0] in new_flops:
             continue
@@ -637,9 +657,13 @@ def main():
             continue
         if routed_values.get(routed_points[key], 0) != synth_values.get(synth_net, 0):
             changed.append(key)
+        elif synth_net in new_region:
+            changed.append(key)
+            reached += 1
     gates_only = [key for key in unmatched if key[0] in synth.gates]
     if len(gates_only) != len(unmatched):
         fail(f"endpoints of the synthesis without a routed twin: {[key for key in unmatched if key not in gates_only][:10]}")
+    lines.append(f"endpoints reached by new registers with equal patterns, taken as changed: {reached}")
     lines.append(f"endpoints compared {len(synth_points) - len(unmatched)}, changed {len(changed)}, "
                  f"clock gate enables not compared (gates renamed by the clock tree) {len(gates_only)}")
 
@@ -655,21 +679,25 @@ def main():
                          if signal_name(net) and net in routed.driver and net in position
                          and not any(fnmatch.fnmatchcase(net, pattern) for pattern in arguments.inserted_nets)
                          and routed.driver[net][0] in routed.logic
-                         and routed_values.get(net) != synth_values.get(net)),
+                         and (routed_values.get(net) != synth_values.get(net) or net in new_region)),
                         key=lambda net: position[net])
     redriven = []
     override = {}
-    new_region = fanout_nets(synth, [net for name in new_flops
-                                     for pin, net in synth.netlist.instances[name].pins.items()
-                                     if pin in cells[synth.netlist.instances[name].master].outputs])
     values = routed_values
+    patch.new_region = new_region
     for net in candidates:
-        if values.get(net) == synth_values[net]:
+        # A net that the new registers reach is driven anew unless it lies
+        # behind a net already driven anew, even where the patterns agree
+        downstream = fanout_nets(routed, redriven) if redriven else set()
+        if values.get(net) == synth_values[net] and (net not in new_region or net in downstream):
             continue
         patch.refresh(values, fanout_nets(routed, [net]))
         old_driver = routed.driver[net]
-        gate = combine(values[net], synth_values[net], [term for term in new_region if term != net],
-                       synth_values, routed.mask, position)
+        # The patterns cannot choose a gate for a change that they do not show
+        gate = None
+        if values.get(net) != synth_values[net]:
+            gate = combine(values[net], synth_values[net], [term for term in new_region if term != net],
+                           synth_values, routed.mask, position)
         if gate:
             # The old function stays on the old driver, and one gate joins the
             # new term to it
@@ -690,10 +718,13 @@ def main():
     patch.refresh(values, set())
     lines.append(f"nets driven anew: {len(redriven)}: {' '.join(redriven)}")
 
-    # Endpoints still different take a new net of their own
+    # Endpoints still different take a new net of their own, as do those that
+    # the new registers reach but no net driven anew does
+    downstream = fanout_nets(routed, redriven) if redriven else set()
     for key in changed:
         routed_net = routed_points[key]
-        if values.get(routed_net, 0) == synth_values.get(synth_points[key], 0):
+        equal = values.get(routed_net, 0) == synth_values.get(synth_points[key], 0)
+        if equal and (synth_points[key] not in new_region or routed_net in downstream):
             continue
         if key[0] == "<port>":
             fail(f"output port {key[1]} changed function; not handled")
@@ -750,6 +781,9 @@ def main():
             if driver and driver[0] in routed.logic and not loads[net]:
                 queue.append(driver[0])
     removed.sort()
+    for item in patch.disconnect:
+        if item["inst"] not in dead:
+            fail(f"{item['inst']} loses its output {item['pin']} to a new driver but keeps other loads")
     removed_nets = set()
     for name in removed:
         instance = routed.netlist.instances[name]
@@ -867,7 +901,9 @@ def check(routed, synth, result, cells, macro_pins, width, inserted):
         for pin in list(instance.pins):
             if pin in cell.outputs and instance.pins[pin] in driven:
                 del instance.pins[pin]
-    model = Model(netlist, cells, macro_pins, width)
+    # Patterns of their own, apart from those that chose the patch
+    model = Model(netlist, cells, macro_pins, width, salt="check")
+    synth = Model(synth.netlist, cells, macro_pins, width, salt="check")
     values = model.simulate()
     synth_values = synth.simulate()
     points = endpoints(model)

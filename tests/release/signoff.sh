@@ -84,7 +84,8 @@ if [ $partition_ok -eq 1 ]; then
       # shellcheck disable=SC2086
       signoff run signoff/kohuhu_rse_eco$suffix.toml $flags > "$logs/release_eco_signoff.log" 2>&1
       verdict eco-signoff "$logs/release_eco_signoff.log"
-      step own-checks make own-checks-eco
+      # The frozen design's checks (partition and top) and the ECO'd top's
+      step own-checks make -j 2 own-checks own-checks-eco
       step handoff make handoff-grade
       step images make images images-eco
     else
