@@ -238,6 +238,22 @@ $(E)/eco_patch.json: $(T)/8_final.odb $(E)/1_synth.v flow/eco_patch.py
 	$(PYTHON_EXE) flow/eco_patch.py --routed $(T)/8_final.v --synth $(E)/1_synth.v \
 	    --lef $(P)/abstract/$(PARTITION).lef --out $@ --report $(E)/reports/eco_patch.txt
 
+# The ECO stage runs at four threads at both grades: its detailed route
+# repeats exactly only at one thread count
+ECO_THREADS := 4
+
+$(E)/8_final.odb: $(E)/eco_patch.json flow/eco_function.tcl flow/eco_gds.py flow/eco_image.py $(SETUP)
+	@mkdir -p $(E)/logs
+	DESIGN=$(TOP) FLOW_THREADS=$(ECO_THREADS) ECO_START=$(T)/8_final.odb ECO_PATCH=$(E)/eco_patch.json ECO_DIR=$(E) \
+	    $(OPENROAD) -log $(E)/logs/eco_function.log flow/eco_function.tcl
+
+$(E)/8_final.gds $(E)/8_final.v $(E)/8_final.spef: $(E)/8_final.odb
+
+# The ECO'd top's picture with its changed cells marked
+.PHONY: images-eco
+images-eco: $(E)/8_final.odb
+	cp $(E)/reports/eco_function.png runs/img/top_eco$(SUFFIX).png
+
 # ------------------------------------------------------------------------------
 # Own checks on the routed levels
 # ------------------------------------------------------------------------------

@@ -121,6 +121,10 @@ plusargs = [
   "+test=resets +seed=7 +reg_phase_ns=4.1231056 +verilator+rand+reset+2 +verilator+seed+7 +cases=build/eco/src/tests/cases",
   "+test=first_cycle +seed=8 +cases=build/eco/src/tests/cases",
   "+test=first_cycle +seed=9 +reg_phase_ns=0.4142135 +verilator+rand+reset+2 +verilator+seed+9 +cases=build/eco/src/tests/cases",
+  "+test=race_reset +seed=10 +cases=build/eco/src/tests/cases",
+  "+test=race_reset +seed=11 +reg_phase_ns=2.2360679 +verilator+rand+reset+2 +verilator+seed+11 +cases=build/eco/src/tests/cases",
+  "+test=sweep +seed=12 +req_late +cases=build/eco/src/tests/cases",
+  "+test=sweep +seed=13 +req_late +reg_phase_ns=4.1231056 +cases=build/eco/src/tests/cases",
 ]
 
 # The ECO keeps the frozen top's ports, pins, outline, placement and clock

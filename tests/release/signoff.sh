@@ -79,7 +79,9 @@ if [ $partition_ok -eq 1 ]; then
     step eco-function make eco-function && eco_ok=1
     wait $top_signoff
     verdict top-signoff "$logs/release_top_signoff.log"
-    if [ $eco_ok -eq 1 ]; then
+    # A stage that stops on extracted misses has written its views, and
+    # sign-off judges them
+    if [ $eco_ok -eq 1 ] || [ -f "build/kohuhu_rse_eco$suffix/8_final.odb" ]; then
       echo "$(stamp) start eco-signoff"
       # shellcheck disable=SC2086
       signoff run signoff/kohuhu_rse_eco$suffix.toml $flags > "$logs/release_eco_signoff.log" 2>&1
