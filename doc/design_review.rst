@@ -275,6 +275,108 @@ register transfer run also takes ``+reset=KIND``.
 |     | found by the proof only after 351 s of its   |          | so the margin can only cost a false failure. | fault (counterexample at frame     |
 |     | 600 s limit.                                 |          |                                              | 25).                               |
 +-----+----------------------------------------------+----------+----------------------------------------------+------------------------------------+
+| 39  | The MIN_VOTES bench could not see when the   | serious  | Requests can rise 0.05 to 0.3 ns before a    | +test=sweep +req_late, seeds 12    |
+|     | filter takes a new value. A write one edge   |          | rising reg_clk edge (+req_late), which meets | and 13: guaranteed old results at  |
+|     | early, a filter fed ten cycles late and a    |          | the 17-cycle bound exactly; the sweep then   | 17 and 18 cycles, free ones from   |
+|     | filter applied as the head loads all passed  |          | fails a write made one or more cycles early. | 16; broken copies writing one and  |
+|     | its nine runs, because requests rose at a    |          | A write later than the RTL's edge but before | two cycles early fail.             |
+|     | falling reg_clk edge, about 2.6 clk cycles   |          | reg_ack, and a filter applied as the head    |                                    |
+|     | before their capture, and interface section  |          | loads, stay unseen, because interface        |                                    |
+|     | 9 leaves wide windows free.                  |          | section 9 leaves those results free. Listed  |                                    |
+|     |                                              |          | as open.                                     |                                    |
++-----+----------------------------------------------+----------+----------------------------------------------+------------------------------------+
+| 40  | The logical patch (flow/eco_patch.py) finds  | serious  | Every endpoint and named net that a new      | Sign-off equiv of kohuhu_rse_eco   |
+|     | changes by random patterns, and its own      |          | register reaches is taken as changed and     | and kohuhu_rse_eco_1100 (run 028); |
+|     | check reused the same patterns: a change     |          | never matched to a routed net, a two-input   | eco_patch.py --self-test in CI     |
+|     | that shows only on a rare pattern (a         |          | gate is chosen only where the patterns show  | fails on three damaged patches.    |
+|     | 14-input AND term) was left out and the      |          | the change, and the check uses patterns of   |                                    |
+|     | check passed.                                |          | its own, a quarter leaning to 1 and a        |                                    |
+|     |                                              |          | quarter to 0, 8,192 wide. In development the |                                    |
+|     |                                              |          | read-back decode of 0x05 escaped the patch   |                                    |
+|     |                                              |          | at 2,048 patterns, and this check caught it. |                                    |
+|     |                                              |          | Sign-off's equiv is the proof.               |                                    |
++-----+----------------------------------------------+----------+----------------------------------------------+------------------------------------+
+| 41  | An old driver that the patch detaches is     | minor    | The patch script stops when a detached       | Reading of flow/eco_patch.py; run  |
+|     | only removed when it is dead. A cell with    |          | driver keeps other loads. The routed top     | 028's patch detaches none.         |
+|     | two outputs whose other output keeps loads   |          | holds no two-output cell.                    |                                    |
+|     | would stay as a second driver, and the       |          |                                              |                                    |
+|     | patch's check would not see it.              |          |                                              |                                    |
++-----+----------------------------------------------+----------+----------------------------------------------+------------------------------------+
+| 42  | No test wrote MIN_VOTES while a reset was    | serious  | +test=race_reset asserts rst_n alone,        | +test=race_reset, seeds 10 and 11; |
+|     | asserted. The bench idled the register port  |          | reg_rst_n alone and both at seven points of  | broken copies that keep MIN_VOTES  |
+|     | before every core reset.                     |          | a MIN_VOTES write and accepts exactly the    | after rst_n, drop a pending write  |
+|     |                                              |          | outcomes of interface sections 8.1 and 9.    | or clear the holding registers on  |
+|     |                                              |          |                                              | reg_rst_n fail.                    |
++-----+----------------------------------------------+----------+----------------------------------------------+------------------------------------+
+| 43  | Interface section 9 derived the 17-cycle     | minor    | Both sections corrected. The bound itself    | Reading of rse_register_port.sv    |
+|     | bound without the request flop in reg_clk,   |          | holds.                                       | against both sections.             |
+|     | and section 6.2 gave reg_ack two reg_clk     |          |                                              |                                    |
+|     | edges after the write where the RTL takes    |          |                                              |                                    |
+|     | three.                                       |          |                                              |                                    |
++-----+----------------------------------------------+----------+----------------------------------------------+------------------------------------+
+| 44  | make eco-function had no recipe, so the      | serious  | Recipe added with the stage's thread count   | Release run 028 runs the stage at  |
+|     | release run would have stopped at the ECO    |          | fixed at four.                               | both grades.                       |
+|     | stage.                                       |          |                                              |                                    |
++-----+----------------------------------------------+----------+----------------------------------------------+------------------------------------+
+| 45  | The ECO stage repaired timing before the new | serious  | Only the change's own nets are repaired,     | Stage report of run 028 (no slew   |
+|     | cells were legalized and never checked the   |          | with 25% slew and load margins, and the      | or capacitance miss at either      |
+|     | routed result; the first routed patch missed |          | stage stops after writing its views if       | grade); sign-off electrical of the |
+|     | the slew limit by 0.1 ps on the filter's     |          | extracted slack, slew or capacitance misses  | ECO'd tops.                        |
+|     | 30-load enable.                              |          | remain, so that sign-off still judges them.  |                                    |
++-----+----------------------------------------------+----------+----------------------------------------------+------------------------------------+
+| 46  | The filter adds a compare and one gate on    | minor    | None needed: those paths had 274.9 ps of     | Sign-off timing of kohuhu_rse_eco  |
+|     | each result field on the paths from the      |          | setup slack at SS before the change.         | and kohuhu_rse_eco_1100 and flat   |
+|     | stage-20 registers into the result queue and |          |                                              | timing of the ECO'd tops (run      |
+|     | its head.                                    |          |                                              | 028).                              |
++-----+----------------------------------------------+----------+----------------------------------------------+------------------------------------+
+| 47  | Specification section 9.5 named two base-ID  | minor    | Corrected.                                   | Reading against                    |
+|     | bits of the result head as vote bits.        |          |                                              | rse_result_queue.sv.               |
++-----+----------------------------------------------+----------+----------------------------------------------+------------------------------------+
+| 48  | The release run ran only the ECO'd top's own | serious  | The release run runs make own-checks and     | Release run 028.                   |
+|     | checks, not the partition's scan shift,      |          | make own-checks-eco.                         |                                    |
+|     | four-state and target reports, the RTL four- |          |                                              |                                    |
+|     | state run or the frozen top's checks.        |          |                                              |                                    |
++-----+----------------------------------------------+----------+----------------------------------------------+------------------------------------+
+| 49  | The 1.10 GHz ECO configuration's list of     | minor    | The 1.10 GHz patch was generated from that   | Sign-off frozen of                 |
+|     | removed cells was copied from the 1.05 GHz   |          | grade's routed top and removes the same five | kohuhu_rse_eco_1100 (run 028).     |
+|     | grade without a patch of that grade.         |          | gates.                                       |                                    |
++-----+----------------------------------------------+----------+----------------------------------------------+------------------------------------+
+| 50  | The bench keeps the last 64 clock edge       | minor    | None. It weakens one check and never fails a | Reading of                         |
+|     | times, so a result held at the head for 64   |          | good design. Listed as open.                 | tb/kohuhu_rse_min_votes_tb.sv.     |
+|     | cycles or more is checked as free where it   |          |                                              |                                    |
+|     | must be old.                                 |          |                                              |                                    |
++-----+----------------------------------------------+----------+----------------------------------------------+------------------------------------+
+| 51  | Release 1.2 review, F1: out_valid is         | minor    | Interface section 3 now describes the gate   | Integration notes 3.2 from run     |
+|     | documented as a registered output, but it is |          | and its asynchronous fall on rst_n, and the  | 027's databases; sign-off timing   |
+|     | the head's valid flop ANDed with the core    |          | integration notes (section 3.2) give the     | of the frozen and ECO'd tops (run  |
+|     | reset synchronizer's output, routed across   |          | real clock-to-output path at SS and FF and   | 028).                              |
+|     | the east end. It is the 1.05 GHz top's worst |          | the untimed reset fall. Kept as a gate:      |                                    |
+|     | setup path (run 027, +17.4 ps).              |          | ASAP7 has no scan flop with an asynchronous  |                                    |
+|     |                                              |          | clear. The ECO adds no local synchronizer,   |                                    |
+|     |                                              |          | so as not to touch the clock tree.           |                                    |
++-----+----------------------------------------------+----------+----------------------------------------------+------------------------------------+
+| 52  | Release 1.2 review, F2: the 1.05 GHz grade's | minor    | Kept: all limits are met. The latest         | Flat timing of the ECO'd tops (run |
+|     | clock margins shrank from release 1.1        |          | registers (u_table.upper_id in u_partition_1 | 028).                              |
+|     | (latest register 576.9 to 592.5 ps of 595,   |          | and u_partition_4 on one leaf of the gated   |                                    |
+|     | skew 70.3 to 92.7 ps of 100 at SS, partition |          | upper-ID clock) and the middle column's late |                                    |
+|     | insertion 251 to 259.9 ps of 260).           |          | clk pins are recorded in the integration     |                                    |
+|     |                                              |          | notes, section 3.1. The ECO's flops join a   |                                    |
+|     |                                              |          | top leaf away from them.                     |                                    |
++-----+----------------------------------------------+----------+----------------------------------------------+------------------------------------+
+| 53  | Release 1.2 review, F3: the 1.10 GHz top's   | minor    | Kept: the gate sits 10 um from fp_last's     | Layout of run 027; sign-off timing |
+|     | worst setup path carries fp_last through ten |          | flop. The enable detours about 700 um        | of the 1.10 GHz tops (run 028).    |
+|     | repeaters to the fingerprint's own clock-    |          | through the inverter that also drives the    |                                    |
+|     | gate enable (+6.5 ps).                       |          | partitions' fp_last pins and the voter,      |                                    |
+|     |                                              |          | which global placement put at x = 403.6 um.  |                                    |
+|     |                                              |          | A copy of the inverter beside the gate is    |                                    |
+|     |                                              |          | proposed in the integration notes, section   |                                    |
+|     |                                              |          | 3.6.                                         |                                    |
++-----+----------------------------------------------+----------+----------------------------------------------+------------------------------------+
+| 54  | Release 1.2 review, F4: release 1.2's        | serious  | Release 1.3's run is one uninterrupted run   | Release run 028.                   |
+|     | release run was stopped, and its tops were   |          | of one commit from a clean clone, with the   |                                    |
+|     | taken again from routing with a changed ECO  |          | lock beside it.                              |                                    |
+|     | stage.                                       |          |                                              |                                    |
++-----+----------------------------------------------+----------+----------------------------------------------+------------------------------------+
 
 Findings 12 to 14 come from a second reading of the plan, after the first
 pass through the flow. Findings 12 and 14 were already handled by the
@@ -319,6 +421,19 @@ the credit rule, and the copies scan-replaced. With ``scan_en`` at 1 the
 staging coefficients now load their strapped values where the released
 design loaded the request data, which only matters during shift, when the
 scan path replaces their data.
+
+Findings 39 to 50 come from the review of release 1.3's functional change,
+the MIN_VOTES register, made with the requirements, the specification and
+the diff by a reviewer with no part in the change. The reviewer read the RTL
+against the interface, checked the 17-cycle bound and the acknowledge bound
+against the register port, ran the locked testbench and the new testbench on
+the patched RTL, five RTL mutants of its own through the new testbench, a
+directed test of writes caught by a reset, the patch script on a case with a
+rare term and at eight times the pattern width, and static timing of the
+paths into the result queue on release 1.2's routed top. The reviewer found
+the RTL and the model in line with the specification and the locked files
+unchanged in the patched copy. Findings 51 to 54 answer the four findings of
+the review of release 1.2 (F1 to F4).
 
 The review found the following sound in the same cases: the two-byte Rabin
 update in one cycle, the read at edge 11 and write at edge 13 without a bypass,

@@ -7,7 +7,8 @@ Kohuhu-RSE Documents
 ======================
 
 Kohuhu-RSE is the similar-chunk sketch engine of a dedup and delta-compression
-controller, implemented on ASAP7 at 1.05 GHz. Its documents are listed below.
+controller, implemented on ASAP7 at 1.05 GHz and 1.10 GHz. Its documents are
+listed below.
 
 =================================================  =====================================================================
 Document                                           Content
@@ -18,5 +19,6 @@ Document                                           Content
 `Kohuhu-RSE Integration Notes <integration.rst>`_  Hand-off views, placement, hook-up and scan chains
 `Kohuhu-RSE Hand-off Views <handoff.rst>`_         Views of both levels, the targets that build them and their checks
 `Kohuhu-RSE Design Review <design_review.rst>`_    Findings of the architecture review, fixes and covering runs
-`Kohuhu-RSE Release 1.1 <release.rst>`_            Release commit, sign-off verdicts, listed misses and what was not run
+`Kohuhu-RSE Release 1.3 <release.rst>`_            Release commit, ECO footprint, sign-off verdicts, listed misses and what was not run
+`Kohuhu-RSE Release 1.2 <release_1_2.rst>`_        The frozen design's release: commit, sign-off verdicts and listed misses
 =================================================  =====================================================================

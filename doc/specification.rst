@@ -950,6 +950,33 @@ Unit                        Proof                                          Co-si
 
 The final adder's RTL is unchanged, and only its synthesis differs.
 
+Release 1.3's change is verified in the ECO's configuration
+(``signoff/kohuhu_rse_eco.toml``), which runs the locked testbench and its
+case files unchanged on the patched RTL, and an extra bench of its own,
+``tb/kohuhu_rse_min_votes_tb.sv`` in the patch, with case files that the
+patched model writes (``tests/cases/min_votes_*.hex`` in the patched copy).
+Its runs test the register's reset value and every data pattern, every
+threshold from 0 to 7 against results of every count from 0 to 6, writes
+around both boundaries of *Kohuhu-RSE Interface*, section 9 (with requests
+raised just before a ``reg_clk`` edge, so that the 17-cycle bound is met
+exactly), each reset alone in mid-traffic with MIN_VOTES set, writes caught
+by each reset at seven points of the transfer, and accesses in the first
+cycle after each reset. Each run was seen to fail on a broken copy of the
+RTL. The bench cannot see a write that lands later than the RTL's edge but
+before ``reg_ack``, or a filter applied when the result reaches the head,
+because the interface leaves those results free (design review, finding
+39). The ECO's draw leaves two survivors, both in partition logic that the
+top's benches do not reach and both the same mutations as top 97 and top 103
+above: 98 and 104 in the draw of the patched RTL. The MIN_VOTES logic drew
+one mutant in the default draw, which the locked bench catches.
+
+The logical patch is checked by ``flow/eco_patch.py`` itself on random
+patterns of its own, and proved by sign-off's ``equiv`` against the
+synthesis of the patched copy. CI checks that the patched copy keeps the
+locked bench and case files byte for byte and regenerates every case file
+from the patched model (``tests/eco/check_copy.sh``), and that the patch
+script's check fails on three damaged patches of a small case.
+
 
 8 Speed grade 1.10 GHz
 ======================

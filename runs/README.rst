@@ -98,6 +98,12 @@ routing.
    027q  partition   routed, GDS         +22.4     0           +12.0      0         0       26,474      1.10 GHz, PASS
    027   top         ECO, GDS            +17.4     0           +9.6       0         0       23,800      release 1.2, OPEN
    027r  top         ECO, GDS            +6.5      0           +10.0      0         0       23,822      1.10 GHz, OPEN
+   028p  partition   routed, GDS         +7.6      0           +13.4      0         0       26,829      release 1.3, PASS
+   028q  partition   routed, GDS         +22.4     0           +12.0      0         0       26,474      1.10 GHz, PASS
+   028   top         ECO, GDS            +17.4     0           +9.6       0         0       23,800      frozen top, OPEN
+   028r  top         ECO, GDS            +6.5      0           +10.0      0         0       23,822      1.10 GHz frozen, OPEN
+   028e  top         MIN_VOTES ECO       +13.8     0           +8.7       0         0       23,862      release 1.3, OPEN
+   028f  top         MIN_VOTES ECO       +6.5      0           +9.8       0         0       23,884      1.10 GHz, OPEN
    ====  ==========  ==================  ========  ==========  =========  ========  ======  ==========  ======================
 
 2 Pictures
@@ -131,3 +137,7 @@ routed. ``img/partition_route.png``, ``img/top_route.png`` and
 1.2's release run, run 027, and ``img/partition_route_1100.png``,
 ``img/top_route_1100.png`` and ``img/top_clock_1100.png`` those of its
 1.10 GHz grade.
+``img/top_eco.png`` and ``img/top_eco_1100.png`` show the ECO'd top of
+release 1.3's release run, run 028, at each grade, with the cells that the
+functional ECO added ringed in red (``flow/eco_image.py``). The other
+pictures of run 028 equal those of run 027.

@@ -29,6 +29,36 @@ kohuhu_rse_1100,setup_slack_ns,0.006453
 kohuhu_rse_1100,synth_cells,18437
 kohuhu_rse_1100,timed_endpoints,19199
 kohuhu_rse_1100,wire_length_um,310727
+kohuhu_rse_eco,bench_bytes_per_cycle,2
+kohuhu_rse_eco,bench_latency_cycles,21
+kohuhu_rse_eco,cell_area_um2,3979.23
+kohuhu_rse_eco,core_area_um2,91217.1
+kohuhu_rse_eco,die_area_um2,91491.5
+kohuhu_rse_eco,excepted_endpoints,484
+kohuhu_rse_eco,exceptions,8
+kohuhu_rse_eco,hold_slack_ns,0.008735
+kohuhu_rse_eco,max_delays_ns,10.952
+kohuhu_rse_eco,period_ns,0.952
+kohuhu_rse_eco,power_mw,272.005
+kohuhu_rse_eco,setup_slack_ns,0.01379
+kohuhu_rse_eco,synth_cells,18439
+kohuhu_rse_eco,timed_endpoints,19211
+kohuhu_rse_eco,wire_length_um,311588
+kohuhu_rse_eco_1100,bench_bytes_per_cycle,2
+kohuhu_rse_eco_1100,bench_latency_cycles,21
+kohuhu_rse_eco_1100,cell_area_um2,3979.28
+kohuhu_rse_eco_1100,core_area_um2,91217.1
+kohuhu_rse_eco_1100,die_area_um2,91491.5
+kohuhu_rse_eco_1100,excepted_endpoints,484
+kohuhu_rse_eco_1100,exceptions,8
+kohuhu_rse_eco_1100,hold_slack_ns,0.009808
+kohuhu_rse_eco_1100,max_delays_ns,10.909
+kohuhu_rse_eco_1100,period_ns,0.909
+kohuhu_rse_eco_1100,power_mw,279.369
+kohuhu_rse_eco_1100,setup_slack_ns,0.006453
+kohuhu_rse_eco_1100,synth_cells,18439
+kohuhu_rse_eco_1100,timed_endpoints,19211
+kohuhu_rse_eco_1100,wire_length_um,311383
 rse_partition,bench_bytes_per_cycle,2
 rse_partition,bench_latency_cycles,21
 rse_partition,cell_area_um2,3843.97
