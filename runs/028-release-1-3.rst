@@ -252,8 +252,10 @@ boundary group of every instance meets at both grades.
 ===============================
 
 The partitions and the frozen tops of both grades give the verdicts and
-figures of run 027 listed in section 2, to the last digit that sign-off
-prints: setup, hold, drop, power, cell counts and clock slew. The own checks
+figures of run 027 listed in section 2. Of the 86 figures of each
+partition's sign-off report and the 94 of each frozen top's, every one but
+the RTL simulation's run time equals run 027's, compared in the reports'
+``report.json``. The own checks
 of the frozen design (``make own-checks``) ran in the same run and give run
 027's figures: flat timing +18.0 ps and +9.6 ps at 1.05 GHz and +6.5 ps and
 +10.0 ps at 1.10 GHz, the clock figures of section 2, and the stand-in drop
