@@ -317,33 +317,67 @@ purpose, so that the top's registers stay within the hierarchy's skew of the
 partition registers. ``reg_clk`` enters on the east edge and stays at the east
 end with the register port.
 
-The clock budgets at the slow corner are listed below, measured from the top
-``clk`` pin, with the figures measured on the routed and extracted top of the
-release run, run 024 (flat timing and ``make targets``).
+The clock plan at the slow corner is listed below, measured from the top
+``clk`` pin with the routed and extracted design (flat timing and ``make
+targets``). The limits are the specification's. Release 1.4 plans 15 ps of
+margin on the insertion and on the skew, since chip integration cannot
+absorb a change of its own clock with the 2.5 ps that release 1.3 left (run
+028). The plan holds for both grades.
 
-=======================================  ====================  ======================
-Item                                     Budget                Run 024
-=======================================  ====================  ======================
-Partition ``clk`` pins                   335 ps, within 10 ps  330.6 to 339.9 ps
-Partition clock insertion                at most 260 ps        up to 251.1 ps
-Skew within a partition                  at most 80 ps         30.0 ps
-Partition registers                                            538.1 to 576.9 ps
-Top registers                            500 to 590 ps         506.6 to 554.4 ps
-Clock insertion from the top pin         at most 595 ps        576.9 ps
-Skew across the hierarchy, SS            at most 100 ps        70.3 ps
-Skew across the hierarchy, FF            at most 100 ps        70.4 ps
-=======================================  ====================  ======================
+=======================================  ===========  ====================  ====================  ====================
+Item                                     Limit        Plan                  Run 028, 1.05 GHz     Run 028, 1.10 GHz
+=======================================  ===========  ====================  ====================  ====================
+Partition ``clk`` pins                                325 to 345 ps         332.4 to 344.6 ps     322.9 to 336.9 ps
+Spread of the partition ``clk`` pins                  at most 8 ps          12.1 ps               14.1 ps
+Partition clock insertion, partition                  at most 255 ps        259.9 ps              251.1 ps
+alone
+Skew within a partition                               at most 60 ps         43.4 ps               32.9 ps
+Top registers                                         490 to 575 ps         499.7 to 555.2 ps     502.9 to 558.2 ps
+Clock insertion from the top pin         595 ps       at most 580 ps        592.5 ps              575.2 ps
+Skew across the hierarchy, SS            100 ps       at most 85 ps         92.7 ps               72.3 ps
+Skew across the hierarchy, FF            100 ps       at most 85 ps         68.2 ps               66.6 ps
+=======================================  ===========  ====================  ====================  ====================
+
+The latest register of every instance is a partition register, about 246 ps
+after the instance's pin at 1.05 GHz, and the earliest register of the
+hierarchy is a top register (run 027 and run 028). The pins' arrival
+therefore sets the insertion, and with the top registers' earliest arrival
+the skew. Pins at 335 ps within 8 ps and a partition tree of at most 240 ps
+below the pin in flat timing (255 ps on the partition alone, where its pin is
+driven by a BUFx4) give at most 579 ps.
+
+Moving an instance's pins moves every boundary path between it and the top,
+since the partition's port budgets count from its own clock. The budgets of
+both grades stay as released (*Partition Port Budgets*, sections 6 and 7).
+The bounds below are the worst boundary slack of each instance in flat timing
+of the released top of run 028, less the +5 ps that every level keeps at
+sign-off. An instance's registers may move against the top's, either way, by
+at most the SS bound at SS and the FF bound at FF, because each group holds
+inputs and outputs.
+
+=================  ===================  ===================  ===================  ===================
+Instance           1.05 GHz, SS (ps)    1.05 GHz, FF (ps)    1.10 GHz, SS (ps)    1.10 GHz, FF (ps)
+=================  ===================  ===================  ===================  ===================
+``u_partition_0``  22.9 (match)         35.8 (scan)          51.4 (match)         34.8 (match)
+``u_partition_1``  131.4 (match)        27.3 (match)         165.5 (rst_n)        20.9 (match)
+``u_partition_2``  25.6 (rst_n)         17.2 (scan)          13.9 (rst_n)         23.6 (scan)
+``u_partition_3``  23.3 (match)         39.3 (match)         56.1 (match)         32.0 (match)
+``u_partition_4``  132.8 (match)        22.8 (match)         164.8 (rst_n)        23.3 (match)
+``u_partition_5``  24.0 (rst_n)         17.5 (cfg)           16.7 (rst_n)         30.4 (match)
+=================  ===================  ===================  ===================  ===================
 
 The partition pins are planned from the top's registers. The register tree
 along the 508 um spine ends about 570 ps from the top ``clk`` pin at its far
 taps, and the partition adds its mean insertion of 235.9 ps (run 024), so
-the pins are planned at 570 - 235.9 = 334.1 ps, rounded to 335 ps within
-10 ps. The partition registers then arrive with the top's registers, inside
+the pins are planned at 570 - 235.9 = 334.1 ps, rounded to 335 ps. The partition registers then arrive with the top's registers, inside
 their window of 500 to 590 ps. The first plan put the pins at 300 ps, which
 the spine's register tree cannot reach. From the ``clk`` port at the southwest corner the farthest
 pin, in column 2, lies about 509 um away. Column 0 lies between the port and
 the spine's centre and is fed on the way there, and every column is then
-padded with delay buffers to the latest column on placement estimates. Until
+padded with delay buffers to the latest column on placement estimates. The
+last buffer of each padding is a BUFx2 of the Vt that lands nearest to the
+target, or is left out, since a whole BUFx2 (about 23 ps at SS) had left the
+middle column 11.7 ps after the others (run 027). Until
 run 020 column 0 was fed through the centre and its pins arrived 64.7 ps
 after column 1's, which set an insertion of 610.5 ps (run 018).
 
@@ -362,7 +396,11 @@ of its registers, and a square with more than 40 registers is split by x
 into more clones, so that every gated net is local and no gated tree is much
 deeper than another. After it, the builder's own delay buffers are removed,
 because it balances the branches on its own latency estimate and had put
-the ungated registers 70 ps behind the gates. The ungated register tree is
+the ungated registers 70 ps behind the gates. A gate more than 20 um from
+its leaf buffer moves to the nearest leaf buffer that is at most half as
+far, because the builder had clocked ``u_table.u_gate_upper`` from a leaf
+47 um away, beyond SRAM way 1, which set the latest register of release 1.3.
+The ungated register tree is
 hung on the gate tree's level, each SRAM clock pin gets a leaf buffer of its
 own fed from the nearest net that drives gates, and every group (a gate's
 registers, the ungated tree, an SRAM) more than 12 ps ahead of the 75th
