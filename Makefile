@@ -202,59 +202,6 @@ check-top: $(T)/5_2_place.odb
 	STAGE=5_2_place DESIGN=$(TOP) $(OPENROAD) -log $(T)/logs/check_5_2_place.log flow/check_design.tcl
 
 # ------------------------------------------------------------------------------
-# Functional ECO of the top
-# ------------------------------------------------------------------------------
-# The frozen design's files build release 1.2 unchanged. The RTL, model and
-# test change of release 1.3 is a patch on a copy of the sources, one copy a
-# grade so that both grades can run side by side. The ECO stage copies the
-# changed cones of the copy's synthesis into the frozen routed top.
-ECO_PATCH   := eco/min_votes.patch
-ECO_SRC     := build/eco$(SUFFIX)/src
-E           := build/$(TOP)_eco$(SUFFIX)
-ECO_SOURCES := $(wildcard rtl/*.sv model/*.py tb/*.sv tests/cases/* tests/casegen/*) flow/rse_clock_gate.v
-
-.PHONY: eco-src synth-eco eco-function
-
-eco-src:      $(ECO_SRC)/.patched
-synth-eco:    $(E)/1_synth.v
-eco-function: $(E)/8_final.odb
-
-$(ECO_SRC)/.patched: $(ECO_PATCH) $(ECO_SOURCES)
-	rm -rf $(ECO_SRC)
-	mkdir -p $(ECO_SRC)/flow $(ECO_SRC)/tests
-	cp -rL rtl model tb $(ECO_SRC)/
-	cp -rL tests/cases tests/casegen $(ECO_SRC)/tests/
-	cp flow/rse_clock_gate.v $(ECO_SRC)/flow/
-	patch -p1 -s -d $(ECO_SRC) < $(ECO_PATCH)
-	touch $@
-
-$(E)/1_synth.v: $(ECO_SRC)/.patched flow/synth.tcl
-	@mkdir -p $(E)/logs
-	cd $(ECO_SRC) && DESIGN=$(TOP) OUTPUT_DIR=$(CURDIR)/$(E) \
-	    yosys -c $(CURDIR)/flow/synth.tcl -q -l $(CURDIR)/$(E)/logs/1_synth.log
-
-$(E)/eco_patch.json: $(T)/8_final.odb $(E)/1_synth.v flow/eco_patch.py
-	@mkdir -p $(E)/reports
-	$(PYTHON_EXE) flow/eco_patch.py --routed $(T)/8_final.v --synth $(E)/1_synth.v \
-	    --lef $(P)/abstract/$(PARTITION).lef --out $@ --report $(E)/reports/eco_patch.txt
-
-# The ECO stage runs at four threads at both grades: its detailed route
-# repeats exactly only at one thread count
-ECO_THREADS := 4
-
-$(E)/8_final.odb: $(E)/eco_patch.json flow/eco_function.tcl flow/eco_gds.py flow/eco_image.py $(SETUP)
-	@mkdir -p $(E)/logs
-	DESIGN=$(TOP) FLOW_THREADS=$(ECO_THREADS) ECO_START=$(T)/8_final.odb ECO_PATCH=$(E)/eco_patch.json ECO_DIR=$(E) \
-	    $(OPENROAD) -log $(E)/logs/eco_function.log flow/eco_function.tcl
-
-$(E)/8_final.gds $(E)/8_final.v $(E)/8_final.spef: $(E)/8_final.odb
-
-# The ECO'd top's picture with its changed cells marked
-.PHONY: images-eco
-images-eco: $(E)/8_final.odb
-	cp $(E)/reports/eco_function.png runs/img/top_eco$(SUFFIX).png
-
-# ------------------------------------------------------------------------------
 # Own checks on the routed levels
 # ------------------------------------------------------------------------------
 .PHONY: scan-shift flat-timing targets fourstate-netlist ir-spread own-checks
@@ -280,7 +227,11 @@ fourstate-netlist: scan-shift
 # supply straps: the stand-in for sign-off's ir check, which draws a hardened
 # block's current at its pins' midpoints (signoff/pending). Sign-off's own ir
 # check judges the copy; the target fails unless both rails pass.
-ir-spread: $(T)/8_final.odb $(P)/abstract/$(PARTITION).lef flow/split_supply_pins.py flow/ir_spread.tcl
+# Sign-off takes each partition's current from the partition's own sign-off
+# report. Without that report it draws none and the check still passes, so
+# the report is a prerequisite here.
+ir-spread: $(T)/8_final.odb $(P)/abstract/$(PARTITION).lef flow/split_supply_pins.py flow/ir_spread.tcl \
+           build/signoff/$(PARTITION)$(SUFFIX)/report.json
 	@mkdir -p $(T)/ir_spread $(T)/logs $(T)/reports
 	$(PYTHON_EXE) flow/split_supply_pins.py $(P)/abstract/$(PARTITION).lef $(T)/ir_spread/$(PARTITION).lef 5.4
 	$(OPENROAD) -log $(T)/logs/ir_spread.log flow/ir_spread.tcl
@@ -288,39 +239,6 @@ ir-spread: $(T)/8_final.odb $(P)/abstract/$(PARTITION).lef flow/split_supply_pin
 	$(PYTHON_EXE) tests/ir/verdict.py build/ir_spread$(SUFFIX)/report.json $(T)/reports/ir_spread.txt
 
 own-checks: scan-shift flat-timing targets fourstate fourstate-netlist ir-spread
-
-# The same checks on the ECO'd top in $(E). The partition is not changed, so
-# its checks above stand for it. ECO=1 points each script at the ECO'd top
-# and at output folders of its own (build/scan/$(TOP)_eco$(SUFFIX),
-# build/flat_eco$(SUFFIX), build/fourstate_eco$(SUFFIX), build/ir_spread_eco$(SUFFIX)
-# and $(E)/reports).
-.PHONY: scan-shift-eco flat-timing-eco targets-eco fourstate-netlist-eco ir-spread-eco own-checks-eco
-
-scan-shift-eco: $(P)/8_final.odb $(E)/8_final.odb
-	ECO=1 tests/scan/run.sh kohuhu_rse
-
-flat-timing-eco: $(P)/8_final.odb $(E)/8_final.odb
-	ECO=1 tests/flat/run.sh ss ff
-
-targets-eco: $(P)/8_final.odb $(E)/8_final.odb
-	@mkdir -p $(E)/logs
-	ECO=1 STAGE=8_final DESIGN=$(TOP) $(OPENROAD) -log $(E)/logs/targets.log flow/report_targets.tcl
-
-fourstate-netlist-eco: scan-shift-eco
-	ECO=1 tests/fourstate/run.sh --level kohuhu_rse tests/fourstate/kohuhu_rse_netlist.list
-
-# Sign-off draws each partition's current from the partition's own sign-off
-# report. Without that report it draws none and the check still passes, so
-# the report is a prerequisite here.
-ir-spread-eco: $(E)/8_final.odb $(P)/abstract/$(PARTITION).lef flow/split_supply_pins.py flow/ir_spread.tcl \
-               build/signoff/$(PARTITION)$(SUFFIX)/report.json
-	@mkdir -p $(E)/ir_spread $(E)/logs $(E)/reports
-	$(PYTHON_EXE) flow/split_supply_pins.py $(P)/abstract/$(PARTITION).lef $(E)/ir_spread/$(PARTITION).lef 5.4
-	ECO=1 $(OPENROAD) -log $(E)/logs/ir_spread.log flow/ir_spread.tcl
-	signoff run signoff/$(TOP)_eco$(SUFFIX).toml --only ir -D stage=8_final_spread --out build/ir_spread_eco$(SUFFIX)
-	$(PYTHON_EXE) tests/ir/verdict.py build/ir_spread_eco$(SUFFIX)/report.json $(E)/reports/ir_spread.txt
-
-own-checks-eco: scan-shift-eco flat-timing-eco targets-eco fourstate-netlist-eco ir-spread-eco
 
 # ------------------------------------------------------------------------------
 # Port budgets
@@ -368,18 +286,14 @@ handoff:
 	$(MAKE) handoff-grade GRADE=
 	$(MAKE) handoff-grade GRADE=1100
 
-$(E)/abstract/$(TOP).lef: $(E)/8_final.odb flow/eco_abstract_top.tcl
-	ECO_DIR=$(E) DESIGN=$(TOP) $(OPENROAD) -log $(E)/logs/abstract_top.log flow/eco_abstract_top.tcl
-
-# The top's views are the ECO'd top's
-handoff-grade: views-partition $(E)/8_final.odb $(E)/abstract/$(TOP).lef
+handoff-grade: views-partition $(T)/8_final.odb $(T)/abstract/$(TOP).lef
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)/rse_partition $(HANDOFF)/kohuhu_rse $(HANDOFF)/budgets
 	cp $(VIEWS)/* $(HANDOFF)/rse_partition/
-	cp $(E)/8_final.gds $(HANDOFF)/kohuhu_rse/$(TOP).gds
-	cp $(E)/abstract/$(TOP).lef $(HANDOFF)/kohuhu_rse/$(TOP).lef
-	cp $(E)/8_final.v $(HANDOFF)/kohuhu_rse/$(TOP).v
-	cp $(E)/8_final.spef $(HANDOFF)/kohuhu_rse/$(TOP).spef
+	cp $(T)/8_final.gds $(HANDOFF)/kohuhu_rse/$(TOP).gds
+	cp $(T)/abstract/$(TOP).lef $(HANDOFF)/kohuhu_rse/$(TOP).lef
+	cp $(T)/8_final.v $(HANDOFF)/kohuhu_rse/$(TOP).v
+	cp $(T)/8_final.spef $(HANDOFF)/kohuhu_rse/$(TOP).spef
 	cp constraints/$(TOP).shared.sdc constraints/$(TOP)$(SUFFIX).func.sdc constraints/$(TOP)$(SUFFIX).shift.sdc $(HANDOFF)/kohuhu_rse/
 	cp constraints/$(PARTITION).shared.sdc $(GRADE_BUDGETS) signoff/$(PARTITION)$(SUFFIX).toml doc/budgets.rst $(HANDOFF)/budgets/
 	cd $(HANDOFF) && find . -type f ! -name MANIFEST.txt | sort | xargs sha256sum > MANIFEST.txt

@@ -43,12 +43,6 @@ top_function=$!
 signoff_check partition-function signoff/rse_partition.toml --only lock,design,bench,coverage,mutants -j 4 &
 partition_function=$!
 
-# The ECO's patched copy, then its function checks beside the rest
-make eco-src > "$out/eco-copy.log" 2>&1 && tests/eco/check_copy.sh build/eco/src "$out/eco-copy" >> "$out/eco-copy.log" 2>&1
-record eco-copy $?
-signoff_check eco-function signoff/kohuhu_rse_eco.toml --only lock,design,bench,coverage,mutants -j 4 &
-eco_function=$!
-
 make ci-flow > "$out/partition-flow.log" 2>&1
 record partition-flow $?
 make abstract-partition ABSTRACT_SOURCE=5_2_place > "$out/partition-abstract.log" 2>&1
@@ -100,15 +94,6 @@ record case-files $?
 python3 flow/grade_designs.py --check > "$out/grade-designs.log" 2>&1
 record grade-designs $?
 
-# The ECO's copy and logical patch, each failing on a bad input
-tests/eco/check_copy.sh --self-test build/eco/src "$out/eco-copy-self-test" > "$out/eco-copy-self-test.log" 2>&1
-record eco-copy-self-test $?
-make synth-eco > "$out/eco-synth.log" 2>&1
-record eco-synth $?
-python3 flow/eco_patch.py --routed tests/cases/eco_routed.v --synth tests/cases/eco_synth.v \
-    --lef tests/cases/eco_empty.lef --out "$out/eco_patch.json" --self-test > "$out/eco-patch-self-test.log" 2>&1
-record eco-patch-self-test $?
-
 # Equivalence of changed units with their released versions
 tests/equiv/result_queue.sh --work "$out/equiv-result-queue" > "$out/equiv-result-queue.log" 2>&1
 record equiv-result-queue $?
@@ -144,8 +129,6 @@ wait $top_function
 record top-function $?
 wait $partition_function
 record partition-function $?
-wait $eco_function
-record eco-function $?
 
 echo "ci: ${passed} passed, ${failed} failed"
 if [ "$failed" -ne 0 ]; then

@@ -8,11 +8,10 @@ Kohuhu-RSE Hand-off Views
 
 Kohuhu-RSE is handed off as the hardened top level ``kohuhu_rse`` and the
 hardened partition ``rse_partition`` that it places six times, each as a set of
-views, at two speed grades: 1.05 GHz and 1.10 GHz. From release 1.3 the top's
-views are those of the ECO'd top, which adds the MIN_VOTES register to the
-frozen top of release 1.2 (*Kohuhu-RSE Specification*, section 9). The
-partition's views are those of release 1.2. ``make handoff`` builds
-every view of both grades from the committed sources and copies them into
+views, at two speed grades: 1.05 GHz and 1.10 GHz. From release 1.4 the top's
+views come from the top's own database, built from RTL that contains the
+MIN_VOTES register (*Kohuhu-RSE Specification*, section 9). ``make handoff``
+builds every view of both grades from the committed sources and copies them into
 ``build/handoff/1050`` and ``build/handoff/1100``, each with one folder for
 each level and one for the partition's port budgets. ``MANIFEST.txt`` in each
 grade's folder holds the sha256 sum of every other file of that grade.
@@ -28,21 +27,17 @@ How the views are hooked up is described in *Kohuhu-RSE Integration Notes*.
 ``make handoff-grade`` depends on ``views-partition``, the top's routed
 database and the top's LEF of its grade, so it runs every flow stage whose
 inputs have changed. The steps are listed below for the 1.05 GHz grade. The
-1.10 GHz grade builds in ``build/rse_partition_1100``,
-``build/kohuhu_rse_1100`` and ``build/kohuhu_rse_eco_1100`` and copies into
-``build/handoff/1100``.
+1.10 GHz grade builds in ``build/rse_partition_1100`` and
+``build/kohuhu_rse_1100`` and copies into ``build/handoff/1100``.
 
 #. ``make views-partition`` takes the partition to ``8_final``, writes its LEF
    and its Liberty views at SS, TT and FF from ``8_final``, each in a session of
    its own (``flow/abstract.tcl``), and copies them with the partition's
    netlist, SPEF, GDS and SDC files into ``build/rse_partition/views``.
-#. The frozen top is taken to ``8_final`` (``make final-top``), and its GDS is
-   streamed with the partition's GDS in place (``flow/gds.py``).
-#. The ECO stage (``make eco-function``) patches the frozen top's ``8_final``
-   database into ``build/kohuhu_rse_eco``, with its netlist, SPEF and GDS
-   (``flow/eco_function.tcl``, ``flow/eco_gds.py``).
-#. The top's LEF is written from the ECO'd ``8_final`` database by
-   ``flow/eco_abstract_top.tcl``. No other target depends on it.
+#. The top is taken to ``8_final`` (``make final-top``), and its GDS is streamed
+   with the partition's GDS in place (``flow/gds.py``).
+#. The top's LEF is written from its ``8_final`` database by
+   ``flow/abstract_top.tcl``. No other target depends on it.
 #. ``build/handoff/1050`` is emptied, the views are copied in, and
    ``MANIFEST.txt`` is written. The target ends with the line ``handoff: N
    files in build/handoff/1050``, where N is 20 for the set of section 2.
@@ -102,16 +97,15 @@ which are kept in the run records.
 | ``rse_partition/rse_partition.shift.sdc``    | partition | ``views-partition``  | ``shift``         | ``signoff run signoff/rse_partition.toml``   |
 |                                              |           |                      |                   | (mode ``shift``)                             |
 +----------------------------------------------+-----------+----------------------+-------------------+----------------------------------------------+
-| ``kohuhu_rse/kohuhu_rse.gds``                | top       | ``eco-function``     | n/a               | ``signoff run signoff/kohuhu_rse_eco.toml``  |
+| ``kohuhu_rse/kohuhu_rse.gds``                | top       | ``final-top``        | n/a               | ``signoff run signoff/kohuhu_rse.toml``      |
 |                                              |           |                      |                   | (drc, lvs)                                   |
 +----------------------------------------------+-----------+----------------------+-------------------+----------------------------------------------+
 | ``kohuhu_rse/kohuhu_rse.lef``                | top       | ``handoff``          | n/a               | none                                         |
 +----------------------------------------------+-----------+----------------------+-------------------+----------------------------------------------+
-| ``kohuhu_rse/kohuhu_rse.v``                  | top       | ``eco-function``     | n/a               | ``make flat-timing-eco``,                    |
-|                                              |           |                      |                   | ``make scan-shift-eco``,                     |
-|                                              |           |                      |                   | ``make fourstate-netlist-eco``               |
+| ``kohuhu_rse/kohuhu_rse.v``                  | top       | ``final-top``        | n/a               | ``make flat-timing``, ``make scan-shift``,   |
+|                                              |           |                      |                   | ``make fourstate-netlist``                   |
 +----------------------------------------------+-----------+----------------------+-------------------+----------------------------------------------+
-| ``kohuhu_rse/kohuhu_rse.spef``               | top       | ``eco-function``     | one extraction,   | ``make flat-timing-eco``                     |
+| ``kohuhu_rse/kohuhu_rse.spef``               | top       | ``final-top``        | one extraction,   | ``make flat-timing``                         |
 |                                              |           |                      | read at SS and FF |                                              |
 +----------------------------------------------+-----------+----------------------+-------------------+----------------------------------------------+
 | ``kohuhu_rse/kohuhu_rse.shared.sdc``         | top       | ``handoff``          | ``func`` and      | ``signoff run signoff/kohuhu_rse.toml``      |
@@ -136,15 +130,12 @@ which are kept in the run records.
 
 Sign-off and the own checks read the files at their build paths
 (``build/rse_partition/abstract``, ``build/rse_partition/8_final.*``,
-``build/kohuhu_rse_eco/8_final.*``, ``constraints/`` and ``signoff/``), not
-the copies. The frozen top's files in ``build/kohuhu_rse`` are signed off by
-``signoff/kohuhu_rse.toml`` and checked by ``make own-checks``, and are the
-start of the ECO stage, but are not handed off. ``make handoff`` copies them unchanged, so a copy is the file that a
+``build/kohuhu_rse/8_final.*``, ``constraints/`` and ``signoff/``), not the
+copies. ``make handoff`` copies them unchanged, so a copy is the file that a
 check read only when no stage has been rebuilt since that check ran.
 
 Sign-off of each level reads its ``8_final`` database, its GDS and its
-synthesized netlist. For the ECO'd top that netlist is the synthesis of the
-patched copy of the sources (``build/kohuhu_rse_eco/1_synth.v``). It writes its own final netlist from the database and runs
+synthesized netlist. It writes its own final netlist from the database and runs
 its own extraction, so the netlist and SPEF views are read by the own checks
 only. ``make flat-timing`` (``flow/flat_timing.tcl``) reads both netlists, both
 SPEFs and ``constraints/kohuhu_rse.func.sdc``, and ``make scan-shift`` and

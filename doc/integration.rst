@@ -662,20 +662,21 @@ The rules below hold at the chip level and are not checked by the engine.
 * Coefficient writes take effect for chunks whose first beat enters the
   partitions after the write. Every chunk is hashed with one coefficient set.
 
-Release 1.3 adds one top register, MIN_VOTES at word address 0x05, in the
-top's command logic on ``clk``. Bits 2:0 hold the minimum count, and its reset
-value is 0. A result whose count is below it leaves as a result with no hit,
-with ``out_base_id`` and ``out_votes`` at 0 and ``out_chunk_id`` unchanged.
-With 0 or 1 every result is as in release 1.2, and the lookup, the table
-update, the latency and the throughput do not change at any value. The core
-reset clears the register and ``reg_rst_n`` alone keeps it, so the controller
-must write it again after every ``rst_n``. A write applies to every chunk whose
-last beat is accepted after ``reg_ack`` rises, with no core reset in between.
-It does not apply to a result presented before ``reg_req`` rose, or to a chunk
-whose last beat was accepted at least 17 ``clk`` cycles before ``reg_req`` rose
-and that met no contention. Results in between may see either value. The
-exact timing, the behaviour at each reset and the cases that meet are given in
-*Kohuhu-RSE Interface*, sections 6.2 and 9.
+The top has one register more than release 1.2, MIN_VOTES at word address 0x05,
+in the top's command logic on ``clk``. It is part of the RTL from release 1.4,
+and release 1.3 added it to the routed top as an ECO. Bits 2:0 hold the minimum
+count, and its reset value is 0. A result whose count is below it leaves as a
+result with no hit, with ``out_base_id`` and ``out_votes`` at 0 and
+``out_chunk_id`` unchanged. With 0 or 1 every result is as in release 1.2, and
+the lookup, the table update, the latency and the throughput do not change at
+any value. The core reset clears the register and ``reg_rst_n`` alone keeps it,
+so the controller must write it again after every ``rst_n``. A write applies to
+every chunk whose last beat is accepted after ``reg_ack`` rises, with no core
+reset in between. It does not apply to a result presented before ``reg_req``
+rose, or to a chunk whose last beat was accepted at least 17 ``clk`` cycles
+before ``reg_req`` rose and that met no contention. Results in between may see
+either value. The exact timing, the behaviour at each reset and the cases that
+meet are given in *Kohuhu-RSE Interface*, sections 6.2 and 9.
 
 
 8 Open items

@@ -122,9 +122,10 @@ hold. With MIN_VOTES at 0 or 1 no result is changed. A result is filtered with
 MIN_VOTES as it stands at the ``clk`` edge that writes it into the result queue.
 For a chunk that meets no contention this is edge 21 of section 5, the edge on
 which ``out_valid`` rises with the result when the queue is empty. Otherwise it
-is later by the cycles that the last beat waits at the issue stage. Release 1.2
-has no MIN_VOTES. Its address 0x05 is reserved there, and its results are those
-of release 1.3 with MIN_VOTES at 0.
+is later by the cycles that the last beat waits at the issue stage. MIN_VOTES
+is part of the RTL from release 1.4. Release 1.3 added it to the routed top as
+an ECO, and release 1.2 has no MIN_VOTES. Its address 0x05 is reserved there,
+and its results are those of later releases with MIN_VOTES at 0.
 
 The result queue holds eight results, and the engine never produces a ninth
 while eight wait (section 5). Queued results are lost at a core reset.

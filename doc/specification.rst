@@ -988,32 +988,25 @@ Unit                        Proof                                          Co-si
 
 The final adder's RTL is unchanged, and only its synthesis differs.
 
-Release 1.3's change is verified in the ECO's configuration
-(``signoff/kohuhu_rse_eco.toml``), which runs the locked testbench and its
-case files unchanged on the patched RTL, and an extra bench of its own,
-``tb/kohuhu_rse_min_votes_tb.sv`` in the patch, with case files that the
-patched model writes (``tests/cases/min_votes_*.hex`` in the patched copy).
-Its runs test the register's reset value and every data pattern, every
-threshold from 0 to 7 against results of every count from 0 to 6, writes
-around both boundaries of *Kohuhu-RSE Interface*, section 9 (with requests
-raised just before a ``reg_clk`` edge, so that the 17-cycle bound is met
-exactly), each reset alone in mid-traffic with MIN_VOTES set, writes caught
-by each reset at seven points of the transfer, and accesses in the first
-cycle after each reset. Each run was seen to fail on a broken copy of the
-RTL. The bench cannot see a write that lands later than the RTL's edge but
-before ``reg_ack``, or a filter applied when the result reaches the head,
-because the interface leaves those results free (design review, finding
-39). The ECO's draw leaves two survivors, both in partition logic that the
-top's benches do not reach and both the same mutations as top 97 and top 103
-above: 98 and 104 in the draw of the patched RTL. The MIN_VOTES logic drew
-one mutant in the default draw, which the locked bench catches.
-
-The logical patch is checked by ``flow/eco_patch.py`` itself on random
-patterns of its own, and proved by sign-off's ``equiv`` against the
-synthesis of the patched copy. CI checks that the patched copy keeps the
-locked bench and case files byte for byte and regenerates every case file
-from the patched model (``tests/eco/check_copy.sh``), and that the patch
-script's check fails on three damaged patches of a small case.
+MIN_VOTES (section 9) has a testbench of its own,
+``tb/kohuhu_rse_min_votes_tb.sv``, which the top's sign-off runs at both
+grades as an extra bench with case files that the model writes
+(``tests/cases/min_votes_*.hex``). The locked testbench and its case files
+are unchanged by MIN_VOTES. The bench's runs test the register's reset value
+and every data pattern, every threshold from 0 to 7 against results of every
+count from 0 to 6, writes around both boundaries of *Kohuhu-RSE Interface*,
+section 9 (with requests raised just before a ``reg_clk`` edge, so that the
+17-cycle bound is met exactly), each reset alone in mid-traffic with
+MIN_VOTES set, writes caught by each reset at seven points of the transfer,
+and accesses in the first cycle after each reset. Each run was seen to fail
+on a broken copy of the RTL. The bench cannot see a write that lands later
+than the RTL's edge but before ``reg_ack``, or a filter applied when the
+result reaches the head, because the interface leaves those results free
+(design review, finding 39). In release 1.3 the same RTL and benches were
+signed off as the ECO'd top (run 028), whose draw left two survivors, both in
+partition logic that the top's benches do not reach and both the same
+mutations as top 97 and top 103 above: 98 and 104. The MIN_VOTES logic drew
+one mutant, which the locked bench catches.
 
 
 8 Speed grade 1.10 GHz
@@ -1136,16 +1129,16 @@ made it and the path that limits it, and the grade is not released as signed
 off.
 
 
-9 Minimum vote count (release 1.3)
-==================================
+9 Minimum vote count
+====================
 
 9.1 Change
 ----------
 
 The delta encoder behind the engine asks that a weak match not be offered as
 a delta base, because a base chosen by one or two super-features often
-compresses worse than no base at all. Release 1.3 adds a register to the top
-for this:
+compresses worse than no base at all. The top has a register for this, in
+its RTL from release 1.4:
 
 ==========  ==========  ======  =====  ==================================================
 Address     Name        Access  Reset  Content
@@ -1178,77 +1171,30 @@ zeroes both fields on their way into the result queue. The compare of the
 partition winners, the voter's longest logic, is not touched, and a result
 sees MIN_VOTES as it stands at the edge that writes it into the queue.
 
-9.3 Implementation as an ECO
-----------------------------
+9.3 Implementation and sign-off
+-------------------------------
 
-The change is made in the top only, as an ECO on release 1.2's final routed
-top at each grade. The frozen design's RTL and scripts are not changed, so
-``make`` rebuilds release 1.2's databases. The RTL, model and test change is
-the patch ``eco/min_votes.patch``, which ``make`` applies to a copy of the
-sources in ``build/eco/src``. The copy is synthesized by the frozen design's
-synthesis script, and the ECO stage (``make eco-function``) copies the cones
-of the changed registers from that netlist into the routed database, sweeps
-the gates left without loads and places, routes and repairs only what
-changed:
+MIN_VOTES is part of the top's RTL and is built by the flow with the rest of
+the top at both grades. The top's sign-off configurations
+(``signoff/kohuhu_rse.toml`` and ``signoff/kohuhu_rse_1100.toml``) run its
+testbench as an extra bench (section 7), and the top's hand-off views come
+from the top's own database.
 
-* new cells are placed by legalization next to their loads, with every other
-  cell locked;
-* no partition instance, macro, pin, power strap, clock-tree buffer or clock
-  gate moves or changes size;
-* the new flops join existing leaf nets of ``clk``, and an existing top scan
-  chain on ``clk``;
-* only the changed nets, and nets whose pins moved, are routed again;
-* timing repair after the change is done in the same stage, by sizing and
-  buffers, with SLVT only on a failing path.
+9.4 Release 1.3
+---------------
 
-If the ECO cannot close, the paths or the congestion that stop it are
-recorded with what a new implementation would need, and the design is not
-implemented again within release 1.3.
-
-9.4 Sign-off
-------------
-
-The frozen design is signed off as in release 1.2, by the same
-configurations. The ECO'd top has its own configurations,
-``signoff/kohuhu_rse_eco.toml`` and ``signoff/kohuhu_rse_eco_1100.toml``,
-with the grade's limits, the patched copy's RTL as its design, the patched
-synthesis as the reference of ``equiv``, the new testbench as an extra bench
-and a ``[frozen]`` table whose start is the frozen design's routed top. It
-keeps the ports, pins, pin order, outline, placement and clock tree, except
-for the removed cells and the new flops. The ECO'd top is released when it is
-no worse than release 1.2: SIGNOFF OPEN with only the ``ir`` tool row and the
-die-area goal, flat timing met at SS and FF on the grade's budgets, and the
-clock, SLVT, drop, latency and throughput limits met.
-
-9.5 ECO plan and targets
-------------------------
-
-The logical patch (``flow/eco_patch.py``) compares the frozen routed netlist
-with the synthesis of the patched copy by simulation of random words and
-gives, at both grades, the edits below. Each added cell is listed with the
-RTL signal that it implements in the stage's report.
-
-==============================================================  ======
-Edit                                                            Count
-==============================================================  ======
-MIN_VOTES flops (``u_control.min_votes[2:0]``)                  3
-Write enable and data of MIN_VOTES                              11
-Compare of the count with MIN_VOTES                             7
-One gate on each of ``result_votes`` and ``result_base_id``     27
-Read data of address 0x05                                       13
-Next state of two base-ID bits of the result head               3
-Gates swept, left without loads                                 5
-==============================================================  ======
-
-The compare's output drives 27 gates along the east end, and timing repair is
-expected to add up to 15 buffers. The targets of the ECO, as goals on
-sign-off's ``frozen`` figures at each grade, follow from this plan:
-
-=================  ======  ==================================================
-Figure             Goal    Plan
-=================  ======  ==================================================
-``cells_added``    90      64 cells of the patch and up to 15 repair buffers
-``cells_moved``    0       every unchanged cell is locked during legalization
-``nets_rerouted``  250     about 140 nets whose pins change, and neighbours
-                           that the router moves to clear its markers
-=================  ======  ==================================================
+Release 1.3 made MIN_VOTES as a functional ECO on release 1.2's final routed
+top at each grade, and kept release 1.2's RTL and scripts unchanged. The
+RTL, model and test change was a patch on a copy of the sources. The cones
+of the changed registers were copied from the copy's synthesis into the
+routed database, and every partition, pin, power strap and clock-tree cell
+stayed in place. The three new flops joined an existing leaf of ``clk`` and
+an existing scan chain. At both grades the ECO added 67 cells (the three
+flops, 61 cells of the patch and three repair buffers), removed five swept
+gates, moved and resized none, and rerouted 150 nets at 1.05 GHz and 157 at
+1.10 GHz. Its goals were 90 cells added, none moved and 250 nets rerouted.
+The ECO'd top was signed off with configurations of its own, whose
+``frozen`` check compared it with release 1.2's routed top, and was handed
+off as release 1.3's top (run 028). The ECO flow is kept in release 1.3's
+commits: its release run built ``de82d80``, and its records end at
+``69136cb``.

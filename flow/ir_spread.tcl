@@ -9,15 +9,6 @@
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
 set grade_suffix [expr {[info exists ::env(GRADE)] && $::env(GRADE) ne "" ? "_$::env(GRADE)" : ""}]
 set build_dir    build/kohuhu_rse$grade_suffix
-
-# ECO=1 reads the ECO'd top and writes its copy into build/kohuhu_rse_eco
-set eco [expr {[info exists ::env(ECO)] ? $::env(ECO) : ""}]
-if {$eco ni {"" 1}} {
-    error "ir_spread: ECO must be 1 or unset, not '$eco'"
-}
-if {$eco eq "1"} {
-    set build_dir build/kohuhu_rse_eco$grade_suffix
-}
 set spread_dir   $build_dir/ir_spread
 
 read_lef $platform_dir/lef/asap7_tech_1x_201209.lef

@@ -1283,6 +1283,251 @@ def case_wrap(transforms, scale):
     return writer
 
 
+# ----------------------------------------------------------------------------
+# MIN_VOTES cases
+# ----------------------------------------------------------------------------
+
+# Record formats of the MIN_VOTES files, beside those of CaseWriter:
+#   chunk result word   bits 23:0 base ID and 26:24 votes before the filter,
+#                       bit 32 + t set when the result leaves unchanged at MIN_VOTES t
+#   RESET  (OP_RESET)   bits 49:48 reset kind, bits 54:52 reset flags
+#   RESET with RESET_RACE: bits 47:40 the point of the MIN_VOTES handshake
+#                       at which the reset is asserted, bits 31:0 the write
+#                       data. The chunks up to the next record stream back to
+#                       back under the write, as in a sweep window.
+#   WRITE with REGISTER_OVERLAP in a sweep file: the chunks up to the next
+#                       record, a read, stream back to back under the write
+OP_RESET = 0x05
+
+RESET_CORE     = 1
+RESET_REGISTER = 2
+RESET_BOTH     = 3
+RESET_NAMES    = {RESET_CORE: "rst_n", RESET_REGISTER: "reg_rst_n", RESET_BOTH: "rst_n and reg_rst_n"}
+
+RESET_IN_TRAFFIC  = 0x01
+RESET_FIRST_CYCLE = 0x02
+RESET_RACE        = 0x04
+
+# Points of a MIN_VOTES write at which a racing reset is asserted
+RACE_REQUEST      = 0
+RACE_CAPTURE_EDGE = 1
+RACE_CAPTURED     = 2
+RACE_COMPLETED    = 3
+RACE_ACK_EDGE     = 4
+RACE_ACKNOWLEDGED = 5
+RACE_NAMES = {RACE_REQUEST: "request", RACE_CAPTURE_EDGE: "capture edge", RACE_CAPTURED: "captured",
+              RACE_COMPLETED: "completed", RACE_ACK_EDGE: "acknowledge edge", RACE_ACKNOWLEDGED: "acknowledged"}
+RACE_POINTS = {
+    RESET_CORE:     (RACE_REQUEST, RACE_CAPTURED, RACE_COMPLETED, RACE_ACK_EDGE, RACE_ACKNOWLEDGED),
+    RESET_REGISTER: (RACE_REQUEST, RACE_CAPTURE_EDGE, RACE_CAPTURED, RACE_COMPLETED, RACE_ACKNOWLEDGED),
+    RESET_BOTH:     (RACE_REQUEST, RACE_CAPTURED, RACE_COMPLETED, RACE_ACKNOWLEDGED),
+}
+
+MIN_VOTES_REGMAP = "min_votes_regmap.hex"
+
+# Thresholds written in turn by the sweep, from the reset value 0. Each pair
+# of neighbours leaves some count in between, so that the two values differ.
+SWEEP_THRESHOLDS = (7, 1, 6, 2, 5, 3, 4, 0)
+SWEEP_CHUNKS     = 26
+SWEEP_BYTES      = 6
+
+
+def kept_mask(base_id, votes):
+    mask = 0
+    for threshold in range(8):
+        if model.filter_result(base_id, votes, threshold) == (base_id, votes):
+            mask |= 1 << threshold
+    return mask
+
+
+class MinVotesWriter(CaseWriter):
+    """Chunk results before the filter, with the thresholds that keep them."""
+
+    def chunk(self, data, chunk_id=None, flags=0):
+        data = bytes(data)
+        if chunk_id is None:
+            chunk_id = self.next_id
+        chunk_id &= model.ID_MASK
+        self.next_id = (chunk_id + 1) & model.ID_MASK
+        _, base_id, votes = self.engine.lookup(data, chunk_id)
+        mask = kept_mask(base_id, votes)
+        kept = [threshold for threshold in range(8) if mask >> threshold & 1]
+        self.words.append([(OP_CHUNK << 56) | (flags << 48) | (len(data) << 32) | chunk_id,
+                           f"chunk {chunk_id:06x} length {len(data)}"])
+        self.words.append([(mask << 32) | (votes << 24) | base_id,
+                           f"expect base {base_id:06x} votes {votes}, unchanged at MIN_VOTES {kept[0]} to {kept[-1]}"])
+        for offset in range(0, len(data), 8):
+            self.words.append([int.from_bytes(data[offset:offset + 8], "little"), None])
+        self.history.append(data)
+        self.segment_history.append(data)
+        self.results.append((chunk_id, base_id, votes))
+        self.votes[votes] += 1
+        self.segment_chunks += 1
+        return base_id, votes
+
+    def reset(self, kind, flags=0):
+        if kind != RESET_REGISTER:
+            self.engine.reset()
+        self.words.append([(OP_RESET << 56) | (flags << 52) | (kind << 48), f"reset {RESET_NAMES[kind]}"])
+
+    def race(self, kind, point, data):
+        self.words.append([(OP_RESET << 56) | (RESET_RACE << 52) | (kind << 48) | (point << 40) | data,
+                           f"reset {RESET_NAMES[kind]} at the {RACE_NAMES[point]} point of a MIN_VOTES write of {data:08x}"])
+
+
+def counted_pair(writer, count, length):
+    """Copy and base chunk that the copy matches in exactly count partitions, None for the copy of count 0."""
+    engine = writer.engine
+    for _ in range(2000):
+        base = writer.random_bytes(length)
+        if count == 0:
+            return None, base
+        if count == model.PARTITIONS:
+            return base, base
+        features = engine.features(base)
+        for _ in range(200):
+            data = writer.edited(base, writer.random.randrange(1, 3))
+            if sum(1 for left, right in zip(engine.features(data), features) if left == right) == count:
+                return data, base
+    raise RuntimeError(f"min_votes: no copy matches its base in exactly {count} partitions")
+
+
+def planted_chunk(writer, count, length):
+    """Copy then base, whose result has the planted count."""
+    copy, base = counted_pair(writer, count, length)
+    if copy is not None:
+        writer.chunk(copy)
+    base_id, votes = writer.chunk(base)
+    if votes != count:
+        raise RuntimeError(f"min_votes: planted {count} votes, the model gives {votes}")
+    return base
+
+
+def planted_traffic(writer, rounds, low=6, high=40):
+    for _ in range(rounds):
+        counts = list(range(model.PARTITIONS + 1))
+        writer.random.shuffle(counts)
+        for count in counts:
+            planted_chunk(writer, count, writer.random.randrange(low, high + 1))
+
+
+def case_min_votes_counts(transforms, scale):
+    writer = MinVotesWriter("min_votes_counts", transforms, 81)
+    writer.next_id = 0x3D0000
+    writer.segment(START_RESET)
+    writer.read(model.ADDR_MIN_VOTES)
+    filtered = []
+    for threshold in range(8):
+        writer.write(model.ADDR_MIN_VOTES, threshold | (writer.random.getrandbits(29) << 3))
+        writer.read(model.ADDR_MIN_VOTES)
+        for _ in range(2 * scale):
+            counts = list(range(model.PARTITIONS + 1))
+            writer.random.shuffle(counts)
+            for count in counts:
+                base = planted_chunk(writer, count, writer.random.randrange(6, 41))
+                if threshold == 7 and count > 0:
+                    filtered.append((base, writer.results[-1][0]))
+
+    # Filtered results were still inserted, so their repeats find them
+    writer.write(model.ADDR_MIN_VOTES, 0)
+    for base, chunk_id in filtered:
+        base_id, votes = writer.chunk(base)
+        if (base_id, votes) != (chunk_id, model.PARTITIONS):
+            raise RuntimeError(f"min_votes: repeat of chunk {chunk_id:06x} does not find it")
+    return writer
+
+
+def case_min_votes_sweep(transforms, scale):
+    writer = MinVotesWriter("min_votes_sweep", transforms, 82)
+    writer.next_id = 0xFFFF00
+    writer.segment(START_RESET)
+    old = 0
+    differing = 0
+    trials = 5 * len(SWEEP_THRESHOLDS) * scale
+    for trial in range(trials):
+        new = SWEEP_THRESHOLDS[trial % len(SWEEP_THRESHOLDS)]
+        low, high = max(min(old, new), 1), max(old, new) - 1
+        pairs = [counted_pair(writer, writer.random.randint(low, high), SWEEP_BYTES) for _ in range(SWEEP_CHUNKS)]
+        for copy, _ in pairs:
+            writer.chunk(copy)
+        writer.write(model.ADDR_MIN_VOTES, new, overlap=True)
+        for _, base in pairs:
+            base_id, votes = writer.chunk(base)
+            differing += int(model.filter_result(base_id, votes, old) != model.filter_result(base_id, votes, new))
+        writer.read(model.ADDR_MIN_VOTES)
+        old = new
+    windows = trials * SWEEP_CHUNKS
+    if differing < 0.9 * windows:
+        raise RuntimeError(f"min_votes: only {differing} of {windows} sweep results differ between the thresholds")
+    writer.summary = f"{differing} of {windows} results under a write differ between the old and new MIN_VOTES"
+    return writer
+
+
+def case_min_votes_resets(transforms, scale):
+    writer = MinVotesWriter("min_votes_resets", transforms, 83)
+    writer.next_id = 0x5E0000
+    writer.segment(START_RESET)
+    for kind, threshold in ((RESET_CORE, 4), (RESET_REGISTER, 3), (RESET_BOTH, 5), (RESET_REGISTER, 6)):
+        writer.write(model.ADDR_MIN_VOTES, threshold)
+        writer.read(model.ADDR_MIN_VOTES)
+        planted_traffic(writer, 3 * scale)
+        writer.reset(kind, RESET_IN_TRAFFIC)
+        writer.read(model.ADDR_MIN_VOTES)
+        planted_traffic(writer, 2 * scale)
+    return writer
+
+
+def case_min_votes_first(transforms, scale):
+    writer = MinVotesWriter("min_votes_first", transforms, 84)
+    writer.next_id = 0x6F0000
+    writer.segment(START_RESET)
+    for kind, before, after in ((RESET_CORE, 5, 2), (RESET_REGISTER, 3, 6), (RESET_BOTH, 6, 4)):
+        writer.write(model.ADDR_MIN_VOTES, before)
+        planted_traffic(writer, scale)
+        writer.reset(kind, RESET_FIRST_CYCLE)
+        writer.read(model.ADDR_MIN_VOTES)
+        planted_traffic(writer, scale)
+        writer.reset(kind, RESET_FIRST_CYCLE)
+        writer.write(model.ADDR_MIN_VOTES, after | (writer.random.getrandbits(29) << 3))
+        writer.read(model.ADDR_MIN_VOTES)
+        planted_traffic(writer, 2 * scale)
+    return writer
+
+
+def case_min_votes_race(transforms, scale):
+    writer = MinVotesWriter("min_votes_race", transforms, 85)
+    writer.next_id = 0x7A0000
+    writer.segment(START_RESET)
+    races = [(kind, point) for kind, points in RACE_POINTS.items() for point in points] * 2 * scale
+    differing = 0
+    for kind, point in races:
+        # Old and new values, both above 1, so that each differs from the reset value too
+        old, new = writer.random.sample(range(2, 8), 2)
+        writer.write(model.ADDR_MIN_VOTES, old)
+        writer.read(model.ADDR_MIN_VOTES)
+        low, high = min(old, new), max(old, new) - 1
+        pairs = [counted_pair(writer, writer.random.randint(low, high), SWEEP_BYTES) for _ in range(SWEEP_CHUNKS)]
+        for copy, _ in pairs:
+            writer.chunk(copy)
+        writer.race(kind, point, new | (writer.random.getrandbits(29) << 3))
+        for _, base in pairs:
+            base_id, votes = writer.chunk(base)
+            differing += int(model.filter_result(base_id, votes, old) != model.filter_result(base_id, votes, new))
+        if kind != RESET_REGISTER:
+            writer.engine.reset()
+        planted_traffic(writer, scale)
+    if differing != len(races) * SWEEP_CHUNKS:
+        raise RuntimeError(f"min_votes: only {differing} of {len(races) * SWEEP_CHUNKS} race results differ")
+    writer.summary = f"{len(races)} resets racing a MIN_VOTES write, {differing} streamed results differ"
+    return writer
+
+
+def case_min_votes(transforms, scale):
+    return [case_min_votes_counts(transforms, scale), case_min_votes_sweep(transforms, scale),
+            case_min_votes_resets(transforms, scale), case_min_votes_first(transforms, scale),
+            case_min_votes_race(transforms, scale)]
+
+
 CASES = {
     "workload":  case_workload,
     "stream":    case_stream,
@@ -1292,17 +1537,21 @@ CASES = {
     "resets":    case_resets,
     "contest":   case_contest,
     "wrap":      case_wrap,
+    "min_votes": case_min_votes,
 }
 
 
-def write_register_map(directory, transforms):
+def write_register_map(directory, transforms, name="regmap.hex", top_registers=False):
+    """regmap.hex lists the coefficients as writable, and MIN_VOTES only with top_registers."""
     engine = model.Engine(transforms)
-    path = os.path.join(directory, "regmap.hex")
+    path = os.path.join(directory, name)
     with open(path, "w") as handle:
         handle.write("// Generated by model/rse_cases.py; do not edit.\n")
         handle.write("// reset value, writable bits, bits that read as one\n")
         for address in range(256):
             writable, ones = engine.register_masks(address)
+            if address < 0x10 and not top_registers:
+                writable, ones = 0, 0
             handle.write(f"{engine.read(address):08x}{writable:08x}{ones:08x} // {address:02x}\n")
     return path
 
@@ -1345,17 +1594,22 @@ def main():
         if arguments.case and name not in arguments.case:
             continue
         try:
-            writer = build(arguments.transforms, arguments.scale, plan) if name == "contest" \
+            writers = build(arguments.transforms, arguments.scale, plan) if name == "contest" \
                 else build(arguments.transforms, arguments.scale)
         except RuntimeError as error:
             print(f"error: {error}", file=sys.stderr)
             return 1
-        path = writer.save(arguments.out)
-        total = sum(len(data) for data in writer.history)
-        histogram = " ".join(f"{votes}:{writer.votes[votes]}" for votes in range(7))
-        print(f"wrote {path}: {len(writer.results)} chunks, {total} bytes, votes {histogram}")
-        if hasattr(writer, "summary"):
-            print(f"    {writer.summary}")
+        if name == "min_votes":
+            print(f"wrote {write_register_map(arguments.out, arguments.transforms, MIN_VOTES_REGMAP, True)}")
+        else:
+            writers = [writers]
+        for writer in writers:
+            path = writer.save(arguments.out)
+            total = sum(len(data) for data in writer.history)
+            histogram = " ".join(f"{votes}:{writer.votes[votes]}" for votes in range(7))
+            print(f"wrote {path}: {len(writer.results)} chunks, {total} bytes, votes {histogram}")
+            if hasattr(writer, "summary"):
+                print(f"    {writer.summary}")
     return 0
 
 

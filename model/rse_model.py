@@ -21,11 +21,13 @@ TRANSFORMS    = 4
 ID_MASK       = 0xFFFFFF
 WORD_MASK     = 0xFFFFFFFF
 
-IDENT_VALUE   = 0x4B525345
-ADDR_IDENT    = 0x00
-ADDR_CONFIG   = 0x01
-ADDR_CONTROL  = 0x02
-ADDR_STATUS   = 0x03
+IDENT_VALUE    = 0x4B525345
+ADDR_IDENT     = 0x00
+ADDR_CONFIG    = 0x01
+ADDR_CONTROL   = 0x02
+ADDR_STATUS    = 0x03
+ADDR_MIN_VOTES = 0x05
+MIN_VOTES_MASK = 0x7
 
 AGE_INVALID   = 3
 
@@ -156,6 +158,13 @@ def lookup_and_insert(ways, tag, chunk_id):
 # Voter
 # ----------------------------------------------------------------------------
 
+def filter_result(base_id, votes, min_votes):
+    """A count below MIN_VOTES leaves as a result with no hit."""
+    if votes == 0 or votes < min_votes:
+        return 0, 0
+    return base_id, votes
+
+
 def vote(chunk_id, matches):
     """matches[p][w] = (hit, id). Returns (base_id, votes)."""
     best = None
@@ -185,6 +194,7 @@ class Engine:
         self.reset()
 
     def reset(self):
+        self.min_votes = 0
         self.staging_a = [[reset_coefficient_a(p, t) for t in range(self.transforms)] for p in range(PARTITIONS)]
         self.staging_b = [[reset_coefficient_b(p, t) for t in range(self.transforms)] for p in range(PARTITIONS)]
         self.clear()
@@ -206,6 +216,8 @@ class Engine:
             return IDENT_VALUE
         if address == ADDR_CONFIG:
             return self.transforms | (PARTITIONS << 4)
+        if address == ADDR_MIN_VOTES:
+            return self.min_votes
         place = self.owner(address)
         if place is None:
             return 0
@@ -219,6 +231,9 @@ class Engine:
             if data & 1:
                 self.clear()
             return
+        if address == ADDR_MIN_VOTES:
+            self.min_votes = data & MIN_VOTES_MASK
+            return
         place = self.owner(address)
         if place is None:
             return
@@ -230,6 +245,8 @@ class Engine:
 
     def register_masks(self, address):
         """(writable bits, bits that read as one whatever is written)."""
+        if address == ADDR_MIN_VOTES:
+            return MIN_VOTES_MASK, 0
         place = self.owner(address)
         if place is None:
             return 0, 0
@@ -240,7 +257,8 @@ class Engine:
         values = fingerprints(data)
         return [super_feature(values, self.staging_a[p], self.staging_b[p]) for p in range(PARTITIONS)]
 
-    def chunk(self, data, chunk_id):
+    def lookup(self, data, chunk_id):
+        """Looks a chunk up and inserts it. Returns the vote before the MIN_VOTES filter."""
         if len(data) < 1:
             raise ValueError("a chunk has at least one byte")
         chunk_id &= ID_MASK
@@ -249,6 +267,11 @@ class Engine:
             ways = self.table[partition][feature & 0xFF]
             matches.append(lookup_and_insert(ways, feature >> 8, chunk_id))
         base_id, votes = vote(chunk_id, matches)
+        return chunk_id, base_id, votes
+
+    def chunk(self, data, chunk_id):
+        chunk_id, base_id, votes = self.lookup(data, chunk_id)
+        base_id, votes = filter_result(base_id, votes, self.min_votes)
         return chunk_id, base_id, votes
 
 
@@ -352,6 +375,28 @@ def self_check(seed=1):
     expect(vote(0x000002, partitions((0, 0, 0xFFFFFE), (1, 0, 0x000001))) == (0x000001, 1),
            "tie across the chunk ID wrap")
     expect(vote(5, partitions(*[(p, 3, 1) for p in range(PARTITIONS)])) == (1, 6), "six votes")
+
+    # MIN_VOTES register and result filter
+    engine = Engine()
+    expect(engine.read(ADDR_MIN_VOTES) == 0, "MIN_VOTES reset value")
+    engine.write(ADDR_MIN_VOTES, 0xFFFFFFFE)
+    expect(engine.read(ADDR_MIN_VOTES) == 6, "MIN_VOTES bits 31:3 not ignored")
+    engine.clear()
+    expect(engine.read(ADDR_MIN_VOTES) == 6, "MIN_VOTES changed by a table clear")
+    engine.reset()
+    expect(engine.read(ADDR_MIN_VOTES) == 0, "MIN_VOTES not cleared by a reset")
+    expect(engine.register_masks(ADDR_MIN_VOTES) == (MIN_VOTES_MASK, 0), "MIN_VOTES writable bits")
+    for threshold in range(8):
+        for votes in range(7):
+            kept = filter_result(0x123456 if votes else 0, votes, threshold)
+            want = (0, 0) if votes < max(threshold, 1) else (0x123456, votes)
+            expect(kept == want, f"filter of {votes} votes at MIN_VOTES {threshold}")
+    data = bytes(generator.randrange(256) for _ in range(80))
+    engine.chunk(data, 10)
+    engine.write(ADDR_MIN_VOTES, 7)
+    expect(engine.chunk(data, 11) == (11, 0, 0), "six votes kept at MIN_VOTES 7")
+    engine.write(ADDR_MIN_VOTES, 6)
+    expect(engine.chunk(data, 12) == (12, 11, 6), "a filtered chunk was not inserted")
 
     return failures
 

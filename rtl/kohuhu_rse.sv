@@ -159,6 +159,7 @@ module kohuhu_rse
   logic [31:0]                cfg_wdata;
   logic [PARTITIONS-1:0][7:0] cfg_rdata;
   logic [PARTITIONS-1:0]      cfg_busy;
+  logic [2:0]                 min_votes;
 
   rse_register_port u_register_port (
     .reg_clk         (reg_clk),
@@ -200,7 +201,8 @@ module kohuhu_rse
     .cfg_wdata    (cfg_wdata),
     .cfg_rdata    (cfg_rdata),
     .cfg_busy     (cfg_busy),
-    .issue_stop   (issue_stop)
+    .issue_stop   (issue_stop),
+    .min_votes    (min_votes)
   );
 
   // --------------------------------------------------------------------------
@@ -393,6 +395,7 @@ module kohuhu_rse
     .match_valid     (match_valid),
     .match_hit       (match_hit),
     .match_id        (match_id),
+    .min_votes       (min_votes),
     .result_valid    (result_valid),
     .result_votes    (result_votes),
     .result_base_id  (result_base_id),

@@ -21,10 +21,12 @@ module rse_control
   output logic [31:0]                cfg_wdata,
   input  logic [PARTITIONS-1:0][7:0] cfg_rdata,
   input  logic [PARTITIONS-1:0]      cfg_busy,
-  output logic                       issue_stop
+  output logic                       issue_stop,
+  output logic [2:0]                 min_votes
 );
 
-  localparam logic [7:0]  CONTROL_ADDR = 8'h02;
+  localparam logic [7:0]  CONTROL_ADDR   = 8'h02;
+  localparam logic [7:0]  MIN_VOTES_ADDR = 8'h05;
   localparam logic [31:0] CONFIG_VALUE = {24'd0, 4'(PARTITIONS), 4'(TRANSFORMS_DEFAULT)};
 
   // Partition read data returns through the spine. With the pulse on the
@@ -150,11 +152,27 @@ module rse_control
       4'h0:    top_value = IDENT_VALUE;
       4'h1:    top_value = CONFIG_VALUE;
       4'h3:    top_value = {31'd0, status_busy};
+      4'h5:    top_value = {29'd0, min_votes};
       default: top_value = 32'd0;
     endcase
   end
 
   assign access_rdata = top_address ? top_value : {read_byte, collect};
+
+  // --------------------------------------------------------------------------
+  // Minimum vote count
+  // --------------------------------------------------------------------------
+
+  // MIN_VOTES takes a write on the edge that completes the access, the edge
+  // at which the register port's acknowledge level rises. Only the core
+  // reset clears it.
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      min_votes <= 3'd0;
+    end else if ((step == 4'd1) & command_write & (command_addr == MIN_VOTES_ADDR)) begin
+      min_votes <= command_wdata[2:0];
+    end
+  end
 
   // --------------------------------------------------------------------------
   // Table clear

@@ -13,6 +13,7 @@ module rse_voter
   input  logic [PARTITIONS-1:0]                 match_valid,
   input  logic [PARTITIONS-1:0][1:0]            match_hit,
   input  logic [PARTITIONS-1:0][47:0]           match_id,
+  input  logic [2:0]                            min_votes,
   output logic                                  result_valid,
   output logic [2:0]                            result_votes,
   output logic [CHUNK_ID_WIDTH-1:0]             result_base_id,
@@ -653,9 +654,16 @@ module rse_voter
 
   // The base ID is recovered from the winner's recency to avoid carrying 24
   // IDs through stages 18 to 20.
+  // A count below MIN_VOTES leaves as a result with no hit. The threshold
+  // joins the select of a count of 0 after the stage-20 register, off the
+  // compare path, so a result sees MIN_VOTES as it stands at the edge that
+  // writes the result queue.
+  logic below_minimum;
+
+  assign below_minimum   = winner_count < min_votes;
   assign result_valid    = valid_20;
-  assign result_votes    = winner_count;
-  assign result_base_id  = (winner_count == 3'd0) ? '0 : chunk_id_20 - winner_recency;
+  assign result_votes    = below_minimum ? 3'd0 : winner_count;
+  assign result_base_id  = ((winner_count == 3'd0) | below_minimum) ? '0 : chunk_id_20 - winner_recency;
   assign result_chunk_id = chunk_id_20;
 
 endmodule

@@ -98,6 +98,26 @@ plusargs = [
   "+seed=2 +gap_percent=30",
 ]
 
+# MIN_VOTES register and result filter
+[[extra_bench]]
+top      = "kohuhu_rse_min_votes_tb"
+files    = ["tb/kohuhu_rse_min_votes_tb.sv"]
+plusargs = [
+  "+test=registers",
+  "+test=registers +seed=2 +reg_phase_ns=2.2360679 +verilator+rand+reset+2 +verilator+seed+2",
+  "+test=thresholds +seed=3",
+  "+test=sweep +seed=4",
+  "+test=sweep +seed=5 +reg_phase_ns=0.6180339",
+  "+test=resets +seed=6",
+  "+test=resets +seed=7 +reg_phase_ns=4.1231056 +verilator+rand+reset+2 +verilator+seed+7",
+  "+test=first_cycle +seed=8",
+  "+test=first_cycle +seed=9 +reg_phase_ns=0.4142135 +verilator+rand+reset+2 +verilator+seed+9",
+  "+test=race_reset +seed=10",
+  "+test=race_reset +seed=11 +reg_phase_ns=2.2360679 +verilator+rand+reset+2 +verilator+seed+11",
+  "+test=sweep +seed=12 +req_late",
+  "+test=sweep +seed=13 +req_late +reg_phase_ns=4.1231056",
+]
+
 # The core reset synchronizer keeps its RTL in the mutant runs. Its reset is
 # asynchronous, and with a mutant select ORed into that reset the Verilator
 # model of the drawn netlist missed the assertion that the top's bench checks

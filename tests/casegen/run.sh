@@ -46,7 +46,8 @@ for file in model/rse_cases.py model/rse_model.py rtl/rse_pkg.sv; do
   [ -f "$file" ] || fail "$file not found"
 done
 [ -d "$cases" ] || fail "$cases not found"
-names=(clear contest overflow registers regmap resets stream workload wrap)
+names=(clear contest overflow registers regmap resets stream workload wrap
+  min_votes_regmap min_votes_counts min_votes_sweep min_votes_resets min_votes_first min_votes_race)
 
 # ==============================================================================
 # Generation
@@ -60,7 +61,7 @@ timeout 300 python3 model/rse_cases.py --case contest --out "$generated/contest"
   > "$work/contest.log" 2>&1 &
 contest=$!
 timeout 300 python3 model/rse_cases.py --case workload --case stream --case registers \
-  --case clear --case overflow --case resets --case wrap --out "$generated/others" > "$work/others.log" 2>&1
+  --case clear --case overflow --case resets --case wrap --case min_votes --out "$generated/others" > "$work/others.log" 2>&1
 others_status=$?
 wait $contest
 contest_status=$?

@@ -30,14 +30,6 @@ done
 # Speed grade: GRADE=1100 reads the build folders of the 1.10 GHz grade
 suffix=${GRADE:+_$GRADE}
 
-# ECO=1 times the ECO'd top of build/kohuhu_rse_eco into build/flat_eco
-case "${ECO:-}" in
-  "") variant= ;;
-  1) variant=_eco ;;
-  *) fail "ECO must be 1 or unset, not '$ECO'" ;;
-esac
-[ -z "$variant" ] || [ $estimate -eq 0 ] || fail "--estimate reads placed checkpoints, which the ECO'd top does not have"
-
 # Development parasitics
 # --estimate times a placed checkpoint with parasitics estimated from the
 # placement. Its figures are a development aid only, so they go to a folder
@@ -100,7 +92,7 @@ EOF
 fi
 
 # Flat timing
-export FLAT_DIR=${FLAT_DIR:-build/flat$variant$suffix}
+export FLAT_DIR=${FLAT_DIR:-build/flat$suffix}
 mkdir -p "$FLAT_DIR"
 failed=()
 for corner in "${corners[@]}"; do

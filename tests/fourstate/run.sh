@@ -81,23 +81,11 @@ fi
 # folders of its own
 suffix=${GRADE:+_$GRADE}
 
-# ECO=1 reads the ECO'd top's netlist from build/kohuhu_rse_eco in place of
-# the frozen one. Its RTL is not in this tree, so a file list is required.
-case "${ECO:-}" in
-  "") variant= ;;
-  1) variant=_eco ;;
-  *) fail "ECO must be 1 or unset, not '$ECO'" ;;
-esac
-if [ -n "$variant" ]; then
-  [ "$mode" = level ] && [ "$level" = kohuhu_rse ] || fail "ECO=1 applies to --level kohuhu_rse only"
-  [ -n "$list" ] || fail "ECO=1 needs a netlist file list"
-fi
-
 case "$level" in
   kohuhu_rse)
     design=design.json
     bench=kohuhu_rse_fourstate_tb
-    work=build/fourstate$variant$suffix
+    work=build/fourstate$suffix
     ;;
   rse_partition)
     design=designs/rse_partition.json
@@ -137,8 +125,7 @@ defines=()
 if [ -n "$list" ]; then
   [ -f "$list" ] || fail "file list $list_argument not found"
   mapfile -t sources < <(grep -v -e '^[[:space:]]*#' -e '^[[:space:]]*$' "$list" |
-    sed -e "s#^build/\(scan/\)\{0,1\}kohuhu_rse/#build/\1kohuhu_rse$variant/#" \
-      -e "s#^build/\(scan/\)\{0,1\}\(kohuhu_rse$variant\|rse_partition\)/#build/\1\2$suffix/#")
+    sed -e "s#^build/\(scan/\)\{0,1\}\(kohuhu_rse\|rse_partition\)/#build/\1\2$suffix/#")
   # The cell models' specify blocks hold only zero delays and edge-sensitive
   # ifnone paths, which Icarus does not support, so they are compiled out.
   defines=(-DNETLIST -gno-specify)

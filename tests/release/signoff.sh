@@ -2,13 +2,12 @@
 # ==============================================================================
 # signoff.sh: the release run behind `make signoff`
 # ==============================================================================
-# Builds both levels of the frozen design and the top's functional ECO from
-# committed files, signs off the partition, the frozen top and the ECO'd top
-# in both modes, runs the own checks on the ECO'd top and builds the hand-off
-# views. Every step runs even when an earlier one failed, unless it needs that
-# step's result. The summary gives each step's result and time; the script
-# fails if any step failed or did not run. SIGNOFF OPEN counts as a completed
-# sign-off run; its open items are on signoff/pending.
+# Builds both levels from committed files, signs off the partition and the
+# top in both modes, runs the own checks and builds the hand-off views. Every
+# step runs even when an earlier one failed, unless it needs that step's
+# result. The summary gives each step's result and time; the script fails if
+# any step failed or did not run. SIGNOFF OPEN counts as a completed sign-off
+# run; its open items are on signoff/pending.
 set -uo pipefail
 
 root=$(cd "$(dirname "${BASH_SOURCE[0]}")/../.." && pwd)
@@ -70,36 +69,19 @@ if [ $partition_ok -eq 1 ]; then
   wait $partition_signoff
   verdict partition-signoff "$logs/release_partition_signoff.log"
   if [ $top_ok -eq 1 ]; then
-    # The frozen top's sign-off runs beside the ECO stage
     echo "$(stamp) start top-signoff"
     # shellcheck disable=SC2086
-    signoff run signoff/kohuhu_rse$suffix.toml $flags > "$logs/release_top_signoff.log" 2>&1 &
-    top_signoff=$!
-    eco_ok=0
-    step eco-function make eco-function && eco_ok=1
-    wait $top_signoff
+    signoff run signoff/kohuhu_rse$suffix.toml $flags > "$logs/release_top_signoff.log" 2>&1
     verdict top-signoff "$logs/release_top_signoff.log"
-    # A stage that stops on extracted misses has written its views, and
-    # sign-off judges them
-    if [ $eco_ok -eq 1 ] || [ -f "build/kohuhu_rse_eco$suffix/8_final.odb" ]; then
-      echo "$(stamp) start eco-signoff"
-      # shellcheck disable=SC2086
-      signoff run signoff/kohuhu_rse_eco$suffix.toml $flags > "$logs/release_eco_signoff.log" 2>&1
-      verdict eco-signoff "$logs/release_eco_signoff.log"
-      # The frozen design's checks (partition and top) and the ECO'd top's
-      step own-checks make -j 2 own-checks own-checks-eco
-      step handoff make handoff-grade
-      step images make images images-eco
-    else
-      summary+=("eco-signoff, own-checks, handoff, images: not run (ECO stage failed)")
-      failed=1
-    fi
+    step own-checks make -j 2 own-checks
+    step handoff make handoff-grade
+    step images make images
   else
-    summary+=("top-signoff, eco-function, eco-signoff, own-checks, handoff, images: not run (top flow failed)")
+    summary+=("top-signoff, own-checks, handoff, images: not run (top flow failed)")
     failed=1
   fi
 else
-  summary+=("partition-signoff, top-flow, top-signoff, eco-function, eco-signoff, own-checks, handoff, images: not run (partition flow failed)")
+  summary+=("partition-signoff, top-flow, top-signoff, own-checks, handoff, images: not run (partition flow failed)")
   failed=1
 fi
 

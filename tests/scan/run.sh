@@ -140,21 +140,13 @@ partition_stage=${3:-$stage}
 # GRADE=1100 reads the build folders of the 1.10 GHz grade
 suffix=${GRADE:+_$GRADE}
 
-# ECO=1 reads the ECO'd top and its chain file from build/kohuhu_rse_eco
-case "${ECO:-}" in
-  "") variant= ;;
-  1) variant=_eco ;;
-  *) fail "ECO must be 1 or unset, not '$ECO'" ;;
-esac
-
 case "$level" in
   rse_partition)
-    [ -z "$variant" ] || fail "ECO=1 applies to kohuhu_rse only, the partition is not changed"
     netlists=(build/rse_partition$suffix/$stage.v)
     limit=300
     ;;
   kohuhu_rse)
-    netlists=(build/kohuhu_rse$variant$suffix/$stage.v build/rse_partition$suffix/$partition_stage.v)
+    netlists=(build/kohuhu_rse$suffix/$stage.v build/rse_partition$suffix/$partition_stage.v)
     limit=600
     ;;
   *)
@@ -163,5 +155,5 @@ case "$level" in
     ;;
 esac
 
-simulate "$level$variant$suffix/$stage" "$level" "build/$level$variant$suffix/reports/scan_chains.txt" "$limit" \
+simulate "$level$suffix/$stage" "$level" "build/$level$suffix/reports/scan_chains.txt" "$limit" \
   "${netlists[@]}" || exit 1

@@ -1,2 +1,0 @@
-VERSION 5.8 ;
-END LIBRARY

@@ -16,11 +16,14 @@ Release 1.3 is described in [doc/release.rst](doc/release.rst). It adds the
 MIN_VOTES register, a minimum vote count below which a result leaves with no
 hit, to release 1.2 as a functional ECO on the routed top at both grades
 (specification, section 9). The partitions and the frozen top are release
-1.2's. The specification is in [doc/](doc/index.rst): the plan with its
-floorplan, clocking, the 1.10 GHz grade (section 8) and the ECO (section 9),
-the interface, the partition port budgets of both grades with their revision
-record, the review table, the integration notes and the hand-off views. Runs
-are recorded in [runs/](runs/README.rst).
+1.2's. From release 1.4 MIN_VOTES is part of the RTL, and the top is built,
+signed off and handed off from the repository's own sources. Release 1.3's
+commits keep its ECO flow: its release run built `de82d80`, and its records
+end at `69136cb`. The specification is in [doc/](doc/index.rst): the plan
+with its floorplan, clocking, the 1.10 GHz grade (section 8) and MIN_VOTES
+(section 9), the interface, the partition port budgets of both grades with
+their revision record, the review table, the integration notes and the
+hand-off views. Runs are recorded in [runs/](runs/README.rst).
 
 ## Targets and measured results
 
@@ -46,29 +49,31 @@ ECO'd top, the released one, unless the frozen top is named.
 | Top sign-off | SIGNOFF PASS, or OPEN with only `ir` (`tool:`) and the die-area goal | SIGNOFF OPEN, 28 checks pass; open: ir, goals | SIGNOFF OPEN, 28 checks pass; open: ir, goals | sign-off |
 | Top timing | setup at SS, hold at FF | setup +13.8 ps, hold +8.7 ps | setup +6.5 ps, hold +9.8 ps | sign-off, extracted |
 | ECO footprint | goals: 90 cells added, 0 moved, 250 nets rerouted (specification, section 9.5) | 67 added, 5 removed, 0 resized, 0 moved, 150 nets rerouted | 67 added, 5 removed, 0 resized, 0 moved, 157 nets rerouted | sign-off `frozen` |
-| Flat timing on the grade's budgets | meet at SS and FF | setup +18.0 ps at SS, hold +8.7 ps at FF | setup +6.5 ps at SS, hold +9.8 ps at FF | `make flat-timing-eco` |
+| Flat timing on the grade's budgets | meet at SS and FF | setup +18.0 ps at SS, hold +8.7 ps at FF | setup +6.5 ps at SS, hold +9.8 ps at FF | `make flat-timing` |
 | Top electrical | no slew or capacitance misses | none | none | sign-off |
 | Top die area | 87,500 um2 at most | 91,491 um2 (missed, from the 20 um spine) | 91,491 um2 (missed, same floorplan) | sign-off goal |
-| Top IR drop | 1.6% per rail, 2% with the partition | stand-in 1.138% on VDD, 1.278% on VSS; sign-off's check 2.78% and 2.58% (`tool:` item) | stand-in 1.180% on VDD, 1.327% on VSS; sign-off's check 2.86% and 2.64% (`tool:` item) | `make ir-spread-eco`, sign-off |
-| Top cells | 23,351 (plan of specification 1.2) | 18,439 synthesized, 23,862 routed | 18,439 synthesized, 23,884 routed | sign-off, `make targets-eco` |
-| SLVT share per level | 25% at most | partition 0.6%, top 5.2% | partition 0.5%, top 5.6% | `make targets`, `make targets-eco` |
+| Top IR drop | 1.6% per rail, 2% with the partition | stand-in 1.138% on VDD, 1.278% on VSS; sign-off's check 2.78% and 2.58% (`tool:` item) | stand-in 1.180% on VDD, 1.327% on VSS; sign-off's check 2.86% and 2.64% (`tool:` item) | `make ir-spread`, sign-off |
+| Top cells | 23,351 (plan of specification 1.2) | 18,439 synthesized, 23,862 routed | 18,439 synthesized, 23,884 routed | sign-off, `make targets` |
+| SLVT share per level | 25% at most | partition 0.6%, top 5.2% | partition 0.5%, top 5.6% | `make targets` |
 | Power at TT | none | partition 44.2 mW, top 272.0 mW | partition 45.4 mW, top 279.4 mW | sign-off |
-| Partition clk pins | 335 ps within 10 ps (plan, specification 3.2) | 332.4 to 344.6 ps, 12.1 ps apart | 322.9 to 336.9 ps, 14.1 ps apart | `make targets-eco` |
-| Top register arrival | 500 to 590 ps | 499.7 to 555.2 ps | 502.9 to 558.2 ps | `make targets-eco` |
-| Clock insertion, top pin to every register | 595 ps at most | 592.5 ps | 575.2 ps | `make flat-timing-eco` |
-| Skew across the hierarchy | 100 ps at most | 92.7 ps at SS, 68.2 ps at FF | 72.3 ps at SS, 66.6 ps at FF | `make flat-timing-eco` |
+| Partition clk pins | 335 ps within 10 ps (plan, specification 3.2) | 332.4 to 344.6 ps, 12.1 ps apart | 322.9 to 336.9 ps, 14.1 ps apart | `make targets` |
+| Top register arrival | 500 to 590 ps | 499.7 to 555.2 ps | 502.9 to 558.2 ps | `make targets` |
+| Clock insertion, top pin to every register | 595 ps at most | 592.5 ps | 575.2 ps | `make flat-timing` |
+| Skew across the hierarchy | 100 ps at most | 92.7 ps at SS, 68.2 ps at FF | 72.3 ps at SS, 66.6 ps at FF | `make flat-timing` |
 | Throughput | 2 bytes per cycle | 2 | 2 | sign-off `bench`, `+test=workload` |
 | Latency, last byte in to result out | 22 cycles at most | 21 | 21 | sign-off `bench`, `+test=workload` |
 | Mutants caught | 85% of 30, 70% of 20 in control | pass at every level; survivors: ECO'd top 98, 104, frozen top 97, 103, 109, partition 32 (specification, section 7) | pass at every level; the same survivors | sign-off `mutants` |
 | Coverage | 90% lines and branches | pass at every level | pass at every level | sign-off `coverage` |
-| Scan chains | 4 per partition, 9 at the top | shift simulation passes on every routed netlist; chains 3 and 7 of the ECO'd top one flop longer each | the same | `make scan-shift`, `make scan-shift-eco` |
+| Scan chains | 4 per partition, 9 at the top | shift simulation passes on every routed netlist; chains 3 and 7 of the ECO'd top one flop longer each | the same | `make scan-shift` |
 | Release run time | none | 151 minutes, 10:13 to 12:45 (run 028, section 1) | 153 minutes, 10:13 to 12:47 | `tests/release/signoff.sh` |
 
 Figures that touch the SRAMs rest on the kit's typical-only SRAM view with a
-10% derate, and are estimates. The partitions' and the frozen tops' verdicts
-and figures equal run 027's. Each configuration passes one check more than in
-run 027 because the clone had the lock beside it, and `signoff lock` in the
-working copy passes.
+10% derate, and are estimates. Run 028 measured the ECO'd top with release
+1.3's `-eco` variants of the own-check targets named above, which ran the
+same scripts on the ECO'd top's database. The partitions' and the frozen
+tops' verdicts and figures equal run 027's. Each configuration passes one
+check more than in run 027 because the clone had the lock beside it, and
+`signoff lock` in the working copy passes.
 
 ## Status
 
@@ -117,9 +122,9 @@ Open:
 
 * Sign-off's `ir` check on both tops reads 2.7837% and 2.5754% at 1.05 GHz
   and 2.858% and 2.6441% at 1.10 GHz, because it draws each partition's
-  current at one line through its centre; the stand-in (`make ir-spread`,
-  `make ir-spread-eco`) meets the 1.6% at both grades, so this is a `tool:`
-  item at both grades. Sign-off 1.6d reads the same figure as before.
+  current at one line through its centre; the stand-in (`make ir-spread`)
+  meets the 1.6% at both grades, so this is a `tool:` item at both grades.
+  Sign-off 1.6d reads the same figure as before.
 * The spine is 20 um wide against the 12 um that the requirements allow,
   and the die misses its area goal (91,491 against 87,500 um2) at both
   grades (runs 014 and 025).
@@ -192,19 +197,15 @@ co-simulations and a four-state co-simulation of the partition
 that the 1.10 GHz grade's design files follow the default grade's
 (`flow/grade_designs.py --check`), a build of `doc/` and `runs/` that fails
 on any docutils warning (`tests/docs/build.py`), a regeneration of the
-locked case files from `model/rse_cases.py` (`tests/casegen/run.sh`), and,
-for release 1.3's ECO, the patched copy of the sources (`make eco-src`,
-which must keep the locked bench and case files byte for byte and
-regenerate every case file from the patched model, `tests/eco/check_copy.sh`),
-its synthesis, the logical patch script's self-test on a small case
-(`flow/eco_patch.py --self-test`) and `signoff run --only
-lock,design,bench,coverage,mutants` on the ECO's configuration, and ends
-with a line `ci: N passed, N failed`. The partition's sign-off runs its
+case files from `model/rse_cases.py`, which must write every file of
+`tests/cases` byte for byte (`tests/casegen/run.sh`), and ends with a line
+`ci: N passed, N failed`. The partition's sign-off runs its
 port testbench (`tb/rse_partition_tb.sv`), its rules bench
 (`tb/rse_partition_rules_tb.sv`) and its reset bench
 (`tb/rse_partition_reset_tb.sv`) beside the top's bench in its coverage and
 mutant checks, and the top's sign-off runs a bench of the chunk-ID wrap
-(`tb/kohuhu_rse_wrap_tb.sv`) beside its own.
+(`tb/kohuhu_rse_wrap_tb.sv`) and the MIN_VOTES bench
+(`tb/kohuhu_rse_min_votes_tb.sv`) beside its own.
 
 The flow runs by stage, each from the checkpoint of the one before:
 
@@ -228,39 +229,24 @@ as the only inputs that differ (`constraints/*_1100.*.sdc`,
 by side; results repeat exactly at one count.
 
 `make signoff` is the release run of the 1.05 GHz grade and `make signoff
-GRADE=1100` that of the 1.10 GHz grade: each builds both levels of the
-frozen design and the ECO'd top from committed files, signs off the
-partition, the frozen top and the ECO'd top with `--record`, runs every own
-check above on the frozen design and on the ECO'd top, builds the grade's
-hand-off views from the partition and the ECO'd top, and ends with a
-summary of each step and the run's time (`tests/release/signoff.sh`). `make handoff` collects the views of both
-grades in `build/handoff/1050` and `build/handoff/1100`, each with a
-checksum manifest ([doc/handoff.rst](doc/handoff.rst)), and `make
+GRADE=1100` that of the 1.10 GHz grade: each builds both levels from
+committed files, signs each off with `--record`, runs every own check above,
+builds the grade's hand-off views, and ends with a summary of each step and
+the run's time (`tests/release/signoff.sh`). `make handoff` collects the
+views of both grades in `build/handoff/1050` and `build/handoff/1100`, each
+with a checksum manifest ([doc/handoff.rst](doc/handoff.rst)), and `make
 handoff-grade` builds one. `make rebudget` writes the partition's port
 budgets from a flat run's reports, and `make rebudget-check` confirms that
 the committed budgets of both grades follow from their committed inputs
 (`flow/rebudget.py`, *Partition Port Budgets*, sections 6 and 7).
-
-Release 1.3's functional change is an ECO of the frozen top:
-
-    make eco-src              # the sources with eco/min_votes.patch applied, in build/eco/src
-    make synth-eco            # synthesis of the patched copy
-    make eco-function         # logical patch (flow/eco_patch.py) and ECO stage on the frozen routed top
-    make own-checks-eco       # scan-shift, flat-timing, targets, four-state and ir-spread on the ECO'd top
-
-The ECO'd top is written to `build/kohuhu_rse_eco` (`build/kohuhu_rse_eco_1100`
-with `GRADE=1100`) and signed off by `signoff/kohuhu_rse_eco.toml` and
-`signoff/kohuhu_rse_eco_1100.toml`. The ECO stage runs at four threads at
-both grades. `designs/kohuhu_rse_eco*.json` are written by
-`flow/grade_designs.py` and name the patched copy's RTL.
 
 `make eco-top` and `make eco-partition` run the timing ECO stage on a routed
 database into `7_3_eco.odb`. The top's final stage follows it (run 019); the
 partition's final stage reads `7_2_route.odb`.
 `TOP_SPINE` and `TOP_CHANNEL` set other widths of the top's spine and
 channels for trials. The feed points of `signoff/kohuhu_rse.bumps.toml` are
-written by `make bumps`. `designs/*_1100.json` and `designs/kohuhu_rse_eco*.json` are written
-by `flow/grade_designs.py` from the default grade's design files.
+written by `make bumps`. `designs/*_1100.json` are written by
+`flow/grade_designs.py` from the default grade's design files.
 
 Sign-off runs from the project root, for example
 `signoff run signoff/rse_partition.toml`. The testbench cases are generated by
