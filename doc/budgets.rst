@@ -273,6 +273,29 @@ in ps.
    ===============  ======  ======  ======  ======  ======  ======  ======  ======  ======  ======
 
 
+6.5 Boundary slack of release 1.3
+---------------------------------
+
+The set has not been revised since run 018. Flat timing of the top released
+in release 1.3 (run 028, the top with its MIN_VOTES change, at 0.952 ns) met
+at both corners, with every boundary group of every instance met, as listed
+below in ps. *Kohuhu-RSE Specification*, section 3.2, derives from these figures how far
+each instance's registers may move against the top's.
+
+.. table:: Worst boundary slack at 0.952 ns, run 028
+
+   ===============  ======  ======  ======  ======  ======  ======  ======  ======  ======  ======
+   Instance         fp      cfg     match   rst_n   scan    fp      cfg     match   rst_n   scan  
+                    setup   setup   setup   setup   setup   hold    hold    hold    hold    hold  
+   ===============  ======  ======  ======  ======  ======  ======  ======  ======  ======  ======
+   u_partition_0    170.0   182.3   27.9    309.8   485.7   49.2    171.4   47.2    88.7    40.8  
+   u_partition_1    254.2   307.9   136.4   262.7   292.2   105.7   129.4   32.3    118.5   73.6  
+   u_partition_2    143.7   186.5   215.3   30.6    148.8   156.7   27.9    39.0    240.3   22.2  
+   u_partition_3    168.5   181.6   28.3    309.1   411.6   53.5    187.4   44.3    89.3    72.2  
+   u_partition_4    252.7   340.8   137.8   228.6   338.4   107.8   116.9   27.8    134.6   77.7  
+   u_partition_5    142.7   270.6   209.8   29.0    144.7   150.4   22.5    38.1    242.0   41.9  
+   ===============  ======  ======  ======  ======  ======  ======  ======  ======  ======  ======
+
 7 Speed grade 1.10 GHz
 ======================
 

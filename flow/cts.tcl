@@ -231,6 +231,45 @@ if {$design eq "rse_partition"} {
         puts [format "cts: ungated tree at %s on %s, %.1f um away" \
             [$root getName] [$leaf_net getName] [expr {double($distance) / $dbu}]]
     }
+
+    # Gates far from their leaf
+    # The builder clusters gates by its own cost. It hung
+    # u_table.u_gate_upper on a leaf 47 um away beyond SRAM way 1, while a
+    # leaf of the same level stood 8 um from it, and that wire set the
+    # partition's latest register (run 027). A gate more than 20 um from
+    # its leaf moves to the nearest leaf that is at most half as far.
+    set leaves [gate_leaves]
+    set moved 0
+    foreach gate [$block getInsts] {
+        if {![string match ICG* [[$gate getMaster] getName]]} continue
+        set clock_pin [$gate findITerm CLK]
+        set net [$clock_pin getNet]
+        if {$net eq "NULL"} continue
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "" || [lsearch -exact $leaves $driver] < 0} continue
+        lassign [$gate getLocation] x y
+        lassign [$driver getLocation] driver_x driver_y
+        set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+        if {$distance <= 20 * $dbu} continue
+        lassign [nearest $leaves $x $y] leaf leaf_distance
+        if {$leaf eq $driver || 2 * $leaf_distance > $distance} continue
+        puts [format "cts: %s from %s (%.1f um) to %s (%.1f um)" [$gate getName] [$driver getName] \
+            [expr {double($distance) / $dbu}] [$leaf getName] [expr {double($leaf_distance) / $dbu}]]
+        $clock_pin disconnect
+        $clock_pin connect [[$leaf findITerm Y] getNet]
+        if {[llength [$net getITerms]] == 1} {
+            set leaves [lsearch -all -inline -not -exact $leaves $driver]
+            odb::dbInst_destroy $driver
+            odb::dbNet_destroy $net
+        }
+        incr moved
+    }
+    puts "cts: $moved gates moved to a nearer leaf"
 }
 
 # The top's tree is designed along its spine
@@ -384,6 +423,65 @@ proc mean_pin_arrival {pins} {
     return [expr {$total / [llength $pins]}]
 }
 
+# A BUFx2 adds 15 to 27 ps at SS by Vt. Once a padding passes its target,
+# its last buffer and the one before it are given the Vt pair that lands
+# nearest to the target, or, with a ceiling, latest below the ceiling. The
+# last buffer is taken out again where that is best, and 0 is returned.
+proc settle_last_delay {chain before target pins {ceiling ""}} {
+    set cells {BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_SL}
+    set last [lindex $chain end]
+    set previous [expr {[llength $chain] > 1 ? [lindex $chain end-1] : ""}]
+    set best_arrival $before
+    set best {}
+    foreach previous_cell [expr {$previous eq "" ? {{}} : $cells}] {
+        if {$previous ne ""} {
+            $previous swapMaster [[ord::get_db] findMaster $previous_cell]
+        }
+        foreach cell $cells {
+            $last swapMaster [[ord::get_db] findMaster $cell]
+            estimate_parasitics -placement
+            set arrival [mean_pin_arrival $pins]
+            if {$ceiling eq ""} {
+                set better [expr {abs($arrival - $target) < abs($best_arrival - $target)}]
+            } else {
+                set better [expr {$arrival <= $ceiling && $arrival > $best_arrival}]
+            }
+            if {$better} {
+                set best_arrival $arrival
+                set best [list $previous_cell $cell]
+            }
+        }
+    }
+    if {$previous ne ""} {
+        $previous swapMaster [[ord::get_db] findMaster [expr {[llength $best] ? [lindex $best 0] : "BUFx2_ASAP7_75t_L"}]]
+    }
+    if {![llength $best]} {
+        set input [[$last findITerm A] getNet]
+        set output [[$last findITerm Y] getNet]
+        foreach iterm [$output getITerms] {
+            if {[$iterm getInst] eq $last} continue
+            $iterm disconnect
+            $iterm connect $input
+        }
+        odb::dbInst_destroy $last
+        odb::dbNet_destroy $output
+        estimate_parasitics -placement
+        return 0
+    }
+    $last swapMaster [[ord::get_db] findMaster [lindex $best 1]]
+    estimate_parasitics -placement
+    return 1
+}
+
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    error "cts: no driver on [$net getName]"
+}
+
 if {$design eq "rse_partition"} {
     set groups {}
     foreach gate [$block getInsts] {
@@ -400,21 +498,38 @@ if {$design eq "rse_partition"} {
     }
     set means [lsort -real [lmap group $groups {lindex $group 3}]]
     set group_target [lindex $means [expr {int(0.75 * ([llength $means] - 1))}]]
+
+    # A padded group ends below the latest unpadded one. A whole BUFx2 had
+    # put one 5 ps after it (1.10 GHz, run 029), and landing each padding
+    # nearest to the target took 10 to 15 ps from the setup of budgeted
+    # inputs, which the later capture had given.
+    set ceiling [lindex $means end]
     set padded 0
     foreach group $groups {
         lassign $group gate pin sinks arrival
         set count 0
+        set chain {}
         while {$arrival < $group_target - 12.0 && $count < 6} {
+            set before $arrival
             set clock_pin [$gate findITerm $pin]
             insert_buffer -net [[$clock_pin getNet] getName] -load_pins [list [$gate getName]/$pin] \
                 -buffer_cell BUFx2_ASAP7_75t_L -buffer_name [$gate getName]_delay_$count
+            lappend chain [net_driver [$clock_pin getNet]]
             estimate_parasitics -placement
             set arrival [mean_pin_arrival $sinks]
             incr count
             incr padded
+            if {$arrival > $group_target} {
+                if {![settle_last_delay $chain $before $group_target $sinks $ceiling]} {
+                    incr padded -1
+                }
+                set arrival [mean_pin_arrival $sinks]
+                break
+            }
         }
     }
-    puts [format "cts: %d delay buffers ahead of %d groups, target %.1f ps" $padded [llength $groups] $group_target]
+    puts [format "cts: %d delay buffers ahead of %d groups, target %.1f ps, ceiling %.1f ps" \
+        $padded [llength $groups] $group_target $ceiling]
 } else {
     source flow/cts_top_balance.tcl
 }

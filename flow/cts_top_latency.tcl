@@ -106,23 +106,30 @@ estimate_parasitics -placement
 
 # Each delay buffer goes ahead of the previous one at the input of the
 # buffer that it delays (a column's or the root), so that it drives one
-# buffer input and not the trunk's wire.
+# buffer input and not the trunk's wire. The buffer that passes the target
+# is settled as in the partition's groups, since a whole BUFx2 had left the
+# middle column 11.7 ps after the others (run 027).
 proc delay_ahead {root_pin target pins prefix} {
-    upvar 1 block block
     set count 0
-    while {[mean_arrival $pins] < $target - 8.0 && $count < 60} {
+    set chain {}
+    while {[mean_arrival $pins] < $target && $count < 60} {
+        set before [mean_arrival $pins]
         set net [[$root_pin getNet] getName]
         set name [[$root_pin getInst] getName]/[[$root_pin getMTerm] getName]
         insert_buffer -net $net -load_pins [list $name] -buffer_cell BUFx2_ASAP7_75t_L \
             -buffer_name ${prefix}_$count
-        # The new buffer now drives the pin; its own input is the next root
-        foreach iterm [[$root_pin getNet] getITerms] {
-            if {[$iterm isOutputSignal]} {
-                set root_pin [[$iterm getInst] findITerm A]
-            }
-        }
+        set buffer [net_driver [$root_pin getNet]]
+        lappend chain $buffer
         incr count
         estimate_parasitics -placement
+        if {[mean_arrival $pins] <= $target} {
+            set root_pin [$buffer findITerm A]
+            continue
+        }
+        if {![settle_last_delay $chain $before $target $pins]} {
+            incr count -1
+        }
+        break
     }
     return $count
 }
@@ -139,8 +146,8 @@ foreach x $column_xs {
     set names [lmap iterm [dict get $columns $x] {string cat [[$iterm getInst] getName] /clk}]
     set column [$block findInst clk_trunk_column_$x]
     set count [delay_ahead [$column findITerm A] $latest_column $names clk_column_${x}_delay]
-    puts [format "cts: column at x = %d: pins at %.1f ps, %d delay buffers, now %.1f ps" \
-        $x [dict get $column_means $x] $count [mean_arrival $names]]
+    puts [format "cts: column at x = %d: pins at %.1f ps, %d delay buffers, now %.1f ps against %.1f" \
+        $x [dict get $column_means $x] $count [mean_arrival $names] $latest_column]
 }
 
 # ------------------------------------------------------------------------------

@@ -21,6 +21,7 @@ proc setting {name default} {
 set failures {}
 set report   ""
 set details  ""
+set values   {}
 
 proc finish {} {
     global failures report details
@@ -53,6 +54,7 @@ proc figure {scope name key value {show 1}} {
         set value [format %.1f $value]
     }
     set line "$scope $name $key $value"
+    dict set ::values "$scope $name $key" $value
     puts $::report $line
     if {$show} {
         puts $line
@@ -77,17 +79,11 @@ set corner       [setting CORNER ""]
 set stage        [setting STAGE 8_final]
 set grade        [setting GRADE ""]
 set suffix       [expr {$grade eq "" ? "" : "_$grade"}]
-set eco          [setting ECO ""]
-if {$eco ni {"" 1}} {
-    stop "ECO must be 1 or unset, not '$eco'"
-}
-# ECO=1 reads the ECO'd top, the partition is the frozen one
-set variant      [expr {$eco eq "1" ? "_eco" : ""}]
-set top_netlist  [setting TOP_NETLIST  build/kohuhu_rse$variant$suffix/$stage.v]
+set top_netlist  [setting TOP_NETLIST  build/kohuhu_rse$suffix/$stage.v]
 set part_netlist [setting PART_NETLIST build/rse_partition$suffix/$stage.v]
-set top_spef     [setting TOP_SPEF     build/kohuhu_rse$variant$suffix/$stage.spef]
+set top_spef     [setting TOP_SPEF     build/kohuhu_rse$suffix/$stage.spef]
 set part_spef    [setting PART_SPEF    build/rse_partition$suffix/$stage.spef]
-set report_dir   [setting FLAT_DIR     build/flat$variant$suffix]
+set report_dir   [setting FLAT_DIR     build/flat$suffix]
 set parasitics   [setting PARASITICS   extracted]
 set sdc          constraints/kohuhu_rse$suffix.func.sdc
 set lib_dir      [setting FLOW_HOME /opt/orfs/flow]/platforms/asap7/lib/NLDM
@@ -755,6 +751,45 @@ foreach instance $instances {
         } else {
             figure instance $instance $key [tcl::mathfunc::min {*}$uses]
         }
+    }
+}
+
+# ------------------------------------------------------------------------------
+# Clock and slack targets
+# ------------------------------------------------------------------------------
+# The clock plan of the specification, section 3.2, and the release's slack
+# margin. A miss ends the run with FLAT FAIL after the report is written.
+set latest_limit [setting LATEST_LIMIT_PS 580]
+set skew_limit   [setting SKEW_LIMIT_PS 85]
+set block_skew_limit [setting BLOCK_SKEW_LIMIT_PS 60]
+set slack_margin [setting SLACK_MARGIN_PS 5]
+
+proc bar {key relation limit} {
+    if {![dict exists $::values $key] || ![string is double -strict [dict get $::values $key]]} {
+        lappend ::failures "no value for $key"
+        return
+    }
+    set value [dict get $::values $key]
+    set met [expr {$relation eq "at most" ? $value <= $limit : $value >= $limit}]
+    set line "target $key $value $relation $limit [expr {$met ? "met" : "missed"}]"
+    puts $::report $line
+    puts $line
+    if {!$met} {
+        lappend ::failures "$key $value, $relation $limit"
+    }
+}
+
+if {$corner eq "ss"} {
+    bar "design kohuhu_rse clk_register_max_ps" "at most" $latest_limit
+}
+bar "design kohuhu_rse clk_register_skew_ps" "at most" $skew_limit
+foreach instance $instances {
+    bar "instance $instance clk_register_skew_ps" "at most" $block_skew_limit
+}
+bar "design kohuhu_rse ${check}_ps" "at least" $slack_margin
+dict for {key value} $values {
+    if {[regexp "^instance \\S+ boundary_\\S+_${check}_ps\$" $key]} {
+        bar $key "at least" 0
     }
 }
 

@@ -74,6 +74,49 @@ if {$design eq "kohuhu_rse"} {
     }
     $credit setLocation [expr {int(0.97 * [$die xMax])}] $anchor_y
     $credit setPlacementStatus PLACED
+
+    # fp_last has one inverter, placed among the voter's loads 350 um east
+    # of its flop. The enable of the fingerprint's own clock gate, beside
+    # the flop, took fp_last from it and crossed 700 um of spine (+6.5 ps
+    # at 1.10 GHz, run 027). Loads within 60 um of the flop get a copy of
+    # the inverter beside it.
+    set flop [$block findInst {u_fingerprint.fp_last$_SDFF_PN0_}]
+    if {$flop eq "NULL"} {
+        error "place_repair: fp_last register not found"
+    }
+    lassign [$flop getLocation] flop_x flop_y
+    set inverters {}
+    foreach iterm [[[$flop findITerm QN] getNet] getITerms] {
+        set inst [$iterm getInst]
+        if {[string match INV* [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "A"} {
+            lappend inverters $inst
+        }
+    }
+    if {[llength $inverters] != 1} {
+        error "place_repair: [llength $inverters] inverters on fp_last's register, one expected"
+    }
+    set inverter [lindex $inverters 0]
+    set near {}
+    foreach iterm [[[$inverter findITerm Y] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        lassign [[$iterm getInst] getLocation] x y
+        if {abs($x - $flop_x) + abs($y - $flop_y) <= 60 * $dbu} {
+            lappend near $iterm
+        }
+    }
+    if {[llength $near]} {
+        set copy [odb::dbInst_create $block [$inverter getMaster] fp_last_local_inverter]
+        [$copy findITerm A] connect [[$flop findITerm QN] getNet]
+        set local_net [odb::dbNet_create $block fp_last_local]
+        [$copy findITerm Y] connect $local_net
+        foreach iterm $near {
+            $iterm disconnect
+            $iterm connect $local_net
+            puts "place_repair: [[$iterm getInst] getName] takes fp_last from beside its register"
+        }
+        $copy setLocation $flop_x $flop_y
+        $copy setPlacementStatus PLACED
+    }
 }
 
 # ------------------------------------------------------------------------------

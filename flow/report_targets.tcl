@@ -7,22 +7,6 @@
 
 source flow/setup.tcl
 
-# ECO=1 measures the ECO'd top in build/kohuhu_rse_eco and reports into its
-# reports folder. The paths are set here because flow/setup.tcl builds the
-# frozen design and stays as it is.
-set eco [expr {[info exists ::env(ECO)] ? $::env(ECO) : ""}]
-if {$eco ni {"" 1}} {
-    error "report_targets: ECO must be 1 or unset, not '$eco'"
-}
-if {$eco eq "1"} {
-    if {$design ne "kohuhu_rse"} {
-        error "report_targets: ECO=1 applies to kohuhu_rse only, not $design"
-    }
-    set build_dir  build/kohuhu_rse_eco$grade_suffix
-    set report_dir $build_dir/reports
-    file mkdir $report_dir
-}
-
 set stage $::env(STAGE)
 set ::clock_tree_built 1
 set corners {ss}
@@ -116,7 +100,7 @@ set low  [lindex $values 0]
 set high [lindex $values end]
 set skew [expr {$high - $low}]
 if {$design eq "rse_partition"} {
-    figure clock_insertion_max_ps [format %.1f $high] "260 at most" [expr {$high <= 260.0 ? "met" : "missed"}]
+    figure clock_insertion_max_ps [format %.1f $high] "255 at most" [expr {$high <= 255.0 ? "met" : "missed"}]
     figure clock_insertion_mean_ps [format %.1f [mean $values]] "none" "recorded"
     figure clock_skew_ps [format %.1f $skew] "60 at most" [expr {$skew <= 60.0 ? "met" : "missed"}]
 } else {
@@ -124,9 +108,9 @@ if {$design eq "rse_partition"} {
     set pin_spread [expr {[lindex $pins end] - [lindex $pins 0]}]
     figure partition_clk_pin_min_ps [format %.1f [lindex $pins 0]] "325 to 345" [within [lindex $pins 0] 325.0 345.0]
     figure partition_clk_pin_max_ps [format %.1f [lindex $pins end]] "325 to 345" [within [lindex $pins end] 325.0 345.0]
-    figure partition_clk_pin_spread_ps [format %.1f $pin_spread] "10 at most" [expr {$pin_spread <= 10.0 ? "met" : "missed"}]
-    figure top_register_arrival_min_ps [format %.1f $low] "500 to 590" [within $low 500.0 590.0]
-    figure top_register_arrival_max_ps [format %.1f $high] "500 to 590" [within $high 500.0 590.0]
+    figure partition_clk_pin_spread_ps [format %.1f $pin_spread] "8 at most" [expr {$pin_spread <= 8.0 ? "met" : "missed"}]
+    figure top_register_arrival_min_ps [format %.1f $low] "490 to 575" [within $low 490.0 575.0]
+    figure top_register_arrival_max_ps [format %.1f $high] "490 to 575" [within $high 490.0 575.0]
     figure top_register_skew_ps [format %.1f $skew] "none" "recorded"
     set reg_values [arrivals [all_registers -clock reg_clk -clock_pins]]
     figure reg_clk_skew_ps [format %.1f [expr {[lindex $reg_values end] - [lindex $reg_values 0]}]] "none" "recorded"

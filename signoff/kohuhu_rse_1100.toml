@@ -126,3 +126,13 @@ plusargs = [
 [[mutants.keep]]
 module = "rse_reset_synchronizer"
 reason = "its reset is asserted asynchronously, which the mutant select ORed into it delays in the simulation model"
+
+# Slack kept at sign-off, in both modes and at every corner, so that the
+# level keeps 5 ps of margin for chip integration (specification, section 3.2)
+[[goal]]
+figure = "setup_slack_ns"
+min    = 0.005
+
+[[goal]]
+figure = "hold_slack_ns"
+min    = 0.005

@@ -128,3 +128,13 @@ plusargs = [
 top      = "rse_partition_reset_tb"
 files    = ["tb/rse_partition_reset_tb.sv"]
 plusargs = ["+seed=1"]
+
+# Slack kept at sign-off, in both modes and at every corner, so that the
+# level keeps 5 ps of margin for chip integration (specification, section 3.2)
+[[goal]]
+figure = "setup_slack_ns"
+min    = 0.005
+
+[[goal]]
+figure = "hold_slack_ns"
+min    = 0.005
