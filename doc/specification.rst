@@ -375,9 +375,9 @@ the spine's register tree cannot reach. From the ``clk`` port at the southwest c
 pin, in column 2, lies about 509 um away. Column 0 lies between the port and
 the spine's centre and is fed on the way there, and every column is then
 padded with delay buffers to the latest column on placement estimates. The
-last buffer of each padding is a BUFx2 of the Vt that lands nearest to the
-target, or is left out, since a whole BUFx2 (about 23 ps at SS) had left the
-middle column 11.7 ps after the others (run 027). Until
+last two BUFx2 of each padding take the Vt pair that lands nearest to the
+target, or the last is left out, since a whole BUFx2 (about 23 ps at SS) had
+left the middle column 11.7 ps after the others (run 027, run 029). Until
 run 020 column 0 was fed through the centre and its pins arrived 64.7 ps
 after column 1's, which set an insertion of 610.5 ps (run 018).
 
@@ -400,13 +400,13 @@ the ungated registers 70 ps behind the gates. A gate more than 20 um from
 its leaf buffer moves to the nearest leaf buffer that is at most half as
 far, because the builder had clocked ``u_table.u_gate_upper`` from a leaf
 47 um away, beyond SRAM way 1, which set the latest register of release 1.3.
-The ungated register tree is
-hung on the gate tree's level, each SRAM clock pin gets a leaf buffer of its
-own fed from the nearest net that drives gates, and every group (a gate's
-registers, the ungated tree, an SRAM) more than 12 ps ahead of the 75th
-percentile of the groups gets delay buffers ahead of its driver. After
-routing and extraction the partition's insertion is 219 to 251 ps with
-32.0 ps of skew at SS (run 016).
+The ungated register tree is hung on the gate tree's level, each SRAM clock
+pin gets a leaf buffer of its own fed from the nearest net that drives
+gates, and every group (a gate's registers, the ungated tree, an SRAM) more
+than 12 ps ahead of the 75th percentile of the groups gets BUFx2 delay
+buffers ahead of its driver. Where a whole BUFx2 would take a group past the
+latest unpadded group, the last two take the latest Vt pair below it, so
+that a padded group never sets the insertion (run 029).
 
 The top's register tree is designed along the spine. A binary tree of buffers
 on the spine's centre line, rooted at the spine's centre, ends in eight taps,

@@ -114,7 +114,13 @@ proc design_is_routed {args} {
 }
 est::set_parasitics_src placement
 repair_design
-repair_timing -setup -setup_margin 5 -repair_tns 100
+
+# The edited nets' placement estimate read 7.5 ps better than their
+# extraction: a repair to +8.8 ps came out at +1.3 ps on a voter net of
+# 200 ps slew (1.05 GHz top, run 030). The top repairs to 15 ps, so that it
+# keeps the 5 ps of the specification, section 3.2.
+set setup_margin [expr {$design eq "kohuhu_rse" ? 15 : 5}]
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 repair_timing -hold -hold_margin 10 -setup_margin 0
 rename design_is_routed ""
 rename design_is_routed_wires design_is_routed

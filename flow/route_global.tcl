@@ -88,7 +88,21 @@ global_route -end_incremental {*}$congestion_options \
 # partition with 10 ps of setup margin.
 estimate_parasitics -global_routing
 report_stage 7_1_global_route_first_repair
+
+# An incremental route that ends with overflow leaves the next incremental
+# session without routes (EST-0005 at the 1.10 GHz top of run 030, where
+# the first round's hold buffers left two gcells of the spine over). The
+# design is then routed again in full, with iterations enough to end
+# without overflow, before the second round.
 global_route -start_incremental
+if {[catch {estimate_parasitics -global_routing} message]} {
+    puts "route_global: no routes after the first round ($message), routing again in full"
+    catch {global_route -end_incremental -allow_congestion}
+    global_route -congestion_iterations 100 \
+        -congestion_report_file $report_dir/7_1_congestion_again.rpt
+    estimate_parasitics -global_routing
+    global_route -start_incremental
+}
 repair_round 0 [expr {$design eq "kohuhu_rse" ? 0 : 10}]
 global_route -end_incremental {*}$congestion_options \
     -congestion_report_file $report_dir/7_1_congestion_repair_2.rpt
