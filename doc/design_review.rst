@@ -377,6 +377,80 @@ register transfer run also takes ``+reset=KIND``.
 |     | taken again from routing with a changed ECO  |          | lock beside it.                              |                                    |
 |     | stage.                                       |          |                                              |                                    |
 +-----+----------------------------------------------+----------+----------------------------------------------+------------------------------------+
+| 55  | Release 1.4 plan review, C1: folding rtl/    | serious  | Fixed by one landing (5533e67): rtl/ equals  | CI from a fresh clone of 5533e67   |
+|     | alone breaks the ECO build steps and CI, and |          | the lock, the model, case generator,         | with an empty HOME (31 passed, 0   |
+|     | the MIN_VOTES runs name the patched copy's   |          | MIN_VOTES testbench and its case files are   | failed); signoff lock; bench,      |
+|     | case folder.                                 |          | folded in, the testbench runs in the top's   | coverage and mutants of release    |
+|     |                                              |          | configurations of both grades with its 13    | run 031.                           |
+|     |                                              |          | runs and no +cases=, and the ECO stage, its  |                                    |
+|     |                                              |          | configurations, pending rows and CI checks   |                                    |
+|     |                                              |          | are retired.                                 |                                    |
++-----+----------------------------------------------+----------+----------------------------------------------+------------------------------------+
+| 56  | Release 1.4 plan review, C2: a second        | serious  | The budgets of both grades stay as released. | Flat timing of run 031 at SS and   |
+|     | revision of the 1.05 GHz budgets is not      |          | Specification 3.2 bounds each instance's     | FF at both grades: every boundary  |
+|     | allowed, and a coarse pin move breaks the    |          | move against the top's at SS and FF from run | group of every instance meets;     |
+|     | smallest boundary margins.                   |          | 028's flat timing less 5 ps, and the         | smallest 25.5 ps setup             |
+|     |                                              |          | padding's last two BUFx2 take the Vt pair    | (u_partition_5, rst_n) and 6.7 ps  |
+|     |                                              |          | that lands nearest to the target.            | hold (u_partition_3, match) at     |
+|     |                                              |          |                                              | 1.05 GHz, 18.5 ps and 5.5 ps       |
+|     |                                              |          |                                              | (u_partition_4, match) at 1.10     |
+|     |                                              |          |                                              | GHz.                               |
++-----+----------------------------------------------+----------+----------------------------------------------+------------------------------------+
+| 57  | Release 1.4 plan review, C3: the +5 ps slack | minor    | Sign-off goals of 0.005 ns on setup_slack_ns | Release run 031;                   |
+|     | and the 580 ps and 85 ps bars had no         |          | and hold_slack_ns in the four                | tests/flat/selftest.sh.            |
+|     | measurement.                                 |          | configurations. make flat-timing fails on a  |                                    |
+|     |                                              |          | latest register over 580 ps, skew over 85    |                                    |
+|     |                                              |          | ps, an instance's skew over 60 ps, design    |                                    |
+|     |                                              |          | slack under +5 ps or any boundary group      |                                    |
+|     |                                              |          | under 0, and its self-test sees each fail;   |                                    |
+|     |                                              |          | make targets carries the revised plan.       |                                    |
++-----+----------------------------------------------+----------+----------------------------------------------+------------------------------------+
+| 58  | Release 1.3 review, G1: the pending rows of  | minor    | The ECO'd tops' rows went with their         | signoff/pending; sign-off ir and   |
+|     | the ECO'd tops' ir give no figures, where    |          | configurations. The two remaining ir rows    | make ir-spread of run 031.         |
+|     | the frozen tops' rows do.                    |          | give run 031's figures of sign-off's check   |                                    |
+|     |                                              |          | and of the stand-in.                         |                                    |
++-----+----------------------------------------------+----------+----------------------------------------------+------------------------------------+
+| 59  | Release 1.3 review, G2: the 1.05 GHz ECO'd   | minor    | The MIN_VOTES flops are ordinary top         | Sign-off timing of run 031.        |
+|     | top's worst hold path was a shift step on    |          | registers on the tree built with the rest.   |                                    |
+|     | the leaf that the MIN_VOTES flops joined;    |          | The worst hold paths are at FF in both       |                                    |
+|     | give the new worst hold paths at both        |          | modes: u_input_buffer.gen_entry[1].data[3]   |                                    |
+|     | corners and both modes.                      |          | to gen_entry[0].data[10] (+10.0 ps, 1.05     |                                    |
+|     |                                              |          | GHz) and u_control.collect[1] to             |                                    |
+|     |                                              |          | u_result_queue.gen_entry[5].result[24]       |                                    |
+|     |                                              |          | (+10.1 ps, 1.10 GHz); those of SS and TT are |                                    |
+|     |                                              |          | in the release note, section 2.              |                                    |
++-----+----------------------------------------------+----------+----------------------------------------------+------------------------------------+
+| 60  | Release 1.2 review, F3, for release 1.4:     | minor    | flow/place_repair.tcl gives the loads of     | Release run 031 (integration notes |
+|     | make the copy of fp_last's inverter that     |          | fp_last's inverter within 60 um of its       | 3.6).                              |
+|     | integration notes 3.6 proposes, by a         |          | register a copy of the inverter beside the   |                                    |
+|     | readable flow step.                          |          | register, before repair. The enable's OR     |                                    |
+|     |                                              |          | gate takes it, and the enable's worst path   |                                    |
+|     |                                              |          | at 1.10 GHz now starts at beat_valid with    |                                    |
+|     |                                              |          | +423.8 ps.                                   |                                    |
++-----+----------------------------------------------+----------+----------------------------------------------+------------------------------------+
+| 61  | The copy's 60 um rule measures to each load  | minor    | Kept: both pins carry one signal from two    | Runs 029 and 031, flat timing of   |
+|     | cell's origin, so u_partition_3's fp_last    |          | copies of one inverter, and their boundary   | the fp group.                      |
+|     | pin (origin 55 um away) takes the copy and   |          | paths are timed by the top's repair and by   |                                    |
+|     | u_partition_0's (121 um) does not.           |          | flat timing. Listed.                         |                                    |
++-----+----------------------------------------------+----------+----------------------------------------------+------------------------------------+
+| 62  | The 1.10 GHz top's first repair round at     | serious  | The second round routes the design again in  | Rerun of the stage on run 030's    |
+|     | global route ended with overflow in two      |          | full, without overflow, when the incremental | database; release run 031 (the     |
+|     | gcells, and the second round's incremental   |          | session holds no routes.                     | fallback ran at 1.10 GHz).         |
+|     | session held no routes (EST-0005); the stage |          |                                              |                                    |
+|     | stopped (run 030).                           |          |                                              |                                    |
++-----+----------------------------------------------+----------+----------------------------------------------+------------------------------------+
+| 63  | The timing ECO repaired the 1.05 GHz top to  | minor    | The top's timing ECO repairs setup to 15 ps. | Trial on run 030's routed top      |
+|     | +8.8 ps on placement estimates of the edited |          |                                              | (+8.8 ps extracted); release run   |
+|     | nets, and extraction gave +1.3 ps (run 030). |          |                                              | 031.                               |
++-----+----------------------------------------------+----------+----------------------------------------------+------------------------------------+
+| 64  | At 1.10 GHz the voter's column 1 registers   | serious  | Not fixed in release 1.4; listed. The top's  | Flat timing of run 031, 1.10 GHz.  |
+|     | arrive up to 15 ps after the other top       |          | leaf groups are padded with whole BUFx2      |                                    |
+|     | registers, which makes the FF skew 91.6 ps   |          | cells on placement parasitics, as the        |                                    |
+|     | (target 85 ps) and leaves flat timing 2.3 ps |          | partition's were before this release.        |                                    |
+|     | short of hold on in_data[15] at FF, where    |          |                                              |                                    |
+|     | the port's reference is the mean arrival     |          |                                              |                                    |
+|     | over every register of the flat design.      |          |                                              |                                    |
++-----+----------------------------------------------+----------+----------------------------------------------+------------------------------------+
 
 Findings 12 to 14 come from a second reading of the plan, after the first
 pass through the flow. Findings 12 and 14 were already handled by the
@@ -434,6 +508,13 @@ paths into the result queue on release 1.2's routed top. The reviewer found
 the RTL and the model in line with the specification and the locked files
 unchanged in the patched copy. Findings 51 to 54 answer the four findings of
 the review of release 1.2 (F1 to F4).
+
+Findings 55 to 57 come from the review of release 1.4's plan (C1 to C3),
+which was fixed before the first trial, and findings 58 and 59 from the
+review of release 1.3 (G1 and G2). Finding 60 answers F3 of release 1.2's
+review for release 1.4. Findings 61 to 64 come from this release's own
+trials and runs (runs 029 to 031) and were found by reading their reports;
+no separate review of release 1.4's changes was made. Finding 64 is open.
 
 The review found the following sound in the same cases: the two-byte Rabin
 update in one cycle, the read at edge 11 and write at edge 13 without a bypass,

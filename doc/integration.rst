@@ -135,32 +135,59 @@ The supply pins are the partition's M6 straps, 14 for each net (section 5.1).
 
 ``clk`` enters on the west edge near the southwest corner. The chip drives the
 top's ``clk`` pin only, and every clock figure below counts from that pin. The
-clock budgets of *Kohuhu-RSE Specification*, section 3.2, hold from the same
-pin. The figures of the release runs of release 1.1 (run 024) and of release
-1.2 (run 027), both of the 1.05 GHz grade at SS, are listed below.
+clock plan of *Kohuhu-RSE Specification*, section 3.2, holds from the same
+pin. The figures of the release runs of release 1.3 (run 028, the ECO'd top)
+and of release 1.4 (run 031) at SS are listed below, from flat timing and
+``make targets`` on the routed and extracted design.
 
-=========================================  ==================  ==================  ==============  =====================
-Point                                      Run 024             Run 027             Target          From
-=========================================  ==================  ==================  ==============  =====================
-Top ``clk`` pin                            0 ps (reference)    0 ps (reference)
-Partition ``clk`` pins                     330.6 to 339.9 ps   332.4 to 344.6 ps   335 +- 10 ps    ``make targets``
-Added by the partition's tree              up to 251.1 ps      up to 259.9 ps      260 ps at most  ``make targets``
-Partition registers                        538.1 to 576.9 ps   537.1 to 592.5 ps                   flat timing
-Top registers                              506.6 to 554.4 ps   499.7 to 555.2 ps   500 to 590 ps   ``make targets``
-Latest register of the hierarchy           576.9 ps            592.5 ps            595 ps at most  flat timing
-Skew across the hierarchy, SS              70.3 ps             92.7 ps             100 ps at most  flat timing
-Skew across the hierarchy, FF              70.4 ps             68.2 ps             100 ps at most  flat timing
-=========================================  ==================  ==================  ==============  =====================
+=========================================  ==================  ==================  ==================  ==================  ==============
+Point                                      1.05 GHz, run 028   1.05 GHz, run 031   1.10 GHz, run 028   1.10 GHz, run 031   Plan
+=========================================  ==================  ==================  ==================  ==================  ==============
+Partition ``clk`` pins                     332.4 to 344.6 ps   313.9 to 329.3 ps   322.9 to 336.9 ps   310.1 to 319.2 ps   325 to 345 ps
+Spread of the pins                         12.1 ps             15.4 ps             14.1 ps             9.1 ps              8 ps at most
+Partition's tree, partition alone          259.9 ps            253.7 ps            251.1 ps            253.9 ps            255 ps at most
+Partition registers                        537.1 to 592.5 ps   520.4 to 569.1 ps   up to 575.2 ps      513.6 to 558.1 ps
+Top registers                              499.7 to 555.2 ps   501.6 to 558.2 ps   502.9 to 558.2 ps   501.8 to 573.7 ps   490 to 575 ps
+Latest register of the hierarchy           592.5 ps            569.1 ps            575.2 ps            573.7 ps            580 ps at most
+Skew across the hierarchy, SS              92.7 ps             67.5 ps             72.3 ps             72.0 ps             85 ps at most
+Skew across the hierarchy, FF              68.2 ps             76.4 ps             66.6 ps             91.6 ps             85 ps at most
+=========================================  ==================  ==================  ==================  ==================  ==============
 
-In run 024 the insertion, the skew across the hierarchy and the top registers'
-window meet their limits, and the pins lie 9.4 ps apart, within the plan's
-335 ps (the top registers' arrival at the spine's far taps, about 570 ps, less
-the partition's mean insertion). In run 027 the latest register, the insertion
-and the skew still meet their limits, by 2.5 ps, 0.1 ps and 7.3 ps. The pins
-lie 12.1 ps apart and the earliest top register arrives at 499.7 ps, and
-``make targets`` reports both as missed against the plan. The partition's tree
-figure is measured on the partition alone, with the BUFx4 drive of its
-constraints at its ``clk`` pin.
+Release 1.4 changed two things in the tree (run 029). In the partition, a
+clock gate more than 20 um from its leaf buffer moves to the nearest leaf at
+most half as far, which took ``u_table.u_gate_upper`` from 46.9 um to 8.1 um,
+and a padded group no longer passes the latest unpadded group. The
+partition's latest register is now ``u_coefficients.g_staging[3].value_b``
+at 253.7 ps on the partition alone at 1.05 GHz (``g_staging[2].value_b``,
+253.9 ps, at 1.10 GHz). At the top, the last two BUFx2 of each column's
+padding take the Vt pair that lands nearest to the latest column, which put
+the three columns within 5.5 ps of each other on the tree stage's placement
+parasitics.
+
+At 1.05 GHz every limit and target of the clock is met except the pins. The
+latest register is a partition register of ``u_partition_1`` and
+``u_partition_4`` (569.1 ps), 10.9 ps inside the target, and the earliest a
+top register (501.6 ps). The pins of the middle column (329.3 ps) and of the
+column at x = 89 um (327.9 ps) now arrive within 1.4 ps of each other, but
+the column at x = 419 um arrives at 313.9 ps, 14 ps before them, where the
+tree stage's placement parasitics had put it 1 ps before the first column.
+Its trunk is the longest wire of the partition trunk, from the spine's centre
+165 um east on M6 and M7, whose delay the placement estimate overstates. The
+pins therefore miss the plan's window and spread, as they did in release 1.3
+for another reason.
+
+At 1.10 GHz the latest register is a top register, the voter's
+``u_voter.gen_column[1].local_valid_16`` and ``local_valid_17`` (573.7 ps
+at SS), and the voter's column 1 registers (``recency_18``, ``id_low``)
+follow at 565 ps. At FF the same registers arrive at 364.0 ps while the
+earliest partition registers arrive at 272.4 ps, a skew of 91.6 ps, which
+meets the 100 ps limit and misses the 85 ps target. The top's leaf groups are
+padded with whole BUFx2 cells to the 98th percentile of the groups on
+placement parasitics, and those of voter column 1 came out late. All pins
+lie below the plan's window, at 310.1 to 319.2 ps, 9.1 ps apart.
+
+Release 1.3's trace
+~~~~~~~~~~~~~~~~~~~
 
 The latest arrival of run 027 was traced in an OpenSTA session on the routed
 netlists of both levels, with the top's SPEF and the partition's SPEF read
@@ -269,7 +296,11 @@ arrival at the top's registers of their clock, not from the clock pin. Each run
 reports the arrival of ``clk`` as ``mean_register_latency_ps`` in
 ``build/kohuhu_rse/reports/clock_latency.txt``. The chip's clock to the chunker
 and to the result consumer must arrive that much after the top's ``clk`` pin,
-or their budgets move by the difference. The register port is timed in the
+or their budgets move by the difference. In release 1.4 (run 031) it is
+497.5 ps at 1.05 GHz and 500.7 ps at 1.10 GHz, against 493.6 ps and 491.7 ps
+in release 1.2's top (run 027), so a chip that clocked the chunker and the
+result consumer for release 1.3 delays them by 3.9 ps and 9.0 ps more, or
+takes that much from the budgets below. The register port is timed in the
 same way from the mean arrival of ``reg_clk`` at its registers. The budgets of
 *Kohuhu-RSE Specification*, section 6.2, and of the top's sign-off limits are
 listed below, as minimum and maximum delay outside the top.
@@ -515,7 +546,21 @@ the flop: a clone of ``_15428_`` placed there, or the flop's QN taken into an
 enable gate of the opposite input polarity. That would remove the ten
 repeaters and about 700 um of wire from the enable, and leave the broadcast
 and the voter's loads as they are. In the RTL, the same result comes from a
-second, kept ``fp_last`` register for the gate. None of these has been tried.
+second, kept ``fp_last`` register for the gate.
+
+Release 1.4 makes the first of these in placement (``flow/place_repair.tcl``,
+design review, finding 60). Before repair, every load of the inverter within
+60 um of the ``fp_last`` register takes ``fp_last`` from a copy of the
+inverter, ``fp_last_local_inverter``, placed beside the register. The OR
+gate of the enable takes it, and so does the ``fp_last`` pin of
+``u_partition_3``, because the distance is taken to each load cell's origin
+and that partition's origin lies 55 um from the register (finding 61). The
+other five partitions and the voter keep the original inverter. In run 031
+the worst path into the gate's enable at 1.10 GHz starts at
+``u_fingerprint.beat_valid`` and meets setup by +423.8 ps at SS (+469.6 ps at
+1.05 GHz), measured in an OpenSTA session on the routed top with its SPEF,
+and the top's worst setup path is a voter path (+16.7 ps in the flow's final
+report).
 
 
 4 Scan chains and test mode

@@ -1,5 +1,5 @@
 .. ===========================================================================
-.. release.rst: release 1.3 of the sketch engine
+.. release_1_3.rst: release 1.3 of the sketch engine
 .. ===========================================================================
 
 ========================

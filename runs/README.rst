@@ -104,6 +104,15 @@ routing.
    028r  top         ECO, GDS            +6.5      0           +10.0      0         0       23,822      1.10 GHz frozen, OPEN
    028e  top         MIN_VOTES ECO       +13.8     0           +8.7       0         0       23,862      release 1.3, OPEN
    028f  top         MIN_VOTES ECO       +6.5      0           +9.8       0         0       23,884      1.10 GHz, OPEN
+   029a  partition   routed, GDS         +20.2     0           +16.4      0         n/a     26,792      gates to a nearer leaf
+   029b  partition   routed, GDS         +5.1      0           +16.0      0         n/a     26,784      padding to the target
+   029c  partition   routed, GDS         +16.1     0           +15.9      0         n/a     26,796      padding below a ceiling
+   029g  top         GR after tree       +26.0     0           +9.5       0         n/a     n/a         MIN_VOTES RTL, columns
+   030   top         routed, GDS         +1.3      0           +10.0      0         0       n/a         stopped; 1.10 GHz GR failed
+   031p  partition   routed, GDS         +13.4     0           +15.9      0         0       26,796      release 1.4, PASS
+   031q  partition   routed, GDS         +14.3     0           +11.2      0         0       26,477      1.10 GHz, PASS
+   031   top         ECO, GDS            +15.8     0           +10.0      0         0       23,711      release 1.4, electrical FAIL
+   031r  top         ECO, GDS            +16.7     0           +10.1      0         0       23,725      1.10 GHz, OPEN
    ====  ==========  ==================  ========  ==========  =========  ========  ======  ==========  ======================
 
 2 Pictures
@@ -140,4 +149,7 @@ routed. ``img/partition_route.png``, ``img/top_route.png`` and
 ``img/top_eco.png`` and ``img/top_eco_1100.png`` show the ECO'd top of
 release 1.3's release run, run 028, at each grade, with the cells that the
 functional ECO added ringed in red (``flow/eco_image.py``). The other
-pictures of run 028 equal those of run 027.
+pictures of run 028 equal those of run 027. ``img/top_029_gr.png`` shows the
+1.05 GHz top of run 029's trial at global route. ``img/partition_route.png``,
+``img/top_route.png`` and ``img/top_clock.png`` and their ``_1100`` versions
+are now the pictures of release 1.4's release run, run 031.
