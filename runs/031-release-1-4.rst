@@ -62,9 +62,16 @@ corner and in both modes:
         u_voter.gen_column[2].gen_partition[1].slice_id[19]$_DFF_P_/D 0.327 ns (at most 0.32)
    fail capacitance/func/SS: 1 pins over; worst _19350_/Y 25.53 fF (at most 23.04)
 
-In run 030, whose timing ECO repaired setup to 5 ps, only ``_22891_/C`` was
-over (329.5 ps). The other two came with the repair to 15 ps. No ECO was
-made after the release run.
+The three pins lie on two nets, read in the routed netlist. ``_22891_/C``
+is an input of an OR4x1 of the read-back multiplexer, on the partition
+output ``cfg_rdata[4]``, whose driver inside the partition the top cannot
+size. ``_19350_`` is an AOI21x1 that drives
+``u_voter.gen_column[2].gen_partition[1].slice_id_next[19]`` to its flop,
+whose D pin is the second slew miss. In run 030, whose timing ECO repaired
+setup to 5 ps, only ``_22891_/C`` was over (329.5 ps). The other two came
+with the repair to 15 ps. The ECO stage's own slew pass buffers only nets
+over 300 ps of extracted slew. Why its repair left the other two was not
+traced. No ECO was made after the release run.
 
 Every other check of both tops passes, among them ``equiv``, ``rtl``,
 ``bench``, ``coverage`` and ``mutants`` with the MIN_VOTES testbench (13
