@@ -91,7 +91,7 @@ $(P)/7_2_route.odb: $(P)/7_1_global_route.odb flow/route_detail.tcl
 # one upsized cell moved a 21-pin net's route and cost 23 ps of setup, and the
 # partition meets every check without it.
 eco-partition: $(P)/7_3_eco.odb
-eco-top:       $(T)/7_3_eco.odb
+eco-top:       $(T)/7_4_eco.odb
 
 $(P)/7_3_eco.odb: $(P)/7_2_route.odb flow/eco.tcl
 	$(call openroad,$(PARTITION),7_3_eco_extract,eco,ECO_STEP=extract)
@@ -192,7 +192,11 @@ $(T)/7_3_eco.odb: $(T)/7_2_route.odb flow/eco.tcl
 	$(call openroad,$(TOP),7_3_eco_extract,eco,ECO_STEP=extract)
 	$(call openroad,$(TOP),7_3_eco,eco)
 
-$(T)/8_final.odb: $(T)/7_3_eco.odb flow/final.tcl flow/gds.py $(P)/8_final.gds
+# Second round of the top's ECO, on the first round's extraction
+$(T)/7_4_eco.odb: $(T)/7_3_eco.odb flow/eco.tcl
+	$(call openroad,$(TOP),7_4_eco,eco,ECO_SOURCE=7_3_eco ECO_TARGET=7_4_eco)
+
+$(T)/8_final.odb: $(T)/7_4_eco.odb flow/final.tcl flow/gds.py $(P)/8_final.gds
 	$(call openroad,$(TOP),8_final,final)
 	$(PYTHON_EXE) flow/gds.py $(TOP)
 

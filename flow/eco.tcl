@@ -6,7 +6,16 @@ source flow/setup.tcl
 set ::clock_tree_built 1
 # The top's SDC adds its input margins for this stage
 set ::rse_eco 1
-load_checkpoint 7_2_route
+# The stage runs in rounds: the first from the routed database, a second
+# from the first's result (ECO_SOURCE, ECO_TARGET). Each round repairs on
+# the previous database's extraction, where the round before it repaired
+# the nets that it edited on placement estimates. On the 1.10 GHz top, a
+# first round on run 031's routed database came out at -16.1 ps of setup
+# on the rst_n net to u_partition_5, whose repair buffer's new wire read
+# 116 ps extracted (trial on run 031).
+set source [expr {[info exists ::env(ECO_SOURCE)] ? $::env(ECO_SOURCE) : "7_2_route"}]
+set target [expr {[info exists ::env(ECO_TARGET)] ? $::env(ECO_TARGET) : "7_3_eco"}]
+load_checkpoint $source
 set_propagated_clock [all_clocks]
 
 set block [ord::get_db_block]
@@ -18,7 +27,7 @@ set block [ord::get_db_block]
 # the router's patches. The router then read 2,657 broken nets back and
 # crashed (run 003d), so the Makefile extracts the routed database in a
 # session of its own (ECO_STEP=extract) and the repair reads its SPEF.
-set spef $build_dir/7_2_route.spef
+set spef $build_dir/$source.spef
 if {[info exists ::env(ECO_STEP)] && $::env(ECO_STEP) eq "extract"} {
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
@@ -28,7 +37,7 @@ if {[info exists ::env(ECO_STEP)] && $::env(ECO_STEP) eq "extract"} {
 foreach corner $corners {
     read_spef -corner $corner $spef
 }
-report_stage 7_3_eco_before
+report_stage ${target}_before
 
 # ------------------------------------------------------------------------------
 # Snapshot
@@ -60,44 +69,61 @@ foreach net [$block getNets] {
 # The repair below sees placement estimates, which put a routed 87 um net of
 # the 1.05 GHz top's voter at 249 ps of slew where extraction gives 339 ps,
 # against the kit's 320 ps (run 026). Each net of at most four loads whose
-# extracted slew passes 300 ps at SS therefore gets a BUFx6f beside its
-# driver for all its loads, before the placement estimates take over. Nets
-# with more loads are left to the repair: a buffer for all the loads of a
-# scan_en branch raised its slew to 473 ps (run 027).
+# extracted slew passes the pass's threshold at SS, at its driver or at a
+# load, therefore gets a BUFx6f for all its loads, before the placement
+# estimates take over. Nets with more loads are left to the repair: a buffer
+# for all the loads of a scan_en branch raised its slew to 473 ps (run 027).
+#
+# The threshold is 270 ps. At 300 ps, two nets of the 1.05 GHz top in run 031
+# went over the limit after this stage. A voter net at 278.6 ps came out at
+# 327.0 ps, with 25.5 fF on its AOI21x1 (limit 23.0 fF): the stage's new
+# wires beside it added 18% to its wire capacitance, and its driver's own
+# slew had read 272.2 ps. The partition output cfg_rdata[4], at 311.0 ps,
+# came out at 333.5 ps, since nets driven by a partition were left out. A
+# partition's net now gets its buffer beside the partition's pin, where a
+# cell's net gets it beside the driving cell.
+set slew_threshold 270.0
 set slew_nets {}
 foreach net [$block getNets] {
     if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} continue
     set driver ""
+    set driver_pin ""
     set loads {}
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} {
             set driver [$iterm getInst]
+            set driver_pin $iterm
         } else {
             lappend loads "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
         }
     }
     if {$driver eq "" || ![llength $loads] || [llength $loads] > 4 || [llength [$net getBTerms]]} continue
-    if {[string match rse_partition [[$driver getMaster] getName]]} continue
-    set worst 0.0
+    set worst [get_property [get_pins "[$driver getName]/[[$driver_pin getMTerm] getName]"] slew_max]
     foreach pin $loads {
         set worst [expr {max($worst, [get_property [get_pins $pin] slew_max])}]
     }
-    if {$worst > 300.0} {
-        lappend slew_nets [list [$net getName] $driver $loads $worst]
+    if {$worst > $slew_threshold} {
+        lappend slew_nets [list [$net getName] $driver $driver_pin $loads $worst]
     }
 }
 set dbu [$block getDefUnits]
 set index 0
 foreach item $slew_nets {
-    lassign $item name driver loads worst
-    lassign [$driver getLocation] x y
+    lassign $item name driver driver_pin loads worst
+    if {[[$driver getMaster] isBlock]} {
+        set box [$driver_pin getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    } else {
+        lassign [$driver getLocation] x y
+    }
     insert_buffer -net $name -load_pins $loads -buffer_cell BUFx6f_ASAP7_75t_L \
         -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
         -buffer_name eco_slew_$index
     incr index
     puts [format "eco: %s, %.1f ps of extracted slew, %d loads behind a buffer" $name $worst [llength $loads]]
 }
-puts "eco: [llength $slew_nets] nets over 300 ps of extracted slew"
+puts "eco: [llength $slew_nets] nets over $slew_threshold ps of extracted slew"
 
 # ------------------------------------------------------------------------------
 # Repair
@@ -117,9 +143,12 @@ repair_design
 
 # The edited nets' placement estimate read 7.5 ps better than their
 # extraction: a repair to +8.8 ps came out at +1.3 ps on a voter net of
-# 200 ps slew (1.05 GHz top, run 030). The top repairs to 15 ps, so that it
-# keeps the 5 ps of the specification, section 3.2.
-set setup_margin [expr {$design eq "kohuhu_rse" ? 15 : 5}]
+# 200 ps slew (1.05 GHz top, run 030). On the 1.10 GHz top a second round
+# repaired the rst_n net to u_partition_5 to +15.3 ps, and extraction read
+# +2.1 ps, since a repair buffer of the first round drove 31 fF of routed
+# wire whose stage read 116 ps (trial on run 031). The top repairs to 25 ps,
+# so that it keeps the 5 ps of the specification, section 3.2.
+set setup_margin [expr {$design eq "kohuhu_rse" ? 25 : 5}]
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 repair_timing -hold -hold_margin 10 -setup_margin 0
 rename design_is_routed ""
@@ -129,9 +158,16 @@ rename design_is_routed_wires design_is_routed
 # which then gives them no guide, and the router leaves them without a wire
 # and without a marker (26 open nets on run 018). A full global route gives
 # every net its guide first; the router keeps the wires of untouched nets.
-set congestion_options {}
+#
+# The router places a net's layers by congestion, and put a new 144 um net
+# of the rst_n tree of the 1.10 GHz top on M2 and M3, where run 031 had it
+# on M4 to M6: its stage read 116 ps against 62 ps, and the partitions'
+# reset inputs missed setup by 29.7 ps in flat timing (trial on run 031).
+# The stage's routes are therefore resistance-aware, which takes long nets
+# to the upper layers. Untouched nets keep their wires.
+set congestion_options {-resistance_aware}
 if {$design eq "kohuhu_rse"} {
-    set congestion_options {-allow_congestion}
+    lappend congestion_options -allow_congestion
 }
 global_route {*}$congestion_options
 
@@ -188,7 +224,7 @@ foreach inst [$block getInsts] {
         }
     }
 }
-set stream [open $report_dir/7_3_eco_nets.txt w]
+set stream [open $report_dir/${target}_nets.txt w]
 puts $stream [join [lsort [dict keys $touched]] \n]
 close $stream
 # Incremental global routing sees only the edits made after it started, so
@@ -222,7 +258,7 @@ global_connect
 check_placement -verbose
 
 global_route -end_incremental {*}$congestion_options \
-    -congestion_report_file $report_dir/7_3_eco_congestion.rpt
+    -congestion_report_file $report_dir/${target}_congestion.rpt
 
 # ------------------------------------------------------------------------------
 # Detailed route
@@ -253,7 +289,7 @@ proc find_iterm {block name} {
     return NULL
 }
 
-set drc_report $report_dir/7_3_eco_drc.rpt
+set drc_report $report_dir/${target}_drc.rpt
 set end_iteration 20
 set marker_runs [expr {$design eq "kohuhu_rse" ? 0 : 3}]
 for {set run 1} {$run <= 4} {incr run} {
@@ -308,7 +344,7 @@ for {set run 1} {$run <= 4} {incr run} {
     }
     if {![llength $nets]} break
 
-    set stream [open $report_dir/7_3_eco_nets.txt a]
+    set stream [open $report_dir/${target}_nets.txt a]
     foreach net $nets {
         if {[$net getWire] ne "NULL"} {
             odb::dbWire_destroy [$net getWire]
@@ -322,9 +358,9 @@ if {$failed} {
     error $message
 }
 
-check_antennas -report_file $report_dir/7_3_eco_antenna.rpt
+check_antennas -report_file $report_dir/${target}_antenna.rpt
 
-write_db $build_dir/7_3_eco.odb
+write_db $build_dir/$target.odb
 
 # ------------------------------------------------------------------------------
 # Result on extracted parasitics
@@ -332,8 +368,8 @@ write_db $build_dir/7_3_eco.odb
 # The database is written first, since extraction drops the router's patches
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/7_3_eco.spef
+write_spef $build_dir/$target.spef
 foreach corner $corners {
-    read_spef -corner $corner $build_dir/7_3_eco.spef
+    read_spef -corner $corner $build_dir/$target.spef
 }
-report_stage 7_3_eco
+report_stage $target

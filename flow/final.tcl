@@ -5,8 +5,8 @@
 source flow/setup.tcl
 set ::clock_tree_built 1
 
-# The top's final stage follows its ECO stage
-load_checkpoint [expr {$design eq "kohuhu_rse" ? "7_3_eco" : "7_2_route"}]
+# The top's final stage follows the second round of its ECO stage
+load_checkpoint [expr {$design eq "kohuhu_rse" ? "7_4_eco" : "7_2_route"}]
 set_propagated_clock [all_clocks]
 
 # ------------------------------------------------------------------------------

@@ -95,8 +95,10 @@ set max_routing_layer [expr {$design eq "rse_partition" ? "M6" : "M7"}]
 # die, 250 to 500 um from the clk port to the spine taps and the partition
 # pins. On M4 and M5, in the spine's congestion, the east taps came out 31 to
 # 53 ps behind the west ones after routing (run 021, trial A). The top's
-# clock nets run on M6 and M7, which have the lowest resistance and where
-# M7 is nearly free.
+# clock nets are given M6 and M7, which have the lowest resistance and where
+# M7 is nearly free. The global router does not hold them to that range: in
+# run 031 the spine's root net ran mostly on M2 to M4, and its east arm
+# arrived 18.6 ps after its west arm at SS (1.10 GHz; trace in run 032).
 set clock_min_layer [expr {$design eq "kohuhu_rse" ? "M6" : "M4"}]
 
 proc load_checkpoint {stage} {
