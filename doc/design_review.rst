@@ -451,6 +451,41 @@ register transfer run also takes ``+reset=KIND``.
 |     | the port's reference is the mean arrival     |          |                                              |                                    |
 |     | over every register of the flat design.      |          |                                              |                                    |
 +-----+----------------------------------------------+----------+----------------------------------------------+------------------------------------+
+| 65  | The 1.05 GHz top failed sign-off's           | serious  | The slew pass takes every net over 270 ps at | Trials 032b and 032c on run 031    |
+|     | electrical check in release run 031 on two   |          | its driver or at a load, and buffers a       | (no slew or capacitance miss at    |
+|     | nets, the partition output cfg_rdata[4]      |          | partition's output beside its pin.           | either grade); release run 033.    |
+|     | (333.5 ps at an OR4x1 input) and the voter's |          |                                              |                                    |
+|     | slice_id_next[19] (327.0 ps at its flop,     |          |                                              |                                    |
+|     | 25.5 fF on its AOI21x1). The ECO's slew pass |          |                                              |                                    |
+|     | left nets driven by a partition out and took |          |                                              |                                    |
+|     | only nets over 300 ps at a load, and the     |          |                                              |                                    |
+|     | wire capacitance of both nets rose by 7 to   |          |                                              |                                    |
+|     | 18% with the ECO's new wires beside them.    |          |                                              |                                    |
++-----+----------------------------------------------+----------+----------------------------------------------+------------------------------------+
+| 66  | One ECO round repaired the nets that it      | serious  | The ECO runs two rounds, each on the         | Trials 032d to 032f; release run   |
+|     | edited on placement estimates, and the       |          | previous round's extraction, routes          | 033.                               |
+|     | router put a new 144 um net of the 1.10 GHz  |          | resistance-aware and repairs the top's setup |                                    |
+|     | top's rst_n tree on M2 and M3. The top ended |          | to 25 ps.                                    |                                    |
+|     | at -16.1 ps and flat timing's reset groups   |          |                                              |                                    |
+|     | at -29.7 ps (trial on run 031).              |          |                                              |                                    |
++-----+----------------------------------------------+----------+----------------------------------------------+------------------------------------+
+| 67  | At 1.10 GHz flat timing missed hold at FF by | serious  | The ECO repairs the hold of the chunk and    | Trial 032f (+6.3 ps flat at FF);   |
+|     | 2.3 ps on in_data[15] (run 031). Its port    |          | test inputs against 55 ps. out_ready keeps   | release run 033.                   |
+|     | reference, the mean over every register of   |          | 35 ps, since 55 ps cost its setup.           |                                    |
+|     | the flat design, arrived 36 ps before the    |          |                                              |                                    |
+|     | top's own, beyond the ECO's 35 ps input      |          |                                              |                                    |
+|     | margin.                                      |          |                                              |                                    |
++-----+----------------------------------------------+----------+----------------------------------------------+------------------------------------+
+| 68  | The FF skew of finding 64 comes from the     | serious  | Not fixed in release 1.4; listed. The top    | Trace of run 031 and global-route  |
+|     | spine. Its root net runs mostly on M2 to M4, |          | tree's targets must be set again for a spine | trials on its tree database, run   |
+|     | though the flow gives the top's clock nets   |          | on M6 and M7.                                | 032.                               |
+|     | M6 and M7, and the east taps arrive up to    |          |                                              |                                    |
+|     | 33.7 ps after the west ones at SS (1.10      |          |                                              |                                    |
+|     | GHz). A resistance-aware global route puts   |          |                                              |                                    |
+|     | the spine on M6 and M7 but moves the top's   |          |                                              |                                    |
+|     | registers 83 ps earlier against the          |          |                                              |                                    |
+|     | partition pins.                              |          |                                              |                                    |
++-----+----------------------------------------------+----------+----------------------------------------------+------------------------------------+
 
 Findings 12 to 14 come from a second reading of the plan, after the first
 pass through the flow. Findings 12 and 14 were already handled by the
@@ -512,9 +547,10 @@ the review of release 1.2 (F1 to F4).
 Findings 55 to 57 come from the review of release 1.4's plan (C1 to C3),
 which was fixed before the first trial, and findings 58 and 59 from the
 review of release 1.3 (G1 and G2). Finding 60 answers F3 of release 1.2's
-review for release 1.4. Findings 61 to 64 come from this release's own
-trials and runs (runs 029 to 031) and were found by reading their reports;
-no separate review of release 1.4's changes was made. Finding 64 is open.
+review for release 1.4. Findings 61 to 68 come from this release's own
+trials and runs (runs 029 to 032) and were found by reading their reports;
+no separate review of release 1.4's changes was made. Findings 64 and 68
+are open, and finding 68 gives the cause of finding 64.
 
 The review found the following sound in the same cases: the two-byte Rabin
 update in one cycle, the read at edge 11 and write at edge 13 without a bypass,

@@ -113,6 +113,12 @@ routing.
    031q  partition   routed, GDS         +14.3     0           +11.2      0         0       26,477      1.10 GHz, PASS
    031   top         ECO, GDS            +15.8     0           +10.0      0         0       23,711      release 1.4, electrical FAIL
    031r  top         ECO, GDS            +16.7     0           +10.1      0         0       23,725      1.10 GHz, OPEN
+   032a  top         ECO on 031          +15.9     0           +10.0      n/a       n/a     n/a         one round
+   032b  top         ECO on 031          +15.9     0           +10.0      n/a       n/a     n/a         two rounds
+   032c  top         ECO on 031          +26.2     0           +9.8       n/a       n/a     n/a         two rounds, d02ea98
+   032d  top         ECO on 031          -16.1     -29.8       +10.0      n/a       n/a     n/a         1.10 GHz, one round
+   032e  top         ECO on 031          +2.1      0           +10.0      n/a       n/a     n/a         1.10 GHz, two rounds
+   032f  top         ECO on 031          +25.7     0           +10.0      n/a       n/a     n/a         1.10 GHz, d02ea98
    ====  ==========  ==================  ========  ==========  =========  ========  ======  ==========  ======================
 
 2 Pictures
