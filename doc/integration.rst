@@ -137,20 +137,20 @@ The supply pins are the partition's M6 straps, 14 for each net (section 5.1).
 top's ``clk`` pin only, and every clock figure below counts from that pin. The
 clock plan of *Kohuhu-RSE Specification*, section 3.2, holds from the same
 pin. The figures of the release runs of release 1.3 (run 028, the ECO'd top)
-and of release 1.4 (run 031) at SS are listed below, from flat timing and
+and of release 1.4 (run 033) at SS are listed below, from flat timing and
 ``make targets`` on the routed and extracted design.
 
 =========================================  ==================  ==================  ==================  ==================  ==============
-Point                                      1.05 GHz, run 028   1.05 GHz, run 031   1.10 GHz, run 028   1.10 GHz, run 031   Plan
+Point                                      1.05 GHz, run 028   1.05 GHz, run 033   1.10 GHz, run 028   1.10 GHz, run 033   Plan
 =========================================  ==================  ==================  ==================  ==================  ==============
-Partition ``clk`` pins                     332.4 to 344.6 ps   313.9 to 329.3 ps   322.9 to 336.9 ps   310.1 to 319.2 ps   325 to 345 ps
-Spread of the pins                         12.1 ps             15.4 ps             14.1 ps             9.1 ps              8 ps at most
+Partition ``clk`` pins                     332.4 to 344.6 ps   318.1 to 331.8 ps   322.9 to 336.9 ps   310.9 to 318.5 ps   325 to 345 ps
+Spread of the pins                         12.1 ps             13.7 ps             14.1 ps             7.6 ps              8 ps at most
 Partition's tree, partition alone          259.9 ps            253.7 ps            251.1 ps            253.9 ps            255 ps at most
-Partition registers                        537.1 to 592.5 ps   520.4 to 569.1 ps   up to 575.2 ps      513.6 to 558.1 ps
-Top registers                              499.7 to 555.2 ps   501.6 to 558.2 ps   502.9 to 558.2 ps   501.8 to 573.7 ps   490 to 575 ps
-Latest register of the hierarchy           592.5 ps            569.1 ps            575.2 ps            573.7 ps            580 ps at most
-Skew across the hierarchy, SS              92.7 ps             67.5 ps             72.3 ps             72.0 ps             85 ps at most
-Skew across the hierarchy, FF              68.2 ps             76.4 ps             66.6 ps             91.6 ps             85 ps at most
+Partition registers                        537.1 to 592.5 ps   524.7 to 571.6 ps   up to 575.2 ps      514.4 to 557.4 ps
+Top registers                              499.7 to 555.2 ps   501.7 to 556.0 ps   502.9 to 558.2 ps   500.8 to 572.3 ps   490 to 575 ps
+Latest register of the hierarchy           592.5 ps            571.6 ps            575.2 ps            572.3 ps            580 ps at most
+Skew across the hierarchy, SS              92.7 ps             69.9 ps             72.3 ps             71.5 ps             85 ps at most
+Skew across the hierarchy, FF              68.2 ps             74.5 ps             66.6 ps             91.2 ps             85 ps at most
 =========================================  ==================  ==================  ==================  ==================  ==============
 
 Release 1.4 changed two things in the tree (run 029). In the partition, a
@@ -164,27 +164,35 @@ padding take the Vt pair that lands nearest to the latest column, which put
 the three columns within 5.5 ps of each other on the tree stage's placement
 parasitics.
 
-At 1.05 GHz every limit and target of the clock is met except the pins. The
-latest register is a partition register of ``u_partition_1`` and
-``u_partition_4`` (569.1 ps), 10.9 ps inside the target, and the earliest a
-top register (501.6 ps). The pins of the middle column (329.3 ps) and of the
-column at x = 89 um (327.9 ps) now arrive within 1.4 ps of each other, but
-the column at x = 419 um arrives at 313.9 ps, 14 ps before them, where the
-tree stage's placement parasitics had put it 1 ps before the first column.
-Its trunk is the longest wire of the partition trunk, from the spine's centre
-165 um east on M6 and M7, whose delay the placement estimate overstates. The
-pins therefore miss the plan's window and spread, as they did in release 1.3
-for another reason.
+At 1.05 GHz every limit and target of the clock is met except the pins.
+The latest register is a partition register of ``u_partition_1`` and
+``u_partition_4`` (571.6 ps), 8.4 ps inside the target, and the earliest a
+top register (501.7 ps). The pins of the middle column (331.8 ps) and of the
+column at x = 89 um (328.1 ps) arrive within 4 ps of each other, but the
+column at x = 419 um arrives at 318.2 ps, 10 to 14 ps before them, where the tree
+stage's placement parasitics had put it 1 ps before the first column (run
+031). Its trunk is the longest wire of the partition trunk, from the
+spine's centre 165 um east on M6 and M7, whose delay the placement estimate
+overstates. The pins therefore miss the plan's window and spread, as they
+did in release 1.3 for another reason.
 
 At 1.10 GHz the latest register is a top register, the voter's
-``u_voter.gen_column[1].local_valid_16`` and ``local_valid_17`` (573.7 ps
-at SS), and the voter's column 1 registers (``recency_18``, ``id_low``)
-follow at 565 ps. At FF the same registers arrive at 364.0 ps while the
-earliest partition registers arrive at 272.4 ps, a skew of 91.6 ps, which
-meets the 100 ps limit and misses the 85 ps target. The top's leaf groups are
-padded with whole BUFx2 cells to the 98th percentile of the groups on
-placement parasitics, and those of voter column 1 came out late. All pins
-lie below the plan's window, at 310.1 to 319.2 ps, 9.1 ps apart.
+``u_voter.gen_column[1].local_valid_16`` and ``local_valid_17`` (572.3 ps
+at SS). At FF the top's latest registers, on the east half of the spine
+(voter column 1, below the gates ``clk_gated_115``, ``clk_gated_30`` and
+``clk_gated_36``), arrive at 363.2 ps, while the registers of
+``u_partition_0`` and ``u_partition_3`` arrive from 271.9 ps, a skew of
+91.2 ps, which meets the 100 ps limit and misses the 85 ps target. The
+spine is the cause (run 032). Its root net, ``clk_tree_root_net``, 254 um
+with two loads, runs mostly on M2 to M4, though the flow gives the top's
+clock nets M6 and M7, and in run 031 its east arm arrived 18.6 ps after its
+west arm at SS and the east taps up to 33.7 ps after the west ones. The
+top's leaf groups were padded on placement parasitics that see a symmetric
+spine, so the groups below the east taps arrive last. A resistance-aware
+global route puts the spine on M6 and M7 and its taps within 3 ps, but the
+top's registers then arrive 83 ps earlier against the partition pins, so
+the top tree's targets must be set again for it. The pins lie below the
+plan's window at 310.9 to 318.5 ps, 7.6 ps apart.
 
 Release 1.3's trace
 ~~~~~~~~~~~~~~~~~~~
@@ -296,10 +304,10 @@ arrival at the top's registers of their clock, not from the clock pin. Each run
 reports the arrival of ``clk`` as ``mean_register_latency_ps`` in
 ``build/kohuhu_rse/reports/clock_latency.txt``. The chip's clock to the chunker
 and to the result consumer must arrive that much after the top's ``clk`` pin,
-or their budgets move by the difference. In release 1.4 (run 031) it is
-497.5 ps at 1.05 GHz and 500.7 ps at 1.10 GHz, against 493.6 ps and 491.7 ps
+or their budgets move by the difference. In release 1.4 (run 033) it is
+496.8 ps at 1.05 GHz and 499.7 ps at 1.10 GHz, against 493.6 ps and 491.7 ps
 in release 1.2's top (run 027), so a chip that clocked the chunker and the
-result consumer for release 1.3 delays them by 3.9 ps and 9.0 ps more, or
+result consumer for release 1.3 delays them by 3.2 ps and 8.0 ps more, or
 takes that much from the budgets below. The register port is timed in the
 same way from the mean arrival of ``reg_clk`` at its registers. The budgets of
 *Kohuhu-RSE Specification*, section 6.2, and of the top's sign-off limits are

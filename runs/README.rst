@@ -119,6 +119,10 @@ routing.
    032d  top         ECO on 031          -16.1     -29.8       +10.0      n/a       n/a     n/a         1.10 GHz, one round
    032e  top         ECO on 031          +2.1      0           +10.0      n/a       n/a     n/a         1.10 GHz, two rounds
    032f  top         ECO on 031          +25.7     0           +10.0      n/a       n/a     n/a         1.10 GHz, d02ea98
+   033p  partition   routed, GDS         +13.4     0           +15.9      0         0       26,796      release 1.4, PASS
+   033q  partition   routed, GDS         +14.3     0           +11.2      0         0       26,477      1.10 GHz, PASS
+   033   top         ECO, GDS            +23.1     0           +10.0      0         0       23,938      release 1.4, OPEN
+   033r  top         ECO, GDS            +25.7     0           +10.0      0         0       23,829      1.10 GHz, OPEN
    ====  ==========  ==================  ========  ==========  =========  ========  ======  ==========  ======================
 
 2 Pictures
@@ -158,4 +162,7 @@ functional ECO added ringed in red (``flow/eco_image.py``). The other
 pictures of run 028 equal those of run 027. ``img/top_029_gr.png`` shows the
 1.05 GHz top of run 029's trial at global route. ``img/partition_route.png``,
 ``img/top_route.png`` and ``img/top_clock.png`` and their ``_1100`` versions
-are now the pictures of release 1.4's release run, run 031.
+were the pictures of release 1.4's first release run, run 031.
+``img/top_route.png``, ``img/top_clock.png`` and their ``_1100`` versions
+are now those of run 033, and the partition's pictures, whose layout run
+033 repeats exactly, stay those of run 031.

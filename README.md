@@ -10,7 +10,7 @@ returned bases. The design is implemented on ASAP7 with the project's own
 Yosys and OpenROAD scripts, at two speed grades from the same RTL: 1.05 GHz
 (the default build) and 1.10 GHz.
 
-![Top, 1.05 GHz grade, release run 031: cells blue, partitions grey](runs/img/top_route.png)
+![Top, 1.05 GHz grade, release run 033: cells blue, partitions grey](runs/img/top_route.png)
 
 Release 1.4 is described in [doc/release.rst](doc/release.rst). It takes the
 MIN_VOTES register, a minimum vote count below which a result leaves with no
@@ -27,17 +27,19 @@ views. Runs are recorded in [runs/](runs/README.rst).
 ## Targets and measured results
 
 The table below gives each target of the specification and the measured
-figure at each grade. Every figure comes from run 031, the release run of
+figure at each grade. Every figure comes from run 033, the release run of
 release 1.4: `make signoff` and `make signoff GRADE=1100` side by side,
-without a stop, from one clean clone of commit `9bb5c5a` with an empty build
+without a stop, from one clean clone of commit `d02ea98` with an empty build
 folder and the lock beside it. Each built the partition and the top, signed
 both off with `--record`, ran the own checks and built the hand-off views.
-The first release run (run 030) was stopped, and its fixes are in `9bb5c5a`.
-At 1.10 GHz `make own-checks` stopped once flat timing failed, and `make
-targets`, the four-state runs and `make ir-spread` of that grade were run
-after the release run on its databases (run 031, section 4).
+Of the earlier release runs of release 1.4, run 030 was stopped and run 031
+(commit `9bb5c5a`) left the 1.05 GHz top at SIGNOFF FAIL on three
+electrical pins, which `d02ea98` fixes in the top's ECO stage (run 032).
+At 1.10 GHz `make own-checks` stopped once flat timing failed on the FF
+skew, and `make targets`, the four-state runs and `make ir-spread` of that
+grade were run after the release run on its databases (run 033, section 4).
 
-| Target | Specification | 1.05 GHz grade, run 031 | 1.10 GHz grade, run 031 | Source |
+| Target | Specification | 1.05 GHz grade, run 033 | 1.10 GHz grade, run 033 | Source |
 |---|---|---|---|---|
 | Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks pass | SIGNOFF PASS, 28 checks pass | sign-off |
 | Partition timing | setup and hold at least +5 ps (0.952 / 0.909 ns) | setup +13.4 ps, hold +15.9 ps | setup +14.3 ps, hold +11.2 ps | sign-off, extracted |
@@ -46,25 +48,25 @@ after the release run on its databases (run 031, section 4).
 | Partition skew | 80 ps at most (60 ps by plan) | 33.5 ps | 35.3 ps | `make targets` |
 | Partition cells | about 26,000 | 20,992 synthesized, 26,796 routed | 20,992 synthesized, 26,477 routed | sign-off, `make targets` |
 | Partition outline | 12,500 um2 at most; 153.36 x 79.92 um at both grades | 12,257 um2 | 12,257 um2 | sign-off goal |
-| Top sign-off | SIGNOFF PASS, or OPEN with only `ir` (`tool:`) and the die-area goal | **SIGNOFF FAIL**: electrical, 3 pins (slew 333.5 and 327.0 ps against 320 ps, load 25.5 fF against 23.0 fF); open: ir, goals; 26 checks pass | SIGNOFF OPEN, 27 checks pass; open: ir, goals | sign-off |
-| Top timing | setup and hold at least +5 ps | setup +15.8 ps, hold +10.0 ps | setup +16.7 ps, hold +10.1 ps | sign-off, extracted |
-| Flat timing on the grade's budgets | meet at SS and FF, at least +5 ps | setup +15.8 ps at SS, hold +6.7 ps at FF | setup +14.3 ps at SS, **hold -2.3 ps at FF** on `in_data[15]` | `make flat-timing` |
-| Clock insertion, top pin to every register | 595 ps at most (580 ps target) | 569.1 ps | 573.7 ps | `make flat-timing` |
-| Skew across the hierarchy | 100 ps at most (85 ps target) | 67.5 ps at SS, 76.4 ps at FF | 72.0 ps at SS, **91.6 ps at FF** | `make flat-timing` |
-| Partition clk pins | 325 to 345 ps within 8 ps (plan, specification 3.2) | 313.9 to 329.3 ps, 15.4 ps apart (missed) | 310.1 to 319.2 ps, 9.1 ps apart (missed) | `make flat-timing` |
-| Top register arrival | 490 to 575 ps (plan) | 501.6 to 558.2 ps | 501.8 to 573.7 ps | `make flat-timing` |
-| Top electrical | no slew or capacitance misses | 3 pins over (see top sign-off) | none | sign-off |
+| Top sign-off | SIGNOFF PASS, or OPEN with only `ir` (`tool:`) and the die-area goal | SIGNOFF OPEN, 27 checks pass; open: ir, goals | SIGNOFF OPEN, 27 checks pass; open: ir, goals | sign-off |
+| Top timing | setup and hold at least +5 ps | setup +23.1 ps, hold +10.0 ps | setup +25.7 ps, hold +10.0 ps | sign-off, extracted |
+| Flat timing on the grade's budgets | meet at SS and FF, at least +5 ps | setup +14.0 ps at SS, hold +8.9 ps at FF | setup +14.3 ps at SS, hold +6.3 ps at FF | `make flat-timing` |
+| Clock insertion, top pin to every register | 595 ps at most (580 ps target) | 571.6 ps | 572.3 ps | `make flat-timing` |
+| Skew across the hierarchy | 100 ps at most (85 ps target) | 69.9 ps at SS, 74.5 ps at FF | 71.5 ps at SS, **91.2 ps at FF** | `make flat-timing` |
+| Partition clk pins | 325 to 345 ps within 8 ps (plan, specification 3.2) | 318.1 to 331.8 ps, 13.7 ps apart (missed) | 310.9 to 318.5 ps, 7.6 ps apart (window missed) | `make flat-timing` |
+| Top register arrival | 490 to 575 ps (plan) | 501.7 to 556.0 ps | 500.8 to 572.3 ps | `make flat-timing` |
+| Top electrical | no slew or capacitance misses | none | none | sign-off |
 | Top die area | 87,500 um2 at most | 91,491 um2 (missed, from the 20 um spine) | 91,491 um2 (missed, same floorplan) | sign-off goal |
-| Top IR drop | 1.6% per rail, 2% with the partition | sign-off's check 2.7831% on VDD and 2.5747% on VSS (`tool:` item); stand-in 1.1143% on VDD, 1.1593% on VSS | sign-off's check 2.8573% and 2.6433% (`tool:` item); stand-in 1.1654% on VDD, 1.2134% on VSS | sign-off, `make ir-spread` |
-| Top cells | 23,351 (plan of specification 1.2) | 18,439 synthesized, 23,711 routed | 18,439 synthesized, 23,725 routed | sign-off, `make targets` |
-| SLVT share per level | 25% at most | partition 0.4%, top 5.4% | partition 0.4%, top 5.6% | `make targets` |
-| Power at TT | none | partition 44.2 mW, top 271.8 mW | partition 45.4 mW, top 279.2 mW | sign-off |
+| Top IR drop | 1.6% per rail, 2% with the partition | sign-off's check 2.7831% on VDD and 2.5747% on VSS (`tool:` item); stand-in 1.1140% on VDD, 1.1606% on VSS | sign-off's check 2.8573% and 2.6433% (`tool:` item); stand-in 1.1661% on VDD, 1.2139% on VSS | sign-off, `make ir-spread` |
+| Top cells | 23,351 (plan of specification 1.2) | 18,439 synthesized, 23,938 routed | 18,439 synthesized, 23,829 routed | sign-off, `make targets` |
+| SLVT share per level | 25% at most | partition 0.4%, top 5.5% | partition 0.4%, top 5.7% | `make targets` |
+| Power at TT | none | partition 44.2 mW, top 271.9 mW | partition 45.4 mW, top 279.2 mW | sign-off |
 | Throughput | 2 bytes per cycle | 2 | 2 | sign-off `bench`, `+test=workload` |
 | Latency, last byte in to result out | 22 cycles at most | 21 | 21 | sign-off `bench`, `+test=workload` |
 | Mutants caught | 85% of 30, 70% of 20 in control | pass at every level; top survivors 98, 104 (specification, section 7) | pass at every level; the same survivors | sign-off `mutants` |
 | Coverage | 90% lines and branches | pass at every level, with the MIN_VOTES testbench | pass at every level | sign-off `coverage` |
 | Scan chains | 4 per partition, 9 at the top | shift simulation passes through every chain of both routed netlists | the same | `make scan-shift` |
-| Release run time | none | 110 minutes, 20:54 to 22:44 | 115 minutes, 20:54 to 22:49 | `tests/release/signoff.sh` |
+| Release run time | none | 116 minutes, 01:13 to 03:10 | 123 minutes, 01:13 to 03:17 | `tests/release/signoff.sh` |
 
 Figures that touch the SRAMs rest on the kit's typical-only SRAM view with a
 10% derate, and are estimates. Bold figures miss the specification's limit
@@ -72,11 +74,12 @@ or the release's target.
 
 ## Status
 
-Release 1.4 is **not signed off at 1.05 GHz**. Run 031 signs off both
-partitions and meets the clock targets at 1.05 GHz, but the 1.05 GHz top
-fails sign-off's electrical check on three pins, and at 1.10 GHz flat timing
-misses hold at FF by 2.3 ps and the FF skew target. The figures come from
-commit `9bb5c5a`.
+Release 1.4 is at **SIGNOFF OPEN at both grades**, open only on sign-off's
+`ir` check (a `tool:` item) and the die-area goal, so it is **not signed
+off**. Run 033 signs off both partitions and meets every clock target at
+1.05 GHz. At 1.10 GHz the skew across the hierarchy at FF misses its
+85 ps target (91.2 ps, limit 100 ps). The figures come from commit
+`d02ea98`.
 
 Closed, at both grades unless a grade is named:
 
@@ -87,36 +90,35 @@ Closed, at both grades unless a grade is named:
 * The partition is signed off (SIGNOFF PASS, 28 checks each; 1.05 GHz
   +13.4 ps and +15.9 ps, 1.10 GHz +14.3 ps and +11.2 ps), and its clock
   meets the revised plan (latest 253.7 and 253.9 ps, skew 33.5 and 35.3 ps).
-* 1.05 GHz clock: latest register 569.1 ps (target 580 ps), skew 67.5 ps at
-  SS and 76.4 ps at FF (target 85 ps), flat timing +15.8 ps and +6.7 ps with
+* Both tops pass every sign-off check but `ir`, electrical included
+  (the 1.05 GHz top failed it in run 031), and their timing at sign-off is
+  at least +10 ps; the sign-off goals of +5 ps setup and hold pass at every
+  level.
+* 1.05 GHz clock: latest register 571.6 ps (target 580 ps), skew 69.9 ps at
+  SS and 74.5 ps at FF (target 85 ps), flat timing +14.0 ps and +8.9 ps with
   every boundary group met.
-* 1.10 GHz clock: latest register 573.7 ps and skew 72.0 ps at SS.
-* The top's timing at sign-off is at least +10 ps at both grades, and the
-  sign-off goals of +5 ps setup and hold pass at every level.
+* 1.10 GHz clock and flat timing: latest register 572.3 ps and skew 71.5 ps
+  at SS; flat timing +14.3 ps at SS and +6.3 ps at FF (run 031's hold miss
+  on `in_data[15]` is fixed), with every boundary group met.
 * Release 1.2's review finding F3: the fingerprint gate's enable now takes
   `fp_last` from a copy of its inverter beside the register (integration
   notes, section 3.6).
 * Review findings C1 to C3, G1 and G2 of this release are answered in the
   design review, findings 55 to 59; finding 60 answers F3, and findings 61
-  to 64 come from this release's own runs.
+  to 68 come from this release's own runs.
 
 Open:
 
-* **1.05 GHz top sign-off, electrical**: `_22891_/C` (333.5 ps of slew) and
-  `u_voter.gen_column[2].gen_partition[1].slice_id[19]` D (327.0 ps) over
-  320 ps, and `_19350_/Y` driving 25.5 fF against 23.0 fF (run 031,
-  section 2). `_22891_/C` was already over in run 030 (329.5 ps), before the
-  timing ECO's setup margin was raised to 15 ps; the other two came with that
-  change. Their cause was not traced further, and they are not fixed in this
-  release.
-* **1.10 GHz flat timing**: hold at FF misses by 2.3 ps on `in_data[15]`
-  into `u_input_buffer`, where the port counts from the mean arrival over
-  every register of the flat design; the skew at FF is 91.6 ps against the
-  85 ps target (limit 100 ps), because the voter's column 1 registers arrive
-  late (design review, finding 64).
-* Partition `clk` pins miss the plan at both grades: 313.9 to 329.3 ps at
-  1.05 GHz, where the column at x = 419 um arrives 14 ps early, and 310.1 to
-  319.2 ps at 1.10 GHz (integration notes, section 3.1).
+* **1.10 GHz skew at FF**: 91.2 ps against the 85 ps target (limit
+  100 ps). The spine's root net runs mostly on M2 to M4, though the flow
+  gives the top's clock nets M6 and M7, and the east taps arrive up to
+  33.7 ps after the west ones at SS. A resistance-aware global route puts
+  the spine on M6 and M7 but moves the top's registers 83 ps earlier against
+  the partition pins, so the top tree's targets must be set again for it
+  (run 032; design review, findings 64 and 68).
+* Partition `clk` pins miss the plan's window at both grades: 318.1 to
+  331.8 ps at 1.05 GHz, where the column at x = 419 um arrives 10 to 14 ps early,
+  and 310.9 to 318.5 ps at 1.10 GHz (integration notes, section 3.1).
 * Sign-off's `ir` check on both tops is a `tool:` item (it draws each
   partition's current at one line through its centre); sign-off 1.6d reads
   2.78% and 2.57% at 1.05 GHz, 2.86% and 2.64% at 1.10 GHz; the stand-in
@@ -135,7 +137,7 @@ Open:
   not on the scan chains (specification, section 3.4).
 * The top's `rtl` check rests six fingerprint compare points on random
   cycles, not a proof.
-* Mutants: the survivors of run 031's draws are listed in the specification,
+* Mutants: the survivors of run 031's draws, which run 033 repeats, are listed in the specification,
   section 7. Sign-off does not count the partition's extra benches at
   `--release`, and the top's draw includes partition logic that only those
   benches reach.
@@ -221,9 +223,11 @@ budgets from a flat run's reports, and `make rebudget-check` confirms that
 the committed budgets of both grades follow from their committed inputs
 (`flow/rebudget.py`, *Partition Port Budgets*, sections 6 and 7).
 
-`make eco-top` and `make eco-partition` run the timing ECO stage on a routed
-database into `7_3_eco.odb`. The top's final stage follows it (run 019); the
-partition's final stage reads `7_2_route.odb`.
+`make eco-top` runs the top's timing ECO stage on its routed database in two
+rounds, into `7_3_eco.odb` and then `7_4_eco.odb`, each on the previous
+database's extraction, and the top's final stage follows the second (runs 019
+and 032). `make eco-partition` runs one round into the partition's
+`7_3_eco.odb`; the partition's final stage reads `7_2_route.odb`.
 `TOP_SPINE` and `TOP_CHANNEL` set other widths of the top's spine and
 channels for trials. The feed points of `signoff/kohuhu_rse.bumps.toml` are
 written by `make bumps`. `designs/*_1100.json` are written by
