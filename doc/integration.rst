@@ -498,6 +498,10 @@ release. ``test_mode`` bypasses both synchronizers, so in the ``shift`` mode a
 reset follows its pin directly and the chip's test controller drives the
 resets during scan.
 
+Outside a reset, ``reg_clk`` may stop while no register transfer is in progress,
+and ``clk`` may stop while no chunk or result is in the engine. A register
+request raised while ``clk`` is stopped is performed once ``clk`` runs again.
+
 3.6 Fingerprint clock-gate enable
 ---------------------------------
 

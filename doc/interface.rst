@@ -282,7 +282,8 @@ ninth chunk's last beat waits for a credit.
 The register port uses a four-phase handshake on ``reg_clk``:
 
 1. The master raises ``reg_req`` with ``reg_write``, ``reg_addr`` and
-   ``reg_wdata`` stable. It holds them stable while ``reg_req`` is high.
+   ``reg_wdata`` stable. It holds them stable while ``reg_req`` is high,
+   except while ``reg_rst_n`` is asserted (section 8.1).
 2. The engine performs the access and raises ``reg_ack``. After a read,
    ``reg_rdata`` is valid while ``reg_ack`` is high.
 3. The master lowers ``reg_req``.
@@ -338,7 +339,11 @@ Partition p owns the addresses 0x10*(p+1) to 0x10*(p+1) + 0xF. The offsets at an
 above 2 * ``TRANSFORMS`` are reserved, as are the addresses from 0x70 up.
 STATUS bit 0 reads 1 in each read performed after the acknowledge of a table
 clear until its sweep has finished, and 1 after a core reset until the sweep
-that follows it has finished.
+that follows it has finished. Counting the ``clk`` edge that completes the
+write to CONTROL as edge 0, ``reg_ack`` rises at the third ``reg_clk`` edge
+after it (the fourth if the synchronizer's first stage resolves late).
+``in_ready`` falls after edge 2. A read of STATUS taken by the ``clk`` side at
+edge 276 or later returns 0, and ``in_ready`` rises after edge 278.
 
 MIN_VOTES is held in the top's command logic in the ``clk`` domain and is
 cleared only by the core reset. A write changes it at the ``clk`` edge that
@@ -495,8 +500,9 @@ The load of the active copy has no reset term. A first beat sampled while
 edge that samples ``rst_n`` low the load takes the staging value from before the
 reset, and at every later edge of the reset the reset value. Because every chunk
 begins with a first beat, which loads the active copy again, only beats that
-follow the reset without a first beat can show this load. The top never sends a
-first beat while a partition's ``rst_n`` is low (section 8.1). The active copy
+follow the reset without a first beat can show this load. Such beats are
+combined with undefined maxima. The top never sends a first beat while a
+partition's ``rst_n`` is low (section 8.1). The active copy
 itself has no reset value and is undefined after power-up until the first beat
 with ``fp_first`` = 1.
 
@@ -545,7 +551,8 @@ edge n is therefore followed by no ``cfg_valid`` before edge n+9.
 A ``cfg_clear`` pulse starts a 256-cycle sweep that writes every set invalid. If
 the pulse is sampled at edge n, ``cfg_busy`` rises after edge n+1, and the sweep's
 writes are issued at edges n+2 to n+257, so ``cfg_busy`` falls after edge n+258.
-A pulse sampled during a sweep starts the sweep again.
+A pulse sampled during a sweep starts the sweep again. A sweep leaves the
+running maxima of a chunk in progress unchanged.
 
 ``rst_n`` is a synchronous reset. Every edge that samples it low sets ``cfg_busy``
 and restarts the sweep, and no command or beat sampled at such an edge takes
@@ -747,16 +754,17 @@ correct and a testbench must accept both.
 | in flight                          | partitions. A chunk whose first beat is accepted after ``reg_ack`` |
 |                                    | rises uses the new value. A chunk whose first beat was accepted at |
 |                                    | least 16 ``clk`` cycles before ``reg_req`` rose, with              |
-|                                    | ``out_ready`` high and no clear or sweep in progress since, uses   |
-|                                    | the old value. Otherwise the order is free.                        |
+|                                    | ``out_ready`` high from that acceptance until ``reg_req`` rose and |
+|                                    | no clear or sweep in progress since, uses the old value. Otherwise |
+|                                    | the order is free.                                                 |
 +------------------------------------+--------------------------------------------------------------------+
-| Table clear while chunks are in    | Chunks whose last beat was issued before the command are looked up |
-| flight or parked on credits        | in the old table and inserted, and their entries are then erased   |
-|                                    | by the sweep. Later chunks see an empty table. A chunk whose last  |
-|                                    | beat is accepted after ``reg_ack`` rises sees the empty table. A   |
-|                                    | chunk whose last beat was accepted at least 8 ``clk`` cycles       |
-|                                    | before ``reg_req`` rose, with a result credit free, is looked up   |
-|                                    | in the old table. Otherwise the order is free.                     |
+| Table clear while chunks are in    | Chunks whose last beat was issued up to the edge after the command |
+| flight or parked on credits        | are looked up in the old table and inserted, and their entries are |
+|                                    | then erased by the sweep. Chunks issued later see an empty table.  |
+|                                    | A chunk whose last beat is accepted after ``reg_ack`` rises sees   |
+|                                    | the empty table. A chunk whose last beat was accepted at least 8   |
+|                                    | ``clk`` cycles before ``reg_req`` rose, with a result credit free, |
+|                                    | is looked up in the old table. Otherwise the order is free.        |
 +------------------------------------+--------------------------------------------------------------------+
 | Table clear with ``out_ready`` low | Eight results stay queued and the ninth chunk's last beat waits    |
 | and eight results queued           | for a credit, so the ninth chunk sees the empty table.             |

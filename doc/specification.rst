@@ -274,8 +274,9 @@ After a core reset, and on a table-clear command, each partition writes all
 256 sets invalid in 256 cycles with ``cfg_busy`` high. A clear command first
 stops the issue stage and waits until the last issued chunk end has passed its
 table write at edge 13, and only then starts the sweep. Chunks whose last beat
-was issued before the command are looked up and inserted, and any later chunk
-sees an empty table. No beat is issued while a clear is pending or any partition
+was issued up to the edge after the command are looked up in the old table and
+inserted, and their entries are then erased by the sweep. Chunks issued later
+see an empty table. No beat is issued while a clear is pending or any partition
 is busy, and ``in_ready`` stays low until every partition has finished.
 
 The drain is a fixed 15 cycles. It covers a chunk end issued up to one cycle
