@@ -84,6 +84,12 @@ record bench-rules $?
 tests/bench/contest_guards.sh --work "$out/contest-guards" > "$out/contest-guards.log" 2>&1
 record contest-guards $?
 
+# Register port under resets that race its decisions, with unequal wire delays
+tests/regport/run.sh --work "$out/regport" > "$out/regport.log" 2>&1
+record regport $?
+tests/regport/run.sh --self-test --work "$out/regport-self-test" > "$out/regport-self-test.log" 2>&1
+record regport-self-test $?
+
 # Documents, run records and case files
 python3 tests/docs/build.py --work "$out/docs" > "$out/docs.log" 2>&1
 record docs $?

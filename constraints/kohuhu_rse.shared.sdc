@@ -139,7 +139,7 @@ set_max_delay $grade_period -ignore_clock_latency -from [get_clocks reg_clk] -to
 # The clocks are asynchronous, so no hold relation exists from reg_clk to clk
 set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
 
-# reg_rdata loads read_data only after the acknowledge has passed its two-flop
+# rdata_next loads read_data only after the acknowledge has passed its two-flop
 # synchronizer, so one core period bounds this direction too.
 set_max_delay $grade_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk]
 # The clocks are asynchronous, so no hold relation exists from clk to reg_clk

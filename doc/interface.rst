@@ -291,10 +291,12 @@ The register port uses a four-phase handshake on ``reg_clk``:
    cycle after it sees ``reg_ack`` low.
 
 The ``reg_clk`` side passes a request to the ``clk`` side as a level, which it
-lowers on the edge that raises ``reg_ack``. It takes the next request only
-once the ``clk`` side's acknowledge, seen through its synchronizer, is low, so
-a request raised at once after ``reg_ack`` falls can wait a few ``reg_clk``
-cycles longer.
+lowers on the edge after the one that raises ``reg_ack``. ``reg_ack`` falls at
+the first ``reg_clk`` edge that samples ``reg_req`` low once that level has
+fallen, so it stays high for at least two cycles. The ``reg_clk`` side takes
+the next request only once the ``clk`` side's acknowledge, seen through its
+synchronizer, is low, so a request raised at once after ``reg_ack`` falls can
+wait a few ``reg_clk`` cycles longer.
 
 Every request is acknowledged, including writes to read-only or reserved
 addresses, which are ignored. The number of cycles to the acknowledge is not
@@ -601,10 +603,12 @@ Reset                      Effect
                            included. Counting the first ``clk`` edge after the release as
                            edge 1, the partitions leave reset at edge 5, their sweeps end at
                            edge 261 and ``in_ready`` rises after edge 264.
-``reg_rst_n`` alone        ``reg_ack`` falls at once, and the request and acknowledge flops
-                           of the ``reg_clk`` side clear at its next edge. The holding
-                           registers do not load during the reset. ``reg_rdata`` keeps its
-                           value. The chunk and result ports, the coefficients, MIN_VOTES
+``reg_rst_n`` alone        ``reg_ack`` falls at once. The ``reg_clk`` side registers the
+                           reset at its first edge after the assertion, and its request
+                           and acknowledge flops clear at the second. The holding
+                           registers load at the first edge only with a request captured
+                           there, and not again during the reset. ``reg_rdata`` keeps its
+                           value, except in the one case given below. The chunk and result ports, the coefficients, MIN_VOTES
                            and the table are not affected.
 Both                       Both effects above.
 =========================  ==================================================================
@@ -614,16 +618,23 @@ and data, or not at all, as follows:
 
 * ``reg_rst_n`` alone. The request flop holds a captured request for at least
   one ``reg_clk`` cycle, which spans several ``clk`` edges, so the ``clk`` side
-  always sees it. A captured write completes with its held address and data. A
+  always sees it. A request that the first ``reg_clk`` edge after the assertion
+  would capture without the reset is still captured there, with its own address
+  and data. A captured write completes with its held address and data. A
   captured read is performed but not acknowledged, and neither is any access
-  whose request fell before it finished. A request not yet captured has no
-  effect. The ``clk`` side then sees the request fall and clears its
+  whose request fell before it finished. A request not captured by the first
+  edge has no effect. If ``reg_rst_n`` falls within the setup window of the
+  edge that takes a read's acknowledge, the acknowledge flop can still take it
+  while the reset already holds ``reg_ack`` low. ``reg_rdata`` then shows that
+  read's own word from that edge on. The ``clk`` side then sees the request fall and clears its
   acknowledge.
 * ``rst_n`` alone. The request synchronizer of the ``clk`` side clears at once,
   and the access state and the acknowledge clear at the next ``clk`` edge.
   The ``reg_clk`` side takes no acknowledge while the core reset, synchronized
-  into ``reg_clk``, is asserted. A request that was acknowledged before the
-  reset is finished. Its ``reg_ack`` stays high until ``reg_req`` falls, and
+  into ``reg_clk``, is asserted. A reset asserted just before the edge that
+  would take an acknowledge either blocks it, or lets it be taken with the
+  access's own read data and the request lowered at the next edge. A request
+  that was acknowledged before the reset is finished. Its ``reg_ack`` stays high until ``reg_req`` falls, and
   the access is not performed again. A request that was not yet acknowledged
   stays pending, and is performed once after the partitions have left reset,
   with the held address and data. Its read data is then read after the reset.
@@ -637,26 +648,26 @@ and data, or not at all, as follows:
 After ``reg_rst_n``, alone or with ``rst_n``, a request that is still high is
 taken as a new request and performed once, with the address and data then on
 the port. It is captured at the first ``reg_clk`` edge after the synchronizer
-releases at which the ``clk`` side's acknowledge, seen through its
-synchronizer, is low.
+and the register behind it have released, at which the ``clk`` side's
+acknowledge, seen through its synchronizer, is low. That is the fourth edge
+after the release at the earliest.
 
 The held address and data are taken at the ``reg_clk`` edge that captures the
-request, into registers without reset that do not load while the ``reg_clk``
-side is in reset. The request flop and the load of the holding registers both
-depend on the synchronized ``reg_rst_n`` at that edge. If ``reg_rst_n`` is
-asserted within the setup or hold window of the edge that captures
-``reg_req``, the two can disagree, and the request may then be performed with
-the previous request's address and data. This is the metastability window of an
-asynchronous reset assertion, and the design does not guard against it beyond
-its synchronizers.
+request, into registers without reset. Each reset that is asserted
+asynchronously is read at a ``reg_clk`` edge by one flop only. The synchronized
+``reg_rst_n`` is registered, and that register resets the request flop, gates
+the load of the holding registers and clears the acknowledge synchronizer, so
+these agree at every edge. The acknowledge flop alone reads both synchronized
+resets. The request flop falls and the read data move to ``reg_rdata`` as that
+flop directs, so the acknowledge and its read data never part.
 
 No port accepts a transfer while the logic behind it is in reset. ``in_ready``
 and ``out_valid`` are 0 from the assertion of ``rst_n`` until after its release.
 No ``reg_ack`` rises while either reset is asserted or either synchronizer has
 not yet released, so the earliest edge that can raise it is the third
 ``reg_clk`` edge after the release. A ``reg_ack`` that is high when ``rst_n``
-asserts falls at the first ``reg_clk`` edge after ``reg_req`` falls, during the
-reset too. A request raised in the first cycle after a reset ends is
+asserts falls as in section 6.1, at the first ``reg_clk`` edge after ``reg_req``
+falls and no earlier than the second edge after it rose, during the reset too. A request raised in the first cycle after a reset ends is
 captured once its domain has left reset and is then completed normally. A beat
 offered in the first cycle after ``rst_n`` ends waits until ``in_ready`` rises
 after the sweep.
@@ -717,23 +728,25 @@ leaves reset, so that a new request does not meet the old acknowledge.
 +----------------------------------------------------------------+--------------------+
 | Path                                                           | Needs              |
 +================================================================+====================+
-| Reset synchronizer and acknowledge synchronizer, cleared       | 0                  |
-| asynchronously (``reg_ack`` falls at once)                     |                    |
+| Reset synchronizer, cleared asynchronously (``reg_ack`` falls  | 0                  |
+| at once)                                                       |                    |
 +----------------------------------------------------------------+--------------------+
-| Request flop, synchronous reset                                | 1 ``reg_clk`` edge |
+| Registered reset, which clears the acknowledge synchronizer,   | 2 ``reg_clk``      |
+| then the request flop, synchronous reset                       | edges              |
 +----------------------------------------------------------------+--------------------+
 | Request seen low through the two-flop synchronizer in ``clk``  | 3 ``clk`` edges    |
 | (two stages and one cycle of phase)                            |                    |
 +----------------------------------------------------------------+--------------------+
 | Acknowledge flop cleared in ``clk``                            | 1 ``clk`` edge     |
 +----------------------------------------------------------------+--------------------+
-| Total at the ``func`` clocks (5 ns plus 4 x 0.952 ns)          | 8.8 ns             |
+| Total at the ``func`` clocks (10 ns plus 4 x 0.952 ns)         | 13.8 ns            |
 +----------------------------------------------------------------+--------------------+
 
 ``reg_rst_n`` must therefore stay asserted for at least **4** ``reg_clk`` cycles
 and at least **16** ``clk`` cycles, with both clocks running. Together the two
-figures cover one ``reg_clk`` edge followed by four ``clk`` edges at any ratio of
-the two clocks, with margin (20 ns against 8.8 ns at the ``func`` clocks).
+figures cover two ``reg_clk`` edges followed by four ``clk`` edges at any ratio
+of the two clocks, since these take at most half and a quarter of the reset
+(20 ns against 13.8 ns at the ``func`` clocks).
 
 After release, each domain leaves reset two edges of its clock later, when
 its synchronizer releases. ``test_mode`` bypasses both synchronizers, so in the
@@ -792,10 +805,11 @@ correct and a testbench must accept both.
 +------------------------------------+--------------------------------------------------------------------+
 | Register read or write racing a    | Under ``rst_n`` alone, an access acknowledged before the reset is  |
 | reset                              | finished and is not performed again, and any other is performed    |
-|                                    | once after the reset. Under ``reg_rst_n`` an interrupted write     |
-|                                    | takes effect with its own address and data, or not at all          |
-|                                    | (section 8.1). No ``reg_ack`` rises while either domain is in      |
-|                                    | reset.                                                             |
+|                                    | once after the reset. An acknowledge taken at the edge that meets  |
+|                                    | the reset carries the access's own read data. Under ``reg_rst_n``  |
+|                                    | an interrupted write takes effect with its own address and data,   |
+|                                    | or not at all (section 8.1). No ``reg_ack`` rises while either     |
+|                                    | domain is in reset.                                                |
 +------------------------------------+--------------------------------------------------------------------+
 | Register request during a core     | No ``reg_ack`` rises until the core has left reset. The request is |
 | reset                              | then performed once, after the partitions have left reset.         |

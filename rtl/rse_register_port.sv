@@ -30,9 +30,9 @@ module rse_register_port (
   // --------------------------------------------------------------------------
 
   logic        reg_reset_n;
+  logic        reg_reset_q;
   logic        core_active;
   logic        request_q;
-  logic        hold_load;
   logic        hold_clk;
   logic        write_hold;
   logic [7:0]  addr_hold;
@@ -40,8 +40,10 @@ module rse_register_port (
   logic        ack_level;
   logic        ack_sync;
   logic        ack_q;
-  logic        rdata_load;
   logic        rdata_clk;
+  logic        commit_clk;
+  logic [31:0] rdata_next;
+  logic [31:0] rdata_last;
   logic [31:0] read_data;
 
   rse_reset_synchronizer u_reset_synchronizer (
@@ -61,30 +63,42 @@ module rse_register_port (
     .reset_n_out (core_active)
   );
 
+  // One register decides for each asynchronous reset
+  // Both synchronizer outputs fall at any point of the cycle. Each is read at an
+  // edge by one flop only: reg_reset_n by reg_reset_q, which resets the rest of
+  // this side, and both by ack_q, which takes the acknowledge. Every other flop
+  // follows these two, so no edge can split a decision between its loads.
+  always_ff @(posedge reg_clk) begin
+    reg_reset_q <= reg_reset_n;
+  end
+
   // Request and acknowledge
-  // request_q is the request seen by the clk side. It falls once the
-  // acknowledge is taken, so a core reset after the acknowledge never repeats
-  // the access. ack_q holds reg_ack until the master lowers reg_req, and a new
-  // request waits until the clk side has cleared its acknowledge.
+  // request_q is the request seen by the clk side. It falls on the edge after
+  // the acknowledge is taken, so a core reset after the acknowledge never
+  // repeats the access. ack_q holds reg_ack until the master lowers reg_req
+  // and request_q has fallen, and a new request waits until the clk side has
+  // cleared its acknowledge.
   logic request_start;
   logic ack_take;
+  logic rdata_load;
+  logic rdata_commit;
 
   assign request_start = reg_req & !request_q & !ack_q & !ack_sync;
-  assign ack_take      = request_q & ack_sync & core_active;
+  assign ack_take      = request_q & ack_sync & core_active & reg_reset_n;
 
   always_ff @(posedge reg_clk) begin
-    if (!reg_reset_n) begin
+    if (!reg_reset_q) begin
       request_q <= 1'b0;
       ack_q     <= 1'b0;
     end else begin
-      if (ack_take) begin
+      if (ack_q) begin
         request_q <= 1'b0;
       end else if (request_start) begin
         request_q <= 1'b1;
       end
       if (ack_take) begin
         ack_q <= 1'b1;
-      end else if (!reg_req) begin
+      end else if (!reg_req & !request_q) begin
         ack_q <= 1'b0;
       end
     end
@@ -93,11 +107,9 @@ module rse_register_port (
   // Holding registers
   // They have no reset and load only on the edge that raises the request,
   // so the clk side never sees the master's bus change under a request.
-  assign hold_load = request_start & reg_reset_n;
-
   rse_clock_gate u_hold_gate (
     .clk         (reg_clk),
-    .enable      (hold_load),
+    .enable      (request_start & reg_reset_q),
     .test_enable (scan_en),
     .gated_clk   (hold_clk)
   );
@@ -108,17 +120,27 @@ module rse_register_port (
     wdata_hold <= reg_wdata;
   end
 
+  // The pin drives this reset in test mode, as in the reset synchronizers,
+  // so that scan shift never clears the acknowledge stages
+  logic ack_reset_n;
+
+  assign ack_reset_n = test_mode ? reg_reset_n : reg_reset_q;
+
   rse_synchronizer u_ack_synchronizer (
     .clk      (reg_clk),
-    .reset_n  (reg_reset_n),
+    .reset_n  (ack_reset_n),
     .data_in  (ack_level),
     .data_out (ack_sync)
   );
 
   // Read data
-  // read_data has been stable for two reg_clk edges when the synchronized
-  // acknowledge rises, which qualifies this crossing.
-  assign rdata_load = ack_take & !write_hold;
+  // rdata_next loads at every edge that may take an acknowledge, and read_data
+  // has been stable for two reg_clk edges by then, which qualifies this
+  // crossing. reg_rdata shows rdata_next from the edge that raises ack_q after
+  // a read, and rdata_last takes the same word on the next edge, one edge
+  // before ack_q can fall.
+  assign rdata_load   = ack_sync & !ack_q;
+  assign rdata_commit = ack_q & !write_hold;
 
   rse_clock_gate u_rdata_gate (
     .clk         (reg_clk),
@@ -128,10 +150,22 @@ module rse_register_port (
   );
 
   always_ff @(posedge rdata_clk) begin
-    reg_rdata <= read_data;
+    rdata_next <= read_data;
   end
 
-  assign reg_ack = ack_q & reg_reset_n;
+  rse_clock_gate u_commit_gate (
+    .clk         (reg_clk),
+    .enable      (rdata_commit),
+    .test_enable (scan_en),
+    .gated_clk   (commit_clk)
+  );
+
+  always_ff @(posedge commit_clk) begin
+    rdata_last <= rdata_next;
+  end
+
+  assign reg_rdata = (ack_q & !write_hold) ? rdata_next : rdata_last;
+  assign reg_ack   = ack_q & reg_reset_n;
 
   // --------------------------------------------------------------------------
   // clk side

@@ -60,13 +60,13 @@ reason = "four-phase handshake: the request and acknowledge levels each cross th
 scheme = "reset"
 from   = ["rst_n"]
 modes  = ["func"]
-reason = "the core reset is released through a two-flop synchronizer in clk, and blocks the taking of an acknowledge through one in reg_clk"
+reason = "the core reset is released through a two-flop synchronizer in clk, and through one in reg_clk it blocks the taking of an acknowledge; in reg_clk only the acknowledge flop reads it, and the request and read-data registers follow that flop, so no edge splits the decision"
 
 [[crossing]]
 scheme = "qualified"
 from   = ["u_register_port.read_data"]
-to     = ["u_register_port.reg_rdata"]
-reason = "read data stays put while the acknowledge is high, and reg_rdata loads under the synchronized acknowledge"
+to     = ["u_register_port.rdata_next"]
+reason = "read data stays put while the acknowledge is high, and rdata_next loads under the synchronized acknowledge"
 
 [[crossing]]
 scheme = "qualified"
