@@ -215,7 +215,7 @@ scan-shift: $(P)/8_final.odb $(T)/8_final.odb
 	tests/scan/run.sh kohuhu_rse
 
 flat-timing: $(P)/8_final.odb $(T)/8_final.odb
-	tests/flat/run.sh ss ff
+	tests/flat/run.sh ss ss-hold ff
 
 targets: $(P)/8_final.odb $(T)/8_final.odb
 	STAGE=8_final DESIGN=$(PARTITION) $(OPENROAD) -log $(P)/logs/targets.log flow/report_targets.tcl

@@ -2,8 +2,9 @@
 # flat_timing.tcl: flat timing of the top and its partitions
 # ==============================================================================
 
-# Run from the repository root with OpenSTA, one corner per session:
+# Run from the repository root with OpenSTA, one corner and check per session:
 #   CORNER=ss sta -no_init -no_splash -threads 4 -exit flow/flat_timing.tcl
+#   CORNER=ss CHECK=hold sta -no_init -no_splash -threads 4 -exit flow/flat_timing.tcl
 
 proc setting {name default} {
     if {[info exists ::env($name)] && $::env($name) ne ""} {
@@ -76,6 +77,7 @@ set start_time [clock milliseconds]
 # Inputs
 # ------------------------------------------------------------------------------
 set corner       [setting CORNER ""]
+set check        [setting CHECK [expr {$corner eq "ff" ? "hold" : "setup"}]]
 set stage        [setting STAGE 8_final]
 set grade        [setting GRADE ""]
 set suffix       [expr {$grade eq "" ? "" : "_$grade"}]
@@ -92,8 +94,19 @@ set instances    {u_partition_0 u_partition_1 u_partition_2 u_partition_3 u_part
 if {$corner ni {ss ff}} {
     stop "CORNER must be ss or ff, not '$corner'"
 }
+if {"$corner $check" ni {{ss setup} {ss hold} {ff hold}}} {
+    stop "CHECK must be setup or hold at SS and hold at FF, not '$check' at $corner"
+}
+
+# Setup is checked at SS, hold at SS and FF. The report of hold at SS takes
+# a name of its own, beside the corner's main report.
+set side [expr {$check eq "setup" ? "max" : "min"}]
 file mkdir $report_dir
-set report_file $report_dir/flat_timing_$corner.txt
+if {$corner eq "ss" && $check eq "hold"} {
+    set report_file $report_dir/flat_timing_ss_hold.txt
+} else {
+    set report_file $report_dir/flat_timing_$corner.txt
+}
 set report [open $report_file w]
 
 foreach file [list $top_netlist $part_netlist $top_spef $part_spef $sdc] {
@@ -101,10 +114,6 @@ foreach file [list $top_netlist $part_netlist $top_spef $part_spef $sdc] {
         stop "missing file $file"
     }
 }
-
-# Setup is checked at SS and hold at FF
-set check [expr {$corner eq "ss" ? "setup" : "hold"}]
-set side  [expr {$corner eq "ss" ? "max" : "min"}]
 
 puts $report "stage $stage"
 puts $report "corner $corner"
@@ -779,12 +788,16 @@ proc bar {key relation limit} {
     }
 }
 
-if {$corner eq "ss"} {
+# The clock targets are judged on the late arrivals at SS and the early ones
+# at FF. Hold at SS reports its early arrivals without a bar.
+if {$check eq "setup"} {
     bar "design kohuhu_rse clk_register_max_ps" "at most" $latest_limit
 }
-bar "design kohuhu_rse clk_register_skew_ps" "at most" $skew_limit
-foreach instance $instances {
-    bar "instance $instance clk_register_skew_ps" "at most" $block_skew_limit
+if {$corner eq "ff" || $check eq "setup"} {
+    bar "design kohuhu_rse clk_register_skew_ps" "at most" $skew_limit
+    foreach instance $instances {
+        bar "instance $instance clk_register_skew_ps" "at most" $block_skew_limit
+    }
 }
 bar "design kohuhu_rse ${check}_ps" "at least" $slack_margin
 dict for {key value} $values {

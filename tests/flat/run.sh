@@ -17,11 +17,11 @@ corners=()
 for argument in "$@"; do
   case $argument in
     --estimate) estimate=1 ;;
-    ss | ff) corners+=("$argument") ;;
-    *) fail "unknown argument '$argument' (use [--estimate] [ss] [ff])" ;;
+    ss | ff | ss-hold) corners+=("$argument") ;;
+    *) fail "unknown argument '$argument' (use [--estimate] [ss] [ss-hold] [ff])" ;;
   esac
 done
-[ ${#corners[@]} -gt 0 ] || corners=(ss ff)
+[ ${#corners[@]} -gt 0 ] || corners=(ss ss-hold ff)
 
 for tool in sta timeout; do
   command -v "$tool" > /dev/null || fail "$tool not found"
@@ -96,10 +96,10 @@ export FLAT_DIR=${FLAT_DIR:-build/flat$suffix}
 mkdir -p "$FLAT_DIR"
 failed=()
 for corner in "${corners[@]}"; do
-  log=$FLAT_DIR/flat_timing_$corner.log
+  log=$FLAT_DIR/flat_timing_${corner/-/_}.log
   status=0
-  CORNER=$corner timeout 3600 sta -no_init -no_splash -threads 4 -exit flow/flat_timing.tcl \
-    > "$log" 2>&1 || status=$?
+  CORNER=${corner%-hold} CHECK=$([ "$corner" = ss ] && echo setup || echo hold) \
+    timeout 3600 sta -no_init -no_splash -threads 4 -exit flow/flat_timing.tcl > "$log" 2>&1 || status=$?
   grep -E '^(corner|design|top|instance) ' "$log"
   last=$(tail -n 1 "$log")
   if [ $status -eq 124 ]; then

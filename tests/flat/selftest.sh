@@ -47,10 +47,12 @@ check() {
 # FF, so its slack bar is lowered there.
 check good_ss "FLAT DONE"
 check good_ff "FLAT DONE" CORNER=ff SLACK_MARGIN_PS=-100
+check good_ss_hold "FLAT DONE" CHECK=hold SLACK_MARGIN_PS=-200
 
 # Broken inputs
 check missing_file     "missing file $cases/flat_absent.spef"  PART_SPEF=$cases/flat_absent.spef
 check bad_corner       "CORNER must be ss or ff"               CORNER=tt
+check bad_check        "CHECK must be setup or hold"           CORNER=ff CHECK=setup
 check missing_instance "instance u_partition_5 not found"      TOP_NETLIST=$cases/flat_missing_instance.v
 check unknown_cell     "1 cells without Liberty"               TOP_NETLIST=$cases/flat_unknown_cell.v
 check wrong_path       "SPEF warnings"                         PART_SPEF=$cases/flat_wrong_path.spef
@@ -62,6 +64,7 @@ check latest_limit     "clk_register_max_ps"                   LATEST_LIMIT_PS=-
 check skew_limit       "design kohuhu_rse clk_register_skew_ps" SKEW_LIMIT_PS=-1 CORNER=ff SLACK_MARGIN_PS=-100
 check block_skew_limit "instance u_partition_0 clk_register_skew_ps" BLOCK_SKEW_LIMIT_PS=-1
 check slack_margin     "design kohuhu_rse setup_ps"            SLACK_MARGIN_PS=1000000
+check ss_hold_margin   "design kohuhu_rse hold_ps"             SLACK_MARGIN_PS=1000000 CHECK=hold
 
 echo "flat: $passed passed, $failed failed"
 [ $failed -eq 0 ]
