@@ -604,12 +604,12 @@ Reset                      Effect
                            edge 1, the partitions leave reset at edge 5, their sweeps end at
                            edge 261 and ``in_ready`` rises after edge 264.
 ``reg_rst_n`` alone        ``reg_ack`` falls at once. The ``reg_clk`` side registers the
-                           reset at its first edge after the assertion, and its request
-                           and acknowledge flops clear at the second. The holding
-                           registers load at the first edge only with a request captured
-                           there, and not again during the reset. ``reg_rdata`` keeps its
-                           value, except in the one case given below. The chunk and result ports, the coefficients, MIN_VOTES
-                           and the table are not affected.
+                           reset at its first edge after the assertion, and its request and
+                           acknowledge flops clear at the second. The holding registers load
+                           at the first edge only with a request captured there, and not
+                           again during the reset. ``reg_rdata`` keeps its value, except in
+                           the one case given below. The chunk and result ports, the
+                           coefficients, MIN_VOTES and the table are not affected.
 Both                       Both effects above.
 =========================  ==================================================================
 
@@ -623,24 +623,24 @@ and data, or not at all, as follows:
   and data. A captured write completes with its held address and data. A
   captured read is performed but not acknowledged, and neither is any access
   whose request fell before it finished. A request not captured by the first
-  edge has no effect. If ``reg_rst_n`` falls within the setup window of the
-  edge that takes a read's acknowledge, the acknowledge flop can still take it
-  while the reset already holds ``reg_ack`` low. ``reg_rdata`` then shows that
-  read's own word from that edge on. The ``clk`` side then sees the request fall and clears its
-  acknowledge.
+  edge has no effect. The ``clk`` side then sees the request fall and clears its
+  acknowledge. If ``reg_rst_n`` falls within the setup window of the edge that
+  takes a read's acknowledge, the acknowledge flop can still take it while the
+  reset already holds ``reg_ack`` low, and ``reg_rdata`` then shows that read's
+  own word from that edge on.
 * ``rst_n`` alone. The request synchronizer of the ``clk`` side clears at once,
-  and the access state and the acknowledge clear at the next ``clk`` edge.
-  The ``reg_clk`` side takes no acknowledge while the core reset, synchronized
-  into ``reg_clk``, is asserted. A reset asserted just before the edge that
-  would take an acknowledge either blocks it, or lets it be taken with the
-  access's own read data and the request lowered at the next edge. A request
-  that was acknowledged before the reset is finished. Its ``reg_ack`` stays high until ``reg_req`` falls, and
-  the access is not performed again. A request that was not yet acknowledged
-  stays pending, and is performed once after the partitions have left reset,
-  with the held address and data. Its read data is then read after the reset.
-  A write to MIN_VOTES that was acknowledged before the reset is thus
-  overwritten with 0, and a pending one sets MIN_VOTES to its data after the
-  reset.
+  and the access state and the acknowledge clear at the next ``clk`` edge. The
+  ``reg_clk`` side takes no acknowledge while the core reset, synchronized into
+  ``reg_clk``, is asserted. A reset asserted within the setup window of the
+  edge that would take an acknowledge either blocks it, or lets it be taken with the access's
+  own read data and the request lowered at the next edge. A request that was
+  acknowledged before the reset is finished. Its ``reg_ack`` stays high until
+  ``reg_req`` falls, and the access is not performed again. A request that was
+  not yet acknowledged stays pending, and is performed once after the partitions
+  have left reset, with the held address and data. Its read data is then read
+  after the reset. A write to MIN_VOTES that was acknowledged before the reset
+  is thus overwritten with 0, and a pending one sets MIN_VOTES to its data after
+  the reset.
 * Both. The request is forgotten on both sides. A write that reached the
   coefficient registers or MIN_VOTES before ``rst_n`` was asserted is
   overwritten with the reset value.
@@ -663,14 +663,16 @@ flop directs, so the acknowledge and its read data never part.
 
 No port accepts a transfer while the logic behind it is in reset. ``in_ready``
 and ``out_valid`` are 0 from the assertion of ``rst_n`` until after its release.
-No ``reg_ack`` rises while either reset is asserted or either synchronizer has
-not yet released, so the earliest edge that can raise it is the third
-``reg_clk`` edge after the release. A ``reg_ack`` that is high when ``rst_n``
-asserts falls as in section 6.1, at the first ``reg_clk`` edge after ``reg_req``
-falls and no earlier than the second edge after it rose, during the reset too. A request raised in the first cycle after a reset ends is
-captured once its domain has left reset and is then completed normally. A beat
-offered in the first cycle after ``rst_n`` ends waits until ``in_ready`` rises
-after the sweep.
+Apart from an acknowledge taken at an edge that ``rst_n`` meets within its setup
+window (above), no ``reg_ack`` rises while either reset is asserted or either
+synchronizer has not yet released, so the earliest edge that can raise it is the
+third ``reg_clk`` edge after the release. A ``reg_ack`` that is high when
+``rst_n`` asserts falls as in section 6.1, at the first ``reg_clk`` edge after
+``reg_req`` falls and no earlier than the second edge after it rose, during the
+reset too. A request raised in the first cycle after a reset ends is captured
+once its domain has left reset and is then completed normally. A beat offered in
+the first cycle after ``rst_n`` ends waits until ``in_ready`` rises after the
+sweep.
 
 No beat reaches a partition while its reset is asserted. The fingerprint register
 that drives ``fp_valid`` takes its reset from the centre copy, one register behind
