@@ -15,10 +15,12 @@ set_global_routing_layer_adjustment M2 0.50
 set_global_routing_layer_adjustment M3 0.30
 set_global_routing_layer_adjustment M4-$max_routing_layer 0.15
 # The top's spine overflowed for more than 15 minutes of extra iterations
-# in run 004, so the top stops after ten and keeps its overflow, which the
-# congestion report records.
+# in run 004, so the top allows congestion and the report records it. Any
+# overflow left stops the estimate below (EST-0005), and in run 034 ten
+# iterations left six gcells of the spine's centre one track over; 18 and 14
+# iterations cleared them at the two grades, so the top has 50.
 if {$design eq "kohuhu_rse"} {
-    set congestion_options {-congestion_iterations 10 -allow_congestion}
+    set congestion_options {-congestion_iterations 50 -allow_congestion}
 } else {
     set congestion_options {-congestion_iterations 50}
 }
