@@ -11,14 +11,17 @@ set_propagated_clock [all_clocks]
 # Global route
 # ------------------------------------------------------------------------------
 # M2 and M3 carry the cells' pin access, so they keep the most spare tracks.
+# The top keeps 12% of M4 to M7 rather than 15%. In run 034 its first route
+# left six gcells of the spine's centre one horizontal track over. Extra
+# iterations cleared them (run 035), but the router's usage of a gcell in
+# that region then underflowed in the first incremental repair (GRT-0228).
+# At 12% the first route ends without rip-up at both grades.
 set_global_routing_layer_adjustment M2 0.50
 set_global_routing_layer_adjustment M3 0.30
-set_global_routing_layer_adjustment M4-$max_routing_layer 0.15
+set_global_routing_layer_adjustment M4-$max_routing_layer [expr {$design eq "kohuhu_rse" ? 0.12 : 0.15}]
 # The top's spine overflowed for more than 15 minutes of extra iterations
 # in run 004, so the top allows congestion and the report records it. Any
-# overflow left stops the estimate below (EST-0005), and in run 034 ten
-# iterations left six gcells of the spine's centre one track over; 18 and 14
-# iterations cleared them at the two grades, so the top has 50.
+# overflow left stops the estimate below (EST-0005).
 if {$design eq "kohuhu_rse"} {
     set congestion_options {-congestion_iterations 50 -allow_congestion}
 } else {
