@@ -11,17 +11,14 @@ set_propagated_clock [all_clocks]
 # Global route
 # ------------------------------------------------------------------------------
 # M2 and M3 carry the cells' pin access, so they keep the most spare tracks.
-# The top keeps 12% of M4 to M7 rather than 15%. In run 034 its first route
-# left six gcells of the spine's centre one horizontal track over. Extra
-# iterations cleared them (run 035), but the router's usage of a gcell in
-# that region then underflowed in the first incremental repair (GRT-0228).
-# At 12% the first route ends without rip-up at both grades.
 set_global_routing_layer_adjustment M2 0.50
 set_global_routing_layer_adjustment M3 0.30
-set_global_routing_layer_adjustment M4-$max_routing_layer [expr {$design eq "kohuhu_rse" ? 0.12 : 0.15}]
+set_global_routing_layer_adjustment M4-$max_routing_layer 0.15
 # The top's spine overflowed for more than 15 minutes of extra iterations
 # in run 004, so the top allows congestion and the report records it. Any
-# overflow left stops the estimate below (EST-0005).
+# overflow left stops the estimate below (EST-0005). In run 034 six gcells
+# of the spine's centre needed 18 extra iterations at 1.05 GHz and 14 at
+# 1.10 GHz.
 if {$design eq "kohuhu_rse"} {
     set congestion_options {-congestion_iterations 50 -allow_congestion}
 } else {
@@ -80,37 +77,58 @@ proc repair_round {first setup_margin} {
     detailed_placement -max_displacement {400 200}
 }
 
-global_route -start_incremental
-repair_round 1 0
-global_route -end_incremental {*}$congestion_options \
-    -congestion_report_file $report_dir/7_1_congestion_repair.rpt
-
-# Second round
-# The top's 500 hold buffers and their legalization took setup from 0 to
-# -19 ps and hold from +10 to -11 ps (run 017), and one round left the
-# partition at -16 ps, which extraction took to -20.5 ps (release trial on
-# the revised budgets). Both levels repair once more on the new routes, the
-# partition with 10 ps of setup margin.
-estimate_parasitics -global_routing
-report_stage 7_1_global_route_first_repair
-
-# An incremental route that ends with overflow leaves the next incremental
-# session without routes (EST-0005 at the 1.10 GHz top of run 030, where
-# the first round's hold buffers left two gcells of the spine over). The
-# design is then routed again in full, with iterations enough to end
-# without overflow, before the second round.
-global_route -start_incremental
-if {[catch {estimate_parasitics -global_routing} message]} {
-    puts "route_global: no routes after the first round ($message), routing again in full"
-    catch {global_route -end_incremental -allow_congestion}
-    global_route -congestion_iterations 100 \
-        -congestion_report_file $report_dir/7_1_congestion_again.rpt
+# The top repairs on full routes. After a route that needed extra
+# iterations, its incremental sessions broke in run 035: the first stopped
+# with a gcell's usage below zero (GRT-0228), and the end of another left
+# routes that read -622 ps and 1.8 ns slews, where the repair had ended at
+# 0 ps. Each of its rounds therefore repairs on the last full route, whose
+# nets the repair leaves are estimated without routes, and is followed by a
+# full route.
+proc route_again {report} {
+    global congestion_options report_dir
+    global_route {*}$congestion_options -congestion_report_file $report_dir/$report
     estimate_parasitics -global_routing
-    global_route -start_incremental
 }
-repair_round 0 [expr {$design eq "kohuhu_rse" ? 0 : 10}]
-global_route -end_incremental {*}$congestion_options \
-    -congestion_report_file $report_dir/7_1_congestion_repair_2.rpt
+
+if {$design eq "kohuhu_rse"} {
+    repair_round 1 0
+    route_again 7_1_congestion_repair.rpt
+    report_stage 7_1_global_route_first_repair
+    repair_round 0 0
+    route_again 7_1_congestion_repair_2.rpt
+} else {
+    global_route -start_incremental
+    repair_round 1 0
+    global_route -end_incremental {*}$congestion_options \
+        -congestion_report_file $report_dir/7_1_congestion_repair.rpt
+
+    # Second round
+    # The top's 500 hold buffers and their legalization took setup from 0 to
+    # -19 ps and hold from +10 to -11 ps (run 017), and one round left the
+    # partition at -16 ps, which extraction took to -20.5 ps (release trial on
+    # the revised budgets). Both levels repair once more on the new routes, the
+    # partition with 10 ps of setup margin.
+    estimate_parasitics -global_routing
+    report_stage 7_1_global_route_first_repair
+
+    # An incremental route that ends with overflow leaves the next incremental
+    # session without routes (EST-0005 at the 1.10 GHz top of run 030, where
+    # the first round's hold buffers left two gcells of the spine over). The
+    # design is then routed again in full, with iterations enough to end
+    # without overflow, before the second round.
+    global_route -start_incremental
+    if {[catch {estimate_parasitics -global_routing} message]} {
+        puts "route_global: no routes after the first round ($message), routing again in full"
+        catch {global_route -end_incremental -allow_congestion}
+        global_route -congestion_iterations 100 \
+            -congestion_report_file $report_dir/7_1_congestion_again.rpt
+        estimate_parasitics -global_routing
+        global_route -start_incremental
+    }
+    repair_round 0 10
+    global_route -end_incremental {*}$congestion_options \
+        -congestion_report_file $report_dir/7_1_congestion_repair_2.rpt
+}
 
 # ------------------------------------------------------------------------------
 # Antennas
