@@ -486,6 +486,54 @@ register transfer run also takes ``+reset=KIND``.
 |     | registers 83 ps earlier against the          |          |                                              |                                    |
 |     | partition pins.                              |          |                                              |                                    |
 +-----+----------------------------------------------+----------+----------------------------------------------+------------------------------------+
+| 69  | A core reset at the reg_clk edge that takes  | serious  | tests/regport/run.sh, scenario a: the port   | tests/regport/run.sh, scenario a:  |
+|     | an acknowledge splits the port. ack_take,    |          | before the mend fails 88 runs over its 108   | the port before the mend fails 88  |
+|     | which reads the synchronized rst_n, has      |          | delay patterns (stale word, write            | runs of 114 patterns (stale word,  |
+|     | three loads: request_q, ack_q and the        |          | acknowledged and never performed, access     | write acknowledged and never       |
+|     | read-data clock gate. With 10 ps to two of   |          | performed after its acknowledge); the mended | performed, access performed after  |
+|     | them and 60 ps to ack_q, reg_ack rises at    |          | port passes its 114.                         | its acknowledge); the mended port  |
+|     | the reset edge while request_q stays high;   |          |                                              | passes.                            |
+|     | the read is performed again after the reset  |          |                                              |                                    |
+|     | and its acknowledge answers the next         |          |                                              |                                    |
+|     | request, a write that is never performed.    |          |                                              |                                    |
+|     | Other delays acknowledge the read with the   |          |                                              |                                    |
+|     | previous read's word.                        |          |                                              |                                    |
++-----+----------------------------------------------+----------+----------------------------------------------+------------------------------------+
+| 70  | reg_rst_n at the reg_clk edge that captures  | serious  | tests/regport/run.sh, scenario b: the port   | tests/regport/run.sh, scenario b:  |
+|     | a request splits the port. The synchronized  |          | before the mend performs the previous write  | the port before the mend performs  |
+|     | reset decides both request_q's reset and the |          | again in 24 runs; the mended port passes.    | the previous write again in 24     |
+|     | holding registers' load at one edge. With 60 |          |                                              | runs; the mended port passes.      |
+|     | ps to request_q and 10 ps to the load,       |          |                                              |                                    |
+|     | request_q is set for a whole reg_clk cycle   |          |                                              |                                    |
+|     | while the holding registers keep the         |          |                                              |                                    |
+|     | previous write, which the clk side performs  |          |                                              |                                    |
+|     | again. Interface 8.1 listed this as an       |          |                                              |                                    |
+|     | unguarded window.                            |          |                                              |                                    |
++-----+----------------------------------------------+----------+----------------------------------------------+------------------------------------+
+| 71  | The mend leaves one outcome inside a reset's | minor    | Kept and stated in Interface 8.1. No access  | tests/regport/run.sh, scenario c,  |
+|     | setup window. If reg_rst_n falls within the  |          | is lost, repeated or answered with another   | which accepts the change only      |
+|     | setup window of the edge that takes a read's |          | access's word, and reg_ack, which must fall  | within the 60 ps of the longest    |
+|     | acknowledge, the acknowledge flop can still  |          | at once, cannot follow a flop. Under rst_n   | modelled wire after reg_rst_n      |
+|     | take it while the reset already holds        |          | the acknowledge is blocked or taken whole.   | falls.                             |
+|     | reg_ack low, and reg_rdata then shows that   |          |                                              |                                    |
+|     | read's word with no acknowledge seen.        |          |                                              |                                    |
++-----+----------------------------------------------+----------+----------------------------------------------+------------------------------------+
+| 72  | Flat timing checked setup at SS and hold at  | serious  | flow/flat_timing.tcl runs hold at SS in a    | tests/flat/selftest.sh (a passing  |
+|     | FF only. Hold at SS across the hierarchy was |          | session of its own (CHECK=hold) with every   | SS hold run and two bad inputs).   |
+|     | never measured, and the README's row "meet   |          | boundary group of every instance and the     | No routed top of the mended RTL    |
+|     | at SS and FF" claimed more than was run.     |          | bars of hold at FF, and make flat-timing     | existed to measure it on (runs 034 |
+|     |                                              |          | runs it at each grade.                       | to 036).                           |
++-----+----------------------------------------------+----------+----------------------------------------------+------------------------------------+
+| 73  | The interface, the specification and the     | minor    | Each point is stated once where a reader     | Documents only; the document build |
+|     | integration notes left seven points open or  |          | looks: Interface, sections 6.1, 6.2, 7.2,    | in CI.                             |
+|     | stated them two ways: the interval of        |          | 7.4 and 9, specification 2.5 and integration |                                    |
+|     | out_ready for a coefficient write, a table   |          | notes 3.5.                                   |                                    |
+|     | clear to the clk edge, which chunk ends a    |          |                                              |                                    |
+|     | clear still looks up, stopped clocks, the    |          |                                              |                                    |
+|     | register fields during reg_rst_n, and the    |          |                                              |                                    |
+|     | maxima across a sweep and after a reset      |          |                                              |                                    |
+|     | without a first beat.                        |          |                                              |                                    |
++-----+----------------------------------------------+----------+----------------------------------------------+------------------------------------+
 
 Findings 12 to 14 come from a second reading of the plan, after the first
 pass through the flow. Findings 12 and 14 were already handled by the
@@ -551,6 +599,13 @@ review for release 1.4. Findings 61 to 68 come from this release's own
 trials and runs (runs 029 to 032) and were found by reading their reports;
 no separate review of release 1.4's changes was made. Findings 64 and 68
 are open, and finding 68 gives the cause of finding 64.
+
+Findings 69 and 70 come from a simulation of the register port in which the
+wires from a decision to its loads were given 10 or 60 ps, which is now
+``tests/regport/run.sh``. Finding 71 comes from that test's run on the
+mended port, finding 72 from a reading of ``flow/flat_timing.tcl`` against
+the requirements, and finding 73 from a reading of the documents against the
+RTL. Finding 72 is open until the mended RTL is laid out.
 
 The review found the following sound in the same cases: the two-byte Rabin
 update in one cycle, the read at edge 11 and write at edge 13 without a bypass,

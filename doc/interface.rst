@@ -631,16 +631,16 @@ and data, or not at all, as follows:
 * ``rst_n`` alone. The request synchronizer of the ``clk`` side clears at once,
   and the access state and the acknowledge clear at the next ``clk`` edge. The
   ``reg_clk`` side takes no acknowledge while the core reset, synchronized into
-  ``reg_clk``, is asserted. A reset asserted within the setup window of the
-  edge that would take an acknowledge either blocks it, or lets it be taken with the access's
-  own read data and the request lowered at the next edge. A request that was
-  acknowledged before the reset is finished. Its ``reg_ack`` stays high until
-  ``reg_req`` falls, and the access is not performed again. A request that was
-  not yet acknowledged stays pending, and is performed once after the partitions
-  have left reset, with the held address and data. Its read data is then read
-  after the reset. A write to MIN_VOTES that was acknowledged before the reset
-  is thus overwritten with 0, and a pending one sets MIN_VOTES to its data after
-  the reset.
+  ``reg_clk``, is asserted. A reset asserted within the setup window of the edge
+  that would take an acknowledge either blocks it, or lets it be taken with the
+  access's own read data and the request lowered at the next edge. A request
+  that was acknowledged before the reset is finished. Its ``reg_ack`` stays high
+  until ``reg_req`` falls, and the access is not performed again. A request that
+  was not yet acknowledged stays pending, and is performed once after the
+  partitions have left reset, with the held address and data. Its read data is
+  then read after the reset. A write to MIN_VOTES that was acknowledged before
+  the reset is thus overwritten with 0, and a pending one sets MIN_VOTES to its
+  data after the reset.
 * Both. The request is forgotten on both sides. A write that reached the
   coefficient registers or MIN_VOTES before ``rst_n`` was asserted is
   overwritten with the reset value.

@@ -912,8 +912,8 @@ flat run) and after. The derivation and the record are kept in
 *Partition Port Budgets*.
 
 The design is complete when flat timing with extracted parasitics, across the
-top and all six instances, meets at the slow and fast corners on the revised
-budgets.
+top and all six instances, meets setup at SS and hold at SS and FF on the
+revised budgets.
 
 
 7 Verification
@@ -1122,7 +1122,7 @@ stage above it, and reported per level by ``make targets``.
 The grade is closed as the 1.05 GHz grade is (section 6.3): each level at
 SIGNOFF PASS, the top with only the ``ir`` tool row and the die-area goal
 open, and flat timing across the top and all six instances, with extracted
-parasitics, met at SS and FF on the grade's budgets.
+parasitics, met on the grade's budgets, setup at SS and hold at SS and FF.
 
 A first set of the grade's budgets, with the match outputs in one group, was
 tried on the partition through routing before any closure run. Its data
