@@ -77,26 +77,14 @@ proc repair_round {first setup_margin} {
     detailed_placement -max_displacement {400 200}
 }
 
-# The top repairs on full routes. After a route that needed extra
-# iterations, its incremental sessions broke in run 035: the first stopped
-# with a gcell's usage below zero (GRT-0228), and the end of another left
-# routes that read -622 ps and 1.8 ns slews, where the repair had ended at
-# 0 ps. Each of its rounds therefore repairs on the last full route, whose
-# nets the repair leaves are estimated without routes, and is followed by a
-# full route.
-proc route_again {report} {
-    global congestion_options report_dir
-    global_route {*}$congestion_options -congestion_report_file $report_dir/$report
-    estimate_parasitics -global_routing
-}
-
-if {$design eq "kohuhu_rse"} {
-    repair_round 1 0
-    route_again 7_1_congestion_repair.rpt
-    report_stage 7_1_global_route_first_repair
-    repair_round 0 0
-    route_again 7_1_congestion_repair_2.rpt
-} else {
+# The top does not repair here. Its first route needs extra iterations to
+# clear six gcells of the spine's centre, and every repair session after it
+# broke in runs 035 to 037: incremental ones stopped on a gcell usage below
+# zero (GRT-0228, GRT-0229) or left routes reading -622 ps, and full routes
+# after a repair read -687 ps with 1.9 ns slews, where the first route read
+# -34 ps. Setup, hold and slew are repaired after detailed routing, in the
+# ECO stage on extraction (run 036).
+if {$design ne "kohuhu_rse"} {
     global_route -start_incremental
     repair_round 1 0
     global_route -end_incremental {*}$congestion_options \
