@@ -123,6 +123,13 @@ routing.
    033q  partition   routed, GDS         +14.3     0           +11.2      0         0       26,477      1.10 GHz, PASS
    033   top         ECO, GDS            +23.1     0           +10.0      0         0       23,938      release 1.4, OPEN
    033r  top         ECO, GDS            +25.7     0           +10.0      0         0       23,829      1.10 GHz, OPEN
+   034p  partition   routed, GDS         +13.4     0           +15.9      0         0       26,796      release 1.5, PASS
+   034q  partition   routed, GDS         +14.3     0           +11.2      0         0       26,477      1.10 GHz, PASS
+   034   top         tree, GR stopped    n/a       n/a         n/a        6 gcells  n/a     n/a         EST-0005, both grades
+   035a  top         GR on 034           n/a       n/a         n/a        0         n/a     n/a         50 iterations, GRT-0228
+   035b  top         GR on 034           -622.6    -20,753     -267.6     0         n/a     n/a         12% on M4 to M7
+   035c  top         GR on 034           -687.0    n/a         -139.0     0         n/a     n/a         full routes, 1.05 GHz
+   035d  top         GR on 034           -664.7    n/a         -155.2     0         n/a     n/a         full routes, 1.10 GHz
    ====  ==========  ==================  ========  ==========  =========  ========  ======  ==========  ======================
 
 2 Pictures
@@ -165,4 +172,5 @@ pictures of run 028 equal those of run 027. ``img/top_029_gr.png`` shows the
 were the pictures of release 1.4's first release run, run 031.
 ``img/top_route.png``, ``img/top_clock.png`` and their ``_1100`` versions
 are now those of run 033, and the partition's pictures, whose layout run
-033 repeats exactly, stay those of run 031.
+033 repeats exactly, stay those of run 031. Runs 034 and 035 give the global-route stage's own figures on
+global-route parasitics, and no picture was drawn of them.

@@ -12,6 +12,16 @@ Yosys and OpenROAD scripts, at two speed grades from the same RTL: 1.05 GHz
 
 ![Top, 1.05 GHz grade, release run 033: cells blue, partitions grey](runs/img/top_route.png)
 
+Since release 1.4 the RTL has changed in one unit: the register port reads
+each asynchronously falling reset at a `reg_clk` edge with one flop only, so
+that no reset near an edge can split a decision between its loads
+(*Kohuhu-RSE Interface*, sections 6.1, 8.1 and 9; commit `7da3aa5`). Flat
+timing now checks hold at SS too, and seven points of the interface, the
+specification and the integration notes are settled. This RTL is not yet
+laid out to sign-off: the release runs of it stopped at the top's global
+route (runs 034 and 035), and the layout figures below are still release
+1.4's, of the earlier register port.
+
 Release 1.4 is described in [doc/release.rst](doc/release.rst). It takes the
 MIN_VOTES register, a minimum vote count below which a result leaves with no
 hit, into the RTL, and implements both grades again with margin in the clock
@@ -74,14 +84,31 @@ or the release's target.
 
 ## Status
 
-Release 1.4 is at **SIGNOFF OPEN at both grades**, open only on sign-off's
-`ir` check (a `tool:` item) and the die-area goal, so it is **not signed
-off**. Run 033 signs off both partitions and meets every clock target at
-1.05 GHz. At 1.10 GHz the skew across the hierarchy at FF misses its
-85 ps target (91.2 ps, limit 100 ps). The figures come from commit
-`d02ea98`.
+The RTL of commit `7da3aa5` and later, with the mended register port, is
+**not signed off**: neither top has been laid out to sign-off with it
+(runs 034 to 036). The layouts of release 1.4, run 033 of commit `d02ea98`,
+hold the register port before the mend. They are at **SIGNOFF OPEN at both
+grades**, open only on sign-off's `ir` check (a `tool:` item) and the
+die-area goal, and the table's figures are theirs.
 
-Closed, at both grades unless a grade is named:
+Closed since release 1.4:
+
+* The register port's two reset splits (design review, findings 69 and
+  70): each asynchronously falling reset is read at a `reg_clk` edge by one
+  flop only. `tests/regport/run.sh` shows both splits on the port before
+  the mend (`tests/cases/rse_register_port_split.sv`) and passes on the
+  mended port, in CI. On the mended RTL sign-off's `lock`, `design`,
+  `bench`, `coverage` and `mutants` pass (the top's mutant survivors stay 98
+  and 104), as do the testbench's own checks, and `crossings` passes on the
+  top's scan netlist of run 034. Interface 8.1 and 9 and the `rst_n`
+  crossing reasons of both tops describe the mended port, and 8.1 states
+  the one outcome left inside a reset's setup window (finding 71).
+* Flat timing checks hold at SS, with every boundary group of every
+  instance and the bars of hold at FF (`make flat-timing`, finding 72).
+* Seven points of the interface, the specification and the integration
+  notes are settled (finding 73).
+
+Closed in release 1.4, at both grades unless a grade is named:
 
 * MIN_VOTES is in the RTL (`rtl/` equals the locked RTL), with the model,
   its testbench and its case files; the top's sign-off runs the testbench
@@ -109,7 +136,16 @@ Closed, at both grades unless a grade is named:
 
 Open:
 
-* **1.10 GHz skew at FF**: 91.2 ps against the 85 ps target (limit
+* **Layout of the mended RTL.** After the tree, the top's first global route
+  needs 14 to 18 extra congestion iterations to clear six gcells of the
+  spine's centre, and every repair session after those iterations broke
+  (GRT-0228 and GRT-0229, or routes reading -622 to -687 ps; run 035). The
+  flow now leaves the top's repair to the ECO stage after detailed routing
+  (commit `663011c`). A trial of that stage on run 034's tree databases is
+  run 036. No release run of the mended RTL has been made.
+* **Hold at SS across the hierarchy** is not yet measured on a routed top
+  (finding 72).
+* **1.10 GHz skew at FF** (release 1.4): 91.2 ps against the 85 ps target (limit
   100 ps). The spine's root net runs mostly on M2 to M4, though the flow
   gives the top's clock nets M6 and M7, and the east taps arrive up to
   33.7 ps after the west ones at SS. A resistance-aware global route puts
@@ -172,7 +208,10 @@ spread-current drop check (`tests/ir/selftest.sh`), the rebudget script
 (`tests/flat/rebudget_selftest.sh`, which also checks the 1.10 GHz grade's
 budgets against their input), the testbench's own checks
 (`tests/bench/selftest.sh`) and the contest generator's guards
-(`tests/bench/contest_guards.sh`), the top's rules bound at the partitions'
+(`tests/bench/contest_guards.sh`), the register port's gate netlist under
+resets that race its decisions, with 10 or 60 ps on every flop and latch
+input, and its self-test on the port before the reset mend
+(`tests/regport/run.sh`), the top's rules bound at the partitions'
 ports (`tests/bench/rules.sh`), the equivalence proofs of the units changed
 for release 1.2 against their released versions with their random
 co-simulations and a four-state co-simulation of the partition
@@ -195,7 +234,7 @@ The flow runs by stage, each from the checkpoint of the one before:
     make views-partition      # partition to GDS, then LEF and Liberty at SS, TT and FF
     make final-top            # the top with six partition copies, to GDS
     make scan-shift           # shift simulation through every chain of both levels
-    make flat-timing          # flat timing of the top and six instances at SS and FF
+    make flat-timing          # flat timing of the top and six instances: setup at SS, hold at SS and FF
     make targets              # plan targets that sign-off does not measure
     make ir-spread            # static drop with the partitions' current spread along their straps
     make fourstate            # four-state simulation after reset, both levels
