@@ -520,9 +520,10 @@ register transfer run also takes ``+reset=KIND``.
 +-----+----------------------------------------------+----------+----------------------------------------------+------------------------------------+
 | 72  | Flat timing checked setup at SS and hold at  | serious  | flow/flat_timing.tcl runs hold at SS in a    | tests/flat/selftest.sh (a passing  |
 |     | FF only. Hold at SS across the hierarchy was |          | session of its own (CHECK=hold) with every   | SS hold run and two bad inputs).   |
-|     | never measured, and the README's row "meet   |          | boundary group of every instance and the     | No routed top of the mended RTL    |
-|     | at SS and FF" claimed more than was run.     |          | bars of hold at FF, and make flat-timing     | existed to measure it on (runs 034 |
-|     |                                              |          | runs it at each grade.                       | to 036).                           |
+|     | never measured, and the README's row "meet   |          | boundary group of every instance and the     | Trial tops of run 036, not signed  |
+|     | at SS and FF" claimed more than was run.     |          | bars of hold at FF, and make flat-timing     | off: +22.3 ps (1.05 GHz) and +5.8  |
+|     |                                              |          | runs it at each grade. Open: not yet         | ps (1.10 GHz), every boundary      |
+|     |                                              |          | measured on a signed-off layout.             | group met.                         |
 +-----+----------------------------------------------+----------+----------------------------------------------+------------------------------------+
 | 73  | The interface, the specification and the     | minor    | Each point is stated once where a reader     | Documents only; the document build |
 |     | integration notes left seven points open or  |          | looks: Interface, sections 6.1, 6.2, 7.2,    | in CI.                             |

@@ -130,6 +130,8 @@ routing.
    035b  top         GR on 034           -622.6    -20,753     -267.6     0         n/a     n/a         12% on M4 to M7
    035c  top         GR on 034           -687.0    n/a         -139.0     0         n/a     n/a         full routes, 1.05 GHz
    035d  top         GR on 034           -664.7    n/a         -155.2     0         n/a     n/a         full routes, 1.10 GHz
+   036   top         ECO, GDS, trial     +7.5      0           +9.9       0         1       n/a         no GR repair, not signed
+   036r  top         ECO, GDS, trial     -52.9     n/a         +9.5       0         1       n/a         1.10 GHz, not signed
    ====  ==========  ==================  ========  ==========  =========  ========  ======  ==========  ======================
 
 2 Pictures
@@ -174,3 +176,5 @@ were the pictures of release 1.4's first release run, run 031.
 are now those of run 033, and the partition's pictures, whose layout run
 033 repeats exactly, stay those of run 031. Runs 034 and 035 give the global-route stage's own figures on
 global-route parasitics, and no picture was drawn of them.
+``img/top_036_route.png`` shows the routed 1.05 GHz top of run 036's
+trial, and its figures are the flow's final report, not sign-off's.

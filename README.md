@@ -141,10 +141,16 @@ Open:
   spine's centre, and every repair session after those iterations broke
   (GRT-0228 and GRT-0229, or routes reading -622 to -687 ps; run 035). The
   flow now leaves the top's repair to the ECO stage after detailed routing
-  (commit `663011c`). A trial of that stage on run 034's tree databases is
-  run 036. No release run of the mended RTL has been made.
-* **Hold at SS across the hierarchy** is not yet measured on a routed top
-  (finding 72).
+  (commit `663011c`). In a trial from run 034's tree databases (run 036,
+  not signed off) the 1.05 GHz top routed to flat timing of +7.5 ps setup
+  at SS, +22.3 ps hold at SS and +9.9 ps hold at FF, with a skew of
+  96.9 ps at SS against the 85 ps target. The 1.10 GHz top missed setup by
+  52.9 ps on the voter's `valid_15` broadcast, which the global-route
+  repair used to buffer, and its skews were 86.1 and 87.5 ps. No release
+  run of the mended RTL has been made.
+* **Hold at SS across the hierarchy** is measured only on those trial tops
+  (+22.3 ps and +5.8 ps, every boundary group met), not on a signed-off
+  layout (finding 72).
 * **1.10 GHz skew at FF** (release 1.4): 91.2 ps against the 85 ps target (limit
   100 ps). The spine's root net runs mostly on M2 to M4, though the flow
   gives the top's clock nets M6 and M7, and the east taps arrive up to
