@@ -19,8 +19,9 @@ that no reset near an edge can split a decision between its loads
 timing now checks hold at SS too, and seven points of the interface, the
 specification and the integration notes are settled. This RTL is not yet
 laid out to sign-off: the release runs of it stopped at the top's global
-route (runs 034 and 035), and the layout figures below are still release
-1.4's, of the earlier register port.
+route (runs 034 and 035), a trial with the flow's new global-route stage
+routed both tops but was not signed off (run 036), and the layout figures
+below are still release 1.4's, of the earlier register port.
 
 Release 1.4 is described in [doc/release.rst](doc/release.rst). It takes the
 MIN_VOTES register, a minimum vote count below which a result leaves with no
@@ -60,7 +61,7 @@ grade were run after the release run on its databases (run 033, section 4).
 | Partition outline | 12,500 um2 at most; 153.36 x 79.92 um at both grades | 12,257 um2 | 12,257 um2 | sign-off goal |
 | Top sign-off | SIGNOFF PASS, or OPEN with only `ir` (`tool:`) and the die-area goal | SIGNOFF OPEN, 27 checks pass; open: ir, goals | SIGNOFF OPEN, 27 checks pass; open: ir, goals | sign-off |
 | Top timing | setup and hold at least +5 ps | setup +23.1 ps, hold +10.0 ps | setup +25.7 ps, hold +10.0 ps | sign-off, extracted |
-| Flat timing on the grade's budgets | meet at SS and FF, at least +5 ps | setup +14.0 ps at SS, hold +8.9 ps at FF | setup +14.3 ps at SS, hold +6.3 ps at FF | `make flat-timing` |
+| Flat timing on the grade's budgets | setup at SS, hold at SS and FF, at least +5 ps | setup +14.0 ps at SS, hold +8.9 ps at FF; hold at SS not run (run 036 trial of the mended RTL: +22.3 ps) | setup +14.3 ps at SS, hold +6.3 ps at FF; hold at SS not run (run 036 trial: +5.8 ps) | `make flat-timing` |
 | Clock insertion, top pin to every register | 595 ps at most (580 ps target) | 571.6 ps | 572.3 ps | `make flat-timing` |
 | Skew across the hierarchy | 100 ps at most (85 ps target) | 69.9 ps at SS, 74.5 ps at FF | 71.5 ps at SS, **91.2 ps at FF** | `make flat-timing` |
 | Partition clk pins | 325 to 345 ps within 8 ps (plan, specification 3.2) | 318.1 to 331.8 ps, 13.7 ps apart (missed) | 310.9 to 318.5 ps, 7.6 ps apart (window missed) | `make flat-timing` |
