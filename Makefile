@@ -182,8 +182,12 @@ final-top:        $(T)/8_final.odb
 $(T)/6_cts.odb: $(T)/5_2_place.odb flow/cts.tcl flow/cts_top_tree.tcl flow/cts_top_balance.tcl flow/cts_top_latency.tcl
 	$(call openroad,$(TOP),6_cts,cts)
 
+# The top's global route runs in three sessions: two repair rounds, each on
+# a route of its own, and the final route (flow/route_global.tcl)
 $(T)/7_1_global_route.odb: $(T)/6_cts.odb flow/route_global.tcl
-	$(call openroad,$(TOP),7_1_global_route,route_global)
+	$(call openroad,$(TOP),7_1_repair_1,route_global,ROUTE_STEP=repair ROUTE_ROUND=1)
+	$(call openroad,$(TOP),7_1_repair_2,route_global,ROUTE_STEP=repair ROUTE_ROUND=2 ROUTE_SOURCE=7_1_repair_1)
+	$(call openroad,$(TOP),7_1_global_route,route_global,ROUTE_SOURCE=7_1_repair_2)
 
 $(T)/7_2_route.odb: $(T)/7_1_global_route.odb flow/route_detail.tcl
 	$(call openroad,$(TOP),7_2_route,route_detail)
