@@ -73,7 +73,10 @@ if [ $partition_ok -eq 1 ]; then
     # shellcheck disable=SC2086
     signoff run signoff/kohuhu_rse$suffix.toml $flags > "$logs/release_top_signoff.log" 2>&1
     verdict top-signoff "$logs/release_top_signoff.log"
-    step own-checks make -j 2 own-checks
+    # -k: a failed own check does not keep the others from running (in run
+    # 033 flat timing's failure at 1.10 GHz left targets, four-state and
+    # ir-spread unrun)
+    step own-checks make -k -j 2 own-checks
     step handoff make handoff-grade
     step images make images
   else
