@@ -520,10 +520,9 @@ register transfer run also takes ``+reset=KIND``.
 +-----+----------------------------------------------+----------+----------------------------------------------+------------------------------------+
 | 72  | Flat timing checked setup at SS and hold at  | serious  | flow/flat_timing.tcl runs hold at SS in a    | tests/flat/selftest.sh (a passing  |
 |     | FF only. Hold at SS across the hierarchy was |          | session of its own (CHECK=hold) with every   | SS hold run and two bad inputs).   |
-|     | never measured, and the README's row "meet   |          | boundary group of every instance and the     | Trial tops of run 036, not signed  |
-|     | at SS and FF" claimed more than was run.     |          | bars of hold at FF, and make flat-timing     | off: +22.3 ps (1.05 GHz) and +5.8  |
-|     |                                              |          | runs it at each grade. Open: not yet         | ps (1.10 GHz), every boundary      |
-|     |                                              |          | measured on a signed-off layout.             | group met.                         |
+|     | never measured, and the README's row "meet   |          | boundary group of every instance and the     | Release run 038: +23.6 ps (1.05    |
+|     | at SS and FF" claimed more than was run.     |          | bars of hold at FF, and make flat-timing     | GHz) and +9.0 ps (1.10 GHz), every |
+|     |                                              |          | runs it at each grade.                       | boundary group met.                |
 +-----+----------------------------------------------+----------+----------------------------------------------+------------------------------------+
 | 73  | The interface, the specification and the     | minor    | Each point is stated once where a reader     | Documents only; the document build |
 |     | integration notes left seven points open or  |          | looks: Interface, sections 6.1, 6.2, 7.2,    | in CI.                             |
@@ -534,6 +533,25 @@ register transfer run also takes ``+reset=KIND``.
 |     | register fields during reg_rst_n, and the    |          |                                              |                                    |
 |     | maxima across a sweep and after a reset      |          |                                              |                                    |
 |     | without a first beat.                        |          |                                              |                                    |
++-----+----------------------------------------------+----------+----------------------------------------------+------------------------------------+
+| 74  | The top's global route with the partition's  | serious  | The top routes with its own adjustments,     | Trial 038a and release run 038:    |
+|     | layer adjustments needed 14 to 30 extra      |          | 0.35 on M2, 0.25 on M3 and 0.10 above, in    | two or three extra iterations a    |
+|     | congestion iterations at the spine's centre, |          | three sessions: two repair rounds, each on a | route, +26.0 ps and +15.4 ps at    |
+|     | and the routes after them detoured the       |          | route of its own that it reads back as SPEF, | the stage's end, no marker after   |
+|     | spine's nets, the clock's among them, by     |          | and a fresh route of the repaired design,    | detailed routing at either grade.  |
+|     | hundreds of ps, in incremental and in fresh  |          | with no incremental route (commit 4377e05).  |                                    |
+|     | routes alike (runs 034 to 037, trial 038a).  |          |                                              |                                    |
++-----+----------------------------------------------+----------+----------------------------------------------+------------------------------------+
+| 75  | At 1.10 GHz flat timing reads +1.9 ps of     | serious  | Not fixed in release 1.5; listed in          | Flat timing of run 038, 1.10 GHz.  |
+|     | setup at SS on in_id[23] to                  |          | signoff/pending (flat_setup_1100), the       |                                    |
+|     | u_input_buffer.gen_entry[0].id[23], against  |          | README and the release note. The top alone   |                                    |
+|     | +5 ps. The top's ECO stage put four hold     |          | meets setup by +25.7 ps in its final report. |                                    |
+|     | buffers (292.9 ps) on the path for its input |          |                                              |                                    |
+|     | margin of -55 ps, and flat timing counts the |          |                                              |                                    |
+|     | input delay from a register 32.6 ps later    |          |                                              |                                    |
+|     | than the top's own timing does, where the    |          |                                              |                                    |
+|     | mean arrival includes the partitions'        |          |                                              |                                    |
+|     | registers.                                   |          |                                              |                                    |
 +-----+----------------------------------------------+----------+----------------------------------------------+------------------------------------+
 
 Findings 12 to 14 come from a second reading of the plan, after the first
@@ -598,15 +616,19 @@ which was fixed before the first trial, and findings 58 and 59 from the
 review of release 1.3 (G1 and G2). Finding 60 answers F3 of release 1.2's
 review for release 1.4. Findings 61 to 68 come from this release's own
 trials and runs (runs 029 to 032) and were found by reading their reports;
-no separate review of release 1.4's changes was made. Findings 64 and 68
-are open, and finding 68 gives the cause of finding 64.
+no separate review of release 1.4's changes was made. Finding 68 gives the
+cause of finding 64. In release 1.5 the 1.10 GHz skew at FF is 64.6 ps,
+within its target (run 038), and the root net's layers were not traced
+again.
 
 Findings 69 and 70 come from a simulation of the register port in which the
 wires from a decision to its loads were given 10 or 60 ps, which is now
 ``tests/regport/run.sh``. Finding 71 comes from that test's run on the
 mended port, finding 72 from a reading of ``flow/flat_timing.tcl`` against
 the requirements, and finding 73 from a reading of the documents against the
-RTL. Finding 72 is open until the mended RTL is laid out.
+RTL. Finding 74 comes from the stage reports of the release runs of
+release 1.5 and their trials (runs 034 to 038), and finding 75 from flat
+timing of run 038.
 
 The review found the following sound in the same cases: the two-byte Rabin
 update in one cycle, the read at edge 11 and write at edge 13 without a bypass,

@@ -136,21 +136,21 @@ The supply pins are the partition's M6 straps, 14 for each net (section 5.1).
 ``clk`` enters on the west edge near the southwest corner. The chip drives the
 top's ``clk`` pin only, and every clock figure below counts from that pin. The
 clock plan of *Kohuhu-RSE Specification*, section 3.2, holds from the same
-pin. The figures of the release runs of release 1.3 (run 028, the ECO'd top)
-and of release 1.4 (run 033) at SS are listed below, from flat timing and
-``make targets`` on the routed and extracted design.
+pin. The figures of the release runs of release 1.4 (run 033) and of
+release 1.5 (run 038) at SS are listed below, from flat timing and ``make
+targets`` on the routed and extracted design.
 
 =========================================  ==================  ==================  ==================  ==================  ==============
-Point                                      1.05 GHz, run 028   1.05 GHz, run 033   1.10 GHz, run 028   1.10 GHz, run 033   Plan
+Point                                      1.05 GHz, run 033   1.05 GHz, run 038   1.10 GHz, run 033   1.10 GHz, run 038   Plan
 =========================================  ==================  ==================  ==================  ==================  ==============
-Partition ``clk`` pins                     332.4 to 344.6 ps   318.1 to 331.8 ps   322.9 to 336.9 ps   310.9 to 318.5 ps   325 to 345 ps
-Spread of the pins                         12.1 ps             13.7 ps             14.1 ps             7.6 ps              8 ps at most
-Partition's tree, partition alone          259.9 ps            253.7 ps            251.1 ps            253.9 ps            255 ps at most
-Partition registers                        537.1 to 592.5 ps   524.7 to 571.6 ps   up to 575.2 ps      514.4 to 557.4 ps
-Top registers                              499.7 to 555.2 ps   501.7 to 556.0 ps   502.9 to 558.2 ps   500.8 to 572.3 ps   490 to 575 ps
-Latest register of the hierarchy           592.5 ps            571.6 ps            575.2 ps            572.3 ps            580 ps at most
-Skew across the hierarchy, SS              92.7 ps             69.9 ps             72.3 ps             71.5 ps             85 ps at most
-Skew across the hierarchy, FF              68.2 ps             74.5 ps             66.6 ps             91.2 ps             85 ps at most
+Partition ``clk`` pins                     318.1 to 331.8 ps   313.5 to 328.2 ps   310.9 to 318.5 ps   312.8 to 331.6 ps   325 to 345 ps
+Spread of the pins                         13.7 ps             14.7 ps             7.6 ps              18.8 ps             8 ps at most
+Partition's tree, partition alone          253.7 ps            253.7 ps            253.9 ps            253.9 ps            255 ps at most
+Partition registers                        524.7 to 571.6 ps   520.0 to 568.2 ps   514.4 to 557.4 ps   516.4 to 570.4 ps
+Top registers                              501.7 to 556.0 ps   498.7 to 551.7 ps   500.8 to 572.3 ps   493.1 to 546.8 ps   490 to 575 ps
+Latest register of the hierarchy           571.6 ps            568.2 ps            572.3 ps            570.4 ps            580 ps at most
+Skew across the hierarchy, SS              69.9 ps             69.6 ps             71.5 ps             77.3 ps             85 ps at most
+Skew across the hierarchy, FF              74.5 ps             65.0 ps             91.2 ps             64.6 ps             85 ps at most
 =========================================  ==================  ==================  ==================  ==================  ==============
 
 Release 1.4 changed two things in the tree (run 029). In the partition, a
@@ -164,35 +164,24 @@ padding take the Vt pair that lands nearest to the latest column, which put
 the three columns within 5.5 ps of each other on the tree stage's placement
 parasitics.
 
-At 1.05 GHz every limit and target of the clock is met except the pins.
-The latest register is a partition register of ``u_partition_1`` and
-``u_partition_4`` (571.6 ps), 8.4 ps inside the target, and the earliest a
-top register (501.7 ps). The pins of the middle column (331.8 ps) and of the
-column at x = 89 um (328.1 ps) arrive within 4 ps of each other, but the
-column at x = 419 um arrives at 318.2 ps, 10 to 14 ps before them, where the tree
-stage's placement parasitics had put it 1 ps before the first column (run
-031). Its trunk is the longest wire of the partition trunk, from the
-spine's centre 165 um east on M6 and M7, whose delay the placement estimate
-overstates. The pins therefore miss the plan's window and spread, as they
-did in release 1.3 for another reason.
+Release 1.5 keeps the tree stages of release 1.4. At both grades every
+limit and target of the clock is met except the pins. The latest register
+is a partition register of ``u_partition_1`` and ``u_partition_4`` (568.2
+ps at 1.05 GHz, 570.4 ps at 1.10 GHz), and the earliest a top register
+(498.7 and 493.1 ps). The column at x = 419 um arrives first at both grades
+(313.5 and 312.8 ps), 12 to 19 ps before the others. Its trunk is the
+longest wire of the partition trunk, from the spine's centre 165 um east on
+M6 and M7, whose delay the placement estimate overstates. The pins
+therefore miss the plan's window and spread.
 
-At 1.10 GHz the latest register is a top register, the voter's
-``u_voter.gen_column[1].local_valid_16`` and ``local_valid_17`` (572.3 ps
-at SS). At FF the top's latest registers, on the east half of the spine
-(voter column 1, below the gates ``clk_gated_115``, ``clk_gated_30`` and
-``clk_gated_36``), arrive at 363.2 ps, while the registers of
-``u_partition_0`` and ``u_partition_3`` arrive from 271.9 ps, a skew of
-91.2 ps, which meets the 100 ps limit and misses the 85 ps target. The
-spine is the cause (run 032). Its root net, ``clk_tree_root_net``, 254 um
-with two loads, runs mostly on M2 to M4, though the flow gives the top's
-clock nets M6 and M7, and in run 031 its east arm arrived 18.6 ps after its
-west arm at SS and the east taps up to 33.7 ps after the west ones. The
-top's leaf groups were padded on placement parasitics that see a symmetric
-spine, so the groups below the east taps arrive last. A resistance-aware
-global route puts the spine on M6 and M7 and its taps within 3 ps, but the
-top's registers then arrive 83 ps earlier against the partition pins, so
-the top tree's targets must be set again for it. The pins lie below the
-plan's window at 310.9 to 318.5 ps, 7.6 ps apart.
+In release 1.4 the 1.10 GHz top's latest registers at FF, on the east half
+of the spine, arrived 91.2 ps after the registers of ``u_partition_0`` and
+``u_partition_3`` (run 033). Its cause was the spine's root net,
+``clk_tree_root_net``, 254 um with two loads, which the global router ran
+mostly on M2 to M4 though the flow gives the top's clock nets M6 and M7
+(run 032). The skew at FF is 64.6 ps in run 038, whose global route gives
+the top its own layer adjustments; the root net's layers were not traced
+again.
 
 Release 1.3's trace
 ~~~~~~~~~~~~~~~~~~~
@@ -304,11 +293,11 @@ arrival at the top's registers of their clock, not from the clock pin. Each run
 reports the arrival of ``clk`` as ``mean_register_latency_ps`` in
 ``build/kohuhu_rse/reports/clock_latency.txt``. The chip's clock to the chunker
 and to the result consumer must arrive that much after the top's ``clk`` pin,
-or their budgets move by the difference. In release 1.4 (run 033) it is
-496.8 ps at 1.05 GHz and 499.7 ps at 1.10 GHz, against 493.6 ps and 491.7 ps
-in release 1.2's top (run 027), so a chip that clocked the chunker and the
-result consumer for release 1.3 delays them by 3.2 ps and 8.0 ps more, or
-takes that much from the budgets below. The register port is timed in the
+or their budgets move by the difference. In release 1.5 (run 038) it is
+494.0 ps at 1.05 GHz and 485.5 ps at 1.10 GHz, against 496.8 ps and 499.7 ps
+in release 1.4 (run 033), so a chip timed for release 1.4 moves the
+chunker's and the result consumer's clocks 2.8 ps and 14.2 ps earlier, or
+their budgets move by that difference. The register port is timed in the
 same way from the mean arrival of ``reg_clk`` at its registers. The budgets of
 *Kohuhu-RSE Specification*, section 6.2, and of the top's sign-off limits are
 listed below, as minimum and maximum delay outside the top.

@@ -132,6 +132,13 @@ routing.
    035d  top         GR on 034           -664.7    n/a         -155.2     0         n/a     n/a         full routes, 1.10 GHz
    036   top         ECO, GDS, trial     +7.5      0           +9.9       0         1       n/a         no GR repair, not signed
    036r  top         ECO, GDS, trial     -52.9     n/a         +9.5       0         1       n/a         1.10 GHz, not signed
+   038a  top         GR on 034           -740.0    -25,613     -249.9     0         n/a     n/a         partition adjustments
+   038b  top         GR on 034           +26.0     0           +9.3       0         n/a     n/a         top adjustments
+   038c  top         GR on 034           +15.4     0           +1.6       0         0       n/a         1.10 GHz, DR trial
+   038p  partition   routed, GDS         +13.4     0           +15.9      0         0       26,796      release 1.5, PASS
+   038q  partition   routed, GDS         +14.3     0           +11.2      0         0       26,477      1.10 GHz, PASS
+   038   top         ECO, GDS            +20.3     0           +10.0      0         0       23,893      release 1.5, OPEN
+   038r  top         ECO, GDS            +25.7     0           +10.0      0         0       24,074      1.10 GHz, OPEN
    ====  ==========  ==================  ========  ==========  =========  ========  ======  ==========  ======================
 
 2 Pictures
@@ -177,4 +184,8 @@ are now those of run 033, and the partition's pictures, whose layout run
 033 repeats exactly, stay those of run 031. Runs 034 and 035 give the global-route stage's own figures on
 global-route parasitics, and no picture was drawn of them.
 ``img/top_036_route.png`` shows the routed 1.05 GHz top of run 036's
-trial, and its figures are the flow's final report, not sign-off's.
+trial, and its figures are the flow's final report, not sign-off's. Runs 038a to 038c give the global-route stage's own figures on
+global-route parasitics (trial 038a). ``img/top_route.png``,
+``img/top_clock.png`` and their ``_1100`` versions are now those of
+release 1.5's release run, run 038, and the partition's pictures, whose
+layout run 038 repeats exactly, stay those of run 031.
