@@ -93,24 +93,27 @@ set core_test_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3
 set_input_delay  {*}$core_outside     -max 430  $core_test_inputs
 set_input_delay  {*}$core_outside     -min 0    $core_test_inputs
 
-# The ECO stage repairs the clk inputs against a max delay 30 ps above and a
+# The ECO stage repairs the clk inputs against a max delay 50 ps above and a
 # min delay 35 ps below the values above, 55 ps for the chunk and test inputs.
-# Flat timing takes its reference register from the whole hierarchy. In run
-# 021 (trial B) that reference arrived 21 ps later than the top's own at SS
-# and 31 ps earlier at FF, and an input that met hold by 24.8 ps at the top
-# missed it by 6.3 ps flat. In run 031 at 1.10 GHz it arrived 36 ps earlier at
-# FF: in_data[15] met hold by 33.7 ps at the top's sign-off and missed it by
-# 2.3 ps flat, behind a 35 ps margin. 55 ps covers that difference, the 5 ps
-# goal of the specification, section 3.2, and the stage's placement estimates
-# of the nets that it edits. On out_ready the hold buffers of a 55 ps margin
-# took setup to +2.1 ps (trial on run 031), so the result input keeps 35 ps;
-# scan_in[3] missed hold by 3.1 ps flat behind 35 ps in the same trial. The
-# earlier stages repair on the values above, because on estimated clocks the
-# margins put three hold buffers (257 ps at SS) on in_valid (run 022).
-# Sign-off and flat timing keep the values above.
+# Flat timing takes its reference register from the whole hierarchy, whose
+# partition registers arrive later than the top's at SS and earlier at FF.
+# At 1.10 GHz in run 038 that reference arrived 32.6 ps later than the top's
+# own at SS, and in_id[23] met setup by +1.9 ps flat behind a 30 ps margin:
+# the hold repair had spent the rest on hold buffers. 50 ps covers that
+# difference, the 5 ps goal of the specification, section 3.2, and the
+# stage's placement estimates of the nets that it edits. At FF the reference
+# arrived 36 ps earlier in run 031 at 1.10 GHz: in_data[15] met hold by
+# 33.7 ps at the top's sign-off and missed it by 2.3 ps flat, behind a 35 ps
+# margin. 55 ps covers that difference and the same goal and estimates. On
+# out_ready the hold buffers of a 55 ps margin took setup to +2.1 ps (trial
+# on run 031), so the result input keeps 35 ps; scan_in[3] missed hold by
+# 3.1 ps flat behind 35 ps in the same trial. The earlier stages repair on
+# the values above, because on estimated clocks the margins put three hold
+# buffers (257 ps at SS) on in_valid (run 022). Sign-off and flat timing keep
+# the values above.
 if {[info exists ::rse_flow] && [info exists ::rse_eco]} {
-    set_input_delay {*}$core_outside -max 460 [concat $chunk_inputs $core_test_inputs]
-    set_input_delay {*}$core_outside -max 410 $result_inputs
+    set_input_delay {*}$core_outside -max 480 [concat $chunk_inputs $core_test_inputs]
+    set_input_delay {*}$core_outside -max 430 $result_inputs
     set_input_delay {*}$core_outside -min -55 [concat $chunk_inputs $core_test_inputs]
     set_input_delay {*}$core_outside -min -35 $result_inputs
 }
