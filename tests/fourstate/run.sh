@@ -97,6 +97,13 @@ case "$level" in
     ;;
 esac
 
+# A run on a netlist works in a folder of its own, since make runs the RTL
+# and netlist runs of a level side by side (own-checks with -j 2), and a
+# shared folder let one run read the other's compile log (release run 039)
+if [ -n "$list" ]; then
+  work=${work}_netlist
+fi
+
 # The self-test adds a module that forces cfg_busy unknown, and the check
 # must report exactly that
 roots=(-s "$bench")
