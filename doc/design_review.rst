@@ -520,8 +520,8 @@ register transfer run also takes ``+reset=KIND``.
 +-----+----------------------------------------------+----------+----------------------------------------------+------------------------------------+
 | 72  | Flat timing checked setup at SS and hold at  | serious  | flow/flat_timing.tcl runs hold at SS in a    | tests/flat/selftest.sh (a passing  |
 |     | FF only. Hold at SS across the hierarchy was |          | session of its own (CHECK=hold) with every   | SS hold run and two bad inputs).   |
-|     | never measured, and the README's row "meet   |          | boundary group of every instance and the     | Release run 038: +23.6 ps (1.05    |
-|     | at SS and FF" claimed more than was run.     |          | bars of hold at FF, and make flat-timing     | GHz) and +9.0 ps (1.10 GHz), every |
+|     | never measured, and the README's row "meet   |          | boundary group of every instance and the     | Release run 039: +23.2 ps (1.05    |
+|     | at SS and FF" claimed more than was run.     |          | bars of hold at FF, and make flat-timing     | GHz) and +9.2 ps (1.10 GHz), every |
 |     |                                              |          | runs it at each grade.                       | boundary group met.                |
 +-----+----------------------------------------------+----------+----------------------------------------------+------------------------------------+
 | 73  | The interface, the specification and the     | minor    | Each point is stated once where a reader     | Documents only; the document build |
@@ -542,16 +542,33 @@ register transfer run also takes ``+reset=KIND``.
 |     | hundreds of ps, in incremental and in fresh  |          | with no incremental route (commit 4377e05).  |                                    |
 |     | routes alike (runs 034 to 037, trial 038a).  |          |                                              |                                    |
 +-----+----------------------------------------------+----------+----------------------------------------------+------------------------------------+
-| 75  | At 1.10 GHz flat timing reads +1.9 ps of     | serious  | Not fixed in release 1.5; listed in          | Flat timing of run 038, 1.10 GHz.  |
-|     | setup at SS on in_id[23] to                  |          | signoff/pending (flat_setup_1100), the       |                                    |
-|     | u_input_buffer.gen_entry[0].id[23], against  |          | README and the release note. The top alone   |                                    |
-|     | +5 ps. The top's ECO stage put four hold     |          | meets setup by +25.7 ps in its final report. |                                    |
-|     | buffers (292.9 ps) on the path for its input |          |                                              |                                    |
-|     | margin of -55 ps, and flat timing counts the |          |                                              |                                    |
+| 75  | At 1.10 GHz flat timing read +1.9 ps of      | serious  | The ECO stage repairs the clk inputs against | Trial 039a and release run 039:    |
+|     | setup at SS on in_id[23] to                  |          | 50 ps more input delay (commit eab8290), so  | +14.3 ps at 1.10 GHz and +15.3 ps  |
+|     | u_input_buffer.gen_entry[0].id[23], against  |          | that its hold repair keeps 50 ps of setup on | at 1.05 GHz; worst input path      |
+|     | +5 ps (run 038). The top's ECO stage had put |          | them at the top.                             | +19.4 ps at SS, +16.2 ps hold at   |
+|     | four hold buffers (292.9 ps) on the path for |          |                                              | FF (1.10 GHz).                     |
+|     | its input margin of -55 ps, down to its 30   |          |                                              |                                    |
+|     | ps setup margin, and flat timing counts the  |          |                                              |                                    |
 |     | input delay from a register 32.6 ps later    |          |                                              |                                    |
 |     | than the top's own timing does, where the    |          |                                              |                                    |
 |     | mean arrival includes the partitions'        |          |                                              |                                    |
 |     | registers.                                   |          |                                              |                                    |
++-----+----------------------------------------------+----------+----------------------------------------------+------------------------------------+
+| 76  | make own-checks ran the four-state runs of a | minor    | Netlist runs work in folders of their own    | The three four-state runs of run   |
+|     | level's RTL and netlist side by side (-j 2)  |          | (commit 7ed131e). The release run was not    | 039's 1.05 GHz build, run again    |
+|     | in one folder, and the RTL run read the      |          | repeated.                                    | with 7ed131e: pass.                |
+|     | netlist run's compile log and failed on its  |          |                                              |                                    |
+|     | expected specify-path message (release run   |          |                                              |                                    |
+|     | 039, 1.05 GHz).                              |          |                                              |                                    |
++-----+----------------------------------------------+----------+----------------------------------------------+------------------------------------+
+| 77  | The 1.05 GHz top's tree stage did not repeat | serious  | Not fixed; listed in the README and the      | Logs of runs 038 and 039, tree     |
+|     | run 038's from an identical placement        |          | release note. The cause of the difference    | stage.                             |
+|     | database: its detailed placement mirrored    |          | was not traced. The 1.10 GHz top's stage     |                                    |
+|     | 10,062 cells against 10,063, and the tree    |          | reports repeated run 038's up to its ECO     |                                    |
+|     | and routes differ from there on (run 039).   |          | stage.                                       |                                    |
+|     | The earliest top register came to 487.4 ps   |          |                                              |                                    |
+|     | against the plan's 490 ps, and the skew at   |          |                                              |                                    |
+|     | SS to 84.2 ps against its 85 ps target.      |          |                                              |                                    |
 +-----+----------------------------------------------+----------+----------------------------------------------+------------------------------------+
 
 Findings 12 to 14 come from a second reading of the plan, after the first
@@ -617,8 +634,8 @@ review of release 1.3 (G1 and G2). Finding 60 answers F3 of release 1.2's
 review for release 1.4. Findings 61 to 68 come from this release's own
 trials and runs (runs 029 to 032) and were found by reading their reports;
 no separate review of release 1.4's changes was made. Finding 68 gives the
-cause of finding 64. In release 1.5 the 1.10 GHz skew at FF is 64.6 ps,
-within its target (run 038), and the root net's layers were not traced
+cause of finding 64. In release 1.5 the 1.10 GHz skew at FF is 64.8 ps,
+within its target (run 039), and the root net's layers were not traced
 again.
 
 Findings 69 and 70 come from a simulation of the register port in which the
@@ -627,8 +644,9 @@ wires from a decision to its loads were given 10 or 60 ps, which is now
 mended port, finding 72 from a reading of ``flow/flat_timing.tcl`` against
 the requirements, and finding 73 from a reading of the documents against the
 RTL. Finding 74 comes from the stage reports of the release runs of
-release 1.5 and their trials (runs 034 to 038), and finding 75 from flat
-timing of run 038.
+release 1.5 and their trials (runs 034 to 038), finding 75 from flat
+timing of run 038, and findings 76 and 77 from the logs of release run
+039.
 
 The review found the following sound in the same cases: the two-byte Rabin
 update in one cycle, the read at edge 11 and write at edge 13 without a bypass,

@@ -137,20 +137,20 @@ The supply pins are the partition's M6 straps, 14 for each net (section 5.1).
 top's ``clk`` pin only, and every clock figure below counts from that pin. The
 clock plan of *Kohuhu-RSE Specification*, section 3.2, holds from the same
 pin. The figures of the release runs of release 1.4 (run 033) and of
-release 1.5 (run 038) at SS are listed below, from flat timing and ``make
+release 1.5 (run 039) at SS are listed below, from flat timing and ``make
 targets`` on the routed and extracted design.
 
 =========================================  ==================  ==================  ==================  ==================  ==============
-Point                                      1.05 GHz, run 033   1.05 GHz, run 038   1.10 GHz, run 033   1.10 GHz, run 038   Plan
+Point                                      1.05 GHz, run 033   1.05 GHz, run 039   1.10 GHz, run 033   1.10 GHz, run 039   Plan
 =========================================  ==================  ==================  ==================  ==================  ==============
-Partition ``clk`` pins                     318.1 to 331.8 ps   313.5 to 328.2 ps   310.9 to 318.5 ps   312.8 to 331.6 ps   325 to 345 ps
-Spread of the pins                         13.7 ps             14.7 ps             7.6 ps              18.8 ps             8 ps at most
+Partition ``clk`` pins                     318.1 to 331.8 ps   319.1 to 331.6 ps   310.9 to 318.5 ps   312.8 to 331.6 ps   325 to 345 ps
+Spread of the pins                         13.7 ps             12.5 ps             7.6 ps              18.8 ps             8 ps at most
 Partition's tree, partition alone          253.7 ps            253.7 ps            253.9 ps            253.9 ps            255 ps at most
-Partition registers                        524.7 to 571.6 ps   520.0 to 568.2 ps   514.4 to 557.4 ps   516.4 to 570.4 ps
-Top registers                              501.7 to 556.0 ps   498.7 to 551.7 ps   500.8 to 572.3 ps   493.1 to 546.8 ps   490 to 575 ps
-Latest register of the hierarchy           571.6 ps            568.2 ps            572.3 ps            570.4 ps            580 ps at most
-Skew across the hierarchy, SS              69.9 ps             69.6 ps             71.5 ps             77.3 ps             85 ps at most
-Skew across the hierarchy, FF              74.5 ps             65.0 ps             91.2 ps             64.6 ps             85 ps at most
+Partition registers                        524.7 to 571.6 ps   525.8 to 571.6 ps   514.4 to 557.4 ps   516.4 to 570.4 ps
+Top registers                              501.7 to 556.0 ps   487.4 to 545.6 ps   500.8 to 572.3 ps   493.3 to 547.1 ps   490 to 575 ps
+Latest register of the hierarchy           571.6 ps            571.6 ps            572.3 ps            570.4 ps            580 ps at most
+Skew across the hierarchy, SS              69.9 ps             84.2 ps             71.5 ps             77.1 ps             85 ps at most
+Skew across the hierarchy, FF              74.5 ps             63.1 ps             91.2 ps             64.8 ps             85 ps at most
 =========================================  ==================  ==================  ==================  ==================  ==============
 
 Release 1.4 changed two things in the tree (run 029). In the partition, a
@@ -165,11 +165,16 @@ the three columns within 5.5 ps of each other on the tree stage's placement
 parasitics.
 
 Release 1.5 keeps the tree stages of release 1.4. At both grades every
-limit and target of the clock is met except the pins. The latest register
-is a partition register of ``u_partition_1`` and ``u_partition_4`` (568.2
-ps at 1.05 GHz, 570.4 ps at 1.10 GHz), and the earliest a top register
-(498.7 and 493.1 ps). The column at x = 419 um arrives first at both grades
-(313.5 and 312.8 ps), 12 to 19 ps before the others. Its trunk is the
+limit and target of the clock is met; the plan is missed by the pins at
+both, and at 1.05 GHz by the earliest top register. The latest register is
+a partition register of ``u_partition_1`` and ``u_partition_4`` (571.6 ps
+at 1.05 GHz, 570.4 ps at 1.10 GHz), and the earliest a top register (487.4
+and 493.3 ps). The 1.05 GHz top's tree differs from run 038's from the tree
+stage's detailed placement on, which mirrored one cell fewer from an
+identical placement database (design review, finding 77); its skew at SS
+is 84.2 ps, within the 85 ps target, where run 038 read 69.6 ps. The column
+at x = 419 um arrives first at both grades (319.1 and 312.8 ps), 2 to 19
+ps before the others. Its trunk is the
 longest wire of the partition trunk, from the spine's centre 165 um east on
 M6 and M7, whose delay the placement estimate overstates. The pins
 therefore miss the plan's window and spread.
@@ -179,7 +184,7 @@ of the spine, arrived 91.2 ps after the registers of ``u_partition_0`` and
 ``u_partition_3`` (run 033). Its cause was the spine's root net,
 ``clk_tree_root_net``, 254 um with two loads, which the global router ran
 mostly on M2 to M4 though the flow gives the top's clock nets M6 and M7
-(run 032). The skew at FF is 64.6 ps in run 038, whose global route gives
+(run 032). The skew at FF is 64.8 ps in run 039, whose global route gives
 the top its own layer adjustments; the root net's layers were not traced
 again.
 
@@ -293,10 +298,10 @@ arrival at the top's registers of their clock, not from the clock pin. Each run
 reports the arrival of ``clk`` as ``mean_register_latency_ps`` in
 ``build/kohuhu_rse/reports/clock_latency.txt``. The chip's clock to the chunker
 and to the result consumer must arrive that much after the top's ``clk`` pin,
-or their budgets move by the difference. In release 1.5 (run 038) it is
-494.0 ps at 1.05 GHz and 485.5 ps at 1.10 GHz, against 496.8 ps and 499.7 ps
+or their budgets move by the difference. In release 1.5 (run 039) it is
+483.0 ps at 1.05 GHz and 485.8 ps at 1.10 GHz, against 496.8 ps and 499.7 ps
 in release 1.4 (run 033), so a chip timed for release 1.4 moves the
-chunker's and the result consumer's clocks 2.8 ps and 14.2 ps earlier, or
+chunker's and the result consumer's clocks 13.8 ps and 13.9 ps earlier, or
 their budgets move by that difference. The register port is timed in the
 same way from the mean arrival of ``reg_clk`` at its registers. The budgets of
 *Kohuhu-RSE Specification*, section 6.2, and of the top's sign-off limits are

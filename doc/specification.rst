@@ -326,22 +326,24 @@ absorb a change of its own clock with the 2.5 ps that release 1.3 left (run
 028). The plan holds for both grades.
 
 =======================================  ===========  ==================  ==================  ==================  ==================  ==================
-Item                                     Limit        Plan                Run 033, 1.05 GHz   Run 038, 1.05 GHz   Run 033, 1.10 GHz   Run 038, 1.10 GHz
+Item                                     Limit        Plan                Run 033, 1.05 GHz   Run 039, 1.05 GHz   Run 033, 1.10 GHz   Run 039, 1.10 GHz
 =======================================  ===========  ==================  ==================  ==================  ==================  ==================
-Partition ``clk`` pins                                325 to 345 ps       318.1 to 331.8 ps   313.5 to 328.2 ps   310.9 to 318.5 ps   312.8 to 331.6 ps
-Spread of the partition ``clk`` pins                  at most 8 ps        13.7 ps             14.7 ps             7.6 ps              18.8 ps
+Partition ``clk`` pins                                325 to 345 ps       318.1 to 331.8 ps   319.1 to 331.6 ps   310.9 to 318.5 ps   312.8 to 331.6 ps
+Spread of the partition ``clk`` pins                  at most 8 ps        13.7 ps             12.5 ps             7.6 ps              18.8 ps
 Partition clock insertion, partition                  at most 255 ps      253.7 ps            253.7 ps            253.9 ps            253.9 ps
 alone
 Skew within a partition                               at most 60 ps       33.5 ps             33.5 ps             35.3 ps             35.3 ps
-Top registers                                         490 to 575 ps       501.7 to 556.0 ps   498.7 to 551.7 ps   500.8 to 572.3 ps   493.1 to 546.8 ps
-Clock insertion from the top pin         595 ps       at most 580 ps      571.6 ps            568.2 ps            572.3 ps            570.4 ps
-Skew across the hierarchy, SS            100 ps       at most 85 ps       69.9 ps             69.6 ps             71.5 ps             77.3 ps
-Skew across the hierarchy, FF            100 ps       at most 85 ps       74.5 ps             65.0 ps             91.2 ps             64.6 ps
+Top registers                                         490 to 575 ps       501.7 to 556.0 ps   487.4 to 545.6 ps   500.8 to 572.3 ps   493.3 to 547.1 ps
+Clock insertion from the top pin         595 ps       at most 580 ps      571.6 ps            571.6 ps            572.3 ps            570.4 ps
+Skew across the hierarchy, SS            100 ps       at most 85 ps       69.9 ps             84.2 ps             71.5 ps             77.1 ps
+Skew across the hierarchy, FF            100 ps       at most 85 ps       74.5 ps             63.1 ps             91.2 ps             64.8 ps
 =======================================  ===========  ==================  ==================  ==================  ==================  ==================
 
-Release 1.5's release run (run 038) meets the plan at both grades except
-for the pins, which miss the window and the spread at both, with the column
-at x = 419 um first (*Kohuhu-RSE Integration Notes*, section 3.1).
+Release 1.5's release run (run 039) meets the plan at both grades except
+for the pins, which miss the window and the spread at both (*Kohuhu-RSE
+Integration Notes*, section 3.1), and for the earliest top register at
+1.05 GHz, 487.4 ps against 490 ps, whose tree differs from run 038's from
+the tree stage's detailed placement on (design review, finding 77).
 
 The latest register of every instance is a partition register, about 246 ps
 after the instance's pin at 1.05 GHz, and the earliest register of the
@@ -1012,7 +1014,7 @@ signed off as the ECO'd top (run 028), whose draw left two survivors, both in
 partition logic that the top's benches do not reach and both the same
 mutations as top 97 and top 103 above: 98 and 104. The MIN_VOTES logic drew
 one mutant, which the locked bench catches. Release 1.4's release runs (runs
-031 and 033) and release 1.5's (run 038) left the same survivors at both
+031 and 033) and release 1.5's (runs 038 and 039) left the same survivors at both
 grades: top 98 and 104, and partition 32.
 
 

@@ -139,6 +139,11 @@ routing.
    038q  partition   routed, GDS         +14.3     0           +11.2      0         0       26,477      1.10 GHz, PASS
    038   top         ECO, GDS            +20.3     0           +10.0      0         0       23,893      release 1.5, OPEN
    038r  top         ECO, GDS            +25.7     0           +10.0      0         0       24,074      1.10 GHz, OPEN
+   039a  top         ECO on 038          +25.5     0           +10.0      0         0       24,142      1.10 GHz, 50 ps margin
+   039p  partition   routed, GDS         +13.4     0           +15.9      0         0       26,796      release 1.5, PASS
+   039q  partition   routed, GDS         +14.3     0           +11.2      0         0       26,477      1.10 GHz, PASS
+   039   top         ECO, GDS            +28.8     0           +10.1      0         0       24,676      release 1.5, OPEN
+   039r  top         ECO, GDS            +25.5     0           +10.0      0         0       24,142      1.10 GHz, OPEN
    ====  ==========  ==================  ========  ==========  =========  ========  ======  ==========  ======================
 
 2 Pictures
@@ -187,5 +192,7 @@ global-route parasitics, and no picture was drawn of them.
 trial, and its figures are the flow's final report, not sign-off's. Runs 038a to 038c give the global-route stage's own figures on
 global-route parasitics (trial 038a). ``img/top_route.png``,
 ``img/top_clock.png`` and their ``_1100`` versions are now those of
-release 1.5's release run, run 038, and the partition's pictures, whose
-layout run 038 repeats exactly, stay those of run 031.
+release 1.5's release run, run 039, and the partition's pictures, whose
+layout runs 038 and 039 repeat exactly, stay those of run 031. Run 039a
+gives the flow's own final figures of trial 039a on extracted parasitics;
+it was not signed off.

@@ -1,22 +1,22 @@
 name,figure,value
 kohuhu_rse,bench_bytes_per_cycle,2
 kohuhu_rse,bench_latency_cycles,21
-kohuhu_rse,cell_area_um2,3989.83
+kohuhu_rse,cell_area_um2,4046.46
 kohuhu_rse,core_area_um2,91217.1
 kohuhu_rse,die_area_um2,91491.5
 kohuhu_rse,excepted_endpoints,480
 kohuhu_rse,exceptions,8
-kohuhu_rse,hold_slack_ns,0.010025
+kohuhu_rse,hold_slack_ns,0.010066
 kohuhu_rse,max_delays_ns,10.952
 kohuhu_rse,period_ns,0.952
-kohuhu_rse,power_mw,271.611
-kohuhu_rse,setup_slack_ns,0.020335
+kohuhu_rse,power_mw,271.63
+kohuhu_rse,setup_slack_ns,0.028754
 kohuhu_rse,synth_cells,18683
 kohuhu_rse,timed_endpoints,19357
-kohuhu_rse,wire_length_um,306800
+kohuhu_rse,wire_length_um,309426
 kohuhu_rse_1100,bench_bytes_per_cycle,2
 kohuhu_rse_1100,bench_latency_cycles,21
-kohuhu_rse_1100,cell_area_um2,4004.37
+kohuhu_rse_1100,cell_area_um2,4008.63
 kohuhu_rse_1100,core_area_um2,91217.1
 kohuhu_rse_1100,die_area_um2,91491.5
 kohuhu_rse_1100,excepted_endpoints,480
@@ -24,11 +24,11 @@ kohuhu_rse_1100,exceptions,8
 kohuhu_rse_1100,hold_slack_ns,0.010003
 kohuhu_rse_1100,max_delays_ns,10.909
 kohuhu_rse_1100,period_ns,0.909
-kohuhu_rse_1100,power_mw,278.957
-kohuhu_rse_1100,setup_slack_ns,0.025727
+kohuhu_rse_1100,power_mw,278.98
+kohuhu_rse_1100,setup_slack_ns,0.025516
 kohuhu_rse_1100,synth_cells,18683
 kohuhu_rse_1100,timed_endpoints,19357
-kohuhu_rse_1100,wire_length_um,307453
+kohuhu_rse_1100,wire_length_um,307566
 kohuhu_rse_eco,bench_bytes_per_cycle,2
 kohuhu_rse_eco,bench_latency_cycles,21
 kohuhu_rse_eco,cell_area_um2,3979.23
